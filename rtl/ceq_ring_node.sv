@@ -1,0 +1,164 @@
+// Register ring node
+
+module ceq_ring_node
+  import ceq_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  ring_reset_raw_n,
+  input  logic                  ring_in_valid,
+  input  logic [RING_WIDTH-1:0] ring_in_data,
+  output logic                  ring_out_valid,
+  output logic [RING_WIDTH-1:0] ring_out_data,
+  output config_t               live_config,
+  input  logic                  status_update,
+  input  status_t               status
+);
+
+  localparam logic [7:0] ADDRESS_INFO = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_STREAM = 8'h04;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h08;
+  localparam logic [7:0] ADDRESS_CHANGES = 8'h10;
+  localparam logic [7:0] MAP_VERSION = 8'h01;
+  localparam logic [31:0] INFO_VALUE = {8'h00, MAP_VERSION, 8'h00, 8'(LANES)};
+
+  // Frame fields
+  logic       frame_response;
+  logic       frame_write;
+  logic [3:0] frame_hops;
+  logic [7:0] frame_address;
+  logic [31:0] frame_data;
+
+  assign frame_response = ring_in_data[47];
+  assign frame_write = ring_in_data[46];
+  assign frame_hops = ring_in_data[45:42];
+  assign frame_address = ring_in_data[39:32];
+  assign frame_data = ring_in_data[31:0];
+
+  // Decide whether this node serves the frame
+  logic serve;
+  logic register_write;
+
+  assign serve = ring_in_valid && !frame_response && (frame_hops == 4'd0);
+  assign register_write = serve && frame_write;
+
+  // Registers
+  logic [3:0]       pass_limit;
+  logic [3:0][2:0]  axis_bits;
+  logic [3:0][3:0]  slicer_shift;
+  logic [31:0]      status_word;
+  logic [7:0][12:0] changes;
+
+  logic [3:0]       pass_limit_next;
+  logic [3:0][2:0]  axis_bits_next;
+  logic [3:0][3:0]  slicer_shift_next;
+  logic [31:0]      status_word_next;
+  logic [7:0][12:0] changes_next;
+
+  // Apply ring writes and status updates
+  always_comb begin
+    pass_limit_next = pass_limit;
+    axis_bits_next = axis_bits;
+    slicer_shift_next = slicer_shift;
+    status_word_next = status_word;
+    changes_next = changes;
+
+    if (register_write && frame_address == ADDRESS_CONTROL) begin
+      pass_limit_next = frame_data[3:0];
+    end
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (register_write && frame_address == ADDRESS_STREAM + 8'(s)) begin
+        axis_bits_next[s] = frame_data[2:0];
+        slicer_shift_next[s] = frame_data[11:8];
+      end
+    end
+
+    if (status_update) begin
+      status_word_next = {status.groups, status.singular, status.malformed, status.symbols, status.passes};
+      changes_next = status.changes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_limit <= 4'd8;
+      for (int s = 0; s < STREAMS; s++) begin
+        axis_bits[s] <= 3'd1;
+        slicer_shift[s] <= 4'd0;
+      end
+      status_word <= '0;
+      changes <= '0;
+    end else begin
+      pass_limit <= pass_limit_next;
+      axis_bits <= axis_bits_next;
+      slicer_shift <= slicer_shift_next;
+      status_word <= status_word_next;
+      changes <= changes_next;
+    end
+  end
+
+  // Read the value the register holds after this edge
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (frame_address == ADDRESS_INFO) begin
+      read_value = INFO_VALUE;
+    end
+    if (frame_address == ADDRESS_CONTROL) begin
+      read_value[3:0] = pass_limit_next;
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      if (frame_address == ADDRESS_STREAM + 8'(s)) begin
+        read_value[2:0] = axis_bits_next[s];
+        read_value[11:8] = slicer_shift_next[s];
+      end
+    end
+    if (frame_address == ADDRESS_STATUS) begin
+      read_value = status_word_next;
+    end
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      if (frame_address == ADDRESS_CHANGES + 8'(p)) begin
+        read_value[12:0] = changes_next[p];
+      end
+    end
+  end
+
+  // Serve, count down or pass the frame
+  logic [RING_WIDTH-1:0] frame_next;
+
+  always_comb begin
+    frame_next = ring_in_data;
+    if (serve) begin
+      frame_next[47] = 1'b1;
+      frame_next[31:0] = read_value;
+    end else if (!frame_response && frame_hops != 4'd0) begin
+      frame_next[45:42] = frame_hops - 4'd1;
+    end
+  end
+
+  logic ring_out_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_out_valid_q <= 1'b0;
+    end else begin
+      ring_out_valid_q <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_out_data <= frame_next;
+  end
+
+  // Drop the valid at once when the ring reset asserts
+  assign ring_out_valid = ring_out_valid_q && ring_reset_raw_n;
+
+  // Live configuration, unnormalized
+  assign live_config.pass_limit = pass_limit;
+  assign live_config.axis_bits = axis_bits;
+  assign live_config.slicer_shift = slicer_shift;
+
+endmodule
