@@ -1,0 +1,241 @@
+Ancona-CEQ engine specification
+===============================
+
+``ceq_engine`` refines the channel of one tone group at a time for a 4x4 MIMO OFDM analyzer. A group is 16 subcarriers by up to 64 OFDM symbols from four antennas, preceded by each subcarrier's preamble-based 4x4 equalizer. The engine equalizes every subcarrier-symbol vector, slices each stream to its square QAM grid, re-estimates the channel from its own decisions, inverts the estimate into the next pass's equalizer, and repeats until no decision changes or the pass limit is reached. Every pass streams its equalized symbols, decisions, channel estimates and status to the analyzer's DMA.
+
+The engine is one flat hardened block on ASAP7 with about 50,000 standard cells and eight SRAM macros, clocked at 1.125 GHz. There is no hierarchy of hardened partitions, so no timing across levels is needed and the IR-drop limit of 3% belongs to this block alone. The ports, beat formats, registers and resets are given in the interface description, which is part of this specification. The least-squares form X = (A^H A)^-1 A^H v and the non-restoring square root follow "Hardware Architecture for Single Iteration Reconstruction Algorithm" (sections II and IV.A).
+
+Operation
+---------
+
+A group arrives on the bin stream and is written into the matrix store (the 16 preamble equalizers) and the four bin buffers (one antenna each). The core then takes a copy of the ring's configuration, and the passes begin.
+
+In every pass the vectors are numbered in processing order, subcarrier first and then symbol, so that vector ``v = N k + n`` is symbol n of subcarrier k. The lanes work in rounds of 16 cycles, and in round r lane l takes vector ``r LANES + l``. A round may therefore hold the last vectors of one subcarrier and the first of the next. When N is smaller than ``LANES``, a round instead ends at the last vector of its subcarrier and the remaining lanes are idle in that round, so that a round never spans more than two subcarriers. Only the last round of a pass is otherwise padded.
+
+For each vector the lane equalizes ``x = W y``, slices every stream to a decision ``d``, and forms the 16 cross products ``y[a] conj(d[s])`` and the 10 distinct Gram products ``d[s] conj(d[t])``. The accumulator adds these into exact per-subcarrier sums R and G. When a subcarrier's last vector has been added, its sums are written to the matrix store and the solver computes the channel estimate H and the next equalizer W of that subcarrier. The decision store compares each decision with the previous pass's and counts the changes.
+
+A pass ends when its last vector has been compared. When the last round of pass p has been issued, the sequencer starts pass p+1 in the next round if p is below the pass limit and pass p has already counted a changed decision (pass 1 always has). Otherwise it waits until the last vector of pass p has been compared, and then either starts pass p+1 or ends the group. The group ends after pass p when p equals the pass limit, or when p is at least 2 and the pass had no changed decision. Otherwise pass p+1 starts. Pass p+1 may start before pass p has ended, because a round of pass p+1 for subcarrier k needs only the equalizer that the solver produced in pass p for subcarrier k. The sequencer holds a round until every subcarrier in it has been solved in the previous pass.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Quantity
+     - Width
+     - Format
+   * - Bin ``y[a]``
+     - 16-bit I and Q
+     - Two's complement integer
+   * - Equalizer coefficient ``w[s][a]``
+     - 14-bit I and Q
+     - Two's complement with 12 fraction bits, range -2 to 2 - 2^-12
+   * - Equalized symbol ``x[s]``
+     - 16-bit I and Q
+     - Two's complement integer, in the units of the bins
+   * - Decision ``d[s]``
+     - 6-bit index a axis
+     - Index i for the odd level ``2i - 63``
+   * - Cross sum ``R[a][s]``
+     - 30-bit I and Q
+     - Exact sum of ``y[a] conj(d[s])`` over the symbols of one subcarrier
+   * - Gram sum ``G[s][t]``, s <= t
+     - 20-bit I and Q
+     - Exact sum of ``d[s] conj(d[t])`` over the symbols of one subcarrier
+
+Equalizer
+~~~~~~~~~
+
+For stream s of a vector, with complex products written out,
+
+.. code-block:: text
+
+   acc_I = sum over a of (w_I[s][a] y_I[a] - w_Q[s][a] y_Q[a])
+   acc_Q = sum over a of (w_I[s][a] y_Q[a] + w_Q[s][a] y_I[a])
+   x_I   = saturate16(round_half_even(acc_I / 2^12))
+   x_Q   = saturate16(round_half_even(acc_Q / 2^12))
+
+The sums are exact (33 bits are enough). ``round_half_even`` rounds to the nearest integer and a tie to the even one. ``saturate16`` limits to -32,768 and 32,767.
+
+Slicer
+~~~~~~
+
+Stream s has ``b`` bits per axis (QAM order 4^b, b from 1 to 6) and slicer shift ``q`` (0 to 14) from the configuration. Each axis value ``x`` of the equalized symbol is sliced alone:
+
+.. code-block:: text
+
+   t     = floor(x / 2^(q+1))            arithmetic shift right by q + 1
+   level = 2 t + 1
+   level = min(max(level, -(2^b - 1)), 2^b - 1)
+   index = (level + 63) / 2
+
+The decision grid of stream s is thus the odd multiples of ``2^q`` in equalized units.
+
+Products
+~~~~~~~~
+
+With ``d = level_I + j level_Q``:
+
+.. code-block:: text
+
+   cross_I[a][s] = y_I[a] dI[s] + y_Q[a] dQ[s]
+   cross_Q[a][s] = y_Q[a] dI[s] - y_I[a] dQ[s]
+   gram_I[s][t]  = dI[s] dI[t] + dQ[s] dQ[t]
+   gram_Q[s][t]  = dQ[s] dI[t] - dI[s] dQ[t]
+
+A cross product fits in 24 bits and a Gram product in 14, so 64 symbols fit the sum widths above without overflow. The sums of subcarrier k in pass p start from zero.
+
+Change count
+~~~~~~~~~~~~
+
+A decision of stream s changes when its I index or its Q index differs from the one that the previous pass stored for the same subcarrier, symbol and stream. In pass 1 every decision counts as changed. The change count of a pass is the number of changed stream decisions, 0 to 4,096.
+
+Solver
+~~~~~~
+
+The solver's exact order of operations is given in the chapter below. It reads R and G of one subcarrier, computes H from ``H G = R`` and the next equalizer from ``W = (H^H H)^-1 H^H``, and rounds W to the coefficient format with row s scaled by ``2^q`` of stream s, so that the equalized symbols keep their units from pass to pass. A subcarrier whose factorizations fail the pivot test, or any subcarrier of a group with fewer than four symbols, is singular: it keeps its equalizer for the next pass and sets its flag in the status beat.
+
+.. include:: solver.rst
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``ceq_ingest``
+     - Takes the group from the bin stream, writes the 16 preamble equalizers into the matrix store and the bins into the four bin buffers, and handles malformed groups
+   * - ``ceq_bin_fetch``
+     - Reads one bin word for each lane from each bin buffer during the round before the lane uses it
+   * - ``ceq_coef_bcast``
+     - Holds two coefficient sets and sends coefficient c of both sets to every lane in cycle c of each round
+   * - ``ceq_lane``
+     - Equalizes one vector a round, slices it and forms its products
+   * - ``ceq_accum``
+     - Adds the lanes' products into two banks of exact sums and writes finished sums to the matrix store
+   * - ``ceq_solver``
+     - Computes the estimate and the next equalizer of one subcarrier
+   * - ``ceq_decision_store``
+     - Reads and writes the previous pass's decisions in the two decision buffers, and counts changes
+   * - ``ceq_result``
+     - Orders vector, estimate and status beats onto the result stream, and holds the registered stall and the two-beat skid
+   * - ``ceq_ctrl``
+     - Steps rounds, subcarriers and passes, applies the stop rule and drives the clock-gate enables
+   * - ``ceq_mat_arbiter``
+     - Shares the matrix store's single port among ingest, coefficient loads, accumulator write-back and the solver
+   * - ``ceq_ring_node``
+     - Register ring node and registers, in the ring domain
+   * - ``ceq_cdc_config``, ``ceq_cdc_status``, ``ceq_sync``, ``ceq_reset_sync``
+     - Configuration copy into the core, status back to the ring, synchronizers
+   * - ``ceq_sram_256x128``, ``ceq_sram_64x64_2p``, ``ceq_clock_gate``
+     - The only modules that name kit cells or macros
+
+``LANES`` is a parameter of ``ceq_pkg`` with a range of 3 to 6. It was set from the first synthesis to the value whose cell count comes nearest 50,000 (see the run records).
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Instance
+     - Macro
+     - Word layout
+   * - ``u_bin_buf[a]``
+     - fakeram_256x128
+     - Antenna a. Word ``4n + k/4`` holds symbol n of subcarriers ``4(k/4)`` to ``4(k/4) + 3``, the bin of subcarrier k in bits ``[32(k%4)+31:32(k%4)]`` (I low, Q high)
+   * - ``u_mat_store``
+     - fakeram_256x128
+     - Subcarrier k owns words ``16k`` to ``16k + 15``. Words 0 to 3: equalizer row r, coefficient a in bits ``[28a+27:28a]`` (I in the low 14 bits). Words 4 to 11: cross sum ``j = 4a + s`` in word ``4 + j/2``, bits ``[60(j%2)+59:60(j%2)]`` (I in the low 30 bits). Words 12 to 15: Gram sum e, in the order (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3), (3,3), in word ``12 + e/3``, bits ``[40(e%3)+39:40(e%3)]`` (I in the low 20 bits). Unused bits are 0
+   * - ``u_dec_buf[0..1]``
+     - fakeram_256x128
+     - Decisions of vector ``u = 64k + n`` in buffer ``(u/2) % 2``, word ``u/4``, bits ``[64(u%2)+47:64(u%2)]``, stream s in bits ``[12s+11:12s]`` of that field (I index low, Q index high)
+   * - ``u_scratch``
+     - fakeregfile_64x64
+     - Solver working values, one complex mantissa a word, 32 words for each of two subcarriers in flight
+
+The 256x128 macros have no write mask, so a write that changes part of a word (the decision buffers when a round writes one vector of a pair) rewrites the other half with the value read before. Every macro is clocked from its own gated branch that runs only in cycles with an access, and an access is never held half done by the stall.
+
+Rounds
+------
+
+The sequencer counts the cycles of a round from 0 to 15. All lanes, the coefficient broadcast, the accumulator, the bin fetch, the decision store and the sequencer stop together in a stalled cycle, so a round is 16 unstalled cycles. Each round of vectors moves through four slots of one round each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Slot
+     - What happens to the vectors of round r
+   * - F
+     - The bin fetch reads each lane's four bin words and presents them to the lane. The sequencer presents each lane's descriptor (valid, pass, subcarrier, symbol, last vector of its subcarrier). The coefficient sets of the round's subcarriers are loaded. All of this is stable in cycle 15, and the lanes take it at the edge that ends cycle 15
+   * - E
+     - In cycle c the broadcast carries coefficient c (row c/4, column c%4) of both sets from registers. Each lane copies it into its own register, multiplies it by its bin of antenna c%4 and accumulates stream c/4 in a three-stage complex multiply-accumulate. Each stream is rounded, saturated and sliced as it completes
+   * - P
+     - From cycle 8 of round r+1 to cycle 7 of round r+2 each lane holds its vector's x, d and descriptor stable for the result stage and the decision store, and emits one cross product a cycle (index ``j = 4a + s``, in the order j = 0 to 15) together with the Gram products e = 0 to 9 in the first ten of those cycles. The decision store compares the decisions with the stored ones and writes the new ones
+   * - A
+     - The accumulator adds the products into the bank of the vector's subcarrier. After the last vector of a subcarrier has been added, the bank is written to the matrix store in 12 words and cleared, and the solver may take the subcarrier
+
+A vector of subcarrier k uses coefficient set ``k % 2`` and accumulator bank ``k % 2``. The sequencer starts a round only when the sets that it needs hold the right subcarrier's equalizer and the banks that it needs are free, and loads a set only when no round in slot E uses it. These waits cost nothing for groups of 40 symbols or more.
+
+Stall
+-----
+
+The stall flag is a register at the east edge, set at a rising edge of ``core_clk`` when ``m_res_tvalid`` is 1 and ``m_res_tready`` is 0 before that edge, and cleared by reset. While it is set, the clock gates of the lanes, the coefficient broadcast, the accumulator, the solver, the sequencer, the bin fetch and the decision store are closed, so that every register of those units holds. Each SRAM access that one of these units requests is held with it. The stall acts through about 40 clock-gate enables rather than on 10,000 flops.
+
+The result stage and the ingest are never stalled. A handshake between a stalled unit and one that is not stalled (a lane's vector, the solver's estimate beats, the status beat) completes only in a cycle without the stall. The result stage takes a beat into its two-beat skid only when the skid has room, so the beat in flight when ``m_res_tready`` falls is kept. Ingest is not stalled because the bin stream must never lose an accepted beat. It writes the bin buffers and the matrix store only while no group is being processed, so it never competes with a stalled unit for a memory.
+
+Clocks, resets and power
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.889 ns (``func``), 10 ns (``shift``)
+     - Everything but the ring node
+   * - ``ring_clk``
+     - 4.0 ns (``func``), 10 ns (``shift``)
+     - Ring node, registers, ring side of the crossings
+
+The clocks are asynchronous. Only the configuration copy, the status update and the two resets cross between them, each through a four-phase handshake or a synchronizer. Each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain. Behind the synchronizers every flop resets synchronously or not at all, because ASAP7 has no scan flop with an asynchronous reset. ``s_bin_tready``, ``m_res_tvalid`` and ``ring_out_valid`` are ANDed with their raw reset beside the pin, so no handshake completes at the edge after a reset asserts.
+
+A root clock gate at the ``core_clk`` entry stops the whole core tree while no group is loaded. The wake logic on ``s_bin_tvalid``, the port handshake flops, the reset synchronizer and the crossing synchronizers stay on the free-running root. ``s_bin_tready`` rises only after the first gated edge, and the root gate closes only after ``s_bin_tready`` has fallen and the result skid is empty, so no beat is taken while the tree is stopped. Below the root, each unit and each SRAM has its own gate, whose enable combines the unit's activity with the stall. Every gate, the root's included, is forced open while its domain's synchronized reset is asserted, so that synchronous resets take effect. All gates are ICG cells behind ``ceq_clock_gate``, with the test enable on ``scan_en``.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, each under about 600 flops. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low, and the chains are stitched after placement.
+
+Throughput
+----------
+
+With ``m_res_tready`` at 1 and N of 40 or more, a pass of 16N vectors takes ``16 ceil(16N / LANES)`` cycles, and passes run back to back while decisions keep changing. The testbench measures ``lane_cycles_per_vector``: the unstalled cycles from the first vector of a group to the last vector of its final pass, times ``LANES``, divided by vectors times passes. Its limit is 16.16, one vector every ``16 / LANES`` cycles with 1% for one pipeline fill and drain a group. Shorter groups are bounded by the solver, at one subcarrier every 160 cycles.
+
+Physical design
+---------------
+
+The die is a rectangle 1.2 times as tall as it is wide, sized so that the scan netlist's cell area plus the macro area is 54% of the core. Seen from above with north up, the core has three zones from west to east.
+
+1. The bin buffers in two columns of two. The west column is flush with the core edge and mirrored so that its pins face east, and the east column faces west, with a 14 um channel between them for the ingest write registers and the fetch read registers. The bin ports spread along the west edge, each antenna's bits level with its buffer.
+2. The lanes, stacked north to south, with the central band (coefficient registers, accumulator, sequencer) at mid-height.
+3. The decision buffers with their pins facing west toward the lanes, then the solver with its scratch beside the matrix store, and the result stage along the east edge. The ring node and the crossings sit in a band along the north edge.
+
+Each macro's pin edge keeps a 10 um channel clear of other macros for the SRAM input hold buffers, and every macro has a 2 um halo. Signals use M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps shared with signals, and M8 and M9 for power alone. M6 and M8 both run horizontally, so M7 straps join the M8 mesh to the M6 straps at every crossing. The block's VDD and VSS pins are its M9 straps. Each macro's M4 supply pins are joined by M5 straps over the macro. Each SRAM counts 2.5 mW while active for power and drop.
+
+The ``core_clk`` tree starts at the south edge, passes the root gate and runs up a trunk in the central band to the three zones. SRAM clock pins hang on the register tree behind their own gates. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival.
+
+Budgets
+-------
+
+At the slow corner the 889 ps cycle loses 25 ps to uncertainty, about 20 ps to OCV on the non-common clock path and about 25 ps to setup. With the 5% derate on data cells and nets, a stage must fit ``1.05 (72 + logic)`` within 819 ps, which leaves about 705 ps of logic after a scan flop's clock-to-output. The lane's complex multiply-accumulate therefore takes three stages and the solver's 18x18 products two. Bin inputs are registered in the west channel, and ``s_bin_tready`` and the result stream come from flops beside their pins.
