@@ -1,0 +1,2 @@
+include = "signoff/ceq_engine.limits.toml"
+design = "design.json"
