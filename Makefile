@@ -1,0 +1,82 @@
+# Ancona-CEQ engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := ceq_engine
+THREADS ?= 8
+BUILD ?= build/$(TOP)
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+include tools/flow.mk
+
+# Take the RTL list from design.json, else the package first and then the rest of rtl/
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+               (ls rtl/$(TOP)_pkg.sv rtl/ceq_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '_pkg.sv$$'))
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
+                    flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
+PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
+                flow/scan_stitch.tcl flow/place.tcl
+PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
+
+.PHONY: all synth floorplan place picture clean FORCE
+all: place
+
+# Each stage runs again when the sha256 of its inputs changes, whatever their dates
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+$(PLACE_DIR)/picture.sha256: $(PLACE_DIR)/place.def FORCE
+	$(call content_stamp,$(PICTURE_INPUTS))
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of $(words $(RTL_FILES)) files"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(SYNTHESIZE) $(TOP) $(SYNTH_DIR)/files.f $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^cells [0-9]+ slvt' $(SYNTH_DIR)/synth.log
+
+# Floorplan, scan flops and power grid
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	NETLIST=$(SYNTH_DIR)/$(TOP).v TOP=$(TOP) SDC=$(FUNC_SDC) OUT_DIR=$(FLOORPLAN_DIR) \
+	  $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || \
+	  { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@grep -E '^(cell area|scan flops|macros placed|every)' $(FLOORPLAN_DIR)/floorplan.log
+
+# Placement, chains stitched by location
+place: $(PLACE_DIR)/place.odb
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
+	IN_DB=$(FLOORPLAN_DIR)/floorplan.odb TOP=$(TOP) SDC=$(FUNC_SDC) OUT_DIR=$(PLACE_DIR) \
+	  $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || \
+	  { tail -30 $(PLACE_DIR)/place.log; exit 1; }
+	@grep -E '^(chain|every|Design area|worst slack|tns)' $(PLACE_DIR)/place.log
+$(PLACE_DIR)/place.def: $(PLACE_DIR)/place.odb
+
+# Picture of the placed layout
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(PLACE_DIR)/picture.sha256
+	IN_DEF=$(PLACE_DIR)/place.def OUT_PNG=$(abspath $@) $(DRAW) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || \
+	  { tail -30 $(PLACE_DIR)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD)

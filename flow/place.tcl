@@ -1,0 +1,35 @@
+# Placement with scan
+
+source flow/setup.tcl
+check_constrained
+
+# Place globally, timed against the constraints
+global_placement -timing_driven -density $place_density
+write_db $::env(OUT_DIR)/global.odb
+write_def $::env(OUT_DIR)/global.def
+
+# Stitch the chains by location
+source flow/scan_stitch.tcl
+check_constrained
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT_DIR)/place.odb
+write_def $::env(OUT_DIR)/place.def
+write_verilog $::env(OUT_DIR)/place.v

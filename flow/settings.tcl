@@ -1,0 +1,32 @@
+# Layout settings by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set site asap7sc7p5t
+set flavours {L SL}
+set tap_master TAPCELL_ASAP7_75t_L
+set sram_masters {fakeram_256x128 fakeregfile_64x64}
+
+# Floorplan
+set core_utilization 0.54
+set aspect_ratio 1.2
+set core_margin 2.16
+set macro_halo 2.0
+set bin_channel 14.0
+set pin_channel 10.0
+set solver_band 30.0
+set result_band 15.0
+set tap_distance 25
+set min_signal_layer M1
+set max_signal_layer M7
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+
+# Scan
+set core_chains 15
+set ring_chains 1
+set max_chain_length 600
+
+# Placement
+set place_density 0.62
