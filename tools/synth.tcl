@@ -16,8 +16,9 @@ foreach flavour {LVT SLVT} {
   }
 }
 
-# Read the RVT buffers that the constraints name as port drivers
+# Read the RVT buffers that the constraints name as port drivers, and the RVT clock gate of the RTL
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 # Read the SRAM views last, since the first library sets the units
 read_liberty $lib_dir/fakeram_256x128.lib
@@ -25,8 +26,16 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
-# Bar the port drivers, and DFFHQx4, which has no scan twin
-set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_*}
+# Bar RVT but for the clock gate, and DFFHQx4, which has no scan twin
+set clock_gate ICGx1_ASAP7_75t_R
+set barred {DFFHQx4_ASAP7_75t_*}
+foreach cell [get_lib_cells *_ASAP7_75t_R] {
+  set name [get_name $cell]
+  if {$name ne $clock_gate} {
+    lappend barred $name
+  }
+}
+set_dont_use $barred
 
 # Keep every register of the source, in its own polarity
 set_register_policy keep
@@ -35,7 +44,7 @@ set_reset_inputs {core_rst_n ring_rst_n}
 set_design_rules -same_polarity
 
 # Gate register banks that share an enable
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+set_clock_gating -cells $clock_gate
 
 set files {}
 set list_file [open $file_list]
