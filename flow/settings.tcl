@@ -4,7 +4,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set site asap7sc7p5t
-set flavours {L SL}
+set flavours {L SL R}
 set tap_master TAPCELL_ASAP7_75t_L
 set sram_masters {fakeram_256x128 fakeregfile_64x64}
 

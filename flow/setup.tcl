@@ -20,8 +20,9 @@ foreach flavour {LVT SLVT} {
   }
 }
 
-# Read the RVT buffers that drive the ports in the constraints
+# Read the RVT buffers that drive the ports in the constraints, and the RVT clock gate of the RTL
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
@@ -53,7 +54,7 @@ foreach query $strict_queries {
   rename ::loose_$query ::$query
 }
 
-# Estimate wires and bar the port drivers and the flop without a scan twin
+# Estimate wires, and bar RVT, weak cells and the flop without a scan twin
 source $platform/setRC.tcl
 set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
