@@ -60,7 +60,7 @@ module ceq_cdc_config
 
   // The snapshot has no reset so that a ring reset never changes it under a capture in the core.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n && request_ring && !acknowledge) begin
+    if (request_ring && !acknowledge) begin
       snapshot <= normalized;
     end
   end

@@ -28,13 +28,17 @@ module ceq_ring_node
   logic       frame_write;
   logic [3:0] frame_hops;
   logic [7:0] frame_address;
-  logic [31:0] frame_data;
+  logic [3:0] write_pass_limit;
+  logic [2:0] write_axis_bits;
+  logic [3:0] write_slicer_shift;
 
   assign frame_response = ring_in_data[47];
   assign frame_write = ring_in_data[46];
   assign frame_hops = ring_in_data[45:42];
   assign frame_address = ring_in_data[39:32];
-  assign frame_data = ring_in_data[31:0];
+  assign write_pass_limit = ring_in_data[3:0];
+  assign write_axis_bits = ring_in_data[2:0];
+  assign write_slicer_shift = ring_in_data[11:8];
 
   // Decide whether this node serves the frame
   logic serve;
@@ -65,13 +69,13 @@ module ceq_ring_node
     changes_next = changes;
 
     if (register_write && frame_address == ADDRESS_CONTROL) begin
-      pass_limit_next = frame_data[3:0];
+      pass_limit_next = write_pass_limit;
     end
 
     for (int s = 0; s < STREAMS; s++) begin
       if (register_write && frame_address == ADDRESS_STREAM + 8'(s)) begin
-        axis_bits_next[s] = frame_data[2:0];
-        slicer_shift_next[s] = frame_data[11:8];
+        axis_bits_next[s] = write_axis_bits;
+        slicer_shift_next[s] = write_slicer_shift;
       end
     end
 

@@ -485,6 +485,11 @@ module ring_tb;
     end
   endtask
 
+  // Longest handshake round trip in core cycles, with margin
+  function automatic int transfer_span();
+    return int'((8.0 * ring_half_ns + 8.0 * core_half_ns) / core_half_ns) + 6;
+  endfunction
+
   // Test phases
   task automatic test_registers();
     logic [31:0] data;
@@ -652,6 +657,19 @@ module ring_tb;
     end
     expect_status(third, "burst");
 
+    // End bursts in every cycle of a transfer; the last status must arrive
+    for (int length = 1; length < transfer_span(); length++) begin
+      @(negedge core_clk);
+      status_valid = 1'b1;
+      for (int i = 0; i < length; i++) begin
+        core_status = random_status();
+        @(negedge core_clk);
+      end
+      status_valid = 1'b0;
+      settle();
+      expect_status(sent[$], $sformatf("burst of %0d", length));
+    end
+
     random_traffic = 1'b1;
     for (int trial = 0; trial < 40; trial++) begin
       send_status(random_status());
@@ -662,11 +680,6 @@ module ring_tb;
     expect_status(sent[$], "random");
     $display("  %0d statuses sent, %0d delivered", sent.size(), deliveries);
   endtask
-
-  // Longest handshake round trip in core cycles, with margin
-  function automatic int transfer_span();
-    return int'((8.0 * ring_half_ns + 8.0 * core_half_ns) / core_half_ns) + 6;
-  endfunction
 
   task automatic test_resets_config();
     int span;
