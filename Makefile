@@ -69,7 +69,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	IN_DB=$(FLOORPLAN_DIR)/floorplan.odb TOP=$(TOP) SDC=$(FUNC_SDC) OUT_DIR=$(PLACE_DIR) \
 	  $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || \
 	  { tail -30 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(chain|every|Design area|worst slack|tns)' $(PLACE_DIR)/place.log
+	@grep -E '^(chain|every|placed cells|Design area|worst slack|tns)' $(PLACE_DIR)/place.log
 $(PLACE_DIR)/place.def: $(PLACE_DIR)/place.odb
 
 # Picture of the placed layout

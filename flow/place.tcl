@@ -14,7 +14,7 @@ check_constrained
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 
 # Legalize
@@ -22,8 +22,21 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Report
+# Report cells, SLVT share, utilization and slack
 estimate_parasitics -placement
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "placed cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
