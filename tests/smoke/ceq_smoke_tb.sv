@@ -1,0 +1,243 @@
+// Engine smoke testbench
+
+`timescale 1ps / 1ps
+
+module ceq_smoke_tb;
+  import ceq_pkg::*;
+
+  localparam int CORE_HALF = 445;
+  localparam int RING_HALF = 2000;
+  localparam int SYMBOLS = 6;
+  localparam int PASS_LIMIT = 3;
+  localparam int TIMEOUT_CYCLES = 200000;
+
+  logic                  core_clk = 1'b0;
+  logic                  ring_clk = 1'b0;
+  logic                  core_rst_n = 1'b0;
+  logic                  ring_rst_n = 1'b0;
+  logic [127:0]          s_bin_tdata = '0;
+  logic                  s_bin_tvalid = 1'b0;
+  logic                  s_bin_tlast = 1'b0;
+  logic                  s_bin_tready;
+  logic [255:0]          m_res_tdata;
+  logic [1:0]            m_res_tuser;
+  logic                  m_res_tvalid;
+  logic                  m_res_tlast;
+  logic                  m_res_tready = 1'b0;
+  logic                  ring_in_valid = 1'b0;
+  logic [RING_WIDTH-1:0] ring_in_data = '0;
+  logic                  ring_out_valid;
+  logic [RING_WIDTH-1:0] ring_out_data;
+  logic [15:0]           scan_out;
+
+  always #CORE_HALF core_clk = !core_clk;
+  always #RING_HALF ring_clk = !ring_clk;
+
+  ceq_engine dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .s_bin_tdata    (s_bin_tdata),
+    .s_bin_tvalid   (s_bin_tvalid),
+    .s_bin_tlast    (s_bin_tlast),
+    .s_bin_tready   (s_bin_tready),
+    .m_res_tdata    (m_res_tdata),
+    .m_res_tuser    (m_res_tuser),
+    .m_res_tvalid   (m_res_tvalid),
+    .m_res_tlast    (m_res_tlast),
+    .m_res_tready   (m_res_tready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Write one ring register through a frame served by the first node
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] value);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 1'b1, 4'd0, 2'b00, address, value};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    if (!ring_out_valid || !ring_out_data[47] || ring_out_data[31:0] != value) begin
+      $display("FAIL ring write to 0x%02h returned %012h", address, ring_out_data);
+      failures++;
+    end
+  endtask
+
+  // Send one beat, holding it until taken
+  task automatic send_beat(input logic [127:0] data, input logic last);
+    s_bin_tdata = data;
+    s_bin_tlast = last;
+    s_bin_tvalid = 1'b1;
+    do begin
+      @(posedge core_clk);
+    end while (!s_bin_tready);
+    #1;
+    s_bin_tvalid = 1'b0;
+    s_bin_tlast = 1'b0;
+  endtask
+
+  // Identity equalizer, bins on a QPSK grid with a little noise
+  function automatic logic [31:0] coefficient(int row, int column);
+    logic [13:0] real_part;
+    real_part = (row == column) ? 14'd4096 : 14'd0;
+    return {2'b00, 14'd0, 2'b00, real_part};
+  endfunction
+
+  function automatic logic [31:0] bin(int symbol, int subcarrier, int antenna);
+    int seed;
+    logic signed [15:0] i_part;
+    logic signed [15:0] q_part;
+    seed = symbol * 131 + subcarrier * 17 + antenna * 7;
+    i_part = ((seed % 3) == 0) ? -16'sd1000 : 16'sd1000;
+    q_part = ((seed % 5) < 2) ? -16'sd1000 : 16'sd1000;
+    i_part = i_part + 16'(seed % 23) - 16'sd11;
+    return {q_part, i_part};
+  endfunction
+
+  task automatic send_group(input int symbols);
+    logic [127:0] beat;
+    for (int k = 0; k < 16; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int a = 0; a < 4; a++) begin
+          beat[32*a +: 32] = coefficient(r, a);
+        end
+        send_beat(beat, 1'b0);
+      end
+    end
+    for (int n = 0; n < symbols; n++) begin
+      for (int k = 0; k < 16; k++) begin
+        for (int a = 0; a < 4; a++) begin
+          beat[32*a +: 32] = bin(n, k, a);
+        end
+        send_beat(beat, (n == symbols - 1) && (k == 15));
+      end
+    end
+  endtask
+
+  // Random ready from the DMA
+  int unsigned ready_state = 32'h1234_5678;
+
+  always @(negedge core_clk) begin
+    ready_state = ready_state * 1103515245 + 12345;
+    m_res_tready <= (ready_state[20:18] != 3'd0) && (ready_state[23:21] != 3'd1);
+  end
+
+  // Collect and print the result beats
+  int failures = 0;
+  int vectors = 0;
+  int estimates = 0;
+  int statuses = 0;
+  int expected_vector = 0;
+  int last_status_pass = 0;
+  bit final_seen = 1'b0;
+  int cycles = 0;
+  int stalled_cycles = 0;
+
+  always @(posedge core_clk) begin
+    cycles++;
+    if (dut.stall) begin
+      stalled_cycles++;
+    end
+    if (m_res_tvalid && m_res_tready) begin
+      case (m_res_tuser)
+        BEAT_VECTOR: begin
+          int pass;
+          int subcarrier;
+          int symbol;
+          pass = int'(m_res_tdata[193:190]);
+          subcarrier = int'(m_res_tdata[189:186]);
+          symbol = int'(m_res_tdata[185:180]);
+          if (subcarrier * SYMBOLS + symbol != expected_vector % (16 * SYMBOLS)) begin
+            $display("FAIL vector out of order: pass %0d k %0d n %0d, expected vector %0d", pass, subcarrier, symbol, expected_vector);
+            failures++;
+          end
+          if (vectors < 8 || subcarrier * SYMBOLS + symbol == 0) begin
+            $display("vector  pass %0d k %2d n %2d x0 %6d/%6d d %03h %03h %03h %03h changed %b", pass, subcarrier, symbol,
+                     $signed(m_res_tdata[15:0]), $signed(m_res_tdata[31:16]),
+                     m_res_tdata[139:128], m_res_tdata[151:140], m_res_tdata[163:152], m_res_tdata[175:164], m_res_tdata[179:176]);
+          end
+          expected_vector++;
+          vectors++;
+        end
+        BEAT_ESTIMATE: begin
+          if (estimates < 4) begin
+            $display("estimate pass %0d k %2d half %0d singular %0d", m_res_tdata[231:228], m_res_tdata[227:224], m_res_tdata[232], m_res_tdata[233]);
+          end
+          estimates++;
+        end
+        BEAT_STATUS: begin
+          $display("status  pass %0d changes %0d singular %04h final %0d malformed %0d N %0d last %0d", m_res_tdata[3:0], m_res_tdata[16:4],
+                   m_res_tdata[32:17], m_res_tdata[33], m_res_tdata[34], m_res_tdata[41:35], m_res_tlast);
+          last_status_pass = int'(m_res_tdata[3:0]);
+          statuses++;
+          if (m_res_tlast) begin
+            final_seen = 1'b1;
+          end
+        end
+        default: begin
+          $display("FAIL beat kind %0d", m_res_tuser);
+          failures++;
+        end
+      endcase
+    end
+  end
+
+  initial begin
+    $display("smoke: reset");
+    repeat (40) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+
+    $display("smoke: ring writes, pass limit %0d", PASS_LIMIT);
+    ring_write(8'h01, 32'(PASS_LIMIT));
+    for (int s = 0; s < 4; s++) begin
+      ring_write(8'h04 + 8'(s), 32'h0000_0901);
+    end
+
+    $display("smoke: sending a group of %0d symbols", SYMBOLS);
+    send_group(SYMBOLS);
+    $display("smoke: group sent at cycle %0d", cycles);
+
+    fork
+      begin
+        wait (final_seen);
+      end
+      begin
+        repeat (TIMEOUT_CYCLES) @(posedge core_clk);
+        $display("FAIL timeout after %0d cycles", TIMEOUT_CYCLES);
+        failures++;
+      end
+    join_any
+    disable fork;
+    repeat (200) @(posedge core_clk);
+
+    $display("smoke: %0d vector, %0d estimate, %0d status beats, %0d passes, %0d of %0d cycles stalled",
+             vectors, estimates, statuses, last_status_pass, stalled_cycles, cycles);
+    if (vectors != 16 * SYMBOLS * last_status_pass || estimates != 32 * last_status_pass || statuses != last_status_pass) begin
+      $display("FAIL beat counts do not match %0d passes", last_status_pass);
+      failures++;
+    end
+    if (dut.u_ring_node.status_word[3:0] != 4'(last_status_pass)) begin
+      $display("FAIL STATUS register reads 0x%08h", dut.u_ring_node.status_word);
+      failures++;
+    end
+    if (s_bin_tready || m_res_tvalid) begin
+      $display("FAIL engine not idle: tready %0d tvalid %0d", s_bin_tready, m_res_tvalid);
+      failures++;
+    end
+    if (failures == 0) begin
+      $display("PASS smoke");
+    end else begin
+      $display("FAIL smoke with %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
