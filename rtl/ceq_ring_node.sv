@@ -103,7 +103,8 @@ module ceq_ring_node
     end
   end
 
-  // Read the value the register holds after this edge
+  // Read configuration after this edge's write, and status as held before it.
+  // Core-domain status then reaches only the status registers, behind their handshake.
   logic [31:0] read_value;
 
   always_comb begin
@@ -121,11 +122,11 @@ module ceq_ring_node
       end
     end
     if (frame_address == ADDRESS_STATUS) begin
-      read_value = status_word_next;
+      read_value = status_word;
     end
     for (int p = 0; p < MAX_PASSES; p++) begin
       if (frame_address == ADDRESS_CHANGES + 8'(p)) begin
-        read_value[12:0] = changes_next[p];
+        read_value[12:0] = changes[p];
       end
     end
   end

@@ -223,11 +223,6 @@ module ring_tb;
       if (serve && ring_in_data[46]) begin
         model_write(ring_in_data[39:32], ring_in_data[31:0]);
       end
-      if (status_update) begin
-        check_delivery(ring_status);
-        model_status_word = status_word(ring_status);
-        model_changes = ring_status.changes;
-      end
       expected_valid = ring_in_valid;
       expected_data = ring_in_data;
       if (serve) begin
@@ -241,6 +236,13 @@ module ring_tb;
         if (ring_in_valid) begin
           frames_passed++;
         end
+      end
+
+      // Status read in the update's own cycle gives the old value
+      if (status_update) begin
+        check_delivery(ring_status);
+        model_status_word = status_word(ring_status);
+        model_changes = ring_status.changes;
       end
     end
 
@@ -313,6 +315,7 @@ module ring_tb;
   // Random ring traffic
   logic random_traffic = 1'b0;
   logic random_writes = 1'b1;
+  logic poll_status = 1'b0;
 
   function automatic logic [7:0] random_address();
     int pick;
@@ -343,6 +346,9 @@ module ring_tb;
       frame[41:40] = 2'($urandom);
       frame[39:32] = random_address();
       frame[31:0] = random_data();
+      if (poll_status) begin
+        frame = request_frame(1'b0, 4'd0, ($urandom_range(0, 1) == 1) ? 8'h08 : 8'h10 + 8'($urandom_range(0, 7)), 32'd0);
+      end
       ring_in_valid <= ($urandom_range(0, 3) != 0);
       ring_in_data <= frame;
     end
@@ -656,6 +662,16 @@ module ring_tb;
       fail($sformatf("burst of three gave %0d updates", deliveries - deliveries_before));
     end
     expect_status(third, "burst");
+
+    // Read status registers in every cycle while they update
+    random_traffic = 1'b1;
+    poll_status = 1'b1;
+    for (int trial = 0; trial < 20; trial++) begin
+      send_status(random_status());
+      settle();
+    end
+    poll_status = 1'b0;
+    stop_traffic();
 
     // End bursts in every cycle of a transfer; the last status must arrive
     for (int length = 1; length < transfer_span(); length++) begin
