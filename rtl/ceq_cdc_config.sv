@@ -65,7 +65,8 @@ module ceq_cdc_config
     end
   end
 
-  // Core side: raise the request, capture on acknowledge
+  // Core side: raise the request, capture on acknowledge.
+  // A request is a one-cycle pulse and clears config_valid. One that arrives during a transfer starts another after it.
   ceq_sync u_acknowledge_sync (
     .clk      (core_clk),
     .rst_n    (core_rst_n),

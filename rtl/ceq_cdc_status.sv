@@ -53,7 +53,7 @@ module ceq_cdc_status
     end
   end
 
-  // Hold both status words without reset so that a core reset never changes them under a capture in the ring.
+  // The sent word has no reset and holds through a core reset, because the ring can still be capturing it then.
   always_ff @(posedge core_clk) begin
     if (status_valid) begin
       waiting_status <= status;
