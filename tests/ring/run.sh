@@ -59,6 +59,7 @@ run $build/obj_ring/Vring_tb +ring_ps=10000 +core_ps=10000 +seed=3
 run $build/obj_ring/Vring_tb +ring_ps=2500 +core_ps=2600 +seed=4
 run $build/obj_sram/Vsram_tb +core_ps=889 +seed=1
 run $build/obj_sram/Vsram_tb +core_ps=10000 +seed=2
+run $build/obj_sram/Vsram_tb +core_ps=889 +seed=3 +registered
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

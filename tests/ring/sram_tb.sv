@@ -14,12 +14,72 @@ module sram_tb;
     #(half_ns) clk = ~clk;
   end
 
+  // Inputs as driven, a quarter period after the rising edge
+  logic         test_enable_drive = 1'b0;
+  logic         ram_enable_drive = 1'b0;
+  logic         ram_write_drive = 1'b0;
+  logic [7:0]   ram_address_drive = '0;
+  logic [127:0] ram_write_data_drive = '0;
+  logic         file_read_enable_drive = 1'b0;
+  logic [5:0]   file_read_address_drive = '0;
+  logic         file_write_enable_drive = 1'b0;
+  logic [5:0]   file_write_address_drive = '0;
+  logic [63:0]  file_write_data_drive = '0;
+  logic [63:0]  mask_drive = '0;
+
+  // Pass them through flops on clk when asked, as the design does, to expose gated-clock races
+  logic         registered = 1'b0;
+  logic         test_enable_q = 1'b0;
+  logic         ram_enable_q = 1'b0;
+  logic         ram_write_q = 1'b0;
+  logic [7:0]   ram_address_q = '0;
+  logic [127:0] ram_write_data_q = '0;
+  logic         file_read_enable_q = 1'b0;
+  logic [5:0]   file_read_address_q = '0;
+  logic         file_write_enable_q = 1'b0;
+  logic [5:0]   file_write_address_q = '0;
+  logic [63:0]  file_write_data_q = '0;
+  logic [63:0]  mask_q = '0;
+
+  always @(posedge clk) begin
+    test_enable_q <= test_enable_drive;
+    ram_enable_q <= ram_enable_drive;
+    ram_write_q <= ram_write_drive;
+    ram_address_q <= ram_address_drive;
+    ram_write_data_q <= ram_write_data_drive;
+    file_read_enable_q <= file_read_enable_drive;
+    file_read_address_q <= file_read_address_drive;
+    file_write_enable_q <= file_write_enable_drive;
+    file_write_address_q <= file_write_address_drive;
+    file_write_data_q <= file_write_data_drive;
+    mask_q <= mask_drive;
+  end
+
+  logic         test_enable;
+  logic         ram_enable;
+  logic         ram_write;
+  logic [7:0]   ram_address;
+  logic [127:0] ram_write_data;
+  logic         file_read_enable;
+  logic [5:0]   file_read_address;
+  logic         file_write_enable;
+  logic [5:0]   file_write_address;
+  logic [63:0]  file_write_data;
+  logic [63:0]  mask;
+
+  assign test_enable = registered ? test_enable_q : test_enable_drive;
+  assign ram_enable = registered ? ram_enable_q : ram_enable_drive;
+  assign ram_write = registered ? ram_write_q : ram_write_drive;
+  assign ram_address = registered ? ram_address_q : ram_address_drive;
+  assign ram_write_data = registered ? ram_write_data_q : ram_write_data_drive;
+  assign file_read_enable = registered ? file_read_enable_q : file_read_enable_drive;
+  assign file_read_address = registered ? file_read_address_q : file_read_address_drive;
+  assign file_write_enable = registered ? file_write_enable_q : file_write_enable_drive;
+  assign file_write_address = registered ? file_write_address_q : file_write_address_drive;
+  assign file_write_data = registered ? file_write_data_q : file_write_data_drive;
+  assign mask = registered ? mask_q : mask_drive;
+
   // Single-port RAM
-  logic         test_enable = 1'b0;
-  logic         ram_enable = 1'b0;
-  logic         ram_write = 1'b0;
-  logic [7:0]   ram_address = '0;
-  logic [127:0] ram_write_data = '0;
   logic [127:0] ram_read_data;
 
   ceq_sram_256x128 u_ram (
@@ -33,12 +93,7 @@ module sram_tb;
   );
 
   // Two-port register file
-  logic        file_read_enable = 1'b0;
-  logic [5:0]  file_read_address = '0;
   logic [63:0] file_read_data;
-  logic        file_write_enable = 1'b0;
-  logic [5:0]  file_write_address = '0;
-  logic [63:0] file_write_data = '0;
 
   ceq_sram_64x64_2p u_file (
     .clk           (clk),
@@ -52,7 +107,6 @@ module sram_tb;
   );
 
   // Register file model alone, for the write mask
-  logic [63:0] mask = '0;
   logic [63:0] masked_read_data;
 
   fakeregfile_64x64 u_masked (
@@ -150,18 +204,25 @@ module sram_tb;
     #(half_ns / 2.0);
   endtask
 
+  // Let a registered access reach the macro
+  task automatic drain();
+    if (registered) begin
+      next_cycle();
+    end
+  endtask
+
   task automatic idle();
-    ram_enable = 1'b0;
-    ram_write = 1'b0;
-    file_read_enable = 1'b0;
-    file_write_enable = 1'b0;
+    ram_enable_drive = 1'b0;
+    ram_write_drive = 1'b0;
+    file_read_enable_drive = 1'b0;
+    file_write_enable_drive = 1'b0;
   endtask
 
   task automatic ram_access(input logic write, input logic [7:0] address, input logic [127:0] data);
-    ram_enable = 1'b1;
-    ram_write = write;
-    ram_address = address;
-    ram_write_data = data;
+    ram_enable_drive = 1'b1;
+    ram_write_drive = write;
+    ram_address_drive = address;
+    ram_write_data_drive = data;
     next_cycle();
     idle();
   endtask
@@ -184,6 +245,7 @@ module sram_tb;
     ram_access(1'b1, 8'h5A, {128{1'b1}});
     ram_access(1'b1, 8'h5A, {64{2'b01}});
     ram_access(1'b0, 8'h5A, '0);
+    drain();
     if (ram_read_data !== {64{2'b01}}) begin
       fail("RAM write merged with the old word");
     end
@@ -207,40 +269,42 @@ module sram_tb;
   task automatic test_file();
     $display("phase register file: both ports, same-address access, write mask");
 
-    mask = {64{1'b1}};
+    mask_drive = {64{1'b1}};
     for (int a = 0; a < 64; a++) begin
-      file_write_enable = 1'b1;
-      file_write_address = 6'(a);
-      file_write_data = {$urandom, $urandom};
+      file_write_enable_drive = 1'b1;
+      file_write_address_drive = 6'(a);
+      file_write_data_drive = {$urandom, $urandom};
       next_cycle();
     end
     idle();
 
     // A read and a write of one address at one edge return the old word
-    file_read_enable = 1'b1;
-    file_write_enable = 1'b1;
-    file_read_address = 6'd9;
-    file_write_address = 6'd9;
-    file_write_data = 64'h0123_4567_89AB_CDEF;
+    file_read_enable_drive = 1'b1;
+    file_write_enable_drive = 1'b1;
+    file_read_address_drive = 6'd9;
+    file_write_address_drive = 6'd9;
+    file_write_data_drive = 64'h0123_4567_89AB_CDEF;
     next_cycle();
     idle();
+    drain();
     if (file_read_data === 64'h0123_4567_89AB_CDEF) begin
       fail("same-edge read returned the new word");
     end
-    file_read_enable = 1'b1;
+    file_read_enable_drive = 1'b1;
     next_cycle();
     idle();
+    drain();
     if (file_read_data !== 64'h0123_4567_89AB_CDEF) begin
       fail("write to the register file lost");
     end
 
     for (int i = 0; i < 2000; i++) begin
-      file_read_enable = 1'($urandom);
-      file_write_enable = 1'($urandom);
-      file_read_address = 6'($urandom);
-      file_write_address = 6'($urandom);
-      file_write_data = {$urandom, $urandom};
-      mask = ($urandom_range(0, 3) == 0) ? {64{1'b1}} : {$urandom, $urandom};
+      file_read_enable_drive = 1'($urandom);
+      file_write_enable_drive = 1'($urandom);
+      file_read_address_drive = 6'($urandom);
+      file_write_address_drive = 6'($urandom);
+      file_write_data_drive = {$urandom, $urandom};
+      mask_drive = ($urandom_range(0, 3) == 0) ? {64{1'b1}} : {$urandom, $urandom};
       next_cycle();
     end
     idle();
@@ -252,10 +316,11 @@ module sram_tb;
     $display("phase test enable: gates open, macros idle");
     held = ram_read_data;
     edges_before = ram_edges;
-    test_enable = 1'b1;
+    test_enable_drive = 1'b1;
     repeat (10) next_cycle();
-    test_enable = 1'b0;
+    test_enable_drive = 1'b0;
     next_cycle();
+    drain();
     if (ram_edges - edges_before != 10) begin
       fail($sformatf("test enable gave %0d RAM edges, expected 10", ram_edges - edges_before));
     end
@@ -279,9 +344,10 @@ module sram_tb;
     seed = 1;
     void'($value$plusargs("core_ps=%d", period_ps));
     void'($value$plusargs("seed=%d", seed));
+    registered = $test$plusargs("registered");
     void'($urandom(seed));
     half_ns = period_ps / 2000.0;
-    $display("clk %0d ps, seed %0d", period_ps, seed);
+    $display("clk %0d ps, seed %0d, inputs %s", period_ps, seed, registered ? "from flops" : "a quarter period late");
     for (int a = 0; a < 64; a++) begin
       masked_model[a] = '0;
     end
@@ -289,11 +355,11 @@ module sram_tb;
     next_cycle();
 
     // Start the masked model from zeros
-    mask = {64{1'b1}};
-    file_write_data = '0;
-    file_write_enable = 1'b1;
+    mask_drive = {64{1'b1}};
+    file_write_data_drive = '0;
+    file_write_enable_drive = 1'b1;
     for (int a = 0; a < 64; a++) begin
-      file_write_address = 6'(a);
+      file_write_address_drive = 6'(a);
       next_cycle();
     end
     idle();
