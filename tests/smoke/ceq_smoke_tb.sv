@@ -7,7 +7,6 @@ module ceq_smoke_tb;
 
   localparam int CORE_HALF = 445;
   localparam int RING_HALF = 2000;
-  localparam int SYMBOLS = 6;
   localparam int PASS_LIMIT = 3;
   localparam int TIMEOUT_CYCLES = 200000;
 
@@ -90,13 +89,17 @@ module ceq_smoke_tb;
   endfunction
 
   function automatic logic [31:0] bin(int symbol, int subcarrier, int antenna);
-    int seed;
+    logic [31:0] hash;
     logic signed [15:0] i_part;
     logic signed [15:0] q_part;
-    seed = symbol * 131 + subcarrier * 17 + antenna * 7;
-    i_part = ((seed % 3) == 0) ? -16'sd1000 : 16'sd1000;
-    q_part = ((seed % 5) < 2) ? -16'sd1000 : 16'sd1000;
-    i_part = i_part + 16'(seed % 23) - 16'sd11;
+    hash = 32'(symbol * 64 + subcarrier * 4 + antenna) * 32'h9E37_79B1;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h85EB_CA6B;
+    hash = hash ^ (hash >> 13);
+    i_part = hash[0] ? -16'sd1000 : 16'sd1000;
+    q_part = hash[1] ? -16'sd1000 : 16'sd1000;
+    i_part = i_part + 16'(hash[12:8]) - 16'sd16;
+    q_part = q_part + 16'(hash[20:16]) - 16'sd16;
     return {q_part, i_part};
   endfunction
 
@@ -120,12 +123,21 @@ module ceq_smoke_tb;
     end
   endtask
 
+  // Group size and DMA ready share from the command line
+  int symbols = 6;
+  int ready_percent = 75;
+
+  initial begin
+    void'($value$plusargs("symbols=%d", symbols));
+    void'($value$plusargs("ready=%d", ready_percent));
+  end
+
   // Random ready from the DMA
   int unsigned ready_state = 32'h1234_5678;
 
   always @(negedge core_clk) begin
     ready_state = ready_state * 1103515245 + 12345;
-    m_res_tready <= (ready_state[20:18] != 3'd0) && (ready_state[23:21] != 3'd1);
+    m_res_tready <= (ready_state[30:16] % 100) < 15'(ready_percent);
   end
 
   // Collect and print the result beats
@@ -138,6 +150,8 @@ module ceq_smoke_tb;
   bit final_seen = 1'b0;
   int cycles = 0;
   int stalled_cycles = 0;
+  int first_vector_cycle = 0;
+  int last_vector_cycle = 0;
 
   always @(posedge core_clk) begin
     cycles++;
@@ -153,15 +167,19 @@ module ceq_smoke_tb;
           pass = int'(m_res_tdata[193:190]);
           subcarrier = int'(m_res_tdata[189:186]);
           symbol = int'(m_res_tdata[185:180]);
-          if (subcarrier * SYMBOLS + symbol != expected_vector % (16 * SYMBOLS)) begin
+          if (subcarrier * symbols + symbol != expected_vector % (16 * symbols)) begin
             $display("FAIL vector out of order: pass %0d k %0d n %0d, expected vector %0d", pass, subcarrier, symbol, expected_vector);
             failures++;
           end
-          if (vectors < 8 || subcarrier * SYMBOLS + symbol == 0) begin
+          if (vectors < 8 || subcarrier * symbols + symbol == 0) begin
             $display("vector  pass %0d k %2d n %2d x0 %6d/%6d d %03h %03h %03h %03h changed %b", pass, subcarrier, symbol,
                      $signed(m_res_tdata[15:0]), $signed(m_res_tdata[31:16]),
                      m_res_tdata[139:128], m_res_tdata[151:140], m_res_tdata[163:152], m_res_tdata[175:164], m_res_tdata[179:176]);
           end
+          if (vectors == 0) begin
+            first_vector_cycle = cycles;
+          end
+          last_vector_cycle = cycles;
           expected_vector++;
           vectors++;
         end
@@ -201,8 +219,8 @@ module ceq_smoke_tb;
       ring_write(8'h04 + 8'(s), 32'h0000_0901);
     end
 
-    $display("smoke: sending a group of %0d symbols", SYMBOLS);
-    send_group(SYMBOLS);
+    $display("smoke: sending a group of %0d symbols", symbols);
+    send_group(symbols);
     $display("smoke: group sent at cycle %0d", cycles);
 
     fork
@@ -220,7 +238,9 @@ module ceq_smoke_tb;
 
     $display("smoke: %0d vector, %0d estimate, %0d status beats, %0d passes, %0d of %0d cycles stalled",
              vectors, estimates, statuses, last_status_pass, stalled_cycles, cycles);
-    if (vectors != 16 * SYMBOLS * last_status_pass || estimates != 32 * last_status_pass || statuses != last_status_pass) begin
+    $display("smoke: %0d cycles from the first vector beat to the last, %0d cycles a pass at the stated rate",
+             last_vector_cycle - first_vector_cycle, 16 * ((16 * symbols + LANES - 1) / LANES));
+    if (vectors != 16 * symbols * last_status_pass || estimates != 32 * last_status_pass || statuses != last_status_pass) begin
       $display("FAIL beat counts do not match %0d passes", last_status_pass);
       failures++;
     end

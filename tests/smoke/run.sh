@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build and run the engine smoke testbench; extra source files may be given as arguments
+# Build and run the engine smoke testbench; extra source files and +plusargs may be given as arguments
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,7 +12,14 @@ for file in rtl/*.sv; do
     sources+=("$file")
   fi
 done
-sources+=(tb/macros/*.sv "$@" tests/smoke/ceq_smoke_tb.sv)
+plusargs=()
+for argument in "$@"; do
+  case "$argument" in
+    +*) plusargs+=("$argument") ;;
+    *) sources+=("$argument") ;;
+  esac
+done
+sources+=(tb/macros/*.sv tests/smoke/ceq_smoke_tb.sv)
 
 echo "smoke: building in $build"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -20,5 +27,5 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   || { cat "$build/verilator.log"; exit 1; }
 
 echo "smoke: running"
-"$build/obj/Vceq_smoke_tb" | tee "$build/smoke.log"
+"$build/obj/Vceq_smoke_tb" "${plusargs[@]}" | tee "$build/smoke.log"
 grep -q '^PASS smoke' "$build/smoke.log"
