@@ -107,7 +107,8 @@ module ceq_engine
   logic             solver_enable;
   logic [LANES-1:0] lane_enable;
 
-  assign units_active = ctrl_active || fetch_active || store_active || coef_active || accum_active || solver_active || (|lane_active);
+  // The broadcast asks for its clock while a set is valid, so its activity keeps the root open only while a group runs. Its loads end long before the group does.
+  assign units_active = ctrl_active || fetch_active || store_active || (coef_active && running) || accum_active || solver_active || (|lane_active);
 
   // The broadcast cannot see which rounds need its bus, so it also runs while the sequencer does.
   assign ingest_enable = ingest_active || !rst_n;

@@ -69,6 +69,11 @@ module ceq_result
   assign vector_available = vector_descriptor.valid;
 
   // Pick the beat to place, vectors first
+  logic         pop;
+  logic         tail_valid;
+  logic [255:0] tail_data;
+  logic [1:0]   tail_user;
+  logic         tail_last;
   logic         room;
   logic         offer;
   logic         push;
@@ -125,12 +130,6 @@ module ceq_result
   end
 
   // Two-beat skid, head at the port
-  logic         pop;
-  logic         tail_valid;
-  logic [255:0] tail_data;
-  logic [1:0]   tail_user;
-  logic         tail_last;
-
   assign pop = head_valid && m_res_tready;
 
   always_ff @(posedge port_clk) begin

@@ -140,18 +140,38 @@ module ceq_smoke_tb;
     m_res_tready <= (ready_state[30:16] % 100) < 15'(ready_percent);
   end
 
-  // Collect and print the result beats
+  // Collect and print the result beats, and check each group at its final status beat
   int failures = 0;
   int vectors = 0;
   int estimates = 0;
   int statuses = 0;
-  int expected_vector = 0;
-  int last_status_pass = 0;
-  bit final_seen = 1'b0;
+  int groups_done = 0;
   int cycles = 0;
   int stalled_cycles = 0;
   int first_vector_cycle = 0;
   int last_vector_cycle = 0;
+
+  task automatic check_group(input int passes, input bit malformed);
+    $display("smoke: group %0d: %0d vector, %0d estimate, %0d status beats, %0d passes, %0d of %0d cycles stalled",
+             groups_done, vectors, estimates, statuses, passes, stalled_cycles, cycles);
+    if (vectors > 0) begin
+      $display("smoke: %0d cycles from the first vector beat to the last, %0d cycles a pass at the stated rate",
+               last_vector_cycle - first_vector_cycle, 16 * ((16 * symbols + LANES - 1) / LANES));
+    end
+    if (malformed && passes == 0) begin
+      if (vectors != 0 || estimates != 0 || statuses != 1) begin
+        $display("FAIL discarded group gave beats other than one status beat");
+        failures++;
+      end
+    end else if (vectors != 16 * symbols * passes || estimates != 32 * passes || statuses != passes) begin
+      $display("FAIL beat counts do not match %0d passes", passes);
+      failures++;
+    end
+    vectors = 0;
+    estimates = 0;
+    statuses = 0;
+    groups_done++;
+  endtask
 
   always @(posedge core_clk) begin
     cycles++;
@@ -167,8 +187,8 @@ module ceq_smoke_tb;
           pass = int'(m_res_tdata[193:190]);
           subcarrier = int'(m_res_tdata[189:186]);
           symbol = int'(m_res_tdata[185:180]);
-          if (subcarrier * symbols + symbol != expected_vector % (16 * symbols)) begin
-            $display("FAIL vector out of order: pass %0d k %0d n %0d, expected vector %0d", pass, subcarrier, symbol, expected_vector);
+          if (subcarrier * symbols + symbol != vectors % (16 * symbols)) begin
+            $display("FAIL vector out of order: pass %0d k %0d n %0d, expected vector %0d", pass, subcarrier, symbol, vectors);
             failures++;
           end
           if (vectors < 8 || subcarrier * symbols + symbol == 0) begin
@@ -180,7 +200,6 @@ module ceq_smoke_tb;
             first_vector_cycle = cycles;
           end
           last_vector_cycle = cycles;
-          expected_vector++;
           vectors++;
         end
         BEAT_ESTIMATE: begin
@@ -192,10 +211,13 @@ module ceq_smoke_tb;
         BEAT_STATUS: begin
           $display("status  pass %0d changes %0d singular %04h final %0d malformed %0d N %0d last %0d", m_res_tdata[3:0], m_res_tdata[16:4],
                    m_res_tdata[32:17], m_res_tdata[33], m_res_tdata[34], m_res_tdata[41:35], m_res_tlast);
-          last_status_pass = int'(m_res_tdata[3:0]);
           statuses++;
+          if (m_res_tdata[33] != m_res_tlast) begin
+            $display("FAIL final flag differs from tlast");
+            failures++;
+          end
           if (m_res_tlast) begin
-            final_seen = 1'b1;
+            check_group(int'(m_res_tdata[3:0]), m_res_tdata[34]);
           end
         end
         default: begin
@@ -206,7 +228,46 @@ module ceq_smoke_tb;
     end
   end
 
+  // Count edges of the gated core tree
+  int gated_edges = 0;
+
+  always @(posedge dut.core_gclk) begin
+    gated_edges++;
+  end
+
+  task automatic check_idle(input string when);
+    int edges_at_start;
+    edges_at_start = gated_edges;
+    repeat (64) @(posedge core_clk);
+    if (gated_edges != edges_at_start) begin
+      $display("FAIL core tree ran %0d edges while idle %s", gated_edges - edges_at_start, when);
+      failures++;
+    end else begin
+      $display("smoke: core tree stopped while idle %s", when);
+    end
+  endtask
+
+  // Measure the wake-up from the first valid beat to ready
+  int valid_edge = -1;
+  int ready_edge = -1;
+
+  always @(posedge core_clk) begin
+    if (s_bin_tvalid && valid_edge < 0) begin
+      valid_edge = cycles;
+    end
+    if (s_bin_tready && ready_edge < 0) begin
+      ready_edge = cycles;
+    end
+  end
+
+  // Stimulus
+  int groups = 1;
+  bit discard = 1'b0;
+
   initial begin
+    void'($value$plusargs("groups=%d", groups));
+    discard = $test$plusargs("discard");
+
     $display("smoke: reset");
     repeat (40) @(posedge core_clk);
     core_rst_n = 1'b1;
@@ -218,14 +279,27 @@ module ceq_smoke_tb;
     for (int s = 0; s < 4; s++) begin
       ring_write(8'h04 + 8'(s), 32'h0000_0901);
     end
+    check_idle("after reset");
 
-    $display("smoke: sending a group of %0d symbols", symbols);
-    send_group(symbols);
-    $display("smoke: group sent at cycle %0d", cycles);
+    if (discard) begin
+      $display("smoke: sending a group cut short among its equalizer beats");
+      for (int b = 0; b < 10; b++) begin
+        send_beat(128'(b), b == 9);
+      end
+    end
 
     fork
       begin
-        wait (final_seen);
+        for (int g = 0; g < groups; g++) begin
+          $display("smoke: sending group %0d of %0d symbols at cycle %0d", g, symbols, cycles);
+          send_group(symbols);
+        end
+      end
+    join_none
+
+    fork
+      begin
+        wait (groups_done == groups + int'(discard));
       end
       begin
         repeat (TIMEOUT_CYCLES) @(posedge core_clk);
@@ -236,22 +310,18 @@ module ceq_smoke_tb;
     disable fork;
     repeat (200) @(posedge core_clk);
 
-    $display("smoke: %0d vector, %0d estimate, %0d status beats, %0d passes, %0d of %0d cycles stalled",
-             vectors, estimates, statuses, last_status_pass, stalled_cycles, cycles);
-    $display("smoke: %0d cycles from the first vector beat to the last, %0d cycles a pass at the stated rate",
-             last_vector_cycle - first_vector_cycle, 16 * ((16 * symbols + LANES - 1) / LANES));
-    if (vectors != 16 * symbols * last_status_pass || estimates != 32 * last_status_pass || statuses != last_status_pass) begin
-      $display("FAIL beat counts do not match %0d passes", last_status_pass);
-      failures++;
-    end
-    if (dut.u_ring_node.status_word[3:0] != 4'(last_status_pass)) begin
+    $display("smoke: the first beat was taken %0d edges after the edge that first sampled s_bin_tvalid", ready_edge - valid_edge);
+    if (dut.u_ring_node.status_word[31:28] != 4'(groups + int'(discard))) begin
       $display("FAIL STATUS register reads 0x%08h", dut.u_ring_node.status_word);
       failures++;
+    end else begin
+      $display("smoke: STATUS register reads 0x%08h", dut.u_ring_node.status_word);
     end
     if (s_bin_tready || m_res_tvalid) begin
       $display("FAIL engine not idle: tready %0d tvalid %0d", s_bin_tready, m_res_tvalid);
       failures++;
     end
+    check_idle("after the last group");
     if (failures == 0) begin
       $display("PASS smoke");
     end else begin
