@@ -51,7 +51,7 @@ module ceq_decision_store
     end
   end
 
-  // Read lane c's pair word in cycle 8 + c of slot E
+  // Read lane c's pair word in cycle 9 + c of slot E
   descriptor_t read_descriptor;
   logic [9:0]  read_vector;
   logic        read_enable;
@@ -59,7 +59,7 @@ module ceq_decision_store
   always_comb begin
     read_descriptor = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (cycle == 4'(8 + l)) begin
+      if (cycle == 4'(9 + l)) begin
         read_descriptor = equalize_descriptors[l];
       end
     end
@@ -83,46 +83,55 @@ module ceq_decision_store
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      capture_lane <= 3'(cycle - 4'd8);
+      capture_lane <= 3'(cycle - 4'd9);
       capture_buffer <= read_vector[1];
       capture_half <= read_vector[0];
     end
   end
 
-  // Keep the stored decision and its partner for each lane
-  logic [LANES-1:0][HALF-1:0] read_own;
-  logic [LANES-1:0][HALF-1:0] read_partner;
+  // Keep each lane's stored decision, and the partner of the round's last vector
   logic [LANES-1:0][HALF-1:0] stored_own;
-  logic [LANES-1:0][HALF-1:0] stored_partner;
+  logic [HALF-1:0]            read_partner;
+  logic [HALF-1:0]            stored_partner;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0]               capture_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign capture_word = buffer_read_data[capture_buffer];
 
+  // The reads land after cycle 8, when the previous round's flags have been registered.
   always_ff @(posedge clk) begin
     if (capture) begin
-      read_own[capture_lane] <= capture_half ? capture_word[64 +: HALF] : capture_word[0 +: HALF];
-      read_partner[capture_lane] <= capture_half ? capture_word[0 +: HALF] : capture_word[64 +: HALF];
+      stored_own[capture_lane] <= capture_half ? capture_word[64 +: HALF] : capture_word[0 +: HALF];
+      read_partner <= capture_half ? capture_word[0 +: HALF] : capture_word[64 +: HALF];
     end
   end
 
-  // Move them to slot P when the lanes present the round
   always_ff @(posedge clk) begin
     if (cycle == 4'd7) begin
-      stored_own <= read_own;
       stored_partner <= read_partner;
     end
   end
 
-  // Compare in slot P
+  // Compare in the first cycle of slot P and hold the flags for the rest
+  logic [LANES-1:0][3:0] compared_flags;
+  logic [LANES-1:0][3:0] held_flags;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < STREAMS; s++) begin
-        change_flags[l][s] = (lane_decision[l][s] != stored_own[l][12*s +: 12]) || (lane_descriptor[l].pass == 4'd1);
+        compared_flags[l][s] = (lane_decision[l][s] != stored_own[l][12*s +: 12]) || (lane_descriptor[l].pass == 4'd1);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (cycle == 4'd8) begin
+      held_flags <= compared_flags;
+    end
+  end
+
+  assign change_flags = (cycle == 4'd8) ? compared_flags : held_flags;
 
   // Count changes in the first cycle of slot P
   logic [4:0]  round_changes;
@@ -140,7 +149,7 @@ module ceq_decision_store
     for (int l = 0; l < LANES; l++) begin
       if (lane_descriptor[l].valid) begin
         round_valid = 1'b1;
-        round_changes = round_changes + 5'(change_flags[l][0]) + 5'(change_flags[l][1]) + 5'(change_flags[l][2]) + 5'(change_flags[l][3]);
+        round_changes = round_changes + 5'(compared_flags[l][0]) + 5'(compared_flags[l][1]) + 5'(compared_flags[l][2]) + 5'(compared_flags[l][3]);
         if (lane_descriptor[l].last && lane_descriptor[l].subcarrier == 4'd15) begin
           round_ends_pass = 1'b1;
         end
@@ -170,6 +179,9 @@ module ceq_decision_store
   assign pass_done_changes = compare_changes;
 
   // Write lane c's pair word in cycle c of the second half of slot P
+  // The other half of the pair takes the neighbour's new decision when the neighbour is in this round or the round
+  // before, because the buffer may not hold it yet. Otherwise it keeps the value read in slot E, which matters only
+  // for the round's last vector, whose neighbour comes in the next round.
   logic [LANES-1:0][HALF-1:0] partner_value;
   logic [9:0]                 previous_vector;
   logic                       previous_valid;
@@ -179,7 +191,7 @@ module ceq_decision_store
     for (int l = 0; l < LANES; l++) begin
       logic [9:0] partner;
       partner = vector_number(lane_descriptor[l]) ^ 10'd1;
-      partner_value[l] = stored_partner[l];
+      partner_value[l] = stored_partner;
       if (previous_valid && previous_vector == partner) begin
         partner_value[l] = previous_decision;
       end

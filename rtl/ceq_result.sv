@@ -161,10 +161,20 @@ module ceq_result
   always_ff @(posedge clk) begin
     if (pop && tail_valid) begin
       m_res_tdata <= tail_data;
+    end else if (push && (!head_valid || pop)) begin
+      m_res_tdata <= push_data;
+    end
+  end
+
+  // Reset the beat kind and last flag so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_res_tuser <= BEAT_VECTOR;
+      m_res_tlast <= 1'b0;
+    end else if (pop && tail_valid) begin
       m_res_tuser <= tail_user;
       m_res_tlast <= tail_last;
     end else if (push && (!head_valid || pop)) begin
-      m_res_tdata <= push_data;
       m_res_tuser <= push_user;
       m_res_tlast <= push_last;
     end
