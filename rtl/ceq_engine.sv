@@ -54,6 +54,7 @@ module ceq_engine
   );
 
   // Free-running port flops: wake, bin ready
+  // Wake only on a beat left waiting, so that the last beat of a drained tail does not raise ready again.
   logic wake;
   logic tready;
   logic tready_next;
@@ -63,7 +64,7 @@ module ceq_engine
       wake <= 1'b0;
       tready <= 1'b0;
     end else begin
-      wake <= s_bin_tvalid;
+      wake <= s_bin_tvalid && !tready;
       tready <= tready_next;
     end
   end

@@ -103,8 +103,11 @@ module ceq_smoke_tb;
     return {q_part, i_part};
   endfunction
 
-  task automatic send_group(input int symbols);
+  // Send a group; cut adds that many beats of a partial symbol, extra sends that many beats past 64 symbols
+  task automatic send_group(input int symbols, input int cut, input int extra);
     logic [127:0] beat;
+    int           beats;
+    beats = 16 * symbols + cut + extra;
     for (int k = 0; k < 16; k++) begin
       for (int r = 0; r < 4; r++) begin
         for (int a = 0; a < 4; a++) begin
@@ -113,22 +116,24 @@ module ceq_smoke_tb;
         send_beat(beat, 1'b0);
       end
     end
-    for (int n = 0; n < symbols; n++) begin
-      for (int k = 0; k < 16; k++) begin
-        for (int a = 0; a < 4; a++) begin
-          beat[32*a +: 32] = bin(n, k, a);
-        end
-        send_beat(beat, (n == symbols - 1) && (k == 15));
+    for (int b = 0; b < beats; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        beat[32*a +: 32] = bin(b / 16, b % 16, a);
       end
+      send_beat(beat, b == beats - 1);
     end
   endtask
 
-  // Group size and DMA ready share from the command line
+  // Group size, malformed tails and DMA ready share from the command line
   int symbols = 6;
+  int cut = 0;
+  int extra = 0;
   int ready_percent = 75;
 
   initial begin
     void'($value$plusargs("symbols=%d", symbols));
+    void'($value$plusargs("cut=%d", cut));
+    void'($value$plusargs("extra=%d", extra));
     void'($value$plusargs("ready=%d", ready_percent));
   end
 
@@ -151,6 +156,10 @@ module ceq_smoke_tb;
   int first_vector_cycle = 0;
   int last_vector_cycle = 0;
 
+  // Estimate beats seen for each subcarrier and pass
+  int estimate_pass [16];
+  int estimates_in_pass [9];
+
   task automatic check_group(input int passes, input bit malformed);
     $display("smoke: group %0d: %0d vector, %0d estimate, %0d status beats, %0d passes, %0d of %0d cycles stalled",
              groups_done, vectors, estimates, statuses, passes, stalled_cycles, cycles);
@@ -167,9 +176,15 @@ module ceq_smoke_tb;
       $display("FAIL beat counts do not match %0d passes", passes);
       failures++;
     end
+    if (malformed != (cut != 0 || extra != 0 || (discard && groups_done == 0))) begin
+      $display("FAIL malformed flag %0d", malformed);
+      failures++;
+    end
     vectors = 0;
     estimates = 0;
     statuses = 0;
+    estimate_pass = '{default: 0};
+    estimates_in_pass = '{default: 0};
     groups_done++;
   endtask
 
@@ -196,6 +211,10 @@ module ceq_smoke_tb;
                      $signed(m_res_tdata[15:0]), $signed(m_res_tdata[31:16]),
                      m_res_tdata[139:128], m_res_tdata[151:140], m_res_tdata[163:152], m_res_tdata[175:164], m_res_tdata[179:176]);
           end
+          if (pass > 1 && estimate_pass[subcarrier] < pass - 1) begin
+            $display("FAIL vector of pass %0d for k %0d before the estimate of pass %0d", pass, subcarrier, pass - 1);
+            failures++;
+          end
           if (vectors == 0) begin
             first_vector_cycle = cycles;
           end
@@ -206,12 +225,20 @@ module ceq_smoke_tb;
           if (estimates < 4) begin
             $display("estimate pass %0d k %2d half %0d singular %0d", m_res_tdata[231:228], m_res_tdata[227:224], m_res_tdata[232], m_res_tdata[233]);
           end
+          if (m_res_tdata[232]) begin
+            estimate_pass[m_res_tdata[227:224]] = int'(m_res_tdata[231:228]);
+          end
+          estimates_in_pass[m_res_tdata[231:228]]++;
           estimates++;
         end
         BEAT_STATUS: begin
           $display("status  pass %0d changes %0d singular %04h final %0d malformed %0d N %0d last %0d", m_res_tdata[3:0], m_res_tdata[16:4],
                    m_res_tdata[32:17], m_res_tdata[33], m_res_tdata[34], m_res_tdata[41:35], m_res_tlast);
           statuses++;
+          if (m_res_tdata[3:0] != 0 && estimates_in_pass[m_res_tdata[3:0]] != 32) begin
+            $display("FAIL status of pass %0d after %0d of its estimate beats", m_res_tdata[3:0], estimates_in_pass[m_res_tdata[3:0]]);
+            failures++;
+          end
           if (m_res_tdata[33] != m_res_tlast) begin
             $display("FAIL final flag differs from tlast");
             failures++;
@@ -263,6 +290,7 @@ module ceq_smoke_tb;
   // Stimulus
   int groups = 1;
   bit discard = 1'b0;
+  bit sending_done = 1'b0;
 
   initial begin
     void'($value$plusargs("groups=%d", groups));
@@ -292,14 +320,15 @@ module ceq_smoke_tb;
       begin
         for (int g = 0; g < groups; g++) begin
           $display("smoke: sending group %0d of %0d symbols at cycle %0d", g, symbols, cycles);
-          send_group(symbols);
+          send_group(symbols, cut, extra);
         end
+        sending_done = 1'b1;
       end
     join_none
 
     fork
       begin
-        wait (groups_done == groups + int'(discard));
+        wait (groups_done == groups + int'(discard) && sending_done);
       end
       begin
         repeat (TIMEOUT_CYCLES) @(posedge core_clk);
