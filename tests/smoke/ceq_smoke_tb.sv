@@ -291,9 +291,22 @@ module ceq_smoke_tb;
   int groups = 1;
   bit discard = 1'b0;
   bit sending_done = 1'b0;
+  int core_reset = 0;
+  int ring_reset = 0;
+  process sender;
+
+  // No handshake may complete while the core reset is asserted
+  always @(posedge core_clk) begin
+    if (!core_rst_n && ((s_bin_tvalid && s_bin_tready) || (m_res_tvalid && m_res_tready))) begin
+      $display("FAIL handshake during core reset");
+      failures++;
+    end
+  end
 
   initial begin
     void'($value$plusargs("groups=%d", groups));
+    void'($value$plusargs("core_reset=%d", core_reset));
+    void'($value$plusargs("ring_reset=%d", ring_reset));
     discard = $test$plusargs("discard");
 
     $display("smoke: reset");
@@ -318,6 +331,7 @@ module ceq_smoke_tb;
 
     fork
       begin
+        sender = process::self();
         for (int g = 0; g < groups; g++) begin
           $display("smoke: sending group %0d of %0d symbols at cycle %0d", g, symbols, cycles);
           send_group(symbols, cut, extra);
@@ -325,6 +339,53 @@ module ceq_smoke_tb;
         sending_done = 1'b1;
       end
     join_none
+
+    // Reset the ring for 40 of its cycles while the group arrives; the group must wait for its configuration
+    if (ring_reset > 0) begin
+      fork
+        begin
+          repeat (ring_reset) @(posedge core_clk);
+          $display("smoke: ring reset at cycle %0d", cycles);
+          ring_rst_n = 1'b0;
+          repeat (40) @(posedge ring_clk);
+          ring_rst_n = 1'b1;
+          $display("smoke: ring reset released at cycle %0d", cycles);
+        end
+      join_none
+    end
+
+    // Reset the core in mid-group, then send one group more
+    if (core_reset > 0) begin
+      repeat (core_reset) @(posedge core_clk);
+      $display("smoke: core reset at cycle %0d with %0d vector beats out", cycles, vectors);
+      sender.kill();
+      #200;
+      core_rst_n = 1'b0;
+      s_bin_tvalid = 1'b0;
+      s_bin_tlast = 1'b0;
+      repeat (32) @(posedge core_clk);
+      #200;
+      core_rst_n = 1'b1;
+      vectors = 0;
+      estimates = 0;
+      statuses = 0;
+      estimate_pass = '{default: 0};
+      estimates_in_pass = '{default: 0};
+      groups_done = 0;
+      groups = 1;
+      discard = 1'b0;
+      repeat (3) @(posedge core_clk);
+      check_idle("after the core reset");
+      valid_edge = -1;
+      ready_edge = -1;
+      fork
+        begin
+          $display("smoke: sending a group of %0d symbols after the reset at cycle %0d", symbols, cycles);
+          send_group(symbols, cut, extra);
+          sending_done = 1'b1;
+        end
+      join_none
+    end
 
     fork
       begin
@@ -341,6 +402,7 @@ module ceq_smoke_tb;
 
     $display("smoke: the first beat was taken %0d edges after the edge that first sampled s_bin_tvalid", ready_edge - valid_edge);
     if (dut.u_ring_node.status_word[31:28] != 4'(groups + int'(discard))) begin
+      // The core's group count restarts at reset, while the ring keeps STATUS
       $display("FAIL STATUS register reads 0x%08h", dut.u_ring_node.status_word);
       failures++;
     end else begin
