@@ -7,7 +7,6 @@ module ceq_smoke_tb;
 
   localparam int CORE_HALF = 445;
   localparam int RING_HALF = 2000;
-  localparam int PASS_LIMIT = 3;
   localparam int TIMEOUT_CYCLES = 200000;
 
   logic                  core_clk = 1'b0;
@@ -129,12 +128,14 @@ module ceq_smoke_tb;
   int cut = 0;
   int extra = 0;
   int ready_percent = 75;
+  int pass_limit = 3;
 
   initial begin
     void'($value$plusargs("symbols=%d", symbols));
     void'($value$plusargs("cut=%d", cut));
     void'($value$plusargs("extra=%d", extra));
     void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("limit=%d", pass_limit));
   end
 
   // Random ready from the DMA
@@ -315,8 +316,8 @@ module ceq_smoke_tb;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
 
-    $display("smoke: ring writes, pass limit %0d", PASS_LIMIT);
-    ring_write(8'h01, 32'(PASS_LIMIT));
+    $display("smoke: ring writes, pass limit %0d", pass_limit);
+    ring_write(8'h01, 32'(pass_limit));
     for (int s = 0; s < 4; s++) begin
       ring_write(8'h04 + 8'(s), 32'h0000_0901);
     end

@@ -21,6 +21,11 @@ for argument in "$@"; do
 done
 sources+=(tb/macros/*.sv tests/smoke/ceq_smoke_tb.sv)
 
+if ! grep -qs "module ICGx1_ASAP7_75t_R" "${sources[@]}"; then
+  echo "smoke: no simulation model of the clock gate cell; give one as an argument"
+  exit 1
+fi
+
 echo "smoke: building in $build"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ceq_smoke_tb --Mdir "$build/obj" "${sources[@]}" > "$build/verilator.log" 2>&1 \
