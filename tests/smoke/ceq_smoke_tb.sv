@@ -141,9 +141,16 @@ module ceq_smoke_tb;
   // Random ready from the DMA
   int unsigned ready_state = 32'h1234_5678;
 
+  // With +lazy the DMA raises ready only after it has seen valid
+  bit lazy = 1'b0;
+
+  initial begin
+    lazy = $test$plusargs("lazy");
+  end
+
   always @(negedge core_clk) begin
     ready_state = ready_state * 1103515245 + 12345;
-    m_res_tready <= (ready_state[30:16] % 100) < 15'(ready_percent);
+    m_res_tready <= ((ready_state[30:16] % 100) < 15'(ready_percent)) && (!lazy || (m_res_tvalid && !m_res_tready));
   end
 
   // Collect and print the result beats, and check each group at its final status beat
