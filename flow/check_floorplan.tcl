@@ -4,6 +4,7 @@ source $::env(SETTINGS)
 set misses 0
 set items 0
 
+# Print one item with its figure, and count it if missed
 proc judge {name ok figure} {
   incr ::items
   if {$ok} {
@@ -14,6 +15,7 @@ proc judge {name ok figure} {
   }
 }
 
+# Convert database units to microns
 proc microns {value} {
   expr {double($value) / $::dbu}
 }
@@ -333,7 +335,7 @@ foreach name [dict keys $sides] {
     lappend stray $name
   }
 }
-judge "pins outside the plan" [expr {[llength $stray] == 0}] "[llength $stray] ports [lrange $stray 0 5]"
+judge "pins outside the plan" [expr {[llength $stray] == 0}] [expr {[llength $stray] ? "[llength $stray] ports: [lrange $stray 0 5]" : "none"}]
 
 # Check each antenna's bins lie level with its buffer
 set level_misses 0
