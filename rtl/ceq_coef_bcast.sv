@@ -21,4 +21,98 @@ module ceq_coef_bcast
   output logic             active
 );
 
+  // Loader state
+  logic       busy;
+  logic       requesting;
+  logic [1:0] request_row;
+  logic       response_pending;
+  logic [1:0] response_row;
+  logic       target_set;
+  logic [3:0] target_subcarrier;
+  logic       load_taken;
+  logic       request_granted;
+  logic       last_response;
+
+  assign load_ready = !busy;
+  assign load_taken = load_valid && load_ready;
+  assign request_granted = requesting && mat_grant;
+  assign last_response = response_pending && (response_row == 2'd3);
+
+  // Read the four rows of the subcarrier in order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      requesting <= 1'b0;
+      request_row <= 2'd0;
+      response_pending <= 1'b0;
+      response_row <= 2'd0;
+      target_set <= 1'b0;
+      target_subcarrier <= 4'd0;
+    end else begin
+      if (load_taken) begin
+        busy <= 1'b1;
+        requesting <= 1'b1;
+        request_row <= 2'd0;
+        target_set <= load_subcarrier[0];
+        target_subcarrier <= load_subcarrier;
+      end else if (last_response) begin
+        busy <= 1'b0;
+      end
+
+      if (request_granted) begin
+        request_row <= request_row + 2'd1;
+        if (request_row == 2'd3) begin
+          requesting <= 1'b0;
+        end
+      end
+
+      response_pending <= request_granted;
+      response_row <= request_row;
+    end
+  end
+
+  assign mat_req = requesting;
+  assign mat_write = 1'b0;
+  assign mat_addr = {target_subcarrier, 2'd0, request_row};
+  assign mat_wdata = '0;
+
+  // Mark each set while it is loaded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_valid <= 2'b00;
+      set_subcarrier <= '0;
+    end else begin
+      if (load_taken) begin
+        set_valid[load_subcarrier[0]] <= 1'b0;
+        set_subcarrier[load_subcarrier[0]] <= load_subcarrier;
+      end else if (last_response) begin
+        set_valid[target_set] <= 1'b1;
+      end
+    end
+  end
+
+  // Store each row as it returns
+  logic [1:0][15:0][27:0] coefficients;
+
+  always_ff @(posedge clk) begin
+    if (response_pending) begin
+      for (int a = 0; a < 4; a++) begin
+        coefficients[target_set][{response_row, 2'(a)}] <= mat_rdata[28*a +: 28];
+      end
+    end
+  end
+
+  // Broadcast coefficient c of both sets in cycle c
+  logic [3:0] next_index;
+
+  assign next_index = cycle + 4'd1;
+
+  always_ff @(posedge clk) begin
+    coef_bus[0] <= coefficients[0][next_index];
+    coef_bus[1] <= coefficients[1][next_index];
+  end
+
+  // Run while a set can be in use or a load is in progress
+  assign active = load_valid || busy || (|set_valid);
+
 endmodule

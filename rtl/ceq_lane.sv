@@ -19,4 +19,255 @@ module ceq_lane
   output logic             active
 );
 
+  // Level of a decision index, 2i - 63 as 7-bit two's complement
+  function automatic logic [6:0] level(input logic [5:0] index);
+    return {~index[5], index[4:0], 1'b1};
+  endfunction
+
+  logic round_end;
+  logic output_load;
+
+  assign round_end = (cycle == 4'd15);
+  assign output_load = (cycle == 4'd7);
+
+  // Track the vector through equalize, slice and product rounds
+  descriptor_t equalize_descriptor;
+  descriptor_t middle_descriptor;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      equalize_descriptor <= '0;
+      middle_descriptor <= '0;
+      vector_descriptor <= '0;
+    end else begin
+      if (round_end) begin
+        equalize_descriptor <= descriptor_in;
+        middle_descriptor <= equalize_descriptor;
+      end
+      if (output_load) begin
+        vector_descriptor <= middle_descriptor;
+      end
+    end
+  end
+
+  assign active = (descriptor_in.valid && round_end) || equalize_descriptor.valid || middle_descriptor.valid || vector_descriptor.valid;
+
+  // Keep the bins for the products
+  // Antennas 2 and 3 are still in use for the previous vector's products
+  // when the next bins arrive, so they pass through one more register.
+  logic [3:0][31:0] equalize_bins;
+  logic [3:2][31:0] middle_bins;
+  logic [3:0][31:0] product_bins;
+
+  always_ff @(posedge clk) begin
+    if (round_end) begin
+      equalize_bins <= bins_in;
+      middle_bins <= equalize_bins[3:2];
+      product_bins[1:0] <= equalize_bins[1:0];
+    end
+    if (output_load) begin
+      product_bins[3:2] <= middle_bins;
+    end
+  end
+
+  // Copy the broadcast coefficient and pick its antenna's bin
+  logic [27:0] coefficient;
+  logic [31:0] bin;
+
+  always_ff @(posedge clk) begin
+    coefficient <= coef_bus[equalize_descriptor.subcarrier[0]];
+    bin <= equalize_bins[cycle[1:0]];
+  end
+
+  // Form the four real products in carry-save form
+  logic [3:0][30:0] product_sum;
+  logic [3:0][30:0] product_carry;
+  logic [3:0][30:0] partial_sum;
+  logic [3:0][30:0] partial_carry;
+
+  ceq_lane_product u_real_real (
+    .coefficient(coefficient[13:0]),
+    .bin(bin[15:0]),
+    .negate(1'b0),
+    .sum(product_sum[0]),
+    .carry(product_carry[0])
+  );
+
+  ceq_lane_product u_imag_imag (
+    .coefficient(coefficient[27:14]),
+    .bin(bin[31:16]),
+    .negate(1'b1),
+    .sum(product_sum[1]),
+    .carry(product_carry[1])
+  );
+
+  ceq_lane_product u_real_imag (
+    .coefficient(coefficient[13:0]),
+    .bin(bin[31:16]),
+    .negate(1'b0),
+    .sum(product_sum[2]),
+    .carry(product_carry[2])
+  );
+
+  ceq_lane_product u_imag_real (
+    .coefficient(coefficient[27:14]),
+    .bin(bin[15:0]),
+    .negate(1'b0),
+    .sum(product_sum[3]),
+    .carry(product_carry[3])
+  );
+
+  always_ff @(posedge clk) begin
+    partial_sum <= product_sum;
+    partial_carry <= product_carry;
+  end
+
+  // Add the carry-save pairs into the complex product
+  logic [30:0] real_sum;
+  logic [30:0] real_carry;
+  logic [30:0] real_sum_final;
+  logic [30:0] real_carry_final;
+  logic [30:0] imag_sum;
+  logic [30:0] imag_carry;
+  logic [30:0] imag_sum_final;
+  logic [30:0] imag_carry_final;
+  logic [30:0] complex_real;
+  logic [30:0] complex_imag;
+
+  ceq_lane_csa #(.WIDTH(31)) u_real_first (.a(partial_sum[0]), .b(partial_carry[0]), .c(partial_sum[1]), .sum(real_sum), .carry(real_carry));
+  ceq_lane_csa #(.WIDTH(31)) u_real_second (.a(real_sum), .b(real_carry), .c(partial_carry[1]), .sum(real_sum_final), .carry(real_carry_final));
+  ceq_lane_csa #(.WIDTH(31)) u_imag_first (.a(partial_sum[2]), .b(partial_carry[2]), .c(partial_sum[3]), .sum(imag_sum), .carry(imag_carry));
+  ceq_lane_csa #(.WIDTH(31)) u_imag_second (.a(imag_sum), .b(imag_carry), .c(partial_carry[3]), .sum(imag_sum_final), .carry(imag_carry_final));
+
+  always_ff @(posedge clk) begin
+    complex_real <= real_sum_final + real_carry_final;
+    complex_imag <= imag_sum_final + imag_carry_final;
+  end
+
+  // Accumulate the stream over its four antennas
+  // The first antenna of a stream reaches this stage in cycles 3, 7, 11 and 15.
+  logic        stream_start;
+  logic [32:0] accumulator_real;
+  logic [32:0] accumulator_imag;
+
+  assign stream_start = (cycle[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    accumulator_real <= (stream_start ? 33'd0 : accumulator_real) + 33'($signed(complex_real));
+    accumulator_imag <= (stream_start ? 33'd0 : accumulator_imag) + 33'($signed(complex_imag));
+  end
+
+  // Round each finished stream
+  logic [1:0]       rounded_stream;
+  logic [15:0]      rounded_real;
+  logic [15:0]      rounded_imag;
+  logic [3:0][31:0] staged_x;
+
+  assign rounded_stream = cycle[3:2] - 2'd1;
+
+  ceq_lane_round u_round_real (.sum(accumulator_real), .value(rounded_real));
+  ceq_lane_round u_round_imag (.sum(accumulator_imag), .value(rounded_imag));
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      staged_x[rounded_stream] <= {rounded_imag, rounded_real};
+    end
+  end
+
+  // Slice each stream one cycle after its rounding
+  logic        slice_load;
+  logic [1:0]  slice_stream;
+  logic [31:0] slice_x;
+  logic [5:0]  slice_real;
+  logic [5:0]  slice_imag;
+  logic [3:0][11:0] staged_decision;
+
+  assign slice_load = (cycle[1:0] == 2'd0);
+  assign slice_stream = cycle[3:2] - 2'd2;
+  assign slice_x = staged_x[slice_stream];
+
+  ceq_lane_slicer u_slice_real (
+    .value(slice_x[15:0]),
+    .axis_bits(axis_bits[slice_stream]),
+    .slicer_shift(slicer_shift[slice_stream]),
+    .index(slice_real)
+  );
+
+  ceq_lane_slicer u_slice_imag (
+    .value(slice_x[31:16]),
+    .axis_bits(axis_bits[slice_stream]),
+    .slicer_shift(slicer_shift[slice_stream]),
+    .index(slice_imag)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slice_load) begin
+      staged_decision[slice_stream] <= {slice_imag, slice_real};
+    end
+  end
+
+  // Present the finished vector for one round
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      vector_x <= staged_x;
+      vector_decision <= staged_decision;
+    end
+  end
+
+  // Select the operands of product j two cycles ahead of its output
+  // Products 0 and 1 are selected before the vector reaches the output
+  // registers, so they read the staged decisions.
+  logic [3:0]       operand_index;
+  logic [3:0][11:0] decision_source;
+  logic [1:0]       gram_first;
+  logic [1:0]       gram_second;
+  logic [31:0]      cross_bin;
+  logic [13:0]      cross_level;
+  logic [13:0]      gram_first_level;
+  logic [13:0]      gram_second_level;
+
+  assign operand_index = cycle + 4'd10;
+  assign decision_source = (cycle[3:1] == 3'b011) ? staged_decision : vector_decision;
+
+  always_comb begin
+    case (operand_index)
+      4'd0: {gram_first, gram_second} = {2'd0, 2'd0};
+      4'd1: {gram_first, gram_second} = {2'd0, 2'd1};
+      4'd2: {gram_first, gram_second} = {2'd0, 2'd2};
+      4'd3: {gram_first, gram_second} = {2'd0, 2'd3};
+      4'd4: {gram_first, gram_second} = {2'd1, 2'd1};
+      4'd5: {gram_first, gram_second} = {2'd1, 2'd2};
+      4'd6: {gram_first, gram_second} = {2'd1, 2'd3};
+      4'd7: {gram_first, gram_second} = {2'd2, 2'd2};
+      4'd8: {gram_first, gram_second} = {2'd2, 2'd3};
+      default: {gram_first, gram_second} = {2'd3, 2'd3};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    cross_bin <= product_bins[operand_index[3:2]];
+    cross_level[6:0] <= level(decision_source[operand_index[1:0]][5:0]);
+    cross_level[13:7] <= level(decision_source[operand_index[1:0]][11:6]);
+    gram_first_level[6:0] <= level(decision_source[gram_first][5:0]);
+    gram_first_level[13:7] <= level(decision_source[gram_first][11:6]);
+    gram_second_level[6:0] <= level(decision_source[gram_second][5:0]);
+    gram_second_level[13:7] <= level(decision_source[gram_second][11:6]);
+  end
+
+  // Multiply bin by conjugate decision, and decision by conjugate decision
+  logic signed [23:0] cross_real;
+  logic signed [23:0] cross_imag;
+  logic signed [13:0] gram_real;
+  logic signed [13:0] gram_imag;
+
+  assign cross_real = $signed(cross_bin[15:0]) * $signed(cross_level[6:0]) + $signed(cross_bin[31:16]) * $signed(cross_level[13:7]);
+  assign cross_imag = $signed(cross_bin[31:16]) * $signed(cross_level[6:0]) - $signed(cross_bin[15:0]) * $signed(cross_level[13:7]);
+  assign gram_real = $signed(gram_first_level[6:0]) * $signed(gram_second_level[6:0]) + $signed(gram_first_level[13:7]) * $signed(gram_second_level[13:7]);
+  assign gram_imag = $signed(gram_first_level[13:7]) * $signed(gram_second_level[6:0]) - $signed(gram_first_level[6:0]) * $signed(gram_second_level[13:7]);
+
+  always_ff @(posedge clk) begin
+    cross_product <= {cross_imag, cross_real};
+    gram_product <= {gram_imag, gram_real};
+  end
+
 endmodule
