@@ -40,6 +40,7 @@ module ceq_ingest
 
   typedef enum logic [2:0] {
     IDLE,
+    WAKE,
     ARM,
     RECEIVE,
     DRAIN,
@@ -77,8 +78,11 @@ module ceq_ingest
     case (state)
       IDLE: begin
         if (wake) begin
-          state_next = ARM;
+          state_next = WAKE;
         end
+      end
+      WAKE: begin
+        state_next = ARM;
       end
       ARM: begin
         state_next = RECEIVE;

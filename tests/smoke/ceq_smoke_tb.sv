@@ -408,7 +408,12 @@ module ceq_smoke_tb;
     disable fork;
     repeat (200) @(posedge core_clk);
 
-    $display("smoke: the first beat was taken %0d edges after the edge that first sampled s_bin_tvalid", ready_edge - valid_edge);
+    if (ready_edge - valid_edge - 1 != 3) begin
+      $display("FAIL s_bin_tready rose at the edge %0d after the one that first sampled s_bin_tvalid, not 3", ready_edge - valid_edge - 1);
+      failures++;
+    end else begin
+      $display("smoke: s_bin_tready rose at the third edge after the one that first sampled s_bin_tvalid");
+    end
     if (dut.u_ring_node.status_word[31:28] != 4'(groups + int'(discard))) begin
       // The core's group count restarts at reset, while the ring keeps STATUS
       $display("FAIL STATUS register reads 0x%08h", dut.u_ring_node.status_word);
