@@ -182,49 +182,53 @@ module ceq_decision_store
   // The other half of the pair takes the neighbour's new decision when the neighbour is in this round or the round
   // before, because the buffer may not hold it yet. Otherwise it keeps the value read in slot E, which matters only
   // for the round's last vector, whose neighbour comes in the next round.
-  logic [LANES-1:0][HALF-1:0] partner_value;
-  logic [9:0]                 previous_vector;
-  logic                       previous_valid;
-  logic [HALF-1:0]            previous_decision;
+  logic [9:0]      previous_vector;
+  logic            previous_valid;
+  logic [HALF-1:0] previous_decision;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [9:0] partner;
-      partner = vector_number(lane_descriptor[l]) ^ 10'd1;
-      partner_value[l] = stored_partner;
-      if (previous_valid && previous_vector == partner) begin
-        partner_value[l] = previous_decision;
-      end
-      if (l > 0) begin
-        if (lane_descriptor[l-1].valid && vector_number(lane_descriptor[l-1]) == partner) begin
-          partner_value[l] = lane_decision[l-1];
-        end
-      end
-      if (l < LANES - 1) begin
-        if (lane_descriptor[l+1].valid && vector_number(lane_descriptor[l+1]) == partner) begin
-          partner_value[l] = lane_decision[l+1];
-        end
-      end
-    end
-  end
-
+  // Select the lane written in this cycle and its neighbour in the pair
   descriptor_t     write_descriptor;
+  descriptor_t     neighbour_descriptor;
   logic [HALF-1:0] write_own;
+  logic [HALF-1:0] neighbour_decision;
   logic [HALF-1:0] write_partner;
   logic [9:0]      write_vector;
+  logic [9:0]      partner_vector;
   logic            write_enable;
   logic [127:0]    write_word;
 
   always_comb begin
     write_descriptor = '0;
     write_own = '0;
-    write_partner = '0;
     for (int l = 0; l < LANES; l++) begin
       if (cycle == 4'(l)) begin
         write_descriptor = lane_descriptor[l];
         write_own = lane_decision[l];
-        write_partner = partner_value[l];
       end
+    end
+  end
+
+  // An odd vector pairs with the lane before, an even one with the lane after
+  always_comb begin
+    neighbour_descriptor = '0;
+    neighbour_decision = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (write_vector[0] ? (cycle == 4'(l + 1)) : (cycle + 4'd1 == 4'(l))) begin
+        neighbour_descriptor = lane_descriptor[l];
+        neighbour_decision = lane_decision[l];
+      end
+    end
+  end
+
+  assign partner_vector = write_vector ^ 10'd1;
+
+  always_comb begin
+    write_partner = stored_partner;
+    if (previous_valid && previous_vector == partner_vector) begin
+      write_partner = previous_decision;
+    end
+    if (neighbour_descriptor.valid && vector_number(neighbour_descriptor) == partner_vector) begin
+      write_partner = neighbour_decision;
     end
   end
 
