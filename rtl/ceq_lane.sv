@@ -70,13 +70,35 @@ module ceq_lane
     end
   end
 
-  // Copy the broadcast coefficient and pick its antenna's bin
-  logic [27:0] coefficient;
-  logic [31:0] bin;
+  // Copy the broadcast coefficient as Booth digits, and pick its antenna's bin
+  // The encoding and the triple of the bin are formed here, ahead of the
+  // multipliers, to keep the first multiply stage to three adder levels.
+  logic [31:0]     selected_bin;
+  logic [4:0][4:0] real_digits_next;
+  logic [4:0][4:0] imag_digits_next;
+  logic [1:0][17:0] triple_next;
+  logic [4:0][4:0] real_digits;
+  logic [4:0][4:0] imag_digits;
+  logic [1:0][15:0] single;
+  logic [1:0][17:0] triple;
+  logic [27:0]     selected_coefficient;
+
+  assign selected_coefficient = coef_bus[equalize_descriptor.subcarrier[0]];
+  assign selected_bin = equalize_bins[cycle[1:0]];
+
+  ceq_lane_booth u_booth_real (.coefficient(selected_coefficient[13:0]), .digits(real_digits_next));
+  ceq_lane_booth u_booth_imag (.coefficient(selected_coefficient[27:14]), .digits(imag_digits_next));
+
+  for (genvar part = 0; part < 2; part++) begin : multiple
+    assign triple_next[part] = 18'($signed(selected_bin[16*part +: 16])) + {selected_bin[16*part+15], selected_bin[16*part +: 16], 1'b0};
+  end
 
   always_ff @(posedge clk) begin
-    coefficient <= coef_bus[equalize_descriptor.subcarrier[0]];
-    bin <= equalize_bins[cycle[1:0]];
+    real_digits <= real_digits_next;
+    imag_digits <= imag_digits_next;
+    single[0] <= selected_bin[15:0];
+    single[1] <= selected_bin[31:16];
+    triple <= triple_next;
   end
 
   // Form the four real products in carry-save form
@@ -86,32 +108,36 @@ module ceq_lane
   logic [3:0][30:0] partial_carry;
 
   ceq_lane_product u_real_real (
-    .coefficient(coefficient[13:0]),
-    .bin(bin[15:0]),
+    .digits(real_digits),
+    .single(single[0]),
+    .triple(triple[0]),
     .negate(1'b0),
     .sum(product_sum[0]),
     .carry(product_carry[0])
   );
 
   ceq_lane_product u_imag_imag (
-    .coefficient(coefficient[27:14]),
-    .bin(bin[31:16]),
+    .digits(imag_digits),
+    .single(single[1]),
+    .triple(triple[1]),
     .negate(1'b1),
     .sum(product_sum[1]),
     .carry(product_carry[1])
   );
 
   ceq_lane_product u_real_imag (
-    .coefficient(coefficient[13:0]),
-    .bin(bin[31:16]),
+    .digits(real_digits),
+    .single(single[1]),
+    .triple(triple[1]),
     .negate(1'b0),
     .sum(product_sum[2]),
     .carry(product_carry[2])
   );
 
   ceq_lane_product u_imag_real (
-    .coefficient(coefficient[27:14]),
-    .bin(bin[15:0]),
+    .digits(imag_digits),
+    .single(single[0]),
+    .triple(triple[0]),
     .negate(1'b0),
     .sum(product_sum[3]),
     .carry(product_carry[3])
