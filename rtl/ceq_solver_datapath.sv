@@ -1,0 +1,188 @@
+// Solver complex multiply pipeline
+
+module ceq_solver_datapath (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        issue_valid,
+  input  logic [1:0]  issue_kind,
+  input  logic [1:0]  issue_mode,
+  input  logic [4:0]  issue_destination,
+  input  logic        issue_first,
+  input  logic        issue_last,
+  input  logic        issue_diagonal,
+  input  logic [4:0]  issue_shift,
+  input  logic [35:0] issue_multiplicand,
+  input  logic [35:0] issue_multiplier,
+  input  logic [35:0] issue_addend,
+  input  logic [4:0]  gram_shift,
+  output logic        writeback_valid,
+  output logic [1:0]  writeback_kind,
+  output logic [4:0]  writeback_destination,
+  output logic [35:0] writeback_value,
+  output logic        writeback_final,
+  output logic        pipeline_busy,
+  output logic        diagonal_valid,
+  output logic [1:0]  diagonal_index,
+  output logic [39:0] diagonal_value
+);
+
+  localparam logic [1:0] KIND_MSUB = 2'd0;
+  localparam logic [1:0] KIND_SCALE = 2'd1;
+  localparam logic [1:0] KIND_GRAM = 2'd2;
+
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
+  localparam logic [1:0] MODE_CONJ_FIRST = 2'd1;
+  localparam logic [1:0] MODE_CONJ_SECOND = 2'd2;
+
+  function automatic logic [17:0] saturate18(input logic signed [40:0] value);
+    if (value > 41'sd131071) begin
+      return 18'h1ffff;
+    end else if (value < -41'sd131072) begin
+      return 18'h20000;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
+  // Stage 1: the four real products
+  logic              s1_valid;
+  logic [1:0]        s1_kind;
+  logic [1:0]        s1_mode;
+  logic [4:0]        s1_destination;
+  logic              s1_first;
+  logic              s1_last;
+  logic              s1_diagonal;
+  logic [4:0]        s1_shift;
+  logic [35:0]       s1_addend;
+  logic signed [35:0] s1_ii;
+  logic signed [35:0] s1_qq;
+  logic signed [35:0] s1_iq;
+  logic signed [35:0] s1_qi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      s1_kind <= issue_kind;
+      s1_mode <= issue_mode;
+      s1_destination <= issue_destination;
+      s1_first <= issue_first;
+      s1_last <= issue_last;
+      s1_diagonal <= issue_diagonal;
+      s1_shift <= issue_shift;
+      s1_addend <= issue_addend;
+      s1_ii <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[17:0]);
+      s1_qq <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[35:18]);
+      s1_iq <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[35:18]);
+      s1_qi <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[17:0]);
+    end
+  end
+
+  // Stage 2: combine into the complex product
+  logic signed [36:0] sum_i;
+  logic signed [36:0] sum_q;
+
+  always_comb begin
+    case (s1_mode)
+      MODE_CONJ_FIRST: begin
+        sum_i = 37'(s1_ii) + 37'(s1_qq);
+        sum_q = 37'(s1_iq) - 37'(s1_qi);
+      end
+      MODE_CONJ_SECOND: begin
+        sum_i = 37'(s1_ii) + 37'(s1_qq);
+        sum_q = 37'(s1_qi) - 37'(s1_iq);
+      end
+      default: begin
+        sum_i = 37'(s1_ii) - 37'(s1_qq);
+        sum_q = 37'(s1_iq) + 37'(s1_qi);
+      end
+    endcase
+  end
+
+  logic              s2_valid;
+  logic [1:0]        s2_kind;
+  logic [4:0]        s2_destination;
+  logic              s2_first;
+  logic              s2_last;
+  logic              s2_diagonal;
+  logic [4:0]        s2_shift;
+  logic [35:0]       s2_addend;
+  logic signed [36:0] s2_product_i;
+  logic signed [36:0] s2_product_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_kind <= s1_kind;
+      s2_destination <= s1_destination;
+      s2_first <= s1_first;
+      s2_last <= s1_last;
+      s2_diagonal <= s1_diagonal;
+      s2_shift <= s1_shift;
+      s2_addend <= s1_addend;
+      s2_product_i <= sum_i;
+      s2_product_q <= sum_q;
+    end
+  end
+
+  // Stage 3: subtract, scale or accumulate
+  logic signed [39:0] accumulator_i;
+  logic signed [39:0] accumulator_q;
+  logic signed [39:0] accumulated_i;
+  logic signed [39:0] accumulated_q;
+  logic signed [40:0] difference_i;
+  logic signed [40:0] difference_q;
+  logic signed [40:0] scaled_i;
+  logic signed [40:0] scaled_q;
+  logic signed [40:0] normalized_i;
+  logic signed [40:0] normalized_q;
+  logic [35:0]        result;
+
+  assign accumulated_i = (s2_first ? 40'sd0 : accumulator_i) + 40'(s2_product_i);
+  assign accumulated_q = (s2_first ? 40'sd0 : accumulator_q) + 40'(s2_product_q);
+  assign difference_i = 41'($signed(s2_addend[17:0])) - 41'(s2_product_i >>> 17);
+  assign difference_q = 41'($signed(s2_addend[35:18])) - 41'(s2_product_q >>> 17);
+  assign scaled_i = 41'(s2_product_i >>> s2_shift);
+  assign scaled_q = 41'(s2_product_q >>> s2_shift);
+  assign normalized_i = 41'(accumulated_i >>> gram_shift);
+  assign normalized_q = 41'(accumulated_q >>> gram_shift);
+
+  always_comb begin
+    case (s2_kind)
+      KIND_MSUB: result = {saturate18(difference_q), saturate18(difference_i)};
+      KIND_SCALE: result = {saturate18(scaled_q), saturate18(scaled_i)};
+      default: result = {saturate18(normalized_q), saturate18(normalized_i)};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid && s2_kind == KIND_GRAM) begin
+      accumulator_i <= accumulated_i;
+      accumulator_q <= accumulated_q;
+    end
+  end
+
+  assign writeback_valid = s2_valid && (s2_kind != KIND_GRAM || (s2_last && !s2_diagonal));
+  assign writeback_kind = s2_kind;
+  assign writeback_destination = s2_destination;
+  assign writeback_value = result;
+  assign writeback_final = s2_diagonal;
+  assign pipeline_busy = s1_valid || s2_valid;
+  assign diagonal_valid = s2_valid && s2_kind == KIND_GRAM && s2_last && s2_diagonal;
+  assign diagonal_index = s2_destination[1:0];
+  assign diagonal_value = accumulated_i;
+
+endmodule

@@ -1,0 +1,648 @@
+// Solver factorization and substitution engine
+
+module ceq_solver_engine #(
+  parameter bit GRAM = 1'b0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [9:0]        fill_upper_enable,
+  input  logic [9:0][35:0]  fill_upper_value,
+  input  logic [15:0]       fill_row_enable,
+  input  logic [15:0][35:0] fill_row_value,
+  input  logic              start,
+  input  logic              skip,
+  input  logic              release_result,
+  output logic              busy,
+  output logic              finished,
+  output logic              failed,
+  output logic              gram_failed,
+  output logic [9:0][35:0]  upper,
+  output logic [15:0][35:0] rows,
+  output logic [3:0][5:0]   column_shift,
+  output logic [4:0]        gram_shift,
+  output logic              normalized_valid,
+  output logic [3:0]        normalized_index,
+  output logic [35:0]       normalized_value
+);
+
+  localparam logic [1:0] KIND_MSUB = 2'd0;
+  localparam logic [1:0] KIND_SCALE = 2'd1;
+  localparam logic [1:0] KIND_GRAM = 2'd2;
+
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
+  localparam logic [1:0] MODE_CONJ_FIRST = 2'd1;
+  localparam logic [1:0] MODE_CONJ_SECOND = 2'd2;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    PIVOT,
+    FORWARD_MSUB,
+    ROW_SCALE,
+    FORWARD_SCALE,
+    UPDATE,
+    BACK_MSUB,
+    BACK_SCALE,
+    DRAIN,
+    NORMALIZE,
+    GRAM_DIAGONAL,
+    GRAM_COMMIT,
+    GRAM_OFF,
+    GRAM_DRAIN,
+    FINISH
+  } phase_t;
+
+  // Index of an upper entry (s, u), s <= u, after the 16 row entries
+  function automatic logic [4:0] upper_index(input logic [1:0] s, input logic [1:0] u);
+    case (s)
+      2'd0: return 5'd16 + 5'(u);
+      2'd1: return 5'd19 + 5'(u);
+      2'd2: return 5'd21 + 5'(u);
+      default: return 5'd25;
+    endcase
+  endfunction
+
+  localparam int DIAGONAL [4] = '{0, 4, 7, 9};
+
+  function automatic logic [4:0] row_index(input logic [1:0] a, input logic [1:0] t);
+    return {1'b0, a, t};
+  endfunction
+
+  function automatic logic [5:0] bit_length40(input logic [39:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int i = 0; i < 40; i++) begin
+      if (value[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [4:0] bit_length18(input logic [17:0] value);
+    logic [4:0] length;
+    length = 5'd0;
+    for (int i = 0; i < 18; i++) begin
+      if (value[i]) begin
+        length = 5'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [17:0] magnitude18(input logic [17:0] value);
+    return value[17] ? 18'(-value) : value;
+  endfunction
+
+  phase_t phase;
+  logic [1:0] step;
+  logic [1:0] inner;
+  logic [1:0] outer;
+  logic [1:0] column;
+  logic       root_started;
+  logic       aborting;
+
+  logic [25:0][35:0] entry;
+  logic [25:0]       pending;
+  logic [3:0][17:0]  diagonal_original;
+  logic [3:0][16:0]  reciprocal;
+  logic [3:0][3:0]   reciprocal_exponent;
+  logic [3:0]        reciprocal_valid;
+  logic [3:0][17:0]  column_max;
+  logic [3:0][39:0]  gram_diagonal;
+
+  assign rows = entry[15:0];
+  assign upper = entry[25:16];
+
+  // Root unit
+  logic        root_start;
+  logic        root_busy;
+  logic        root_done;
+  logic        root_failed;
+  logic [16:0] root_reciprocal;
+  logic [3:0]  root_exponent;
+
+  ceq_solver_root u_root (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (root_start),
+    .pivot      (entry[upper_index(step, step)][17:0]),
+    .diagonal   (diagonal_original[step]),
+    .busy       (root_busy),
+    .done       (root_done),
+    .failed     (root_failed),
+    .reciprocal (root_reciprocal),
+    .exponent   (root_exponent)
+  );
+
+  assign root_start = phase == PIVOT && !root_started && !root_busy && !pending[upper_index(step, step)] && !aborting;
+
+  // Decode the operation at the current position
+  logic        op_present;
+  logic [1:0]  op_kind;
+  logic [1:0]  op_mode;
+  logic [4:0]  op_destination;
+  logic [4:0]  op_first_source;
+  logic [4:0]  op_second_source;
+  logic        op_second_is_entry;
+  logic        op_second_is_unit;
+  logic        op_needs_reciprocal;
+  logic        op_first;
+  logic        op_last;
+  logic        op_flag;
+  logic [4:0]  op_shift;
+  logic        op_writes;
+  logic [5:0]  normalize_shift;
+
+  // A column of zeros keeps any shift, so the one for shH = -17 is clamped to 0
+  assign normalize_shift = (6'd16 + column_shift[column]) & {6{~(column_max[column] == '0)}};
+
+  always_comb begin
+    op_present = 1'b0;
+    op_kind = KIND_MSUB;
+    op_mode = MODE_PLAIN;
+    op_destination = 5'd0;
+    op_first_source = 5'd0;
+    op_second_source = 5'd0;
+    op_second_is_entry = 1'b1;
+    op_second_is_unit = 1'b0;
+    op_needs_reciprocal = 1'b0;
+    op_first = 1'b0;
+    op_last = 1'b0;
+    op_flag = 1'b0;
+    op_shift = 5'd16 - 5'(reciprocal_exponent[step]);
+    op_writes = 1'b1;
+    case (phase)
+      FORWARD_MSUB: begin
+        op_present = 1'b1;
+        op_destination = row_index(inner, step);
+        op_first_source = row_index(inner, outer);
+        op_second_source = upper_index(outer, step);
+      end
+      ROW_SCALE: begin
+        op_present = 1'b1;
+        op_kind = KIND_SCALE;
+        op_destination = upper_index(step, column);
+        op_first_source = upper_index(step, column);
+        op_second_is_entry = 1'b0;
+        op_needs_reciprocal = 1'b1;
+      end
+      FORWARD_SCALE: begin
+        op_present = 1'b1;
+        op_kind = KIND_SCALE;
+        op_destination = row_index(inner, step);
+        op_first_source = row_index(inner, step);
+        op_second_is_entry = 1'b0;
+        op_needs_reciprocal = 1'b1;
+      end
+      UPDATE: begin
+        op_present = 1'b1;
+        op_mode = MODE_CONJ_FIRST;
+        op_destination = upper_index(outer, column);
+        op_first_source = upper_index(step, outer);
+        op_second_source = upper_index(step, column);
+      end
+      BACK_MSUB: begin
+        op_present = 1'b1;
+        op_mode = MODE_CONJ_SECOND;
+        op_destination = row_index(inner, step);
+        op_first_source = row_index(inner, outer);
+        op_second_source = upper_index(step, outer);
+      end
+      BACK_SCALE: begin
+        op_present = 1'b1;
+        op_kind = KIND_SCALE;
+        op_destination = row_index(inner, step);
+        op_first_source = row_index(inner, step);
+        op_second_is_entry = 1'b0;
+        op_needs_reciprocal = 1'b1;
+        op_flag = 1'b1;
+      end
+      NORMALIZE: begin
+        op_present = 1'b1;
+        op_kind = KIND_SCALE;
+        op_destination = row_index(outer, column);
+        op_first_source = row_index(outer, column);
+        op_second_is_entry = 1'b0;
+        op_second_is_unit = 1'b1;
+        op_flag = 1'b1;
+        op_shift = normalize_shift[4:0];
+      end
+      GRAM_DIAGONAL: begin
+        op_present = 1'b1;
+        op_kind = KIND_GRAM;
+        op_mode = MODE_CONJ_FIRST;
+        op_destination = {3'd0, column};
+        op_first_source = row_index(inner, column);
+        op_second_source = row_index(inner, column);
+        op_first = inner == 2'd0;
+        op_last = inner == 2'd3;
+        op_flag = 1'b1;
+        op_writes = 1'b0;
+      end
+      GRAM_OFF: begin
+        op_present = 1'b1;
+        op_kind = KIND_GRAM;
+        op_mode = MODE_CONJ_FIRST;
+        op_destination = upper_index(outer, column);
+        op_first_source = row_index(inner, outer);
+        op_second_source = row_index(inner, column);
+        op_first = inner == 2'd0;
+        op_last = inner == 2'd3;
+        op_writes = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Issue when every source and the destination are settled
+  logic issue;
+
+  assign issue = op_present && !aborting
+    && !pending[op_first_source]
+    && !(op_second_is_entry && pending[op_second_source])
+    && !(op_writes && pending[op_destination])
+    && !(op_needs_reciprocal && !reciprocal_valid[step]);
+
+  // Operands
+  logic [35:0] multiplier;
+
+  always_comb begin
+    if (op_second_is_unit) begin
+      multiplier = {18'd0, 18'd65536};
+    end else if (!op_second_is_entry) begin
+      multiplier = {18'd0, 1'b0, reciprocal[step]};
+    end else begin
+      multiplier = entry[op_second_source];
+    end
+  end
+
+  // Datapath
+  logic        writeback_valid;
+  logic [1:0]  writeback_kind;
+  logic [4:0]  writeback_destination;
+  logic [35:0] writeback_value;
+  logic        writeback_final;
+  logic        pipeline_busy;
+  logic        diagonal_valid;
+  logic [1:0]  diagonal_index;
+  logic [39:0] diagonal_value;
+
+  ceq_solver_datapath u_datapath (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .issue_valid           (issue),
+    .issue_kind            (op_kind),
+    .issue_mode            (op_mode),
+    .issue_destination     (op_destination),
+    .issue_first           (op_first),
+    .issue_last            (op_last),
+    .issue_diagonal        (op_flag),
+    .issue_shift           (op_shift),
+    .issue_multiplicand    (entry[op_first_source]),
+    .issue_multiplier      (multiplier),
+    .issue_addend          (entry[op_destination]),
+    .gram_shift            (gram_shift),
+    .writeback_valid       (writeback_valid),
+    .writeback_kind        (writeback_kind),
+    .writeback_destination (writeback_destination),
+    .writeback_value       (writeback_value),
+    .writeback_final       (writeback_final),
+    .pipeline_busy         (pipeline_busy),
+    .diagonal_valid        (diagonal_valid),
+    .diagonal_index        (diagonal_index),
+    .diagonal_value        (diagonal_value)
+  );
+
+  // Normalize the Gram diagonal
+  logic [39:0] gram_max;
+  logic [5:0]  gram_length;
+  logic [4:0]  gram_shift_next;
+
+  always_comb begin
+    gram_max = gram_diagonal[0];
+    for (int s = 1; s < 4; s++) begin
+      if (gram_diagonal[s] > gram_max) begin
+        gram_max = gram_diagonal[s];
+      end
+    end
+    gram_length = bit_length40(gram_max);
+    gram_shift_next = 5'(gram_length - 6'd17);
+  end
+
+  // Sequence the program
+  logic pipeline_empty;
+
+  assign pipeline_empty = !pipeline_busy && pending == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      finished <= 1'b0;
+      failed <= 1'b0;
+      gram_failed <= 1'b0;
+      aborting <= 1'b0;
+      root_started <= 1'b0;
+      reciprocal_valid <= '0;
+    end else begin
+      if (root_done) begin
+        if (root_failed) begin
+          aborting <= 1'b1;
+        end else begin
+          reciprocal_valid[step] <= 1'b1;
+        end
+      end
+      if (root_start) begin
+        root_started <= 1'b1;
+      end
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            reciprocal_valid <= '0;
+            root_started <= 1'b0;
+            aborting <= 1'b0;
+            step <= 2'd0;
+            gram_failed <= 1'b0;
+            if (skip) begin
+              phase <= FINISH;
+              finished <= 1'b1;
+              failed <= 1'b1;
+            end else begin
+              phase <= PIVOT;
+              failed <= 1'b0;
+            end
+          end
+        end
+        PIVOT: begin
+          if (root_start) begin
+            outer <= 2'd0;
+            inner <= 2'd0;
+            phase <= step == 2'd0 ? ROW_SCALE : FORWARD_MSUB;
+            column <= step + 2'd1;
+          end
+        end
+        FORWARD_MSUB: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              outer <= outer + 2'd1;
+              if (outer + 2'd1 == step) begin
+                phase <= step == 2'd3 ? FORWARD_SCALE : ROW_SCALE;
+              end
+            end
+          end
+        end
+        ROW_SCALE: begin
+          if (issue) begin
+            column <= column + 2'd1;
+            if (column == 2'd3) begin
+              phase <= FORWARD_SCALE;
+              inner <= 2'd0;
+            end
+          end
+        end
+        FORWARD_SCALE: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              if (step == 2'd3) begin
+                phase <= BACK_SCALE;
+              end else begin
+                phase <= UPDATE;
+                outer <= step + 2'd1;
+                column <= step + 2'd1;
+              end
+            end
+          end
+        end
+        UPDATE: begin
+          if (issue) begin
+            column <= column + 2'd1;
+            if (column == 2'd3) begin
+              outer <= outer + 2'd1;
+              column <= outer + 2'd1;
+              if (outer == 2'd3) begin
+                phase <= PIVOT;
+                step <= step + 2'd1;
+                root_started <= 1'b0;
+              end
+            end
+          end
+        end
+        BACK_MSUB: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              outer <= outer + 2'd1;
+              if (outer == 2'd3) begin
+                phase <= BACK_SCALE;
+              end
+            end
+          end
+        end
+        BACK_SCALE: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              if (step == 2'd0) begin
+                phase <= DRAIN;
+              end else begin
+                phase <= BACK_MSUB;
+                step <= step - 2'd1;
+                outer <= step;
+              end
+            end
+          end
+        end
+        DRAIN: begin
+          if (pipeline_empty) begin
+            if (GRAM) begin
+              phase <= NORMALIZE;
+              outer <= 2'd0;
+              column <= 2'd0;
+            end else begin
+              phase <= FINISH;
+              finished <= 1'b1;
+            end
+          end
+        end
+        NORMALIZE: begin
+          if (issue) begin
+            column <= column + 2'd1;
+            if (column == 2'd3) begin
+              outer <= outer + 2'd1;
+              if (outer == 2'd3) begin
+                phase <= GRAM_DIAGONAL;
+                inner <= 2'd0;
+                column <= 2'd0;
+              end
+            end
+          end
+        end
+        GRAM_DIAGONAL: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              column <= column + 2'd1;
+              if (column == 2'd3) begin
+                phase <= GRAM_COMMIT;
+              end
+            end
+          end
+        end
+        GRAM_COMMIT: begin
+          if (pipeline_empty) begin
+            if (gram_max == '0) begin
+              gram_failed <= 1'b1;
+              failed <= 1'b1;
+              phase <= FINISH;
+              finished <= 1'b1;
+            end else begin
+              gram_shift <= gram_shift_next;
+              phase <= GRAM_OFF;
+              outer <= 2'd0;
+              column <= 2'd1;
+              inner <= 2'd0;
+            end
+          end
+        end
+        GRAM_OFF: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              column <= column + 2'd1;
+              if (column == 2'd3) begin
+                outer <= outer + 2'd1;
+                column <= outer + 2'd2;
+                if (outer == 2'd2) begin
+                  phase <= GRAM_DRAIN;
+                end
+              end
+            end
+          end
+        end
+        GRAM_DRAIN: begin
+          if (pipeline_empty) begin
+            phase <= FINISH;
+            finished <= 1'b1;
+          end
+        end
+        FINISH: begin
+          if (release_result) begin
+            phase <= IDLE;
+            finished <= 1'b0;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+
+      // Leave through the drain once a pivot has failed
+      if (aborting && phase != IDLE && phase != FINISH && pipeline_empty) begin
+        phase <= FINISH;
+        finished <= 1'b1;
+        failed <= 1'b1;
+      end
+    end
+  end
+
+  // Track the settled entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int i = 0; i < 26; i++) begin
+        if (issue && op_writes && op_destination == 5'(i)) begin
+          pending[i] <= 1'b1;
+        end else if (writeback_valid && writeback_destination == 5'(i)) begin
+          pending[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Capture the reciprocal of each pivot
+  always_ff @(posedge clk) begin
+    if (root_done && !root_failed) begin
+      reciprocal[step] <= root_reciprocal;
+      reciprocal_exponent[step] <= root_exponent;
+    end
+  end
+
+  // Write the entries
+  logic committing;
+
+  assign committing = phase == GRAM_COMMIT && pipeline_empty && gram_max != '0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (fill_row_enable[i]) begin
+        entry[i] <= fill_row_value[i];
+      end else if (writeback_valid && writeback_destination == 5'(i)) begin
+        entry[i] <= writeback_value;
+      end
+    end
+    for (int e = 0; e < 10; e++) begin
+      if (fill_upper_enable[e]) begin
+        entry[16+e] <= fill_upper_value[e];
+      end else if (writeback_valid && writeback_destination == 5'(16 + e)) begin
+        entry[16+e] <= writeback_value;
+      end
+    end
+    if (committing) begin
+      for (int s = 0; s < 4; s++) begin
+        entry[16 + DIAGONAL[s]] <= {18'd0, 18'(gram_diagonal[s] >> gram_shift_next)};
+      end
+    end
+  end
+
+  // Keep the diagonal as loaded for the pivot test
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (fill_upper_enable[DIAGONAL[s]]) begin
+        diagonal_original[s] <= fill_upper_value[DIAGONAL[s]][17:0];
+      end
+    end
+  end
+
+  // Track each column's largest final magnitude
+  logic [17:0] final_i;
+  logic [17:0] final_q;
+  logic [17:0] final_larger;
+  logic [1:0]  final_column;
+
+  assign final_i = magnitude18(writeback_value[17:0]);
+  assign final_q = magnitude18(writeback_value[35:18]);
+  assign final_larger = final_i > final_q ? final_i : final_q;
+  assign final_column = writeback_destination[1:0];
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      column_max <= '0;
+    end else if (writeback_valid && writeback_final && phase != NORMALIZE && phase != GRAM_DIAGONAL) begin
+      if (final_larger > column_max[final_column]) begin
+        column_max[final_column] <= final_larger;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      column_shift[s] = 6'(bit_length18(column_max[s])) - 6'd17;
+    end
+  end
+
+  // Collect the Gram diagonal
+  always_ff @(posedge clk) begin
+    if (diagonal_valid) begin
+      gram_diagonal[diagonal_index] <= diagonal_value;
+    end
+  end
+
+  assign normalized_valid = writeback_valid && writeback_final && (phase == NORMALIZE || phase == GRAM_DIAGONAL);
+  assign normalized_index = writeback_destination[3:0];
+  assign normalized_value = writeback_value;
+  assign busy = phase != IDLE && phase != FINISH;
+
+endmodule

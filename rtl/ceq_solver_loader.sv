@@ -1,0 +1,260 @@
+// Solver sum loader and block normalization
+
+module ceq_solver_loader (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              job_valid,
+  output logic              job_ready,
+  input  logic [3:0]        job_subcarrier,
+  input  logic [3:0]        job_pass,
+  input  logic [6:0]        job_symbols,
+  input  logic [3:0][3:0]   job_shift,
+  input  logic [3:0][2:0]   job_bits,
+  output logic              busy,
+  output logic              read_request,
+  output logic [7:0]        read_address,
+  input  logic              read_grant,
+  input  logic [127:0]      read_data,
+  input  logic              engine_idle,
+  output logic              engine_start,
+  output logic              engine_skip,
+  output logic [9:0]        fill_upper_enable,
+  output logic [9:0][35:0]  fill_upper_value,
+  output logic [15:0]       fill_row_enable,
+  output logic [15:0][35:0] fill_row_value,
+  output logic [3:0]        subcarrier,
+  output logic [3:0]        pass,
+  output logic [3:0][3:0]   shift,
+  output logic [3:0][2:0]   bits,
+  output logic [5:0]        gram_shift,
+  output logic [5:0]        cross_shift,
+  output logic [1:0]        slot
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    SCAN_TAIL,
+    WAIT_ENGINE,
+    FILL,
+    FILL_TAIL
+  } state_t;
+
+  state_t     state;
+  logic [6:0] symbols;
+  logic [3:0] word;
+  logic       returning;
+  logic [3:0] returning_word;
+  logic signed [30:0] gram_max;
+  logic [35:0] cross_max;
+
+  function automatic logic [5:0] bit_length36(input logic [35:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int i = 0; i < 36; i++) begin
+      if (value[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // Shift by a signed amount, truncating right and saturating to 18 bits
+  function automatic logic [17:0] shift_saturate(input logic signed [29:0] value, input logic signed [6:0] amount);
+    logic signed [49:0] wide;
+    if (amount >= 0) begin
+      wide = 50'(value) >>> amount;
+    end else if (amount < -7'sd20) begin
+      wide = 50'(value) <<< 20;
+    end else begin
+      wide = 50'(value) <<< (-amount);
+    end
+    if (wide > 50'sd131071) begin
+      return 18'h1ffff;
+    end else if (wide < -50'sd131072) begin
+      return 18'h20000;
+    end else begin
+      return wide[17:0];
+    end
+  endfunction
+
+  // Stream of each Gram entry, in store order
+  localparam logic [9:0][1:0] GRAM_ROW = {2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0};
+  localparam logic [9:0][1:0] GRAM_COLUMN = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd3, 2'd2, 2'd1, 2'd0};
+
+  logic [3:0][2:0] headroom;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      headroom[s] = 3'd6 - bits[s];
+    end
+  end
+
+  // Scale the returning sums by their streams' headroom
+  logic [2:0][29:0] gram_i;
+  logic [2:0][29:0] gram_q;
+  logic [2:0][3:0]  gram_entry;
+  logic [1:0][35:0] cross_i;
+  logic [1:0][35:0] cross_q;
+  logic [1:0][3:0]  cross_entry;
+
+  always_comb begin
+    for (int slot_index = 0; slot_index < 3; slot_index++) begin
+      logic [1:0] row;
+      logic [1:0] column;
+      gram_entry[slot_index] = 4'(3 * (int'(returning_word) - 12) + slot_index);
+      row = GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
+      column = GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
+      gram_i[slot_index] = 30'($signed(read_data[40*slot_index +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
+      gram_q[slot_index] = 30'($signed(read_data[40*slot_index+20 +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
+    end
+    for (int slot_index = 0; slot_index < 2; slot_index++) begin
+      cross_entry[slot_index] = 4'(2 * (int'(returning_word) - 4) + slot_index);
+      cross_i[slot_index] = 36'($signed(read_data[60*slot_index +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
+      cross_q[slot_index] = 36'($signed(read_data[60*slot_index+30 +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
+    end
+  end
+
+  // Find the largest diagonal and the largest cross sum part
+  logic signed [30:0] gram_max_next;
+  logic [35:0]        cross_max_next;
+
+  always_comb begin
+    gram_max_next = gram_max;
+    cross_max_next = cross_max;
+    if (returning && returning_word >= 4'd12) begin
+      for (int slot_index = 0; slot_index < 3; slot_index++) begin
+        if (GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]] == GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]]
+            && gram_entry[slot_index] <= 4'd9
+            && $signed(31'($signed(gram_i[slot_index]))) > gram_max_next) begin
+          gram_max_next = 31'($signed(gram_i[slot_index]));
+        end
+      end
+    end
+    if (returning && returning_word < 4'd12) begin
+      for (int slot_index = 0; slot_index < 2; slot_index++) begin
+        logic [35:0] magnitude_i;
+        logic [35:0] magnitude_q;
+        magnitude_i = cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index];
+        magnitude_q = cross_q[slot_index][35] ? 36'(-cross_q[slot_index]) : cross_q[slot_index];
+        if (magnitude_i > cross_max_next) begin
+          cross_max_next = magnitude_i;
+        end
+        if (magnitude_q > cross_max_next) begin
+          cross_max_next = magnitude_q;
+        end
+      end
+    end
+  end
+
+  // Normalization shifts
+  logic singular;
+
+  assign gram_shift = bit_length36(36'(gram_max)) - 6'd17;
+  assign cross_shift = bit_length36(cross_max) - 6'd17;
+  assign singular = symbols < 7'd4 || gram_max <= 0;
+
+  // Fill the engine as the words return a second time
+  always_comb begin
+    fill_upper_enable = '0;
+    fill_row_enable = '0;
+    for (int e = 0; e < 10; e++) begin
+      logic signed [6:0] amount;
+      amount = 7'($signed(gram_shift)) - 7'(headroom[GRAM_ROW[e]]) - 7'(headroom[GRAM_COLUMN[e]]);
+      fill_upper_value[e][17:0] = shift_saturate(30'($signed(read_data[40*(e%3) +: 20])), amount);
+      if (GRAM_ROW[e] == GRAM_COLUMN[e]) begin
+        fill_upper_value[e][35:18] = 18'd0;
+      end else begin
+        fill_upper_value[e][35:18] = shift_saturate(30'($signed(read_data[40*(e%3)+20 +: 20])), amount);
+      end
+      fill_upper_enable[e] = state inside {FILL, FILL_TAIL} && returning && returning_word == 4'(12 + e / 3);
+    end
+    for (int j = 0; j < 16; j++) begin
+      logic signed [6:0] amount;
+      amount = 7'($signed(cross_shift)) - 7'(headroom[j%4]) + 7'sd3;
+      fill_row_value[j][17:0] = shift_saturate(read_data[60*(j%2) +: 30], amount);
+      fill_row_value[j][35:18] = shift_saturate(read_data[60*(j%2)+30 +: 30], amount);
+      fill_row_enable[j] = state inside {FILL, FILL_TAIL} && returning && returning_word == 4'(4 + j / 2);
+    end
+  end
+
+  // Step through the words twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      returning <= 1'b0;
+      slot <= 2'd0;
+    end else begin
+      returning <= read_request && read_grant;
+      case (state)
+        IDLE: begin
+          if (job_valid) begin
+            state <= SCAN;
+            word <= 4'd4;
+          end
+        end
+        SCAN: begin
+          if (read_grant) begin
+            word <= word + 4'd1;
+            if (word == 4'd15) begin
+              state <= SCAN_TAIL;
+            end
+          end
+        end
+        SCAN_TAIL: begin
+          state <= WAIT_ENGINE;
+        end
+        WAIT_ENGINE: begin
+          if (engine_idle) begin
+            if (singular) begin
+              state <= IDLE;
+              slot <= slot + 2'd1;
+            end else begin
+              state <= FILL;
+              word <= 4'd4;
+            end
+          end
+        end
+        FILL: begin
+          if (read_grant) begin
+            word <= word + 4'd1;
+            if (word == 4'd15) begin
+              state <= FILL_TAIL;
+            end
+          end
+        end
+        FILL_TAIL: begin
+          state <= IDLE;
+          slot <= slot + 2'd1;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && job_valid) begin
+      subcarrier <= job_subcarrier;
+      pass <= job_pass;
+      symbols <= job_symbols;
+      shift <= job_shift;
+      bits <= job_bits;
+      gram_max <= '0;
+      cross_max <= '0;
+    end else begin
+      gram_max <= gram_max_next;
+      cross_max <= cross_max_next;
+    end
+    returning_word <= word;
+  end
+
+  assign job_ready = state == IDLE;
+  assign busy = state != IDLE;
+  assign read_request = state == SCAN || state == FILL;
+  assign read_address = {subcarrier, word};
+  assign engine_start = (state == WAIT_ENGINE && engine_idle && singular) || state == FILL_TAIL;
+  assign engine_skip = state == WAIT_ENGINE;
+
+endmodule

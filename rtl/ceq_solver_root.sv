@@ -1,0 +1,180 @@
+// Pivot square root and reciprocal
+
+module ceq_solver_root (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [17:0] pivot,
+  input  logic [17:0] diagonal,
+  output logic        busy,
+  output logic        done,
+  output logic        failed,
+  output logic [16:0] reciprocal,
+  output logic [3:0]  exponent
+);
+
+  localparam int STEPS = 3;
+  localparam int ROOT_BITS = 17;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ROOT,
+    DIVIDE
+  } state_t;
+
+  state_t      state;
+  logic [4:0]  count;
+  logic [33:0] radicand;
+  logic signed [20:0] remainder;
+  logic [16:0] root;
+  logic [16:0] divisor;
+  logic signed [18:0] partial;
+  logic [16:0] quotient;
+
+  // Test the pivot against its own diagonal
+  logic signed [17:0] pivot_signed;
+  logic               pivot_fails;
+
+  assign pivot_signed = $signed(pivot);
+  assign pivot_fails = (pivot_signed <= 18'sd0) || ($signed({pivot, 8'd0}) <= $signed({{8{diagonal[17]}}, diagonal}));
+
+  // Run three square-root iterations a cycle
+  logic signed [20:0] remainder_step [STEPS+1];
+  logic [16:0]        root_step [STEPS+1];
+
+  always_comb begin
+    remainder_step[0] = remainder;
+    root_step[0] = root;
+    for (int i = 0; i < STEPS; i++) begin
+      logic [1:0] pair;
+      logic signed [20:0] shifted;
+      pair = radicand[33-2*i -: 2];
+      shifted = {remainder_step[i][18:0], pair};
+      if (count + 5'(i) < 5'(ROOT_BITS)) begin
+        if (remainder_step[i] >= 0) begin
+          remainder_step[i+1] = shifted - $signed({2'b00, root_step[i], 2'b01});
+        end else begin
+          remainder_step[i+1] = shifted + $signed({2'b00, root_step[i], 2'b11});
+        end
+        root_step[i+1] = {root_step[i][15:0], ~remainder_step[i+1][20]};
+      end else begin
+        remainder_step[i+1] = remainder_step[i];
+        root_step[i+1] = root_step[i];
+      end
+    end
+  end
+
+  // Normalize the root for the division
+  logic [3:0]  leading;
+  logic [16:0] root_normalized;
+
+  always_comb begin
+    leading = 4'd0;
+    for (int i = 8; i < 17; i++) begin
+      if (root_step[STEPS][i]) begin
+        leading = 4'(16 - i);
+      end
+    end
+    root_normalized = root_step[STEPS] << leading;
+  end
+
+  // Run three division iterations a cycle on the all-ones dividend
+  logic signed [18:0] partial_step [STEPS+1];
+  logic [16:0]        quotient_step [STEPS+1];
+
+  always_comb begin
+    partial_step[0] = partial;
+    quotient_step[0] = quotient;
+    for (int i = 0; i < STEPS; i++) begin
+      logic signed [18:0] doubled;
+      doubled = {partial_step[i][17:0], 1'b1};
+      if (count + 5'(i) < 5'(ROOT_BITS)) begin
+        if (partial_step[i] >= 0) begin
+          partial_step[i+1] = doubled - $signed({2'b00, divisor});
+        end else begin
+          partial_step[i+1] = doubled + $signed({2'b00, divisor});
+        end
+        quotient_step[i+1] = {quotient_step[i][15:0], ~partial_step[i+1][18]};
+      end else begin
+        partial_step[i+1] = partial_step[i];
+        quotient_step[i+1] = quotient_step[i];
+      end
+    end
+  end
+
+  // Step the unit
+  logic last_step;
+
+  assign last_step = count + 5'(STEPS) >= 5'(ROOT_BITS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      done <= 1'b0;
+      failed <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            if (pivot_fails) begin
+              done <= 1'b1;
+              failed <= 1'b1;
+            end else begin
+              state <= ROOT;
+              failed <= 1'b0;
+            end
+          end
+        end
+        ROOT: begin
+          if (last_step) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (last_step) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        count <= 5'd0;
+        radicand <= {pivot[16:0], 17'd0};
+        remainder <= 21'sd0;
+        root <= 17'd0;
+      end
+      ROOT: begin
+        count <= last_step ? 5'd0 : count + 5'(STEPS);
+        radicand <= radicand << (2 * STEPS);
+        remainder <= remainder_step[STEPS];
+        root <= root_step[STEPS];
+        if (last_step) begin
+          divisor <= root_normalized;
+          exponent <= leading;
+          partial <= 19'sd65535;
+          quotient <= 17'd0;
+        end
+      end
+      DIVIDE: begin
+        count <= count + 5'(STEPS);
+        partial <= partial_step[STEPS];
+        quotient <= quotient_step[STEPS];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign reciprocal = quotient;
+  assign busy = state != IDLE;
+
+endmodule
