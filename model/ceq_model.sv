@@ -1,11 +1,12 @@
 // Ancona-CEQ reference model
 
 // verilator lint_off UNUSEDSIGNAL
-package ceq_model_pkg;
+// verilator lint_off DECLFILENAME
 
-  // Keep the arithmetic in package functions, which are inlined. In a class
-  // method, Verilator 5.046 loses the updates made in a loop that also calls
-  // a class method, so the class calls none of its methods inside a loop.
+// Keep the arithmetic in package functions, which are inlined. In a class
+// method, Verilator 5.046 loses the updates made in a loop that also calls
+// a class method, so the class calls none of its methods inside a loop.
+package ceq_model_arithmetic_pkg;
 
   // Divide by 2^shift, rounding half to even. The shift floors negative values.
   function automatic longint round_half_even(longint value, int shift);
@@ -46,14 +47,180 @@ package ceq_model_pkg;
     return (level + 63) / 2;
   endfunction
 
-  // Solve one subcarrier. Stand-in until the solver is written: the
-  // equalizer is kept and the estimate is zero.
+  // Solver arithmetic
+
+  function automatic int bit_length(longint value);
+    int length;
+    length = 0;
+    while (value > 0) begin
+      length++;
+      value = value >>> 1;
+    end
+    return length;
+  endfunction
+
+  // Shift right with floor for n >= 0, left and exact for n < 0
+  function automatic longint shift(longint value, int n);
+    return n >= 0 ? value >>> n : value <<< -n;
+  endfunction
+
+  // Round half to even by 2^n, shift left for n <= 0, then limit to 14 bits.
+  // A left shift of a nonzero value by more than 40 saturates in any case,
+  // so it is not formed.
+  function automatic longint round_saturate14(longint value, int n);
+    if (n <= -40 && value != 0)
+      return value > 0 ? 8191 : -8192;
+    return saturate(round_half_even(value, n), 14);
+  endfunction
+
+  function automatic longint multiply_subtract(longint c, longint product);
+    return saturate(c - (product >>> 17), 18);
+  endfunction
+
+  function automatic longint scale_by_pivot(longint c, longint reciprocal, int normalization);
+    return saturate((c * reciprocal) >>> (16 - normalization), 18);
+  endfunction
+
+  function automatic longint floor_sqrt(longint radicand);
+    longint root;
+    longint trial;
+    root = 0;
+    for (int b = 17; b >= 0; b--) begin
+      trial = root | (longint'(1) <<< b);
+      if (trial * trial <= radicand)
+        root = trial;
+    end
+    return root;
+  endfunction
+
+  // Factor the Hermitian A (upper entries) as U^H U. Returns 1 when a pivot fails.
+  function automatic bit factorize(input longint a_i[4][4], input longint a_q[4][4],
+                                   output longint u_i[4][4], output longint u_q[4][4],
+                                   output longint reciprocal[4], output int normalization[4]);
+    longint w_i[4][4];
+    longint w_q[4][4];
+    longint pivot;
+    longint root;
+    longint product_i;
+    longint product_q;
+
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 4; t++) begin
+        w_i[s][t] = a_i[s][t];
+        w_q[s][t] = s == t ? 0 : a_q[s][t];
+        u_i[s][t] = 0;
+        u_q[s][t] = 0;
+      end
+    for (int t = 0; t < 4; t++) begin
+      reciprocal[t] = 0;
+      normalization[t] = 0;
+    end
+
+    for (int t = 0; t < 4; t++) begin
+
+      // test the pivot against its own diagonal entry
+      pivot = w_i[t][t];
+      if (pivot <= 0 || (pivot <<< 8) <= a_i[t][t])
+        return 1'b1;
+
+      // take the root and its normalized reciprocal
+      root = floor_sqrt(pivot <<< 17);
+      normalization[t] = 17 - bit_length(root);
+      reciprocal[t] = ((longint'(1) <<< 33) - 1) / (root <<< normalization[t]);
+
+      // form row t of U
+      for (int u = t + 1; u < 4; u++) begin
+        u_i[t][u] = scale_by_pivot(w_i[t][u], reciprocal[t], normalization[t]);
+        u_q[t][u] = scale_by_pivot(w_q[t][u], reciprocal[t], normalization[t]);
+      end
+
+      // update the remaining entries
+      for (int s = t + 1; s < 4; s++)
+        for (int u = s; u < 4; u++) begin
+          product_i = u_i[t][s] * u_i[t][u] + u_q[t][s] * u_q[t][u];
+          product_q = u_i[t][s] * u_q[t][u] - u_q[t][s] * u_i[t][u];
+          w_i[s][u] = multiply_subtract(w_i[s][u], product_i);
+          w_q[s][u] = multiply_subtract(w_q[s][u], product_q);
+        end
+    end
+    return 1'b0;
+  endfunction
+
+  // Solve X A = B row by row, forward through U^H and back through U
+  function automatic void substitute(input longint b_i[4][4], input longint b_q[4][4], input int fraction,
+                                     input longint u_i[4][4], input longint u_q[4][4],
+                                     input longint reciprocal[4], input int normalization[4],
+                                     output longint x_i[4][4], output longint x_q[4][4]);
+    longint y_i[4];
+    longint y_q[4];
+    longint v_i[4];
+    longint v_q[4];
+    longint c_i;
+    longint c_q;
+
+    for (int a = 0; a < 4; a++) begin
+      for (int t = 0; t < 4; t++) begin
+        c_i = shift(b_i[a][t], 17 - fraction);
+        c_q = shift(b_q[a][t], 17 - fraction);
+        for (int k = 0; k < t; k++) begin
+          c_i = multiply_subtract(c_i, y_i[k] * u_i[k][t] - y_q[k] * u_q[k][t]);
+          c_q = multiply_subtract(c_q, y_i[k] * u_q[k][t] + y_q[k] * u_i[k][t]);
+        end
+        y_i[t] = scale_by_pivot(c_i, reciprocal[t], normalization[t]);
+        y_q[t] = scale_by_pivot(c_q, reciprocal[t], normalization[t]);
+      end
+      for (int t = 3; t >= 0; t--) begin
+        c_i = y_i[t];
+        c_q = y_q[t];
+        for (int k = t + 1; k < 4; k++) begin
+          c_i = multiply_subtract(c_i, v_i[k] * u_i[t][k] + v_q[k] * u_q[t][k]);
+          c_q = multiply_subtract(c_q, v_q[k] * u_i[t][k] - v_i[k] * u_q[t][k]);
+        end
+        v_i[t] = scale_by_pivot(c_i, reciprocal[t], normalization[t]);
+        v_q[t] = scale_by_pivot(c_q, reciprocal[t], normalization[t]);
+      end
+      for (int t = 0; t < 4; t++) begin
+        x_i[a][t] = v_i[t];
+        x_q[a][t] = v_q[t];
+      end
+    end
+  endfunction
+
+  // Solve one subcarrier from its exact sums. Returns 1 for a singular
+  // subcarrier, whose equalizer outputs are then not to be used.
   function automatic bit solve_subcarrier(input longint cross_i[4][4], input longint cross_q[4][4],
                                           input longint gram_i[4][4], input longint gram_q[4][4],
                                           input int symbols, input int axis_bits[4], input int slicer_shift[4],
                                           output int estimate_i[4][4], output int estimate_q[4][4],
-                                          output int estimate_exponent[4], output bit keep_equalizer,
+                                          output int estimate_exponent[4],
                                           output int coef_i[4][4], output int coef_q[4][4]);
+    int up[4];
+    longint g_i[4][4];
+    longint g_q[4][4];
+    longint r_i[4][4];
+    longint r_q[4][4];
+    longint u_i[4][4];
+    longint u_q[4][4];
+    longint reciprocal[4];
+    int normalization[4];
+    longint h_i[4][4];
+    longint h_q[4][4];
+    longint hn_i[4][4];
+    longint hn_q[4][4];
+    longint n_i[4][4];
+    longint n_q[4][4];
+    longint xw_i[4][4];
+    longint xw_q[4][4];
+    longint maximum;
+    longint value;
+    int shift_g;
+    int shift_r;
+    int shift_h[4];
+    int shift_n;
+    int exponent;
+    int limited;
+    int f;
+
     for (int a = 0; a < 4; a++)
       for (int s = 0; s < 4; s++) begin
         estimate_i[a][s] = 0;
@@ -61,10 +228,115 @@ package ceq_model_pkg;
         coef_i[s][a] = 0;
         coef_q[s][a] = 0;
       end
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
       estimate_exponent[s] = 0;
-    keep_equalizer = 1'b1;
-    return symbols < 4;
+      up[s] = 6 - axis_bits[s];
+    end
+
+    // scale the streams and normalize G
+    maximum = 0;
+    for (int s = 0; s < 4; s++)
+      if ((gram_i[s][s] <<< (2 * up[s])) > maximum)
+        maximum = gram_i[s][s] <<< (2 * up[s]);
+    if (symbols < 4 || maximum <= 0)
+      return 1'b1;
+    shift_g = bit_length(maximum) - 17;
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 4; t++) begin
+        g_i[s][t] = 0;
+        g_q[s][t] = 0;
+        if (t >= s) begin
+          g_i[s][t] = saturate(shift(gram_i[s][t] <<< (up[s] + up[t]), shift_g), 18);
+          g_q[s][t] = s == t ? 0 : saturate(shift(gram_q[s][t] <<< (up[s] + up[t]), shift_g), 18);
+        end
+      end
+
+    // scale and normalize R
+    maximum = 0;
+    for (int a = 0; a < 4; a++)
+      for (int s = 0; s < 4; s++) begin
+        value = cross_i[a][s] <<< up[s];
+        if (value < 0)
+          value = -value;
+        if (value > maximum)
+          maximum = value;
+        value = cross_q[a][s] <<< up[s];
+        if (value < 0)
+          value = -value;
+        if (value > maximum)
+          maximum = value;
+      end
+    shift_r = bit_length(maximum) - 17;
+    for (int a = 0; a < 4; a++)
+      for (int s = 0; s < 4; s++) begin
+        r_i[a][s] = shift(cross_i[a][s] <<< up[s], shift_r);
+        r_q[a][s] = shift(cross_q[a][s] <<< up[s], shift_r);
+      end
+
+    // estimate H
+    if (factorize(g_i, g_q, u_i, u_q, reciprocal, normalization))
+      return 1'b1;
+    substitute(r_i, r_q, 14, u_i, u_q, reciprocal, normalization, h_i, h_q);
+
+    // normalize each stream of H and round its mantissas
+    for (int s = 0; s < 4; s++) begin
+      maximum = 0;
+      for (int a = 0; a < 4; a++) begin
+        value = h_i[a][s] < 0 ? -h_i[a][s] : h_i[a][s];
+        if (value > maximum)
+          maximum = value;
+        value = h_q[a][s] < 0 ? -h_q[a][s] : h_q[a][s];
+        if (value > maximum)
+          maximum = value;
+      end
+      shift_h[s] = bit_length(maximum) - 17;
+      exponent = shift_r - shift_g + shift_h[s] - axis_bits[s] - 4;
+      limited = exponent < -16 ? -16 : (exponent > 15 ? 15 : exponent);
+      estimate_exponent[s] = limited;
+      for (int a = 0; a < 4; a++) begin
+        hn_i[a][s] = shift(h_i[a][s], shift_h[s]);
+        hn_q[a][s] = shift(h_q[a][s], shift_h[s]);
+        estimate_i[a][s] = int'(round_saturate14(hn_i[a][s], 4 + limited - exponent));
+        estimate_q[a][s] = int'(round_saturate14(hn_q[a][s], 4 + limited - exponent));
+      end
+    end
+
+    // form and normalize N = H^H H
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 4; t++) begin
+        n_i[s][t] = 0;
+        n_q[s][t] = 0;
+        if (t >= s)
+          for (int a = 0; a < 4; a++) begin
+            n_i[s][t] += hn_i[a][s] * hn_i[a][t] + hn_q[a][s] * hn_q[a][t];
+            n_q[s][t] += hn_i[a][s] * hn_q[a][t] - hn_q[a][s] * hn_i[a][t];
+          end
+      end
+    maximum = 0;
+    for (int s = 0; s < 4; s++)
+      if (n_i[s][s] > maximum)
+        maximum = n_i[s][s];
+    if (maximum == 0)
+      return 1'b1;
+    shift_n = bit_length(maximum) - 17;
+    for (int s = 0; s < 4; s++)
+      for (int t = s; t < 4; t++) begin
+        n_i[s][t] = shift(n_i[s][t], shift_n);
+        n_q[s][t] = shift(n_q[s][t], shift_n);
+      end
+
+    // solve for W^H and round W to the coefficient format
+    if (factorize(n_i, n_q, u_i, u_q, reciprocal, normalization))
+      return 1'b1;
+    substitute(hn_i, hn_q, 12, u_i, u_q, reciprocal, normalization, xw_i, xw_q);
+    for (int s = 0; s < 4; s++) begin
+      f = 8 - shift_n - shift_r + shift_g - shift_h[s] + axis_bits[s] + slicer_shift[s];
+      for (int a = 0; a < 4; a++) begin
+        coef_i[s][a] = int'(round_saturate14(xw_i[a][s], -f));
+        coef_q[s][a] = int'(round_saturate14(-xw_q[a][s], -f));
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Result beat fields
@@ -116,6 +388,11 @@ package ceq_model_pkg;
     data[41:35] = 7'(symbols);
     return data;
   endfunction
+
+endpackage
+
+package ceq_model_pkg;
+  import ceq_model_arithmetic_pkg::*;
 
   class ceq_model;
 
@@ -220,6 +497,17 @@ package ceq_model_pkg;
       return '0;
     endfunction
 
+    // Word r of subcarrier k in the matrix store, the equalizer that a next pass would use
+    function logic [127:0] equalizer_word(int k, int r);
+      logic [127:0] word;
+      word = '0;
+      for (int a = 0; a < 4; a++) begin
+        word[28 * a +: 14] = 14'(coef_i[k][r][a]);
+        word[28 * a + 14 +: 14] = 14'(coef_q[k][r][a]);
+      end
+      return word;
+    endfunction
+
     // Bin stream
 
     function void add_beat(logic [127:0] data, bit last);
@@ -266,7 +554,6 @@ package ceq_model_pkg;
       logic [15:0] flags;
       bit final_pass;
       bit flag;
-      bit keep_equalizer;
       int x_i[4];
       int x_q[4];
       int index_i[4];
@@ -395,11 +682,11 @@ package ceq_model_pkg;
 
           // solve, keeping the equalizer of a singular subcarrier
           flag = solve_subcarrier(cross_i, cross_q, gram_i, gram_q, symbols, group_axis_bits, group_slicer_shift,
-                                  estimate_i, estimate_q, estimate_exponent, keep_equalizer, solved_i, solved_q);
+                                  estimate_i, estimate_q, estimate_exponent, solved_i, solved_q);
           for (int s = 0; s < 4; s++)
             for (int a = 0; a < 4; a++) begin
-              next_coef_i[k][s][a] = keep_equalizer ? coef_i[k][s][a] : solved_i[s][a];
-              next_coef_q[k][s][a] = keep_equalizer ? coef_q[k][s][a] : solved_q[s][a];
+              next_coef_i[k][s][a] = flag ? coef_i[k][s][a] : solved_i[s][a];
+              next_coef_q[k][s][a] = flag ? coef_q[k][s][a] : solved_q[s][a];
             end
           flags[k] = flag;
           for (int half = 0; half < 2; half++) begin
@@ -442,4 +729,5 @@ package ceq_model_pkg;
   endclass
 
 endpackage
+// verilator lint_on DECLFILENAME
 // verilator lint_on UNUSEDSIGNAL
