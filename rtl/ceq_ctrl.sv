@@ -60,8 +60,7 @@ module ceq_ctrl
   output logic [255:0]                      status_data,
   output logic                              status_last,
 
-  // Status for the ring
-  output logic                              status_send,
+  // Status for the ring, sent once the final status beat leaves the port
   output status_t                           status,
 
   output logic                              active
@@ -422,16 +421,12 @@ module ceq_ctrl
 
   assign group_end = (mode == ENDED);
 
-  // Send the group's outcome to the ring
+  // Keep the group's outcome for the ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_send <= 1'b0;
       group_count <= '0;
-    end else begin
-      status_send <= status_taken && status_final;
-      if (status_taken && status_final) begin
-        group_count <= group_count + 4'd1;
-      end
+    end else if (status_taken && status_final) begin
+      group_count <= group_count + 4'd1;
     end
   end
 
@@ -452,7 +447,7 @@ module ceq_ctrl
     end
   end
 
-  assign active = (mode != IDLE) || group_loaded || status_send;
+  assign active = (mode != IDLE) || group_loaded;
 
   // Writes-back and solutions come in subcarrier order, and a pass's flags are sent before the next pass completes.
   assert property (@(posedge clk) disable iff (!rst_n) !(writeback_done && writeback_subcarrier != writeback_count[3:0]));

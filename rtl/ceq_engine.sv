@@ -198,7 +198,7 @@ module ceq_engine
   logic    config_request;
   logic    config_valid;
   status_t core_status;
-  logic    status_send;
+  logic    final_taken;
   logic    status_update;
   status_t ring_status;
 
@@ -229,7 +229,7 @@ module ceq_engine
   ceq_cdc_status u_cdc_status (
     .core_clk      (core_clk),
     .core_rst_n    (rst_n),
-    .status_valid  (status_send && ctrl_enable),
+    .status_valid  (final_taken),
     .status        (core_status),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_sync_rst_n),
@@ -353,7 +353,6 @@ module ceq_engine
     .status_ready         (status_ready),
     .status_data          (status_data),
     .status_last          (status_last),
-    .status_send          (status_send),
     .status               (core_status),
     .active               (ctrl_active)
   );
@@ -641,6 +640,7 @@ module ceq_engine
     .m_res_tdata     (m_res_tdata),
     .m_res_tuser     (m_res_tuser),
     .m_res_tlast     (m_res_tlast),
+    .final_taken     (final_taken),
     .busy            (result_busy)
   );
 

@@ -34,6 +34,7 @@ module ceq_result
   output logic [255:0]                      m_res_tdata,
   output logic [1:0]                        m_res_tuser,
   output logic                              m_res_tlast,
+  output logic                              final_taken,
 
   output logic                              busy
 );
@@ -181,6 +182,15 @@ module ceq_result
   end
 
   assign busy = head_valid || tail_valid;
+
+  // Mark the edge after the final status beat is taken
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      final_taken <= 1'b0;
+    end else begin
+      final_taken <= pop && m_res_tlast;
+    end
+  end
 
   // A lane's vector is taken before the lanes move to the next round.
   logic vector_lost;
