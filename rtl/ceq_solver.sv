@@ -129,7 +129,8 @@ module ceq_solver
   logic [35:0]       normalized_value;
 
   ceq_solver_engine #(
-    .GRAM (1'b1)
+    .GRAM_TAIL (1'b1),
+    .GRAM_HEAD (1'b0)
   ) u_engine_estimate (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -140,6 +141,7 @@ module ceq_solver
     .start             (engine_a_start),
     .skip              (engine_a_skip),
     .release_result    (engine_a_release),
+    .gram_shift_in     (5'd0),
     .busy              (engine_a_busy),
     .finished          (engine_a_finished),
     .failed            (engine_a_failed),
@@ -214,33 +216,26 @@ module ceq_solver
   logic              engine_b_start;
   logic [9:0][35:0]  engine_b_upper;
   logic [15:0][35:0] engine_b_rows;
-  logic [15:0][35:0] handoff_rows;
   logic              handoff;
-
-  // Carry the normalized estimate with 12 fraction bits into the second solve
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      handoff_rows[j][17:0] = 18'($signed(engine_a_rows[j][17:0]) >>> 5);
-      handoff_rows[j][35:18] = 18'($signed(engine_a_rows[j][35:18]) >>> 5);
-    end
-  end
 
   assign handoff = engine_a_finished && !engine_b_busy && !engine_b_finished;
   assign engine_a_release = handoff;
   assign engine_b_start = handoff;
 
   ceq_solver_engine #(
-    .GRAM (1'b0)
+    .GRAM_TAIL (1'b0),
+    .GRAM_HEAD (1'b1)
   ) u_engine_equalizer (
     .clk               (clk),
     .rst_n             (rst_n),
     .fill_upper_enable ({10{handoff}}),
     .fill_upper_value  (engine_a_upper),
     .fill_row_enable   ({16{handoff}}),
-    .fill_row_value    (handoff_rows),
+    .fill_row_value    (engine_a_rows),
     .start             (engine_b_start),
     .skip              (engine_a_failed),
     .release_result    (engine_b_release),
+    .gram_shift_in     (engine_a_gram_shift),
     .busy              (engine_b_busy),
     .finished          (engine_b_finished),
     .failed            (engine_b_failed),

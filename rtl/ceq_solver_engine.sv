@@ -1,7 +1,8 @@
 // Solver factorization and substitution engine
 
 module ceq_solver_engine #(
-  parameter bit GRAM = 1'b0
+  parameter bit GRAM_TAIL = 1'b0,
+  parameter bit GRAM_HEAD = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -12,6 +13,7 @@ module ceq_solver_engine #(
   input  logic              start,
   input  logic              skip,
   input  logic              release_result,
+  input  logic [4:0]        gram_shift_in,
   output logic              busy,
   output logic              finished,
   output logic              failed,
@@ -35,19 +37,18 @@ module ceq_solver_engine #(
 
   typedef enum logic [3:0] {
     IDLE,
-    PIVOT,
-    FORWARD_MSUB,
+    GRAM_OFF,
+    ROW_SHIFT,
     ROW_SCALE,
-    FORWARD_SCALE,
     UPDATE,
-    BACK_MSUB,
+    FORWARD_SCALE,
+    FORWARD_MSUB,
     BACK_SCALE,
+    BACK_MSUB,
     DRAIN,
     NORMALIZE,
     GRAM_DIAGONAL,
     GRAM_COMMIT,
-    GRAM_OFF,
-    GRAM_DRAIN,
     FINISH
   } phase_t;
 
@@ -98,7 +99,8 @@ module ceq_solver_engine #(
   logic [1:0] inner;
   logic [1:0] outer;
   logic [1:0] column;
-  logic       root_started;
+  logic [1:0] pivot_step;
+  logic       pivot_armed;
   logic       aborting;
 
   logic [25:0][35:0] entry;
@@ -125,8 +127,8 @@ module ceq_solver_engine #(
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (root_start),
-    .pivot      (entry[upper_index(step, step)][17:0]),
-    .diagonal   (diagonal_original[step]),
+    .pivot      (entry[upper_index(pivot_step, pivot_step)][17:0]),
+    .diagonal   (diagonal_original[pivot_step]),
     .busy       (root_busy),
     .done       (root_done),
     .failed     (root_failed),
@@ -134,7 +136,8 @@ module ceq_solver_engine #(
     .exponent   (root_exponent)
   );
 
-  assign root_start = phase == PIVOT && !root_started && !root_busy && !pending[upper_index(step, step)] && !aborting;
+  // Start each pivot's root as soon as its last update is written
+  assign root_start = pivot_armed && !root_busy && !pending[upper_index(pivot_step, pivot_step)] && !aborting;
 
   // Decode the operation at the current position
   logic        op_present;
@@ -220,8 +223,8 @@ module ceq_solver_engine #(
       NORMALIZE: begin
         op_present = 1'b1;
         op_kind = KIND_SCALE;
-        op_destination = row_index(outer, column);
-        op_first_source = row_index(outer, column);
+        op_destination = row_index(inner, column);
+        op_first_source = row_index(inner, column);
         op_second_is_entry = 1'b0;
         op_second_is_unit = 1'b1;
         op_flag = 1'b1;
@@ -248,7 +251,7 @@ module ceq_solver_engine #(
         op_second_source = row_index(inner, column);
         op_first = inner == 2'd0;
         op_last = inner == 2'd3;
-        op_writes = 1'b0;
+        op_writes = inner == 2'd3;
       end
       default: begin
       end
@@ -302,7 +305,7 @@ module ceq_solver_engine #(
     .issue_multiplicand    (entry[op_first_source]),
     .issue_multiplier      (multiplier),
     .issue_addend          (entry[op_destination]),
-    .gram_shift            (gram_shift),
+    .gram_shift            (GRAM_HEAD ? gram_shift_held : gram_shift),
     .writeback_valid       (writeback_valid),
     .writeback_kind        (writeback_kind),
     .writeback_destination (writeback_destination),
@@ -313,6 +316,15 @@ module ceq_solver_engine #(
     .diagonal_index        (diagonal_index),
     .diagonal_value        (diagonal_value)
   );
+
+  // Hold the normalization of the Gram sums that this engine completes
+  logic [4:0] gram_shift_held;
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      gram_shift_held <= gram_shift_in;
+    end
+  end
 
   // Normalize the Gram diagonal
   logic [39:0] gram_max;
@@ -342,62 +354,84 @@ module ceq_solver_engine #(
       failed <= 1'b0;
       gram_failed <= 1'b0;
       aborting <= 1'b0;
-      root_started <= 1'b0;
+      pivot_armed <= 1'b0;
       reciprocal_valid <= '0;
     end else begin
       if (root_done) begin
         if (root_failed) begin
           aborting <= 1'b1;
         end else begin
-          reciprocal_valid[step] <= 1'b1;
+          reciprocal_valid[pivot_step] <= 1'b1;
         end
       end
       if (root_start) begin
-        root_started <= 1'b1;
+        pivot_armed <= 1'b0;
       end
       case (phase)
         IDLE: begin
           if (start) begin
             reciprocal_valid <= '0;
-            root_started <= 1'b0;
             aborting <= 1'b0;
             step <= 2'd0;
+            pivot_step <= 2'd0;
+            inner <= 2'd0;
+            outer <= 2'd0;
+            column <= 2'd1;
             gram_failed <= 1'b0;
             if (skip) begin
               phase <= FINISH;
               finished <= 1'b1;
               failed <= 1'b1;
             end else begin
-              phase <= PIVOT;
+              phase <= GRAM_HEAD ? GRAM_OFF : ROW_SCALE;
+              pivot_armed <= 1'b1;
               failed <= 1'b0;
             end
           end
         end
-        PIVOT: begin
-          if (root_start) begin
-            outer <= 2'd0;
-            inner <= 2'd0;
-            phase <= step == 2'd0 ? ROW_SCALE : FORWARD_MSUB;
-            column <= step + 2'd1;
-          end
-        end
-        FORWARD_MSUB: begin
+        GRAM_OFF: begin
           if (issue) begin
             inner <= inner + 2'd1;
             if (inner == 2'd3) begin
-              outer <= outer + 2'd1;
-              if (outer + 2'd1 == step) begin
-                phase <= step == 2'd3 ? FORWARD_SCALE : ROW_SCALE;
+              column <= column + 2'd1;
+              if (column == 2'd3) begin
+                outer <= outer + 2'd1;
+                column <= outer + 2'd2;
+                if (outer == 2'd2) begin
+                  phase <= ROW_SHIFT;
+                end
               end
             end
           end
+        end
+        ROW_SHIFT: begin
+          phase <= ROW_SCALE;
+          column <= 2'd1;
         end
         ROW_SCALE: begin
           if (issue) begin
             column <= column + 2'd1;
             if (column == 2'd3) begin
-              phase <= FORWARD_SCALE;
-              inner <= 2'd0;
+              phase <= UPDATE;
+              outer <= step + 2'd1;
+              column <= step + 2'd1;
+            end
+          end
+        end
+        UPDATE: begin
+          if (issue) begin
+            if (outer == step + 2'd1 && column == step + 2'd1) begin
+              pivot_armed <= 1'b1;
+              pivot_step <= step + 2'd1;
+            end
+            column <= column + 2'd1;
+            if (column == 2'd3) begin
+              outer <= outer + 2'd1;
+              column <= outer + 2'd1;
+              if (outer == 2'd3) begin
+                phase <= FORWARD_SCALE;
+                inner <= 2'd0;
+              end
             end
           end
         end
@@ -408,34 +442,21 @@ module ceq_solver_engine #(
               if (step == 2'd3) begin
                 phase <= BACK_SCALE;
               end else begin
-                phase <= UPDATE;
-                outer <= step + 2'd1;
-                column <= step + 2'd1;
-              end
-            end
-          end
-        end
-        UPDATE: begin
-          if (issue) begin
-            column <= column + 2'd1;
-            if (column == 2'd3) begin
-              outer <= outer + 2'd1;
-              column <= outer + 2'd1;
-              if (outer == 2'd3) begin
-                phase <= PIVOT;
+                phase <= FORWARD_MSUB;
                 step <= step + 2'd1;
-                root_started <= 1'b0;
+                outer <= 2'd0;
               end
             end
           end
         end
-        BACK_MSUB: begin
+        FORWARD_MSUB: begin
           if (issue) begin
             inner <= inner + 2'd1;
             if (inner == 2'd3) begin
               outer <= outer + 2'd1;
-              if (outer == 2'd3) begin
-                phase <= BACK_SCALE;
+              if (outer + 2'd1 == step) begin
+                phase <= step == 2'd3 ? FORWARD_SCALE : ROW_SCALE;
+                column <= step + 2'd1;
               end
             end
           end
@@ -454,11 +475,21 @@ module ceq_solver_engine #(
             end
           end
         end
+        BACK_MSUB: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              outer <= outer + 2'd1;
+              if (outer == 2'd3) begin
+                phase <= BACK_SCALE;
+              end
+            end
+          end
+        end
         DRAIN: begin
           if (pipeline_empty) begin
-            if (GRAM) begin
+            if (GRAM_TAIL) begin
               phase <= NORMALIZE;
-              outer <= 2'd0;
               column <= 2'd0;
             end else begin
               phase <= FINISH;
@@ -468,13 +499,11 @@ module ceq_solver_engine #(
         end
         NORMALIZE: begin
           if (issue) begin
-            column <= column + 2'd1;
-            if (column == 2'd3) begin
-              outer <= outer + 2'd1;
-              if (outer == 2'd3) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              column <= column + 2'd1;
+              if (column == 2'd3) begin
                 phase <= GRAM_DIAGONAL;
-                inner <= 2'd0;
-                column <= 2'd0;
               end
             end
           end
@@ -492,39 +521,14 @@ module ceq_solver_engine #(
         end
         GRAM_COMMIT: begin
           if (pipeline_empty) begin
+            phase <= FINISH;
+            finished <= 1'b1;
             if (gram_max == '0) begin
               gram_failed <= 1'b1;
               failed <= 1'b1;
-              phase <= FINISH;
-              finished <= 1'b1;
             end else begin
               gram_shift <= gram_shift_next;
-              phase <= GRAM_OFF;
-              outer <= 2'd0;
-              column <= 2'd1;
-              inner <= 2'd0;
             end
-          end
-        end
-        GRAM_OFF: begin
-          if (issue) begin
-            inner <= inner + 2'd1;
-            if (inner == 2'd3) begin
-              column <= column + 2'd1;
-              if (column == 2'd3) begin
-                outer <= outer + 2'd1;
-                column <= outer + 2'd2;
-                if (outer == 2'd2) begin
-                  phase <= GRAM_DRAIN;
-                end
-              end
-            end
-          end
-        end
-        GRAM_DRAIN: begin
-          if (pipeline_empty) begin
-            phase <= FINISH;
-            finished <= 1'b1;
           end
         end
         FINISH: begin
@@ -565,8 +569,8 @@ module ceq_solver_engine #(
   // Capture the reciprocal of each pivot
   always_ff @(posedge clk) begin
     if (root_done && !root_failed) begin
-      reciprocal[step] <= root_reciprocal;
-      reciprocal_exponent[step] <= root_exponent;
+      reciprocal[pivot_step] <= root_reciprocal;
+      reciprocal_exponent[pivot_step] <= root_exponent;
     end
   end
 
@@ -579,6 +583,9 @@ module ceq_solver_engine #(
     for (int i = 0; i < 16; i++) begin
       if (fill_row_enable[i]) begin
         entry[i] <= fill_row_value[i];
+      end else if (phase == ROW_SHIFT) begin
+        // Drop the five fraction bits that only the Gram sums needed
+        entry[i] <= {18'($signed(entry[i][35:18]) >>> 5), 18'($signed(entry[i][17:0]) >>> 5)};
       end else if (writeback_valid && writeback_destination == 5'(i)) begin
         entry[i] <= writeback_value;
       end

@@ -13,7 +13,7 @@ module ceq_solver_root (
   output logic [3:0]  exponent
 );
 
-  localparam int STEPS = 3;
+  localparam int STEPS = 4;
   localparam int ROOT_BITS = 17;
 
   typedef enum logic [1:0] {
@@ -38,7 +38,7 @@ module ceq_solver_root (
   assign pivot_signed = $signed(pivot);
   assign pivot_fails = (pivot_signed <= 18'sd0) || ($signed({pivot, 8'd0}) <= $signed({{8{diagonal[17]}}, diagonal}));
 
-  // Run three square-root iterations a cycle
+  // Run four square-root iterations a cycle
   logic signed [20:0] remainder_step [STEPS+1];
   logic [16:0]        root_step [STEPS+1];
 
@@ -78,7 +78,7 @@ module ceq_solver_root (
     root_normalized = root_step[STEPS] << leading;
   end
 
-  // Run three division iterations a cycle on the all-ones dividend
+  // Run four division iterations a cycle on the all-ones dividend
   logic signed [18:0] partial_step [STEPS+1];
   logic [16:0]        quotient_step [STEPS+1];
 
@@ -110,20 +110,11 @@ module ceq_solver_root (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      done <= 1'b0;
-      failed <= 1'b0;
     end else begin
-      done <= 1'b0;
       case (state)
         IDLE: begin
-          if (start) begin
-            if (pivot_fails) begin
-              done <= 1'b1;
-              failed <= 1'b1;
-            end else begin
-              state <= ROOT;
-              failed <= 1'b0;
-            end
+          if (start && !pivot_fails) begin
+            state <= ROOT;
           end
         end
         ROOT: begin
@@ -134,7 +125,6 @@ module ceq_solver_root (
         DIVIDE: begin
           if (last_step) begin
             state <= IDLE;
-            done <= 1'b1;
           end
         end
         default: begin
@@ -143,6 +133,10 @@ module ceq_solver_root (
       endcase
     end
   end
+
+  // Report in the last division cycle, so the reciprocal is taken at its edge
+  assign failed = state == IDLE && start && pivot_fails;
+  assign done = failed || (state == DIVIDE && last_step);
 
   always_ff @(posedge clk) begin
     case (state)
@@ -174,7 +168,7 @@ module ceq_solver_root (
     endcase
   end
 
-  assign reciprocal = quotient;
+  assign reciprocal = quotient_step[STEPS];
   assign busy = state != IDLE;
 
 endmodule
