@@ -103,9 +103,16 @@ module ceq_coef_bcast
   end
 
   // Broadcast coefficient c of both sets in cycle c
+  // A local copy of the round cycle drives the wide select. It is right from
+  // the second edge of a run, well before a set becomes valid.
+  logic [3:0] phase;
   logic [3:0] next_index;
 
-  assign next_index = cycle + 4'd1;
+  always_ff @(posedge clk) begin
+    phase <= cycle + 4'd1;
+  end
+
+  assign next_index = phase + 4'd1;
 
   always_ff @(posedge clk) begin
     coef_bus[0] <= coefficients[0][next_index];

@@ -24,11 +24,34 @@ module ceq_lane
     return {~index[5], index[4:0], 1'b1};
   endfunction
 
-  logic round_end;
-  logic output_load;
+  // Radix-4 Booth digits {minus, double, single} of a decision level
+  function automatic logic [3:0][2:0] level_digits(input logic [5:0] index);
+    logic [8:0]      extended;
+    logic [3:0][2:0] digits;
+    extended = {~index[5], ~index[5], index[4:0], 1'b1, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      digits[k][0] = extended[2*k+1] ^ extended[2*k];
+      digits[k][1] = (extended[2*k+2 -: 3] == 3'b100) || (extended[2*k+2 -: 3] == 3'b011);
+      digits[k][2] = extended[2*k+2];
+    end
+    return digits;
+  endfunction
+
+  // Keep a local copy of the round cycle
+  // The copy is right in every cycle after the first edge of a run, and a
+  // run always starts at the end of cycle 15, so only the round end is
+  // decoded from the sequencer's count. This keeps the shared count off the
+  // lane's wide select paths.
+  logic [3:0] phase;
+  logic       round_end;
+  logic       output_load;
+
+  always_ff @(posedge clk) begin
+    phase <= cycle + 4'd1;
+  end
 
   assign round_end = (cycle == 4'd15);
-  assign output_load = (cycle == 4'd7);
+  assign output_load = (phase == 4'd7);
 
   // Track the vector through equalize, slice and product rounds
   descriptor_t equalize_descriptor;
@@ -84,7 +107,7 @@ module ceq_lane
   logic [27:0]     selected_coefficient;
 
   assign selected_coefficient = coef_bus[equalize_descriptor.subcarrier[0]];
-  assign selected_bin = equalize_bins[cycle[1:0]];
+  assign selected_bin = equalize_bins[phase[1:0]];
 
   ceq_lane_booth u_booth_real (.coefficient(selected_coefficient[13:0]), .digits(real_digits_next));
   ceq_lane_booth u_booth_imag (.coefficient(selected_coefficient[27:14]), .digits(imag_digits_next));
@@ -176,20 +199,23 @@ module ceq_lane
   logic [32:0] accumulator_real;
   logic [32:0] accumulator_imag;
 
-  assign stream_start = (cycle[1:0] == 2'd3);
+  assign stream_start = (phase[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
     accumulator_real <= (stream_start ? 33'd0 : accumulator_real) + 33'($signed(complex_real));
     accumulator_imag <= (stream_start ? 33'd0 : accumulator_imag) + 33'($signed(complex_imag));
   end
 
-  // Round each finished stream
+  // Round each finished stream, and note its slicer settings
   logic [1:0]       rounded_stream;
   logic [15:0]      rounded_real;
   logic [15:0]      rounded_imag;
   logic [3:0][31:0] staged_x;
+  logic [31:0]      slice_x;
+  logic [4:0]       slice_amount;
+  logic [4:0]       slice_upper;
 
-  assign rounded_stream = cycle[3:2] - 2'd1;
+  assign rounded_stream = phase[3:2] - 2'd1;
 
   ceq_lane_round u_round_real (.sum(accumulator_real), .value(rounded_real));
   ceq_lane_round u_round_imag (.sum(accumulator_imag), .value(rounded_imag));
@@ -197,32 +223,40 @@ module ceq_lane
   always_ff @(posedge clk) begin
     if (stream_start) begin
       staged_x[rounded_stream] <= {rounded_imag, rounded_real};
+      slice_x <= {rounded_imag, rounded_real};
+      slice_amount <= {1'b0, slicer_shift[rounded_stream]} + 5'd1;
+      case (axis_bits[rounded_stream])
+        3'd0, 3'd1: slice_upper <= 5'd0;
+        3'd2: slice_upper <= 5'd1;
+        3'd3: slice_upper <= 5'd3;
+        3'd4: slice_upper <= 5'd7;
+        3'd5: slice_upper <= 5'd15;
+        default: slice_upper <= 5'd31;
+      endcase
     end
   end
 
   // Slice each stream one cycle after its rounding
   logic        slice_load;
   logic [1:0]  slice_stream;
-  logic [31:0] slice_x;
   logic [5:0]  slice_real;
   logic [5:0]  slice_imag;
   logic [3:0][11:0] staged_decision;
 
-  assign slice_load = (cycle[1:0] == 2'd0);
-  assign slice_stream = cycle[3:2] - 2'd2;
-  assign slice_x = staged_x[slice_stream];
+  assign slice_load = (phase[1:0] == 2'd0);
+  assign slice_stream = phase[3:2] - 2'd2;
 
   ceq_lane_slicer u_slice_real (
     .value(slice_x[15:0]),
-    .axis_bits(axis_bits[slice_stream]),
-    .slicer_shift(slicer_shift[slice_stream]),
+    .amount(slice_amount),
+    .upper(slice_upper),
     .index(slice_real)
   );
 
   ceq_lane_slicer u_slice_imag (
     .value(slice_x[31:16]),
-    .axis_bits(axis_bits[slice_stream]),
-    .slicer_shift(slicer_shift[slice_stream]),
+    .amount(slice_amount),
+    .upper(slice_upper),
     .index(slice_imag)
   );
 
@@ -240,40 +274,57 @@ module ceq_lane
     end
   end
 
-  // Select the operands of product j two cycles ahead of its output
+  // Decode the operand selects of product j three cycles ahead of its output
   // Products 0 and 1 are selected before the vector reaches the output
   // registers, so they read the staged decisions.
-  logic [3:0]       operand_index;
-  logic [3:0][11:0] decision_source;
-  logic [1:0]       gram_first;
-  logic [1:0]       gram_second;
-  logic [31:0]      cross_bin;
-  logic [13:0]      cross_level;
-  logic [13:0]      gram_first_level;
-  logic [13:0]      gram_second_level;
+  logic [3:0] select_index;
+  logic [1:0] next_first;
+  logic [1:0] next_second;
+  logic [1:0] cross_antenna;
+  logic [1:0] cross_stream;
+  logic [1:0] gram_first;
+  logic [1:0] gram_second;
+  logic       use_staged;
 
-  assign operand_index = cycle + 4'd10;
-  assign decision_source = (cycle[3:1] == 3'b011) ? staged_decision : vector_decision;
+  assign select_index = phase + 4'd11;
 
   always_comb begin
-    case (operand_index)
-      4'd0: {gram_first, gram_second} = {2'd0, 2'd0};
-      4'd1: {gram_first, gram_second} = {2'd0, 2'd1};
-      4'd2: {gram_first, gram_second} = {2'd0, 2'd2};
-      4'd3: {gram_first, gram_second} = {2'd0, 2'd3};
-      4'd4: {gram_first, gram_second} = {2'd1, 2'd1};
-      4'd5: {gram_first, gram_second} = {2'd1, 2'd2};
-      4'd6: {gram_first, gram_second} = {2'd1, 2'd3};
-      4'd7: {gram_first, gram_second} = {2'd2, 2'd2};
-      4'd8: {gram_first, gram_second} = {2'd2, 2'd3};
-      default: {gram_first, gram_second} = {2'd3, 2'd3};
+    case (select_index)
+      4'd0: {next_first, next_second} = {2'd0, 2'd0};
+      4'd1: {next_first, next_second} = {2'd0, 2'd1};
+      4'd2: {next_first, next_second} = {2'd0, 2'd2};
+      4'd3: {next_first, next_second} = {2'd0, 2'd3};
+      4'd4: {next_first, next_second} = {2'd1, 2'd1};
+      4'd5: {next_first, next_second} = {2'd1, 2'd2};
+      4'd6: {next_first, next_second} = {2'd1, 2'd3};
+      4'd7: {next_first, next_second} = {2'd2, 2'd2};
+      4'd8: {next_first, next_second} = {2'd2, 2'd3};
+      default: {next_first, next_second} = {2'd3, 2'd3};
     endcase
   end
 
   always_ff @(posedge clk) begin
-    cross_bin <= product_bins[operand_index[3:2]];
-    cross_level[6:0] <= level(decision_source[operand_index[1:0]][5:0]);
-    cross_level[13:7] <= level(decision_source[operand_index[1:0]][11:6]);
+    cross_antenna <= select_index[3:2];
+    cross_stream <= select_index[1:0];
+    gram_first <= next_first;
+    gram_second <= next_second;
+    use_staged <= (select_index[3:1] == 3'b000);
+  end
+
+  // Select the operands two cycles ahead of the output
+  logic [3:0][11:0] decision_source;
+  logic [31:0]      cross_bin;
+  logic [3:0][2:0]  cross_real_digits;
+  logic [3:0][2:0]  cross_imag_digits;
+  logic [13:0]      gram_first_level;
+  logic [13:0]      gram_second_level;
+
+  assign decision_source = use_staged ? staged_decision : vector_decision;
+
+  always_ff @(posedge clk) begin
+    cross_bin <= product_bins[cross_antenna];
+    cross_real_digits <= level_digits(decision_source[cross_stream][5:0]);
+    cross_imag_digits <= level_digits(decision_source[cross_stream][11:6]);
     gram_first_level[6:0] <= level(decision_source[gram_first][5:0]);
     gram_first_level[13:7] <= level(decision_source[gram_first][11:6]);
     gram_second_level[6:0] <= level(decision_source[gram_second][5:0]);
@@ -281,13 +332,29 @@ module ceq_lane
   end
 
   // Multiply bin by conjugate decision, and decision by conjugate decision
-  logic signed [23:0] cross_real;
-  logic signed [23:0] cross_imag;
+  logic [23:0]        cross_real;
+  logic [23:0]        cross_imag;
   logic signed [13:0] gram_real;
   logic signed [13:0] gram_imag;
 
-  assign cross_real = $signed(cross_bin[15:0]) * $signed(cross_level[6:0]) + $signed(cross_bin[31:16]) * $signed(cross_level[13:7]);
-  assign cross_imag = $signed(cross_bin[31:16]) * $signed(cross_level[6:0]) - $signed(cross_bin[15:0]) * $signed(cross_level[13:7]);
+  ceq_lane_dot u_cross_real (
+    .first_bin(cross_bin[15:0]),
+    .first_digits(cross_real_digits),
+    .second_bin(cross_bin[31:16]),
+    .second_digits(cross_imag_digits),
+    .negate_second(1'b0),
+    .value(cross_real)
+  );
+
+  ceq_lane_dot u_cross_imag (
+    .first_bin(cross_bin[31:16]),
+    .first_digits(cross_real_digits),
+    .second_bin(cross_bin[15:0]),
+    .second_digits(cross_imag_digits),
+    .negate_second(1'b1),
+    .value(cross_imag)
+  );
+
   assign gram_real = $signed(gram_first_level[6:0]) * $signed(gram_second_level[6:0]) + $signed(gram_first_level[13:7]) * $signed(gram_second_level[13:7]);
   assign gram_imag = $signed(gram_first_level[13:7]) * $signed(gram_second_level[6:0]) - $signed(gram_first_level[6:0]) * $signed(gram_second_level[13:7]);
 

@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../.."
 
 build=build/lane
-lanes_rtl="rtl/ceq_lane_csa.sv rtl/ceq_lane_booth.sv rtl/ceq_lane_product.sv rtl/ceq_lane_round.sv rtl/ceq_lane_slicer.sv rtl/ceq_lane.sv rtl/ceq_coef_bcast.sv rtl/ceq_accum.sv"
+lanes_rtl="rtl/ceq_lane_csa.sv rtl/ceq_lane_booth.sv rtl/ceq_lane_product.sv rtl/ceq_lane_dot.sv rtl/ceq_lane_round.sv rtl/ceq_lane_slicer.sv rtl/ceq_lane.sv rtl/ceq_coef_bcast.sv rtl/ceq_accum.sv"
 package=${PACKAGE:-rtl/ceq_pkg.sv}
 mkdir -p $build
 
