@@ -118,19 +118,17 @@ module ceq_solver
   logic              engine_a_busy;
   logic              engine_a_finished;
   logic              engine_a_failed;
-  logic              engine_a_gram_failed;
   logic              engine_a_release;
   logic [9:0][35:0]  engine_a_upper;
   logic [15:0][35:0] engine_a_rows;
   logic [3:0][5:0]   engine_a_column_shift;
-  logic [4:0]        engine_a_gram_shift;
   logic              normalized_valid;
   logic [3:0]        normalized_index;
   logic [35:0]       normalized_value;
 
   ceq_solver_engine #(
-    .GRAM_TAIL (1'b1),
-    .GRAM_HEAD (1'b0)
+    .NORMALIZE_TAIL (1'b1),
+    .GRAM_HEAD      (1'b0)
   ) u_engine_estimate (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -141,15 +139,14 @@ module ceq_solver
     .start             (engine_a_start),
     .skip              (engine_a_skip),
     .release_result    (engine_a_release),
-    .gram_shift_in     (5'd0),
     .busy              (engine_a_busy),
     .finished          (engine_a_finished),
     .failed            (engine_a_failed),
-    .gram_failed       (engine_a_gram_failed),
+    .gram_failed       (),
     .upper             (engine_a_upper),
     .rows              (engine_a_rows),
     .column_shift      (engine_a_column_shift),
-    .gram_shift        (engine_a_gram_shift),
+    .gram_shift        (),
     .normalized_valid  (normalized_valid),
     .normalized_index  (normalized_index),
     .normalized_value  (normalized_value)
@@ -211,7 +208,7 @@ module ceq_solver
   logic              engine_b_busy;
   logic              engine_b_finished;
   logic              engine_b_failed;
-  logic              engine_b_gram_failed;
+  logic [4:0]        engine_b_gram_shift;
   logic              engine_b_release;
   logic              engine_b_start;
   logic [9:0][35:0]  engine_b_upper;
@@ -223,27 +220,26 @@ module ceq_solver
   assign engine_b_start = handoff;
 
   ceq_solver_engine #(
-    .GRAM_TAIL (1'b0),
-    .GRAM_HEAD (1'b1)
+    .NORMALIZE_TAIL (1'b0),
+    .GRAM_HEAD      (1'b1)
   ) u_engine_equalizer (
     .clk               (clk),
     .rst_n             (rst_n),
-    .fill_upper_enable ({10{handoff}}),
+    .fill_upper_enable (10'd0),
     .fill_upper_value  (engine_a_upper),
     .fill_row_enable   ({16{handoff}}),
     .fill_row_value    (engine_a_rows),
     .start             (engine_b_start),
     .skip              (engine_a_failed),
     .release_result    (engine_b_release),
-    .gram_shift_in     (engine_a_gram_shift),
     .busy              (engine_b_busy),
     .finished          (engine_b_finished),
     .failed            (engine_b_failed),
-    .gram_failed       (engine_b_gram_failed),
+    .gram_failed       (),
     .upper             (engine_b_upper),
     .rows              (engine_b_rows),
     .column_shift      (),
-    .gram_shift        (),
+    .gram_shift        (engine_b_gram_shift),
     .normalized_valid  (),
     .normalized_index  (),
     .normalized_value  ()
@@ -263,11 +259,11 @@ module ceq_solver
       b_subcarrier <= a_subcarrier;
       b_pass <= a_pass;
       b_slot <= a_slot;
-      b_estimate_zero <= engine_a_failed && !engine_a_gram_failed;
+      b_estimate_zero <= engine_a_failed;
       b_estimate_singular <= engine_a_failed;
       for (int s = 0; s < 4; s++) begin
-        b_exponent[s] <= (engine_a_failed && !engine_a_gram_failed) ? 5'd0 : estimate_clamped[s][4:0];
-        b_scale[s] <= 9'sd8 - 9'(engine_a_gram_shift) - 9'($signed(a_cross_shift)) + 9'($signed(a_gram_shift))
+        b_exponent[s] <= engine_a_failed ? 5'd0 : estimate_clamped[s][4:0];
+        b_scale[s] <= 9'sd8 - 9'($signed(a_cross_shift)) + 9'($signed(a_gram_shift))
           - 9'($signed(engine_a_column_shift[s])) + 9'(a_bits[s]) + 9'(a_shift[s]);
       end
     end
@@ -306,7 +302,7 @@ module ceq_solver
       logic [35:0]       value;
       logic signed [8:0] amount;
       value = engine_b_rows[4*a + int'(out_row)];
-      amount = -b_scale[out_row];
+      amount = 9'(engine_b_gram_shift) - b_scale[out_row];
       row_word[28*a +: 14] = round_saturate14(19'($signed(value[17:0])), amount);
       row_word[28*a+14 +: 14] = round_saturate14(-19'($signed(value[35:18])), amount);
     end

@@ -1,7 +1,7 @@
 // Solver factorization and substitution engine
 
 module ceq_solver_engine #(
-  parameter bit GRAM_TAIL = 1'b0,
+  parameter bit NORMALIZE_TAIL = 1'b0,
   parameter bit GRAM_HEAD = 1'b0
 ) (
   input  logic              clk,
@@ -13,7 +13,6 @@ module ceq_solver_engine #(
   input  logic              start,
   input  logic              skip,
   input  logic              release_result,
-  input  logic [4:0]        gram_shift_in,
   output logic              busy,
   output logic              finished,
   output logic              failed,
@@ -37,6 +36,8 @@ module ceq_solver_engine #(
 
   typedef enum logic [3:0] {
     IDLE,
+    GRAM_DIAGONAL,
+    GRAM_COMMIT,
     GRAM_OFF,
     ROW_SHIFT,
     ROW_SCALE,
@@ -47,8 +48,7 @@ module ceq_solver_engine #(
     BACK_MSUB,
     DRAIN,
     NORMALIZE,
-    GRAM_DIAGONAL,
-    GRAM_COMMIT,
+    NORMALIZE_DRAIN,
     FINISH
   } phase_t;
 
@@ -305,7 +305,7 @@ module ceq_solver_engine #(
     .issue_multiplicand    (entry[op_first_source]),
     .issue_multiplier      (multiplier),
     .issue_addend          (entry[op_destination]),
-    .gram_shift            (GRAM_HEAD ? gram_shift_held : gram_shift),
+    .gram_shift            (gram_shift),
     .writeback_valid       (writeback_valid),
     .writeback_kind        (writeback_kind),
     .writeback_destination (writeback_destination),
@@ -316,15 +316,6 @@ module ceq_solver_engine #(
     .diagonal_index        (diagonal_index),
     .diagonal_value        (diagonal_value)
   );
-
-  // Hold the normalization of the Gram sums that this engine completes
-  logic [4:0] gram_shift_held;
-
-  always_ff @(posedge clk) begin
-    if (phase == IDLE && start) begin
-      gram_shift_held <= gram_shift_in;
-    end
-  end
 
   // Normalize the Gram diagonal
   logic [39:0] gram_max;
@@ -383,9 +374,37 @@ module ceq_solver_engine #(
               finished <= 1'b1;
               failed <= 1'b1;
             end else begin
-              phase <= GRAM_HEAD ? GRAM_OFF : ROW_SCALE;
-              pivot_armed <= 1'b1;
+              phase <= GRAM_HEAD ? GRAM_DIAGONAL : ROW_SCALE;
+              pivot_armed <= !GRAM_HEAD;
+              column <= GRAM_HEAD ? 2'd0 : 2'd1;
               failed <= 1'b0;
+            end
+          end
+        end
+        GRAM_DIAGONAL: begin
+          if (issue) begin
+            inner <= inner + 2'd1;
+            if (inner == 2'd3) begin
+              column <= column + 2'd1;
+              if (column == 2'd3) begin
+                phase <= GRAM_COMMIT;
+              end
+            end
+          end
+        end
+        GRAM_COMMIT: begin
+          if (pipeline_empty) begin
+            if (gram_max == '0) begin
+              gram_failed <= 1'b1;
+              failed <= 1'b1;
+              phase <= FINISH;
+              finished <= 1'b1;
+            end else begin
+              gram_shift <= gram_shift_next;
+              phase <= GRAM_OFF;
+              pivot_armed <= 1'b1;
+              outer <= 2'd0;
+              column <= 2'd1;
             end
           end
         end
@@ -488,7 +507,7 @@ module ceq_solver_engine #(
         end
         DRAIN: begin
           if (pipeline_empty) begin
-            if (GRAM_TAIL) begin
+            if (NORMALIZE_TAIL) begin
               phase <= NORMALIZE;
               column <= 2'd0;
             end else begin
@@ -503,32 +522,15 @@ module ceq_solver_engine #(
             if (inner == 2'd3) begin
               column <= column + 2'd1;
               if (column == 2'd3) begin
-                phase <= GRAM_DIAGONAL;
+                phase <= NORMALIZE_DRAIN;
               end
             end
           end
         end
-        GRAM_DIAGONAL: begin
-          if (issue) begin
-            inner <= inner + 2'd1;
-            if (inner == 2'd3) begin
-              column <= column + 2'd1;
-              if (column == 2'd3) begin
-                phase <= GRAM_COMMIT;
-              end
-            end
-          end
-        end
-        GRAM_COMMIT: begin
+        NORMALIZE_DRAIN: begin
           if (pipeline_empty) begin
             phase <= FINISH;
             finished <= 1'b1;
-            if (gram_max == '0) begin
-              gram_failed <= 1'b1;
-              failed <= 1'b1;
-            end else begin
-              gram_shift <= gram_shift_next;
-            end
           end
         end
         FINISH: begin
@@ -609,6 +611,8 @@ module ceq_solver_engine #(
     for (int s = 0; s < 4; s++) begin
       if (fill_upper_enable[DIAGONAL[s]]) begin
         diagonal_original[s] <= fill_upper_value[DIAGONAL[s]][17:0];
+      end else if (committing) begin
+        diagonal_original[s] <= 18'(gram_diagonal[s] >> gram_shift_next);
       end
     end
   end
@@ -627,7 +631,7 @@ module ceq_solver_engine #(
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       column_max <= '0;
-    end else if (writeback_valid && writeback_final && phase != NORMALIZE && phase != GRAM_DIAGONAL) begin
+    end else if (writeback_valid && writeback_final && phase != NORMALIZE && phase != NORMALIZE_DRAIN) begin
       if (final_larger > column_max[final_column]) begin
         column_max[final_column] <= final_larger;
       end
@@ -647,7 +651,7 @@ module ceq_solver_engine #(
     end
   end
 
-  assign normalized_valid = writeback_valid && writeback_final && (phase == NORMALIZE || phase == GRAM_DIAGONAL);
+  assign normalized_valid = writeback_valid && writeback_final && (phase == NORMALIZE || phase == NORMALIZE_DRAIN);
   assign normalized_index = writeback_destination[3:0];
   assign normalized_value = writeback_value;
   assign busy = phase != IDLE && phase != FINISH;
