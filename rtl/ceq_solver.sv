@@ -21,7 +21,9 @@ module ceq_solver
   input  logic [127:0]     mat_rdata,
   output logic             scratch_read_enable,
   output logic [5:0]       scratch_read_address,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]      scratch_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             scratch_write_enable,
   output logic [5:0]       scratch_write_address,
   output logic [63:0]      scratch_write_data,
@@ -119,7 +121,6 @@ module ceq_solver
   logic              engine_a_finished;
   logic              engine_a_failed;
   logic              engine_a_release;
-  logic [9:0][35:0]  engine_a_upper;
   logic [15:0][35:0] engine_a_rows;
   logic [3:0][5:0]   engine_a_column_shift;
   logic              normalized_valid;
@@ -142,8 +143,6 @@ module ceq_solver
     .busy              (engine_a_busy),
     .finished          (engine_a_finished),
     .failed            (engine_a_failed),
-    .gram_failed       (),
-    .upper             (engine_a_upper),
     .rows              (engine_a_rows),
     .column_shift      (engine_a_column_shift),
     .gram_shift        (),
@@ -211,7 +210,6 @@ module ceq_solver
   logic [4:0]        engine_b_gram_shift;
   logic              engine_b_release;
   logic              engine_b_start;
-  logic [9:0][35:0]  engine_b_upper;
   logic [15:0][35:0] engine_b_rows;
   logic              handoff;
 
@@ -226,7 +224,7 @@ module ceq_solver
     .clk               (clk),
     .rst_n             (rst_n),
     .fill_upper_enable (10'd0),
-    .fill_upper_value  (engine_a_upper),
+    .fill_upper_value  ('0),
     .fill_row_enable   ({16{handoff}}),
     .fill_row_value    (engine_a_rows),
     .start             (engine_b_start),
@@ -235,8 +233,6 @@ module ceq_solver
     .busy              (engine_b_busy),
     .finished          (engine_b_finished),
     .failed            (engine_b_failed),
-    .gram_failed       (),
-    .upper             (engine_b_upper),
     .rows              (engine_b_rows),
     .column_shift      (),
     .gram_shift        (engine_b_gram_shift),

@@ -16,7 +16,6 @@ module ceq_solver_datapath (
   input  logic [35:0] issue_addend,
   input  logic [4:0]  gram_shift,
   output logic        writeback_valid,
-  output logic [1:0]  writeback_kind,
   output logic [4:0]  writeback_destination,
   output logic [35:0] writeback_value,
   output logic        writeback_final,
@@ -176,7 +175,6 @@ module ceq_solver_datapath (
   end
 
   assign writeback_valid = s2_valid && (s2_kind != KIND_GRAM || (s2_last && !s2_diagonal));
-  assign writeback_kind = s2_kind;
   assign writeback_destination = s2_destination;
   assign writeback_value = result;
   assign writeback_final = s2_diagonal;

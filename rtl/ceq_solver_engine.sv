@@ -16,8 +16,6 @@ module ceq_solver_engine #(
   output logic              busy,
   output logic              finished,
   output logic              failed,
-  output logic              gram_failed,
-  output logic [9:0][35:0]  upper,
   output logic [15:0][35:0] rows,
   output logic [3:0][5:0]   column_shift,
   output logic [4:0]        gram_shift,
@@ -113,7 +111,6 @@ module ceq_solver_engine #(
   logic [3:0][39:0]  gram_diagonal;
 
   assign rows = entry[15:0];
-  assign upper = entry[25:16];
 
   // Root unit
   logic        root_start;
@@ -154,10 +151,10 @@ module ceq_solver_engine #(
   logic        op_flag;
   logic [4:0]  op_shift;
   logic        op_writes;
-  logic [5:0]  normalize_shift;
+  logic [4:0]  normalize_shift;
 
-  // A column of zeros keeps any shift, so the one for shH = -17 is clamped to 0
-  assign normalize_shift = (6'd16 + column_shift[column]) & {6{~(column_max[column] == '0)}};
+  // A column of zeros takes any shift, so the one for shH = -17 is replaced by 0
+  assign normalize_shift = column_max[column] == '0 ? 5'd0 : 5'(6'd16 + column_shift[column]);
 
   always_comb begin
     op_present = 1'b0;
@@ -228,7 +225,7 @@ module ceq_solver_engine #(
         op_second_is_entry = 1'b0;
         op_second_is_unit = 1'b1;
         op_flag = 1'b1;
-        op_shift = normalize_shift[4:0];
+        op_shift = normalize_shift;
       end
       GRAM_DIAGONAL: begin
         op_present = 1'b1;
@@ -282,7 +279,6 @@ module ceq_solver_engine #(
 
   // Datapath
   logic        writeback_valid;
-  logic [1:0]  writeback_kind;
   logic [4:0]  writeback_destination;
   logic [35:0] writeback_value;
   logic        writeback_final;
@@ -307,7 +303,6 @@ module ceq_solver_engine #(
     .issue_addend          (entry[op_destination]),
     .gram_shift            (gram_shift),
     .writeback_valid       (writeback_valid),
-    .writeback_kind        (writeback_kind),
     .writeback_destination (writeback_destination),
     .writeback_value       (writeback_value),
     .writeback_final       (writeback_final),
@@ -343,7 +338,6 @@ module ceq_solver_engine #(
       phase <= IDLE;
       finished <= 1'b0;
       failed <= 1'b0;
-      gram_failed <= 1'b0;
       aborting <= 1'b0;
       pivot_armed <= 1'b0;
       reciprocal_valid <= '0;
@@ -368,8 +362,7 @@ module ceq_solver_engine #(
             inner <= 2'd0;
             outer <= 2'd0;
             column <= 2'd1;
-            gram_failed <= 1'b0;
-            if (skip) begin
+                  if (skip) begin
               phase <= FINISH;
               finished <= 1'b1;
               failed <= 1'b1;
@@ -395,7 +388,6 @@ module ceq_solver_engine #(
         GRAM_COMMIT: begin
           if (pipeline_empty) begin
             if (gram_max == '0) begin
-              gram_failed <= 1'b1;
               failed <= 1'b1;
               phase <= FINISH;
               finished <= 1'b1;

@@ -92,7 +92,6 @@ module ceq_solver_loader (
 
   // Scale the returning sums by their streams' headroom
   logic [2:0][29:0] gram_i;
-  logic [2:0][29:0] gram_q;
   logic [2:0][3:0]  gram_entry;
   logic [1:0][35:0] cross_i;
   logic [1:0][35:0] cross_q;
@@ -106,7 +105,6 @@ module ceq_solver_loader (
       row = GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
       column = GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
       gram_i[slot_index] = 30'($signed(read_data[40*slot_index +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
-      gram_q[slot_index] = 30'($signed(read_data[40*slot_index+20 +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
     end
     for (int slot_index = 0; slot_index < 2; slot_index++) begin
       cross_entry[slot_index] = 4'(2 * (int'(returning_word) - 4) + slot_index);
@@ -116,6 +114,16 @@ module ceq_solver_loader (
   end
 
   // Find the largest diagonal and the largest cross sum part
+  logic [1:0][35:0] cross_magnitude_i;
+  logic [1:0][35:0] cross_magnitude_q;
+
+  always_comb begin
+    for (int slot_index = 0; slot_index < 2; slot_index++) begin
+      cross_magnitude_i[slot_index] = cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index];
+      cross_magnitude_q[slot_index] = cross_q[slot_index][35] ? 36'(-cross_q[slot_index]) : cross_q[slot_index];
+    end
+  end
+
   logic signed [30:0] gram_max_next;
   logic [35:0]        cross_max_next;
 
@@ -133,15 +141,11 @@ module ceq_solver_loader (
     end
     if (returning && returning_word < 4'd12) begin
       for (int slot_index = 0; slot_index < 2; slot_index++) begin
-        logic [35:0] magnitude_i;
-        logic [35:0] magnitude_q;
-        magnitude_i = cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index];
-        magnitude_q = cross_q[slot_index][35] ? 36'(-cross_q[slot_index]) : cross_q[slot_index];
-        if (magnitude_i > cross_max_next) begin
-          cross_max_next = magnitude_i;
+        if (cross_magnitude_i[slot_index] > cross_max_next) begin
+          cross_max_next = cross_magnitude_i[slot_index];
         end
-        if (magnitude_q > cross_max_next) begin
-          cross_max_next = magnitude_q;
+        if (cross_magnitude_q[slot_index] > cross_max_next) begin
+          cross_max_next = cross_magnitude_q[slot_index];
         end
       end
     end
