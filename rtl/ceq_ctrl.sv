@@ -376,8 +376,6 @@ module ceq_ctrl
   end
 
   // Group mode
-  logic [3:0] group_count;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= IDLE;
@@ -423,16 +421,7 @@ module ceq_ctrl
 
   // Keep the group's outcome for the ring
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_count <= '0;
-    end else if (status_taken && status_final) begin
-      group_count <= group_count + 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (status_taken && status_final) begin
-      status.groups <= group_count + 4'd1;
       status.malformed <= malformed;
       status.symbols <= symbols;
       if (mode == DISCARD) begin

@@ -49,7 +49,6 @@ package ceq_pkg;
 
   // Group outcome, as carried to the ring domain
   typedef struct packed {
-    logic [3:0] groups;
     logic [15:0] singular;
     logic malformed;
     logic [6:0] symbols;

@@ -80,7 +80,7 @@ module ceq_ring_node
     end
 
     if (status_update) begin
-      status_word_next = {status.groups, status.singular, status.malformed, status.symbols, status.passes};
+      status_word_next = {status_word[31:28] + 4'd1, status.singular, status.malformed, status.symbols, status.passes};
       changes_next = status.changes;
     end
   end

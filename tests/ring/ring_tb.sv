@@ -105,6 +105,7 @@ module ring_tb;
   logic [3:0][3:0]  model_slicer_shift;
   logic [31:0]      model_status_word;
   logic [7:0][12:0] model_changes;
+  logic [3:0]       model_groups;
 
   task automatic model_reset();
     model_pass_limit = 4'd8;
@@ -112,6 +113,7 @@ module ring_tb;
     model_slicer_shift = '0;
     model_status_word = '0;
     model_changes = '0;
+    model_groups = '0;
   endtask
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
@@ -158,7 +160,7 @@ module ring_tb;
     word[10:4] = value.symbols;
     word[11] = value.malformed;
     word[27:12] = value.singular;
-    word[31:28] = value.groups;
+    word[31:28] = model_groups;
     return word;
   endfunction
 
@@ -241,6 +243,7 @@ module ring_tb;
       // Status read in the update's own cycle gives the old value
       if (status_update) begin
         check_delivery(ring_status);
+        model_groups = model_groups + 4'd1;
         model_status_word = status_word(ring_status);
         model_changes = ring_status.changes;
       end

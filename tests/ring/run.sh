@@ -35,9 +35,11 @@ done
 
 # Build both benches
 echo "building ring_tb"
-$verilate --binary --timing --top-module ring_tb -Mdir $build/obj_ring $ring_sources tests/ring/ring_tb.sv >$build/build_ring.log 2>&1 || echo "ring_tb build failed, see $build/build_ring.log"
+rm -f $build/obj_ring/Vring_tb
+$verilate --binary --timing --top-module ring_tb -Mdir $build/obj_ring $ring_sources tests/ring/ring_tb.sv >$build/build_ring.log 2>&1 || record "build ring_tb" fail $build/build_ring.log
 echo "building sram_tb"
-$verilate --binary --timing --top-module sram_tb -Mdir $build/obj_sram $sram_sources tests/ring/sram_tb.sv >$build/build_sram.log 2>&1 || echo "sram_tb build failed, see $build/build_sram.log"
+rm -f $build/obj_sram/Vsram_tb
+$verilate --binary --timing --top-module sram_tb -Mdir $build/obj_sram $sram_sources tests/ring/sram_tb.sv >$build/build_sram.log 2>&1 || record "build sram_tb" fail $build/build_sram.log
 
 # Run each bench at several clock pairs
 run() {
