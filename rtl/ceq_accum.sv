@@ -92,7 +92,8 @@ module ceq_accum
   // Each bank is a ring whose head is the entry being added or written.
   // A sweep turns the cross ring 16 times and the Gram ring 10 times, and
   // a write-back turns them 2 and 3 times a word (once for the last Gram
-  // word), so both rings are back in place afterwards.
+  // word), so both rings are back in place afterwards. The turns start in
+  // the cycle after the grant, to keep the grant off the rings' gate enables.
   logic       writeback_busy;
   logic       writeback_bank;
   logic [3:0] writeback_word;
@@ -110,7 +111,7 @@ module ceq_accum
   logic [1:0] gram_turn;
 
   assign request_granted = writeback_requesting && mat_grant;
-  assign writeback_turn = writeback_busy && (request_granted || !writeback_requesting);
+  assign writeback_turn = writeback_busy && !writeback_requesting;
   assign writeback_cross = (writeback_word < 4'd8);
 
   always_comb begin
@@ -160,27 +161,35 @@ module ceq_accum
 
       // Write one word, then turn its ring past it
       if (request_granted) begin
-        if (writeback_word == 4'd11) begin
-          writeback_busy <= 1'b0;
-          writeback_requesting <= 1'b0;
-          writeback_done <= 1'b1;
-          writeback_subcarrier <= writeback_target;
-          fresh[writeback_bank] <= 1'b1;
+        writeback_requesting <= 1'b0;
+        if (writeback_cross) begin
+          writeback_steps <= 2'd2;
+        end else if (writeback_word == 4'd11) begin
+          writeback_steps <= 2'd1;
         end else begin
-          writeback_requesting <= 1'b0;
-          writeback_steps <= writeback_cross ? 2'd1 : 2'd2;
+          writeback_steps <= 2'd3;
         end
-      end else if (writeback_busy && !writeback_requesting) begin
+      end else if (writeback_turn) begin
         writeback_steps <= writeback_steps - 2'd1;
         if (writeback_steps == 2'd1) begin
-          writeback_requesting <= 1'b1;
-          writeback_word <= writeback_word + 4'd1;
+          if (writeback_word == 4'd11) begin
+            writeback_busy <= 1'b0;
+            writeback_done <= 1'b1;
+            writeback_subcarrier <= writeback_target;
+            fresh[writeback_bank] <= 1'b1;
+          end else begin
+            writeback_requesting <= 1'b1;
+            writeback_word <= writeback_word + 4'd1;
+          end
         end
       end
     end
   end
 
   // Cross and Gram rings of both banks
+  // Odd positions hold the complement of their sum. Every turn copies the
+  // neighbour's inverted output, so the rings need no inverter between
+  // stages, and the tail, an odd position, takes the complemented new sum.
   logic [1:0][CROSS_ENTRIES-1:0][59:0] cross_ring;
   logic [1:0][GRAM_ENTRIES-1:0][39:0]  gram_ring;
   logic [1:0][29:0] cross_tail_real;
@@ -201,18 +210,18 @@ module ceq_accum
     always_ff @(posedge clk) begin
       if (cross_turn[b]) begin
         for (int e = 0; e < CROSS_ENTRIES - 1; e++) begin
-          cross_ring[b][e] <= cross_ring[b][e+1];
+          cross_ring[b][e] <= ~cross_ring[b][e+1];
         end
-        cross_ring[b][CROSS_ENTRIES-1] <= {cross_tail_imag[b], cross_tail_real[b]};
+        cross_ring[b][CROSS_ENTRIES-1] <= ~{cross_tail_imag[b], cross_tail_real[b]};
       end
     end
 
     always_ff @(posedge clk) begin
       if (gram_turn[b]) begin
         for (int e = 0; e < GRAM_ENTRIES - 1; e++) begin
-          gram_ring[b][e] <= gram_ring[b][e+1];
+          gram_ring[b][e] <= ~gram_ring[b][e+1];
         end
-        gram_ring[b][GRAM_ENTRIES-1] <= {gram_tail_imag[b], gram_tail_real[b]};
+        gram_ring[b][GRAM_ENTRIES-1] <= ~{gram_tail_imag[b], gram_tail_real[b]};
       end
     end
   end
@@ -225,9 +234,9 @@ module ceq_accum
   logic [39:0] gram_third;
 
   assign cross_first = cross_ring[writeback_bank][0];
-  assign cross_second = cross_ring[writeback_bank][1];
+  assign cross_second = ~cross_ring[writeback_bank][1];
   assign gram_first = gram_ring[writeback_bank][0];
-  assign gram_second = gram_ring[writeback_bank][1];
+  assign gram_second = ~gram_ring[writeback_bank][1];
   assign gram_third = gram_ring[writeback_bank][2];
 
   always_comb begin

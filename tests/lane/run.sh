@@ -37,6 +37,20 @@ run +seed=3 +groups=30 +reset=50
 run +seed=4 +groups=20 +stall=0 +grant=100
 run +seed=5 +groups=40 +stall=25 +grant=50 +reset=30
 
+# Run the other lane counts with a copy of the package
+for lanes in 3 5 6; do
+  echo "lanes $lanes"
+  sed "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" rtl/ceq_pkg.sv > $build/ceq_pkg_$lanes.sv
+  verilator --binary --timing -j 4 --assert --timescale 1ns/1ps -Wno-UNUSEDPARAM -Wno-INITIALDLY \
+    --top-module lane_tb -Mdir $build/obj$lanes $build/ceq_pkg_$lanes.sv $lanes_rtl tests/lane/lane_tb.sv > $build/build$lanes.log
+  $build/obj$lanes/Vlane_tb +seed=7 +groups=14 +stall=20 +grant=50 +reset=20 > $build/run.log 2>&1 || true
+  grep -E "^checked" $build/run.log
+  if ! tail -n 5 $build/run.log | grep -q "^LANE BENCH PASS"; then
+    grep -E "ERROR|FAIL" $build/run.log | head -n 5
+    failed=1
+  fi
+done
+
 # Show that each check fails on a wrong expectation
 for fault in half_up slice_nearest no_conjugate sum_offset; do
   echo "fault $fault"
