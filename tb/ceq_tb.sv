@@ -1,0 +1,1645 @@
+// Engine top-level testbench
+
+module ceq_tb;
+
+  import ceq_pkg::*;
+  import ceq_model_pkg::*;
+  import ceq_tb_pkg::*;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real core_period_ns = 0.889;
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real SAMPLE_LEAD_NS = 0.010;
+  localparam real DRIVE_DELAY_NS = 0.050;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [127:0] s_bin_tdata = '0;
+  logic s_bin_tvalid = 1'b0;
+  logic s_bin_tlast = 1'b0;
+  wire s_bin_tready;
+  wire [255:0] m_res_tdata;
+  wire [1:0] m_res_tuser;
+  wire m_res_tvalid;
+  wire m_res_tlast;
+  logic m_res_tready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  ceq_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .s_bin_tdata(s_bin_tdata),
+    .s_bin_tvalid(s_bin_tvalid),
+    .s_bin_tlast(s_bin_tlast),
+    .s_bin_tready(s_bin_tready),
+    .m_res_tdata(m_res_tdata),
+    .m_res_tuser(m_res_tuser),
+    .m_res_tvalid(m_res_tvalid),
+    .m_res_tlast(m_res_tlast),
+    .m_res_tready(m_res_tready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Random sources: one for stimulus, one for timing
+  tb_random stimulus_random;
+  tb_random timing_random;
+  group_builder builder;
+  ceq_model model;
+
+  // Clock bookkeeping
+  event core_sample_event;
+  event ring_sample_event;
+  longint core_edges = 0;
+  longint ring_edges = 0;
+  realtime core_last_edge = 0.0;
+  realtime ring_last_edge = 0.0;
+
+  // Clocks
+  initial begin : core_clock_generator
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    forever begin
+      #(low_ns - SAMPLE_LEAD_NS);
+      ->core_sample_event;
+      #(SAMPLE_LEAD_NS);
+      core_clk = 1'b1;
+      core_edges++;
+      core_last_edge = $realtime;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock_generator
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    // Start the ring clock at a seed-dependent phase so that runs see different crossings
+    #(0.7 + 0.211 * real'(phase_seed % 13));
+    forever begin
+      #(RING_PERIOD_NS / 2.0 - SAMPLE_LEAD_NS);
+      ->ring_sample_event;
+      #(SAMPLE_LEAD_NS);
+      ring_clk = 1'b1;
+      ring_edges++;
+      ring_last_edge = $realtime;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+    end
+  end
+
+  // True when t is clear of both clocks' sampling windows
+  function automatic bit time_is_safe(realtime t);
+    real phase;
+    phase = t - core_last_edge;
+    while (phase >= core_period_ns) phase -= core_period_ns;
+    if (phase < DRIVE_DELAY_NS + 0.02 || phase > core_period_ns - SAMPLE_LEAD_NS - 0.02) return 0;
+    phase = t - ring_last_edge;
+    while (phase >= RING_PERIOD_NS) phase -= RING_PERIOD_NS;
+    if (phase < DRIVE_DELAY_NS + 0.02 || phase > RING_PERIOD_NS - SAMPLE_LEAD_NS - 0.02) return 0;
+    return 1;
+  endfunction
+
+  // Core-side state
+  longint core_cycle = 0;
+  longint unstalled_cycles = 0;
+  bit core_checks_on = 0;
+  bit core_in_reset = 0;
+  int core_release_samples = 0;
+  int core_resets_seen = 0;
+  bit random_inputs = 0;
+  longint watchdog_cycles = 400000;
+  longint last_result_cycle = 0;
+  longint last_bin_cycle = 0;
+
+  // Result stream state
+  bit result_previous_valid = 0;
+  bit result_previous_ready = 0;
+  bit result_hold = 0;
+  logic [255:0] result_hold_data = '0;
+  logic [1:0] result_hold_user = '0;
+  bit result_hold_last = 0;
+  group_expectation expected_groups[$];
+  longint beats_expected_total = 0;
+  longint beats_matched_total = 0;
+  int groups_finished = 0;
+
+  // Workload figure
+  bit measure_workload = 0;
+  longint workload_unstalled = 0;
+  longint workload_vectors = 0;
+
+  // Rate check with ready held at 1
+  bit check_rate = 0;
+
+  // Bin source state
+  group_expectation send_queue[$];
+  group_expectation sending = null;
+  int send_index = 0;
+  int bin_gap_percent = 0;
+  bit source_paused = 0;
+  longint source_start_cycle = 0;
+  bit next_bin_valid = 0;
+  logic [127:0] next_bin_data = '0;
+  bit next_bin_last = 0;
+  longint last_first_beat_cycle = 0;
+  longint last_tlast_cycle = 0;
+  int groups_sent = 0;
+  int groups_started = 0;
+
+  // Idle wake check
+  bit check_wake = 1;
+  bit check_sleep = 0;
+  int quiet_samples = 0;
+  longint wake_cycle = -1;
+  bit previous_bin_valid = 0;
+  int ready_high_quiet = 0;
+  int wake_checks = 0;
+  longint stalled_cycles = 0;
+  longint bins_during_stall = 0;
+
+  // DMA behaviour
+  typedef enum int {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_BURSTY,
+    READY_AFTER_VALID
+  } ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 70;
+  int hold_final_cycles = 0;
+  int hold_final_count = 0;
+  bit bursty_low = 0;
+  int after_valid_wait = 0;
+  bit next_ready = 0;
+
+  // Ring-side state
+  longint ring_cycle = 0;
+  bit ring_checks_on = 0;
+  bit ring_in_reset = 0;
+  int ring_edges_after_release = 0;
+  int ring_resets_seen = 0;
+  logic [31:0] control_register = 32'h0000_0008;
+  logic [31:0] stream_registers[4] = '{default: 32'h0000_0001};
+  logic [31:0] committed_status = '0;
+  logic [31:0] committed_changes[8] = '{default: '0};
+  bit committed_groups_valid = 1;
+  bit groups_known = 1;
+  int groups_count = 0;
+
+  status_entry pending_status[$];
+
+  typedef struct {
+    logic [47:0] frame;
+  } ring_request_t;
+  ring_request_t ring_queue[$];
+  longint status_read_times[$];
+  int ring_traffic_percent = 0;
+  bit ring_probe_writes = 0;
+  bit drive_ring_valid = 0;
+  logic [47:0] drive_ring_frame = '0;
+  bit ring_expect_valid = 0;
+  logic [47:0] ring_expect_frame = '0;
+  bit ring_expect_served = 0;
+  logic [47:0] ring_taken_frame = '0;
+  longint ring_frames_checked = 0;
+  longint ring_frames_served = 0;
+  longint ring_frames_dropped = 0;
+
+  // Failure report
+  function automatic void fail(string message);
+    $display("%s", message);
+    $display("BENCH FAIL: test %s, seed %0d, at %0.3f ns, core cycle %0d, ring cycle %0d",
+             test_name, seed, $realtime, core_cycle, ring_cycle);
+    $error("check failed");
+    $finish;
+  endfunction
+
+  // Slicer and equalizer of the interface, for checks that do not rest on the model
+  function automatic int slice_index(int value, int axis_bits, int slicer_shift);
+    int t;
+    int level;
+    int limit;
+    t = value >>> (slicer_shift + 1);
+    level = 2 * t + 1;
+    limit = (1 << axis_bits) - 1;
+    if (level > limit) level = limit;
+    if (level < -limit) level = -limit;
+    return (level + 63) / 2;
+  endfunction
+
+  function automatic int round_shift12(longint value);
+    longint quotient;
+    longint remainder;
+    quotient = value >>> 12;
+    remainder = value - (quotient <<< 12);
+    if (remainder > 2048 || (remainder == 2048 && quotient[0])) quotient++;
+    if (quotient > 32767) quotient = 32767;
+    if (quotient < -32768) quotient = -32768;
+    return int'(quotient);
+  endfunction
+
+  function automatic void preamble_equalize(group_stimulus g, int k, int n, int s, output int x_re, output int x_im);
+    longint sum_re;
+    longint sum_im;
+    sum_re = 0;
+    sum_im = 0;
+    for (int a = 0; a < 4; a++) begin
+      int w_re;
+      int w_im;
+      int y_re;
+      int y_im;
+      g.coefficient(k, s, a, w_re, w_im);
+      g.bin(n, k, a, y_re, y_im);
+      sum_re += longint'(w_re) * y_re - longint'(w_im) * y_im;
+      sum_im += longint'(w_re) * y_im + longint'(w_im) * y_re;
+    end
+    x_re = round_shift12(sum_re);
+    x_im = round_shift12(sum_im);
+  endfunction
+
+  // Rules of the interface that a beat must follow whatever the arithmetic
+  function automatic string beat_rules(group_expectation g, expected_set e, logic [1:0] kind, logic [255:0] data, bit last);
+    string text;
+    int symbols;
+    text = "";
+    symbols = e.symbols;
+    case (kind)
+      BEAT_VECTOR: begin
+        int i;
+        int pass;
+        int k;
+        int n;
+        i = g.vector_count;
+        if (symbols == 0) return "vector beat in a group that was discarded";
+        pass = i / (16 * symbols) + 1;
+        k = (i % (16 * symbols)) / symbols;
+        n = i % symbols;
+        if (vector_pass(data) != pass || vector_subcarrier(data) != k || vector_symbol(data) != n) begin
+          text = {text, $sformatf("vector %0d should be pass %0d, subcarrier %0d, symbol %0d; ", i, pass, k, n)};
+        end
+        if (data[255:194] != '0) text = {text, "bits 255:194 not zero; "};
+        for (int s = 0; s < 4; s++) begin
+          int x_re;
+          int x_im;
+          logic [11:0] decision;
+          x_re = int'(signed'(data[32 * s +: 16]));
+          x_im = int'(signed'(data[32 * s + 16 +: 16]));
+          decision = {6'(slice_index(x_im, e.config_used.axis_bits[s], e.config_used.slicer_shift[s])),
+                      6'(slice_index(x_re, e.config_used.axis_bits[s], e.config_used.slicer_shift[s]))};
+          if (data[128 + 12 * s +: 12] != decision) text = {text, $sformatf("decision of stream %0d is not the slice of x; ", s)};
+          if (pass == 1) begin
+            if (!data[176 + s]) text = {text, $sformatf("change flag %0d clear in pass 1; ", s)};
+          end else if (k < 16 && n < 64) begin
+            if (data[176 + s] != (data[128 + 12 * s +: 12] != g.decisions[k][n][s])) begin
+              text = {text, $sformatf("change flag %0d disagrees with the previous pass; ", s)};
+            end
+          end
+          if (g.stimulus.expect_all_singular && k < 16 && n < 64) begin
+            int p_re;
+            int p_im;
+            preamble_equalize(g.stimulus, k, n, s, p_re, p_im);
+            if (p_re != x_re || p_im != x_im) begin
+              text = {text, $sformatf("x[%0d] is not the preamble equalizer's %s; ", s, complex_text(p_re, p_im))};
+            end
+          end
+        end
+      end
+      BEAT_ESTIMATE: begin
+        int i;
+        i = g.estimate_count;
+        if (estimate_pass(data) != i / 32 + 1 || estimate_subcarrier(data) != (i % 32) / 2 || data[232] != i[0]) begin
+          text = {text, $sformatf("estimate %0d should be pass %0d, subcarrier %0d, half %0d; ", i, i / 32 + 1, (i % 32) / 2, i % 2)};
+        end
+        if (data[255:254] != '0) text = {text, "bits 255:254 not zero; "};
+        if (g.stimulus.expect_all_singular && !data[233]) text = {text, "singular flag clear; "};
+      end
+      BEAT_STATUS: begin
+        int pass;
+        int changes;
+        bit final_pass;
+        pass = status_pass(data);
+        changes = int'(data[16:4]);
+        final_pass = data[33];
+        if (data[255:42] != '0) text = {text, "bits 255:42 not zero; "};
+        if (final_pass != last) text = {text, "final flag differs from tlast; "};
+        if (g.stimulus.expect_discarded) begin
+          if (pass != 0 || changes != 0 || !data[34] || !final_pass) text = {text, "a discarded group needs pass 0, no changes, malformed and final; "};
+        end else begin
+          if (pass != g.status_count + 1) text = {text, $sformatf("status beat %0d carries pass %0d; ", g.status_count, pass)};
+          if (final_pass != (pass == e.config_used.pass_limit || (pass >= 2 && changes == 0))) begin
+            text = {text, "final flag breaks the stop rule; "};
+          end
+          if (g.stimulus.expect_symbols >= 0 && int'(data[41:35]) != g.stimulus.expect_symbols) begin
+            text = {text, $sformatf("symbols should be %0d; ", g.stimulus.expect_symbols)};
+          end
+          if (final_pass && g.stimulus.expect_passes >= 0 && pass != g.stimulus.expect_passes) begin
+            text = {text, $sformatf("the group should end after pass %0d; ", g.stimulus.expect_passes)};
+          end
+          if (g.stimulus.expect_all_singular && data[32:17] != 16'hFFFF) text = {text, "singular flags should all be set; "};
+        end
+        if (data[34] != g.stimulus.expect_malformed) text = {text, $sformatf("malformed flag should be %0d; ", g.stimulus.expect_malformed)};
+      end
+      default: text = "unknown beat kind; ";
+    endcase
+    return text;
+  endfunction
+
+  // Ordering rules and the model's beat for one alternative
+  function automatic string match_alternative(group_expectation g, expected_set e, logic [1:0] kind,
+                                              logic [255:0] data, bit last, output beat_t expected, output bit have_expected);
+    have_expected = 0;
+    expected.kind = kind;
+    expected.data = '0;
+    expected.last = 0;
+    case (kind)
+      BEAT_VECTOR: begin
+        int pass;
+        int k;
+        if (g.vector_count >= e.vector_beats.size()) return "vector beat beyond the group's vectors";
+        expected = e.vector_beats[g.vector_count];
+        have_expected = 1;
+        pass = vector_pass(expected.data);
+        k = vector_subcarrier(expected.data);
+        if (pass >= 2 && pass <= 9 && g.estimate_count < e.estimate_needed[pass - 1][k]) begin
+          return $sformatf("vector beat of pass %0d, subcarrier %0d before the estimate beats of pass %0d for it", pass, k, pass - 1);
+        end
+      end
+      BEAT_ESTIMATE: begin
+        if (g.estimate_count >= e.estimate_beats.size()) return "estimate beat beyond the group's estimates";
+        expected = e.estimate_beats[g.estimate_count];
+        have_expected = 1;
+      end
+      BEAT_STATUS: begin
+        int pass;
+        if (g.status_count >= e.status_beats.size()) return "status beat beyond the group's status beats";
+        expected = e.status_beats[g.status_count];
+        have_expected = 1;
+        pass = status_pass(expected.data);
+        if (pass < 10 && g.estimate_count < e.estimate_end[pass]) begin
+          return $sformatf("status beat of pass %0d before the last estimate beat of that pass", pass);
+        end
+        if (expected.last && (g.vector_count < e.vector_beats.size() || g.estimate_count < e.estimate_beats.size())) begin
+          return "final status beat before the group's other beats";
+        end
+      end
+      default: return "unknown beat kind";
+    endcase
+    if (expected.kind != kind || expected.data != data || expected.last != last) return "beat differs from the model";
+    return "";
+  endfunction
+
+  // One result beat taken by the DMA
+  function automatic void result_transfer(logic [1:0] kind, logic [255:0] data, bit last);
+    group_expectation g;
+    expected_set chosen;
+    string first_reason;
+    beat_t first_expected;
+    bit first_have;
+    expected_set first_set;
+    string rules;
+    if (expected_groups.size() == 0) begin
+      fail({"result beat taken with no group outstanding:\n", beat_text(kind, data, last)});
+    end
+    g = expected_groups[0];
+    first_reason = "";
+    first_set = null;
+    first_have = 0;
+    foreach (g.alternatives[i]) begin
+      if (g.alternatives[i].alive) begin
+        beat_t expected;
+        bit have;
+        string reason;
+        reason = match_alternative(g, g.alternatives[i], kind, data, last, expected, have);
+        if (reason != "") begin
+          if (first_set == null) begin
+            first_set = g.alternatives[i];
+            first_reason = reason;
+            first_expected = expected;
+            first_have = have;
+          end
+          g.alternatives[i].alive = 0;
+        end
+      end
+    end
+    chosen = g.first_alive();
+    if (chosen == null) begin
+      string text;
+      text = $sformatf("Result beat %0d of group %0d (%s) is wrong: %s\n", g.matched_beats(), g.stimulus.id,
+                       g.stimulus.label, first_reason);
+      text = {text, $sformatf("  configuration %s, %0d of %0d vector, %0d of %0d estimate, %0d of %0d status beats taken before it\n",
+                              config_text(first_set.config_used), g.vector_count, first_set.vector_beats.size(),
+                              g.estimate_count, first_set.estimate_beats.size(), g.status_count, first_set.status_beats.size())};
+      if (first_have) begin
+        string model_rules;
+        string engine_rules;
+        text = {text, compare_text(first_expected, kind, data, last)};
+        model_rules = beat_rules(g, first_set, first_expected.kind, first_expected.data, first_expected.last);
+        engine_rules = beat_rules(g, first_set, kind, data, last);
+        text = {text, $sformatf("  interface rules on the model's beat: %s\n", model_rules == "" ? "kept" : model_rules)};
+        text = {text, $sformatf("  interface rules on the engine's beat: %s", engine_rules == "" ? "kept" : engine_rules)};
+      end else begin
+        text = {text, beat_text(kind, data, last)};
+      end
+      fail(text);
+    end
+
+    rules = beat_rules(g, chosen, kind, data, last);
+    if (rules != "") begin
+      fail($sformatf("Result beat %0d of group %0d (%s) matches the model but breaks the interface: %s\n%s",
+                     g.matched_beats(), g.stimulus.id, g.stimulus.label, rules, beat_text(kind, data, last)));
+    end
+
+    // Record the beat
+    case (kind)
+      BEAT_VECTOR: begin
+        int k;
+        int n;
+        int pass;
+        k = vector_subcarrier(data);
+        n = vector_symbol(data);
+        pass = vector_pass(data);
+        for (int s = 0; s < 4; s++) begin
+          g.decisions[k][n][s] = data[128 + 12 * s +: 12];
+          if (data[176 + s] && pass <= 8) g.changes_of_pass[pass]++;
+        end
+        g.vector_count++;
+        if (g.vector_count == chosen.vector_beats.size()) begin
+          g.last_vector_cycle = core_cycle;
+          g.last_vector_unstalled = unstalled_cycles;
+          expect_status(g, chosen);
+        end
+      end
+      BEAT_ESTIMATE: g.estimate_count++;
+      default: begin
+        if (status_pass(data) <= 8) g.status_changes[status_pass(data)] = int'(data[16:4]);
+        g.status_count++;
+      end
+    endcase
+    beats_matched_total++;
+    last_result_cycle = core_cycle;
+
+    if (last) group_finished(g, chosen);
+  endfunction
+
+  // Group complete: figures, registers and progress
+  function automatic void group_finished(group_expectation g, expected_set chosen);
+    longint cycles;
+    longint unstalled;
+    string malformed_text;
+    malformed_text = "";
+    if (chosen.malformed) malformed_text = " malformed";
+    void'(expected_groups.pop_front());
+    g.finished = 1;
+    g.final_status_cycle = core_cycle;
+    groups_finished++;
+    beats_expected_total += chosen.vector_beats.size() + chosen.estimate_beats.size() + chosen.status_beats.size();
+    cycles = g.first_vector_seen ? g.last_vector_cycle - g.first_vector_cycle + 1 : 0;
+    unstalled = g.first_vector_seen ? g.last_vector_unstalled - g.first_vector_unstalled : 0;
+    $display("[%0d] group %0d %s: %0d passes, N %0d%s, %0d beats, %0d cycles (%0d unstalled) first to last vector",
+             core_cycle, g.stimulus.id, g.stimulus.label, chosen.passes, chosen.symbols, malformed_text,
+             g.matched_beats(), cycles, unstalled);
+
+    // Each status beat counts the change flags of its pass
+    for (int p = 1; p <= chosen.passes && p <= 8; p++) begin
+      if (g.status_changes[p] != g.changes_of_pass[p]) begin
+        fail($sformatf("group %0d: the status beat of pass %0d counts %0d changes, its vector beats flag %0d", g.stimulus.id, p,
+                       g.status_changes[p], g.changes_of_pass[p]));
+      end
+    end
+
+    // Count the workload figure over every group of the run
+    if (measure_workload && chosen.vector_beats.size() > 0) begin
+      workload_unstalled += unstalled;
+      workload_vectors += chosen.vector_beats.size();
+    end
+
+    // Check the rate of a pass with ready held at 1
+    if (check_rate && chosen.vector_beats.size() > 0) begin
+      longint bound;
+      longint pass_cycles;
+      pass_cycles = 16 * ((16 * chosen.symbols + LANES - 1) / LANES) + 64;
+      if (pass_cycles < 16 * 160) pass_cycles = 16 * 160;
+      bound = chosen.passes * pass_cycles + 512;
+      $display("  rate: %0d cycles for %0d passes, limit %0d", cycles, chosen.passes, bound);
+      if (cycles > bound) fail($sformatf("group %0d took %0d cycles from first to last vector, over the limit of %0d", g.stimulus.id, cycles, bound));
+    end
+
+    // Expect the ring registers to follow
+    if (g.status == null) expect_status(g, chosen);
+    g.status.required = 1;
+    g.status.settle_cycle = ring_cycle + 24;
+    status_read_times.push_back(ring_cycle + 25);
+  endfunction
+
+  // The status may reach the ring as soon as the engine has it, which can be before the final beat is taken
+  function automatic void expect_status(group_expectation g, expected_set chosen);
+    status_entry entry;
+    groups_count = (groups_count + 1) % 16;
+    entry = new();
+    entry.status = chosen.status_image(groups_count);
+    for (int p = 0; p < 8; p++) entry.changes[p] = 32'(chosen.changes[p]);
+    entry.required = 0;
+    entry.groups_valid = groups_known;
+    pending_status.push_back(entry);
+    g.status = entry;
+  endfunction
+
+  // Result stream, sampled before the edge
+  function automatic void result_sample(bit unstalled_now);
+    if (m_res_tvalid) begin
+      if (result_hold && (m_res_tdata != result_hold_data || m_res_tuser != result_hold_user || m_res_tlast != result_hold_last)) begin
+        fail({"result beat changed before it was taken; it was:\n", beat_text(result_hold_user, result_hold_data, result_hold_last),
+              "  and is now:\n", beat_text(m_res_tuser, m_res_tdata, m_res_tlast)});
+      end
+      if (m_res_tuser == BEAT_VECTOR && expected_groups.size() > 0) begin
+        group_expectation g;
+        g = expected_groups[0];
+        if (!g.first_vector_seen && g.vector_count == 0) begin
+          g.first_vector_seen = 1;
+          g.first_vector_cycle = core_cycle;
+          g.first_vector_unstalled = unstalled_cycles - longint'(unstalled_now);
+        end
+      end
+      if (m_res_tready) result_transfer(m_res_tuser, m_res_tdata, m_res_tlast);
+    end else if (result_hold) begin
+      fail({"m_res_tvalid fell before the beat was taken:\n", beat_text(result_hold_user, result_hold_data, result_hold_last)});
+    end
+    if (m_res_tlast && m_res_tvalid && m_res_tuser != BEAT_STATUS) fail("m_res_tlast set on a beat that is not a status beat");
+    result_hold = m_res_tvalid && !m_res_tready;
+    result_hold_data = m_res_tdata;
+    result_hold_user = m_res_tuser;
+    result_hold_last = m_res_tlast;
+  endfunction
+
+  // Bin stream, sampled before the edge
+  function automatic void bin_sample();
+    bit accepted;
+    accepted = s_bin_tvalid && s_bin_tready;
+    if (accepted) begin
+      if (sending == null) fail("bin beat taken with no group being sent");
+      if (m_res_tvalid && !m_res_tready) bins_during_stall++;
+      if (send_index == 0) begin
+        sending.started = 1;
+        groups_started++;
+        expected_groups.push_back(sending);
+        last_first_beat_cycle = core_cycle;
+      end
+      if (sending.stimulus.last[send_index]) begin
+        last_tlast_cycle = core_cycle;
+        if (sending.stimulus.expect_discarded && sending.first_alive() != null) expect_status(sending, sending.first_alive());
+      end
+      send_index++;
+      last_bin_cycle = core_cycle;
+      if (send_index == sending.stimulus.beats()) sending = null;
+    end
+
+    // Wake from idle: ready rises at the third edge after valid is first seen
+    if (wake_cycle >= 0) begin
+      longint age;
+      age = core_cycle - wake_cycle;
+      if (age <= 3 && s_bin_tready) fail($sformatf("s_bin_tready rose %0d edges after s_bin_tvalid woke an idle engine, not 3", age - 1));
+      if (age == 4) begin
+        if (!s_bin_tready) fail("s_bin_tready did not rise at the third edge after s_bin_tvalid woke an idle engine");
+        wake_cycle = -1;
+        wake_checks++;
+      end
+    end
+    if (check_wake && s_bin_tvalid && !previous_bin_valid && !s_bin_tready && quiet_samples >= 16) begin
+      wake_cycle = core_cycle;
+    end
+    if (!s_bin_tvalid && !s_bin_tready && expected_groups.size() == 0 && !m_res_tvalid) quiet_samples++;
+    else quiet_samples = 0;
+
+    // An engine with nothing loaded lets s_bin_tready fall before it stops its clock
+    if (!s_bin_tvalid && s_bin_tready && expected_groups.size() == 0 && !m_res_tvalid) ready_high_quiet++;
+    else ready_high_quiet = 0;
+    if (check_sleep && ready_high_quiet > 256) fail("s_bin_tready stayed high for 256 cycles with no group loaded and no beat offered");
+    previous_bin_valid = s_bin_tvalid;
+
+    // Choose the next beat
+    if (!(next_bin_valid && !accepted)) begin
+      next_bin_valid = 0;
+      if (sending == null && send_queue.size() > 0 && core_cycle >= source_start_cycle && !source_paused) begin
+        sending = send_queue.pop_front();
+        send_index = 0;
+      end
+      if (sending != null && !timing_random.chance(bin_gap_percent)) begin
+        next_bin_valid = 1;
+        next_bin_data = sending.stimulus.data[send_index];
+        next_bin_last = sending.stimulus.last[send_index];
+      end else begin
+        next_bin_data = {timing_random.next(), timing_random.next()};
+        next_bin_last = timing_random.chance(50);
+      end
+    end
+  endfunction
+
+  // Ready of the DMA for the next cycle
+  function automatic bit dma_ready();
+    bit transferred;
+    transferred = m_res_tvalid && m_res_tready;
+    if (hold_final_cycles > 0 && m_res_tvalid && m_res_tlast && !transferred) begin
+      hold_final_count++;
+      if (hold_final_count <= hold_final_cycles) return 0;
+    end
+    if (transferred) hold_final_count = 0;
+    case (ready_mode)
+      READY_HIGH: return 1;
+      READY_RANDOM: return timing_random.chance(ready_percent);
+      READY_BURSTY: begin
+        // Long stretches low, with a rare very long one
+        if (bursty_low) begin
+          if (timing_random.chance(4)) bursty_low = 0;
+        end else if (timing_random.chance(8)) begin
+          bursty_low = 1;
+        end
+        if (timing_random.chance(1) && timing_random.chance(10)) after_valid_wait = 300;
+        if (after_valid_wait > 0) begin
+          after_valid_wait--;
+          return 0;
+        end
+        return !bursty_low && timing_random.chance(80);
+      end
+      READY_AFTER_VALID: begin
+        if (transferred || !m_res_tvalid) begin
+          after_valid_wait = timing_random.range(0, 2);
+          return 0;
+        end
+        if (after_valid_wait > 0) begin
+          after_valid_wait--;
+          return 0;
+        end
+        return 1;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  // Core reset seen: everything loaded is gone
+  function automatic void core_reset_seen();
+    foreach (expected_groups[i]) expected_groups[i].dropped = 1;
+    if (expected_groups.size() > 0) $display("[%0d] core reset drops %0d loaded groups", core_cycle, expected_groups.size());
+    expected_groups.delete();
+    if (sending != null && send_index > 0) begin
+      sending.dropped = 1;
+      sending = null;
+      next_bin_valid = 0;
+    end
+    result_hold = 0;
+    wake_cycle = -1;
+    quiet_samples = 0;
+    hold_final_count = 0;
+    foreach (pending_status[i]) pending_status[i].required = 0;
+    groups_known = 0;
+    core_resets_seen++;
+  endfunction
+
+  // Core domain, once a cycle
+  function automatic void core_sample();
+    bit unstalled_now;
+    core_cycle++;
+
+    if (random_inputs) begin
+      next_bin_valid = timing_random.chance(50);
+      next_bin_data = {timing_random.next(), timing_random.next()};
+      next_bin_last = timing_random.chance(20);
+      next_ready = timing_random.chance(50);
+      return;
+    end
+
+    if (!core_rst_n) begin
+      if (core_checks_on || core_edges > 0) begin
+        if (s_bin_tready !== 1'b0) fail("s_bin_tready is not 0 while core_rst_n is low");
+        if (m_res_tvalid !== 1'b0) fail("m_res_tvalid is not 0 while core_rst_n is low");
+      end
+      if (!core_in_reset) core_reset_seen();
+      core_checks_on = 1;
+      core_in_reset = 1;
+      core_release_samples = 0;
+      result_previous_valid = 0;
+      result_previous_ready = 0;
+      next_ready = (ready_mode == READY_AFTER_VALID) ? 0 : dma_ready();
+      bin_sample_in_reset();
+      return;
+    end
+    if (!core_checks_on) return;
+    core_in_reset = 0;
+
+    // No handshake for the first cycles after release
+    core_release_samples++;
+    if (core_release_samples <= 4 && s_bin_tready) begin
+      fail($sformatf("s_bin_tready rose %0d cycles after core_rst_n, before the fifth", core_release_samples));
+    end
+
+    // A cycle is stalled when the cycle before it offered a beat that was not taken
+    unstalled_now = !(result_previous_valid && !result_previous_ready);
+    if (unstalled_now) unstalled_cycles++;
+    else stalled_cycles++;
+    result_previous_valid = m_res_tvalid;
+    result_previous_ready = m_res_tready;
+
+    result_sample(unstalled_now);
+    bin_sample();
+    next_ready = dma_ready();
+
+    // Watchdogs
+    if (core_cycle > watchdog_cycles) fail($sformatf("watchdog: run still going after %0d core cycles", core_cycle));
+    if (expected_groups.size() > 0 && core_cycle - last_result_cycle > 40000 && core_cycle - last_bin_cycle > 40000) begin
+      fail($sformatf("watchdog: no result beat for 40000 cycles with %0d groups loaded; group %0d has %0d vector, %0d estimate, %0d status beats taken",
+                     expected_groups.size(), expected_groups[0].stimulus.id, expected_groups[0].vector_count,
+                     expected_groups[0].estimate_count, expected_groups[0].status_count));
+    end
+    if (sending != null && core_cycle - last_bin_cycle > 40000 && core_cycle - last_result_cycle > 40000) begin
+      fail($sformatf("watchdog: bin beat %0d of group %0d not taken for 40000 cycles", send_index, sending.stimulus.id));
+    end
+  endfunction
+
+  // During reset the source keeps offering, so that a beat waits on the first cycle after release
+  function automatic void bin_sample_in_reset();
+    if (!next_bin_valid) begin
+      if (sending == null && send_queue.size() > 0 && !source_paused) begin
+        sending = send_queue.pop_front();
+        send_index = 0;
+      end
+      if (sending != null) begin
+        next_bin_valid = 1;
+        next_bin_data = sending.stimulus.data[send_index];
+        next_bin_last = sending.stimulus.last[send_index];
+      end
+    end
+    previous_bin_valid = s_bin_tvalid || next_bin_valid;
+    last_bin_cycle = core_cycle;
+    last_result_cycle = core_cycle;
+  endfunction
+
+  initial begin : core_loop
+    forever begin
+      @(core_sample_event);
+      core_sample();
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS);
+      s_bin_tvalid = next_bin_valid;
+      s_bin_tdata = next_bin_data;
+      s_bin_tlast = next_bin_last;
+      m_res_tready = next_ready;
+    end
+  end
+
+  // Ring register model of the interface
+  function automatic logic [31:0] register_value(int address);
+    if (address == 0) return 32'h0001_0000 | 32'(LANES);
+    if (address == 1) return control_register;
+    if (address >= 4 && address <= 7) return stream_registers[address - 4];
+    if (address == 8) return committed_status;
+    if (address >= 16 && address <= 23) return committed_changes[address - 16];
+    return '0;
+  endfunction
+
+  function automatic void register_write(int address, logic [31:0] value);
+    if (address == 1) control_register = {28'b0, value[3:0]};
+    if (address >= 4 && address <= 7) stream_registers[address - 4] = {20'b0, value[11:8], 5'b0, value[2:0]};
+  endfunction
+
+  // Status registers: the committed value or one still on its way. After a reset the groups count is left
+  // unchecked, because the interface does not say which reset clears it.
+  function automatic logic [31:0] entry_value(status_entry entry, int address);
+    return (address == 8) ? entry.status : entry.changes[address - 16];
+  endfunction
+
+  function automatic logic [31:0] entry_mask(status_entry entry, int address);
+    return (address == 8 && !entry.groups_valid) ? 32'h0FFF_FFFF : 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic void commit_status(int index, int address, logic [31:0] value);
+    committed_status = pending_status[index].status;
+    committed_groups_valid = pending_status[index].groups_valid;
+    for (int p = 0; p < 8; p++) committed_changes[p] = pending_status[index].changes[p];
+    if (address == 8) committed_status = value;
+    for (int j = 0; j <= index; j++) void'(pending_status.pop_front());
+  endfunction
+
+  function automatic string check_status_read(int address, logic [31:0] value);
+    logic [31:0] current;
+    logic [31:0] current_mask;
+    int settled;
+    string allowed;
+    current = (address == 8) ? committed_status : committed_changes[address - 16];
+    current_mask = (address == 8 && !committed_groups_valid) ? 32'h0FFF_FFFF : 32'hFFFF_FFFF;
+
+    // Once a group's transfer has had time, its status or a newer one must show
+    settled = -1;
+    foreach (pending_status[i]) begin
+      if (pending_status[i].required && ring_cycle >= pending_status[i].settle_cycle) settled = i;
+    end
+    allowed = "";
+    for (int i = pending_status.size() - 1; i >= 0 && i >= settled; i--) begin
+      logic [31:0] mask;
+      mask = entry_mask(pending_status[i], address);
+      allowed = {allowed, $sformatf(" %08h", entry_value(pending_status[i], address))};
+      if ((value & mask) == (entry_value(pending_status[i], address) & mask)) begin
+        if (address == 8 || (value & current_mask) != (current & current_mask) || i <= settled) commit_status(i, address, value);
+        return "";
+      end
+    end
+    if (settled < 0) begin
+      allowed = {allowed, $sformatf(" %08h", current)};
+      if ((value & current_mask) == (current & current_mask)) return "";
+    end
+    if (settled >= 0) return $sformatf("register 0x%02h reads %08h, expected after the status transfer:%s", address, value, allowed);
+    return $sformatf("register 0x%02h reads %08h, expected one of%s", address, value, allowed);
+  endfunction
+
+  // Ring reset seen: registers back to their reset values
+  function automatic void ring_reset_seen();
+    control_register = 32'h0000_0008;
+    for (int s = 0; s < 4; s++) stream_registers[s] = 32'h0000_0001;
+    committed_status = '0;
+    committed_groups_valid = 1;
+    for (int p = 0; p < 8; p++) committed_changes[p] = '0;
+    foreach (pending_status[i]) pending_status[i].required = 0;
+    groups_known = 0;
+    ring_expect_valid = 0;
+    ring_resets_seen++;
+  endfunction
+
+  function automatic logic [47:0] make_frame(bit response, bit write, int hops, int address, logic [31:0] data);
+    return {response, write, 4'(hops), 2'b00, 8'(address), data};
+  endfunction
+
+  function automatic string frame_text(logic [47:0] frame);
+    return $sformatf("response %0d write %0d hops %0d address 0x%02h data %08h (bits 41:40 %0b)", frame[47], frame[46],
+                     frame[45:42], frame[39:32], frame[31:0], frame[41:40]);
+  endfunction
+
+  // A random frame for background traffic
+  function automatic ring_request_t random_frame();
+    ring_request_t request;
+    int choice;
+    int address;
+    choice = timing_random.range(0, 99);
+    if (ring_probe_writes && (!ring_rst_n || ring_edges_after_release <= 1) && choice < 50) begin
+      // Only at an edge where the node must drop it
+      request.frame = make_frame(0, 1, 0, timing_random.chance(50) ? 1 : 4 + timing_random.range(0, 3),
+                                 32'(timing_random.next()));
+    end else if (choice < 40) begin
+      int addresses[14] = '{0, 1, 4, 5, 6, 7, 8, 16, 17, 18, 19, 20, 21, 23};
+      address = timing_random.chance(80) ? addresses[timing_random.range(0, 13)] : timing_random.range(0, 255);
+      request.frame = make_frame(0, 0, 0, address, 32'(timing_random.next()));
+    end else if (choice < 60) begin
+      request.frame = make_frame(0, timing_random.chance(50), timing_random.range(1, 15), timing_random.range(0, 255),
+                                 32'(timing_random.next()));
+    end else if (choice < 80) begin
+      request.frame = {1'b1, 47'(timing_random.next())};
+    end else begin
+      // Writes to addresses that hold no writable register
+      int targets[6] = '{0, 2, 3, 8, 16, 23};
+      address = timing_random.chance(50) ? targets[timing_random.range(0, 5)] : timing_random.range(24, 255);
+      request.frame = make_frame(0, 1, 0, address, 32'(timing_random.next()));
+    end
+    return request;
+  endfunction
+
+  // Ring domain, once a cycle
+  function automatic void ring_sample();
+    ring_cycle++;
+
+    if (random_inputs) begin
+      drive_ring_valid = timing_random.chance(50);
+      drive_ring_frame = 48'(timing_random.next());
+      return;
+    end
+
+    if (!ring_rst_n) begin
+      if (ring_checks_on || ring_edges > 0) begin
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid is not 0 while ring_rst_n is low");
+      end
+      if (!ring_in_reset) ring_reset_seen();
+      ring_checks_on = 1;
+      ring_in_reset = 1;
+      ring_edges_after_release = 0;
+      if (ring_in_valid) ring_frames_dropped++;
+      ring_expect_valid = 0;
+    end else if (ring_checks_on) begin
+      ring_in_reset = 0;
+      ring_edges_after_release++;
+
+      // The frame taken at the last edge must appear now
+      if (ring_expect_valid) begin
+        string problem;
+        ring_frames_checked++;
+        problem = "";
+        if (!ring_out_valid) begin
+          problem = "frame did not come out one cycle after it went in";
+        end else if (ring_expect_served) begin
+          int address;
+          address = int'(ring_taken_frame[39:32]);
+          if (ring_out_data[47:32] != ring_expect_frame[47:32]) begin
+            problem = "served frame has the wrong header";
+          end else if (address == 8 || (address >= 16 && address <= 23)) begin
+            problem = check_status_read(address, ring_out_data[31:0]);
+          end else if (ring_out_data[31:0] != ring_expect_frame[31:0]) begin
+            problem = "served frame carries the wrong register value";
+          end
+        end else if (ring_out_data != ring_expect_frame) begin
+          problem = "passed frame changed";
+        end
+        if (problem != "") begin
+          fail($sformatf("Ring: %s\n    in       %s\n    expected %s\n    out      %s (valid %0d)", problem,
+                         frame_text(ring_taken_frame), frame_text(ring_expect_frame), frame_text(ring_out_data), ring_out_valid));
+        end
+      end else if (ring_out_valid) begin
+        fail($sformatf("Ring: ring_out_valid with no frame taken at the edge before: %s", frame_text(ring_out_data)));
+      end
+      ring_expect_valid = 0;
+
+      // The node serves from the third edge after its reset ends
+      if (ring_in_valid) begin
+        if (ring_edges_after_release >= 3) begin
+          logic [47:0] frame;
+          frame = ring_in_data;
+          ring_taken_frame = frame;
+          ring_expect_valid = 1;
+          ring_expect_served = 0;
+          if (frame[47]) begin
+            ring_expect_frame = frame;
+          end else if (frame[45:42] != 0) begin
+            ring_expect_frame = frame;
+            ring_expect_frame[45:42] = frame[45:42] - 1;
+          end else begin
+            int address;
+            address = int'(frame[39:32]);
+            if (frame[46]) register_write(address, frame[31:0]);
+            ring_expect_served = 1;
+            ring_frames_served++;
+            ring_expect_frame = {1'b1, frame[46], 4'b0, frame[41:40], frame[39:32], register_value(address)};
+          end
+        end else begin
+          ring_frames_dropped++;
+        end
+      end
+    end
+
+    // Status reads once the transfer has had time
+    if (status_read_times.size() > 0 && ring_cycle >= status_read_times[0]) begin
+      void'(status_read_times.pop_front());
+      for (int address = 23; address >= 16; address--) begin
+        ring_request_t request;
+        request.frame = make_frame(0, 0, 0, address, '0);
+        ring_queue.push_front(request);
+      end
+      begin
+        ring_request_t request;
+        request.frame = make_frame(0, 0, 0, 8, '0);
+        ring_queue.push_front(request);
+      end
+    end
+
+    // Next frame
+    drive_ring_valid = 0;
+    if (ring_queue.size() > 0) begin
+      ring_request_t request;
+      request = ring_queue.pop_front();
+      drive_ring_valid = 1;
+      drive_ring_frame = request.frame;
+    end else if (ring_traffic_percent > 0 && timing_random.chance(ring_traffic_percent)) begin
+      ring_request_t request;
+      request = random_frame();
+      drive_ring_valid = 1;
+      drive_ring_frame = request.frame;
+    end else begin
+      drive_ring_frame = 48'(timing_random.next());
+    end
+  endfunction
+
+  initial begin : ring_loop
+    forever begin
+      @(ring_sample_event);
+      ring_sample();
+      @(posedge ring_clk);
+      #(DRIVE_DELAY_NS);
+      ring_in_valid = drive_ring_valid;
+      ring_in_data = drive_ring_frame;
+    end
+  end
+
+  // Program helpers
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic ring_wait_idle();
+    while (ring_queue.size() > 0) @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(int address, logic [31:0] value);
+    ring_request_t request;
+    request.frame = make_frame(0, 1, 0, address, value);
+    ring_queue.push_back(request);
+  endtask
+
+  task automatic ring_read(int address);
+    ring_request_t request;
+    request.frame = make_frame(0, 0, 0, address, 32'(timing_random.next()));
+    ring_queue.push_back(request);
+  endtask
+
+  function automatic group_config_t current_config();
+    return decode_config(control_register, stream_registers);
+  endfunction
+
+  // Write the registers that differ and wait until the node has served them
+  task automatic set_config(group_config_t c, int raw_control = -1);
+    logic [31:0] control;
+    bit done;
+    control = (raw_control >= 0) ? 32'(raw_control) : control_image(c.pass_limit);
+    done = 0;
+    // Repeat writes that the node dropped while it left reset
+    for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+      if (control_register != control) ring_write(1, control);
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] image;
+        image = stream_image(c.axis_bits[s], c.slicer_shift[s]);
+        if (stream_registers[s] != image) ring_write(4 + s, image);
+      end
+      ring_wait_idle();
+      done = (control_register == control);
+      for (int s = 0; s < 4; s++) if (stream_registers[s] != stream_image(c.axis_bits[s], c.slicer_shift[s])) done = 0;
+    end
+    if (!done) fail("the ring node did not take the configuration writes");
+  endtask
+
+  // Wait until every loaded group has taken its configuration
+  task automatic wait_config_safe();
+    bit safe;
+    safe = 0;
+    while (!safe) begin
+      safe = (send_queue.size() == 0 && sending == null);
+      foreach (expected_groups[i]) if (!expected_groups[i].first_vector_seen) safe = 0;
+      if (!safe) @(posedge core_clk);
+    end
+  endtask
+
+  // Queue a group with the configuration that the ring holds now
+  task automatic send_group(group_stimulus g, bit or_reset_config = 0);
+    group_expectation e;
+    group_config_t c;
+    e = new();
+    groups_sent++;
+    g.id = groups_sent;
+    e.stimulus = g;
+    c = current_config();
+    e.alternatives.push_back(run_model(model, g, c));
+    if (or_reset_config) begin
+      group_config_t reset_config;
+      reset_config = decode_config(32'h8, '{default: 32'h1});
+      if (!same_config(reset_config, c)) e.alternatives.push_back(run_model(model, g, reset_config));
+    end
+    send_queue.push_back(e);
+  endtask
+
+  task automatic wait_drained();
+    while (send_queue.size() > 0 || sending != null || expected_groups.size() > 0) @(posedge core_clk);
+  endtask
+
+  task automatic wait_registers_checked();
+    while (status_read_times.size() > 0 || ring_queue.size() > 0) @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Wait until the send queue has taken the group and it is loaded
+  task automatic wait_loaded(group_stimulus g);
+    while (1) begin
+      bit found;
+      found = 0;
+      foreach (send_queue[i]) if (send_queue[i].stimulus == g) found = 1;
+      if (sending != null && sending.stimulus == g) found = 1;
+      if (!found) break;
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Reset pulse at the minimum length, asserted and released between edges
+  task automatic reset_pulse(bit core, bit ring, int extra_core_cycles = 0);
+    longint core_start;
+    longint ring_start;
+    realtime target;
+    target = $realtime + 0.1 + timing_random.uniform() * core_period_ns;
+    #(target - $realtime);
+    while (!time_is_safe($realtime)) #(0.037);
+    if (core) core_rst_n = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    core_start = core_edges;
+    ring_start = ring_edges;
+    while (core_edges - core_start < 32 + extra_core_cycles || ring_edges - ring_start < 8) @(posedge core_clk or posedge ring_clk);
+    #(0.1 + timing_random.uniform() * 0.5);
+    while (!time_is_safe($realtime)) #(0.037);
+    if (core) core_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  // Shapes used by the runs
+  function automatic group_shape shape_for(int symbols, int axis_bits[4], real noise, real preamble_error);
+    group_shape shape;
+    shape = new();
+    shape.symbols = symbols;
+    shape.axis_bits = axis_bits;
+    for (int s = 0; s < 4; s++) shape.slicer_shift[s] = largest_shift(axis_bits[s]) - stimulus_random.range(0, 2);
+    shape.noise_steps = noise;
+    shape.preamble_error = preamble_error;
+    return shape;
+  endfunction
+
+  function automatic group_config_t config_for(group_shape shape, int pass_limit);
+    group_config_t c;
+    c.pass_limit = pass_limit;
+    c.axis_bits = shape.axis_bits;
+    c.slicer_shift = shape.slicer_shift;
+    return c;
+  endfunction
+
+  function automatic void random_bits(output int axis_bits[4]);
+    for (int s = 0; s < 4; s++) axis_bits[s] = stimulus_random.range(1, 6);
+  endfunction
+
+  // Build a group, set the ring for it and queue it
+  task automatic queue_group(group_shape shape, int pass_limit, string label, int expect_passes = -1);
+    group_stimulus g;
+    g = builder.build(shape, label);
+    g.expect_passes = expect_passes;
+    wait_config_safe();
+    set_config(config_for(shape, pass_limit));
+    send_group(g);
+  endtask
+
+  task automatic finish_run();
+    wait_drained();
+    wait_registers_checked();
+    core_wait(20);
+    if (ring_checks_on && ring_frames_checked == 0) fail("the ring checker saw no frame");
+    if (groups_finished == 0) fail("no group finished");
+    $display("%0d groups finished, %0d result beats checked, %0d ring frames checked (%0d served, %0d dropped), %0d core and %0d ring resets",
+             groups_finished, beats_matched_total, ring_frames_checked, ring_frames_served, ring_frames_dropped,
+             core_resets_seen, ring_resets_seen);
+    $display("%0d stalled cycles, %0d bin beats taken while a result beat waited, %0d wakes from idle timed",
+             stalled_cycles, bins_during_stall, wake_checks);
+    $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    int bits[4] = '{4, 3, 2, 4};
+    measure_workload = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    ring_traffic_percent = 5;
+    for (int i = 0; i < 4; i++) begin
+      group_shape shape;
+      shape = shape_for(64, bits, 0.28, 0.6);
+      queue_group(shape, 8, $sformatf("workload %0d", i));
+    end
+    wait_drained();
+    begin
+      real figure;
+      figure = (workload_vectors > 0) ? real'(workload_unstalled * LANES) / real'(workload_vectors) : 0.0;
+      $display("FIGURE lane_cycles_per_vector %0.3f", figure);
+      $display("FIGURE beats_lost %0d", beats_expected_total - beats_matched_total);
+      if (figure > 16.16) fail($sformatf("lane_cycles_per_vector %0.3f is over 16.16", figure));
+      if (workload_vectors == 0) fail("no vector measured");
+    end
+  endtask
+
+  task automatic test_ready_high();
+    int sizes[6] = '{64, 40, 61, 8, 23, 64};
+    ready_mode = READY_HIGH;
+    check_rate = 1;
+    ring_traffic_percent = 10;
+    foreach (sizes[i]) begin
+      int bits[4];
+      group_shape shape;
+      random_bits(bits);
+      shape = shape_for(sizes[i], bits, 0.2, 0.4);
+      queue_group(shape, 4, $sformatf("N=%0d", sizes[i]));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int bits[4] = '{3, 4, 2, 1};
+    ring_traffic_percent = 10;
+    bin_gap_percent = 20;
+    ready_mode = READY_BURSTY;
+    for (int i = 0; i < 2; i++) begin
+      group_shape shape;
+      shape = shape_for(48, bits, 0.25, 0.5);
+      queue_group(shape, 3, $sformatf("bursty ready %0d", i));
+    end
+
+    // Final beat held while the next group loads
+    hold_final_cycles = 300;
+    for (int i = 0; i < 2; i++) begin
+      group_shape shape;
+      shape = shape_for(40, bits, 0.25, 0.5);
+      queue_group(shape, 2, $sformatf("final beat held %0d", i));
+    end
+    wait_drained();
+    hold_final_cycles = 0;
+
+    // A DMA that raises ready only after it sees valid
+    ready_mode = READY_AFTER_VALID;
+    bin_gap_percent = 0;
+    for (int i = 0; i < 2; i++) begin
+      group_shape shape;
+      shape = shape_for(40, bits, 0.25, 0.5);
+      queue_group(shape, 2, $sformatf("ready after valid %0d", i));
+    end
+  endtask
+
+  task automatic test_qam();
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    ring_traffic_percent = 5;
+
+    // Noise-free identity channel, bins of 4096 d: pass 2 repeats pass 1
+    begin
+      group_shape shape;
+      group_stimulus g;
+      shape = new();
+      shape.symbols = 16;
+      shape.axis_bits = '{1, 1, 1, 1};
+      shape.slicer_shift = '{12, 12, 12, 12};
+      shape.channel = CHANNEL_IDENTITY;
+      g = builder.build(shape, "identity 4-QAM scale 4096");
+      g.expect_passes = 2;
+      wait_config_safe();
+      set_config(config_for(shape, 8));
+      send_group(g);
+    end
+
+    // Known channel, 4096-QAM beside 4-QAM, non-unit shifts
+    begin
+      group_shape shape;
+      group_stimulus g;
+      shape = new();
+      shape.symbols = 24;
+      shape.axis_bits = '{6, 1, 4, 2};
+      shape.slicer_shift = '{5, 11, 8, 3};
+      shape.channel = CHANNEL_IDENTITY;
+      g = builder.build(shape, "identity mixed orders");
+      g.expect_passes = 2;
+      wait_config_safe();
+      set_config(config_for(shape, 8));
+      send_group(g);
+    end
+
+    // Every order on random channels
+    begin
+      int orders[3][4] = '{'{1, 2, 3, 4}, '{5, 6, 1, 3}, '{6, 1, 6, 1}};
+      for (int i = 0; i < 3; i++) begin
+        group_shape shape;
+        shape = shape_for(32, orders[i], 0.15, 0.3);
+        queue_group(shape, 4, $sformatf("orders %0d%0d%0d%0d", orders[i][0], orders[i][1], orders[i][2], orders[i][3]));
+      end
+    end
+  endtask
+
+  task automatic test_passes();
+    int bits[4] = '{4, 4, 4, 4};
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    begin
+      group_shape shape;
+      shape = shape_for(32, bits, 0.25, 0.5);
+      queue_group(shape, 1, "limit 1", 1);
+    end
+    begin
+      group_shape shape;
+      group_stimulus g;
+      shape = shape_for(32, bits, 0.25, 0.5);
+      g = builder.build(shape, "CONTROL 0");
+      g.expect_passes = 1;
+      wait_config_safe();
+      set_config(config_for(shape, 1), 0);
+      send_group(g);
+    end
+    begin
+      int hard[4] = '{6, 6, 6, 6};
+      group_shape shape;
+      group_stimulus g;
+      shape = shape_for(32, hard, 0.45, 0.8);
+      g = builder.build(shape, "CONTROL 15");
+      wait_config_safe();
+      set_config(config_for(shape, 8), 15);
+      send_group(g);
+    end
+    begin
+      int hard[4] = '{6, 5, 6, 5};
+      group_shape shape;
+      shape = shape_for(32, hard, 0.45, 0.8);
+      queue_group(shape, 8, "limit 8");
+    end
+  endtask
+
+  task automatic test_short();
+    int sizes[7] = '{61, 1, 2, 3, 5, 30, 61};
+    ready_mode = READY_HIGH;
+    check_rate = 1;
+    ring_traffic_percent = 5;
+    foreach (sizes[i]) begin
+      int bits[4];
+      group_shape shape;
+      random_bits(bits);
+      shape = shape_for(sizes[i], bits, 0.25, 0.5);
+      queue_group(shape, (sizes[i] < 4) ? 3 : 4, $sformatf("N=%0d", sizes[i]), -1);
+    end
+  endtask
+
+  // A malformed group, cut or extended from a well-formed one
+  task automatic send_malformed(string label, int symbols, int last_beat, int extra_beats, int expect_symbols, bit discarded, bit malformed);
+    int bits[4] = '{2, 3, 2, 3};
+    group_shape shape;
+    group_stimulus g;
+    shape = shape_for(symbols, bits, 0.2, 0.3);
+    g = builder.build(shape, label);
+    if (extra_beats > 0) begin
+      g.last[g.last.size() - 1] = 0;
+      for (int i = 0; i < extra_beats; i++) begin
+        g.data.push_back({stimulus_random.next(), stimulus_random.next()});
+        g.last.push_back(i == extra_beats - 1);
+      end
+    end else begin
+      while (g.data.size() > last_beat + 1) begin
+        void'(g.data.pop_back());
+        void'(g.last.pop_back());
+      end
+      g.last[last_beat] = 1;
+    end
+    g.expect_malformed = malformed;
+    g.expect_discarded = discarded;
+    g.expect_symbols = discarded ? 0 : expect_symbols;
+    wait_config_safe();
+    set_config(config_for(shape, 3));
+    send_group(g);
+  endtask
+
+  task automatic test_malformed();
+    int bits[4] = '{2, 2, 3, 1};
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    ring_traffic_percent = 5;
+    send_malformed("tlast mid-symbol", 10, 64 + 16 * 7 + 5 - 1, 0, 7, 0, 1);
+    queue_group(shape_for(16, bits, 0.2, 0.4), 3, "good after cut");
+    send_malformed("tlast among equalizer beats", 4, 30, 0, 0, 1, 1);
+    queue_group(shape_for(16, bits, 0.2, 0.4), 3, "good after equalizer tlast");
+    send_malformed("tlast on the last equalizer beat", 4, 63, 0, 0, 1, 1);
+    send_malformed("tlast in the first symbol", 4, 64 + 7, 0, 0, 1, 1);
+    queue_group(shape_for(16, bits, 0.2, 0.4), 3, "good after first-symbol tlast");
+    send_malformed("tlast ends the first symbol", 4, 64 + 15, 0, 1, 0, 0);
+    send_malformed("no tlast by symbol 64", 64, 0, 37, 64, 0, 1);
+    queue_group(shape_for(16, bits, 0.2, 0.4), 3, "good after long group");
+  endtask
+
+  task automatic test_ring();
+    int bits[4] = '{3, 2, 4, 1};
+    group_shape shape;
+    group_stimulus g;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    ring_traffic_percent = 60;
+
+    // Back-to-back frames of every kind while a group runs
+    shape = shape_for(24, bits, 0.2, 0.4);
+    queue_group(shape, 2, "ring traffic");
+
+    // A write during a group takes effect at the next group
+    begin
+      int next_bits[4] = '{1, 4, 2, 3};
+      group_shape next_shape;
+      wait_config_safe();
+      next_shape = shape_for(24, next_bits, 0.2, 0.4);
+      set_config(config_for(next_shape, 3));
+      for (int a = 0; a < 24; a++) ring_read(a);
+      ring_wait_idle();
+      g = builder.build(next_shape, "configuration written during the last group");
+      send_group(g);
+    end
+
+    // Full-rate frames
+    ring_traffic_percent = 100;
+    shape = shape_for(16, bits, 0.2, 0.4);
+    queue_group(shape, 2, "ring at full rate");
+    wait_drained();
+    ring_traffic_percent = 30;
+    for (int address = 0; address < 256; address += 7) ring_write(address == 1 || (address >= 4 && address <= 7) ? 2 : address, 32'hFFFF_FFFF);
+    for (int address = 0; address < 256; address += 5) ring_read(address);
+    ring_wait_idle();
+  endtask
+
+  function automatic string reset_name(int kind);
+    string name;
+    name = "core and ring";
+    if (kind == 0) name = "core";
+    if (kind == 1) name = "ring";
+    return name;
+  endfunction
+
+  // Resets: random start, each reset alone and together, and sweeps over the transfers
+  task automatic test_resets();
+    int bits[4] = '{2, 1, 3, 2};
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ring_traffic_percent = 40;
+    ring_probe_writes = 1;
+
+    // Start from random inputs with no reset
+    random_inputs = 1;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_wait(timing_random.range(50, 400));
+    random_inputs = 0;
+    next_bin_valid = 0;
+    drive_ring_valid = 0;
+    reset_pulse(1, 1);
+    core_wait(8);
+
+    // Each reset alone in mid-traffic, then both
+    for (int kind = 0; kind < 3; kind++) begin
+      group_shape shape;
+      shape = shape_for(24, bits, 0.2, 0.4);
+      queue_group(shape, 2, $sformatf("%s reset in mid-traffic", reset_name(kind)));
+      while (expected_groups.size() == 0 || expected_groups[0].vector_count < 200) @(posedge core_clk);
+      reset_pulse(kind != 1, kind != 0);
+      if (kind != 0) begin
+        // The ring lost its registers; the running group keeps its configuration
+        wait_drained();
+      end
+      shape = shape_for(16, bits, 0.2, 0.4);
+      queue_group(shape, 2, $sformatf("after a %s reset", reset_name(kind)));
+      wait_drained();
+    end
+
+    // Sweep each reset over the configuration transfer, from the first beat of a group
+    ready_mode = READY_HIGH;
+    for (int step = 0; step < 24; step++) begin
+      int kind;
+      int offset;
+      int started_before;
+      group_shape shape;
+      group_stimulus g;
+      kind = step % 3;
+      offset = step * 5 + timing_random.range(0, 4);
+      shape = shape_for(1, bits, 0.1, 0.2);
+      g = builder.build(shape, $sformatf("%s reset %0d cycles into the load", reset_name(kind), offset));
+      wait_config_safe();
+      set_config(config_for(shape, 1));
+      started_before = groups_started;
+      send_group(g, kind != 0);
+      while (groups_started == started_before) @(posedge core_clk);
+      core_wait(offset);
+      reset_pulse(kind != 1, kind != 0);
+      if (kind != 1) queue_group(shape_for(1, bits, 0.1, 0.2), 1, "after a reset in the load");
+      wait_drained();
+    end
+
+    // Sweep each reset over the status transfer, from the final status beat
+    for (int step = 0; step < 18; step++) begin
+      int kind;
+      int offset;
+      int finished_before;
+      kind = step % 3;
+      offset = (step / 3) * 5 + timing_random.range(0, 4);
+      finished_before = groups_finished;
+      queue_group(shape_for(1, bits, 0.1, 0.2), 1, $sformatf("%s reset %0d cycles after the final beat", reset_name(kind), offset));
+      while (groups_finished == finished_before) @(posedge core_clk);
+      core_wait(offset);
+      reset_pulse(kind != 1, kind != 0);
+      wait_drained();
+    end
+    ready_mode = READY_RANDOM;
+    queue_group(shape_for(16, bits, 0.2, 0.4), 2, "last after resets");
+  endtask
+
+  task automatic test_idle_wake();
+    int bits[4] = '{2, 2, 2, 2};
+    ready_mode = READY_HIGH;
+    check_sleep = 1;
+    for (int delay = 0; delay < 14; delay++) begin
+      group_shape shape;
+      shape = shape_for(4, bits, 0.1, 0.2);
+      wait_drained();
+      source_start_cycle = core_cycle + delay;
+      queue_group(shape, 1, $sformatf("start %0d cycles after the last beat", delay));
+    end
+
+    // Final beat held low past the point where the engine would sleep
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    for (int hold = 0; hold < 4; hold++) begin
+      group_shape shape;
+      hold_final_cycles = 20 + 60 * hold;
+      shape = shape_for(4, bits, 0.1, 0.2);
+      wait_drained();
+      source_start_cycle = core_cycle + 40 * hold;
+      queue_group(shape, 1, $sformatf("final beat held %0d cycles", hold_final_cycles));
+    end
+    wait_drained();
+    hold_final_cycles = 0;
+  endtask
+
+  task automatic test_singular();
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    for (int i = 0; i < 5; i++) begin
+      int symbols[5] = '{1, 2, 3, 3, 16};
+      int bits[4];
+      group_shape shape;
+      group_stimulus g;
+      random_bits(bits);
+      if (i >= 3) bits = '{3, 3, 3, 3};
+      shape = shape_for(symbols[i], bits, 0.0, 0.0);
+      if (i >= 3) begin
+        shape.channel = CHANNEL_SAME_SYMBOL;
+        shape.slicer_shift = '{7, 7, 7, 7};
+      end
+      g = builder.build(shape, i >= 3 ? $sformatf("same symbol on every stream, N=%0d", symbols[i]) : $sformatf("N=%0d", symbols[i]));
+      g.expect_all_singular = 1;
+      g.expect_passes = 2;
+      wait_config_safe();
+      set_config(config_for(shape, 8));
+      send_group(g);
+    end
+  endtask
+
+  task automatic test_random();
+    ring_traffic_percent = 20;
+    for (int i = 0; i < 5; i++) begin
+      int bits[4];
+      group_shape shape;
+      ready_mode = ready_mode_t'(timing_random.range(0, 3));
+      ready_percent = timing_random.range(40, 95);
+      bin_gap_percent = timing_random.range(0, 40);
+      random_bits(bits);
+      shape = shape_for(timing_random.range(4, 64), bits, 0.3 * stimulus_random.uniform(), 0.5);
+      queue_group(shape, stimulus_random.range(1, 4), $sformatf("random %0d", i));
+      wait_drained();
+    end
+  endtask
+
+  // Main program
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus_random = new(longint'(seed));
+    timing_random = new(longint'(seed) + 64'd1000003);
+    builder = new(stimulus_random);
+    model = new(LANES);
+    $display("test %s, seed %0d, LANES %0d, core period %0.3f ns", test_name, seed, LANES, core_period_ns);
+
+    // Both resets from time zero, except where the run starts from a random state
+    if (test_name != "resets") begin
+      reset_pulse(1, 1);
+      core_wait(4);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "ready_high": test_ready_high();
+      "backpressure": test_backpressure();
+      "qam": test_qam();
+      "passes": test_passes();
+      "short": test_short();
+      "malformed": test_malformed();
+      "ring": test_ring();
+      "resets": test_resets();
+      "idle_wake": test_idle_wake();
+      "singular": test_singular();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
