@@ -140,15 +140,16 @@ module ceq_solver
     .start             (engine_a_start),
     .skip              (engine_a_skip),
     .release_result    (engine_a_release),
+    .hold_final        (1'b0),
     .busy              (engine_a_busy),
     .finished          (engine_a_finished),
     .failed            (engine_a_failed),
     .rows              (engine_a_rows),
     .column_shift      (engine_a_column_shift),
     .gram_shift        (),
-    .normalized_valid  (normalized_valid),
-    .normalized_index  (normalized_index),
-    .normalized_value  (normalized_value)
+    .final_valid       (normalized_valid),
+    .final_index       (normalized_index),
+    .final_value       (normalized_value)
   );
 
   assign engine_a_idle = !engine_a_busy && !engine_a_finished;
@@ -194,13 +195,31 @@ module ceq_solver
   end
 
   // Keep the rounded estimate in the scratch, one entry a word
+  logic        estimate_valid;
+  logic [3:0]  estimate_index;
+  logic [35:0] estimate_value;
   logic [13:0] mantissa_i;
   logic [13:0] mantissa_q;
 
-  assign mantissa_i = round_saturate14(19'($signed(normalized_value[17:0])), estimate_rounding[normalized_index[1:0]]);
-  assign mantissa_q = round_saturate14(19'($signed(normalized_value[35:18])), estimate_rounding[normalized_index[1:0]]);
-  assign scratch_write_enable = normalized_valid;
-  assign scratch_write_address = {a_slot, normalized_index};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_valid <= 1'b0;
+    end else begin
+      estimate_valid <= normalized_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (normalized_valid) begin
+      estimate_index <= normalized_index;
+      estimate_value <= normalized_value;
+    end
+  end
+
+  assign mantissa_i = round_saturate14(19'($signed(estimate_value[17:0])), estimate_rounding[estimate_index[1:0]]);
+  assign mantissa_q = round_saturate14(19'($signed(estimate_value[35:18])), estimate_rounding[estimate_index[1:0]]);
+  assign scratch_write_enable = estimate_valid;
+  assign scratch_write_address = {a_slot, estimate_index};
   assign scratch_write_data = {36'd0, mantissa_q, mantissa_i};
 
   // Equalizer engine
@@ -210,8 +229,11 @@ module ceq_solver
   logic [4:0]        engine_b_gram_shift;
   logic              engine_b_release;
   logic              engine_b_start;
-  logic [15:0][35:0] engine_b_rows;
   logic              handoff;
+  logic              row_hold;
+  logic              solution_valid;
+  logic [3:0]        solution_index;
+  logic [35:0]       solution_value;
 
   assign handoff = engine_a_finished && !engine_b_busy && !engine_b_finished;
   assign engine_a_release = handoff;
@@ -230,15 +252,16 @@ module ceq_solver
     .start             (engine_b_start),
     .skip              (engine_a_failed),
     .release_result    (engine_b_release),
+    .hold_final        (row_hold),
     .busy              (engine_b_busy),
     .finished          (engine_b_finished),
     .failed            (engine_b_failed),
-    .rows              (engine_b_rows),
+    .rows              (),
     .column_shift      (),
     .gram_shift        (engine_b_gram_shift),
-    .normalized_valid  (),
-    .normalized_index  (),
-    .normalized_value  ()
+    .final_valid       (solution_valid),
+    .final_index       (solution_index),
+    .final_value       (solution_value)
   );
 
   // Hold the job of the equalizer engine
@@ -266,17 +289,14 @@ module ceq_solver
   end
 
   // Result stage
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     OUT_IDLE,
-    OUT_PREPARE,
-    OUT_WRITE,
     OUT_READ,
     OUT_OFFER,
     OUT_DONE
   } out_state_t;
 
   out_state_t      out_state;
-  logic [1:0]      out_row;
   logic            out_half;
   logic [3:0]      out_read_count;
   logic            out_returning;
@@ -289,25 +309,51 @@ module ceq_solver
   logic [3:0][4:0] out_exponent;
   logic [7:0][27:0] out_entries;
 
-  // Format equalizer row out_row from the second solve
-  logic [127:0] row_word;
+  // Round each coefficient as the second solve finishes it, and write each row once it is whole
+  logic        solution_held;
+  logic [3:0]  solution_held_index;
+  logic [35:0] solution_held_value;
+  logic        writer_request;
+  logic        writer_grant;
+  logic [1:0]  writer_row;
+  logic [13:0] coefficient_i;
+  logic [13:0] coefficient_q;
+  logic signed [8:0] coefficient_amount;
 
-  always_comb begin
-    row_word = '0;
-    for (int a = 0; a < 4; a++) begin
-      logic [35:0]       value;
-      logic signed [8:0] amount;
-      value = engine_b_rows[4*a + int'(out_row)];
-      amount = 9'(engine_b_gram_shift) - b_scale[out_row];
-      row_word[28*a +: 14] = round_saturate14(19'($signed(value[17:0])), amount);
-      row_word[28*a+14 +: 14] = round_saturate14(-19'($signed(value[35:18])), amount);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      solution_held <= 1'b0;
+      writer_request <= 1'b0;
+    end else begin
+      solution_held <= solution_valid;
+      if (solution_held && solution_held_index[3:2] == 2'd3) begin
+        writer_request <= 1'b1;
+      end else if (writer_grant) begin
+        writer_request <= 1'b0;
+      end
     end
   end
 
-  logic writer_request;
-  logic writer_grant;
+  always_ff @(posedge clk) begin
+    if (solution_valid) begin
+      solution_held_index <= solution_index;
+      solution_held_value <= solution_value;
+    end
+    if (solution_held) begin
+      mat_wdata[28*solution_held_index[3:2] +: 28] <= {coefficient_q, coefficient_i};
+      mat_wdata[127:112] <= '0;
+      writer_row <= solution_held_index[1:0];
+    end
+  end
 
-  assign writer_request = out_state == OUT_WRITE;
+  assign coefficient_amount = 9'(engine_b_gram_shift) - b_scale[solution_held_index[1:0]];
+  assign coefficient_i = round_saturate14(19'($signed(solution_held_value[17:0])), coefficient_amount);
+  assign coefficient_q = round_saturate14(-19'($signed(solution_held_value[35:18])), coefficient_amount);
+
+  // Hold the next row's last step until this row is written. The back
+  // substitution issues at least four operations between two rows' last
+  // steps, so a row is always complete before the hold is needed.
+  assign row_hold = writer_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,24 +363,10 @@ module ceq_solver
       out_returning <= scratch_read_enable;
       case (out_state)
         OUT_IDLE: begin
-          if (engine_b_finished) begin
-            out_row <= 2'd0;
+          if (solution_complete) begin
             out_half <= 1'b0;
             out_read_count <= 4'd0;
-            if (b_estimate_singular || engine_b_failed) begin
-              out_state <= OUT_READ;
-            end else begin
-              out_state <= OUT_PREPARE;
-            end
-          end
-        end
-        OUT_PREPARE: begin
-          out_state <= OUT_WRITE;
-        end
-        OUT_WRITE: begin
-          if (writer_grant) begin
-            out_row <= out_row + 2'd1;
-            out_state <= out_row == 2'd3 ? OUT_READ : OUT_PREPARE;
+            out_state <= OUT_READ;
           end
         end
         OUT_READ: begin
@@ -362,20 +394,19 @@ module ceq_solver
   end
 
   // Release the equalizer engine once its rows are written or skipped
-  assign engine_b_release = (out_state == OUT_IDLE && engine_b_finished && (b_estimate_singular || engine_b_failed))
-    || (out_state == OUT_WRITE && writer_grant && out_row == 2'd3);
+  logic solution_complete;
+
+  assign solution_complete = out_state == OUT_IDLE && engine_b_finished && !writer_request && !solution_held;
+  assign engine_b_release = solution_complete;
 
   always_ff @(posedge clk) begin
-    if (out_state == OUT_IDLE && engine_b_finished) begin
+    if (solution_complete) begin
       out_subcarrier <= b_subcarrier;
       out_pass <= b_pass;
       out_slot <= b_slot;
       out_zero <= b_estimate_zero;
       out_singular <= b_estimate_singular || engine_b_failed;
       out_exponent <= b_exponent;
-    end
-    if (out_state == OUT_PREPARE) begin
-      mat_wdata <= row_word;
     end
     if (scratch_read_enable) begin
       out_returning_entry <= out_read_count[2:0];
@@ -412,7 +443,7 @@ module ceq_solver
   assign owner_writer = lock_valid ? lock_writer : writer_request;
   assign mat_req = owner_writer ? writer_request : loader_request;
   assign mat_write = owner_writer;
-  assign mat_addr = owner_writer ? {out_subcarrier, 2'b00, out_row} : loader_address;
+  assign mat_addr = owner_writer ? {b_subcarrier, 2'b00, writer_row} : loader_address;
   assign writer_grant = mat_grant && owner_writer && writer_request;
   assign loader_grant = mat_grant && !owner_writer && loader_request;
 

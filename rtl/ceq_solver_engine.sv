@@ -13,15 +13,16 @@ module ceq_solver_engine #(
   input  logic              start,
   input  logic              skip,
   input  logic              release_result,
+  input  logic              hold_final,
   output logic              busy,
   output logic              finished,
   output logic              failed,
   output logic [15:0][35:0] rows,
   output logic [3:0][5:0]   column_shift,
   output logic [4:0]        gram_shift,
-  output logic              normalized_valid,
-  output logic [3:0]        normalized_index,
-  output logic [35:0]       normalized_value
+  output logic              final_valid,
+  output logic [3:0]        final_index,
+  output logic [35:0]       final_value
 );
 
   localparam logic [1:0] KIND_MSUB = 2'd0;
@@ -262,7 +263,8 @@ module ceq_solver_engine #(
     && !pending[op_first_source]
     && !(op_second_is_entry && pending[op_second_source])
     && !(op_writes && pending[op_destination])
-    && !(op_needs_reciprocal && !reciprocal_valid[step]);
+    && !(op_needs_reciprocal && !reciprocal_valid[step])
+    && !(phase == BACK_SCALE && hold_final);
 
   // Operands
   logic [35:0] multiplier;
@@ -643,9 +645,10 @@ module ceq_solver_engine #(
     end
   end
 
-  assign normalized_valid = writeback_valid && writeback_final && (phase == NORMALIZE || phase == NORMALIZE_DRAIN);
-  assign normalized_index = writeback_destination[3:0];
-  assign normalized_value = writeback_value;
+  // Report the normalized estimate, or else the solution, as each entry is final
+  assign final_valid = writeback_valid && writeback_final && (!NORMALIZE_TAIL || phase == NORMALIZE || phase == NORMALIZE_DRAIN);
+  assign final_index = writeback_destination[3:0];
+  assign final_value = writeback_value;
   assign busy = phase != IDLE && phase != FINISH;
 
 endmodule

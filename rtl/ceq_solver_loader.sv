@@ -61,17 +61,17 @@ module ceq_solver_loader (
 
   // Shift by a signed amount, truncating right and saturating to 18 bits
   function automatic logic [17:0] shift_saturate(input logic signed [29:0] value, input logic signed [6:0] amount);
-    logic signed [49:0] wide;
+    logic signed [47:0] wide;
     if (amount >= 0) begin
-      wide = 50'(value) >>> amount;
-    end else if (amount < -7'sd20) begin
-      wide = 50'(value) <<< 20;
+      wide = 48'(value >>> amount);
+    end else if (amount < -7'sd18) begin
+      wide = 48'(value) <<< 18;
     end else begin
-      wide = 50'(value) <<< (-amount);
+      wide = 48'(value) <<< (-amount);
     end
-    if (wide > 50'sd131071) begin
+    if (wide > 48'sd131071) begin
       return 18'h1ffff;
-    end else if (wide < -50'sd131072) begin
+    end else if (wide < -48'sd131072) begin
       return 18'h20000;
     end else begin
       return wide[17:0];
@@ -158,26 +158,44 @@ module ceq_solver_loader (
   assign cross_shift = bit_length36(cross_max) - 6'd17;
   assign singular = symbols < 7'd4 || gram_max <= 0;
 
+  // Normalize the two or three sums of the returning word, one shifter pair a slot
+  logic [2:0][17:0] slot_i;
+  logic [2:0][17:0] slot_q;
+
+  always_comb begin
+    for (int slot_index = 0; slot_index < 3; slot_index++) begin
+      logic signed [29:0] raw_i;
+      logic signed [29:0] raw_q;
+      logic signed [6:0]  amount;
+      logic [3:0]         entry_index;
+      entry_index = gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index];
+      if (returning_word >= 4'd12) begin
+        raw_i = 30'($signed(read_data[40*slot_index +: 20]));
+        raw_q = 30'($signed(read_data[40*slot_index+20 +: 20]));
+        amount = 7'($signed(gram_shift)) - 7'(headroom[GRAM_ROW[entry_index]]) - 7'(headroom[GRAM_COLUMN[entry_index]]);
+      end else if (slot_index < 2) begin
+        raw_i = $signed(read_data[60*slot_index +: 30]);
+        raw_q = $signed(read_data[60*slot_index+30 +: 30]);
+        amount = 7'($signed(cross_shift)) - 7'(headroom[cross_entry[slot_index][1:0]]) + 7'sd3;
+      end else begin
+        raw_i = '0;
+        raw_q = '0;
+        amount = '0;
+      end
+      slot_i[slot_index] = shift_saturate(raw_i, amount);
+      slot_q[slot_index] = shift_saturate(raw_q, amount);
+    end
+  end
+
   // Fill the engine as the words return a second time
   always_comb begin
-    fill_upper_enable = '0;
-    fill_row_enable = '0;
     for (int e = 0; e < 10; e++) begin
-      logic signed [6:0] amount;
-      amount = 7'($signed(gram_shift)) - 7'(headroom[GRAM_ROW[e]]) - 7'(headroom[GRAM_COLUMN[e]]);
-      fill_upper_value[e][17:0] = shift_saturate(30'($signed(read_data[40*(e%3) +: 20])), amount);
-      if (GRAM_ROW[e] == GRAM_COLUMN[e]) begin
-        fill_upper_value[e][35:18] = 18'd0;
-      end else begin
-        fill_upper_value[e][35:18] = shift_saturate(30'($signed(read_data[40*(e%3)+20 +: 20])), amount);
-      end
+      fill_upper_value[e][17:0] = slot_i[e%3];
+      fill_upper_value[e][35:18] = GRAM_ROW[e] == GRAM_COLUMN[e] ? 18'd0 : slot_q[e%3];
       fill_upper_enable[e] = state inside {FILL, FILL_TAIL} && returning && returning_word == 4'(12 + e / 3);
     end
     for (int j = 0; j < 16; j++) begin
-      logic signed [6:0] amount;
-      amount = 7'($signed(cross_shift)) - 7'(headroom[j%4]) + 7'sd3;
-      fill_row_value[j][17:0] = shift_saturate(read_data[60*(j%2) +: 30], amount);
-      fill_row_value[j][35:18] = shift_saturate(read_data[60*(j%2)+30 +: 30], amount);
+      fill_row_value[j] = {slot_q[j%2], slot_i[j%2]};
       fill_row_enable[j] = state inside {FILL, FILL_TAIL} && returning && returning_word == 4'(4 + j / 2);
     end
   end
