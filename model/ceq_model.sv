@@ -714,6 +714,8 @@ package ceq_model_pkg;
       finish_group();
     endfunction
 
+    // A discarded group counts as finished, since its status beat ends it
+    // like any other group, and it reports 0 passes and N of 0.
     protected function void finish_group();
       groups_finished = (groups_finished + 1) % 16;
       status_value = '0;
