@@ -300,6 +300,7 @@ module ceq_solver_tb;
     longint      gram_i [10];
     longint      gram_q [10];
     bit          singular;
+    int          cause;
     bit          write_equalizer;
     logic [127:0] equalizer [4];
     logic [255:0] beat [2];
@@ -337,6 +338,7 @@ module ceq_solver_tb;
     bit     estimate_valid;
 
     job.singular = 1'b1;
+    job.cause = 1;
     job.write_equalizer = 1'b0;
     estimate_valid = 1'b0;
     for (int j = 0; j < 16; j++) begin
@@ -382,7 +384,9 @@ module ceq_solver_tb;
       end
 
       // Channel estimate
+      job.cause = 2;
       if (factor(g_i, g_q, u_i, u_q, rho, exponent)) begin
+        job.cause = 3;
         estimate_valid = 1'b1;
         substitute(u_i, u_q, rho, exponent, r_i, r_q, 14, h_i, h_q);
         for (int s = 0; s < 4; s++) begin
@@ -427,6 +431,7 @@ module ceq_solver_tb;
           end
         end
         if (n_max > 0) begin
+          job.cause = 4;
           n_shift = bit_length(n_max) - 17;
           for (int e = 0; e < 10; e++) begin
             n_i[e] = shift_floor(n_i[e], n_shift);
@@ -435,6 +440,7 @@ module ceq_solver_tb;
           if (factor(n_i, n_q, u_i, u_q, rho, exponent)) begin
             substitute(u_i, u_q, rho, exponent, hn_i, hn_q, 12, w_i, w_q);
             job.singular = 1'b0;
+            job.cause = 0;
             job.write_equalizer = 1'b1;
             for (int s = 0; s < 4; s++) begin
               int scale;
@@ -514,12 +520,18 @@ module ceq_solver_tb;
         end
       end
     end
+    if (kind == 5) begin
+      for (int a = 0; a < 4; a++) begin
+        gain_i[a][3] = gain_i[a][0];
+        gain_q[a][3] = gain_q[a][0];
+      end
+    end
     for (int n = 0; n < job.symbols; n++) begin
       for (int a = 0; a < 4; a++) begin
         real sum_i;
         real sum_q;
-        sum_i = (kind == 4) ? 0.0 : 2.0 * uniform();
-        sum_q = (kind == 4) ? 0.0 : 2.0 * uniform();
+        sum_i = (kind >= 4) ? 0.0 : 2.0 * uniform();
+        sum_q = (kind >= 4) ? 0.0 : 2.0 * uniform();
         for (int s = 0; s < 4; s++) begin
           sum_i = sum_i + gain_i[a][s] * levels[n][s][0] - gain_q[a][s] * levels[n][s][1];
           sum_q = sum_q + gain_i[a][s] * levels[n][s][1] + gain_q[a][s] * levels[n][s][0];
@@ -738,6 +750,7 @@ module ceq_solver_tb;
   // Run one sequence of jobs and report its timing
   task automatic run(input string name, input int count, input int mix, input int grant, input int ready, input int stall_chance);
     int     singular_count;
+    int     causes [5];
     longint latency_sum;
     longint latency_max;
     longint start_cycle;
@@ -751,6 +764,7 @@ module ceq_solver_tb;
         else if (draw < 30) kind = 2;
         else if (draw < 36) kind = 3;
         else if (draw < 40) kind = 4;
+        else if (draw < 46) kind = 5;
       end
       make_job(jobs[i], i, kind);
     end
@@ -773,14 +787,17 @@ module ceq_solver_tb;
       failures++;
     end
     singular_count = 0;
+    causes = '{0, 0, 0, 0, 0};
     latency_sum = 0;
     latency_max = 0;
     for (int i = 0; i < completed; i++) begin
       singular_count += int'(jobs[i].singular);
+      causes[jobs[i].cause]++;
       latency_sum += done_cycle[i] - accept_cycle[i];
       if (done_cycle[i] - accept_cycle[i] > latency_max) latency_max = done_cycle[i] - accept_cycle[i];
     end
-    $display("%s: %0d jobs, %0d singular, %0d failures so far", name, completed, singular_count, failures);
+    $display("%s: %0d jobs, %0d singular (%0d at loading, %0d in the first factorization, %0d with a zero estimate, %0d in the second factorization), %0d failures so far",
+             name, completed, singular_count, causes[1], causes[2], causes[3], causes[4], failures);
     if (name == "timing" && completed == count) begin
       longint interval;
       interval = (accept_cycle[count-1] - accept_cycle[16]) / longint'(count - 17);
