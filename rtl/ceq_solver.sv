@@ -37,28 +37,28 @@ module ceq_solver
 
   // Round half to even by a signed shift, then saturate to 14 bits
   function automatic logic [13:0] round_saturate14(input logic signed [18:0] value, input logic signed [8:0] amount);
-    logic signed [39:0] wide;
-    logic signed [39:0] quotient;
-    logic [39:0]        remainder;
-    logic [39:0]        half;
+    logic signed [33:0] wide;
+    logic signed [18:0] quotient;
+    logic [19:0]        remainder;
+    logic [19:0]        half;
     logic [4:0]         places;
     if (amount <= 0) begin
       places = (amount < -9'sd15) ? 5'd15 : 5'(-amount);
-      wide = 40'(value) <<< places;
+      wide = 34'(value) <<< places;
     end else begin
       places = (amount > 9'sd20) ? 5'd20 : 5'(amount);
-      quotient = 40'(value) >>> places;
-      remainder = 40'(value) - (quotient <<< places);
-      half = 40'd1 << (places - 5'd1);
+      quotient = value >>> places;
+      remainder = 20'(value) & ((20'd1 << places) - 20'd1);
+      half = 20'd1 << (places - 5'd1);
       if (remainder > half || (remainder == half && quotient[0])) begin
-        wide = quotient + 40'sd1;
+        wide = 34'(quotient) + 34'sd1;
       end else begin
-        wide = quotient;
+        wide = 34'(quotient);
       end
     end
-    if (wide > 40'sd8191) begin
+    if (wide > 34'sd8191) begin
       return 14'h1fff;
-    end else if (wide < -40'sd8192) begin
+    end else if (wide < -34'sd8192) begin
       return 14'h2000;
     end else begin
       return wide[13:0];
@@ -216,8 +216,15 @@ module ceq_solver
     end
   end
 
-  assign mantissa_i = round_saturate14(19'($signed(estimate_value[17:0])), estimate_rounding[estimate_index[1:0]]);
-  assign mantissa_q = round_saturate14(19'($signed(estimate_value[35:18])), estimate_rounding[estimate_index[1:0]]);
+  // Settle the rounding shifts a cycle ahead, since the columns are final long before the first entry
+  logic signed [8:0] estimate_rounding_held [4];
+
+  always_ff @(posedge clk) begin
+    estimate_rounding_held <= estimate_rounding;
+  end
+
+  assign mantissa_i = round_saturate14(19'($signed(estimate_value[17:0])), estimate_rounding_held[estimate_index[1:0]]);
+  assign mantissa_q = round_saturate14(19'($signed(estimate_value[35:18])), estimate_rounding_held[estimate_index[1:0]]);
   assign scratch_write_enable = estimate_valid;
   assign scratch_write_address = {a_slot, estimate_index};
   assign scratch_write_data = {36'd0, mantissa_q, mantissa_i};
@@ -346,7 +353,15 @@ module ceq_solver
     end
   end
 
-  assign coefficient_amount = 9'(engine_b_gram_shift) - b_scale[solution_held_index[1:0]];
+  logic signed [8:0] coefficient_shift [4];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      coefficient_shift[s] <= 9'(engine_b_gram_shift) - b_scale[s];
+    end
+  end
+
+  assign coefficient_amount = coefficient_shift[solution_held_index[1:0]];
   assign coefficient_i = round_saturate14(19'($signed(solution_held_value[17:0])), coefficient_amount);
   assign coefficient_q = round_saturate14(-19'($signed(solution_held_value[35:18])), coefficient_amount);
 

@@ -45,8 +45,8 @@ module ceq_solver_loader (
   logic [3:0] word;
   logic       returning;
   logic [3:0] returning_word;
-  logic signed [30:0] gram_max;
-  logic [35:0] cross_max;
+  logic [30:0] gram_bits;
+  logic [35:0] cross_bits;
 
   function automatic logic [5:0] bit_length36(input logic [35:0] value);
     logic [5:0] length;
@@ -90,7 +90,27 @@ module ceq_solver_loader (
     end
   end
 
-  // Scale the returning sums by their streams' headroom
+  // Register each word as it returns, since the store's data comes late in the cycle
+  logic         word_valid;
+  logic [3:0]   word_index;
+  logic [127:0] word_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= returning;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (returning) begin
+      word_index <= returning_word;
+      word_data <= read_data;
+    end
+  end
+
+  // Scale the word's sums by their streams' headroom
   logic [2:0][29:0] gram_i;
   logic [2:0][3:0]  gram_entry;
   logic [1:0][35:0] cross_i;
@@ -101,52 +121,41 @@ module ceq_solver_loader (
     for (int slot_index = 0; slot_index < 3; slot_index++) begin
       logic [1:0] row;
       logic [1:0] column;
-      gram_entry[slot_index] = 4'(3 * (int'(returning_word) - 12) + slot_index);
+      gram_entry[slot_index] = 4'(3 * (int'(word_index) - 12) + slot_index);
       row = GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
       column = GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
-      gram_i[slot_index] = 30'($signed(read_data[40*slot_index +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
+      gram_i[slot_index] = 30'($signed(word_data[40*slot_index +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
     end
     for (int slot_index = 0; slot_index < 2; slot_index++) begin
-      cross_entry[slot_index] = 4'(2 * (int'(returning_word) - 4) + slot_index);
-      cross_i[slot_index] = 36'($signed(read_data[60*slot_index +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
-      cross_q[slot_index] = 36'($signed(read_data[60*slot_index+30 +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
+      cross_entry[slot_index] = 4'(2 * (int'(word_index) - 4) + slot_index);
+      cross_i[slot_index] = 36'($signed(word_data[60*slot_index +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
+      cross_q[slot_index] = 36'($signed(word_data[60*slot_index+30 +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
     end
   end
 
-  // Find the largest diagonal and the largest cross sum part
-  logic [1:0][35:0] cross_magnitude_i;
-  logic [1:0][35:0] cross_magnitude_q;
+  // Collect the bits of the positive diagonals and of every cross sum magnitude.
+  // Only the bit length of the largest is needed, and that is the bit length of
+  // their OR, so no comparison is made.
+  logic [30:0] gram_bits_next;
+  logic [35:0] cross_bits_next;
 
   always_comb begin
-    for (int slot_index = 0; slot_index < 2; slot_index++) begin
-      cross_magnitude_i[slot_index] = cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index];
-      cross_magnitude_q[slot_index] = cross_q[slot_index][35] ? 36'(-cross_q[slot_index]) : cross_q[slot_index];
-    end
-  end
-
-  logic signed [30:0] gram_max_next;
-  logic [35:0]        cross_max_next;
-
-  always_comb begin
-    gram_max_next = gram_max;
-    cross_max_next = cross_max;
-    if (returning && returning_word >= 4'd12) begin
+    gram_bits_next = gram_bits;
+    cross_bits_next = cross_bits;
+    if (word_valid && word_index >= 4'd12) begin
       for (int slot_index = 0; slot_index < 3; slot_index++) begin
         if (GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]] == GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]]
             && gram_entry[slot_index] <= 4'd9
-            && $signed(31'($signed(gram_i[slot_index]))) > gram_max_next) begin
-          gram_max_next = 31'($signed(gram_i[slot_index]));
+            && !gram_i[slot_index][29]) begin
+          gram_bits_next = gram_bits_next | 31'(gram_i[slot_index]);
         end
       end
     end
-    if (returning && returning_word < 4'd12) begin
+    if (word_valid && word_index < 4'd12) begin
       for (int slot_index = 0; slot_index < 2; slot_index++) begin
-        if (cross_magnitude_i[slot_index] > cross_max_next) begin
-          cross_max_next = cross_magnitude_i[slot_index];
-        end
-        if (cross_magnitude_q[slot_index] > cross_max_next) begin
-          cross_max_next = cross_magnitude_q[slot_index];
-        end
+        cross_bits_next = cross_bits_next
+          | (cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index])
+          | (cross_q[slot_index][35] ? 36'(-cross_q[slot_index]) : cross_q[slot_index]);
       end
     end
   end
@@ -154,9 +163,9 @@ module ceq_solver_loader (
   // Normalization shifts
   logic singular;
 
-  assign gram_shift = bit_length36(36'(gram_max)) - 6'd17;
-  assign cross_shift = bit_length36(cross_max) - 6'd17;
-  assign singular = symbols < 7'd4 || gram_max <= 0;
+  assign gram_shift = bit_length36(36'(gram_bits)) - 6'd17;
+  assign cross_shift = bit_length36(cross_bits) - 6'd17;
+  assign singular = symbols < 7'd4 || gram_bits == '0;
 
   // Normalize the two or three sums of the returning word, one shifter pair a slot
   logic [2:0][17:0] slot_i;
@@ -169,13 +178,13 @@ module ceq_solver_loader (
       logic signed [6:0]  amount;
       logic [3:0]         entry_index;
       entry_index = gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index];
-      if (returning_word >= 4'd12) begin
-        raw_i = 30'($signed(read_data[40*slot_index +: 20]));
-        raw_q = 30'($signed(read_data[40*slot_index+20 +: 20]));
+      if (word_index >= 4'd12) begin
+        raw_i = 30'($signed(word_data[40*slot_index +: 20]));
+        raw_q = 30'($signed(word_data[40*slot_index+20 +: 20]));
         amount = 7'($signed(gram_shift)) - 7'(headroom[GRAM_ROW[entry_index]]) - 7'(headroom[GRAM_COLUMN[entry_index]]);
       end else if (slot_index < 2) begin
-        raw_i = $signed(read_data[60*slot_index +: 30]);
-        raw_q = $signed(read_data[60*slot_index+30 +: 30]);
+        raw_i = $signed(word_data[60*slot_index +: 30]);
+        raw_q = $signed(word_data[60*slot_index+30 +: 30]);
         amount = 7'($signed(cross_shift)) - 7'(headroom[cross_entry[slot_index][1:0]]) + 7'sd3;
       end else begin
         raw_i = '0;
@@ -192,11 +201,11 @@ module ceq_solver_loader (
     for (int e = 0; e < 10; e++) begin
       fill_upper_value[e][17:0] = slot_i[e%3];
       fill_upper_value[e][35:18] = GRAM_ROW[e] == GRAM_COLUMN[e] ? 18'd0 : slot_q[e%3];
-      fill_upper_enable[e] = state inside {FILL, FILL_TAIL} && returning && returning_word == 4'(12 + e / 3);
+      fill_upper_enable[e] = state inside {FILL, FILL_TAIL} && word_valid && word_index == 4'(12 + e / 3);
     end
     for (int j = 0; j < 16; j++) begin
       fill_row_value[j] = {slot_q[j%2], slot_i[j%2]};
-      fill_row_enable[j] = state inside {FILL, FILL_TAIL} && returning && returning_word == 4'(4 + j / 2);
+      fill_row_enable[j] = state inside {FILL, FILL_TAIL} && word_valid && word_index == 4'(4 + j / 2);
     end
   end
 
@@ -224,7 +233,9 @@ module ceq_solver_loader (
           end
         end
         SCAN_TAIL: begin
-          state <= WAIT_ENGINE;
+          if (!returning) begin
+            state <= WAIT_ENGINE;
+          end
         end
         WAIT_ENGINE: begin
           if (engine_idle) begin
@@ -246,8 +257,10 @@ module ceq_solver_loader (
           end
         end
         FILL_TAIL: begin
-          state <= IDLE;
-          slot <= slot + 2'd1;
+          if (!returning) begin
+            state <= IDLE;
+            slot <= slot + 2'd1;
+          end
         end
         default: begin
           state <= IDLE;
@@ -263,11 +276,11 @@ module ceq_solver_loader (
       symbols <= job_symbols;
       shift <= job_shift;
       bits <= job_bits;
-      gram_max <= '0;
-      cross_max <= '0;
+      gram_bits <= '0;
+      cross_bits <= '0;
     end else begin
-      gram_max <= gram_max_next;
-      cross_max <= cross_max_next;
+      gram_bits <= gram_bits_next;
+      cross_bits <= cross_bits_next;
     end
     returning_word <= word;
   end
@@ -276,7 +289,7 @@ module ceq_solver_loader (
   assign busy = state != IDLE;
   assign read_request = state == SCAN || state == FILL;
   assign read_address = {subcarrier, word};
-  assign engine_start = (state == WAIT_ENGINE && engine_idle && singular) || state == FILL_TAIL;
+  assign engine_start = (state == WAIT_ENGINE && engine_idle && singular) || (state == FILL_TAIL && !returning);
   assign engine_skip = state == WAIT_ENGINE;
 
 endmodule
