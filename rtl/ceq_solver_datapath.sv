@@ -1,6 +1,8 @@
 // Solver complex multiply pipeline
 
-module ceq_solver_datapath (
+module ceq_solver_datapath #(
+  parameter bit GRAM = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        issue_valid,
@@ -13,7 +15,8 @@ module ceq_solver_datapath (
   input  logic [4:0]  issue_shift,
   input  logic [35:0] issue_multiplicand,
   input  logic [35:0] issue_multiplier,
-  input  logic [35:0] issue_addend,
+  output logic [4:0]  addend_index,
+  input  logic [35:0] addend,
   input  logic [4:0]  gram_shift,
   output logic        writeback_valid,
   output logic [4:0]  writeback_destination,
@@ -52,7 +55,6 @@ module ceq_solver_datapath (
   logic              s1_last;
   logic              s1_diagonal;
   logic [4:0]        s1_shift;
-  logic [35:0]       s1_addend;
   logic signed [35:0] s1_ii;
   logic signed [35:0] s1_qq;
   logic signed [35:0] s1_iq;
@@ -75,7 +77,6 @@ module ceq_solver_datapath (
       s1_last <= issue_last;
       s1_diagonal <= issue_diagonal;
       s1_shift <= issue_shift;
-      s1_addend <= issue_addend;
       s1_ii <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[17:0]);
       s1_qq <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[35:18]);
       s1_iq <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[35:18]);
@@ -111,7 +112,6 @@ module ceq_solver_datapath (
   logic              s2_last;
   logic              s2_diagonal;
   logic [4:0]        s2_shift;
-  logic [35:0]       s2_addend;
   logic signed [36:0] s2_product_i;
   logic signed [36:0] s2_product_q;
 
@@ -131,7 +131,6 @@ module ceq_solver_datapath (
       s2_last <= s1_last;
       s2_diagonal <= s1_diagonal;
       s2_shift <= s1_shift;
-      s2_addend <= s1_addend;
       s2_product_i <= sum_i;
       s2_product_q <= sum_q;
     end
@@ -150,10 +149,12 @@ module ceq_solver_datapath (
   logic signed [40:0] normalized_q;
   logic [35:0]        result;
 
-  assign accumulated_i = (s2_first ? 40'sd0 : accumulator_i) + 40'(s2_product_i);
-  assign accumulated_q = (s2_first ? 40'sd0 : accumulator_q) + 40'(s2_product_q);
-  assign difference_i = 41'($signed(s2_addend[17:0])) - 41'(s2_product_i >>> 17);
-  assign difference_q = 41'($signed(s2_addend[35:18])) - 41'(s2_product_q >>> 17);
+  assign accumulated_i = GRAM ? (s2_first ? 40'sd0 : accumulator_i) + 40'(s2_product_i) : 40'sd0;
+  assign accumulated_q = GRAM ? (s2_first ? 40'sd0 : accumulator_q) + 40'(s2_product_q) : 40'sd0;
+  // Read the addend only now, since its entry stays locked from issue to write-back
+  assign addend_index = s2_destination;
+  assign difference_i = 41'($signed(addend[17:0])) - 41'(s2_product_i >>> 17);
+  assign difference_q = 41'($signed(addend[35:18])) - 41'(s2_product_q >>> 17);
   assign scaled_i = 41'(s2_product_i >>> s2_shift);
   assign scaled_q = 41'(s2_product_q >>> s2_shift);
   assign normalized_i = 41'(accumulated_i >>> gram_shift);
@@ -168,7 +169,7 @@ module ceq_solver_datapath (
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_kind == KIND_GRAM) begin
+    if (GRAM && s2_valid && s2_kind == KIND_GRAM) begin
       accumulator_i <= accumulated_i;
       accumulator_q <= accumulated_q;
     end

@@ -37,6 +37,7 @@ module ceq_solver_engine #(
     IDLE,
     GRAM_DIAGONAL,
     GRAM_COMMIT,
+    GRAM_SCALE,
     GRAM_OFF,
     ROW_SHIFT,
     ROW_SCALE,
@@ -289,7 +290,11 @@ module ceq_solver_engine #(
   logic [1:0]  diagonal_index;
   logic [39:0] diagonal_value;
 
-  ceq_solver_datapath u_datapath (
+  logic [4:0] addend_index;
+
+  ceq_solver_datapath #(
+    .GRAM (GRAM_HEAD)
+  ) u_datapath (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .issue_valid           (issue),
@@ -302,7 +307,8 @@ module ceq_solver_engine #(
     .issue_shift           (op_shift),
     .issue_multiplicand    (entry[op_first_source]),
     .issue_multiplier      (multiplier),
-    .issue_addend          (entry[op_destination]),
+    .addend_index          (addend_index),
+    .addend                (entry[addend_index]),
     .gram_shift            (gram_shift),
     .writeback_valid       (writeback_valid),
     .writeback_destination (writeback_destination),
@@ -314,21 +320,12 @@ module ceq_solver_engine #(
     .diagonal_value        (diagonal_value)
   );
 
-  // Normalize the Gram diagonal
-  logic [39:0] gram_max;
-  logic [5:0]  gram_length;
+  // Normalize the Gram diagonal by the bit length of its largest entry, which is that of their OR
+  logic [39:0] gram_bits;
   logic [4:0]  gram_shift_next;
 
-  always_comb begin
-    gram_max = gram_diagonal[0];
-    for (int s = 1; s < 4; s++) begin
-      if (gram_diagonal[s] > gram_max) begin
-        gram_max = gram_diagonal[s];
-      end
-    end
-    gram_length = bit_length40(gram_max);
-    gram_shift_next = 5'(gram_length - 6'd17);
-  end
+  assign gram_bits = gram_diagonal[0] | gram_diagonal[1] | gram_diagonal[2] | gram_diagonal[3];
+  assign gram_shift_next = 5'(bit_length40(gram_bits) - 6'd17);
 
   // Sequence the program
   logic pipeline_empty;
@@ -389,18 +386,21 @@ module ceq_solver_engine #(
         end
         GRAM_COMMIT: begin
           if (pipeline_empty) begin
-            if (gram_max == '0) begin
+            if (gram_bits == '0) begin
               failed <= 1'b1;
               phase <= FINISH;
               finished <= 1'b1;
             end else begin
               gram_shift <= gram_shift_next;
-              phase <= GRAM_OFF;
-              pivot_armed <= 1'b1;
-              outer <= 2'd0;
-              column <= 2'd1;
+              phase <= GRAM_SCALE;
             end
           end
+        end
+        GRAM_SCALE: begin
+          phase <= GRAM_OFF;
+          pivot_armed <= 1'b1;
+          outer <= 2'd0;
+          column <= 2'd1;
         end
         GRAM_OFF: begin
           if (issue) begin
@@ -500,7 +500,7 @@ module ceq_solver_engine #(
           end
         end
         DRAIN: begin
-          if (pipeline_empty) begin
+          if (pipeline_empty && !final_held) begin
             if (NORMALIZE_TAIL) begin
               phase <= NORMALIZE;
               column <= 2'd0;
@@ -573,7 +573,7 @@ module ceq_solver_engine #(
   // Write the entries
   logic committing;
 
-  assign committing = phase == GRAM_COMMIT && pipeline_empty && gram_max != '0;
+  assign committing = phase == GRAM_SCALE;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
@@ -595,7 +595,7 @@ module ceq_solver_engine #(
     end
     if (committing) begin
       for (int s = 0; s < 4; s++) begin
-        entry[16 + DIAGONAL[s]] <= {18'd0, 18'(gram_diagonal[s] >> gram_shift_next)};
+        entry[16 + DIAGONAL[s]] <= {18'd0, 18'(gram_diagonal[s] >> gram_shift)};
       end
     end
   end
@@ -606,29 +606,43 @@ module ceq_solver_engine #(
       if (fill_upper_enable[DIAGONAL[s]]) begin
         diagonal_original[s] <= fill_upper_value[DIAGONAL[s]][17:0];
       end else if (committing) begin
-        diagonal_original[s] <= 18'(gram_diagonal[s] >> gram_shift_next);
+        diagonal_original[s] <= 18'(gram_diagonal[s] >> gram_shift);
       end
     end
   end
 
-  // Track each column's largest final magnitude
+  // Track each column's largest final magnitude, a cycle after the write-back
+  logic        final_held;
+  logic [1:0]  final_held_column;
+  logic [35:0] final_held_value;
   logic [17:0] final_i;
   logic [17:0] final_q;
   logic [17:0] final_larger;
-  logic [1:0]  final_column;
 
-  assign final_i = magnitude18(writeback_value[17:0]);
-  assign final_q = magnitude18(writeback_value[35:18]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_held <= 1'b0;
+    end else begin
+      final_held <= NORMALIZE_TAIL && writeback_valid && writeback_final && phase != NORMALIZE && phase != NORMALIZE_DRAIN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_valid) begin
+      final_held_column <= writeback_destination[1:0];
+      final_held_value <= writeback_value;
+    end
+  end
+
+  assign final_i = magnitude18(final_held_value[17:0]);
+  assign final_q = magnitude18(final_held_value[35:18]);
   assign final_larger = final_i > final_q ? final_i : final_q;
-  assign final_column = writeback_destination[1:0];
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       column_max <= '0;
-    end else if (writeback_valid && writeback_final && phase != NORMALIZE && phase != NORMALIZE_DRAIN) begin
-      if (final_larger > column_max[final_column]) begin
-        column_max[final_column] <= final_larger;
-      end
+    end else if (final_held && final_larger > column_max[final_held_column]) begin
+      column_max[final_held_column] <= final_larger;
     end
   end
 
