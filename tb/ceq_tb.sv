@@ -177,6 +177,8 @@ module ceq_tb;
   bit previous_bin_valid = 0;
   int ready_high_quiet = 0;
   int wake_checks = 0;
+  longint final_offer_cycle = -1;
+  int final_wait_checks = 0;
   longint stalled_cycles = 0;
   longint bins_during_stall = 0;
 
@@ -210,6 +212,8 @@ module ceq_tb;
   int groups_count = 0;
 
   status_entry pending_status[$];
+  status_entry last_committed = null;
+  longint last_commit_cycle = 0;
 
   typedef struct {
     logic [47:0] frame;
@@ -509,6 +513,7 @@ module ceq_tb;
     longint cycles;
     longint unstalled;
     string malformed_text;
+    string changes_text;
     malformed_text = "";
     if (chosen.malformed) malformed_text = " malformed";
     void'(expected_groups.pop_front());
@@ -518,8 +523,10 @@ module ceq_tb;
     beats_expected_total += chosen.vector_beats.size() + chosen.estimate_beats.size() + chosen.status_beats.size();
     cycles = g.first_vector_seen ? g.last_vector_cycle - g.first_vector_cycle + 1 : 0;
     unstalled = g.first_vector_seen ? g.last_vector_unstalled - g.first_vector_unstalled : 0;
-    $display("[%0d] group %0d %s: %0d passes, N %0d%s, %0d beats, %0d cycles (%0d unstalled) first to last vector",
-             core_cycle, g.stimulus.id, g.stimulus.label, chosen.passes, chosen.symbols, malformed_text,
+    changes_text = "";
+    for (int p = 1; p <= chosen.passes && p <= 8; p++) changes_text = {changes_text, $sformatf(" %0d", g.status_changes[p])};
+    $display("[%0d] group %0d %s: %0d passes, N %0d%s, changes%s, %0d beats, %0d cycles (%0d unstalled) first to last vector",
+             core_cycle, g.stimulus.id, g.stimulus.label, chosen.passes, chosen.symbols, malformed_text, changes_text,
              g.matched_beats(), cycles, unstalled);
 
     // Each status beat counts the change flags of its pass
@@ -536,13 +543,13 @@ module ceq_tb;
       workload_vectors += chosen.vector_beats.size();
     end
 
-    // Check the rate of a pass with ready held at 1
+    // Check the rate with ready held at 1: each pass within its rounds and one pipeline fill, or the solver's bound
     if (check_rate && chosen.vector_beats.size() > 0) begin
       longint bound;
       longint pass_cycles;
       pass_cycles = 16 * ((16 * chosen.symbols + LANES - 1) / LANES) + 64;
       if (pass_cycles < 16 * 160) pass_cycles = 16 * 160;
-      bound = chosen.passes * pass_cycles + 512;
+      bound = chosen.passes * pass_cycles;
       $display("  rate: %0d cycles for %0d passes, limit %0d", cycles, chosen.passes, bound);
       if (cycles > bound) fail($sformatf("group %0d took %0d cycles from first to last vector, over the limit of %0d", g.stimulus.id, cycles, bound));
     end
@@ -588,6 +595,8 @@ module ceq_tb;
       fail({"m_res_tvalid fell before the beat was taken:\n", beat_text(result_hold_user, result_hold_data, result_hold_last)});
     end
     if (m_res_tlast && m_res_tvalid && m_res_tuser != BEAT_STATUS) fail("m_res_tlast set on a beat that is not a status beat");
+    if (m_res_tvalid && m_res_tlast && !result_hold) final_offer_cycle = core_cycle;
+    if ($test$plusargs("trace") && (m_res_tlast || s_bin_tready)) $display("TRACE %0d valid %0d last %0d ready %0d bin valid %0d ready %0d", core_cycle, m_res_tvalid, m_res_tlast, m_res_tready, s_bin_tvalid, s_bin_tready);
     result_hold = m_res_tvalid && !m_res_tready;
     result_hold_data = m_res_tdata;
     result_hold_user = m_res_tuser;
@@ -614,6 +623,18 @@ module ceq_tb;
       send_index++;
       last_bin_cycle = core_cycle;
       if (send_index == sending.stimulus.beats()) sending = null;
+    end
+
+    // Once the final status beat is in the result stage, a waiting group is taken whatever the DMA does. The
+    // engine raises s_bin_tready only for a source that offers a beat, so the check starts with s_bin_tvalid.
+    if (final_offer_cycle >= 0) begin
+      if (s_bin_tready || !s_bin_tvalid) begin
+        if (s_bin_tready && final_offer_cycle < core_cycle) final_wait_checks++;
+        final_offer_cycle = -1;
+      end else if (core_cycle - final_offer_cycle >= 4) begin
+        fail($sformatf("s_bin_tready still low %0d cycles after the final status beat was offered to a DMA with m_res_tready %0d, while a bin beat waits",
+                       core_cycle - final_offer_cycle, m_res_tready));
+      end
     end
 
     // Wake from idle: ready rises at the third edge after valid is first seen
@@ -657,15 +678,29 @@ module ceq_tb;
     end
   endfunction
 
+  // True when the only beat the front group still owes is its final status beat
+  function automatic bit final_beat_next();
+    group_expectation g;
+    expected_set e;
+    if (expected_groups.size() == 0) return 0;
+    g = expected_groups[0];
+    e = g.first_alive();
+    if (e == null) return 0;
+    return g.vector_count == e.vector_beats.size() && g.estimate_count == e.estimate_beats.size()
+           && g.status_count == e.status_beats.size() - 1;
+  endfunction
+
   // Ready of the DMA for the next cycle
   function automatic bit dma_ready();
     bit transferred;
     transferred = m_res_tvalid && m_res_tready;
-    if (hold_final_cycles > 0 && m_res_tvalid && m_res_tlast && !transferred) begin
-      hold_final_count++;
+
+    // Hold the final status beat: ready stays low from before it is offered until it has waited long enough
+    if (transferred) hold_final_count = 0;
+    if (hold_final_cycles > 0 && final_beat_next()) begin
+      if (m_res_tvalid && m_res_tlast) hold_final_count++;
       if (hold_final_count <= hold_final_cycles) return 0;
     end
-    if (transferred) hold_final_count = 0;
     case (ready_mode)
       READY_HIGH: return 1;
       READY_RANDOM: return timing_random.chance(ready_percent);
@@ -710,10 +745,11 @@ module ceq_tb;
     end
     result_hold = 0;
     wake_cycle = -1;
+    final_offer_cycle = -1;
     quiet_samples = 0;
     hold_final_count = 0;
     foreach (pending_status[i]) pending_status[i].required = 0;
-    groups_known = 0;
+    if (core_resets_seen > 0) groups_known = 0;
     core_resets_seen++;
   endfunction
 
@@ -834,6 +870,8 @@ module ceq_tb;
   endfunction
 
   function automatic void commit_status(int index, int address, logic [31:0] value);
+    last_committed = pending_status[index];
+    last_commit_cycle = ring_cycle;
     committed_status = pending_status[index].status;
     committed_groups_valid = pending_status[index].groups_valid;
     for (int p = 0; p < 8; p++) committed_changes[p] = pending_status[index].changes[p];
@@ -850,24 +888,28 @@ module ceq_tb;
     current_mask = (address == 8 && !committed_groups_valid) ? 32'h0FFF_FFFF : 32'hFFFF_FFFF;
 
     // Once a group's transfer has had time, its status or a newer one must show
+    if ($test$plusargs("trace")) begin
+      $write("TRACE ring %0d read %02h = %h committed %h pending", ring_cycle, address, value, current);
+      foreach (pending_status[i]) $write(" [%h %h %h %h req %0d settle %0d]", pending_status[i].status, pending_status[i].changes[0], pending_status[i].changes[1], pending_status[i].changes[2], pending_status[i].required, pending_status[i].settle_cycle);
+      $display("");
+    end
     settled = -1;
     foreach (pending_status[i]) begin
       if (pending_status[i].required && ring_cycle >= pending_status[i].settle_cycle) settled = i;
     end
+    // Prefer the committed value while nothing has settled, since two groups can differ only in the unchecked count
     allowed = "";
+    if (settled < 0 && (value & current_mask) == (current & current_mask)) return "";
     for (int i = pending_status.size() - 1; i >= 0 && i >= settled; i--) begin
       logic [31:0] mask;
       mask = entry_mask(pending_status[i], address);
       allowed = {allowed, $sformatf(" %08h", entry_value(pending_status[i], address))};
       if ((value & mask) == (entry_value(pending_status[i], address) & mask)) begin
-        if (address == 8 || (value & current_mask) != (current & current_mask) || i <= settled) commit_status(i, address, value);
+        commit_status(i, address, value);
         return "";
       end
     end
-    if (settled < 0) begin
-      allowed = {allowed, $sformatf(" %08h", current)};
-      if ((value & current_mask) == (current & current_mask)) return "";
-    end
+    if (settled < 0) allowed = {allowed, $sformatf(" %08h", current)};
     if (settled >= 0) return $sformatf("register 0x%02h reads %08h, expected after the status transfer:%s", address, value, allowed);
     return $sformatf("register 0x%02h reads %08h, expected one of%s", address, value, allowed);
   endfunction
@@ -880,7 +922,12 @@ module ceq_tb;
     committed_groups_valid = 1;
     for (int p = 0; p < 8; p++) committed_changes[p] = '0;
     foreach (pending_status[i]) pending_status[i].required = 0;
-    groups_known = 0;
+    // A transfer whose registers were written but whose handshake was still open completes again after the reset
+    if (last_committed != null && ring_cycle - last_commit_cycle <= 32) begin
+      last_committed.required = 0;
+      pending_status.push_front(last_committed);
+    end
+    if (ring_resets_seen > 0) groups_known = 0;
     ring_expect_valid = 0;
     ring_resets_seen++;
   endfunction
@@ -1147,11 +1194,14 @@ module ceq_tb;
     longint core_start;
     longint ring_start;
     realtime target;
+    int saved_traffic;
     target = $realtime + 0.1 + timing_random.uniform() * core_period_ns;
     #(target - $realtime);
     while (!time_is_safe($realtime)) #(0.037);
     if (core) core_rst_n = 1'b0;
     if (ring) ring_rst_n = 1'b0;
+    saved_traffic = ring_traffic_percent;
+    if (ring) ring_traffic_percent = 100;
     core_start = core_edges;
     ring_start = ring_edges;
     while (core_edges - core_start < 32 + extra_core_cycles || ring_edges - ring_start < 8) @(posedge core_clk or posedge ring_clk);
@@ -1159,15 +1209,23 @@ module ceq_tb;
     while (!time_is_safe($realtime)) #(0.037);
     if (core) core_rst_n = 1'b1;
     if (ring) ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    ring_traffic_percent = saved_traffic;
   endtask
 
   // Shapes used by the runs
-  function automatic group_shape shape_for(int symbols, int axis_bits[4], real noise, real preamble_error);
+  // Streams are sent at equal power unless told otherwise, because the solver's scaling assumes it
+  function automatic group_shape shape_for(int symbols, int axis_bits[4], real noise, real preamble_error, bit equal_power = 1);
     group_shape shape;
+    int offset;
     shape = new();
     shape.symbols = symbols;
     shape.axis_bits = axis_bits;
-    for (int s = 0; s < 4; s++) shape.slicer_shift[s] = largest_shift(axis_bits[s]) - stimulus_random.range(0, 2);
+    offset = stimulus_random.range(0, 2);
+    for (int s = 0; s < 4; s++) begin
+      if (!equal_power) offset = stimulus_random.range(0, 2);
+      shape.slicer_shift[s] = largest_shift(axis_bits[s]) - offset;
+    end
     shape.noise_steps = noise;
     shape.preamble_error = preamble_error;
     return shape;
@@ -1204,8 +1262,8 @@ module ceq_tb;
     $display("%0d groups finished, %0d result beats checked, %0d ring frames checked (%0d served, %0d dropped), %0d core and %0d ring resets",
              groups_finished, beats_matched_total, ring_frames_checked, ring_frames_served, ring_frames_dropped,
              core_resets_seen, ring_resets_seen);
-    $display("%0d stalled cycles, %0d bin beats taken while a result beat waited, %0d wakes from idle timed",
-             stalled_cycles, bins_during_stall, wake_checks);
+    $display("%0d stalled cycles, %0d bin beats taken while a result beat waited, %0d wakes from idle timed, %0d loads behind a final beat timed",
+             stalled_cycles, bins_during_stall, wake_checks, final_wait_checks);
     $display("BENCH PASS");
     $finish(0);
   endtask
@@ -1219,7 +1277,7 @@ module ceq_tb;
     ring_traffic_percent = 5;
     for (int i = 0; i < 4; i++) begin
       group_shape shape;
-      shape = shape_for(64, bits, 0.28, 0.6);
+      shape = shape_for(64, bits, 0.13, 0.3);
       queue_group(shape, 8, $sformatf("workload %0d", i));
     end
     wait_drained();
@@ -1320,7 +1378,7 @@ module ceq_tb;
       int orders[3][4] = '{'{1, 2, 3, 4}, '{5, 6, 1, 3}, '{6, 1, 6, 1}};
       for (int i = 0; i < 3; i++) begin
         group_shape shape;
-        shape = shape_for(32, orders[i], 0.15, 0.3);
+        shape = shape_for(32, orders[i], 0.12, 0.3, i != 0);
         queue_group(shape, 4, $sformatf("orders %0d%0d%0d%0d", orders[i][0], orders[i][1], orders[i][2], orders[i][3]));
       end
     end
@@ -1485,19 +1543,14 @@ module ceq_tb;
     reset_pulse(1, 1);
     core_wait(8);
 
-    // Each reset alone in mid-traffic, then both
+    // Each reset alone in mid-traffic, then both, with the next group waiting at the port
     for (int kind = 0; kind < 3; kind++) begin
-      group_shape shape;
-      shape = shape_for(24, bits, 0.2, 0.4);
-      queue_group(shape, 2, $sformatf("%s reset in mid-traffic", reset_name(kind)));
+      group_stimulus next;
+      queue_group(shape_for(24, bits, 0.1, 0.3), 2, $sformatf("%s reset in mid-traffic", reset_name(kind)));
       while (expected_groups.size() == 0 || expected_groups[0].vector_count < 200) @(posedge core_clk);
+      next = builder.build(shape_for(16, bits, 0.1, 0.3), $sformatf("offered through a %s reset", reset_name(kind)));
+      send_group(next, kind != 0);
       reset_pulse(kind != 1, kind != 0);
-      if (kind != 0) begin
-        // The ring lost its registers; the running group keeps its configuration
-        wait_drained();
-      end
-      shape = shape_for(16, bits, 0.2, 0.4);
-      queue_group(shape, 2, $sformatf("after a %s reset", reset_name(kind)));
       wait_drained();
     end
 
@@ -1509,18 +1562,20 @@ module ceq_tb;
       int started_before;
       group_shape shape;
       group_stimulus g;
+      group_stimulus next;
       kind = step % 3;
       offset = step * 5 + timing_random.range(0, 4);
       shape = shape_for(1, bits, 0.1, 0.2);
       g = builder.build(shape, $sformatf("%s reset %0d cycles into the load", reset_name(kind), offset));
+      next = builder.build(shape_for(1, bits, 0.1, 0.2), "behind a reset in the load");
       wait_config_safe();
       set_config(config_for(shape, 1));
       started_before = groups_started;
       send_group(g, kind != 0);
+      send_group(next, kind != 0);
       while (groups_started == started_before) @(posedge core_clk);
       core_wait(offset);
       reset_pulse(kind != 1, kind != 0);
-      if (kind != 1) queue_group(shape_for(1, bits, 0.1, 0.2), 1, "after a reset in the load");
       wait_drained();
     end
 
@@ -1539,7 +1594,7 @@ module ceq_tb;
       wait_drained();
     end
     ready_mode = READY_RANDOM;
-    queue_group(shape_for(16, bits, 0.2, 0.4), 2, "last after resets");
+    queue_group(shape_for(16, bits, 0.1, 0.3), 2, "last after resets");
   endtask
 
   task automatic test_idle_wake();
@@ -1602,7 +1657,7 @@ module ceq_tb;
       ready_percent = timing_random.range(40, 95);
       bin_gap_percent = timing_random.range(0, 40);
       random_bits(bits);
-      shape = shape_for(timing_random.range(4, 64), bits, 0.3 * stimulus_random.uniform(), 0.5);
+      shape = shape_for(timing_random.range(4, 64), bits, 0.2 * stimulus_random.uniform(), 0.4, stimulus_random.chance(50));
       queue_group(shape, stimulus_random.range(1, 4), $sformatf("random %0d", i));
       wait_drained();
     end

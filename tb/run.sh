@@ -38,6 +38,12 @@ else
   rtl+=(tb/macros/*.sv)
 fi
 
+# The clock gate wrapper names a kit cell, whose model comes from the kit's sequential cell library
+kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if grep -qs "ICGx1_ASAP7_75t_R" "${rtl[@]}"; then
+  rtl+=("$kit_cells")
+fi
+
 echo "building the testbench in $build/obj"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
