@@ -596,7 +596,6 @@ module ceq_tb;
     end
     if (m_res_tlast && m_res_tvalid && m_res_tuser != BEAT_STATUS) fail("m_res_tlast set on a beat that is not a status beat");
     if (m_res_tvalid && m_res_tlast && !result_hold) final_offer_cycle = core_cycle;
-    if ($test$plusargs("trace") && (m_res_tlast || s_bin_tready)) $display("TRACE %0d valid %0d last %0d ready %0d bin valid %0d ready %0d", core_cycle, m_res_tvalid, m_res_tlast, m_res_tready, s_bin_tvalid, s_bin_tready);
     result_hold = m_res_tvalid && !m_res_tready;
     result_hold_data = m_res_tdata;
     result_hold_user = m_res_tuser;
@@ -888,15 +887,11 @@ module ceq_tb;
     current_mask = (address == 8 && !committed_groups_valid) ? 32'h0FFF_FFFF : 32'hFFFF_FFFF;
 
     // Once a group's transfer has had time, its status or a newer one must show
-    if ($test$plusargs("trace")) begin
-      $write("TRACE ring %0d read %02h = %h committed %h pending", ring_cycle, address, value, current);
-      foreach (pending_status[i]) $write(" [%h %h %h %h req %0d settle %0d]", pending_status[i].status, pending_status[i].changes[0], pending_status[i].changes[1], pending_status[i].changes[2], pending_status[i].required, pending_status[i].settle_cycle);
-      $display("");
-    end
     settled = -1;
     foreach (pending_status[i]) begin
       if (pending_status[i].required && ring_cycle >= pending_status[i].settle_cycle) settled = i;
     end
+
     // Prefer the committed value while nothing has settled, since two groups can differ only in the unchecked count
     allowed = "";
     if (settled < 0 && (value & current_mask) == (current & current_mask)) return "";
