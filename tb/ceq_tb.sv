@@ -518,6 +518,7 @@ module ceq_tb;
     if (chosen.malformed) malformed_text = " malformed";
     void'(expected_groups.pop_front());
     g.finished = 1;
+    foreach (g.alternatives[i]) if (g.alternatives[i] == chosen) g.chosen_alternative = i;
     g.final_status_cycle = core_cycle;
     groups_finished++;
     beats_expected_total += chosen.vector_beats.size() + chosen.estimate_beats.size() + chosen.status_beats.size();
@@ -611,6 +612,7 @@ module ceq_tb;
       if (m_res_tvalid && !m_res_tready) bins_during_stall++;
       if (send_index == 0) begin
         sending.started = 1;
+        sending.first_beat_cycle = core_cycle;
         groups_started++;
         expected_groups.push_back(sending);
         last_first_beat_cycle = core_cycle;
@@ -1519,9 +1521,54 @@ module ceq_tb;
     return name;
   endfunction
 
+  // Cycles from the first beat of a one-symbol group to its first vector beat
+  function automatic group_shape one_symbol_shape();
+    int bits[4] = '{2, 1, 3, 2};
+    return shape_for(1, bits, 0.1, 0.2);
+  endfunction
+
+  task automatic time_to_first_vector(output int cycles);
+    group_stimulus g;
+    group_expectation e;
+    group_shape shape;
+    shape = one_symbol_shape();
+    g = builder.build(shape, "load timing");
+    wait_config_safe();
+    set_config(config_for(shape, 1));
+    send_group(g);
+    e = send_queue[send_queue.size() - 1];
+    wait_drained();
+    cycles = int'(e.first_vector_cycle - e.first_beat_cycle);
+  endtask
+
+  // One reset a given number of cycles after the first beat of a one-symbol group, with the next group waiting.
+  // chosen tells which configuration the group ran with: 0 as written, 1 the reset values, -1 dropped.
+  task automatic reset_in_load(int kind, int offset, output int chosen);
+    group_shape shape;
+    group_stimulus g;
+    group_stimulus next;
+    group_expectation e;
+    int started_before;
+    shape = one_symbol_shape();
+    g = builder.build(shape, $sformatf("%s reset %0d cycles into the load", reset_name(kind), offset));
+    next = builder.build(one_symbol_shape(), "behind a reset in the load");
+    wait_config_safe();
+    set_config(config_for(shape, 1));
+    started_before = groups_started;
+    send_group(g, kind != 0);
+    e = send_queue[send_queue.size() - 1];
+    send_group(next, kind != 0);
+    while (groups_started == started_before) @(posedge core_clk);
+    core_wait(offset);
+    reset_pulse(kind != 1, kind != 0);
+    wait_drained();
+    chosen = e.finished ? e.chosen_alternative : -1;
+  endtask
+
   // Resets: random start, each reset alone and together, and sweeps over the transfers
   task automatic test_resets();
     int bits[4] = '{2, 1, 3, 2};
+    watchdog_cycles = 1500000;
     ready_mode = READY_RANDOM;
     ready_percent = 75;
     ring_traffic_percent = 40;
@@ -1549,44 +1596,40 @@ module ceq_tb;
       wait_drained();
     end
 
-    // Sweep each reset over the configuration transfer, from the first beat of a group
+    // Find the configuration copy from the ports: a ring reset before it leaves the group with the reset values
     ready_mode = READY_HIGH;
-    for (int step = 0; step < 24; step++) begin
-      int kind;
-      int offset;
-      int started_before;
-      group_shape shape;
-      group_stimulus g;
-      group_stimulus next;
-      kind = step % 3;
-      offset = step * 5 + timing_random.range(0, 4);
-      shape = shape_for(1, bits, 0.1, 0.2);
-      g = builder.build(shape, $sformatf("%s reset %0d cycles into the load", reset_name(kind), offset));
-      next = builder.build(shape_for(1, bits, 0.1, 0.2), "behind a reset in the load");
-      wait_config_safe();
-      set_config(config_for(shape, 1));
-      started_before = groups_started;
-      send_group(g, kind != 0);
-      send_group(next, kind != 0);
-      while (groups_started == started_before) @(posedge core_clk);
-      core_wait(offset);
-      reset_pulse(kind != 1, kind != 0);
-      wait_drained();
+    begin
+      int load_cycles;
+      int boundary;
+      int chosen;
+      time_to_first_vector(load_cycles);
+      boundary = load_cycles;
+      for (int offset = load_cycles; offset >= 0; offset -= 12) begin
+        reset_in_load(1, offset, chosen);
+        if (chosen == 1 && boundary == load_cycles) boundary = offset;
+      end
+      $display("a ring reset up to %0d cycles after the first beat of a %0d-cycle load gives the reset configuration",
+               boundary, load_cycles);
+
+      // Sweep each reset over every cycle around the copy
+      for (int offset = boundary - 14; offset <= boundary + 24; offset++) begin
+        if (offset >= 0) begin
+          for (int kind = 0; kind < 3; kind++) reset_in_load(kind, offset, chosen);
+        end
+      end
     end
 
-    // Sweep each reset over the status transfer, from the final status beat
-    for (int step = 0; step < 18; step++) begin
-      int kind;
-      int offset;
-      int finished_before;
-      kind = step % 3;
-      offset = (step / 3) * 5 + timing_random.range(0, 4);
-      finished_before = groups_finished;
-      queue_group(shape_for(1, bits, 0.1, 0.2), 1, $sformatf("%s reset %0d cycles after the final beat", reset_name(kind), offset));
-      while (groups_finished == finished_before) @(posedge core_clk);
-      core_wait(offset);
-      reset_pulse(kind != 1, kind != 0);
-      wait_drained();
+    // Sweep each reset over every cycle of the status transfer, from the final status beat
+    for (int offset = 0; offset < 30; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int finished_before;
+        finished_before = groups_finished;
+        queue_group(shape_for(1, bits, 0.1, 0.2), 1, $sformatf("%s reset %0d cycles after the final beat", reset_name(kind), offset));
+        while (groups_finished == finished_before) @(posedge core_clk);
+        core_wait(offset);
+        reset_pulse(kind != 1, kind != 0);
+        wait_drained();
+      end
     end
     ready_mode = READY_RANDOM;
     queue_group(shape_for(16, bits, 0.1, 0.3), 2, "last after resets");

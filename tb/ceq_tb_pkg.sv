@@ -677,6 +677,8 @@ package ceq_tb_pkg;
     bit finished = 0;
     bit dropped = 0;
     bit first_vector_seen = 0;
+    longint first_beat_cycle = 0;
+    int chosen_alternative = 0;
     longint first_vector_cycle = 0;
     longint first_vector_unstalled = 0;
     longint last_vector_cycle = 0;
