@@ -68,20 +68,19 @@ module ceq_solver_datapath #(
     end
   end
 
+  // Load the stages every cycle, so that the issue signal drives only the valid bits
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      s1_kind <= issue_kind;
-      s1_mode <= issue_mode;
-      s1_destination <= issue_destination;
-      s1_first <= issue_first;
-      s1_last <= issue_last;
-      s1_diagonal <= issue_diagonal;
-      s1_shift <= issue_shift;
-      s1_ii <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[17:0]);
-      s1_qq <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[35:18]);
-      s1_iq <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[35:18]);
-      s1_qi <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[17:0]);
-    end
+    s1_kind <= issue_kind;
+    s1_mode <= issue_mode;
+    s1_destination <= issue_destination;
+    s1_first <= issue_first;
+    s1_last <= issue_last;
+    s1_diagonal <= issue_diagonal;
+    s1_shift <= issue_shift;
+    s1_ii <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[17:0]);
+    s1_qq <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[35:18]);
+    s1_iq <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[35:18]);
+    s1_qi <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[17:0]);
   end
 
   // Stage 2: combine into the complex product
@@ -124,16 +123,14 @@ module ceq_solver_datapath #(
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_kind <= s1_kind;
-      s2_destination <= s1_destination;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_diagonal <= s1_diagonal;
-      s2_shift <= s1_shift;
-      s2_product_i <= sum_i;
-      s2_product_q <= sum_q;
-    end
+    s2_kind <= s1_kind;
+    s2_destination <= s1_destination;
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_diagonal <= s1_diagonal;
+    s2_shift <= s1_shift;
+    s2_product_i <= sum_i;
+    s2_product_q <= sum_q;
   end
 
   // Stage 3: subtract, scale or accumulate
@@ -148,6 +145,8 @@ module ceq_solver_datapath #(
   logic signed [40:0] normalized_i;
   logic signed [40:0] normalized_q;
   logic [35:0]        result;
+  logic               gram_writeback;
+  logic [4:0]         gram_destination;
 
   assign accumulated_i = GRAM ? (s2_first ? 40'sd0 : accumulator_i) + 40'(s2_product_i) : 40'sd0;
   assign accumulated_q = GRAM ? (s2_first ? 40'sd0 : accumulator_q) + 40'(s2_product_q) : 40'sd0;
@@ -157,15 +156,32 @@ module ceq_solver_datapath #(
   assign difference_q = 41'($signed(addend[35:18])) - 41'(s2_product_q >>> 17);
   assign scaled_i = 41'(s2_product_i >>> s2_shift);
   assign scaled_q = 41'(s2_product_q >>> s2_shift);
-  assign normalized_i = 41'(accumulated_i >>> gram_shift);
-  assign normalized_q = 41'(accumulated_q >>> gram_shift);
+  assign normalized_i = 41'(accumulator_i >>> gram_shift);
+  assign normalized_q = 41'(accumulator_q >>> gram_shift);
 
   always_comb begin
-    case (s2_kind)
-      KIND_MSUB: result = {saturate18(difference_q), saturate18(difference_i)};
-      KIND_SCALE: result = {saturate18(scaled_q), saturate18(scaled_i)};
-      default: result = {saturate18(normalized_q), saturate18(normalized_i)};
-    endcase
+    if (gram_writeback) begin
+      result = {saturate18(normalized_q), saturate18(normalized_i)};
+    end else if (s2_kind == KIND_MSUB) begin
+      result = {saturate18(difference_q), saturate18(difference_i)};
+    end else begin
+      result = {saturate18(scaled_q), saturate18(scaled_i)};
+    end
+  end
+
+  // Normalize a finished Gram sum a cycle later, from the accumulator. The
+  // engine issues nothing else in the cycle after a sum's last product, so
+  // the two write-backs never meet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gram_writeback <= 1'b0;
+    end else begin
+      gram_writeback <= GRAM && s2_valid && s2_kind == KIND_GRAM && s2_last && !s2_diagonal;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gram_destination <= s2_destination;
   end
 
   always_ff @(posedge clk) begin
@@ -175,11 +191,11 @@ module ceq_solver_datapath #(
     end
   end
 
-  assign writeback_valid = s2_valid && (s2_kind != KIND_GRAM || (s2_last && !s2_diagonal));
-  assign writeback_destination = s2_destination;
+  assign writeback_valid = gram_writeback || (s2_valid && s2_kind != KIND_GRAM);
+  assign writeback_destination = gram_writeback ? gram_destination : s2_destination;
   assign writeback_value = result;
-  assign writeback_final = s2_diagonal;
-  assign pipeline_busy = s1_valid || s2_valid;
+  assign writeback_final = s2_diagonal && !gram_writeback;
+  assign pipeline_busy = s1_valid || s2_valid || gram_writeback;
   assign diagonal_valid = s2_valid && s2_kind == KIND_GRAM && s2_last && s2_diagonal;
   assign diagonal_index = s2_destination[1:0];
   assign diagonal_value = accumulated_i;

@@ -90,10 +90,43 @@ module ceq_solver_loader (
     end
   end
 
-  // Register each word as it returns, since the store's data comes late in the cycle
-  logic         word_valid;
-  logic [3:0]   word_index;
-  logic [127:0] word_data;
+  // Register each word as it returns, since the store's data comes late in
+  // the cycle, together with each slot's shifts, which depend only on the word
+  logic              word_valid;
+  logic              word_gram;
+  logic [3:0]        word_index;
+  logic [127:0]      word_data;
+  logic [2:0]        word_diagonal;
+  logic [2:0][3:0]   word_gram_headroom;
+  logic [1:0][2:0]   word_cross_headroom;
+  logic [2:0][6:0]   word_amount;
+  logic [2:0]        returning_diagonal;
+  logic [2:0][3:0]   returning_gram_headroom;
+  logic [1:0][2:0]   returning_cross_headroom;
+  logic [2:0][6:0]   returning_amount;
+
+  always_comb begin
+    for (int slot_index = 0; slot_index < 2; slot_index++) begin
+      returning_cross_headroom[slot_index] = headroom[(2 * (int'(returning_word) - 4) + slot_index) % 4];
+    end
+    for (int slot_index = 0; slot_index < 3; slot_index++) begin
+      logic [3:0] entry_index;
+      logic [1:0] row;
+      logic [1:0] column;
+      entry_index = 4'(3 * (int'(returning_word) - 12) + slot_index);
+      row = GRAM_ROW[entry_index > 4'd9 ? 4'd9 : entry_index];
+      column = GRAM_COLUMN[entry_index > 4'd9 ? 4'd9 : entry_index];
+      returning_diagonal[slot_index] = row == column && entry_index <= 4'd9;
+      returning_gram_headroom[slot_index] = 4'(headroom[row]) + 4'(headroom[column]);
+      if (returning_word >= 4'd12) begin
+        returning_amount[slot_index] = 7'($signed(gram_shift)) - 7'(returning_gram_headroom[slot_index]);
+      end else if (slot_index < 2) begin
+        returning_amount[slot_index] = 7'($signed(cross_shift)) - 7'(returning_cross_headroom[slot_index]) + 7'sd3;
+      end else begin
+        returning_amount[slot_index] = '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,31 +138,28 @@ module ceq_solver_loader (
 
   always_ff @(posedge clk) begin
     if (returning) begin
+      word_gram <= returning_word >= 4'd12;
       word_index <= returning_word;
       word_data <= read_data;
+      word_diagonal <= returning_diagonal;
+      word_gram_headroom <= returning_gram_headroom;
+      word_cross_headroom <= returning_cross_headroom;
+      word_amount <= returning_amount;
     end
   end
 
   // Scale the word's sums by their streams' headroom
   logic [2:0][29:0] gram_i;
-  logic [2:0][3:0]  gram_entry;
   logic [1:0][35:0] cross_i;
   logic [1:0][35:0] cross_q;
-  logic [1:0][3:0]  cross_entry;
 
   always_comb begin
     for (int slot_index = 0; slot_index < 3; slot_index++) begin
-      logic [1:0] row;
-      logic [1:0] column;
-      gram_entry[slot_index] = 4'(3 * (int'(word_index) - 12) + slot_index);
-      row = GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
-      column = GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]];
-      gram_i[slot_index] = 30'($signed(word_data[40*slot_index +: 20])) <<< (4'(headroom[row]) + 4'(headroom[column]));
+      gram_i[slot_index] = 30'($signed(word_data[40*slot_index +: 20])) <<< word_gram_headroom[slot_index];
     end
     for (int slot_index = 0; slot_index < 2; slot_index++) begin
-      cross_entry[slot_index] = 4'(2 * (int'(word_index) - 4) + slot_index);
-      cross_i[slot_index] = 36'($signed(word_data[60*slot_index +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
-      cross_q[slot_index] = 36'($signed(word_data[60*slot_index+30 +: 30])) <<< headroom[cross_entry[slot_index][1:0]];
+      cross_i[slot_index] = 36'($signed(word_data[60*slot_index +: 30])) <<< word_cross_headroom[slot_index];
+      cross_q[slot_index] = 36'($signed(word_data[60*slot_index+30 +: 30])) <<< word_cross_headroom[slot_index];
     end
   end
 
@@ -142,16 +172,14 @@ module ceq_solver_loader (
   always_comb begin
     gram_bits_next = gram_bits;
     cross_bits_next = cross_bits;
-    if (word_valid && word_index >= 4'd12) begin
+    if (word_valid && word_gram) begin
       for (int slot_index = 0; slot_index < 3; slot_index++) begin
-        if (GRAM_ROW[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]] == GRAM_COLUMN[gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index]]
-            && gram_entry[slot_index] <= 4'd9
-            && !gram_i[slot_index][29]) begin
+        if (word_diagonal[slot_index] && !gram_i[slot_index][29]) begin
           gram_bits_next = gram_bits_next | 31'(gram_i[slot_index]);
         end
       end
     end
-    if (word_valid && word_index < 4'd12) begin
+    if (word_valid && !word_gram) begin
       for (int slot_index = 0; slot_index < 2; slot_index++) begin
         cross_bits_next = cross_bits_next
           | (cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index])
@@ -167,7 +195,7 @@ module ceq_solver_loader (
   assign cross_shift = bit_length36(cross_bits) - 6'd17;
   assign singular = symbols < 7'd4 || gram_bits == '0;
 
-  // Normalize the two or three sums of the returning word, one shifter pair a slot
+  // Normalize the two or three sums of the word, one shifter pair a slot
   logic [2:0][17:0] slot_i;
   logic [2:0][17:0] slot_q;
 
@@ -175,24 +203,18 @@ module ceq_solver_loader (
     for (int slot_index = 0; slot_index < 3; slot_index++) begin
       logic signed [29:0] raw_i;
       logic signed [29:0] raw_q;
-      logic signed [6:0]  amount;
-      logic [3:0]         entry_index;
-      entry_index = gram_entry[slot_index] > 4'd9 ? 4'd9 : gram_entry[slot_index];
-      if (word_index >= 4'd12) begin
+      if (word_gram) begin
         raw_i = 30'($signed(word_data[40*slot_index +: 20]));
         raw_q = 30'($signed(word_data[40*slot_index+20 +: 20]));
-        amount = 7'($signed(gram_shift)) - 7'(headroom[GRAM_ROW[entry_index]]) - 7'(headroom[GRAM_COLUMN[entry_index]]);
       end else if (slot_index < 2) begin
         raw_i = $signed(word_data[60*slot_index +: 30]);
         raw_q = $signed(word_data[60*slot_index+30 +: 30]);
-        amount = 7'($signed(cross_shift)) - 7'(headroom[cross_entry[slot_index][1:0]]) + 7'sd3;
       end else begin
         raw_i = '0;
         raw_q = '0;
-        amount = '0;
       end
-      slot_i[slot_index] = shift_saturate(raw_i, amount);
-      slot_q[slot_index] = shift_saturate(raw_q, amount);
+      slot_i[slot_index] = shift_saturate(raw_i, word_amount[slot_index]);
+      slot_q[slot_index] = shift_saturate(raw_q, word_amount[slot_index]);
     end
   end
 

@@ -13,7 +13,7 @@ module ceq_solver_root (
   output logic [3:0]  exponent
 );
 
-  localparam int STEPS = 4;
+  localparam int STEPS = 3;
   localparam int ROOT_BITS = 17;
 
   typedef enum logic [1:0] {
@@ -38,7 +38,7 @@ module ceq_solver_root (
   assign pivot_signed = $signed(pivot);
   assign pivot_fails = (pivot_signed <= 18'sd0) || ($signed({pivot, 8'd0}) <= $signed({{8{diagonal[17]}}, diagonal}));
 
-  // Run four square-root iterations a cycle
+  // Run three square-root iterations a cycle
   logic signed [20:0] remainder_step [STEPS+1];
   logic [16:0]        root_step [STEPS+1];
 
@@ -78,7 +78,7 @@ module ceq_solver_root (
     root_normalized = root_step[STEPS] << leading;
   end
 
-  // Run four division iterations a cycle on the all-ones dividend
+  // Run three division iterations a cycle on the all-ones dividend
   logic signed [18:0] partial_step [STEPS+1];
   logic [16:0]        quotient_step [STEPS+1];
 
