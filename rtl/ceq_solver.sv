@@ -225,9 +225,21 @@ module ceq_solver
 
   assign mantissa_i = round_saturate14(19'($signed(estimate_value[17:0])), estimate_rounding_held[estimate_index[1:0]]);
   assign mantissa_q = round_saturate14(19'($signed(estimate_value[35:18])), estimate_rounding_held[estimate_index[1:0]]);
-  assign scratch_write_enable = estimate_valid;
-  assign scratch_write_address = {a_slot, estimate_index};
-  assign scratch_write_data = {36'd0, mantissa_q, mantissa_i};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scratch_write_enable <= 1'b0;
+    end else begin
+      scratch_write_enable <= estimate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (estimate_valid) begin
+      scratch_write_address <= {a_slot, estimate_index};
+      scratch_write_data <= {36'd0, mantissa_q, mantissa_i};
+    end
+  end
 
   // Equalizer engine
   logic              engine_b_busy;
@@ -320,20 +332,36 @@ module ceq_solver
   logic        solution_held;
   logic [3:0]  solution_held_index;
   logic [35:0] solution_held_value;
+  logic        coefficient_valid;
+  logic [3:0]  coefficient_index;
+  logic [27:0] coefficient;
   logic        writer_request;
   logic        writer_grant;
   logic [1:0]  writer_row;
   logic [13:0] coefficient_i;
   logic [13:0] coefficient_q;
   logic signed [8:0] coefficient_amount;
+  logic signed [8:0] coefficient_shift [4];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      coefficient_shift[s] <= 9'(engine_b_gram_shift) - b_scale[s];
+    end
+  end
+
+  assign coefficient_amount = coefficient_shift[solution_held_index[1:0]];
+  assign coefficient_i = round_saturate14(19'($signed(solution_held_value[17:0])), coefficient_amount);
+  assign coefficient_q = round_saturate14(-19'($signed(solution_held_value[35:18])), coefficient_amount);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       solution_held <= 1'b0;
+      coefficient_valid <= 1'b0;
       writer_request <= 1'b0;
     end else begin
       solution_held <= solution_valid;
-      if (solution_held && solution_held_index[3:2] == 2'd3) begin
+      coefficient_valid <= solution_held;
+      if (coefficient_valid && coefficient_index[3:2] == 2'd3) begin
         writer_request <= 1'b1;
       end else if (writer_grant) begin
         writer_request <= 1'b0;
@@ -347,28 +375,23 @@ module ceq_solver
       solution_held_value <= solution_value;
     end
     if (solution_held) begin
-      mat_wdata[28*solution_held_index[3:2] +: 28] <= {coefficient_q, coefficient_i};
+      coefficient_index <= solution_held_index;
+      coefficient <= {coefficient_q, coefficient_i};
+    end
+    if (coefficient_valid) begin
+      mat_wdata[28*coefficient_index[3:2] +: 28] <= coefficient;
       mat_wdata[127:112] <= '0;
-      writer_row <= solution_held_index[1:0];
+      writer_row <= coefficient_index[1:0];
     end
   end
 
-  logic signed [8:0] coefficient_shift [4];
+  // Hold the next row's last step while this row is closing or waiting for its write
+  logic row_closing;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      coefficient_shift[s] <= 9'(engine_b_gram_shift) - b_scale[s];
-    end
-  end
-
-  assign coefficient_amount = coefficient_shift[solution_held_index[1:0]];
-  assign coefficient_i = round_saturate14(19'($signed(solution_held_value[17:0])), coefficient_amount);
-  assign coefficient_q = round_saturate14(-19'($signed(solution_held_value[35:18])), coefficient_amount);
-
-  // Hold the next row's last step until this row is written. The back
-  // substitution issues at least four operations between two rows' last
-  // steps, so a row is always complete before the hold is needed.
-  assign row_hold = writer_request;
+  assign row_closing = (solution_valid && solution_index[3:2] == 2'd3)
+    || (solution_held && solution_held_index[3:2] == 2'd3)
+    || (coefficient_valid && coefficient_index[3:2] == 2'd3);
+  assign row_hold = writer_request || row_closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,7 +434,7 @@ module ceq_solver
   // Release the equalizer engine once its rows are written or skipped
   logic solution_complete;
 
-  assign solution_complete = out_state == OUT_IDLE && engine_b_finished && !writer_request && !solution_held;
+  assign solution_complete = out_state == OUT_IDLE && engine_b_finished && !writer_request && !solution_held && !coefficient_valid;
   assign engine_b_release = solution_complete;
 
   always_ff @(posedge clk) begin

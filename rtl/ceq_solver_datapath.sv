@@ -46,6 +46,39 @@ module ceq_solver_datapath #(
     end
   endfunction
 
+  // Stage 0: the operands
+  logic        s0_valid;
+  logic [1:0]  s0_kind;
+  logic [1:0]  s0_mode;
+  logic [4:0]  s0_destination;
+  logic        s0_first;
+  logic        s0_last;
+  logic        s0_diagonal;
+  logic [4:0]  s0_shift;
+  logic [35:0] s0_multiplicand;
+  logic [35:0] s0_multiplier;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= issue_valid;
+    end
+  end
+
+  // Load the stages every cycle, so that the issue signal drives only the valid bits
+  always_ff @(posedge clk) begin
+    s0_kind <= issue_kind;
+    s0_mode <= issue_mode;
+    s0_destination <= issue_destination;
+    s0_first <= issue_first;
+    s0_last <= issue_last;
+    s0_diagonal <= issue_diagonal;
+    s0_shift <= issue_shift;
+    s0_multiplicand <= issue_multiplicand;
+    s0_multiplier <= issue_multiplier;
+  end
+
   // Stage 1: the four real products
   logic              s1_valid;
   logic [1:0]        s1_kind;
@@ -64,23 +97,22 @@ module ceq_solver_datapath #(
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= issue_valid;
+      s1_valid <= s0_valid;
     end
   end
 
-  // Load the stages every cycle, so that the issue signal drives only the valid bits
   always_ff @(posedge clk) begin
-    s1_kind <= issue_kind;
-    s1_mode <= issue_mode;
-    s1_destination <= issue_destination;
-    s1_first <= issue_first;
-    s1_last <= issue_last;
-    s1_diagonal <= issue_diagonal;
-    s1_shift <= issue_shift;
-    s1_ii <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[17:0]);
-    s1_qq <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[35:18]);
-    s1_iq <= $signed(issue_multiplicand[17:0]) * $signed(issue_multiplier[35:18]);
-    s1_qi <= $signed(issue_multiplicand[35:18]) * $signed(issue_multiplier[17:0]);
+    s1_kind <= s0_kind;
+    s1_mode <= s0_mode;
+    s1_destination <= s0_destination;
+    s1_first <= s0_first;
+    s1_last <= s0_last;
+    s1_diagonal <= s0_diagonal;
+    s1_shift <= s0_shift;
+    s1_ii <= $signed(s0_multiplicand[17:0]) * $signed(s0_multiplier[17:0]);
+    s1_qq <= $signed(s0_multiplicand[35:18]) * $signed(s0_multiplier[35:18]);
+    s1_iq <= $signed(s0_multiplicand[17:0]) * $signed(s0_multiplier[35:18]);
+    s1_qi <= $signed(s0_multiplicand[35:18]) * $signed(s0_multiplier[17:0]);
   end
 
   // Stage 2: combine into the complex product
@@ -195,7 +227,7 @@ module ceq_solver_datapath #(
   assign writeback_destination = gram_writeback ? gram_destination : s2_destination;
   assign writeback_value = result;
   assign writeback_final = s2_diagonal && !gram_writeback;
-  assign pipeline_busy = s1_valid || s2_valid || gram_writeback;
+  assign pipeline_busy = s0_valid || s1_valid || s2_valid || gram_writeback;
   assign diagonal_valid = s2_valid && s2_kind == KIND_GRAM && s2_last && s2_diagonal;
   assign diagonal_index = s2_destination[1:0];
   assign diagonal_value = accumulated_i;

@@ -257,33 +257,46 @@ module ceq_solver_engine #(
     endcase
   end
 
-  // Issue when every source and the destination are settled
+  logic        writeback_valid;
+  logic [4:0]  writeback_destination;
+  logic [35:0] writeback_value;
+
+  // Issue when every source and the destination are settled, or written in this cycle
   logic issue;
+  logic first_bypass;
+  logic second_bypass;
+  logic destination_bypass;
+
+  assign first_bypass = writeback_valid && writeback_destination == op_first_source;
+  assign second_bypass = writeback_valid && writeback_destination == op_second_source;
+  assign destination_bypass = writeback_valid && writeback_destination == op_destination;
 
   assign issue = op_present && !aborting
-    && !pending[op_first_source]
-    && !(op_second_is_entry && pending[op_second_source])
-    && !(op_writes && pending[op_destination])
+    && (!pending[op_first_source] || first_bypass)
+    && !(op_second_is_entry && pending[op_second_source] && !second_bypass)
+    && !(op_writes && pending[op_destination] && !destination_bypass)
     && !(op_needs_reciprocal && !reciprocal_valid[step])
     && !(phase == BACK_SCALE && hold_final);
 
-  // Operands
+  // Operands, taken from the write-back where it lands in this cycle
+  logic [35:0] multiplicand;
   logic [35:0] multiplier;
+
+  assign multiplicand = first_bypass ? writeback_value : entry[op_first_source];
 
   always_comb begin
     if (op_second_is_unit) begin
       multiplier = {18'd0, 18'd65536};
     end else if (!op_second_is_entry) begin
       multiplier = {18'd0, 1'b0, reciprocal[step]};
+    end else if (second_bypass) begin
+      multiplier = writeback_value;
     end else begin
       multiplier = entry[op_second_source];
     end
   end
 
   // Datapath
-  logic        writeback_valid;
-  logic [4:0]  writeback_destination;
-  logic [35:0] writeback_value;
   logic        writeback_final;
   logic        pipeline_busy;
   logic        diagonal_valid;
@@ -305,7 +318,7 @@ module ceq_solver_engine #(
     .issue_last            (op_last),
     .issue_diagonal        (op_flag),
     .issue_shift           (op_shift),
-    .issue_multiplicand    (entry[op_first_source]),
+    .issue_multiplicand    (multiplicand),
     .issue_multiplier      (multiplier),
     .addend_index          (addend_index),
     .addend                (entry[addend_index]),
