@@ -13,7 +13,9 @@
     "rtl/ceq_engine.sv",
     "rtl/ceq_ingest.sv",
     "rtl/ceq_lane.sv",
+    "rtl/ceq_lane_booth.sv",
     "rtl/ceq_lane_csa.sv",
+    "rtl/ceq_lane_dot.sv",
     "rtl/ceq_lane_product.sv",
     "rtl/ceq_lane_round.sv",
     "rtl/ceq_lane_slicer.sv",
