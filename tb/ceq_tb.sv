@@ -1370,6 +1370,17 @@ module ceq_tb;
       send_group(g);
     end
 
+    // Full-scale bins that saturate the equalizer
+    begin
+      group_shape shape;
+      shape = new();
+      shape.symbols = 8;
+      shape.axis_bits = '{6, 3, 1, 5};
+      shape.slicer_shift = '{9, 11, 13, 10};
+      shape.channel = CHANNEL_OVERDRIVEN;
+      queue_group(shape, 2, "saturating equalizer");
+    end
+
     // Every order on random channels
     begin
       int orders[3][4] = '{'{1, 2, 3, 4}, '{5, 6, 1, 3}, '{6, 1, 6, 1}};

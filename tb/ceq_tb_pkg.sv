@@ -211,7 +211,8 @@ package ceq_tb_pkg;
   typedef enum int {
     CHANNEL_RANDOM,
     CHANNEL_IDENTITY,
-    CHANNEL_SAME_SYMBOL
+    CHANNEL_SAME_SYMBOL,
+    CHANNEL_OVERDRIVEN
   } channel_kind_t;
 
   // Shape of a group to build
@@ -393,6 +394,23 @@ package ceq_tb_pkg;
           group.data.push_back(beat);
           group.last.push_back(1'b0);
         end
+      end
+
+      // Full-scale bins through a gain near 2, so that equalized values saturate
+      if (shape.channel == CHANNEL_OVERDRIVEN) begin
+        for (int i = 0; i < 64; i++) begin
+          for (int a = 0; a < 4; a++) begin
+            group.data[i][32 * a +: 14] = 14'((i % 4 == a) ? 8191 - random.range(0, 200) : random.range(-300, 300));
+            group.data[i][32 * a + 16 +: 14] = 14'(random.range(-300, 300));
+          end
+        end
+        for (int i = 0; i < 16 * shape.symbols; i++) begin
+          group.data.push_back({random.next(), random.next()});
+          group.last.push_back(1'b0);
+        end
+        group.last[group.last.size() - 1] = 1'b1;
+        group.expect_symbols = shape.symbols;
+        return group;
       end
 
       // Bin beats, symbol n of subcarrier k in beat 64+16n+k
