@@ -36,8 +36,6 @@ module ceq_solver_engine #(
   typedef enum logic [3:0] {
     IDLE,
     GRAM_DIAGONAL,
-    GRAM_COMMIT,
-    GRAM_SCALE,
     GRAM_OFF,
     ROW_SHIFT,
     ROW_SCALE,
@@ -392,28 +390,12 @@ module ceq_solver_engine #(
             if (inner == 2'd3) begin
               column <= column + 2'd1;
               if (column == 2'd3) begin
-                phase <= GRAM_COMMIT;
+                phase <= GRAM_OFF;
+                outer <= 2'd0;
+                column <= 2'd1;
               end
             end
           end
-        end
-        GRAM_COMMIT: begin
-          if (pipeline_empty) begin
-            if (gram_bits == '0) begin
-              failed <= 1'b1;
-              phase <= FINISH;
-              finished <= 1'b1;
-            end else begin
-              gram_shift <= gram_shift_next;
-              phase <= GRAM_SCALE;
-            end
-          end
-        end
-        GRAM_SCALE: begin
-          phase <= GRAM_OFF;
-          pivot_armed <= 1'b1;
-          outer <= 2'd0;
-          column <= 2'd1;
         end
         GRAM_OFF: begin
           if (issue) begin
@@ -551,6 +533,15 @@ module ceq_solver_engine #(
         end
       endcase
 
+      // Start the first root once the diagonal is committed, or give up on a zero estimate
+      if (GRAM_HEAD && committing) begin
+        if (gram_bits == '0) begin
+          aborting <= 1'b1;
+        end else begin
+          pivot_armed <= 1'b1;
+        end
+      end
+
       // Leave through the drain once a pivot has failed
       if (aborting && phase != IDLE && phase != FINISH && pipeline_empty) begin
         phase <= FINISH;
@@ -584,9 +575,39 @@ module ceq_solver_engine #(
   end
 
   // Write the entries
-  logic committing;
+  // Commit the Gram diagonal while the off-diagonal sums are issued. Its shift
+  // is registered four cycles after the last diagonal product issues, and the
+  // first off-diagonal sum, four products later, writes back four cycles
+  // after its last product, so the shift is always ready for it.
+  logic [2:0] diagonal_count;
+  logic       shift_ready;
+  logic       committed;
+  logic       committing;
 
-  assign committing = phase == GRAM_SCALE;
+  assign committing = shift_ready && !committed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      diagonal_count <= '0;
+      shift_ready <= 1'b0;
+      committed <= 1'b0;
+    end else if (phase == IDLE) begin
+      diagonal_count <= '0;
+      shift_ready <= 1'b0;
+      committed <= 1'b0;
+    end else begin
+      if (diagonal_valid) begin
+        diagonal_count <= diagonal_count + 3'd1;
+      end
+      if (diagonal_count == 3'd4 && !shift_ready) begin
+        shift_ready <= 1'b1;
+        gram_shift <= gram_shift_next;
+      end
+      if (committing) begin
+        committed <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
