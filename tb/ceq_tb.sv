@@ -145,6 +145,7 @@ module ceq_tb;
   longint beats_expected_total = 0;
   longint beats_matched_total = 0;
   int groups_finished = 0;
+  int groups_dropped = 0;
 
   // Workload figure
   bit measure_workload = 0;
@@ -159,18 +160,14 @@ module ceq_tb;
   group_expectation sending = null;
   int send_index = 0;
   int bin_gap_percent = 0;
-  bit source_paused = 0;
   longint source_start_cycle = 0;
   bit next_bin_valid = 0;
   logic [127:0] next_bin_data = '0;
   bit next_bin_last = 0;
-  longint last_first_beat_cycle = 0;
-  longint last_tlast_cycle = 0;
   int groups_sent = 0;
   int groups_started = 0;
 
   // Idle wake check
-  bit check_wake = 1;
   bit check_sleep = 0;
   int quiet_samples = 0;
   longint wake_cycle = -1;
@@ -519,7 +516,6 @@ module ceq_tb;
     void'(expected_groups.pop_front());
     g.finished = 1;
     foreach (g.alternatives[i]) if (g.alternatives[i] == chosen) g.chosen_alternative = i;
-    g.final_status_cycle = core_cycle;
     groups_finished++;
     beats_expected_total += chosen.vector_beats.size() + chosen.estimate_beats.size() + chosen.status_beats.size();
     cycles = g.first_vector_seen ? g.last_vector_cycle - g.first_vector_cycle + 1 : 0;
@@ -615,12 +611,8 @@ module ceq_tb;
         sending.first_beat_cycle = core_cycle;
         groups_started++;
         expected_groups.push_back(sending);
-        last_first_beat_cycle = core_cycle;
       end
-      if (sending.stimulus.last[send_index]) begin
-        last_tlast_cycle = core_cycle;
-        if (sending.stimulus.expect_discarded && sending.first_alive() != null) expect_status(sending, sending.first_alive());
-      end
+      if (sending.stimulus.last[send_index] && sending.stimulus.expect_discarded) expect_status(sending, sending.first_alive());
       send_index++;
       last_bin_cycle = core_cycle;
       if (send_index == sending.stimulus.beats()) sending = null;
@@ -649,7 +641,7 @@ module ceq_tb;
         wake_checks++;
       end
     end
-    if (check_wake && s_bin_tvalid && !previous_bin_valid && !s_bin_tready && quiet_samples >= 16) begin
+    if (s_bin_tvalid && !previous_bin_valid && !s_bin_tready && quiet_samples >= 16) begin
       wake_cycle = core_cycle;
     end
     if (!s_bin_tvalid && !s_bin_tready && expected_groups.size() == 0 && !m_res_tvalid) quiet_samples++;
@@ -664,7 +656,7 @@ module ceq_tb;
     // Choose the next beat
     if (!(next_bin_valid && !accepted)) begin
       next_bin_valid = 0;
-      if (sending == null && send_queue.size() > 0 && core_cycle >= source_start_cycle && !source_paused) begin
+      if (sending == null && send_queue.size() > 0 && core_cycle >= source_start_cycle) begin
         sending = send_queue.pop_front();
         send_index = 0;
       end
@@ -736,11 +728,11 @@ module ceq_tb;
 
   // Core reset seen: everything loaded is gone
   function automatic void core_reset_seen();
-    foreach (expected_groups[i]) expected_groups[i].dropped = 1;
+    groups_dropped += expected_groups.size();
     if (expected_groups.size() > 0) $display("[%0d] core reset drops %0d loaded groups", core_cycle, expected_groups.size());
     expected_groups.delete();
     if (sending != null && send_index > 0) begin
-      sending.dropped = 1;
+      groups_dropped++;
       sending = null;
       next_bin_valid = 0;
     end
@@ -817,7 +809,7 @@ module ceq_tb;
   // During reset the source keeps offering, so that a beat waits on the first cycle after release
   function automatic void bin_sample_in_reset();
     if (!next_bin_valid) begin
-      if (sending == null && send_queue.size() > 0 && !source_paused) begin
+      if (sending == null && send_queue.size() > 0) begin
         sending = send_queue.pop_front();
         send_index = 0;
       end
@@ -1174,18 +1166,6 @@ module ceq_tb;
     repeat (3) @(posedge ring_clk);
   endtask
 
-  // Wait until the send queue has taken the group and it is loaded
-  task automatic wait_loaded(group_stimulus g);
-    while (1) begin
-      bit found;
-      found = 0;
-      foreach (send_queue[i]) if (send_queue[i].stimulus == g) found = 1;
-      if (sending != null && sending.stimulus == g) found = 1;
-      if (!found) break;
-      @(posedge core_clk);
-    end
-  endtask
-
   // Reset pulse at the minimum length, asserted and released between edges
   task automatic reset_pulse(bit core, bit ring, int extra_core_cycles = 0);
     longint core_start;
@@ -1256,8 +1236,8 @@ module ceq_tb;
     core_wait(20);
     if (ring_checks_on && ring_frames_checked == 0) fail("the ring checker saw no frame");
     if (groups_finished == 0) fail("no group finished");
-    $display("%0d groups finished, %0d result beats checked, %0d ring frames checked (%0d served, %0d dropped), %0d core and %0d ring resets",
-             groups_finished, beats_matched_total, ring_frames_checked, ring_frames_served, ring_frames_dropped,
+    $display("%0d groups finished and %0d dropped by a reset, %0d result beats checked, %0d ring frames checked (%0d served, %0d dropped), %0d core and %0d ring resets",
+             groups_finished, groups_dropped, beats_matched_total, ring_frames_checked, ring_frames_served, ring_frames_dropped,
              core_resets_seen, ring_resets_seen);
     $display("%0d stalled cycles, %0d bin beats taken while a result beat waited, %0d wakes from idle timed, %0d loads behind a final beat timed",
              stalled_cycles, bins_during_stall, wake_checks, final_wait_checks);
@@ -1266,6 +1246,11 @@ module ceq_tb;
   endtask
 
   // Runs
+
+  // The workload figure is taken at the ports. For each group it counts the unstalled cycles from the cycle in
+  // which the group's first vector beat is first offered (m_res_tvalid with m_res_tuser 0) to the cycle in which
+  // the last vector beat of its final pass is taken, both included. A cycle is stalled when the cycle before it had
+  // m_res_tvalid at 1 and m_res_tready at 0. The sum over the groups, times LANES, is divided by their vector beats.
   task automatic test_workload();
     int bits[4] = '{4, 3, 2, 4};
     measure_workload = 1;

@@ -108,13 +108,6 @@ package ceq_tb_pkg;
       end
     endfunction
 
-    function complex_matrix copy();
-      complex_matrix result = new();
-      result.re = re;
-      result.im = im;
-      return result;
-    endfunction
-
     function complex_matrix multiply(complex_matrix other);
       complex_matrix result = new();
       for (int r = 0; r < 4; r++) begin
@@ -693,7 +686,6 @@ package ceq_tb_pkg;
     int status_count = 0;
     bit started = 0;
     bit finished = 0;
-    bit dropped = 0;
     bit first_vector_seen = 0;
     longint first_beat_cycle = 0;
     int chosen_alternative = 0;
@@ -701,29 +693,14 @@ package ceq_tb_pkg;
     longint first_vector_unstalled = 0;
     longint last_vector_cycle = 0;
     longint last_vector_unstalled = 0;
-    longint final_status_cycle = 0;
     logic [11:0] decisions[16][64][4];
     int changes_of_pass[10] = '{default: 0};
     status_entry status = null;
     int status_changes[10] = '{default: -1};
 
-    function int alive_count();
-      int count;
-      count = 0;
-      foreach (alternatives[i]) if (alternatives[i].alive) count++;
-      return count;
-    endfunction
-
     function expected_set first_alive();
       foreach (alternatives[i]) if (alternatives[i].alive) return alternatives[i];
       return null;
-    endfunction
-
-    function int expected_beats();
-      expected_set chosen;
-      chosen = first_alive();
-      if (chosen == null) return 0;
-      return chosen.vector_beats.size() + chosen.estimate_beats.size() + chosen.status_beats.size();
     endfunction
 
     function int matched_beats();
