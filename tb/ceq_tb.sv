@@ -190,6 +190,7 @@ module ceq_tb;
   int ready_percent = 70;
   int hold_final_cycles = 0;
   int hold_final_count = 0;
+  bit ready_held_low = 0;
   bit bursty_low = 0;
   int after_valid_wait = 0;
   bit next_ready = 0;
@@ -687,6 +688,8 @@ module ceq_tb;
   function automatic bit dma_ready();
     bit transferred;
     transferred = m_res_tvalid && m_res_tready;
+
+    if (ready_held_low) return 0;
 
     // Hold the final status beat: ready stays low from before it is offered until it has waited long enough
     if (transferred) hold_final_count = 0;
@@ -1366,6 +1369,25 @@ module ceq_tb;
       queue_group(shape, 2, "saturating equalizer");
     end
 
+    // Raw stream registers: bits outside the fields, 0 bits per axis acting as 1, 7 as 6 and a shift of 15 as 14
+    begin
+      group_shape shape;
+      group_stimulus g;
+      logic [31:0] raw[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_FA03, 32'hA5A5_0E05};
+      shape = new();
+      shape.symbols = 8;
+      shape.channel = CHANNEL_OVERDRIVEN;
+      g = builder.build(shape, "raw stream registers");
+      wait_config_safe();
+      set_config(config_for(shape, 2));
+      for (int s = 0; s < 4; s++) begin
+        ring_write(4 + s, raw[s]);
+        ring_read(4 + s);
+      end
+      ring_wait_idle();
+      send_group(g);
+    end
+
     // Every order on random channels
     begin
       int orders[3][4] = '{'{1, 2, 3, 4}, '{5, 6, 1, 3}, '{6, 1, 6, 1}};
@@ -1491,6 +1513,12 @@ module ceq_tb;
       group_shape next_shape;
       wait_config_safe();
       next_shape = shape_for(24, next_bits, 0.2, 0.4);
+      ring_write(1, control_image(3));
+      ring_read(1);
+      for (int s = 0; s < 4; s++) begin
+        ring_write(4 + s, stream_image(next_shape.axis_bits[s], next_shape.slicer_shift[s]));
+        ring_read(4 + s);
+      end
       set_config(config_for(next_shape, 3));
       for (int a = 0; a < 24; a++) ring_read(a);
       ring_wait_idle();
@@ -1578,8 +1606,10 @@ module ceq_tb;
     random_inputs = 0;
     next_bin_valid = 0;
     drive_ring_valid = 0;
+    ready_held_low = 1;
     reset_pulse(1, 1);
     core_wait(8);
+    ready_held_low = 0;
 
     // Each reset alone in mid-traffic, then both, with the next group waiting at the port
     for (int kind = 0; kind < 3; kind++) begin
@@ -1588,7 +1618,13 @@ module ceq_tb;
       while (expected_groups.size() == 0 || expected_groups[0].vector_count < 200) @(posedge core_clk);
       next = builder.build(shape_for(16, bits, 0.1, 0.3), $sformatf("offered through a %s reset", reset_name(kind)));
       send_group(next, kind != 0);
+
+      // Reset in mid-stall, with a beat waiting on a DMA that keeps ready low until after the reset
+      ready_held_low = 1;
+      while (!m_res_tvalid) @(posedge core_clk);
+      core_wait(3);
       reset_pulse(kind != 1, kind != 0);
+      ready_held_low = 0;
       wait_drained();
     end
 
