@@ -14,7 +14,7 @@ module ceq_solver_root (
 );
 
   localparam int STEPS = 3;
-  localparam int ROOT_BITS = 17;
+  localparam int ITERATIONS = 18;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -24,12 +24,12 @@ module ceq_solver_root (
 
   state_t      state;
   logic [4:0]  count;
-  logic [33:0] radicand;
-  logic signed [20:0] remainder;
-  logic [16:0] root;
+  logic [35:0] radicand;
+  logic signed [19:0] remainder;
+  logic [17:0] root;
   logic [16:0] divisor;
   logic signed [18:0] partial;
-  logic [16:0] quotient;
+  logic [17:0] quotient;
 
   // Test the pivot against its own diagonal
   logic signed [17:0] pivot_signed;
@@ -38,74 +38,68 @@ module ceq_solver_root (
   assign pivot_signed = $signed(pivot);
   assign pivot_fails = (pivot_signed <= 18'sd0) || ($signed({pivot, 8'd0}) <= $signed({{8{diagonal[17]}}, diagonal}));
 
-  // Run three square-root iterations a cycle
-  logic signed [20:0] remainder_step [STEPS+1];
-  logic [16:0]        root_step [STEPS+1];
+  // Run three square-root iterations a cycle. Both recurrences run one
+  // iteration more than the result needs, on a doubled operand, and drop the
+  // extra bit, because floor(floor(2y) / 2) = floor(y); the cycles then hold
+  // whole groups of three and need no guard.
+  logic signed [19:0] remainder_step [STEPS+1];
+  logic [17:0]        root_step [STEPS+1];
 
   always_comb begin
     remainder_step[0] = remainder;
     root_step[0] = root;
     for (int i = 0; i < STEPS; i++) begin
-      logic [1:0] pair;
-      logic signed [20:0] shifted;
-      pair = radicand[33-2*i -: 2];
-      shifted = {remainder_step[i][18:0], pair};
-      if (count + 5'(i) < 5'(ROOT_BITS)) begin
-        if (remainder_step[i] >= 0) begin
-          remainder_step[i+1] = shifted - $signed({2'b00, root_step[i], 2'b01});
-        end else begin
-          remainder_step[i+1] = shifted + $signed({2'b00, root_step[i], 2'b11});
-        end
-        root_step[i+1] = {root_step[i][15:0], ~remainder_step[i+1][20]};
+      logic signed [21:0] shifted;
+      shifted = {remainder_step[i], radicand[35-2*i -: 2]};
+      // The remainder stays within 20 bits, so its bit 19 is the sign
+      if (remainder_step[i] >= 0) begin
+        remainder_step[i+1] = 20'(shifted - $signed({2'b00, root_step[i], 2'b01}));
       end else begin
-        remainder_step[i+1] = remainder_step[i];
-        root_step[i+1] = root_step[i];
+        remainder_step[i+1] = 20'(shifted + $signed({2'b00, root_step[i], 2'b11}));
       end
+      root_step[i+1] = {root_step[i][16:0], ~remainder_step[i+1][19]};
     end
   end
 
   // Normalize the root for the division
+  logic [16:0] root_final;
   logic [3:0]  leading;
   logic [16:0] root_normalized;
 
   always_comb begin
+    root_final = root_step[STEPS][17:1];
     leading = 4'd0;
     for (int i = 8; i < 17; i++) begin
-      if (root_step[STEPS][i]) begin
+      if (root_final[i]) begin
         leading = 4'(16 - i);
       end
     end
-    root_normalized = root_step[STEPS] << leading;
+    root_normalized = root_final << leading;
   end
 
-  // Run three division iterations a cycle on the all-ones dividend
+  // Run three division iterations a cycle on the dividend 2^34 - 2
   logic signed [18:0] partial_step [STEPS+1];
-  logic [16:0]        quotient_step [STEPS+1];
+  logic [17:0]        quotient_step [STEPS+1];
 
   always_comb begin
     partial_step[0] = partial;
     quotient_step[0] = quotient;
     for (int i = 0; i < STEPS; i++) begin
       logic signed [18:0] doubled;
-      doubled = {partial_step[i][17:0], 1'b1};
-      if (count + 5'(i) < 5'(ROOT_BITS)) begin
-        if (partial_step[i] >= 0) begin
-          partial_step[i+1] = doubled - $signed({2'b00, divisor});
-        end else begin
-          partial_step[i+1] = doubled + $signed({2'b00, divisor});
-        end
-        quotient_step[i+1] = {quotient_step[i][15:0], ~partial_step[i+1][18]};
+      doubled = {partial_step[i][17:0], (count + 5'(i)) != 5'(ITERATIONS - 1)};
+      if (partial_step[i] >= 0) begin
+        partial_step[i+1] = doubled - $signed({2'b00, divisor});
       end else begin
-        partial_step[i+1] = partial_step[i];
-        quotient_step[i+1] = quotient_step[i];
+        partial_step[i+1] = doubled + $signed({2'b00, divisor});
       end
+      quotient_step[i+1] = {quotient_step[i][16:0], ~partial_step[i+1][18]};
     end
   end
 
   // Step the unit
   logic last_step;
 
-  assign last_step = count + 5'(STEPS) >= 5'(ROOT_BITS);
+  assign last_step = count + 5'(STEPS) >= 5'(ITERATIONS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,9 +136,9 @@ module ceq_solver_root (
     case (state)
       IDLE: begin
         count <= 5'd0;
-        radicand <= {pivot[16:0], 17'd0};
-        remainder <= 21'sd0;
-        root <= 17'd0;
+        radicand <= {pivot[16:0], 19'd0};
+        remainder <= 20'sd0;
+        root <= 18'd0;
       end
       ROOT: begin
         count <= last_step ? 5'd0 : count + 5'(STEPS);
@@ -155,7 +149,7 @@ module ceq_solver_root (
           divisor <= root_normalized;
           exponent <= leading;
           partial <= 19'sd65535;
-          quotient <= 17'd0;
+          quotient <= 18'd0;
         end
       end
       DIVIDE: begin
@@ -168,7 +162,7 @@ module ceq_solver_root (
     endcase
   end
 
-  assign reciprocal = quotient_step[STEPS];
+  assign reciprocal = quotient_step[STEPS][17:1];
   assign busy = state != IDLE;
 
 endmodule

@@ -610,6 +610,66 @@ module ceq_solver_tb;
     end
   endtask
 
+  // Root unit alone, over the whole range of pivots
+  logic        root_start = 1'b0;
+  logic [17:0] root_pivot = '0;
+  logic        root_busy;
+  logic        root_done;
+  logic        root_failed;
+  logic [16:0] root_reciprocal;
+  logic [3:0]  root_exponent;
+
+  ceq_solver_root root_alone (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (root_start),
+    .pivot      (root_pivot),
+    .diagonal   (18'd0),
+    .busy       (root_busy),
+    .done       (root_done),
+    .failed     (root_failed),
+    .reciprocal (root_reciprocal),
+    .exponent   (root_exponent)
+  );
+
+  task automatic check_root(input int count);
+    int errors;
+    errors = 0;
+    for (int i = 0; i < count; i++) begin
+      longint d;
+      longint root;
+      longint normalized;
+      longint expected;
+      int     shift;
+      case (i)
+        0: d = 1;
+        1: d = 2;
+        2: d = 131071;
+        3: d = 65536;
+        4: d = 65535;
+        default: d = 1 + longint'($urandom % 131071);
+      endcase
+      root = longint'($floor($sqrt(real'(d <<< 17))));
+      while (root * root > (d <<< 17)) root = root - 1;
+      while ((root + 1) * (root + 1) <= (d <<< 17)) root = root + 1;
+      shift = 17 - bit_length(root);
+      normalized = root <<< shift;
+      expected = ((longint'(1) <<< 33) - 1) / normalized;
+      @(posedge clk);
+      root_pivot <= 18'(d);
+      root_start <= 1'b1;
+      @(posedge clk);
+      root_start <= 1'b0;
+      while (!root_done) @(posedge clk);
+      if (root_failed || longint'(root_reciprocal) != expected || int'(root_exponent) != shift) begin
+        errors++;
+        if (errors < 5) $display("ERROR: root of pivot %0d: reciprocal %0d exponent %0d, expected %0d and %0d", d, root_reciprocal, root_exponent, expected, shift);
+      end
+    end
+    failures += errors;
+    $display("root unit: %0d pivots, %0d errors", count, errors);
+  endtask
+
   // Offer jobs in order, each after its subcarrier's previous job is done
   localparam int MAX_JOBS = 400;
   job_t   jobs [MAX_JOBS];
@@ -820,6 +880,7 @@ module ceq_solver_tb;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+    check_root(2000);
     load_cases(case_file, case_count);
     run("directed", case_count, -1, 100, 100, 0);
     run("timing", 64, 0, 100, 100, 0);
