@@ -45,8 +45,6 @@ module ceq_solver_loader (
   logic [3:0] word;
   logic       returning;
   logic [3:0] returning_word;
-  logic [30:0] gram_bits;
-  logic [35:0] cross_bits;
 
   function automatic logic [5:0] bit_length36(input logic [35:0] value);
     logic [5:0] length;
@@ -97,10 +95,10 @@ module ceq_solver_loader (
   logic [3:0]        word_index;
   logic [127:0]      word_data;
   logic [2:0]        word_diagonal;
-  logic [2:0][3:0]   word_gram_headroom;
-  logic [1:0][2:0]   word_cross_headroom;
+  logic [2:0][1:0]   word_stream;
   logic [2:0][6:0]   word_amount;
   logic [2:0]        returning_diagonal;
+  logic [2:0][1:0]   returning_stream;
   logic [2:0][3:0]   returning_gram_headroom;
   logic [1:0][2:0]   returning_cross_headroom;
   logic [2:0][6:0]   returning_amount;
@@ -117,6 +115,7 @@ module ceq_solver_loader (
       row = GRAM_ROW[entry_index > 4'd9 ? 4'd9 : entry_index];
       column = GRAM_COLUMN[entry_index > 4'd9 ? 4'd9 : entry_index];
       returning_diagonal[slot_index] = row == column && entry_index <= 4'd9;
+      returning_stream[slot_index] = returning_word >= 4'd12 ? row : 2'((2 * (int'(returning_word) - 4) + slot_index) % 4);
       returning_gram_headroom[slot_index] = 4'(headroom[row]) + 4'(headroom[column]);
       if (returning_word >= 4'd12) begin
         returning_amount[slot_index] = 7'($signed(gram_shift)) - 7'(returning_gram_headroom[slot_index]);
@@ -142,58 +141,64 @@ module ceq_solver_loader (
       word_index <= returning_word;
       word_data <= read_data;
       word_diagonal <= returning_diagonal;
-      word_gram_headroom <= returning_gram_headroom;
-      word_cross_headroom <= returning_cross_headroom;
+      word_stream <= returning_stream;
       word_amount <= returning_amount;
     end
   end
 
-  // Scale the word's sums by their streams' headroom
-  logic [2:0][29:0] gram_i;
-  logic [1:0][35:0] cross_i;
-  logic [1:0][35:0] cross_q;
-
-  always_comb begin
-    for (int slot_index = 0; slot_index < 3; slot_index++) begin
-      gram_i[slot_index] = 30'($signed(word_data[40*slot_index +: 20])) <<< word_gram_headroom[slot_index];
-    end
-    for (int slot_index = 0; slot_index < 2; slot_index++) begin
-      cross_i[slot_index] = 36'($signed(word_data[60*slot_index +: 30])) <<< word_cross_headroom[slot_index];
-      cross_q[slot_index] = 36'($signed(word_data[60*slot_index+30 +: 30])) <<< word_cross_headroom[slot_index];
-    end
-  end
-
-  // Collect the bits of the positive diagonals and of every cross sum magnitude.
-  // Only the bit length of the largest is needed, and that is the bit length of
-  // their OR, so no comparison is made.
-  logic [30:0] gram_bits_next;
-  logic [35:0] cross_bits_next;
+  // Collect, per stream, the bits of the positive diagonal and of every cross
+  // sum magnitude. Only the bit length of the largest scaled value is needed,
+  // and that is the bit length of the OR of the scaled values, so nothing is
+  // compared and the scaling waits until every word is in.
+  logic [3:0][19:0] gram_bits;
+  logic [3:0][29:0] cross_bits;
+  logic [3:0][19:0] gram_bits_next;
+  logic [3:0][29:0] cross_bits_next;
 
   always_comb begin
     gram_bits_next = gram_bits;
     cross_bits_next = cross_bits;
-    if (word_valid && word_gram) begin
-      for (int slot_index = 0; slot_index < 3; slot_index++) begin
-        if (word_diagonal[slot_index] && !gram_i[slot_index][29]) begin
-          gram_bits_next = gram_bits_next | 31'(gram_i[slot_index]);
-        end
+    for (int slot_index = 0; slot_index < 3; slot_index++) begin
+      logic [19:0] diagonal;
+      diagonal = word_data[40*slot_index +: 20];
+      if (word_valid && word_gram && word_diagonal[slot_index] && !diagonal[19]) begin
+        gram_bits_next[word_stream[slot_index]] = gram_bits_next[word_stream[slot_index]] | diagonal;
       end
     end
-    if (word_valid && !word_gram) begin
-      for (int slot_index = 0; slot_index < 2; slot_index++) begin
-        cross_bits_next = cross_bits_next
-          | (cross_i[slot_index][35] ? 36'(-cross_i[slot_index]) : cross_i[slot_index])
-          | (cross_q[slot_index][35] ? 36'(-cross_q[slot_index]) : cross_q[slot_index]);
+    for (int slot_index = 0; slot_index < 2; slot_index++) begin
+      logic [29:0] part_i;
+      logic [29:0] part_q;
+      part_i = word_data[60*slot_index +: 30];
+      part_q = word_data[60*slot_index+30 +: 30];
+      if (word_valid && !word_gram) begin
+        cross_bits_next[word_stream[slot_index]] = cross_bits_next[word_stream[slot_index]]
+          | (part_i[29] ? 30'(-part_i) : part_i)
+          | (part_q[29] ? 30'(-part_q) : part_q);
       end
     end
   end
 
-  // Normalization shifts
-  logic singular;
+  // Scale and combine the streams once every word is in
+  logic [35:0] gram_scaled;
+  logic [35:0] cross_scaled;
+  logic        singular;
 
-  assign gram_shift = bit_length36(36'(gram_bits)) - 6'd17;
-  assign cross_shift = bit_length36(cross_bits) - 6'd17;
-  assign singular = symbols < 7'd4 || gram_bits == '0;
+  always_comb begin
+    gram_scaled = '0;
+    cross_scaled = '0;
+    for (int s = 0; s < 4; s++) begin
+      gram_scaled = gram_scaled | (36'(gram_bits[s]) << (2 * headroom[s]));
+      cross_scaled = cross_scaled | (36'(cross_bits[s]) << headroom[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SCAN_TAIL) begin
+      gram_shift <= bit_length36(gram_scaled) - 6'd17;
+      cross_shift <= bit_length36(cross_scaled) - 6'd17;
+      singular <= symbols < 7'd4 || gram_scaled == '0;
+    end
+  end
 
   // Normalize the two or three sums of the word, one shifter pair a slot
   logic [2:0][17:0] slot_i;
@@ -218,16 +223,38 @@ module ceq_solver_loader (
     end
   end
 
+  // Register the normalized sums before they reach the engine
+  logic             fill_valid;
+  logic [3:0]       fill_index;
+  logic [2:0][17:0] fill_i;
+  logic [2:0][17:0] fill_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= word_valid && state inside {FILL, FILL_TAIL};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      fill_index <= word_index;
+      fill_i <= slot_i;
+      fill_q <= slot_q;
+    end
+  end
+
   // Fill the engine as the words return a second time
   always_comb begin
     for (int e = 0; e < 10; e++) begin
-      fill_upper_value[e][17:0] = slot_i[e%3];
-      fill_upper_value[e][35:18] = GRAM_ROW[e] == GRAM_COLUMN[e] ? 18'd0 : slot_q[e%3];
-      fill_upper_enable[e] = state inside {FILL, FILL_TAIL} && word_valid && word_index == 4'(12 + e / 3);
+      fill_upper_value[e][17:0] = fill_i[e%3];
+      fill_upper_value[e][35:18] = GRAM_ROW[e] == GRAM_COLUMN[e] ? 18'd0 : fill_q[e%3];
+      fill_upper_enable[e] = fill_valid && fill_index == 4'(12 + e / 3);
     end
     for (int j = 0; j < 16; j++) begin
-      fill_row_value[j] = {slot_q[j%2], slot_i[j%2]};
-      fill_row_enable[j] = state inside {FILL, FILL_TAIL} && word_valid && word_index == 4'(4 + j / 2);
+      fill_row_value[j] = {fill_q[j%2], fill_i[j%2]};
+      fill_row_enable[j] = fill_valid && fill_index == 4'(4 + j / 2);
     end
   end
 
@@ -255,7 +282,7 @@ module ceq_solver_loader (
           end
         end
         SCAN_TAIL: begin
-          if (!returning) begin
+          if (!returning && !word_valid) begin
             state <= WAIT_ENGINE;
           end
         end
@@ -279,7 +306,7 @@ module ceq_solver_loader (
           end
         end
         FILL_TAIL: begin
-          if (!returning) begin
+          if (!returning && !word_valid) begin
             state <= IDLE;
             slot <= slot + 2'd1;
           end
@@ -311,7 +338,7 @@ module ceq_solver_loader (
   assign busy = state != IDLE;
   assign read_request = state == SCAN || state == FILL;
   assign read_address = {subcarrier, word};
-  assign engine_start = (state == WAIT_ENGINE && engine_idle && singular) || (state == FILL_TAIL && !returning);
+  assign engine_start = (state == WAIT_ENGINE && engine_idle && singular) || (state == FILL_TAIL && !returning && !word_valid);
   assign engine_skip = state == WAIT_ENGINE;
 
 endmodule
