@@ -11,7 +11,7 @@ foreach master $sram_masters {
 read_def $::env(IN_DEF)
 
 # Draw cells, macros and pins, with the grid left out
-save_image -resolution 0.35 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
