@@ -316,6 +316,7 @@ module ceq_solver
   } out_state_t;
 
   out_state_t      out_state;
+  logic            solution_complete;
   logic            out_half;
   logic [3:0]      out_read_count;
   logic            out_returning;
@@ -432,8 +433,6 @@ module ceq_solver
   end
 
   // Release the equalizer engine once its rows are written or skipped
-  logic solution_complete;
-
   assign solution_complete = out_state == OUT_IDLE && engine_b_finished && !writer_request && !solution_held && !coefficient_valid;
   assign engine_b_release = solution_complete;
 

@@ -100,6 +100,8 @@ module ceq_solver_engine #(
   logic [1:0] pivot_step;
   logic       pivot_armed;
   logic       aborting;
+  logic       committing;
+  logic       final_held;
 
   logic [25:0][35:0] entry;
   logic [25:0]       pending;
@@ -574,7 +576,6 @@ module ceq_solver_engine #(
     end
   end
 
-  // Write the entries
   // Commit the Gram diagonal while the off-diagonal sums are issued. Its shift
   // is registered four cycles after the last diagonal product issues, and the
   // first off-diagonal sum, four products later, writes back four cycles
@@ -582,7 +583,6 @@ module ceq_solver_engine #(
   logic [2:0] diagonal_count;
   logic       shift_ready;
   logic       committed;
-  logic       committing;
 
   assign committing = shift_ready && !committed;
 
@@ -609,6 +609,7 @@ module ceq_solver_engine #(
     end
   end
 
+  // Write the entries
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (fill_row_enable[i]) begin
@@ -646,7 +647,6 @@ module ceq_solver_engine #(
   end
 
   // Track each column's largest final magnitude, a cycle after the write-back
-  logic        final_held;
   logic [1:0]  final_held_column;
   logic [35:0] final_held_value;
   logic [17:0] final_i;

@@ -40,8 +40,8 @@ module ceq_solver_root (
 
   // Run three square-root iterations a cycle. Both recurrences run one
   // iteration more than the result needs, on a doubled operand, and drop the
-  // extra bit, because floor(floor(2y) / 2) = floor(y); the cycles then hold
-  // whole groups of three and need no guard.
+  // extra bit, which is exact because floor(floor(2y) / 2) = floor(y). Every
+  // cycle then holds a whole group of three and needs no guard.
   logic signed [19:0] remainder_step [STEPS+1];
   logic [17:0]        root_step [STEPS+1];
 

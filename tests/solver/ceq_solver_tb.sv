@@ -76,6 +76,8 @@ module ceq_solver_tb;
     .done_singular         (done_singular)
   );
 
+  int failures = 0;
+
   // Random behaviour of the neighbours
   int grant_percent = 100;
   int ready_percent = 100;
@@ -678,7 +680,6 @@ module ceq_solver_tb;
   int     accepted;
   int     completed;
   int     beats_seen;
-  int     failures = 0;
   longint cycle = 0;
   longint accept_cycle [MAX_JOBS];
   longint done_cycle [MAX_JOBS];
