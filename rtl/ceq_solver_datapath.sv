@@ -179,6 +179,7 @@ module ceq_solver_datapath #(
   logic [35:0]        result;
   logic               gram_writeback;
   logic [4:0]         gram_destination;
+  logic [35:0]        gram_result;
 
   assign accumulated_i = GRAM ? (s2_first ? 40'sd0 : accumulator_i) + 40'(s2_product_i) : 40'sd0;
   assign accumulated_q = GRAM ? (s2_first ? 40'sd0 : accumulator_q) + 40'(s2_product_q) : 40'sd0;
@@ -188,12 +189,12 @@ module ceq_solver_datapath #(
   assign difference_q = 41'($signed(addend[35:18])) - 41'(s2_product_q >>> 17);
   assign scaled_i = 41'(s2_product_i >>> s2_shift);
   assign scaled_q = 41'(s2_product_q >>> s2_shift);
-  assign normalized_i = 41'(accumulator_i >>> gram_shift);
-  assign normalized_q = 41'(accumulator_q >>> gram_shift);
+  assign normalized_i = 41'(accumulated_i >>> gram_shift);
+  assign normalized_q = 41'(accumulated_q >>> gram_shift);
 
   always_comb begin
     if (gram_writeback) begin
-      result = {saturate18(normalized_q), saturate18(normalized_i)};
+      result = gram_result;
     end else if (s2_kind == KIND_MSUB) begin
       result = {saturate18(difference_q), saturate18(difference_i)};
     end else begin
@@ -201,9 +202,9 @@ module ceq_solver_datapath #(
     end
   end
 
-  // Normalize a finished Gram sum a cycle later, from the accumulator. The
-  // engine issues nothing else in the cycle after a sum's last product, so
-  // the two write-backs never meet.
+  // Write a finished Gram sum back a cycle later, normalized into a register.
+  // The engine issues nothing else in the cycle after a sum's last product,
+  // so the two write-backs never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gram_writeback <= 1'b0;
@@ -214,6 +215,7 @@ module ceq_solver_datapath #(
 
   always_ff @(posedge clk) begin
     gram_destination <= s2_destination;
+    gram_result <= {saturate18(normalized_q), saturate18(normalized_i)};
   end
 
   always_ff @(posedge clk) begin
