@@ -409,7 +409,7 @@ module ceq_tb;
       end
       default: return "unknown beat kind";
     endcase
-    if (expected.kind != kind || expected.data != data || expected.last != last) return "beat differs from the model";
+    if (expected.kind !== kind || expected.data !== data || expected.last !== last) return "beat differs from the model";
     return "";
   endfunction
 
@@ -575,7 +575,7 @@ module ceq_tb;
   // Result stream, sampled before the edge
   function automatic void result_sample(bit unstalled_now);
     if (m_res_tvalid) begin
-      if (result_hold && (m_res_tdata != result_hold_data || m_res_tuser != result_hold_user || m_res_tlast != result_hold_last)) begin
+      if (result_hold && (m_res_tdata !== result_hold_data || m_res_tuser !== result_hold_user || m_res_tlast !== result_hold_last)) begin
         fail({"result beat changed before it was taken; it was:\n", beat_text(result_hold_user, result_hold_data, result_hold_last),
               "  and is now:\n", beat_text(m_res_tuser, m_res_tdata, m_res_tlast)});
       end
@@ -786,6 +786,10 @@ module ceq_tb;
       fail($sformatf("s_bin_tready rose %0d cycles after core_rst_n, before the fifth", core_release_samples));
     end
 
+    // Handshake outputs are known once the reset has acted
+    if ($isunknown({s_bin_tready, m_res_tvalid})) fail("s_bin_tready or m_res_tvalid is unknown after reset");
+    if (m_res_tvalid && $isunknown({m_res_tdata, m_res_tuser, m_res_tlast})) fail("an offered result beat has unknown bits");
+
     // A cycle is stalled when the cycle before it offered a beat that was not taken
     unstalled_now = !(result_previous_valid && !result_previous_ready);
     if (unstalled_now) unstalled_cycles++;
@@ -985,6 +989,8 @@ module ceq_tb;
       ring_in_reset = 0;
       ring_edges_after_release++;
 
+      if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) fail("ring output is unknown after reset");
+
       // The frame taken at the last edge must appear now
       if (ring_expect_valid) begin
         string problem;
@@ -995,14 +1001,14 @@ module ceq_tb;
         end else if (ring_expect_served) begin
           int address;
           address = int'(ring_taken_frame[39:32]);
-          if (ring_out_data[47:32] != ring_expect_frame[47:32]) begin
+          if (ring_out_data[47:32] !== ring_expect_frame[47:32]) begin
             problem = "served frame has the wrong header";
           end else if (address == 8 || (address >= 16 && address <= 23)) begin
             problem = check_status_read(address, ring_out_data[31:0]);
-          end else if (ring_out_data[31:0] != ring_expect_frame[31:0]) begin
+          end else if (ring_out_data[31:0] !== ring_expect_frame[31:0]) begin
             problem = "served frame carries the wrong register value";
           end
-        end else if (ring_out_data != ring_expect_frame) begin
+        end else if (ring_out_data !== ring_expect_frame) begin
           problem = "passed frame changed";
         end
         if (problem != "") begin
