@@ -1,0 +1,31 @@
+Runs
+====
+
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 8 8 8 8 8 8 8 6
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - Flops
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``001_first_synthesis``
+     - 47793f2
+     - synthesis, LANES 3, 4, 5
+     - 76,733 / 85,634 / 94,722
+     - 17,538 at 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
