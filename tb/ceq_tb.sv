@@ -1743,6 +1743,7 @@ module ceq_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     stimulus_random = new(longint'(seed));
     timing_random = new(longint'(seed) + 64'd1000003);
     builder = new(stimulus_random);
