@@ -118,7 +118,7 @@ A group is 64 equalizer beats followed by 16 x N bin beats, with N from 1 to 64.
 
 Row ``r`` of the equalizer gives stream ``r``, so that stream ``r`` of a vector is ``x[r] = sum over a of w[r][a] y[a]``. ``s_bin_tlast`` is set on the last bin beat, which is beat ``64 + 16N - 1``.
 
-The engine takes a new group only when no group is loaded. ``s_bin_tready`` falls after the last beat of a group and rises again once the group's final status beat has been placed in the result stage. While the engine is idle, ``s_bin_tready`` is 0 until ``s_bin_tvalid`` has been seen: it rises at the third rising edge of ``core_clk`` after ``s_bin_tvalid`` first reads 1, so the source must hold its first beat, as AXI4-Stream requires.
+The engine takes a new group only when no group is loaded. ``s_bin_tready`` falls after the last beat of a group, and the engine becomes idle again once the group's final status beat has been placed in the result stage, even if that beat is still waiting at the port. While the engine is idle, ``s_bin_tready`` is 0 until ``s_bin_tvalid`` has been seen: it rises at the third rising edge of ``core_clk`` after ``s_bin_tvalid`` first reads 1 on an idle engine, so the source must hold its first beat, as AXI4-Stream requires.
 
 Malformed groups
 ~~~~~~~~~~~~~~~~

@@ -439,8 +439,8 @@ module ceq_ctrl
   assign active = (mode != IDLE) || group_loaded;
 
   // Writes-back and solutions come in subcarrier order, and a pass's flags are sent before the next pass completes.
-  assert property (@(posedge clk) disable iff (!rst_n) !(writeback_done && writeback_subcarrier != writeback_count[3:0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(done_valid && done_subcarrier != done_count[3:0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(status_due && done_count >= status_subcarriers + 8'd16));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writeback_done && writeback_subcarrier != writeback_count[3:0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done_valid && done_subcarrier != done_count[3:0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(status_due && done_count >= status_subcarriers + 8'd16));
 
 endmodule

@@ -270,6 +270,6 @@ module ceq_ingest
   assign active = busy || wake;
 
   // The arbiter serves ingest at once while no group runs, so a row is never overwritten before it is written.
-  assert property (@(posedge clk) disable iff (!rst_n) !(equalizer_pending && !mat_grant && take && equalizer_phase));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(equalizer_pending && !mat_grant && take && equalizer_phase));
 
 endmodule

@@ -204,6 +204,6 @@ module ceq_result
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !vector_lost);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !vector_lost);
 
 endmodule
