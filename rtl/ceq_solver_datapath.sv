@@ -17,7 +17,9 @@ module ceq_solver_datapath #(
   input  logic [35:0] issue_multiplier,
   output logic [4:0]  addend_index,
   input  logic [35:0] addend,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]  gram_shift,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        writeback_valid,
   output logic [4:0]  writeback_destination,
   output logic [35:0] writeback_value,
@@ -174,8 +176,6 @@ module ceq_solver_datapath #(
   logic signed [40:0] difference_q;
   logic signed [40:0] scaled_i;
   logic signed [40:0] scaled_q;
-  logic signed [40:0] normalized_i;
-  logic signed [40:0] normalized_q;
   logic [35:0]        result;
   logic               gram_writeback;
   logic [4:0]         gram_destination;
@@ -189,8 +189,6 @@ module ceq_solver_datapath #(
   assign difference_q = 41'($signed(addend[35:18])) - 41'(s2_product_q >>> 17);
   assign scaled_i = 41'(s2_product_i >>> s2_shift);
   assign scaled_q = 41'(s2_product_q >>> s2_shift);
-  assign normalized_i = 41'(accumulated_i >>> gram_shift);
-  assign normalized_q = 41'(accumulated_q >>> gram_shift);
 
   always_comb begin
     if (gram_writeback) begin
@@ -213,9 +211,20 @@ module ceq_solver_datapath #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    gram_destination <= s2_destination;
-    gram_result <= {saturate18(normalized_q), saturate18(normalized_i)};
+  if (GRAM) begin : gram_result_stage
+    logic signed [40:0] normalized_i;
+    logic signed [40:0] normalized_q;
+
+    assign normalized_i = 41'(accumulated_i >>> gram_shift);
+    assign normalized_q = 41'(accumulated_q >>> gram_shift);
+
+    always_ff @(posedge clk) begin
+      gram_destination <= s2_destination;
+      gram_result <= {saturate18(normalized_q), saturate18(normalized_i)};
+    end
+  end else begin : no_gram_result_stage
+    assign gram_destination = '0;
+    assign gram_result = '0;
   end
 
   always_ff @(posedge clk) begin

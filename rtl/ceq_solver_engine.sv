@@ -300,8 +300,10 @@ module ceq_solver_engine #(
   logic        writeback_final;
   logic        pipeline_busy;
   logic        diagonal_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  diagonal_index;
   logic [39:0] diagonal_value;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [4:0] addend_index;
 
@@ -647,37 +649,42 @@ module ceq_solver_engine #(
   end
 
   // Track each column's largest final magnitude, a cycle after the write-back
-  logic [1:0]  final_held_column;
-  logic [35:0] final_held_value;
-  logic [17:0] final_i;
-  logic [17:0] final_q;
-  logic [17:0] final_larger;
+  if (NORMALIZE_TAIL) begin : column_tracking
+    logic [1:0]  final_held_column;
+    logic [35:0] final_held_value;
+    logic [17:0] final_i;
+    logic [17:0] final_q;
+    logic [17:0] final_larger;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      final_held <= 1'b0;
-    end else begin
-      final_held <= NORMALIZE_TAIL && writeback_valid && writeback_final && phase != NORMALIZE && phase != NORMALIZE_DRAIN;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        final_held <= 1'b0;
+      end else begin
+        final_held <= writeback_valid && writeback_final && phase != NORMALIZE && phase != NORMALIZE_DRAIN;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (writeback_valid) begin
-      final_held_column <= writeback_destination[1:0];
-      final_held_value <= writeback_value;
+    always_ff @(posedge clk) begin
+      if (writeback_valid) begin
+        final_held_column <= writeback_destination[1:0];
+        final_held_value <= writeback_value;
+      end
     end
-  end
 
-  assign final_i = magnitude18(final_held_value[17:0]);
-  assign final_q = magnitude18(final_held_value[35:18]);
-  assign final_larger = final_i > final_q ? final_i : final_q;
+    assign final_i = magnitude18(final_held_value[17:0]);
+    assign final_q = magnitude18(final_held_value[35:18]);
+    assign final_larger = final_i > final_q ? final_i : final_q;
 
-  always_ff @(posedge clk) begin
-    if (phase == IDLE && start) begin
-      column_max <= '0;
-    end else if (final_held && final_larger > column_max[final_held_column]) begin
-      column_max[final_held_column] <= final_larger;
+    always_ff @(posedge clk) begin
+      if (phase == IDLE && start) begin
+        column_max <= '0;
+      end else if (final_held && final_larger > column_max[final_held_column]) begin
+        column_max[final_held_column] <= final_larger;
+      end
     end
+  end else begin : no_column_tracking
+    assign final_held = 1'b0;
+    assign column_max = '0;
   end
 
   always_comb begin
@@ -687,10 +694,14 @@ module ceq_solver_engine #(
   end
 
   // Collect the Gram diagonal
-  always_ff @(posedge clk) begin
-    if (diagonal_valid) begin
-      gram_diagonal[diagonal_index] <= diagonal_value;
+  if (GRAM_HEAD) begin : diagonal_collection
+    always_ff @(posedge clk) begin
+      if (diagonal_valid) begin
+        gram_diagonal[diagonal_index] <= diagonal_value;
+      end
     end
+  end else begin : no_diagonal_collection
+    assign gram_diagonal = '0;
   end
 
   // Report the normalized estimate, or else the solution, as each entry is final
