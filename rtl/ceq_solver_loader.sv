@@ -57,23 +57,29 @@ module ceq_solver_loader (
     return length;
   endfunction
 
-  // Shift by a signed amount, truncating right and saturating to 18 bits
-  function automatic logic [17:0] shift_saturate(input logic signed [29:0] value, input logic signed [6:0] amount);
-    logic signed [47:0] wide;
-    if (amount >= 0) begin
-      wide = 48'(value >>> amount);
-    end else if (amount < -7'sd18) begin
-      wide = 48'(value) <<< 18;
-    end else begin
-      wide = 48'(value) <<< (-amount);
-    end
-    if (wide > 48'sd131071) begin
+  // Shift by a signed amount, truncating right and saturating to 18 bits. A
+  // value that overflows 18 bits overflows further when shifted left, so the
+  // left shift starts from the saturated value.
+  function automatic logic [17:0] saturate18(input logic signed [35:0] value);
+    if (value > 36'sd131071) begin
       return 18'h1ffff;
-    end else if (wide < -48'sd131072) begin
+    end else if (value < -36'sd131072) begin
       return 18'h20000;
     end else begin
-      return wide[17:0];
+      return value[17:0];
     end
+  endfunction
+
+  function automatic logic [17:0] shift_saturate(input logic signed [29:0] value, input logic signed [6:0] amount);
+    logic signed [17:0] clamped;
+    if (amount >= 0) begin
+      return saturate18(36'(value >>> amount));
+    end
+    clamped = saturate18(36'(value));
+    if (amount < -7'sd18) begin
+      return saturate18(36'(clamped) <<< 18);
+    end
+    return saturate18(36'(clamped) <<< (-amount));
   endfunction
 
   // Stream of each Gram entry, in store order
