@@ -3,7 +3,7 @@
 package ceq_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Group geometry
   localparam int SUBCARRIERS = 16;
