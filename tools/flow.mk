@@ -3,4 +3,4 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-TOOL_VERSIONS = gatesyn --version; laypnr --version
+EQUIVALENCE = EQCHECK_THREADS=$(THREADS) tools/eqcheck.sh
