@@ -19,15 +19,17 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+EQCHECK_DIR := $(BUILD)/eqcheck
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
                     flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
                 flow/scan_stitch.tcl flow/place.tcl
+EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v tools/eqcheck.sh
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture clean FORCE
+.PHONY: all synth floorplan place picture eqcheck clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -43,6 +45,8 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
+$(EQCHECK_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call content_stamp,$(EQCHECK_INPUTS))
 $(PLACE_DIR)/picture.sha256: $(PLACE_DIR)/place.def FORCE
 	$(call content_stamp,$(PICTURE_INPUTS))
 
@@ -77,6 +81,15 @@ picture: doc/layout_placed.png
 doc/layout_placed.png: $(PLACE_DIR)/picture.sha256
 	IN_DEF=$(PLACE_DIR)/place.def OUT_PNG=$(abspath $@) $(DRAW) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || \
 	  { tail -30 $(PLACE_DIR)/picture.log; exit 1; }
+
+# Equivalence of the synthesized netlist with the RTL, passed only on exit 0
+eqcheck: $(EQCHECK_DIR)/passed
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+	rm -f $@
+	$(EQUIVALENCE) $(TOP) $(SYNTH_DIR) $(EQCHECK_DIR)/run > $(EQCHECK_DIR)/eqcheck.log 2>&1 || \
+	  { tail -30 $(EQCHECK_DIR)/eqcheck.log; exit 1; }
+	@tail -3 $(EQCHECK_DIR)/eqcheck.log
+	touch $@
 
 clean:
 	rm -rf $(BUILD)
