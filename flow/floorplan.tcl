@@ -73,7 +73,8 @@ if {$lane_zone < 2 * ($pin_channel + $macro_halo)} {
   error "the lane zone between the SRAM columns is only $lane_zone um wide"
 }
 set y_lower [snap $core_y0 0.048]
-set y_upper [snap [expr {$core_y0 + $macro_height}] 0.048]
+# Keep two halos between stacked SRAMs, because the router cannot reach the pins at their facing edges where they abut
+set y_upper [snap [expr {$core_y0 + $macro_height + 2 * $macro_halo}] 0.048]
 set y_matrix [snap [expr {$core_y0 + ($core_height - $macro_height - $scratch_height) / 2 + $scratch_height}] 0.048]
 set y_scratch [expr {0.048 * floor(($y_matrix - $scratch_height) / 0.048)}]
 
