@@ -1,0 +1,55 @@
+# Slow and fast corners for the stages after placement
+
+source flow/settings.tcl
+
+# Read the technology, cells and SRAMs
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# Read each corner's LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
+# The SRAMs have a typical view only, so both corners read it and the constraints derate it.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach flavour {LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
+    }
+  }
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+}
+
+read_db $::env(IN_DB)
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Read the constraints, with propagated clocks and port budgets on the tree once it stands
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+read_sdc $::env(SDC)
+
+# Estimate wires, clock wires on M5, and bar the same cells as placement
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_wire_rc -clock -layer M5
+set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Report setup and hold at each corner
+proc report_corners {title} {
+  foreach corner {ss ff} {
+    set setup [sta::worst_slack -max -scene $corner]
+    set hold [sta::worst_slack -min -scene $corner]
+    set tns [sta::total_negative_slack -max -scene $corner]
+    puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $title $corner $setup $tns $hold]
+  }
+}

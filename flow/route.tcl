@@ -1,0 +1,37 @@
+# Global and detailed routing
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+# Route globally, with timing, and stop on overflow
+global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Repair on the global routes, then route the changed nets again
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners "repaired on global routes"
+report_checks -path_delay max -scene ss -format full_clock_expanded -digits 1
+write_db $::env(OUT_DIR)/global_route.odb
+
+# Route in detail, signals on M1 to M7
+detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+write_db $::env(OUT_DIR)/detailed_route.odb
+
+# Time the routed wires
+extract_parasitics -for_timing
+report_corners "detailed route"
+report_clock_skew -digits 1
+report_checks -path_delay max -scene ss -format full_clock_expanded -digits 1
+report_checks -path_delay min -scene ff -format full_clock_expanded -digits 1
+report_design_area
+
+write_db $::env(OUT_DIR)/route.odb
