@@ -1,12 +1,14 @@
 #!/bin/bash
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of a netlist with the RTL
 #
-# Arguments: top, synthesis folder, check folder.
+# Arguments: top, synthesis folder, check folder, and the netlist (default: the synthesized one).
+# A netlist with stitched scan chains is compared with scan_en at 0 and without its scan outputs.
 
 set -euo pipefail
 top=$1
 synth=$2
 check=$3
+netlist=${4:-$synth/$top.v}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Gather the cell and SRAM views that synthesis read
@@ -24,7 +26,23 @@ libs+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeregfile_64x64.lib")
 rm -rf "$check"
 mkdir -p "$check/in"
 work=$(realpath "$check")
-cp "$synth/$top.v" "$work/in/net.v"
+remove_ports=()
+if grep -q 'assign scan_out\[' "$netlist"; then
+  echo "taking the scan outputs off the netlist and the reference"
+  python3 - "$netlist" "$work/in/net.v" <<'STRIP'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r',\s*scan_out\)', ')', text, count=1)
+text = re.sub(r'^\s*output \[15:0\] scan_out;\n', '', text, count=1, flags=re.M)
+text, assigns = re.subn(r'^\s*assign scan_out\[\d+\] = [^;]+;\n', '', text, flags=re.M)
+if assigns != 16:
+    sys.exit(f"expected 16 scan output assignments, found {assigns}")
+open(sys.argv[2], 'w').write(text)
+STRIP
+  remove_ports=(--remove-port scan_out)
+else
+  cp "$netlist" "$work/in/net.v"
+fi
 cp -r "$synth/hints" "$work/in/hints"
 
 echo "writing the reference"
@@ -32,7 +50,7 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" -f "$synth/files.f" > "$work/ref.log" 2>&1
+gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" "${remove_ports[@]}" --findings "$work/in/findings.txt" -f "$synth/files.f" > "$work/ref.log" 2>&1
 grep -vE '^(wire|module|file|memory|box) ' "$work/in/findings.txt" || true
 
 # Compare with scan off and both clocks free, since the crossings are checked elsewhere.
