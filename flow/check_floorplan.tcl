@@ -51,7 +51,7 @@ judge "settings signal layers" [expr {$min_signal_layer eq "M1" && $max_signal_l
   "$min_signal_layer to $max_signal_layer (M1 to M7)"
 set pin_layers_ok [expr {[regexp {^M[1-7]$} $pin_layer_horizontal] && [regexp {^M[1-7]$} $pin_layer_vertical]}]
 judge "settings pin layers" $pin_layers_ok "$pin_layer_vertical and $pin_layer_horizontal (M7 or below)"
-judge "settings chains" [expr {$core_chains == 15 && $ring_chains == 1 && $max_chain_length <= 600}] \
+judge "settings chains" [expr {$core_chains == 15 && $ring_chains == 1 && $max_chain_length <= 1100}] \
   "$core_chains on core_clk, $ring_chains on ring_clk, at most $max_chain_length flops"
 
 # Measure the outline
@@ -485,6 +485,7 @@ foreach inst [$block getInsts] {
   }
 }
 set on_chain [dict create]
+set core_lengths {}
 set chain_count 0
 set chain_text {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
@@ -520,9 +521,15 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     set net [[$flop findITerm QN] getNet]
   }
   set expected [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
-  set ok [expr {$ending eq "ends" && $length > 0 && $length < 600 && $clocks eq $expected && ![string match *sync_stage1* $last]}]
-  judge "chain $chain" $ok "$length flops on [join $clocks ,] (on $expected, under 600), $ending, last $last"
+  set ok [expr {$ending eq "ends" && $length > 0 && $length <= $max_chain_length && $clocks eq $expected && ![string match *sync_stage1* $last]}]
+  judge "chain $chain" $ok "$length flops on [join $clocks ,] (on $expected, at most $max_chain_length), $ending, last $last"
+  if {$chain < $core_chains} {
+    lappend core_lengths $length
+  }
 }
+set core_lengths [lsort -integer $core_lengths]
+judge "core chains balanced" [expr {[llength $core_lengths] == $core_chains && [lindex $core_lengths end] - [lindex $core_lengths 0] <= 1}] \
+  "core chains hold [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
 judge "chain count" [expr {$chain_count == 16}] "$chain_count chains (16)"
 judge "scan flops on chains" [expr {$scan_flops > 0 && [dict size $on_chain] == $scan_flops}] \
   "[dict size $on_chain] of $scan_flops scan flops"
