@@ -60,8 +60,12 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_corners "clock tree"
 
-# Repair slew and load, scan_en included, then setup and hold at both corners
-repair_design -case_ports
+# Repair slew and load, then setup and hold at both corners
+# The case analysis on scan_en is lifted for the slew repair and then read again, because slews are not
+# propagated from a constant port here while sign-off checks them at every SE pin.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin 20
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
