@@ -35,7 +35,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	IN_DB=$(CTS_DIR)/cts.odb SDC=$(FUNC_SDC) OUT_DIR=$(ROUTE_DIR) \
 	  $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || \
 	  { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
-	@grep -E '^(global route|repaired|detailed route|Design area)|GRT-0018|DRT-9910|DRT-0199.*= [0-9]+\.$$' $(ROUTE_DIR)/route.log | tail -12
+	@grep -E '^(global route|repaired|detailed route|Design area)|GRT-0018|RCX-0911' $(ROUTE_DIR)/route.log
 
 # Fillers, final checks, DEF, netlist and GDS
 final: $(FINAL_DIR)/$(TOP).gds
@@ -43,7 +43,7 @@ $(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/inputs.sha256
 	IN_DB=$(ROUTE_DIR)/route.odb SDC=$(FUNC_SDC) OUT_DIR=$(FINAL_DIR) TOP=$(TOP) \
 	  $(LAYOUT) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 || \
 	  { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
-	@grep -E '^(final|routing violations|antenna|Design area)' $(FINAL_DIR)/finish.log
+	@grep -E '^(final|antenna|Design area)|DRT-0199' $(FINAL_DIR)/finish.log
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
