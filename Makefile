@@ -26,10 +26,10 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/setting
                     flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
                 flow/scan_stitch.tcl flow/place.tcl
-EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v tools/eqcheck.sh
+EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v tools/eqcheck.sh
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture eqcheck clean FORCE
+.PHONY: all synth floorplan place picture eqcheck function early checks units ci clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -82,14 +82,50 @@ doc/layout_placed.png: $(PLACE_DIR)/picture.sha256
 	IN_DEF=$(PLACE_DIR)/place.def OUT_PNG=$(abspath $@) $(DRAW) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || \
 	  { tail -30 $(PLACE_DIR)/picture.log; exit 1; }
 
-# Equivalence of the synthesized netlist with the RTL, passed only on exit 0
+# Equivalence of the placed, scan-stitched netlist with the RTL, passed only on exit 0
 eqcheck: $(EQCHECK_DIR)/passed
 $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 	rm -f $@
-	$(EQUIVALENCE) $(TOP) $(SYNTH_DIR) $(EQCHECK_DIR)/run > $(EQCHECK_DIR)/eqcheck.log 2>&1 || \
+	$(EQUIVALENCE) $(TOP) $(SYNTH_DIR) $(EQCHECK_DIR)/run $(PLACE_DIR)/place.v > $(EQCHECK_DIR)/eqcheck.log 2>&1 || \
 	  { tail -30 $(EQCHECK_DIR)/eqcheck.log; exit 1; }
 	@tail -3 $(EQCHECK_DIR)/eqcheck.log
 	touch $@
+
+# Sign-off groups that need only the sources
+SIGNOFF := signoff run signoff/$(TOP).toml
+FUNCTION_GROUPS ?= lock,design,bench,mutants
+function:
+	$(SIGNOFF) --only $(FUNCTION_GROUPS) --out build/signoff/function
+
+# Sign-off's early checks of the constraints and taps on the placed layout
+early: $(PLACE_DIR)/place.def
+	$(SIGNOFF) --early $(PLACE_DIR)/place.def --out build/signoff/early
+
+# The project's own checks of the placed design
+checks: $(PLACE_DIR)/place.def
+	tests/floorplan/run.sh $(PLACE_DIR)/place.def
+	tests/floorplan/run.sh --selftest
+	python3 flow/check_vt_share.py $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v
+	tests/vt_share/run.sh --selftest
+	tools/reset_xsim.sh
+	tools/reset_xsim.sh --netlist $(SYNTH_DIR)/$(TOP).v
+	tools/reset_xsim.sh --selftest
+
+# Unit benches
+units:
+	tests/ring/run.sh
+	tests/model/run.sh
+	tests/lane/run.sh
+	$(MAKE) -f tests/solver/solver.mk solver-bench
+
+# Everything that CI runs
+ci:
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) checks
+	$(MAKE) units
 
 clean:
 	rm -rf $(BUILD)
