@@ -12,7 +12,7 @@ CTS_INPUTS := $(PLACE_DIR)/place.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
 FINAL_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/finish.tcl flow/gds.py
 
-.PHONY: cts route final signoff signoff-slack
+.PHONY: cts route final signoff signoff-slack picture-routed
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
@@ -59,3 +59,9 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff/slack
+
+# Picture of the routed layout
+picture-routed: doc/layout_routed.png
+doc/layout_routed.png: $(FINAL_DIR)/$(TOP).def
+	IN_DEF=$< OUT_PNG=$(abspath $@) $(DRAW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
+	  { tail -30 $(FINAL_DIR)/picture.log; exit 1; }
