@@ -306,6 +306,10 @@ module ceq_solver_engine #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [4:0] addend_index;
+  logic [35:0] addend;
+
+  // Read zero past the last entry, so that every synthesis and simulation agree
+  assign addend = (addend_index < 5'd26) ? entry[addend_index] : '0;
 
   ceq_solver_datapath #(
     .GRAM (GRAM_HEAD)
@@ -323,7 +327,7 @@ module ceq_solver_engine #(
     .issue_multiplicand    (multiplicand),
     .issue_multiplier      (multiplier),
     .addend_index          (addend_index),
-    .addend                (entry[addend_index]),
+    .addend                (addend),
     .gram_shift            (gram_shift),
     .writeback_valid       (writeback_valid),
     .writeback_destination (writeback_destination),

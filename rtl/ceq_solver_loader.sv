@@ -111,7 +111,7 @@ module ceq_solver_loader (
 
   always_comb begin
     for (int slot_index = 0; slot_index < 2; slot_index++) begin
-      returning_cross_headroom[slot_index] = headroom[(2 * (int'(returning_word) - 4) + slot_index) % 4];
+      returning_cross_headroom[slot_index] = headroom[2'(2 * int'(returning_word) + slot_index)];
     end
     for (int slot_index = 0; slot_index < 3; slot_index++) begin
       logic [3:0] entry_index;
