@@ -29,3 +29,25 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - n/a
      - n/a
      - n/a
+   * - ``002_first_route``
+     - e86eed3
+     - detailed route
+     - not recorded
+     - 15,914
+     - -15.0
+     - -47.8
+     - 6.3 (FF 3.6)
+     - 0
+     - 3, then 0
+     - 23,558
+   * - ``003_routed_repair``
+     - 251e931
+     - GDS, sign-off slack and electrical
+     - 97,948
+     - 15,914
+     - 9.5
+     - 0
+     - 25.0 (FF 8.9)
+     - 0
+     - 0
+     - 23,694
