@@ -4,6 +4,7 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR ?= build/signoff/full
+SIGNOFF_JOBS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -55,10 +56,11 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	@tail -3 $(FINAL_DIR)/gds.log
 
 # Sign-off of the final layout, the whole run and the timing alone
+# Four cores keep the whole run within the machine's memory.
 signoff: $(FINAL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff/slack
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack
 
 # Picture of the routed layout
 picture-routed: doc/layout_routed.png
