@@ -380,7 +380,12 @@ module ceq_solver
       coefficient <= {coefficient_q, coefficient_i};
     end
     if (coefficient_valid) begin
-      mat_wdata[28*coefficient_index[3:2] +: 28] <= coefficient;
+      case (coefficient_index[3:2])
+        2'd0: mat_wdata[27:0] <= coefficient;
+        2'd1: mat_wdata[55:28] <= coefficient;
+        2'd2: mat_wdata[83:56] <= coefficient;
+        default: mat_wdata[111:84] <= coefficient;
+      endcase
       mat_wdata[127:112] <= '0;
       writer_row <= coefficient_index[1:0];
     end
