@@ -50,22 +50,13 @@ traced=${PIPESTATUS[0]}
 
 # Map the LVT and SLVT cells onto the kit's models, which exist for RVT alone and have the same function
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$build/netlist.v"
+printf '%s\n' "$cell_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cell_models"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  "$cell_models"/empty.v tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv "$build/netlist.v" tests/scan/scan_tb.sv \
+  > "$build/files.f"
 
-# Take the kit's combinational models and the project's sequential ones, which avoid races in zero delay
-echo "scan: building the simulation in $build/obj"
-models=("$cell_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cell_models"/empty.v tests/scan/cell_models.sv)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module scan_tb -Mdir "$build/obj" -o scan_tb \
-  "${models[@]}" tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv "$build/netlist.v" tests/scan/scan_tb.sv \
-  > "$build/build.log" 2>&1 || {
-  tail -n 30 "$build/build.log"
-  echo "scan: FAIL, the simulation did not build"
-  exit 1
-}
-echo "scan: built in $((SECONDS - started)) s"
-
+# Shift from an unknown start, so that a flop that never loads shows as x at its chain's output
 echo "scan: shifting"
-"$build/obj/scan_tb" +chains="$build/chains.txt" +seed=${SEED:-1} > "$build/shift.log" 2>&1
+tools/netlist_sim.sh scan_tb "$build/files.f" unknown +chains="$build/chains.txt" +seed=${SEED:-1} > "$build/shift.log" 2>&1
 simulated=$?
 grep -E '^(scan:|[0-9]+ passed)' "$build/shift.log"
 
