@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 
+# Keep signal wires off M1, where a wire over a cell pin breaks the V0 width rule (V0.M1.AUX.3); pins are still entered from M2
+set bottom_signal_layer M2
+set_routing_layers -signal $bottom_signal_layer-$max_signal_layer
+
 # Route globally, with timing, and stop on overflow
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -23,8 +27,8 @@ report_corners "repaired on global routes"
 report_checks -path_delay max -scene ss -format full_clock_expanded -digits 1
 write_db $::env(OUT_DIR)/global_route.odb
 
-# Route in detail, signals on M1 to M7
-detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
+# Route in detail, signals on M2 to M7
+detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $bottom_signal_layer -top_routing_layer $max_signal_layer
 write_db $::env(OUT_DIR)/detailed_route.odb
 
 # Repair the last misses on extracted wires, routing again after each round
