@@ -5,6 +5,7 @@ ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -58,7 +59,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 # Sign-off of the final layout, the whole run and the timing alone
 # Four cores keep the whole run within the machine's memory.
 signoff: $(FINAL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack
 
