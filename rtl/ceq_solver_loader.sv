@@ -111,7 +111,7 @@ module ceq_solver_loader (
 
   always_comb begin
     for (int slot_index = 0; slot_index < 2; slot_index++) begin
-      returning_cross_headroom[slot_index] = headroom[2'(2 * int'(returning_word) + slot_index)];
+      returning_cross_headroom[slot_index] = headroom[{returning_word[0], slot_index[0]}];
     end
     for (int slot_index = 0; slot_index < 3; slot_index++) begin
       logic [3:0] entry_index;
@@ -121,7 +121,7 @@ module ceq_solver_loader (
       row = GRAM_ROW[entry_index > 4'd9 ? 4'd9 : entry_index];
       column = GRAM_COLUMN[entry_index > 4'd9 ? 4'd9 : entry_index];
       returning_diagonal[slot_index] = row == column && entry_index <= 4'd9;
-      returning_stream[slot_index] = returning_word >= 4'd12 ? row : 2'((2 * (int'(returning_word) - 4) + slot_index) % 4);
+      returning_stream[slot_index] = returning_word >= 4'd12 ? row : {returning_word[0], slot_index[0]};
       returning_gram_headroom[slot_index] = 4'(headroom[row]) + 4'(headroom[column]);
       if (returning_word >= 4'd12) begin
         returning_amount[slot_index] = 7'($signed(gram_shift)) - 7'(returning_gram_headroom[slot_index]);
