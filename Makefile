@@ -105,6 +105,8 @@ early: $(PLACE_DIR)/place.def
 checks: $(PLACE_DIR)/place.def
 	tests/floorplan/run.sh $(PLACE_DIR)/place.def
 	tests/floorplan/run.sh --selftest
+	tests/scan/run.sh $(PLACE_DIR)/place.v $(PLACE_DIR)/place.log
+	tests/scan/run.sh --selftest $(PLACE_DIR)/place.v $(PLACE_DIR)/place.log
 	python3 flow/check_vt_share.py $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v
 	tests/vt_share/run.sh --selftest
 	tools/reset_xsim.sh

@@ -29,3 +29,40 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops swapped in: $swapped"
+
+# Put the test enable of every clock gate on scan_en, so that shift clocks every chain.
+# Synthesis ties the test enable of the gates that it infers low.
+set gates_moved 0
+set gates_on_scan 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net ne "NULL" && [$test_net getName] eq [$scan_enable getName]} {
+    incr gates_on_scan
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates_moved
+}
+puts "clock gates moved onto scan_en: $gates_moved (already on it: $gates_on_scan)"
+
+# Remove the tie cells that drove nothing but those test enables
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr ties_removed
+  }
+}
+puts "unused tie cells removed: $ties_removed"
