@@ -51,3 +51,25 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0
      - 23,694
+   * - ``004_first_signoff``
+     - 7fad4e5
+     - GDS, full sign-off
+     - 98,019
+     - 15,914
+     - 14.6 (sign-off 24.9)
+     - 0
+     - 16.0 (FF 7.0, sign-off 6.9)
+     - 0
+     - 0 (deck 2)
+     - 23,859
+   * - ``005_signals_from_m2``
+     - d9fca84
+     - GDS, full sign-off
+     - 99,240
+     - 15,914
+     - 27.5 (sign-off 41.7)
+     - 0
+     - 27.2 (FF 10.0, sign-off 9.5)
+     - 0
+     - 0 (deck 0)
+     - 23,886
