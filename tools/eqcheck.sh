@@ -27,16 +27,16 @@ rm -rf "$check"
 mkdir -p "$check/in"
 work=$(realpath "$check")
 remove_ports=()
-if grep -q 'assign scan_out\[' "$netlist"; then
+if [ -n "${4:-}" ]; then
   echo "taking the scan outputs off the netlist and the reference"
   python3 - "$netlist" "$work/in/net.v" <<'STRIP'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r',\s*scan_out\)', ')', text, count=1)
-text = re.sub(r'^\s*output \[15:0\] scan_out;\n', '', text, count=1, flags=re.M)
-text, assigns = re.subn(r'^\s*assign scan_out\[\d+\] = [^;]+;\n', '', text, flags=re.M)
-if assigns != 16:
-    sys.exit(f"expected 16 scan output assignments, found {assigns}")
+text, declared = re.subn(r'^\s*output \[15:0\] scan_out;\n', ' wire [15:0] scan_out_cut;\n', text, count=1, flags=re.M)
+if declared != 1:
+    sys.exit("no scan_out port in the netlist")
+text = re.sub(r'\bscan_out\[', 'scan_out_cut[', text)
 open(sys.argv[2], 'w').write(text)
 STRIP
   remove_ports=(--remove-port scan_out)
