@@ -93,15 +93,35 @@ foreach chain $chains {
     set net [[$flop findITerm QN] getNet]
   }
 
-  # Replace the tie cell on scan_out[i] by the chain's last flop
+  # Replace the constant on scan_out[i] by the chain's last flop.
+  # Synthesis may drive the port from a tie through a buffer, so both go.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
   if {$old_net ne "NULL"} {
     foreach pin [$old_net getITerms] {
-      set tie [$pin getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+      if {![$pin isOutputSignal]} {
+        continue
+      }
+      set driver [$pin getInst]
+      set inputs {}
+      foreach driver_pin [$driver getITerms] {
+        if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
+          lappend inputs [$driver_pin getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      foreach input $inputs {
+        set remaining [$input getITerms]
+        if {[llength $remaining] == 1} {
+          set source [[lindex $remaining 0] getInst]
+          if {[string match TIE* [[$source getMaster] getName]]} {
+            odb::dbInst_destroy $source
+          }
+        }
+        if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+          odb::dbNet_destroy $input
+        }
       }
     }
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
