@@ -93,7 +93,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 
 # Sign-off groups that need only the sources
 SIGNOFF := signoff run signoff/$(TOP).toml
-FUNCTION_GROUPS ?= lock,design,bench,mutants
+FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 function:
 	$(SIGNOFF) --only $(FUNCTION_GROUPS) --out build/signoff/function
 
