@@ -21,6 +21,9 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 EQCHECK_DIR := $(BUILD)/eqcheck
 
+.DEFAULT_GOAL := all
+include tools/backend.mk
+
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
                     flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
@@ -29,7 +32,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/se
 EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v tools/eqcheck.sh
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture eqcheck function early checks units ci clean FORCE
+.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -128,6 +131,15 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) units
+
+# The project's own checks of the final layout, run ahead of the sign-off command
+signoff: final-checks
+final-checks: $(FINAL_DIR)/$(TOP).gds
+	tests/floorplan/run.sh $(FINAL_DIR)/$(TOP).def
+	tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(PLACE_DIR)/place.log
+	tools/reset_xsim.sh --netlist $(FINAL_DIR)/$(TOP).v
+	python3 flow/check_vt_share.py $(FINAL_DIR)/$(TOP).v
+	tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
 
 clean:
 	rm -rf $(BUILD)
