@@ -222,6 +222,11 @@ Throughput
 
 With ``m_res_tready`` at 1 and N of 40 or more, a pass of 16N vectors takes ``16 ceil(16N / LANES)`` cycles, and passes run back to back while decisions keep changing. The testbench measures ``lane_cycles_per_vector``: the unstalled cycles from the first vector of a group to the last vector of its final pass, times ``LANES``, divided by vectors times passes. Its limit is 16.16, one vector every ``16 / LANES`` cycles with 1% for one pipeline fill and drain a group. Shorter groups are bounded by the solver, at one subcarrier every 160 cycles.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit e6bd90d, with ``LANES`` at 3. Its outline is a die of 186.46 x 223.02 um (41,584 um2) with a core of 182.14 x 218.70 um (39,834 um2), sized at 54.0% starting utilization from 11,427 um2 of scan-netlist cells and 10,065 um2 of macros. Any later change to the RTL needs a reason from a report, a review or a failing test, and the run records give it.
+
 Physical design
 ---------------
 

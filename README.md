@@ -1,25 +1,30 @@
 # Ancona-CEQ engine
 
-`ceq_engine` is the decision-directed channel re-estimation and equalization engine of a 4x4 MIMO OFDM vector signal analyzer, built as one hard macro on ASAP7. It takes a tone group of 16 subcarriers by up to 64 symbols from four antennas on a 128-bit AXI4-Stream, equalizes and slices every subcarrier-symbol vector in parallel lanes, re-estimates the channel from its own decisions by Cholesky factorization in 18-bit block floating point, and repeats until no decision changes or a pass limit of up to eight is reached. Equalized symbols, decisions, channel estimates and pass status leave on a 256-bit AXI4-Stream. A register ring on its own clock sets the slicers and reads back the outcome.
+`ceq_engine` is the decision-directed channel re-estimation and equalization engine of a 4x4 MIMO OFDM vector signal analyzer, built as one hard macro on ASAP7. It takes a tone group of 16 subcarriers by up to 64 symbols from four antennas on a 128-bit AXI4-Stream, equalizes and slices every subcarrier-symbol vector in three parallel lanes, re-estimates the channel from its own decisions by Cholesky factorization in 18-bit block floating point, and repeats until no decision changes or a pass limit of up to eight is reached. Equalized symbols, decisions, channel estimates and pass status leave on a 256-bit AXI4-Stream. A register ring on its own clock sets the slicers and reads back the outcome.
 
-![Placed layout](doc/layout_placed.png)
+<img src="doc/layout_routed.png" alt="Routed layout" width="320">
 
 ## Status
 
-The design is **not signed off**. The table gives the targets and what has been measured so far, with the commit and run that each figure comes from.
+The design is **not signed off**. Its last whole sign-off run (`runs/005_signals_from_m2.rst`, layout of commit d9fca84) passed every timing, clock, placement, grid, routing, DRC and LVS item and failed the netlist simulation, structure, power and drop groups. The causes of those failures were found and fixed in the RTL and the scan stitch after that run (commits e6bd90d, cd8d865 and 85b3432, see `runs/`), and the sign-off run on the rebuilt layout is the next work. The open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C with OCV | not yet measured | |
-| Cells | about 50,000 | not yet measured | |
-| Bench throughput, `lane_cycles_per_vector` | at most 16.16 | not yet measured | |
-| Beats lost under random ready | 0 | not yet measured | |
-| SLVT share | at most 25% | not yet measured | |
-| Aspect ratio, starting utilization | 1.2:1, 54% | not yet measured | |
-| Static IR drop | 3% per rail | not run | |
-| Idle standard-cell power | at most 12% of full load at TT | not run | |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 889 ps | +41.7 ps slack | sign-off, run 005, commit d9fca84 |
+| Hold at FF | 0 ps or more | +9.5 ps slack | sign-off, run 005 |
+| Clock skew, port register skew | 30 ps | 28.3 ps, 16.0 ps | sign-off, run 005 |
+| Cells | about 50,000 | 75,018 at synthesis, 99,240 routed | synthesis at e6bd90d; run 005 |
+| SLVT share of cells | at most 25% | 8.8% at synthesis, 8.1% placed | synthesis and placement at ba4df32 |
+| Outline | 1.2:1, 54% starting utilization | 1.2:1, 54.0% at floorplan, 59.9% routed | floorplan check; run 004 |
+| `lane_cycles_per_vector` | at most 16.16 | 16.024 | bench `workload`, commit ba4df32 |
+| Beats lost under random ready | 0 | 0 | bench `workload` and `backpressure` |
+| Router and DRC violations | 0 | 0 (deck on 88 of 437 windows) | sign-off, run 005 |
+| Static IR drop | 3% per rail | not measured | sign-off could not run it in run 005 |
+| Idle standard-cell power | at most 12% of full load at TT | 1.17% (0.222 of 18.99 mW) | own check on the placed netlist, estimated wires and no clock tree, commit 532df97 |
 
-What is closed and what is open is listed in `signoff/pending` and in the run records under `runs/`.
+The RTL is frozen at commit e6bd90d (LANES 3), with a die of 186.46 x 223.02 um and a core of 182.14 x 218.70 um at 54% starting utilization. The block is one flat level, so no timing across a hierarchy is needed.
+
+The cell count is half as much again as the requirement's, mostly because the solver keeps its working matrices in registers (about 34,000 cells against the plan's 9,000). The scan chains hold about 1,040 flops each against the plan's 600. Both are listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -30,11 +35,11 @@ What is closed and what is open is listed in `signoff/pending` and in the run re
 | `tb/` | The self-checking top-level testbench and the SRAM simulation models |
 | `tests/` | Unit benches and the project's own checks, with their inputs in `tests/cases/` |
 | `constraints/` | Timing constraints of the modes `func` and `shift` |
-| `flow/` | Layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO |
+| `flow/` | Layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing and finishing |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | The table of layout runs and a record of each run that decided something |
+| `doc/` | Specification, interface, solver arithmetic, design review and integration notes |
+| `runs/` | The table of layout runs, a record of each run that decided something, and the sign-off figures |
 
 ## Building and testing
 
@@ -44,6 +49,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench groups (mutants included), the layout flow through placement with its checks, the equivalence check of the placed netlist against the RTL, the sign-off command's early checks on the placed layout, and the floorplan and scan target check.
+It runs the sign-off command's lock, design, bench, coverage and mutant groups, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the sign-off command's early checks on the placed layout, the project's own floorplan, scan shift, SLVT and four-state reset checks with their self-tests, and the unit benches.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture` and `make eqcheck`.
+`make signoff` builds every stage from the RTL to the GDS and runs the whole sign-off. Other targets: `make synth`, `make floorplan`, `make place`, `make picture` and `make eqcheck`.
