@@ -31,7 +31,7 @@ Placement and pins
      - south
      - The core clock tree starts here
 
-Signals of the block use M1 to M7. The block's VDD and VSS pins are its M9 straps, so the chip grid connects to the block on M9 and must not route signals over it on M8 or M9. The block's own static drop is held within the 3% limit at its M9 pins, and the chip's grid down to those pins must be budgeted separately, because the two drops add.
+Signals of the block use M1 to M7. The block's VDD and VSS pins are its M9 straps, so the chip grid connects to the block on M9 and must not route signals over it on M8 or M9. The block's own static drop limit is 3% at its M9 pins, which the sign-off runs so far have not been able to measure (see the README). The chip's grid down to those pins must be budgeted separately, because the two drops add.
 
 Clocks and resets
 -----------------
