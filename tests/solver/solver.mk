@@ -7,6 +7,7 @@ SOLVER_SOURCES := rtl/ceq_pkg.sv rtl/ceq_solver_datapath.sv rtl/ceq_solver_root.
 .PHONY: solver-bench solver-lint
 
 solver-bench:
+	mkdir -p $(SOLVER_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module ceq_solver_tb --Mdir $(SOLVER_BUILD)/obj $(SOLVER_SOURCES)
 	$(SOLVER_BUILD)/obj/Vceq_solver_tb
