@@ -6,21 +6,21 @@
 
 ## Status
 
-The design is **not signed off**. Its last whole sign-off run (`runs/005_signals_from_m2.rst`, layout of commit d9fca84) passed every timing, clock, placement, grid, routing, DRC and LVS item and failed the netlist simulation, structure, power and drop groups. The causes of those failures were found and fixed in the RTL and the scan stitch after that run (commits e6bd90d, cd8d865 and 85b3432, see `runs/`), and the sign-off run on the rebuilt layout is the next work. The open items stand in `signoff/pending`.
+The design is **not signed off**. The layout of the frozen RTL (run 006, `runs/006_frozen_rtl_signoff.rst`, commit edcf736) passed every sign-off group that had finished when it was recorded, timing, clocks, LVS, structure and equivalence among them, while gate simulation, power, IR drop, DRC and the mutant run were still running. The run before it (run 005, commit d9fca84) passed DRC and failed gate simulation, structure, power and drop, whose causes were fixed for run 006. The open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 889 ps | +41.7 ps slack | sign-off, run 005, commit d9fca84 |
-| Hold at FF | 0 ps or more | +9.5 ps slack | sign-off, run 005 |
-| Clock skew, port register skew | 30 ps | 28.3 ps, 16.0 ps | sign-off, run 005 |
-| Cells | about 50,000 | 75,018 at synthesis, 99,240 routed | synthesis at e6bd90d; run 005 |
-| SLVT share of cells | at most 25% | 8.8% at synthesis, 8.1% placed | synthesis and placement at ba4df32 |
-| Outline | 1.2:1, 54% starting utilization | 1.2:1, 54.0% at floorplan, 59.9% routed | floorplan check; run 004 |
-| `lane_cycles_per_vector` | at most 16.16 | 16.024 | bench `workload`, commit ba4df32 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 889 ps | +31.2 ps slack | sign-off slack group, run 006 |
+| Hold at FF | 0 ps or more | +9.4 ps slack | sign-off slack group, run 006 |
+| Core clock insertion, skew | about 300 ps, 30 ps | 334.6 ps, 29.7 ps | own clock check, run 006 |
+| Cells | about 50,000 | 75,018 at synthesis, 97,764 routed | synthesis at e6bd90d; run 006 |
+| SLVT share of cells | at most 25% | 8.8% at synthesis, 6.4% routed | synthesis; own check, run 006 |
+| Outline | 1.2:1, 54% starting utilization | 1.2:1, 54.0% at floorplan, 59.9% routed | floorplan and clock checks, run 006 |
+| `lane_cycles_per_vector` | at most 16.16 | 16.024 | bench `workload`, commit 586fd08 |
 | Beats lost under random ready | 0 | 0 | bench `workload` and `backpressure` |
-| Router and DRC violations | 0 | 0 (deck on 88 of 437 windows) | sign-off, run 005 |
-| Static IR drop | 3% per rail | not measured | sign-off could not run it in run 005 |
-| Idle standard-cell power | at most 12% of full load at TT | 1.17% (0.222 of 18.99 mW) | own check on the placed netlist, estimated wires and no clock tree, commit 532df97 |
+| Router and DRC violations | 0 | 0 router; DRC 0 on 88 of 437 windows in run 005, not finished in run 006 | sign-off |
+| Static IR drop | 3% per rail | not measured | sign-off power and drop not finished |
+| Idle standard-cell power | at most 12% of full load at TT | 1.84% (0.623 of 33.82 mW) | own check on the final netlist with extracted parasitics, run 006 |
 
 The RTL is frozen at commit e6bd90d (LANES 3), with a die of 186.46 x 223.02 um and a core of 182.14 x 218.70 um at 54% starting utilization. The block is one flat level, so no timing across a hierarchy is needed.
 
