@@ -39,8 +39,18 @@ Results
    * - Idle power over full load at TT (own check, extracted)
      - not run
      - 0.623 of 33.82 mW, 1.84%
+   * - Static drop, VDD and VSS (sign-off)
+     - not run
+     - 2.46%, 1.91%
    * - SLVT share of the final cells
      - not recorded
      - 6.4%
 
-The sign-off groups that had finished when this record was written all passed: lock, design, size, structure, grid, placement, equiv, crossings, lvs, parasitics, electrical, slack, corners, bench, coverage, constrained, exceptions, clocks and sdc. Gate simulation, rtl, mutants, power, ir, drc, goals and record were still running, so this run has no verdict yet, and the drop limit of 3% is still unmeasured. The own checks of the final layout (``make final-checks``) passed: floorplan, clock tree, scan shift on 16 chains, four-state reset of the control outputs, SLVT share and idle power. The four-state check no longer holds the stitched scan outputs, which follow flops without reset in functional mode; that weakness stands in ``signoff/pending``.
+The sign-off groups that had finished when this record was written all passed: lock, design, size, structure, grid, placement, equiv, crossings, lvs, parasitics, electrical, slack, corners, bench, coverage, constrained, exceptions, clocks, sdc, power, ir, routing and macros. Power ran the workload on the final netlist, so that run at least passed at gate level. The static drop, with each SRAM at 2.5 mW and their typical-only views, is an estimate:
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 1.72e-02 V   Percentage drop  : 2.46 %
+   VSS  Percentage drop  : 1.91 %
+
+Gate simulation, rtl, mutants, drc, goals and record were still running when the session ended, so this run has no verdict. The own checks of the final layout (``make final-checks``) passed: floorplan, clock tree, scan shift on 16 chains, four-state reset of the control outputs, SLVT share and idle power. The four-state check no longer holds the stitched scan outputs, which follow flops without reset in functional mode; that weakness stands in ``signoff/pending``.

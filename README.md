@@ -6,7 +6,7 @@
 
 ## Status
 
-The design is **not signed off**. The layout of the frozen RTL (run 006, `runs/006_frozen_rtl_signoff.rst`, commit edcf736) passed every sign-off group that had finished when it was recorded, timing, clocks, LVS, structure and equivalence among them, while gate simulation, power, IR drop, DRC and the mutant run were still running. The run before it (run 005, commit d9fca84) passed DRC and failed gate simulation, structure, power and drop, whose causes were fixed for run 006. The open items stand in `signoff/pending`.
+The design is **not signed off**. The layout of the frozen RTL (run 006, `runs/006_frozen_rtl_signoff.rst`, commit edcf736) passed every sign-off group that had finished when it was recorded, timing, clocks, LVS, structure, equivalence, power and IR drop among them, while gate simulation, rtl, DRC and the mutant run were still running when the session ended. The run before it (run 005, commit d9fca84) passed DRC and failed gate simulation, structure, power and drop, whose causes were fixed for run 006. The open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The design is **not signed off**. The layout of the frozen RTL (run 006, `runs/0
 | `lane_cycles_per_vector` | at most 16.16 | 16.024 | bench `workload`, commit 586fd08 |
 | Beats lost under random ready | 0 | 0 | bench `workload` and `backpressure` |
 | Router and DRC violations | 0 | 0 router; DRC 0 on 88 of 437 windows in run 005, not finished in run 006 | sign-off |
-| Static IR drop | 3% per rail | not measured | sign-off power and drop not finished |
+| Static IR drop | 3% per rail | VDD 2.46%, VSS 1.91% (SRAMs at 2.5 mW, typical-only views: estimates) | sign-off ir group, run 006 |
 | Idle standard-cell power | at most 12% of full load at TT | 1.84% (0.623 of 33.82 mW) | own check on the final netlist with extracted parasitics, run 006 |
 
 The RTL is frozen at commit e6bd90d (LANES 3), with a die of 186.46 x 223.02 um and a core of 182.14 x 218.70 um at 54% starting utilization. The block is one flat level, so no timing across a hierarchy is needed.
