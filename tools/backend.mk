@@ -2,25 +2,30 @@
 
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
 SIGNOFF_DIR ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT := $(FLOW_HOME)/platforms/asap7
 
-BACKEND_SCRIPTS := tools/flow.mk tools/backend.mk flow/settings.tcl flow/corners.tcl
+BACKEND_SCRIPTS := tools/flow.mk tools/backend.mk tools/layout_hooks.tcl flow/settings.tcl flow/corners.tcl
 CTS_INPUTS := $(PLACE_DIR)/place.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
-FINAL_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/finish.tcl flow/gds.py
+ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl
+FINAL_INPUTS := $(ECO_DIR)/eco.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/finish.tcl flow/gds.py
 
-.PHONY: cts route final signoff signoff-slack picture-routed
+.PHONY: cts route eco final views signoff signoff-slack picture-routed
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
 
 # Clock tree and timing repair at both corners
@@ -37,15 +42,24 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	IN_DB=$(CTS_DIR)/cts.odb SDC=$(FUNC_SDC) OUT_DIR=$(ROUTE_DIR) \
 	  $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || \
 	  { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
-	@grep -E '^(global route|repaired|detailed route|Design area)|GRT-0018|RCX-0911' $(ROUTE_DIR)/route.log
+	@grep -E '^(global route|repaired|Design area)|GRT-0018|DRT-0199' $(ROUTE_DIR)/route.log
+
+# Repair of the last timing misses on the routed layout
+eco: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	IN_DB=$(ROUTE_DIR)/route.odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_DIR) \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
+	  { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E '^(detailed route|repaired|Design area)|RCX-0911' $(ECO_DIR)/eco.log
 
 # Fillers, final checks, DEF, netlist and GDS
 final: $(FINAL_DIR)/$(TOP).gds
 $(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/inputs.sha256
-	IN_DB=$(ROUTE_DIR)/route.odb SDC=$(FUNC_SDC) OUT_DIR=$(FINAL_DIR) TOP=$(TOP) \
+	IN_DB=$(ECO_DIR)/eco.odb SDC=$(FUNC_SDC) OUT_DIR=$(FINAL_DIR) TOP=$(TOP) \
 	  $(LAYOUT) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 || \
 	  { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
 	@grep -E '^(final|antenna|Design area)|DRT-0199' $(FINAL_DIR)/finish.log
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef: $(FINAL_DIR)/$(TOP).def
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -56,9 +70,33 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	  { rm -f $@; tail -30 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -3 $(FINAL_DIR)/gds.log
 
+# Hand-off views: GDS, abstract, timing views at SS and FF, netlist, parasitics and constraints
+# The views' constraints leave out the port drivers, which would count into every arc of the views.
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+views: $(VIEW_FILES)
+$(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def $(VIEWS_DIR)/views.sdc $(BACKEND_SCRIPTS) flow/views.tcl
+	VIEW_CORNER=$* IN_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=$(VIEWS_DIR)/views.sdc \
+	  OUT_DIR=$(VIEWS_DIR) TOP=$(TOP) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || \
+	  { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep -E '^(timing view|abstract)' $(VIEWS_DIR)/views_$*.log
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_ss.lib
+	test -s $@
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/% $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Sign-off of the final layout, the whole run and the timing alone
 # Four cores keep the whole run within the machine's memory.
-signoff: $(FINAL_DIR)/$(TOP).gds
+signoff: $(FINAL_DIR)/$(TOP).gds views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack

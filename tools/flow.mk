@@ -1,6 +1,6 @@
 # Tool invocations for the top-level Makefile
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -threads $(THREADS) -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 EQUIVALENCE = EQCHECK_THREADS=$(THREADS) tools/eqcheck.sh

@@ -1,0 +1,32 @@
+# Layout tool steps for the scripts in flow/
+
+# Read the extraction rules, which the wire estimates then follow too
+proc read_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Build the clock trees with the skew held to 30 ps
+# Without the bound the tree builder trades skew for slack, and the port budgets assume a balanced tree.
+proc build_clock_trees {args} {
+  clock_tree_synthesis -max_skew 30 {*}$args
+}
+
+# Repair slew and load, nets of ports under case analysis included
+proc repair_design_all_ports {args} {
+  repair_design -case_ports {*}$args
+}
+
+# Extract the routed wires for the timer
+proc extract_routed {} {
+  extract_parasitics -for_timing
+}
+
+# Repair setup and hold on the routed wires, routing again after each round
+proc repair_routed {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+# Check the routed layout against the rules without routing
+proc check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}
