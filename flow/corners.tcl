@@ -2,6 +2,9 @@
 
 source flow/settings.tcl
 
+# Read the layout tool's own steps, which the make include names
+source $::env(LAYOUT_HOOKS)
+
 # Read the technology, cells and SRAMs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -13,8 +16,13 @@ foreach master $sram_masters {
 
 # Read each corner's LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
 # The SRAMs have a typical view only, so both corners read it and the constraints derate it.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# A timing view is written with its own corner alone, because with both loaded the fast view takes slow delays.
+set corner_tags {ss SS ff FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner_tags [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   foreach flavour {LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
@@ -40,7 +48,7 @@ read_sdc $::env(SDC)
 
 # Estimate wires, clock wires on M5, and bar the same cells as placement
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 set_wire_rc -clock -layer M5
 set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins set aside: [llength $sram_clocks]"
 
 # Build the trees
-clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+build_clock_trees -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Hang the SRAM clock pins on their gates again, now leaves of the register tree
 # Each gate is then sized up from the wrapper's single-drive cell and moved beside its clock pin, since the
@@ -64,7 +64,7 @@ report_corners "clock tree"
 # The case analysis on scan_en is lifted for the slew repair and then read again, because slews are not
 # propagated from a constant port here while sign-off checks them at every SE pin.
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 20
+repair_design_all_ports -slew_margin 20
 read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10

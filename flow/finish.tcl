@@ -10,7 +10,7 @@ global_connect
 check_placement -verbose
 
 # Check the routing rules and antennas again
-detailed_route -check_only -output_drc $::env(OUT_DIR)/drc.rpt
+check_routes $::env(OUT_DIR)/drc.rpt
 puts "antenna violations: [check_antennas]"
 
 # Give M8 and M9 their resistance, which the platform leaves out, so that the drop analysis runs
@@ -23,7 +23,7 @@ write_def $::env(OUT_DIR)/$::env(TOP).def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT_DIR)/$::env(TOP).v
 
 # Extract and report the final timing
-extract_parasitics -for_timing
+extract_routed
 write_spef $::env(OUT_DIR)/$::env(TOP).spef
 report_corners final
 report_clock_skew -digits 1

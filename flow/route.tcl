@@ -3,8 +3,7 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 
-# Keep signal wires off M1, where a wire over a cell pin breaks the V0 width rule (V0.M1.AUX.3); pins are still entered from M2
-set bottom_signal_layer M2
+# Keep signal wires off M1
 set_routing_layers -signal $bottom_signal_layer-$max_signal_layer
 
 # Route globally, with timing, and stop on overflow
@@ -15,7 +14,7 @@ report_corners "global route"
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 20
+repair_design_all_ports -slew_margin 20
 read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
@@ -29,20 +28,4 @@ write_db $::env(OUT_DIR)/global_route.odb
 
 # Route in detail, signals on M2 to M7
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $bottom_signal_layer -top_routing_layer $max_signal_layer
-write_db $::env(OUT_DIR)/detailed_route.odb
-
-# Repair the last misses on extracted wires, routing again after each round
-extract_parasitics -for_timing
-report_corners "detailed route"
-repair_routed_timing -setup_margin 5 -hold_margin 5
-check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
-
-# Time the routed wires
-extract_parasitics -for_timing
-report_corners "repaired on routed wires"
-report_clock_skew -digits 1
-report_checks -path_delay max -scene ss -format full_clock_expanded -digits 1
-report_checks -path_delay min -scene ff -format full_clock_expanded -digits 1
-report_design_area
-
 write_db $::env(OUT_DIR)/route.odb

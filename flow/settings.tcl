@@ -20,6 +20,9 @@ set result_band 15.0
 set tap_distance 25
 set min_signal_layer M1
 set max_signal_layer M7
+# Routed signal wires start on M2, since a wire over a cell pin on M1 breaks the V0 width rule (V0.M1.AUX.3).
+# Pins are still entered from M2.
+set bottom_signal_layer M2
 set pin_layer_horizontal M6
 set pin_layer_vertical M5
 

@@ -1,0 +1,23 @@
+# Timing repair on the routed layout
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+set_routing_layers -signal $bottom_signal_layer-$max_signal_layer
+
+# Time the routed wires
+extract_routed
+report_corners "detailed route"
+
+# Repair the last misses on the extracted wires, routing again after each round
+repair_routed 5 5
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+
+# Time the repaired wires
+extract_routed
+report_corners "repaired on routed wires"
+report_clock_skew -digits 1
+report_checks -path_delay max -scene ss -format full_clock_expanded -digits 1
+report_checks -path_delay min -scene ff -format full_clock_expanded -digits 1
+report_design_area
+
+write_db $::env(OUT_DIR)/eco.odb
