@@ -79,6 +79,11 @@ proc last_not_synchronizer {chain} {
 }
 
 # Stitch scan_in[i] through the chain to scan_out[i], each flop's QN into the next one's SI
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+if {$scan_out_gate_master eq "NULL"} {
+  error "no AND2x2_ASAP7_75t_L for the scan output gates"
+}
 set index 0
 foreach chain $chains {
   set chain [last_not_synchronizer $chain]
@@ -128,7 +133,18 @@ foreach chain $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  $scan_out connect $net
+
+  # Gate the chain's end with scan_en, so that the port stays low in functional mode.
+  # The last flop has no reset, and an unknown there would reach the port after reset.
+  set last_box [[lindex $chain end] getBBox]
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated_net
+  $scan_out connect $gated_net
 
   set length [llength $chain]
   puts "chain $index: $length flops, ends on [[lindex $chain end] getName]"

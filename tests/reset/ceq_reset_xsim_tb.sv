@@ -59,8 +59,7 @@ module ceq_reset_xsim_tb;
   always @(negedge core_clk) begin
     if (checking) begin
       core_samples++;
-      // Leave scan_out out: once the chains are stitched it shows the last flop of each chain, which need not reset
-      if ($isunknown({s_bin_tready, m_res_tvalid, m_res_tlast, m_res_tuser})) begin
+      if ($isunknown({s_bin_tready, m_res_tvalid, m_res_tlast, m_res_tuser, scan_out})) begin
         unknowns++;
         if (unknowns <= REPORT_LIMIT) begin
           $error("%0.3f ns: unknown output: s_bin_tready %b m_res_tvalid %b m_res_tlast %b m_res_tuser %b scan_out %b",

@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
+AND_GATE = re.compile(r"^AND2")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -44,8 +45,8 @@ def read_netlist(path):
     return cells, loads, drivers, aliases
 
 
-def follow(net, cells, loads, ports):
-    """Walk the loads of a net through buffers and inverters to the next scan input or port."""
+def follow(net, cells, loads, drivers, ports):
+    """Walk the loads of a net through buffers, inverters and the scan_en output gates to the next scan input or port."""
     found = []
     stack = [(net, 0, 0)]
     seen = set()
@@ -64,6 +65,10 @@ def follow(net, cells, loads, ports):
                 stack.append((cells[cell][1]["Y"], inversions, depth + 1))
             elif INVERTER.match(master) and pin == "A":
                 stack.append((cells[cell][1]["Y"], inversions + 1, depth + 1))
+            elif AND_GATE.match(master) and pin in ("A", "B"):
+                other = cells[cell][1].get("B" if pin == "A" else "A")
+                if enable_port(other, cells, drivers) == "scan_en":
+                    stack.append((cells[cell][1]["Y"], inversions, depth + 1))
     return found
 
 
@@ -167,7 +172,7 @@ def main():
         gated = 0
         end = None
         while True:
-            found = follow(net, cells, loads, ports)
+            found = follow(net, cells, loads, drivers, ports)
             if len(found) != 1:
                 where = f"after {length} flops" if length else "at its input"
                 misses.append(f"chain {index} forks or stops {where} ({len(found)} successors)")

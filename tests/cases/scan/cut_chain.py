@@ -10,14 +10,14 @@ import trace_chains
 
 source, target = sys.argv[1], sys.argv[2]
 chain = int(sys.argv[3]) if len(sys.argv) > 3 else 3
-cells, loads, _drivers, aliases = trace_chains.read_netlist(source)
+cells, loads, drivers, aliases = trace_chains.read_netlist(source)
 
 # Walk the chain to its middle flop and the one after it
 ports = {aliases.get(f"scan_out[{i}]", f"scan_out[{i}]"): i for i in range(16)}
 order = []
 net = f"scan_in[{chain}]"
 while True:
-    found = trace_chains.follow(net, cells, loads, ports)
+    found = trace_chains.follow(net, cells, loads, drivers, ports)
     if len(found) != 1 or found[0][0] != "flop":
         break
     order.append(found[0][1])
