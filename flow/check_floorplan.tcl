@@ -433,13 +433,38 @@ proc clock_port {net} {
   return $port
 }
 
-# Follow a net through buffers and inverters to the scan inputs and scan outputs it reaches
+# Tell whether a net is driven from the scan_en port through buffers
+proc driven_by_scan_en {net} {
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Follow a net through buffers, inverters and the scan_en output gates to the scan inputs and scan outputs it reaches
+# A scan output counts as gated when the path to it passed such a gate.
 proc scan_loads {net} {
   set loads {}
-  set nets [list $net]
+  set ::scan_out_gated 0
+  set nets [list [list $net 0]]
   set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gated
     if {$net eq "NULL" || $net in $seen} {
       continue
     }
@@ -447,6 +472,7 @@ proc scan_loads {net} {
     foreach term [$net getBTerms] {
       if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
         lappend loads $term
+        set ::scan_out_gated $gated
       }
     }
     foreach pin [$net getITerms] {
@@ -469,7 +495,13 @@ proc scan_loads {net} {
         }
       }
       if {$inputs == 1 && $output ne "NULL" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-        lappend nets [$output getNet]
+        lappend nets [list [$output getNet] $gated]
+      }
+      if {[regexp {^AND2} [$master getName]] && $output ne "NULL"} {
+        set other [$inst findITerm [expr {[[$pin getMTerm] getName] eq "A" ? "B" : "A"}]]
+        if {[driven_by_scan_en [$other getNet]]} {
+          lappend nets [list [$output getNet] 1]
+        }
       }
     }
   }
@@ -504,6 +536,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     set load [lindex $loads 0]
     if {[string match scan_out* [$load getName]]} {
       set ending [expr {[$load getName] eq "scan_out\[$chain\]" ? "ends" : "reaches [$load getName]"}]
+      if {$ending eq "ends" && !$::scan_out_gated} {
+        set ending "ends without a scan_en gate"
+      }
       break
     }
     set flop [$load getInst]

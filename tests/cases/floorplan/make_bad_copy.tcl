@@ -54,4 +54,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Drive scan_out[15] from its chain's last flop straight, passing by the scan_en gate
+set scan_out [$block findBTerm "scan_out\[15\]"]
+set gate [[[$scan_out getNet] getFirstOutput] getInst]
+while {[string match BUF* [[$gate getMaster] getName]]} {
+  set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+}
+set chain_end [[$gate findITerm A] getNet]
+$scan_out disconnect
+$scan_out connect $chain_end
+puts "cut the gate [$gate getName] out of scan_out\[15\]"
+
 write_def $::env(BAD_DEF)
