@@ -6,7 +6,28 @@ The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, wit
 Views
 -----
 
-``make final`` builds the GDS, the final netlist, the DEF and the SPEF into ``build/ceq_engine/final/``, and the constraints of each mode are in ``constraints/``. The LEF abstract and the Liberty views at the slow and fast corners are not built yet. The SRAM macros have no layout in the kit, so the GDS holds empty cells for them, and figures that rest on their typical-only Liberty views are estimates. The run records under ``runs/`` say which commit each layout was built from.
+``make views`` builds the hand-off views into ``build/ceq_engine/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``ceq_engine.gds``
+     - Layout, with empty cells for the SRAMs, which have no layout in the kit
+   * - ``ceq_engine.lef``
+     - Abstract with the pins, the die outline and the occupied layers blocked
+   * - ``ceq_engine_ss.lib``, ``ceq_engine_ff.lib``
+     - Timing views at SS (0.63 V, 100 C) and FF, each written with its own corner alone
+   * - ``ceq_engine.v``
+     - Final netlist, without fillers and taps
+   * - ``ceq_engine.spef``
+     - Extracted parasitics of the final layout
+   * - ``ceq_engine_func.sdc``, ``ceq_engine_shift.sdc``
+     - Constraints of the two modes
+
+The timing views are written from the functional constraints without the port drivers, because a driving cell on the clock port would otherwise be counted into every arc. They leave out the path exceptions that name ``-through`` or ``-to`` points, which are the crossings between the two clocks, so a view can be tighter than the block but never looser. Figures that rest on the SRAMs' typical-only Liberty views are estimates. The run records under ``runs/`` say which commit each layout was built from.
 
 Placement and pins
 ------------------
@@ -31,7 +52,7 @@ Placement and pins
      - south
      - The core clock tree starts here
 
-Signals of the block use M1 to M7. The block's VDD and VSS pins are its M9 straps, so the chip grid connects to the block on M9 and must not route signals over it on M8 or M9. The block's own static drop limit is 3% at its M9 pins, which the sign-off runs so far have not been able to measure (see the README). The chip's grid down to those pins must be budgeted separately, because the two drops add.
+Signals of the block use M1 to M7. The block's VDD and VSS pins are its M9 straps, so the chip grid connects to the block on M9 and must not route signals over it on M8 or M9. The block's own static drop limit is 3% at its M9 pins, and the README gives the drop of the last sign-off run. The chip's grid down to those pins must be budgeted separately, because the two drops add.
 
 Clocks and resets
 -----------------

@@ -93,7 +93,7 @@ Ports
    * - ``scan_out[15:0]``
      - out
      -
-     - Scan chain outputs, driven low by the RTL and connected when the chains are stitched
+     - Scan chain outputs, driven low by the RTL. When the chains are stitched, each chain's last flop reaches its output through an AND gate with ``scan_en``, so the outputs stay low in functional operation
 
 Both streams follow AXI4-Stream. A transfer takes place on a rising edge of ``core_clk`` at which valid and ready are both 1. The engine never makes ``m_res_tvalid`` depend on ``m_res_tready``, and never withdraws a beat or changes its content before it is taken.
 

@@ -215,7 +215,7 @@ A root clock gate at the ``core_clk`` entry stops the whole core tree while no g
 Modes and scan
 ~~~~~~~~~~~~~~
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, each under about 600 flops. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low, and the chains are stitched after placement.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, each under about 600 flops. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low, and the chains are stitched after placement. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
 
 Throughput
 ----------
