@@ -13,8 +13,12 @@ source flow/scan_stitch.tcl
 check_constrained
 
 # Buffer the ports and repair slew, load and fanout
+# The case analysis on scan_en is lifted while the ports are buffered, because a port that is constant under it
+# gets no buffer, and in functional mode the gated scan outputs and scan_en itself are constant.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+read_sdc $::env(SDC)
 repair_design
 
 # Legalize
