@@ -3,12 +3,14 @@
 #
 # Arguments: top, synthesis folder, check folder, and the netlist (default: the synthesized one).
 # A netlist with stitched scan chains is compared with scan_en at 0 and without its scan outputs.
+# REFERENCE_FILES names another file list for the reference (default: the synthesis folder's files.f).
 
 set -euo pipefail
 top=$1
 synth=$2
 check=$3
 netlist=${4:-$synth/$top.v}
+reference_files=${REFERENCE_FILES:-$synth/files.f}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Gather the cell and SRAM views that synthesis read
@@ -45,12 +47,12 @@ else
 fi
 cp -r "$synth/hints" "$work/in/hints"
 
-echo "writing the reference"
+echo "writing the reference from $reference_files"
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" "${remove_ports[@]}" --findings "$work/in/findings.txt" -f "$synth/files.f" > "$work/ref.log" 2>&1
+gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" "${remove_ports[@]}" --findings "$work/in/findings.txt" -f "$reference_files" > "$work/ref.log" 2>&1
 grep -vE '^(wire|module|file|memory|box) ' "$work/in/findings.txt" || true
 
 # Compare with scan off and both clocks free, since the crossings are checked elsewhere.
