@@ -16,10 +16,10 @@ foreach master $sram_masters {
 
 # Read each corner's LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
 # The SRAMs have a typical view only, so both corners read it and the constraints derate it.
-# A timing view is written with its own corner alone, because with both loaded the fast view takes slow delays.
+# A timing view and the leaf balance take one corner alone, because with both loaded the fast figures take slow delays.
 set corner_tags {ss SS ff FF}
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner_tags [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+if {[info exists ::env(TIMING_CORNER)]} {
+  set corner_tags [list $::env(TIMING_CORNER) [string toupper $::env(TIMING_CORNER)]]
 }
 define_corners {*}[dict keys $corner_tags]
 foreach {corner tag} $corner_tags {

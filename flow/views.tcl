@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
-set corner $::env(VIEW_CORNER)
+set corner $::env(TIMING_CORNER)
 
 # Time the final layout on its extracted wires
 read_spef $::env(SPEF)
