@@ -14,7 +14,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 BACKEND_SCRIPTS := tools/flow.mk tools/backend.mk tools/layout_hooks.tcl flow/settings.tcl flow/corners.tcl
 CTS_INPUTS := $(PLACE_DIR)/place.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
-ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl
+ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/balance.tcl flow/eco.tcl
 FINAL_INPUTS := $(ECO_DIR)/eco.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/finish.tcl flow/gds.py
 
 .PHONY: cts route eco final views signoff signoff-slack picture-routed
@@ -44,10 +44,15 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	  { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(global route|repaired|Design area)|GRT-0018|DRT-0199' $(ROUTE_DIR)/route.log
 
-# Repair of the last timing misses on the routed layout
+# Leaf balance of the core clock tree at SS alone, then repair of the last timing misses at both corners
 eco: $(ECO_DIR)/eco.odb
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
-	IN_DB=$(ROUTE_DIR)/route.odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_DIR) \
+$(ECO_DIR)/balanced.odb: $(ECO_DIR)/inputs.sha256
+	TIMING_CORNER=ss IN_DB=$(ROUTE_DIR)/route.odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_DIR) \
+	  $(LAYOUT) flow/balance.tcl > $(ECO_DIR)/balance.log 2>&1 || \
+	  { tail -30 $(ECO_DIR)/balance.log; exit 1; }
+	@grep -E '^balance (round|.*swapped)|^balance: [0-9]+ leaf' $(ECO_DIR)/balance.log
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/balanced.odb
+	IN_DB=$(ECO_DIR)/balanced.odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_DIR) \
 	  $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
 	  { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E '^(detailed route|repaired|Design area)|RCX-0911' $(ECO_DIR)/eco.log
@@ -78,7 +83,7 @@ $(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def $(VIEWS_DIR)/views.sdc $(BACKEND_SCRIPTS) flow/views.tcl
-	VIEW_CORNER=$* IN_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=$(VIEWS_DIR)/views.sdc \
+	TIMING_CORNER=$* IN_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=$(VIEWS_DIR)/views.sdc \
 	  OUT_DIR=$(VIEWS_DIR) TOP=$(TOP) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || \
 	  { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	@grep -E '^(timing view|abstract)' $(VIEWS_DIR)/views_$*.log
