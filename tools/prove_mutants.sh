@@ -34,6 +34,7 @@ if [ ${#patches[@]} = 0 ]; then
   exit 1
 fi
 
+# Synthesize one file list with the project's script and settings
 synthesize() {
   local files=$1 dir=$2
   local start=$SECONDS
