@@ -84,3 +84,14 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 router, deck not finished
      - 23,858
+   * - ``007_clean_clone_signoff``
+     - 41bac95
+     - clean clone, GDS, own checks, full sign-off: PASS
+     - 97,764
+     - 15,914
+     - 23.5 (sign-off 31.2)
+     - 0
+     - 25.0 (FF 9.4, sign-off 9.4)
+     - 0
+     - 0 (deck 0)
+     - 23,858
