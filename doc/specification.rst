@@ -238,7 +238,7 @@ The die is a rectangle 1.2 times as tall as it is wide, sized so that the scan n
 
 Each macro's pin edge keeps a 10 um channel clear of other macros for the SRAM input hold buffers, and every macro has a 2 um halo. Signals use M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps shared with signals, and M8 and M9 for power alone. M6 and M8 both run horizontally, so M7 straps join the M8 mesh to the M6 straps at every crossing. The block's VDD and VSS pins are its M9 straps. Each macro's M4 supply pins are joined by M5 straps over the macro. Each SRAM counts 2.5 mW while active for power and drop.
 
-The ``core_clk`` tree starts at the south edge, passes the root gate and runs up a trunk in the central band to the three zones. SRAM clock pins hang on the register tree behind their own gates. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival.
+The ``core_clk`` tree starts at the south edge, passes the root gate and runs up a trunk in the central band to the three zones. SRAM clock pins hang on the register tree behind their own gates. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing.
 
 Budgets
 -------
