@@ -32,7 +32,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/se
 EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v tools/eqcheck.sh
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks clean FORCE
+.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks proofs clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -115,6 +115,12 @@ checks: $(PLACE_DIR)/place.def
 	tools/reset_xsim.sh
 	tools/reset_xsim.sh --netlist $(SYNTH_DIR)/$(TOP).v
 	tools/reset_xsim.sh --selftest
+
+# Equivalence proofs of the surviving mutants, after the self-test that a planted fault is found
+# The checks take up to an hour, so they stay out of CI.
+proofs:
+	THREADS=4 tools/prove_mutants.sh --selftest
+	THREADS=4 tools/prove_mutants.sh
 
 # Unit benches
 units:
