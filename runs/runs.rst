@@ -95,3 +95,14 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 23,858
+   * - ``008_gated_scan_signoff``
+     - 062a0f9
+     - clean clone, GDS, views, own checks, full sign-off: PASS
+     - 96,741
+     - 15,914
+     - 26.6 (sign-off 32.9)
+     - 0
+     - 25.3 (FF 9.9, sign-off 9.5)
+     - 0
+     - 0 (deck 0)
+     - 23,747

@@ -6,25 +6,32 @@
 
 ## Status
 
-The design is **not signed off**. The layout of the frozen RTL (run 006, `runs/006_frozen_rtl_signoff.rst`, commit edcf736) passed every sign-off group that had finished when it was recorded, timing, clocks, LVS, structure, equivalence, power and IR drop among them, while gate simulation, rtl, DRC and the mutant run were still running when the session ended. The run before it (run 005, commit d9fca84) passed DRC and failed gate simulation, structure, power and drop, whose causes were fixed for run 006. The open items stand in `signoff/pending`.
+The whole sign-off passes. A clean clone of commit 062a0f9 ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, ran the project's own checks and then the sign-off command in both modes (`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 008, `runs/008_gated_scan_signoff.rst`). Two targets of the requirements are still missed, the cell count and the scan chain length, and the proofs of three surviving mutants end undecided. These stand in `signoff/pending`, so the block is handed off signed off by the command with those targets open.
+
+All figures below are from run 008 (commit 062a0f9) unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 889 ps | +31.2 ps slack | sign-off slack group, run 006 |
-| Hold at FF | 0 ps or more | +9.4 ps slack | sign-off slack group, run 006 |
-| Core clock insertion, skew | about 300 ps, 30 ps | 334.6 ps, 29.7 ps | own clock check, run 006 |
-| Cells | about 50,000 | 75,018 at synthesis, 97,764 routed | synthesis at e6bd90d; run 006 |
-| SLVT share of cells | at most 25% | 8.8% at synthesis, 6.4% routed | synthesis; own check, run 006 |
-| Outline | 1.2:1, 54% starting utilization | 1.2:1, 54.0% at floorplan, 59.9% routed | floorplan and clock checks, run 006 |
-| `lane_cycles_per_vector` | at most 16.16 | 16.024 | bench `workload`, commit 586fd08 |
-| Beats lost under random ready | 0 | 0 | bench `workload` and `backpressure` |
-| Router and DRC violations | 0 | 0 router; DRC 0 on 88 of 437 windows in run 005, not finished in run 006 | sign-off |
-| Static IR drop | 3% per rail | VDD 2.46%, VSS 1.91% (SRAMs at 2.5 mW, typical-only views: estimates) | sign-off ir group, run 006 |
-| Idle standard-cell power | at most 12% of full load at TT | 1.84% (0.623 of 33.82 mW) | own check on the final netlist with extracted parasitics, run 006 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 889 ps | +32.9 ps slack (TT +157.8, FF +207.7) | sign-off slack group |
+| Hold, both modes | 0 ps or more | +9.5 ps at FF (SS +24.7, TT +14.6) | sign-off slack group |
+| Scan shift at 100 MHz, setup | 10 ns | +6,231.8 ps at SS | sign-off slack group, mode `shift` |
+| Core clock insertion, skew | about 300 ps, 30 ps | 333.1 ps, 27.3 ps (sign-off: 336.5 ps, 26.0 ps) | own clock check |
+| Port registers from the mean arrival | 30 ps | 9.5 ps | sign-off clocks group |
+| Cells | about 50,000 | 75,018 at synthesis, 96,741 placed with taps and fill | synthesis; sign-off |
+| SLVT share of cells | at most 25% | 6.7% | own check |
+| Outline | 1.2:1, 54% starting utilization | 1.2:1, 54.0% at floorplan, 59.6% routed | floorplan and clock checks |
+| `lane_cycles_per_vector` | at most 16.16 | 16.024 | sign-off bench, `workload` |
+| Beats lost under random ready | 0 | 0 | sign-off bench, `workload` and `backpressure` |
+| Router and DRC violations | 0 | 0 and 0 (deck on 88 of 437 windows) | sign-off routing and drc groups |
+| Static IR drop | 3% per rail | VDD 2.37%, VSS 2.07% | sign-off ir group (SRAMs' typical-only views: estimates) |
+| Power on the workload at TT | none | 55.04 mW, of which SRAMs 24.79 mW | sign-off power group |
+| Idle standard-cell power | at most 12% of full load at TT | 1.90% (0.638 of 33.61 mW) | own check, extracted parasitics |
+| Coverage, lines and branches | 90% | 99.0%, 97.2% | sign-off coverage group |
+| Mutants caught, all and control | 85%, 70% | 100%, 85% | sign-off mutants group |
 
 The RTL is frozen at commit e6bd90d (LANES 3), with a die of 186.46 x 223.02 um and a core of 182.14 x 218.70 um at 54% starting utilization. The block is one flat level, so no timing across a hierarchy is needed.
 
-The cell count is half as much again as the requirement's, mostly because the solver keeps its working matrices in registers (about 34,000 cells against the plan's 9,000). The scan chains hold about 1,040 flops each against the plan's 600. Both are listed in `signoff/pending`.
+The cell count is half as much again as the requirement's, mostly because the solver keeps its working matrices in registers (about 34,000 cells against the plan's 9,000), and the scan chains hold about 1,044 flops each against the plan's 600. The locked limits give 100,000 cells, which misstates the requirement. The three mutants that survive sign-off's mutant run (91, 102 and 108) were found equivalent at the ports by simulation, but the equivalence checker gives no answer for them (`make proofs`). The timing views leave out the exceptions with `-through` or `-to` points, which are the clock crossings, so they can be tighter than the block.
 
 ## Layout of the repository
 
@@ -35,7 +42,7 @@ The cell count is half as much again as the requirement's, mostly because the so
 | `tb/` | The self-checking top-level testbench and the SRAM simulation models |
 | `tests/` | Unit benches and the project's own checks, with their inputs in `tests/cases/` |
 | `constraints/` | Timing constraints of the modes `func` and `shift` |
-| `flow/` | Layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing and finishing |
+| `flow/` | Layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the routed ECO (leaf balance and repair), finishing and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, solver arithmetic, design review and integration notes |
@@ -51,4 +58,4 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant groups, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the sign-off command's early checks on the placed layout, the project's own floorplan, scan shift, SLVT and four-state reset checks with their self-tests, and the unit benches.
 
-`make signoff` builds every stage from the RTL to the GDS and runs the whole sign-off. Other targets: `make synth`, `make floorplan`, `make place`, `make picture` and `make eqcheck`.
+`make signoff` builds every stage from the RTL to the GDS and the hand-off views, runs the project's own checks of the final layout (floorplan, clock tree, scan shift, four-state reset, SLVT share and idle power) and then the whole sign-off, in about 85 minutes on eight threads and four sign-off jobs. The stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (leaf balance of the clock tree and timing repair on the routed layout), `final` and `views`. A stage is rebuilt when the content of its inputs changes. `make views` puts the GDS, the LEF abstract, the Liberty timing views at SS and FF, the netlist, the SPEF and both modes' constraints into `build/ceq_engine/views/`. Other targets: `make picture`, `make picture-routed`, `make eqcheck` and `make proofs`.
