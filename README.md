@@ -6,7 +6,7 @@
 
 ## Status
 
-The whole sign-off passes. A clean clone of commit 062a0f9 ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, ran the project's own checks and then the sign-off command in both modes (`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 008, `runs/008_gated_scan_signoff.rst`). Two targets of the requirements are still missed, the cell count and the scan chain length, and the proofs of three surviving mutants end undecided. These stand in `signoff/pending`, so the block is handed off signed off by the command with those targets open.
+The whole sign-off passes. A clean clone of commit 062a0f9 ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, ran the project's own checks and then the sign-off command in both modes (`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 008, `runs/008_gated_scan_signoff.rst`). Two targets are still missed, the requirement's cell count and the plan's scan chain length, and the proofs of three surviving mutants end undecided. These stand in `signoff/pending`, so the block is handed off signed off by the command with those targets open.
 
 All figures below are from run 008 (commit 062a0f9) unless the source says otherwise.
 
