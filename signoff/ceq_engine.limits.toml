@@ -91,3 +91,8 @@ max = 16.16
 [[goal]]
 figure = "bench_beats_lost"
 max = 0
+
+# Outline at RTL freeze: 186.46 x 223.02 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41590
