@@ -143,7 +143,7 @@ signoff: final-checks
 final-checks: $(FINAL_DIR)/$(TOP).gds
 	tests/floorplan/run.sh $(FINAL_DIR)/$(TOP).def
 	tests/clocks/run.sh $(FINAL_DIR)
-	tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(PLACE_DIR)/place.log
+	tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(CTS_DIR)/cts.log
 	tools/reset_xsim.sh --netlist $(FINAL_DIR)/$(TOP).v
 	python3 flow/check_vt_share.py $(FINAL_DIR)/$(TOP).v
 	tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef

@@ -23,16 +23,23 @@ foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
 }
 
-# Read the slow corner of the LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
+# Read one corner of the LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
+# Each corner runs in a session of its own, since with several loaded a clock's latency mixes them.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "ss"}]
+if {$corner ni {ss tt ff}} {
+  error "no corner '$corner'"
+}
+set tag [string toupper $corner]
+puts "clocks check: corner $corner"
 foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
   foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
   }
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
 foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
@@ -90,7 +97,7 @@ foreach clock {core_clk ring_clk} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set late_mean [expr {[tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}]
   set late_skew [expr {[tcl::mathfunc::max {*}$late_arrivals] - [tcl::mathfunc::min {*}$late_arrivals]}]
-  puts "clock $clock registers [llength $arrivals]"
+  puts "clock $clock corner $corner registers [llength $arrivals]"
   puts [format "clock %s insertion_mean_ps %.1f" $clock $mean]
   puts [format "clock %s insertion_min_ps %.1f" $clock $least]
   puts [format "clock %s insertion_max_ps %.1f" $clock $most]
@@ -126,10 +133,13 @@ puts [format "core utilization_pct %.2f" $utilization]
 set skew_limit [expr {[info exists ::env(MAX_CORE_SKEW_PS)] ? $::env(MAX_CORE_SKEW_PS) : 30}]
 set insertion_limit [expr {[info exists ::env(MAX_CORE_INSERTION_PS)] ? $::env(MAX_CORE_INSERTION_PS) : 400}]
 set utilization_limit [expr {[info exists ::env(MAX_UTILIZATION_PCT)] ? $::env(MAX_UTILIZATION_PCT) : 70}]
+set ring_skew_limit [expr {[info exists ::env(MAX_RING_SKEW_PS)] ? $::env(MAX_RING_SKEW_PS) : 30}]
 judge "core_clk skew" [expr {$skew(core_clk) <= $skew_limit}] \
-  [format "%.1f ps (at most %s)" $skew(core_clk) $skew_limit]
+  [format "%.1f ps at %s (at most %s)" $skew(core_clk) $corner $skew_limit]
+judge "ring_clk skew" [expr {$skew(ring_clk) <= $ring_skew_limit}] \
+  [format "%.1f ps at %s (at most %s)" $skew(ring_clk) $corner $ring_skew_limit]
 judge "core_clk insertion" [expr {$insertion(core_clk) <= $insertion_limit}] \
-  [format "%.1f ps mean (at most %s)" $insertion(core_clk) $insertion_limit]
+  [format "%.1f ps mean at %s (at most %s)" $insertion(core_clk) $corner $insertion_limit]
 judge "utilization" [expr {$utilization <= $utilization_limit}] \
   [format "%.2f%% (at most %s)" $utilization $utilization_limit]
 

@@ -53,6 +53,9 @@ foreach entry $sram_clocks {
   puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] clocked by [$gate getName]"
 }
 
+# Order the chains along the tree, so that a shift hop stays below one leaf and needs no hold buffer
+source flow/scan_reorder.tcl
+
 # Time the ports against the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -9,7 +9,7 @@ extract_routed
 report_corners "detailed route"
 
 # Repair the last misses on the extracted wires, routing again after each round
-repair_routed 5 5
+repair_routed 5 10
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 
 # Time the repaired wires

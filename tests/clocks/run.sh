@@ -32,18 +32,27 @@ check() {
   return 1
 }
 
+# Check each corner in a session of its own
 if [ $selftest -eq 0 ]; then
-  check check
+  failed=0
+  for corner in ss tt ff; do
+    CLOCK_CORNER=$corner check "check_$corner" || failed=1
+  done
+  if [ $failed -ne 0 ]; then
+    echo "clocks check: FAIL at one corner or more"
+    exit 1
+  fi
+  echo "clocks check: PASS at ss, tt and ff"
   exit
 fi
 
 # Lower every limit below any figure the layout can give, and expect each one missed
-echo "selftest: limits at 1 ps skew, 1 ps insertion and 1% utilization"
-if MAX_CORE_SKEW_PS=1 MAX_CORE_INSERTION_PS=1 MAX_UTILIZATION_PCT=1 check selftest_limits; then
+echo "selftest: limits at 1 ps skew, 1 ps insertion and 1% utilization, at ff"
+if CLOCK_CORNER=ff MAX_CORE_SKEW_PS=1 MAX_RING_SKEW_PS=1 MAX_CORE_INSERTION_PS=1 MAX_UTILIZATION_PCT=1 check selftest_limits; then
   echo "selftest: FAIL, the check passed with lowered limits"
   exit 1
 fi
-for expected in '^MISS  core_clk skew' '^MISS  core_clk insertion' '^MISS  utilization' '^clocks check: FAIL, 3 limits missed'; do
+for expected in '^MISS  core_clk skew .* at ff' '^MISS  ring_clk skew' '^MISS  core_clk insertion' '^MISS  utilization' '^clocks check: FAIL, 4 limits missed'; do
   if ! grep -Eq "$expected" "$build/selftest_limits.log"; then
     echo "selftest: FAIL, nothing matches '$expected'"
     exit 1
