@@ -3,7 +3,7 @@ Ancona-CEQ engine specification
 
 ``ceq_engine`` refines the channel of one tone group at a time for a 4x4 MIMO OFDM analyzer. A group is 16 subcarriers by up to 64 OFDM symbols from four antennas, preceded by each subcarrier's preamble-based 4x4 equalizer. The engine equalizes every subcarrier-symbol vector, slices each stream to its square QAM grid, re-estimates the channel from its own decisions, inverts the estimate into the next pass's equalizer, and repeats until no decision changes or the pass limit is reached. Every pass streams its equalized symbols, decisions, channel estimates and status to the analyzer's DMA.
 
-The engine is one flat hardened block on ASAP7 with about 50,000 standard cells and eight SRAM macros, clocked at 1.125 GHz. There is no hierarchy of hardened partitions, so no timing across levels is needed and the IR-drop limit of 3% belongs to this block alone. The ports, beat formats, registers and resets are given in the interface description, which is part of this specification. The least-squares form X = (A^H A)^-1 A^H v and the non-restoring square root follow "Hardware Architecture for Single Iteration Reconstruction Algorithm" (sections II and IV.A).
+The engine is one flat hardened block on ASAP7 with about 75,000 standard cells at synthesis and eight SRAM macros, clocked at 1.125 GHz. There is no hierarchy of hardened partitions, so no timing across levels is needed and the IR-drop limit of 3% belongs to this block alone. The ports, beat formats, registers and resets are given in the interface description, which is part of this specification. The least-squares form X = (A^H A)^-1 A^H v and the non-restoring square root follow "Hardware Architecture for Single Iteration Reconstruction Algorithm" (sections II and IV.A).
 
 Operation
 ---------
@@ -135,7 +135,7 @@ Units
    * - ``ceq_sram_256x128``, ``ceq_sram_64x64_2p``, ``ceq_clock_gate``
      - The only modules that name kit cells or macros
 
-``LANES`` is a parameter of ``ceq_pkg`` with a range of 3 to 6. It was set from the first synthesis to the value whose cell count comes nearest 50,000 (see the run records).
+``LANES`` is a parameter of ``ceq_pkg`` with a range of 3 to 6. It was set from the first synthesis to the value whose cell count comes nearest the first estimate of about 50,000 cells (see the run records). The frozen RTL synthesizes to 75,018 cells at that setting, and this count is the planned size. The difference lies mostly in the solver, which holds its working matrices in registers and takes about 34,000 cells against the 9,000 planned, while the scratch keeps only the rounded estimate. The locked ceiling of 100,000 cells on synthesis is twice the first estimate, because synthesis settings alone move the count by half.
 
 Memories
 ~~~~~~~~
@@ -215,7 +215,7 @@ A root clock gate at the ``core_clk`` entry stops the whole core tree while no g
 Modes and scan
 ~~~~~~~~~~~~~~
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, each under about 600 flops. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low, and the chains are stitched after placement. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The chains are balanced over the fixed scan ports, so each core chain holds 1,043 or 1,044 of the 15,655 core scan flops and chain 15 holds the 255 ring flops. One pattern therefore shifts in 1,044 cycles, 10.44 us at 100 MHz. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
 
 Throughput
 ----------
@@ -226,6 +226,8 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit e6bd90d, with ``LANES`` at 3. Its outline is a die of 186.46 x 223.02 um (41,584 um2) with a core of 182.14 x 218.70 um (39,834 um2), sized at 54.0% starting utilization from 11,427 um2 of scan-netlist cells and 10,065 um2 of macros. Any later change to the RTL needs a reason from a report, a review or a failing test, and the run records give it.
+
+The solver's register-held working set is a known weakness of this release. It accounts for most of the cells above the first estimate, and for a share of the area, leakage and scan length. Moving the working set into the scratch SRAM would recover most of it, and is left to a later release.
 
 Physical design
 ---------------

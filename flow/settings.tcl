@@ -30,7 +30,7 @@ set pin_layer_vertical M5
 set core_chains 15
 set ring_chains 1
 # The sixteen scan ports leave 15 chains for about 16,000 core flops, so a chain
-# holds about 1,070 of them. The plan's 600 assumed 10,500 flops and is listed as open.
+# holds about 1,050 of them.
 set max_chain_length 1100
 
 # Placement

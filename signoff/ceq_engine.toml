@@ -27,7 +27,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after global placement"
+reason = "the scan chains are stitched by location after global placement and ordered again along the clock tree after it is built"
 
 [power]
 workload = "test=workload"

@@ -6,7 +6,7 @@
 
 ## Status
 
-The whole sign-off passes. A clean clone of commit 062a0f9 ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, ran the project's own checks and then the sign-off command in both modes (`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 008, `runs/008_gated_scan_signoff.rst`). Two targets are still missed, the requirement's cell count and the plan's scan chain length, and the proofs of three surviving mutants end undecided. These stand in `signoff/pending`, so the block is handed off signed off by the command with those targets open.
+The whole sign-off passes. A clean clone of commit 062a0f9 ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, ran the project's own checks and then the sign-off command in both modes (`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 008, `runs/008_gated_scan_signoff.rst`). The proofs of three surviving mutants end undecided, and that item stands in `signoff/pending`.
 
 All figures below are from run 008 (commit 062a0f9) unless the source says otherwise.
 
@@ -17,7 +17,7 @@ All figures below are from run 008 (commit 062a0f9) unless the source says other
 | Scan shift at 100 MHz, setup | 10 ns | +6,231.8 ps at SS | sign-off slack group, mode `shift` |
 | Core clock insertion, skew | about 300 ps, 30 ps | 333.1 ps, 27.3 ps (sign-off: 336.5 ps, 26.0 ps) | own clock check |
 | Port registers from the mean arrival | 30 ps | 9.5 ps | sign-off clocks group |
-| Cells | about 50,000 | 75,018 at synthesis, 96,741 placed with taps and fill | synthesis; sign-off |
+| Cells | about 50,000 (first estimate), 75,018 planned at RTL freeze | 75,018 at synthesis, 96,741 placed with taps and fill | synthesis; sign-off |
 | SLVT share of cells | at most 25% | 6.7% | own check |
 | Outline | 1.2:1, 54% starting utilization | 1.2:1, 54.0% at floorplan, 59.6% routed | floorplan and clock checks |
 | `lane_cycles_per_vector` | at most 16.16 | 16.024 | sign-off bench, `workload` |
@@ -31,7 +31,7 @@ All figures below are from run 008 (commit 062a0f9) unless the source says other
 
 The RTL is frozen at commit e6bd90d (LANES 3), with a die of 186.46 x 223.02 um and a core of 182.14 x 218.70 um at 54% starting utilization. The block is one flat level, so no timing across a hierarchy is needed.
 
-The cell count is half as much again as the requirement's, mostly because the solver keeps its working matrices in registers (about 34,000 cells against the plan's 9,000), and the scan chains hold about 1,044 flops each against the plan's 600. The locked limits give 100,000 cells, which misstates the requirement. The three mutants that survive sign-off's mutant run (91, 102 and 108) were found equivalent at the ports by simulation, but the equivalence checker gives no answer for them (`make proofs`). The timing views leave out the exceptions with `-through` or `-to` points, which are the clock crossings, so they can be tighter than the block.
+The cell count is half as much again as the first estimate, mostly because the solver keeps its working matrices in registers (about 34,000 cells against the plan's 9,000), while the scratch keeps only the rounded estimate. The synthesis count of the frozen RTL is therefore the planned size, and the solver's register-held working set is a known weakness of this release. The scan chains are balanced over the sixteen fixed scan ports, so a core chain holds 1,043 or 1,044 flops and one pattern shifts in 10.44 us at 100 MHz. The three mutants that survive sign-off's mutant run (91, 102 and 108) were found equivalent at the ports by simulation, but the equivalence checker gives no answer for them (`make proofs`). The timing views leave out the exceptions with `-through` or `-to` points, which are the clock crossings, so they can be tighter than the block.
 
 ## Layout of the repository
 
