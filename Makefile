@@ -32,7 +32,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/se
 EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v tools/eqcheck.sh
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks proofs clean FORCE
+.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks proofs paths clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -147,6 +147,11 @@ final-checks: $(FINAL_DIR)/$(TOP).gds
 	tools/reset_xsim.sh --netlist $(FINAL_DIR)/$(TOP).v
 	python3 flow/check_vt_share.py $(FINAL_DIR)/$(TOP).v
 	tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+
+# Record of the worst paths, the SRAM paths, the hold buffers and the clock insertion of the final layout
+paths: $(FINAL_DIR)/$(TOP).gds
+	tests/paths/run.sh $(FINAL_DIR) $(BUILD)/paths
+	tests/paths/run.sh --selftest $(FINAL_DIR) $(BUILD)/paths_selftest
 
 clean:
 	rm -rf $(BUILD)

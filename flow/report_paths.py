@@ -1,0 +1,684 @@
+#!/usr/bin/env python3
+# Record of the worst paths, SRAM paths, hold buffers and clock insertion
+
+import argparse
+import csv
+import json
+import re
+import statistics
+import sys
+import textwrap
+from collections import Counter, defaultdict
+from pathlib import Path
+
+SLVT_LIMIT_PCT = 25.0
+NEAR_WNS_PS = 10.0
+# Hold margin that the layout's repairs aim for, above the sign-off limit of 0 ps
+HOLD_MARGIN_PS = 10.0
+CORNERS = ("SS", "TT", "FF")
+SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_64x64")
+
+# Instance prefixes and the units of the specification's unit table
+UNITS = [
+    (r"g_lane\[(\d+)\]\.u_lane\.", "ceq_lane {0}"),
+    (r"g_lane_gate\[(\d+)\]\.", "ceq_clock_gate (lane {0})"),
+    (r"u_ingest\.", "ceq_ingest"),
+    (r"u_bin_fetch\.", "ceq_bin_fetch"),
+    (r"u_coef_bcast\.", "ceq_coef_bcast"),
+    (r"u_accum\.", "ceq_accum"),
+    (r"u_solver\.", "ceq_solver"),
+    (r"u_decision_store\.", "ceq_decision_store"),
+    (r"u_result\.", "ceq_result"),
+    (r"u_ctrl\.", "ceq_ctrl"),
+    (r"u_mat_arbiter\.", "ceq_mat_arbiter"),
+    (r"u_ring_node\.", "ceq_ring_node"),
+    (r"u_cdc_config\.", "ceq_cdc_config"),
+    (r"u_cdc_status\.", "ceq_cdc_status"),
+    (r"u_(core|ring)_reset_sync\.", "ceq_reset_sync ({0})"),
+    (r"u_bin_buf\[(\d+)\]\.", "bin buffer {0} (ceq_sram_256x128)"),
+    (r"u_mat_store\.", "matrix store (ceq_sram_256x128)"),
+    (r"u_dec_buf\[(\d+)\]\.", "decision buffer {0} (ceq_sram_256x128)"),
+    (r"u_scratch\.", "solver scratch (ceq_sram_64x64_2p)"),
+    (r"u_\w+_gate\.", "ceq_clock_gate"),
+]
+
+CLOCK_COLUMNS = ["clock", "register", "total_ps", "late_ps", "trunk_ps", "root_gate_ps", "unit_gates_ps",
+                 "leaf_gate_ps", "buffers_ps", "wires_ps", "leaf_net_ps", "trunk_buffers", "tree_buffers",
+                 "unit_gates", "leaf_gate", "leaf_driver", "leaf_net"]
+CLOCK_NUMBERS = CLOCK_COLUMNS[2:13]
+PATH_COLUMNS = ["clock", "register", "part", "arc", "from", "to", "instance", "master", "delay_ps"]
+SRAM_COLUMNS = ["instance", "master", "direction", "check", "file"]
+HOLD_COLUMNS = ["buffer", "master", "area_um2", "delay_ps", "class", "sink", "sinks", "sink_slack_ps", "launch", "capture",
+                "launch_leaf_net", "capture_leaf_net", "launch_leaf_driver", "capture_leaf_driver", "launch_ps",
+                "capture_ps"]
+PARTS = [("trunk_ps", "pin to root gate"), ("root_gate_ps", "root gate"), ("unit_gates_ps", "unit gates"),
+         ("buffers_ps", "clock buffers"), ("wires_ps", "other wires"), ("leaf_gate_ps", "leaf gate"),
+         ("leaf_net_ps", "leaf net")]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def unit_of(name, port=False):
+    if port:
+        return "port"
+    for pattern, label in UNITS:
+        match = re.match(pattern, name)
+        if match:
+            return label.format(*match.groups())
+    return "ceq_engine (top level)"
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else pin
+
+
+def number(text, where, allow_dash=False):
+    if allow_dash and text == "-":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise Unreadable(f"{where}: '{text}' is not a number")
+
+
+# Read a table whose first line names exactly the expected columns
+def read_table(path, columns, numbers=(), dashes=()):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    rows = []
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t", quoting=csv.QUOTE_NONE)
+        header = next(reader, None)
+        if header != columns:
+            raise Unreadable(f"{path}: unexpected header {header}")
+        for line, fields in enumerate(reader, start=2):
+            if len(fields) != len(columns):
+                raise Unreadable(f"{path}:{line}: {len(fields)} fields, expected {len(columns)}")
+            row = dict(zip(columns, fields))
+            for column in numbers:
+                row[column] = number(row[column], f"{path}:{line}", column in dashes)
+            rows.append(row)
+    if not rows:
+        raise Unreadable(f"{path} has no rows")
+    return rows
+
+
+# Read a corner's summary, which must end on its closing line
+SUMMARY_FIELDS = {"corner": 1, "def": 1, "spef": 1, "setup_wns_ps": 1, "hold_wns_ps": 1, "cells": 3,
+                  "period_ps": 2, "core_clk_registers": 1, "ring_clk_registers": 1, "core_clk_port_um": 2,
+                  "root_gate_um": 2, "hold_buffers": 1, "end": 1}
+
+
+def read_summary(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    summary = {"period_ps": {}}
+    lines = path.read_text().splitlines()
+    for line_number, line in enumerate(lines, start=1):
+        fields = line.split("\t")
+        key, values = fields[0], fields[1:]
+        if key not in SUMMARY_FIELDS or len(values) != SUMMARY_FIELDS[key]:
+            raise Unreadable(f"{path}:{line_number}: unparsed line '{line}'")
+        where = f"{path}:{line_number}"
+        if key in ("corner", "def", "spef", "end"):
+            summary[key] = values[0]
+        elif key == "period_ps":
+            summary["period_ps"][values[0]] = number(values[1], where)
+        else:
+            parsed = [number(value, where) for value in values]
+            summary[key] = parsed[0] if len(parsed) == 1 else parsed
+    if not lines or lines[-1] != "end\tcomplete":
+        raise Unreadable(f"{path} does not end with its closing line")
+    for key in ("corner", "def", "spef", "setup_wns_ps", "cells", "period_ps", "core_clk_registers",
+                "root_gate_um", "core_clk_port_um"):
+        if key not in summary or summary[key] == {}:
+            raise Unreadable(f"{path} has no '{key}' line")
+    return summary
+
+
+def read_checks(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    try:
+        checks = json.loads(path.read_text())["checks"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path} is not a report of paths ({error})")
+    if not checks:
+        raise Unreadable(f"{path} holds no path")
+    for check in checks:
+        for key in ("path_group", "startpoint", "endpoint", "source_path", "slack", "required_time"):
+            if key not in check:
+                raise Unreadable(f"{path}: a path has no '{key}'")
+    return checks
+
+
+def ps(seconds):
+    return seconds * 1e12
+
+
+# Split one path into its launch arc, logic cells, hold buffers, wires, skew and SRAM arcs
+def analyze(check, kind, periods):
+    source = check["source_path"]
+    launch_clock = check.get("source_clock_path") or []
+    capture_clock = check.get("target_clock_path") or []
+    launch = ps(launch_clock[-1]["arrival"]) if launch_clock else 0.0
+    capture = ps(capture_clock[-1]["arrival"]) if capture_clock else None
+    crpr = ps(check.get("crpr", 0.0))
+    margin = ps(check.get("margin", 0.0))
+    start, end = check["startpoint"], check["endpoint"]
+    start_cell = source[0]["cell"]
+    end_cell = source[-1]["cell"]
+
+    # Take the first arc as the launch when it leaves a register or macro clock pin
+    points = (launch_clock[-1:] if launch_clock else []) + source
+    launch_arc = 0.0
+    first = 1
+    if launch_clock and launch_clock[-1]["instance"] == source[0]["instance"]:
+        launch_arc = ps(source[0]["arrival"] - launch_clock[-1]["arrival"])
+        first = 2
+    cells = cell_delay = holds = hold_delay = slvt = 0
+    wire_delay = 0.0
+    hold_names = []
+    for before, after in zip(points[first - 1:], points[first:]):
+        delay = ps(after["arrival"] - before["arrival"])
+        if before["instance"] and before["instance"] == after["instance"]:
+            cells += 1
+            cell_delay += delay
+            slvt += after["cell"].endswith("_SL")
+            if after["instance"].startswith("hold"):
+                holds += 1
+                hold_delay += delay
+                hold_names.append((after["instance"], delay))
+        else:
+            wire_delay += delay
+    data = ps(source[-1]["arrival"]) - launch
+    skew = capture - launch + crpr if capture is not None else None
+    start_sram = start_cell in SRAM_MASTERS
+    end_sram = end_cell in SRAM_MASTERS
+    sram_arc = (launch_arc if start_sram else 0.0) + (margin if end_sram else 0.0)
+    period = periods.get(check.get("target_clock") or check.get("source_clock") or "", 0.0)
+
+    # Name what dominates, each share measured against its own threshold
+    reasons = {}
+    if kind == "setup":
+        if start_sram or end_sram:
+            reasons["SRAM arc"] = sram_arc / (0.25 * data) if data > 0 else 0.0
+        if skew is not None and period:
+            reasons["clock skew"] = -skew / (0.1 * period)
+        reasons["wire delay"] = wire_delay / (0.25 * data) if data > 0 else 0.0
+        uncertainty = None
+    else:
+        uncertainty = ps(check["required_time"]) - (capture or 0.0) - crpr - margin
+        terms = {"margin": margin, "skew": skew or 0.0, "uncertainty": uncertainty}
+        largest = max(terms, key=terms.get)
+        if start_sram or end_sram:
+            reasons["SRAM arc"] = 2.0 if largest == "margin" or start_sram else 0.0
+        if largest == "skew":
+            reasons["clock skew"] = 2.0
+    strongest = max(reasons, key=reasons.get) if reasons else None
+    dominant = strongest if strongest and reasons[strongest] >= 1.0 else "logic depth"
+    return {
+        "start": start, "end": end, "slack": ps(check["slack"]), "group": check["path_group"],
+        "start_unit": unit_of(start, not source[0]["instance"]), "end_unit": unit_of(end, not source[-1]["instance"]),
+        "launch": launch, "capture": capture, "crpr": crpr, "margin": margin, "launch_arc": launch_arc,
+        "cells": cells, "cell_delay": cell_delay, "holds": holds, "hold_delay": hold_delay, "slvt": slvt,
+        "hold_names": hold_names,
+        "wires": wire_delay, "data": data, "skew": skew, "sram": start_sram or end_sram,
+        "start_sram": start_sram, "end_sram": end_sram, "sram_arc": sram_arc,
+        "uncertainty": uncertainty, "dominant": dominant,
+    }
+
+
+def worst_by_instance(checks, count):
+    chosen = []
+    seen = set()
+    for check in sorted(checks, key=lambda check: check["slack"]):
+        instance = instance_of(check["endpoint"])
+        if instance in seen:
+            continue
+        seen.add(instance)
+        chosen.append(check)
+        if len(chosen) == count:
+            break
+    return chosen
+
+
+def signed(value, digits=1):
+    return "n/a" if value is None else f"{value:+.{digits}f}"
+
+
+def path_lines(index, path, kind):
+    mark = "  (estimate, typical-only SRAM view)" if path["sram"] else ""
+    units = path["start_unit"] if path["start_unit"] == path["end_unit"] else f"{path['start_unit']} to {path['end_unit']}"
+    launch_name = "SRAM clock to output" if path["start_sram"] else "clock to output"
+    lines = [
+        f"{index:2d}. slack {path['slack']:+.1f} ps, {path['group']}{mark}",
+        f"    from {path['start']}",
+        f"    to   {path['end']}",
+        f"    unit {units}",
+        f"    {launch_name} {path['launch_arc']:.1f} ps, then {path['cells']} cells {path['cell_delay']:.1f} ps"
+        f" ({path['holds']} hold buffers {path['hold_delay']:.1f} ps, {path['slvt']} SLVT),"
+        f" wires {path['wires']:.1f} ps",
+    ]
+    skew = signed(path["skew"])
+    if kind == "setup":
+        arc = f", SRAM setup {path['margin']:.1f} ps" if path["end_sram"] else f", setup {path['margin']:.1f} ps"
+        lines.append(f"    launch {path['launch']:.1f} ps, capture {path['capture'] or 0:.1f} ps, CRPR {path['crpr']:.1f} ps,"
+                     f" skew {skew} ps (positive helps){arc}")
+    else:
+        arc = "SRAM hold" if path["end_sram"] else "hold"
+        lines.append(f"    launch {path['launch']:.1f} ps, capture {path['capture'] or 0:.1f} ps, CRPR {path['crpr']:.1f} ps,"
+                     f" skew {skew} ps (positive hurts), {arc} {path['margin']:.1f} ps,"
+                     f" uncertainty {path['uncertainty']:.1f} ps")
+    note = ""
+    if path["holds"] and path["hold_delay"] >= 0.1 * path["data"]:
+        note = f", of which {path['holds']} hold buffers take {path['hold_delay']:.1f} ps"
+    lines.append(f"    dominated by {path['dominant']}{note}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, help="first 8 hex digits of the DEF's sha256")
+    parser.add_argument("--final", required=True, help="folder of the final layout")
+    parser.add_argument("raw", type=Path, help="folder of the timer's reports")
+    parser.add_argument("record", type=Path)
+    arguments = parser.parse_args()
+    if not re.fullmatch(r"[0-9a-f]{8}", arguments.layout):
+        print(f"paths record: FAIL, '{arguments.layout}' is no sha256 prefix")
+        return 1
+    try:
+        text = build(arguments.raw, arguments.layout, arguments.final)
+    except Unreadable as error:
+        print(f"paths record: FAIL, {error}")
+        return 1
+    arguments.record.write_text(text)
+    print(f"paths record: wrote {arguments.record}")
+    return 0
+
+
+def build(raw, layout, final):
+    print(f"paths record: reading {raw}")
+    summaries = {corner: read_summary(raw / f"{corner}_summary.tsv") for corner in CORNERS}
+    for corner, summary in summaries.items():
+        if summary["corner"] != corner:
+            raise Unreadable(f"{corner}_summary.tsv names corner {summary['corner']}")
+        if summary["def"] != summaries["SS"]["def"]:
+            raise Unreadable(f"{corner}_summary.tsv read {summary['def']}, not {summaries['SS']['def']}")
+    periods = summaries["SS"]["period_ps"]
+    setup_checks = read_checks(raw / "SS_setup.json")
+    hold_checks = read_checks(raw / "FF_hold.json")
+    clocks = {corner: read_table(raw / f"{corner}_clock.tsv", CLOCK_COLUMNS, CLOCK_NUMBERS) for corner in CORNERS}
+    clock_paths = {corner: read_table(raw / f"{corner}_clock_paths.tsv", PATH_COLUMNS, ["delay_ps"]) for corner in CORNERS}
+    srams = {corner: read_table(raw / f"{corner}_sram.tsv", SRAM_COLUMNS) for corner in ("SS", "FF")}
+    hold_numbers = ["area_um2", "delay_ps", "sinks", "sink_slack_ps", "launch_ps", "capture_ps"]
+    hold_dashes = ["delay_ps", "sink_slack_ps", "launch_ps", "capture_ps"]
+    holds = {corner: read_table(raw / f"{corner}_hold_buffers.tsv", HOLD_COLUMNS, hold_numbers, hold_dashes)
+             for corner in ("SS", "FF")}
+
+    out = []
+    tag = f"layout {layout}"
+    spefs = sorted({summary["spef"] for summary in summaries.values()})
+    out += [f"Timing paths, SRAM paths, hold buffers and clock insertion of {tag}", ""]
+    out += paragraph(
+        f"Layout folder {final}, DEF sha256 {layout} (first 8 hex digits). Parasitics read: {', '.join(spefs)}. "
+        "Mode func (constraints/ceq_engine_func.sdc), one corner a timer session: setup at SS, hold at FF and "
+        "clock insertion at SS, TT and FF. Every figure below is from this layout and these parasitics. The SRAM "
+        "macros have typical-only timing views, derated by the constraints, so every figure on a path that "
+        "starts or ends at a macro is an estimate.")
+
+    # Worst setup paths at SS
+    worst_setup = [analyze(check, "setup", periods) for check in worst_by_instance(setup_checks, 10)]
+    if len(worst_setup) < 10:
+        raise Unreadable(f"SS_setup.json gives {len(worst_setup)} endpoints, fewer than ten")
+    out += [f"1. Ten worst setup paths, func at SS, {tag}", ""]
+    out += paragraph(
+        f"WNS {summaries['SS']['setup_wns_ps']:+.1f} ps. One path is shown for each endpoint instance, so the bits "
+        "of one macro bus count once. A path is dominated by an SRAM arc when the macro's clock to output and "
+        "setup make at least a quarter of its data delay, by clock skew when the skew against it is at least a "
+        "tenth of the period, by wire delay when wires make at least a quarter of the data delay, and by logic "
+        "depth otherwise. Skew is the capture latency minus the launch latency, plus CRPR.")
+    for index, path in enumerate(worst_setup, start=1):
+        out += path_lines(index, path, "setup")
+    out.append("")
+
+    # Worst hold paths at FF
+    worst_hold = [analyze(check, "hold", periods) for check in worst_by_instance(hold_checks, 10)]
+    if len(worst_hold) < 10:
+        raise Unreadable(f"FF_hold.json gives {len(worst_hold)} endpoints, fewer than ten")
+    out += [f"2. Ten worst hold paths, func at FF, {tag}", ""]
+    out += paragraph(
+        f"WNS {summaries['FF']['hold_wns_ps']:+.1f} ps. The SI pins appear in func as well, because their "
+        "hold check does not depend on scan_en. The hold requirement is the endpoint's hold time, the uncertainty and the "
+        "skew against the path. A path is dominated by an SRAM arc when a macro's hold time is the largest of "
+        "the three (or the path leaves a macro), by clock skew when the skew is, and by logic depth otherwise, "
+        "which for hold means a short data path.")
+    for index, path in enumerate(worst_hold, start=1):
+        out += path_lines(index, path, "hold")
+    out.append("")
+
+    # Worst setup slack of each unit
+    endpoints = {}
+    for check in setup_checks:
+        instance = instance_of(check["endpoint"])
+        if instance not in endpoints or check["slack"] < endpoints[instance]["slack"]:
+            endpoints[instance] = check
+    groups = Counter(check["path_group"] for check in setup_checks)
+    cut = min([ps(max(check["slack"] for check in setup_checks if check["path_group"] == group))
+               for group, count in groups.items() if count >= 1000] or [float("inf")])
+    wns = min(ps(check["slack"]) for check in setup_checks)
+    by_unit = defaultdict(list)
+    for instance, check in endpoints.items():
+        by_unit[unit_of(instance, not check["source_path"][-1]["instance"])].append(ps(check["slack"]))
+    out += [f"3. Setup slack of each unit, func at SS, {tag}", ""]
+    coverage = f"below {cut:.1f} ps" if cut != float("inf") else "of every path group"
+    out.append(f"From the worst endpoints {coverage}; a unit not listed has no endpoint there.")
+    out.append("")
+    out.append(f"{'unit':44s} {'worst ps':>9s} {'endpoints':>10s} {'within ' + str(int(NEAR_WNS_PS)) + ' ps of WNS':>20s}")
+    ranked = sorted(by_unit.items(), key=lambda item: min(item[1]))
+    for unit, slacks in ranked:
+        near = sum(slack <= wns + NEAR_WNS_PS for slack in slacks)
+        out.append(f"{unit:44s} {min(slacks):+9.1f} {len(slacks):10d} {near:20d}")
+    out.append("")
+
+    # Paths into and out of each macro
+    out += [f"4. Worst path into and out of each SRAM macro, {tag} (estimates, typical-only views)", ""]
+    out.append(f"{'macro':24s} {'into, setup SS':>15s} {'out, setup SS':>14s} {'into, hold FF':>14s} {'out, hold FF':>13s}")
+    table = defaultdict(dict)
+    details = []
+    for corner in ("SS", "FF"):
+        kind = "setup" if corner == "SS" else "hold"
+        for row in srams[corner]:
+            if row["check"] != kind or row["direction"] not in ("into", "out_of"):
+                raise Unreadable(f"{corner}_sram.tsv: unexpected row {row}")
+            path = analyze(min(read_checks(raw / row["file"]), key=lambda check: check["slack"]), kind, periods)
+            table[row["instance"]][(row["direction"], corner)] = path
+            details.append((row["instance"], row["direction"], corner, path))
+    if len(table) == 0:
+        raise Unreadable("no SRAM macro in the reports")
+    for instance in sorted(table):
+        cells = []
+        for key in (("into", "SS"), ("out_of", "SS"), ("into", "FF"), ("out_of", "FF")):
+            if key not in table[instance]:
+                raise Unreadable(f"no {key[0]} path of {instance} at {key[1]}")
+            cells.append(f"{table[instance][key]['slack']:+.1f}")
+        out.append(f"{instance:24s} {cells[0]:>15s} {cells[1]:>14s} {cells[2]:>14s} {cells[3]:>13s}")
+    out.append("")
+    for instance, direction, corner, path in details:
+        word = "into" if direction == "into" else "out of"
+        other = path["start"] if direction == "into" else path["end"]
+        extra = (f"SRAM clock to output {path['launch_arc']:.1f} ps" if direction == "out_of"
+                 else f"{'setup' if corner == 'SS' else 'hold'} {path['margin']:.1f} ps, {path['holds']} hold buffers {path['hold_delay']:.1f} ps")
+        out.append(f"{instance} {word}, {corner}: {path['slack']:+.1f} ps, {'from' if direction == 'into' else 'to'} {other},"
+                   f" skew {signed(path['skew'])} ps, {extra}, {path['dominant']}")
+    out.append("")
+
+    # Hold buffers
+    out += hold_section(holds, clocks["FF"], tag)
+
+    # Clock insertion
+    out += clock_section(summaries, clocks, clock_paths, tag)
+
+    # Limiting unit and the first change
+    out += advice(worst_setup, ranked, wns, summaries, holds, table, tag)
+    return "\n".join(out) + "\n"
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 100, break_on_hyphens=False, break_long_words=False) + [""]
+
+
+def spread(values, digits=1):
+    if not values:
+        return "none"
+    return (f"min {min(values):.{digits}f}, median {statistics.median(values):.{digits}f},"
+            f" max {max(values):.{digits}f}")
+
+
+def hold_section(holds, clock_rows, tag):
+    rows = holds["FF"]
+    setup_of = {row["buffer"]: row["sink_slack_ps"] for row in holds["SS"]}
+    if set(setup_of) != {row["buffer"] for row in rows}:
+        raise Unreadable("the SS and FF hold buffer tables name different buffers")
+    unit_gate = {row["register"]: row["unit_gates"] for row in clock_rows}
+    out = [f"5. Hold buffers (instances named hold*), {tag}", ""]
+    total_area = sum(row["area_um2"] for row in rows)
+    out += paragraph(
+        f"{len(rows)} hold buffers, {total_area:.1f} um2. Each is classed by what its chain, followed through "
+        "buffers and inverters, finally drives: an SRAM input pin first, then a scan flop's SI pin (scan shift), "
+        "then a flop's D pin (functional), and logic otherwise. The hold slack is the worst hold slack at FF at "
+        "that sink pin.")
+    out += paragraph(
+        f"Spare buffers estimate, for each sink pin, how many of its buffers the hold slack above the repairs' "
+        f"{HOLD_MARGIN_PS:.0f} ps margin would cover at their mean delay at FF. The slack at a pin is the worst of "
+        "every path through it, so this is an upper estimate.")
+    out.append(f"{'class':11s} {'buffers':>7s} {'area um2':>8s} {'pins':>5s} {'a pin':>5s} {'delay at FF':>11s}"
+               f" {'hold slack at FF, ps':>33s} {'SS setup':>8s} {'spare':>6s}")
+    for kind in ("sram", "scan", "functional", "logic"):
+        chosen = [row for row in rows if row["class"] == kind]
+        if not chosen:
+            out.append(f"{kind:11s} {0:7d}")
+            continue
+        by_pin = defaultdict(list)
+        for row in chosen:
+            by_pin[row["sink"]].append(row)
+        slack_of = {pin: items[0]["sink_slack_ps"] for pin, items in by_pin.items() if items[0]["sink_slack_ps"] is not None}
+        delays = [row["delay_ps"] for row in chosen if row["delay_ps"] is not None]
+        spare = 0
+        for pin, items in by_pin.items():
+            known = [row["delay_ps"] for row in items if row["delay_ps"] is not None and row["delay_ps"] > 0]
+            if pin in slack_of and known:
+                spare += min(len(items), int(max(0.0, slack_of[pin] - HOLD_MARGIN_PS) // statistics.fmean(known)))
+        setup = [setup_of[row["buffer"]] for row in chosen if setup_of[row["buffer"]] is not None]
+        mean_delay = f"{statistics.fmean(delays):.1f} ps" if delays else "n/a"
+        out.append(f"{kind:11s} {len(chosen):7d} {sum(row['area_um2'] for row in chosen):8.1f} {len(by_pin):5d}"
+                   f" {len(chosen) / len(by_pin):5.2f} {mean_delay:>11s} {spread(list(slack_of.values())):>33s}"
+                   f" {min(setup) if setup else float('nan'):8.1f} {spare:6d}")
+    out.append("SS setup is the least setup slack at SS at the sink pins.")
+    out.append("")
+
+    # Scan shift hops by the leaves of launch and capture
+    scan = [row for row in rows if row["class"] == "scan"]
+    same_net = [row for row in scan if row["launch_leaf_net"] != "-" and row["launch_leaf_net"] == row["capture_leaf_net"]]
+    other_net = [row for row in scan if row["launch_leaf_net"] != "-" and row["launch_leaf_net"] != row["capture_leaf_net"]]
+    from_port = [row for row in scan if row["launch_leaf_net"] == "-"]
+    same_gate = [row for row in other_net if unit_gate.get(row["launch"]) == unit_gate.get(row["capture"])]
+    other_gate = [row for row in other_net if unit_gate.get(row["launch"]) != unit_gate.get(row["capture"])]
+    out += paragraph("Scan shift buffers by the leaves of the launch and capture flops, where skew is the capture "
+                     "arrival minus the launch arrival at FF, midway between early and late:")
+    out.append(f"{'hop':52s} {'buffers':>8s} {'area um2':>9s} {'hops':>6s} {'skew ps':>36s}")
+    for label, chosen in (("same leaf net and leaf clock buffer", same_net),
+                          ("other leaf net, same unit gate", same_gate),
+                          ("other leaf net, other unit gate", other_gate),
+                          ("launched from a port or logic", from_port)):
+        hops = {row["sink"] for row in chosen}
+        skews = [row["capture_ps"] - row["launch_ps"] for row in chosen if row["launch_ps"] is not None]
+        skew_text = spread(skews) if skews else "no launch flop"
+        out.append(f"{label:52s} {len(chosen):8d} {sum(row['area_um2'] for row in chosen):9.1f} {len(hops):6d}"
+                   f" {skew_text:>36s}")
+    out.append("")
+
+    # SRAM input buffers by macro
+    sram = [row for row in rows if row["class"] == "sram"]
+    by_macro = defaultdict(list)
+    for row in sram:
+        by_macro[instance_of(row["sink"])].append(row)
+    out.append("SRAM input buffers by macro:")
+    for macro in sorted(by_macro):
+        chosen = by_macro[macro]
+        pins = {row["sink"] for row in chosen}
+        out.append(f"  {macro:24s} {len(chosen):5d} buffers on {len(pins):4d} pins ({len(chosen) / len(pins):.1f} a pin),"
+                   f" {sum(row['area_um2'] for row in chosen):.1f} um2")
+    out.append("")
+    return out
+
+
+def clock_section(summaries, clocks, clock_paths, tag):
+    out = [f"6. Clock insertion, {tag}", ""]
+    out.append("Arrivals are midway between early and late, which removes the 5% derates, so the parts add up to")
+    out.append("the tree's own delay. The trunk is the path shared with the root gate's clock pin. The typical")
+    out.append("register is the one nearest the mean, the worst the latest. SRAM clock pins are left out.")
+    out.append("")
+    levels = {}
+    for clock in ("core_clk", "ring_clk"):
+        for corner in CORNERS:
+            rows = [row for row in clocks[corner] if row["clock"] == clock]
+            if not rows:
+                raise Unreadable(f"{corner}_clock.tsv has no {clock} register")
+            steps = [row for row in clock_paths[corner] if row["clock"] == clock]
+            names = {}
+            for kind in ("typical", "worst"):
+                chosen = {row["register"] for row in steps if row["register"] == kind}
+                if not chosen:
+                    raise Unreadable(f"{corner}_clock_paths.tsv has no {kind} {clock} register")
+                last = [row for row in steps if row["register"] == kind][-1]
+                names[kind] = instance_of(last["to"])
+            by_name = {row["register"]: row for row in rows}
+            for kind, name in names.items():
+                if name not in by_name:
+                    raise Unreadable(f"{corner}: the {kind} {clock} register {name} is not in the table")
+            typical, worst = by_name[names["typical"]], by_name[names["worst"]]
+            mean = {key: statistics.fmean(row[key] for row in rows) for key in CLOCK_NUMBERS}
+            free = sum(1 for row in rows if row["root_gate_ps"] == 0.0)
+            gated = sum(1 for row in rows if row["leaf_gate"] != "-")
+            out.append(f"{clock} at {corner}: {len(rows)} registers, {gated} behind a leaf gate"
+                       + (f", {free} on the free-running root" if clock == "core_clk" else ", no root gate"))
+            out.append(f"  typical {typical['register']}")
+            out.append(f"  worst   {worst['register']}")
+            out.append(f"  {'part, ps':24s} {'typical':>9s} {'worst':>9s} {'mean':>9s}")
+            for key, label in PARTS:
+                out.append(f"  {label:24s} {typical[key]:9.1f} {worst[key]:9.1f} {mean[key]:9.1f}")
+            out.append(f"  {'total':24s} {typical['total_ps']:9.1f} {worst['total_ps']:9.1f} {mean['total_ps']:9.1f}")
+            out.append(f"  {'total, late':24s} {typical['late_ps']:9.1f} {worst['late_ps']:9.1f} {mean['late_ps']:9.1f}")
+            out.append(f"  {'buffers on the trunk':24s} {typical['trunk_buffers']:9.0f} {worst['trunk_buffers']:9.0f} {mean['trunk_buffers']:9.2f}")
+            out.append(f"  {'buffers below it':24s} {typical['tree_buffers']:9.0f} {worst['tree_buffers']:9.0f} {mean['tree_buffers']:9.2f}")
+            spread_ps = max(row["total_ps"] for row in rows) - min(row["total_ps"] for row in rows)
+            out.append(f"  spread of the totals {spread_ps:.1f} ps")
+            out.append("")
+            levels[(clock, corner)] = (typical, worst, mean, [row for row in steps if row["register"] == "typical"])
+
+    # Judge the trunk from the slow corner's figures
+    typical, worst, mean, steps = levels[("core_clk", "SS")]
+    port = summaries["SS"]["core_clk_port_um"]
+    root = summaries["SS"]["root_gate_um"]
+    distance = abs(port[0] - root[0]) + abs(port[1] - root[1])
+    trunk_wire = sum(row["delay_ps"] for row in steps if row["part"] == "trunk" and row["arc"] == "wire")
+    trunk_cells = [row for row in steps if row["part"] == "trunk" and row["arc"] == "cell"]
+    trunk_cell = sum(row["delay_ps"] for row in trunk_cells)
+    level = mean["buffers_ps"] / mean["tree_buffers"] if mean["tree_buffers"] else 0.0
+    free = [row for row in clocks["SS"] if row["clock"] == "core_clk" and row["root_gate_ps"] == 0.0]
+    text = (f"Trunk of core_clk at SS, {tag}. The core_clk pin is at ({port[0]:.1f}, {port[1]:.1f}) um and the root "
+            f"gate at ({root[0]:.1f}, {root[1]:.1f}) um, {distance:.0f} um apart. The trunk takes {typical['trunk_ps']:.1f} ps: "
+            f"{trunk_cell:.1f} ps in {len(trunk_cells)} buffers ({', '.join(row['master'] for row in trunk_cells)}) and "
+            f"{trunk_wire:.1f} ps of wire. ")
+    if free:
+        text += (f"The {len(free)} registers on the free-running root leave it after "
+                 f"{statistics.fmean(row['trunk_buffers'] for row in free):.1f} of its buffers on average. ")
+    text += (f"Below the root gate a register sees {mean['tree_buffers']:.1f} buffer levels on average "
+             f"({mean['buffers_ps']:.1f} ps, {level:.1f} ps a level), {mean['wires_ps']:.1f} ps of wire, "
+             f"{mean['unit_gates_ps']:.1f} ps of unit gate and {mean['leaf_gate_ps']:.1f} ps of leaf gate. ")
+    if trunk_wire < level:
+        text += (f"The wire from the pin to the root gate costs {trunk_wire:.1f} ps, less than one buffer level, so a "
+                 "shorter trunk would gain little, because the distance from the pin has to be covered by some "
+                 f"buffer either way. Each buffer level saved, on the trunk or below the root gate, is worth about "
+                 f"{level:.0f} ps of insertion, and the levels below the root gate make most of it.")
+    else:
+        text += (f"The wire from the pin to the root gate costs {trunk_wire:.1f} ps, more than a buffer level, so "
+                 "placing the root gate nearer the pin, or a stronger trunk driver, would shorten the insertion.")
+    out += paragraph(text)
+    return out
+
+
+# Give the unit that owns a path: a lane counts with the other lanes, and a path into a macro with its driver
+def family(path):
+    unit = path["end_unit"]
+    if path["end_sram"] or unit == "port":
+        unit = path["start_unit"]
+    return re.sub(r"^ceq_lane \d+$", "ceq_lane", unit)
+
+
+def slack_range(low, high):
+    return f"{low:+.1f} ps" if abs(high - low) < 0.05 else f"{low:+.1f} to {high:+.1f} ps"
+
+
+def advice(worst_setup, ranked, wns, summaries, holds, table, tag):
+    out = [f"7. What limits setup, {tag}", ""]
+    worst = worst_setup[0]
+    close = [unit for unit, slacks in ranked if min(slacks) <= wns + NEAR_WNS_PS]
+    counts = Counter(family(path) for path in worst_setup)
+    best = {name: max(path["slack"] for path in worst_setup if family(path) == name) for name in counts}
+    worst_of = {name: min(path["slack"] for path in worst_setup if family(path) == name) for name in counts}
+    limiting = sorted(counts, key=lambda name: (-counts[name], worst_of[name]))[0]
+    kinds = Counter(path["dominant"] for path in worst_setup if family(path) == limiting)
+    cells = summaries["SS"]["cells"]
+    share = 100.0 * cells[1] / sum(cells)
+    out += paragraph(
+        f"The worst endpoint ({worst['slack']:+.1f} ps) is {worst['end']}, in {worst['end_unit']}, launched from "
+        f"{worst['start_unit']}. Units within {NEAR_WNS_PS:.0f} ps of the WNS: {', '.join(close)}. Of the ten worst "
+        "endpoints, counting the lanes together and a path into a macro with the unit that drives it: "
+        + ", ".join(f"{name} {count} ({slack_range(worst_of[name], best[name])})" for name, count in counts.most_common())
+        + f". The unit that limits setup is {limiting}, whose paths there are "
+        + ", ".join(f"{kind} ({count})" for kind, count in kinds.most_common()) + ".")
+    out.append("What to change first if the margin had to grow:")
+    steps = []
+    if worst["holds"] and worst["hold_delay"] >= 0.1 * worst["data"]:
+        hold_ff = {row["buffer"]: row for row in holds["FF"]}
+        groups = defaultdict(list)
+        for name, delay in worst["hold_names"]:
+            if name not in hold_ff:
+                raise Unreadable(f"hold buffer {name} of the worst path is not in the FF table")
+            groups[hold_ff[name]["sink"]].append((delay, hold_ff[name]))
+        slacks = [items[0][1]["sink_slack_ps"] for items in groups.values() if items[0][1]["sink_slack_ps"] is not None]
+        fast_delay = sum(row["delay_ps"] or 0.0 for items in groups.values() for _, row in items)
+        spare = max(0.0, min(slacks) - HOLD_MARGIN_PS) if slacks else 0.0
+        gain = worst["hold_delay"] * min(1.0, spare / fast_delay) if fast_delay > 0 else 0.0
+        chains = "; ".join(
+            f"{len(items)} before {sink} (hold slack {signed(items[0][1]['sink_slack_ps'])} ps at FF)"
+            for sink, items in groups.items())
+        text = (f"The worst path carries {worst['holds']} hold buffers, {worst['hold_delay']:.1f} ps of its "
+                f"{worst['data']:.1f} ps of data delay at SS and {fast_delay:.1f} ps at FF: {chains}. ")
+        if gain >= 5.0:
+            text += (f"The least of those slacks leaves {spare:.1f} ps above the repairs' {HOLD_MARGIN_PS:.0f} ps margin, so "
+                     f"trimming these chains to it would give the path back about {gain:.0f} ps at SS (an estimate, "
+                     "since each pin's slack is the worst of every path through it).")
+        else:
+            macro = instance_of(worst["end"]) if worst["end_sram"] else None
+            hold_path = table.get(macro, {}).get(("into", "FF")) if macro else None
+            text += "Their hold is binding at FF"
+            if hold_path:
+                text += (f": the macro clock arrives {signed(hold_path['skew'])} ps after the launch of its worst hold "
+                         f"path, against a hold time of {hold_path['margin']:.1f} ps on the typical-only view. Bringing "
+                         "the macro clock pins nearer the register mean would let the repair use fewer buffers.")
+            else:
+                text += ", so the short paths that share these nets need their own delay instead."
+        steps.append(text)
+    logic_paths = [path for path in worst_setup if path["dominant"] == "logic depth" and path["holds"] == 0]
+    if logic_paths:
+        path = logic_paths[0]
+        slvt = sum(item["slvt"] for item in logic_paths)
+        total = sum(item["cells"] for item in logic_paths)
+        units = sorted({family(item) for item in logic_paths})
+        steps.append(
+            f"The paths of {', '.join(units)} are logic depth with no hold buffer: the worst, {path['slack']:+.1f} ps, "
+            f"has {path['cells']} cells and {path['cell_delay']:.1f} ps of cell delay after the clock to output of "
+            f"{path['launch_arc']:.1f} ps. Of the {total} cells on these {len(logic_paths)} paths {slvt} are SLVT, and "
+            f"the block's SLVT share is {share:.1f}% of the {SLVT_LIMIT_PCT:.0f}% allowed, so these stages can move to "
+            "SLVT before any change to the pipeline.")
+    wire_paths = [path for path in worst_setup if path["dominant"] in ("wire delay", "clock skew", "SRAM arc")]
+    for path in wire_paths:
+        steps.append(f"The path to {path['end']} is dominated by {path['dominant']}, which the placement or the "
+                     "tree must mend rather than the cells.")
+    if not steps:
+        raise Unreadable("no step could be derived from the worst paths")
+    for number, text in enumerate(steps, start=1):
+        lines = textwrap.wrap(text, 96, break_on_hyphens=False, break_long_words=False)
+        out.append(f"{number}. {lines[0]}")
+        out += [f"   {line}" for line in lines[1:]]
+    out.append("")
+    return out
+
+
+if __name__ == "__main__":
+    sys.exit(main())

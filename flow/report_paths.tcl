@@ -1,0 +1,447 @@
+# Timing paths and clock insertion of a final layout
+
+source flow/settings.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set corner $::env(CORNER)
+if {$corner ni {SS TT FF}} {
+  error "CORNER must be SS, TT or FF, not $corner"
+}
+set out $::env(PATHS_OUT)
+file mkdir $out
+
+# Read the technology, cells and SRAMs
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# Read one corner of the LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
+# The SRAMs have a typical view only, so every corner reads that view and the constraints derate it.
+foreach flavour {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+  }
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# Read the layout and its parasitics
+puts "paths $corner: reading $::env(FINAL_DEF)"
+read_def $::env(FINAL_DEF)
+puts "paths $corner: reading $::env(FINAL_SPEF)"
+read_spef $::env(FINAL_SPEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(SDC)
+suppress_message STA 1010
+
+# Write one report_checks query as JSON, failing on a query that finds no path
+proc write_checks {file args} {
+  report_checks -format json -digits 6 {*}$args > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[string first "\"slack\"" $text] < 0} {
+    error "no path for report_checks $args"
+  }
+}
+
+# Time the design
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set summary [open $out/${corner}_summary.tsv w]
+puts $summary "corner\t$corner"
+puts $summary "def\t$::env(FINAL_DEF)"
+puts $summary "spef\t$::env(FINAL_SPEF)"
+puts $summary [format "setup_wns_ps\t%.3f" $setup_wns]
+puts $summary [format "hold_wns_ps\t%.3f" $hold_wns]
+foreach clock {core_clk ring_clk} {
+  puts $summary [format "period_ps\t%s\t%.3f" $clock [get_property [get_clocks $clock] period]]
+}
+puts [format "paths %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup_wns $hold_wns]
+
+# Count the standard cells by flavour, taps, fill and decaps left out
+array set flavour_count {L 0 SL 0 R 0}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> flavour] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    incr flavour_count($flavour)
+  }
+}
+puts $summary "cells\t$flavour_count(L)\t$flavour_count(SL)\t$flavour_count(R)"
+
+# Report the worst path to each endpoint pin of every group, of which the summary keeps one an instance
+# Setup is judged at the slow corner and hold at the fast one.
+set side [dict get {SS max TT max FF min} $corner]
+set check [dict get {max setup min hold} $side]
+if {$corner ne "TT"} {
+  puts "paths $corner: worst $check paths"
+  write_checks $out/${corner}_${check}.json -path_delay $side -group_path_count 1000 -endpoint_path_count 1
+
+  # Report the worst path into and out of each SRAM macro
+  set index [open $out/${corner}_sram.tsv w]
+  puts $index [join {instance master direction check file} \t]
+  set number 0
+  foreach macro [get_cells *] {
+    if {[get_property $macro ref_name] ni $sram_masters} {
+      continue
+    }
+    set name [get_full_name $macro]
+    foreach {direction option} {into -to out_of -from} {
+      set file ${corner}_sram_[incr number].json
+      write_checks $out/$file -path_delay $side $option $macro
+      puts $index "$name\t[get_property $macro ref_name]\t$direction\t$check\t$file"
+    }
+  }
+  close $index
+  if {$number == 0} {
+    error "no SRAM macro found"
+  }
+  puts "paths $corner: [expr {$number / 2}] macros"
+}
+
+# Take a pin's arrival midway between early and late, which removes the derates of 0.95 and 1.05
+proc middle {pin} {
+  set name [get_full_name $pin]
+  if {![info exists ::middle_of($name)]} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      error "clock pin $name has no arrival"
+    }
+    set ::middle_of($name) [expr {($early + $late) / 2.0}]
+  }
+  return $::middle_of($name)
+}
+
+# Give the pins of the clock path to a register pin, from the clock port on
+proc clock_stages {pin clock} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || [string first " $clock " " [$path tag] "] < 0} {
+    error "[get_full_name $pin] has no arrival of $clock"
+  }
+  set stages [lreverse [$path pins]]
+  if {![[lindex $stages 0] is_top_level_port] || [get_full_name [lindex $stages 0]] ne $clock} {
+    error "the clock path of [get_full_name $pin] does not start at the $clock port"
+  }
+  return $stages
+}
+
+# Split a clock path into parts, each step as {part arc from_pin to_pin instance master delay}
+# The trunk is the path that the register shares with the root gate's clock pin, so that a register on the
+# free-running root has its own branch counted as buffers and wires.
+proc clock_parts {stages} {
+  set steps {}
+  set last [expr {[llength $stages] - 1}]
+  for {set i 1} {$i <= $last} {incr i} {
+    set from [lindex $stages [expr {$i - 1}]]
+    set to [lindex $stages $i]
+    set delay [expr {[middle $to] - [middle $from]}]
+    set cell [get_cells -of_objects $to]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set wire [expr {[$from is_top_level_port] || [get_full_name [get_cells -of_objects $from]] ne $cell_name}]
+    if {[info exists ::on_trunk([get_full_name $to])]} {
+      set part trunk
+    } elseif {$wire && $i == $last} {
+      set part leaf_net
+    } elseif {$wire} {
+      set part wires
+    } elseif {$cell_name eq $::root_gate} {
+      set part root_gate
+    } elseif {[string match ICG* $master] && [string match *.u_icg $cell_name]} {
+      set part unit_gates
+    } elseif {[string match ICG* $master]} {
+      set part leaf_gate
+    } elseif {[string match BUF* $master]} {
+      set part buffers
+    } else {
+      error "unexpected $master ($cell_name) in a clock path"
+    }
+    lappend steps [list $part [expr {$wire ? "wire" : "cell"}] [get_full_name $from] [get_full_name $to] $cell_name $master $delay]
+  }
+  return $steps
+}
+
+# Break each register's clock insertion into the parts of its path
+# The root gate stands at the core_clk entry, and the ring clock has none.
+set part_names {trunk root_gate unit_gates leaf_gate buffers wires leaf_net}
+set table [open $out/${corner}_clock.tsv w]
+puts $table [join {clock register total_ps late_ps trunk_ps root_gate_ps unit_gates_ps leaf_gate_ps buffers_ps wires_ps leaf_net_ps trunk_buffers tree_buffers unit_gates leaf_gate leaf_driver leaf_net} \t]
+set detail [open $out/${corner}_clock_paths.tsv w]
+puts $detail [join {clock register part arc from to instance master delay_ps} \t]
+foreach {clock root_gate} {core_clk u_root_gate.u_icg ring_clk {}} {
+  array unset on_trunk
+  if {$root_gate ne ""} {
+    foreach stage [clock_stages [get_pins $root_gate/CLK] $clock] {
+      set on_trunk([get_full_name $stage]) 1
+    }
+  }
+  set registers {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+      continue
+    }
+    array unset part
+    foreach name $part_names {
+      set part($name) 0.0
+    }
+    set trunk_buffers 0
+    set tree_buffers 0
+    set unit_names {}
+    set leaf_name -
+    set stages [clock_stages $pin $clock]
+    foreach step [clock_parts $stages] {
+      lassign $step name arc from to cell_name master delay
+      set part($name) [expr {$part($name) + $delay}]
+      if {$arc eq "cell" && [string match BUF* $master]} {
+        if {$name eq "trunk"} {
+          incr trunk_buffers
+        } else {
+          incr tree_buffers
+        }
+      }
+      if {$name eq "unit_gates"} {
+        lappend unit_names $cell_name
+      } elseif {$name eq "leaf_gate"} {
+        set leaf_name $cell_name
+      }
+    }
+    set total [middle $pin]
+    set late [get_property $pin arrival_max_rise]
+    set row [list $clock [get_full_name [get_cells -of_objects $pin]] [format %.3f $total] [format %.3f $late]]
+    foreach name $part_names {
+      lappend row [format %.3f $part($name)]
+    }
+    set leaf_driver [get_full_name [get_cells -of_objects [lindex $stages end-1]]]
+    lappend row $trunk_buffers $tree_buffers [expr {[llength $unit_names] ? [join $unit_names ,] : "-"}] \
+      $leaf_name $leaf_driver [get_full_name [get_nets -of_objects $pin]]
+    puts $table [join $row \t]
+    lappend registers [list $total $pin]
+  }
+  if {[llength $registers] == 0} {
+    error "$clock reaches no register"
+  }
+
+  # Write the path of the typical register, nearest the mean, and of the latest one
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / [llength $registers]}]
+  set typical [lindex [lsort -real -index 0 [lmap entry $registers {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0 1]
+  set latest [lindex [lsort -real -index 0 $registers] end 1]
+  foreach {kind pin} [list typical $typical worst $latest] {
+    foreach step [clock_parts [clock_stages $pin $clock]] {
+      lassign $step name arc from to cell_name master delay
+      puts $detail [join [list $clock $kind $name $arc $from $to $cell_name $master [format %.3f $delay]] \t]
+    }
+  }
+  puts "paths $corner: $clock insertion of [llength $registers] registers"
+  puts $summary "${clock}_registers\t[llength $registers]"
+}
+close $table
+close $detail
+
+# Give the places of the core_clk port and the root gate, for the trunk
+set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+puts $summary [format "core_clk_port_um\t%.2f\t%.2f" \
+  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+set root [$block findInst u_root_gate.u_icg]
+if {$root eq "NULL"} {
+  error "no root gate u_root_gate.u_icg"
+}
+set box [$root getBBox]
+puts $summary [format "root_gate_um\t%.2f\t%.2f" \
+  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+
+# Name an instance as the timer does, without the escapes of the layout's names
+proc plain {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+# Find the signal output of an instance
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Pass through buffers and inverters of any name, so that a chain is followed to what it drives
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master]}
+}
+
+# Collect the pins that a net finally drives through buffers and inverters
+proc final_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend found {*}[final_sinks $next]
+      }
+      continue
+    }
+    lappend found $iterm
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# Find the instance that drives a net through buffers and inverters
+proc first_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![repeater $inst]} {
+      return $inst
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [first_driver [$input getNet]]
+      }
+    }
+  }
+  return NULL
+}
+
+# Give a register's clock net and the instance that drives it
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$net getName] [plain [$iterm getInst]]]
+    }
+  }
+  return [list [$net getName] -]
+}
+
+# Give a buffer's own rising delay midway between early and late, or a dash where no arrival reaches it
+proc buffer_delay {inst} {
+  set times {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [sta::find_pin [plain $inst]/[[$iterm getMTerm] getName]]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} {
+        return -
+      }
+      dict set times [expr {[$iterm isInputSignal] ? "in" : "out"}] [expr {($early + $late) / 2.0}]
+    }
+  }
+  format %.3f [expr {[dict get $times out] - [dict get $times in]}]
+}
+
+# Classify each hold buffer by the pins that its chain finally drives
+# A chain that reaches an SRAM pin counts there first, then a scan input, then a register's D pin.
+# The slack at that pin is the corner's own check, hold at FF and setup at SS.
+if {$corner ne "TT"} {
+  set slack_property [dict get {SS slack_max FF slack_min} $corner]
+  set table [open $out/${corner}_hold_buffers.tsv w]
+  puts $table [join {buffer master area_um2 delay_ps class sink sinks sink_slack_ps launch capture launch_leaf_net capture_leaf_net launch_leaf_driver capture_leaf_driver launch_ps capture_ps} \t]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set sinks [final_sinks [output_net $inst]]
+    if {[llength $sinks] == 0} {
+      error "hold buffer [$inst getName] drives nothing"
+    }
+    set class ""
+    foreach rank {sram scan functional logic} {
+      foreach sink $sinks {
+        if {[string match *dbBTerm* $sink]} {
+          set kind logic
+          set name [$sink getName]
+        } else {
+          set sink_inst [$sink getInst]
+          set pin_name [[$sink getMTerm] getName]
+          set name [plain $sink_inst]/$pin_name
+          if {[[$sink_inst getMaster] isBlock]} {
+            set kind sram
+          } elseif {[[$sink_inst getMaster] isSequential] && $pin_name eq "SI"} {
+            set kind scan
+          } elseif {[[$sink_inst getMaster] isSequential] && $pin_name eq "D"} {
+            set kind functional
+          } else {
+            set kind logic
+          }
+        }
+        if {$kind eq $rank} {
+          set class $kind
+          set sink_name $name
+          set capture $sink
+          break
+        }
+      }
+      if {$class ne ""} {
+        break
+      }
+    }
+    set slack -
+    if {![string match *dbBTerm* $capture]} {
+      set slack [get_property [sta::find_pin $sink_name] $slack_property]
+      set slack [expr {$slack eq "" ? "-" : [format %.3f $slack]}]
+    }
+    set row [list [$inst getName] [$master getName] [format %.4f $area] [buffer_delay $inst] $class $sink_name [llength $sinks] $slack]
+    if {$class eq "scan"} {
+      set launch NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set launch [first_driver [$iterm getNet]]
+        }
+      }
+      set capture_inst [$capture getInst]
+      lassign [leaf_of $capture_inst] capture_net capture_driver
+      set capture_ps [format %.3f $::middle_of([plain $capture_inst]/CLK)]
+      if {$launch ne "NULL" && [[$launch getMaster] isSequential]} {
+        lassign [leaf_of $launch] launch_net launch_driver
+        set launch_ps [format %.3f $::middle_of([plain $launch]/CLK)]
+        lappend row [plain $launch] [plain $capture_inst] $launch_net $capture_net $launch_driver $capture_driver $launch_ps $capture_ps
+      } else {
+        set source [expr {$launch eq "NULL" ? "port" : [plain $launch]}]
+        lappend row $source [plain $capture_inst] - $capture_net - $capture_driver - $capture_ps
+      }
+    } else {
+      lappend row - - - - - - - -
+    }
+    puts $table [join $row \t]
+    incr count
+  }
+  close $table
+  if {$count == 0} {
+    error "no hold buffer found"
+  }
+  puts "paths $corner: $count hold buffers"
+  puts $summary "hold_buffers\t$count"
+}
+
+puts $summary "end\tcomplete"
+close $summary
+puts "paths $corner: PASS"
