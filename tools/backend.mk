@@ -17,7 +17,7 @@ ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/balance.tcl flow/eco.tcl
 FINAL_INPUTS := $(ECO_DIR)/eco.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/finish.tcl flow/gds.py
 
-.PHONY: cts route eco final views signoff signoff-slack picture-routed
+.PHONY: cts route eco final signoff signoff-slack picture-routed
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
@@ -75,29 +75,8 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	  { rm -f $@; tail -30 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -3 $(FINAL_DIR)/gds.log
 
-# Hand-off views: GDS, abstract, timing views at SS and FF, netlist, parasitics and constraints
-# The views' constraints leave out the port drivers, which would count into every arc of the views.
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
-views: $(VIEW_FILES)
-$(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def $(VIEWS_DIR)/views.sdc $(BACKEND_SCRIPTS) flow/views.tcl
-	TIMING_CORNER=$* IN_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=$(VIEWS_DIR)/views.sdc \
-	  OUT_DIR=$(VIEWS_DIR) TOP=$(TOP) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || \
-	  { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
-	@grep -E '^(timing view|abstract)' $(VIEWS_DIR)/views_$*.log
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_ss.lib
-	test -s $@
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/% $(FINAL_DIR)/$(TOP).gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Hand-off views and their checks
+include tools/views.mk
 
 # Sign-off of the final layout, the whole run and the timing alone
 # Four cores keep the whole run within the machine's memory.
