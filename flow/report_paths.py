@@ -323,7 +323,8 @@ def build(raw, layout, final):
     spefs = sorted({summary["spef"] for summary in summaries.values()})
     out += [f"Timing paths, SRAM paths, hold buffers and clock insertion of {tag}", ""]
     out += paragraph(
-        f"Layout folder {final}, DEF sha256 {layout} (first 8 hex digits). Parasitics read: {', '.join(spefs)}. "
+        f"Written by flow/report_paths.py (make paths). Layout folder {final}, DEF sha256 {layout} (first 8 hex "
+        f"digits). Parasitics read: {', '.join(spefs)}. "
         "Mode func (constraints/ceq_engine_func.sdc), one corner a timer session: setup at SS, hold at FF and "
         "clock insertion at SS, TT and FF. Every figure below is from this layout and these parasitics. The SRAM "
         "macros have typical-only timing views, derated by the constraints, so every figure on a path that "
