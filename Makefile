@@ -32,7 +32,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/se
 EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v tools/eqcheck.sh
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks proofs paths clean FORCE
+.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks proofs proofs-ports paths clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -116,9 +116,17 @@ checks: $(PLACE_DIR)/place.def
 	tools/reset_xsim.sh --netlist $(SYNTH_DIR)/$(TOP).v
 	tools/reset_xsim.sh --selftest
 
-# Equivalence proofs of the surviving mutants, after the self-test that a planted fault is found
-# The checks take up to an hour, so they stay out of CI.
+# Proofs of the surviving mutants on their cones, and checks of the proofs' assumptions in the engine,
+# each after the self-test that a planted fault is found
 proofs:
+	tests/mutants/run.sh --selftest
+	tests/mutants/run.sh
+	tests/mutants/environment.sh --selftest
+	tests/mutants/environment.sh
+
+# The same mutants at the block's ports with the equivalence checker, which gives no answer within its budget
+# The checks take up to an hour, so they stay out of CI.
+proofs-ports:
 	THREADS=4 tools/prove_mutants.sh --selftest
 	THREADS=4 tools/prove_mutants.sh
 

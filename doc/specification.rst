@@ -229,6 +229,34 @@ The RTL was frozen at commit e6bd90d, with ``LANES`` at 3. Its outline is a die 
 
 The solver's register-held working set is a known weakness of this release. It accounts for most of the cells above the first estimate, and for a share of the area, leakage and scan length. Moving the working set into the scratch SRAM would recover most of it, and is left to a later release.
 
+Surviving mutants
+-----------------
+
+The sign-off mutation run leaves three mutants that no bench run kills: 91, 102 and 108. ``make proofs`` proves each one equivalent on the cone of the unit that it changes, under the assumptions below, by k-induction on Yices. The same proofs also pass on Z3 (``PROOF_SOLVER=z3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why the ports do not see it
+   * - 91
+     - Lane 0 writes its staged decision in every cycle, not only in the slice cycle
+     - The extra writes repeat the value of the last slice cycle, because the slicer's inputs are held until the next stream starts. After a lane restarts, the one entry that can be spoiled is written again before a valid vector reads it
+   * - 108
+     - Lane 0 clears bit 3 of its slice limit in every cycle without a stream start
+     - The slicer uses the limit only in the cycle after a stream start, when the bit is intact. After a restart, the one decision sliced with the bit cleared belongs to no vector and is written again before it is read
+   * - 102
+     - The fetch clock gate is not forced open during the core reset
+     - The fetch misses at most the first reset edge, while the stall is still set. It clears its capture flag at the second edge and writes the same bins as the original, and the other state that it keeps is rewritten by the next read before use
+
+The lane proofs compare the mutated lane with the original on the lane's ports, from one power-up state. They assume that every lane edge outside reset comes while the lane asks for its clock, and that the round count advances by one between lane edges while the lane holds a vector. They show that the descriptors and the activity are always equal, and that the vector, its decisions and its products are equal whenever the descriptor is valid, which is the only time the accumulator, the decision store and the result stage read them. Lanes 1 and 2 of the mutant engine are the original lane register for register.
+
+The fetch proof takes the fetch, its gate enable as written in each engine, and the read registers of the bin buffers. It assumes that a reset lasts at least two edges, that the stall is clear after an edge in reset, and that no bin buffer is written while the fetch reads it. It shows that the fetch's activity, reads and buffer enables are equal outside reset, and that its bins are equal except in the cycle after the first reset edge, when no lane takes bins.
+
+The assumptions follow from the clock gates and the group sequence, but at the engine level they are argued, not proved. ``make proofs`` also checks them as assertions bound into the engine over the twelve runs of the top testbench. The proofs hold for functional operation, with ``scan_en`` low. The equivalence checker gives no answer for these mutants on the whole block within its budget (``make proofs-ports``).
+
 Physical design
 ---------------
 
