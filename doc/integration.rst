@@ -1,67 +1,189 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them.
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Unless a figure names another run, it comes from run 009, the clean-clone sign-off of the release (see the run records).
 
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/ceq_engine/views/``:
+``make views`` builds the hand-off views into ``build/ceq_engine/views/`` and checks each of them against the block before it finishes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
      - Contents
    * - ``ceq_engine.gds``
      - Layout, with empty cells for the SRAMs, which have no layout in the kit
    * - ``ceq_engine.lef``
-     - Abstract with the pins, the die outline and the occupied layers blocked
+     - Abstract with the pins, the die outline and every occupied layer but M9 blocked
    * - ``ceq_engine_ss.lib``, ``ceq_engine_ff.lib``
      - Timing views at SS (0.63 V, 100 C) and FF, each written with its own corner alone
    * - ``ceq_engine.v``
      - Final netlist, without fillers and taps
    * - ``ceq_engine.spef``
      - Extracted parasitics of the final layout
-   * - ``ceq_engine_func.sdc``, ``ceq_engine_shift.sdc``
-     - Constraints of the two modes
+   * - ``ceq_engine_func_ss.sdc`` to ``ceq_engine_shift_ff.sdc``
+     - Constraints of the modes ``func`` and ``shift`` at SS, TT and FF, with the port budgets as fixed numbers
 
-The timing views are written from the functional constraints without the port drivers, because a driving cell on the clock port would otherwise be counted into every arc. They leave out the path exceptions that name ``-through`` or ``-to`` points, which are the crossings between the two clocks, so a view can be tighter than the block but never looser. Figures that rest on the SRAMs' typical-only Liberty views are estimates. The run records under ``runs/`` say which commit each layout was built from.
+The checks that ``make views`` runs are these:
 
-Placement and pins
-------------------
+- Each hand-off SDC is read in a fresh timer session on the view netlist and SPEF. It must give no warning, hold the same constraints as the project's own SDC after that is resolved, and give the same worst setup and hold slack and the same slack at every port within 1 ps.
+- Each timing view is read in place of the block in a wrapper and timed against the flat block at its corner, with ideal and with driven ports. A port's setup, hold or clock to output may differ by at most 5 ps, and a clock pin's load by at most 0.01 fF.
+- The abstract is compared with the final DEF: outline, every pin's name, direction, use, layer and shape, the supply straps on M9, and no obstruction over them.
+
+Each check is shown failing on a damaged copy of its view in the same run.
+
+The timing views are written from the functional constraints without the port drivers, because a driving cell on the clock port would otherwise be counted into every arc. Their delay arcs (clock to output, and each reset to its handshake output) carry no derate, while their setup, hold and recovery values already hold the block's own derates. Time them with the same 5% cell and net derate as your own cells and with no check derate. Your clock uncertainty and port drivers apply on top.
+
+The port budgets of the constraints count from the mean clock arrival at the block's registers. In the hand-off constraints they are fixed numbers for this layout at one corner, so use the file of the corner that you time, and write them again with ``make views`` after any change to the layout.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The crossings between ``core_clk`` and ``ring_clk``. Inside the block each is bounded to one core cycle (889 ps) by ``set_max_delay -ignore_clock_latency``, and its hold check is dropped. No crossing reaches a port, so the views hold none of them. Treat the two clocks as asynchronous at the chip. When you time the block flat from its netlist and parasitics, use the hand-off constraints, which keep these bounds, and do not replace them with clock groups.
+- The reset bounds. The block bounds each reset to one core cycle from its pin with ``-ignore_clock_latency`` and drops its hold check. The views give ``core_rst_n`` and ``ring_rst_n`` a recovery arc that holds the block's own path from the pin to its reset synchronizer, with the clock latency added back. Bound each reset from its source with ``set_max_delay 889 -ignore_clock_latency`` and ``set_false_path -hold``, so that your wire and the block's path count together. No removal arc is given, because the release is synchronized inside the block.
+- The bounds that name ``-to`` points, which the view writer leaves out. Besides the crossings, these are the bounds from each reset straight to the handshake outputs that it forces low. The views hold ``core_rst_n`` to ``s_bin_tready`` and ``m_res_tvalid``, and ``ring_rst_n`` to ``ring_out_valid``, as combinational arcs with no bound. Bound each path from the reset source through these arcs to the receiving register within one cycle of its clock (889 ps for ``core_rst_n``, 4,000 ps for ``ring_rst_n``), with ``-ignore_clock_latency``. The constraints name no ``-through`` point.
+- Scan shift. The views are written in mode ``func`` with ``scan_en`` held at 0, so they have no arc from ``scan_en`` and none to the gated ``scan_out`` pins. Hold ``scan_en`` at 0 in functional timing, and time shift flat with the ``shift`` hand-off constraints.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 186.462 x 223.020 um with its origin at the lower left corner. Its core is 182.14 x 218.70 um, inset by 2.16 um. Signals use M1 to M7 inside the block, and M8 and M9 carry power alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 28 10 8 54
 
    * - Pins
      - Edge
+     - Layer
      - Notes
    * - ``s_bin_*``
      - west
-     - Each antenna's 32 bits lie level with its bin buffer. Place the capture fabric's last register stage within the 355 ps input budget
+     - M6
+     - Each antenna's 32 bits lie level with its bin buffer
    * - ``m_res_*``
      - east
-     - Output and ready budgets of 445 ps each
+     - M6
+     - The 256 data bits, ``tuser``, ``tvalid``, ``tlast`` and ``tready``
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - north
-     - 1.8 ns each way on the 4 ns ring clock. Chain the engines' ring pins north to north
+     - M5
+     - Chain the engines' ring pins north to north
    * - ``core_clk``, ``core_rst_n``, ``scan_*``
      - south
-     - The core clock tree starts here
+     - M5
+     - ``core_clk`` lies at the middle of the edge, where the core clock tree starts
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - Nine straps each, 1.6 um wide, vertical, alternating at 21.6 um
 
-Signals of the block use M1 to M7. The block's VDD and VSS pins are its M9 straps, so the chip grid connects to the block on M9 and must not route signals over it on M8 or M9. The block's own static drop limit is 3% at its M9 pins, and the README gives the drop of the last sign-off run. The chip's grid down to those pins must be budgeted separately, because the two drops add.
+Power
+-----
+
+The block's VDD and VSS pins are its M9 straps. They run the height of the core at a pitch of 21.6 um, starting 5.4 um from the core's west edge. The block uses M9 for nothing else, and the abstract leaves M9 unblocked, so join the chip's grid to the block by running your M9 straps along the block's straps, overlapping them over their length. Do not route signals over the block on M8, where the block has its own straps under the abstract's obstruction.
+
+The block's own static drop, fed over the full length of every M9 strap, is 2.33% on VDD and 2.07% on VSS of the 3% limit. Your grid's drop down to the M9 straps adds to it, so budget the two together.
+
+Power on the sustained workload at TT is 54.60 mW an engine, of which the eight SRAMs take 24.79 mW and the clock tree 9.86 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.638 mW, 1.93% of their 33.09 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic.
 
 Clocks and resets
 -----------------
 
-``core_clk`` and ``ring_clk`` are asynchronous to each other. Drive ``core_clk`` from a buffer no weaker than BUFx4 with the insertion delay that the block's Liberty view gives, and balance it against the fabric's and the DMA's registers at the block edge. Each reset may be asserted at any time, asynchronously, and must be held for at least 32 cycles of ``core_clk`` and 8 of ``ring_clk`` with both clocks running. Either reset may be applied alone.
+``core_clk`` and ``ring_clk`` are asynchronous to each other. Drive each from a buffer no weaker than BUFx4, and balance it against the fabric's and the DMA's registers at the block edge with the insertion delay that the block's timing view gives.
 
-The core clock tree stops while no group is loaded. An engine's idle power is therefore mostly leakage, the ring domain and the free-running wake and handshake logic.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Clock
+     - Period
+     - Insertion SS
+     - Insertion FF
+     - Skew SS
+     - Skew FF
+   * - ``core_clk``
+     - 889 ps
+     - 333.6 ps
+     - 203.1 ps
+     - 26.8 ps
+     - 18.0 ps
+   * - ``ring_clk``
+     - 4,000 ps
+     - 121.2 ps
+     - 71.4 ps
+     - 7.4 ps
+     - 5.9 ps
+
+Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of the final layout. The port budgets of the constraints count from the mean arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Budget inside the block
+   * - ``s_bin_tdata``, ``s_bin_tvalid``, ``s_bin_tlast``
+     - ``core_clk``
+     - Input delay 355 ps, the rest of the cycle is the block's
+   * - ``s_bin_tready``
+     - ``core_clk``
+     - Output delay 400 ps
+   * - ``m_res_tready``
+     - ``core_clk``
+     - Input delay 445 ps
+   * - ``m_res_*`` outputs
+     - ``core_clk``
+     - Output delay 445 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 1,800 ps each way
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - their chain's clock
+     - 30% of the period each way
+
+Each reset may be asserted at any time, asynchronously, and must be held for at least 32 cycles of ``core_clk`` and 8 of ``ring_clk`` with both clocks running. Either reset may be applied alone. The interface description gives what each reset does.
+
+Ring
+----
+
+The eight engines and the ring master form one loop on ``ring_clk``. Connect each engine's ``ring_out_*`` to the next engine's ``ring_in_*``, and the last engine's back to the master. A node passes each frame on one ``ring_clk`` cycle later, so a frame goes round the loop in eight cycles plus the master's own. The block's constraints leave 1,800 ps of the 4 ns cycle outside the block on each ring input and output. The ring registers sit beside the north pins, so the wire between two neighbouring engines has most of the cycle. Time the ring flat across the engines, with one ``ring_clk`` tree for all of them.
 
 Test
 ----
 
-``scan_en`` at 1 selects shift. Both clocks then run at 100 MHz. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``. Every scan flop inverts (ASAP7's scan flop has only an inverted output), so a chain of n flops inverts n times. The placement log lists each chain's length and last flop. Capture uses the functional paths at the test clock.
+``scan_en`` at 1 selects shift, and both clocks then run at 100 MHz. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 14
+     - ``core_clk``
+     - 1,043 or 1,044 flops, 15,655 in all
+   * - 15
+     - ``ring_clk``
+     - 255 flops
+
+One pattern therefore shifts in 1,044 cycles, 10.44 us at 100 MHz. Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log lists each chain's length and last flop.
+
+Both modes hold ``scan_en`` constant, so its own edge is not timed by the block's constraints. Change it with both test clocks stopped, or leave at least one test clock cycle between its edge and the next clock edge. Capture uses the functional paths at the test clock.
+
+Estimates and what was not checked
+----------------------------------
+
+The SRAMs have typical Liberty views only. Every path into or out of an SRAM is timed on that view with a 10% derate, and the power and drop figures take each SRAM as 2.5 mW while active. These figures are estimates.
+
+These were not checked:
+
+- The sign-off DRC deck runs on a sample of 10 um windows. The run records list how many of the die's 437 windows the final layout's samples covered, and the rest are unchecked.
+- The SRAMs are black boxes in DRC and LVS, taken as their LEF pins. LVS traces the GDS's metal and vias to every pin, and extracts no device.
+- The views were checked against the block alone. Timing in a chip with several engines and the chip's own clock tree was not run.
+- Static drop was computed with the M9 straps fed along their full length. The chip's bump or strap pattern above them was not modelled.

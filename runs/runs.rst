@@ -106,3 +106,25 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 23,747
+   * - ``009_release_1_0``
+     - 5e9c32b
+     - clean clone, GDS, checked views, own checks, full sign-off: PASS
+     - 90,428
+     - 15,914
+     - 23.8 (sign-off 33.8)
+     - 0
+     - 24.5 (FF 10.1, sign-off 7.2)
+     - 0
+     - 0 (deck 0)
+     - 23,219
+   * - ``009_release_1_0`` (run 010)
+     - 664a72f
+     - release bars on run 009's layout, record compared: PASS
+     - 90,428
+     - 15,914
+     - sign-off 33.8
+     - 0
+     - sign-off 7.2 (FF)
+     - 0
+     - 0 (deck 0)
+     - 23,219
