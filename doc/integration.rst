@@ -118,7 +118,7 @@ Clocks and resets
      - 7.4 ps
      - 5.9 ps
 
-Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of the final layout. The port budgets of the constraints count from the mean arrival:
+Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of the final layout. The timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 302.1 to 409.2 ps at SS and 185.8 to 231.4 ps at FF, ``ring_clk`` 92.0 to 106.6 ps at SS and 57.2 to 67.0 ps at FF. The port budgets of the constraints count from the mean arrival:
 
 .. list-table::
    :header-rows: 1
