@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column.
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures that run 009 (commit 5e9c32b, final DEF 880bb9ba) recorded, and run 010 compared its own figures with them.
 
 .. list-table::
    :header-rows: 1

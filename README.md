@@ -8,7 +8,7 @@
 
 Release 1.0 is the layout built from commit 5e9c32b. A clean clone of that commit ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, checked each view against the block, ran the project's own checks of the final layout and then the whole sign-off in both modes (`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 009, `runs/009_release_1_0.rst`). The sign-off command's release bars were then run on the same layout with run 009's record committed (run 010, in the same record): **SIGNOFF PASS** under `--release`, 29 groups passed with the record compared, and no open item named.
 
-All figures below are from run 009 (commit 5e9c32b, final DEF sha256 880bb9ba) unless the source says otherwise.
+All figures below are from run 009 (commit 5e9c32b, final DEF sha256 880bb9ba) unless the source says otherwise, and `runs/signoff.csv` holds that run's recorded sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
