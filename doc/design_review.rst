@@ -102,3 +102,38 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - high
      - A round ends at its subcarrier's last vector when N is smaller than LANES, and the other lanes are idle
      - ``short`` (1, 2 and 3 symbols)
+   * - 19
+     - Working set in the scratch with one row register in each engine: each row of a substitution is 14 dependent operations, each usable 3 cycles after issue, so a row takes at least 45 cycles and four rows 180, above the interval of 160 before any factorization. A 30-symbol group at three lanes would take about 4,400 cycles a pass against 2,560
+     - high
+     - The plan was not taken. Release 1.0 keeps all four rows of a solve in registers in each engine, interleaved on the datapath. The attribution of run 011 decides any later redesign, which must keep the rows interleaved
+     - Solver unit bench, ``timing`` (``solver_initiation_interval``)
+   * - 20
+     - Working set in the scratch with two slots: load, estimate, equalizer and estimate beats of a subcarrier must fit two intervals (320 cycles), but staging the 26 loaded values first gives at least 342 cycles, an interval of 171 and a 30-symbol pass of 2,736 cycles against 2,560
+     - high
+     - The plan was not taken, and the attribution of run 011 decides any later redesign. Such a redesign frees the Gram half of a slot after the second factorization's last read and the row half after the estimate's last read
+     - Solver unit bench, ``timing`` (back-to-back subcarriers)
+   * - 21
+     - Working set in the scratch with no arbiter on its write port: the loader writes in cycles 0 to 25 while the estimate engine's first updates write back in cycles 21 to 26, three cycles after issue and unable to wait, so five values are lost
+     - medium
+     - The plan was not taken, and the attribution of run 011 decides any later redesign. Such a redesign gives datapath write-backs the port first and holds the loader's value until granted, and an engine issues a writing operation only when its write-back cycle is free
+     - None in release 1.0, where only the estimate's rounding writes the scratch. A redesign needs an assertion in the solver unit bench that no write request goes ungranted
+   * - 22
+     - Working set in the scratch, updated in place: with every diagonal Gram mantissa at 65,536 and g[0][2] at 65,470, step 0 leaves a[2][2] at 133, which the model marks singular against the loaded 65,536, but a pivot test against the updated word passes and writes an equalizer
+     - medium
+     - The plan was not taken, and the attribution of run 011 decides any later redesign. Release 1.0 keeps the loaded diagonals in registers (``diagonal_original``), as a redesign must
+     - ``singular``; solver unit bench, ``directed`` (singular cases). This matrix is not among the cases
+   * - 23
+     - The saving claimed for the working set in the scratch cannot be reached: its 1,924 flops with busy bits lose about 1,184 back to the factor, one row an engine and the exact Gram sums, and holding four rows (row 19) adds 864 more, so the flops would rise
+     - medium
+     - The plan was not taken. Run 011 attributes the solver's cells by function, and a redesign of its storage can recover at most the entries' operand multiplexers and the loader (10,866 of 35,797 cells). That attribution decides any later redesign
+     - Run 011 (``runs/011_solver_cells.rst``)
+   * - 24
+     - Release 1.1 hold recovery with a lower routed hold margin: a pin repaired to margin m reads m in the flow and about m minus 2.9 ps at sign-off, so the release's floor of +7.2 ps at FF needs m of at least 10.1 ps. At m = 5 ps an earlier run read +7.4 ps in the flow, about +4.5 ps at sign-off
+     - medium
+     - The routed repair keeps its 10 ps margin. The functional hold buffers are recovered at the repairs before routing instead, since 4,075 of release 1.0's 9,162 hold buffers sit on paths with more than 10 ps of hold on the routed layout
+     - runs/012_release_1_1.rst (hold buffers by class before and after, sign-off hold at FF)
+   * - 25
+     - Release 1.1 calibration of per-layer resistance and capacitance: the routed repair times extracted wires, whose rules file is read after the per-layer values, so the calibration leaves the 2.9 ps gap between the flow's and sign-off's hold unchanged
+     - medium
+     - The calibration is dropped from the plan
+     - runs/012_release_1_1.rst (the flow's and sign-off's hold on the ten worst hold paths, side by side)

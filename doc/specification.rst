@@ -135,7 +135,7 @@ Units
    * - ``ceq_sram_256x128``, ``ceq_sram_64x64_2p``, ``ceq_clock_gate``
      - The only modules that name kit cells or macros
 
-``LANES`` is a parameter of ``ceq_pkg`` with a range of 3 to 6. It was set from the first synthesis to the value whose cell count comes nearest the first estimate of about 50,000 cells (see the run records). The frozen RTL synthesizes to 75,018 cells at that setting, and this count is the planned size. The difference lies mostly in the solver, which holds its working matrices in registers and takes about 34,000 cells against the 9,000 planned, while the scratch keeps only the rounded estimate. The locked ceiling of 100,000 cells on synthesis is twice the first estimate, because synthesis settings alone move the count by half.
+``LANES`` is a parameter of ``ceq_pkg`` with a range of 3 to 6. It was set from the first synthesis to the value whose cell count comes nearest the first estimate of about 50,000 cells (see the run records). The frozen RTL synthesizes to 75,018 cells at that setting, and this count is the planned size. The difference lies mostly in the solver, which synthesizes alone to 35,048 cells against the 9,000 planned (run 011). The locked ceiling of 100,000 cells on synthesis is twice the first estimate, because synthesis settings alone move the count by half.
 
 Memories
 ~~~~~~~~
@@ -227,7 +227,7 @@ RTL freeze
 
 The RTL was frozen at commit e6bd90d, with ``LANES`` at 3. Its outline is a die of 186.46 x 223.02 um (41,584 um2) with a core of 182.14 x 218.70 um (39,834 um2), sized at 54.0% starting utilization from 11,427 um2 of scan-netlist cells and 10,065 um2 of macros. Any later change to the RTL needs a reason from a report, a review or a failing test, and the run records give it.
 
-The solver's register-held working set is a known weakness of this release. It accounts for most of the cells above the first estimate, and for a share of the area, leakage and scan length. Moving the working set into the scratch SRAM would recover most of it, and is left to a later release.
+The solver's size is a known weakness of this release. Synthesized alone, it takes 35,048 cells, 47% of the block's count, against the 9,000 of the first estimate (run 011). Counted by function in a synthesis that keeps its datapaths, root units and loader apart (35,797 cells), the two engines' datapaths and root units take 36% of its cells, the register-held entries with their write selection and operand multiplexers 27%, the loader 17%, rounding and output 11%, the other working registers 5% and control 4%. The datapaths and root units are what the interval of 160 cycles needs. The reviewed plan to move the working set into the scratch has to keep the entries, the triangular factor, the reciprocals and the loaded diagonals in registers to hold that interval (design review, rows 19 to 23), so such a move could recover at most the entries' operand multiplexers and the loader. These hold 10,866 cells (30% of the solver, 14% of the block) and 537 flops, before the scratch addressing and arbitration that such a design would add.
 
 Surviving mutants
 -----------------
