@@ -19,7 +19,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 .DEFAULT_GOAL := all
 include tools/backend.mk
@@ -29,10 +29,10 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/setting
                     flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
                 flow/scan_stitch.tcl flow/place.tcl
-EQCHECK_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v tools/eqcheck.sh
+EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v $(EQUIVALENCE_SCRIPT)
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture eqcheck function early checks units ci final-checks proofs proofs-ports paths clean FORCE
+.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -48,8 +48,8 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
-$(EQCHECK_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call content_stamp,$(EQCHECK_INPUTS))
+$(EQUIVALENCE_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call content_stamp,$(EQUIVALENCE_INPUTS))
 $(PLACE_DIR)/picture.sha256: $(PLACE_DIR)/place.def FORCE
 	$(call content_stamp,$(PICTURE_INPUTS))
 
@@ -86,12 +86,12 @@ doc/layout_placed.png: $(PLACE_DIR)/picture.sha256
 	  { tail -30 $(PLACE_DIR)/picture.log; exit 1; }
 
 # Equivalence of the placed, scan-stitched netlist with the RTL, passed only on exit 0
-eqcheck: $(EQCHECK_DIR)/passed
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+equivalence: $(EQUIVALENCE_DIR)/passed
+$(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 	rm -f $@
-	$(EQUIVALENCE) $(TOP) $(SYNTH_DIR) $(EQCHECK_DIR)/run $(PLACE_DIR)/place.v > $(EQCHECK_DIR)/eqcheck.log 2>&1 || \
-	  { tail -30 $(EQCHECK_DIR)/eqcheck.log; exit 1; }
-	@tail -3 $(EQCHECK_DIR)/eqcheck.log
+	$(EQUIVALENCE) $(TOP) $(SYNTH_DIR) $(EQUIVALENCE_DIR)/run $(PLACE_DIR)/place.v > $(EQUIVALENCE_DIR)/equivalence.log 2>&1 || \
+	  { tail -30 $(EQUIVALENCE_DIR)/equivalence.log; exit 1; }
+	@tail -3 $(EQUIVALENCE_DIR)/equivalence.log
 	touch $@
 
 # Sign-off groups that need only the sources
@@ -141,7 +141,7 @@ units:
 ci:
 	$(MAKE) function
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) units
@@ -163,3 +163,23 @@ paths: $(FINAL_DIR)/$(TOP).gds
 
 clean:
 	rm -rf $(BUILD)
+
+# The solver alone, flat and with its datapaths, root units and loader kept apart, and its cells by function
+SOLVER_CELLS_DIR := build/solver_cells
+SOLVER_KEPT := ceq_solver_datapath,ceq_solver_root,ceq_solver_loader
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SOLVER_LIBERTY := $(foreach flavour,LVT SLVT,$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+                    $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                    $(foreach group,AO OA SIMPLE,$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
+                  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+solver-cells:
+	@mkdir -p $(SOLVER_CELLS_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SOLVER_CELLS_DIR)/files.f
+	$(SYNTHESIZE_UNIT) ceq_solver $(SOLVER_CELLS_DIR)/files.f $(FUNC_SDC) clk rst_n $(SOLVER_CELLS_DIR)/flat $(THREADS) none \
+	  > $(SOLVER_CELLS_DIR)/flat.log 2>&1 || { tail -30 $(SOLVER_CELLS_DIR)/flat.log; exit 1; }
+	@grep -E '^cells [0-9]+ registers' $(SOLVER_CELLS_DIR)/flat.log
+	$(SYNTHESIZE_UNIT) ceq_solver $(SOLVER_CELLS_DIR)/files.f $(FUNC_SDC) clk rst_n $(SOLVER_CELLS_DIR)/kept $(THREADS) $(SOLVER_KEPT) \
+	  > $(SOLVER_CELLS_DIR)/kept.log 2>&1 || { tail -30 $(SOLVER_CELLS_DIR)/kept.log; exit 1; }
+	@grep -E '^cells [0-9]+ registers' $(SOLVER_CELLS_DIR)/kept.log
+	python3 flow/attribute_cells.py $(SOLVER_CELLS_DIR)/kept/ceq_solver_flat.v --liberty $(SOLVER_LIBERTY) --complete \
+	  --cells $(SOLVER_CELLS_DIR)/cells.tsv | tee $(SOLVER_CELLS_DIR)/attribution.txt

@@ -66,4 +66,4 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant groups, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the sign-off command's early checks on the placed layout, the project's own floorplan, scan shift, SLVT and four-state reset checks with their self-tests, and the unit benches.
 
-`make signoff` builds every stage from the RTL to the GDS and the hand-off views, runs the project's own checks of the final layout (floorplan, clock tree, scan shift, four-state reset, SLVT share and idle power) and then the whole sign-off, in about 105 minutes on eight threads and four sign-off jobs. The stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (leaf balance of the clock tree and timing repair on the routed layout), `final` and `views`. A stage is rebuilt when the content of its inputs changes. `make views` puts the GDS, the LEF abstract, the Liberty timing views at SS and FF, the netlist, the SPEF and the hand-off constraints of both modes at each corner into `build/ceq_engine/views/`, and checks each of them against the block. Other targets: `make picture`, `make picture-routed`, `make eqcheck`, `make paths`, `make proofs` (the surviving mutants on their cones, about 4 minutes) and `make proofs-ports`.
+`make signoff` builds every stage from the RTL to the GDS and the hand-off views, runs the project's own checks of the final layout (floorplan, clock tree, scan shift, four-state reset, SLVT share and idle power) and then the whole sign-off, in about 105 minutes on eight threads and four sign-off jobs. The stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` (leaf balance of the clock tree and timing repair on the routed layout), `final` and `views`. A stage is rebuilt when the content of its inputs changes. `make views` puts the GDS, the LEF abstract, the Liberty timing views at SS and FF, the netlist, the SPEF and the hand-off constraints of both modes at each corner into `build/ceq_engine/views/`, and checks each of them against the block. Other targets: `make picture`, `make picture-routed`, `make equivalence`, `make paths`, `make proofs` (the surviving mutants on their cones, about 4 minutes) and `make proofs-ports`.
