@@ -14,44 +14,93 @@ $root_gate setLocation $root_x $root_y
 $root_gate setPlacementStatus PLACED
 puts [format "root gate at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Take the SRAM clock pins off their gates while the tree is built
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers.
-set sram_clocks {}
+# Size up each SRAM port gate and move it beside its clock pin, ahead of the tree
+# The wrapper's single-drive gate took 170 ps at SS to drive the 25 fF macro pin. The macro pins stay on
+# their gates while the tree is built, so that the tree counts the gate's delay: set aside, they were clocked
+# one gate after the registers that feed them (about 30 ps at FF and 60 ps at SS in release 1.0).
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin [$inst getITerms] {
-    if {[[$pin getMTerm] getName] in {clk rclk wclk}} {
-      lappend sram_clocks [list $pin [$pin getNet]]
-      $pin disconnect
+    if {[[$pin getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    $gate swapMaster $sram_gate_master
+    set box [$pin getBBox]
+    set macro_box [$inst getBBox]
+    if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+      set gate_x [expr {[$macro_box xMin] - round(($macro_halo + 1.5) * $dbu)}]
+    } else {
+      set gate_x [expr {[$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
+    }
+    $gate setLocation $gate_x [$box yMin]
+    puts "[$inst getName]/[[$pin getMTerm] getName] clocked by [$gate getName]"
   }
 }
-puts "SRAM clock pins set aside: [llength $sram_clocks]"
+detailed_placement
+
+# Lead each SRAM clock with buffers that stand only while the tree is built
+# The tree balances the macro pin with the time through these buffers counted, so once they are taken out the
+# macro is clocked about that much ahead of the registers that feed it. Three leads take about 35 ps at FF and
+# 57 ps at SS off the SRAM input hold, and one keeps the decision buffers, whose input setup is the least, just
+# ahead of their registers. Both scratch ports take the same count, so a read and a write keep their order.
+set lead_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set leads {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set count [expr {[string match u_dec_buf* [$inst getName]] ? 1 : 3}]
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    set gate_clock [$gate findITerm CLK]
+    set feed [$gate_clock getNet]
+    $gate_clock disconnect
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+      set name "sram_lead_[llength $leads]_$index"
+      set lead [odb::dbInst_create $block $lead_master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$lead findITerm A] connect $feed
+      [$lead findITerm Y] connect $net
+      lassign [$gate getLocation] x y
+      $lead setLocation [expr {$x + ($index + 1) * round(0.6 * $dbu)}] $y
+      $lead setPlacementStatus PLACED
+      lappend chain $lead
+      set feed $net
+    }
+    $gate_clock connect $feed
+    set_dont_touch [get_cells [lmap lead $chain {$lead getName}]]
+    lappend leads [list $gate_clock $chain]
+    puts "[$inst getName]/[[$pin getMTerm] getName] led by $count [$lead_master getName]"
+  }
+}
+detailed_placement
 
 # Build the trees
 build_clock_trees -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# Hang the SRAM clock pins on their gates again, now leaves of the register tree
-# Each gate is then sized up from the wrapper's single-drive cell and moved beside its clock pin, since the
-# weak cell took 170 ps at SS to drive the pin and clocked the SRAM well after the registers that feed it.
-set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-foreach entry $sram_clocks {
-  lassign $entry pin net
-  $pin connect $net
-  set gate [[$net getFirstOutput] getInst]
-  $gate swapMaster $sram_gate_master
-  set box [$pin getBBox]
-  set macro_box [[$pin getInst] getBBox]
-  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
-    set gate_x [expr {[$macro_box xMin] - round(($macro_halo + 1.5) * $dbu)}]
-  } else {
-    set gate_x [expr {[$macro_box xMax] + round(($macro_halo + 0.5) * $dbu)}]
+# Take the lead buffers out and clock each gate from the net that fed them
+foreach entry $leads {
+  lassign $entry gate_clock chain
+  set feed [[[lindex $chain 0] findITerm A] getNet]
+  $gate_clock disconnect
+  unset_dont_touch [get_cells [lmap lead $chain {$lead getName}]]
+  foreach lead $chain {
+    set net [[$lead findITerm Y] getNet]
+    odb::dbInst_destroy $lead
+    odb::dbNet_destroy $net
   }
-  $gate setLocation $gate_x [$box yMin]
-  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] clocked by [$gate getName]"
+  $gate_clock connect $feed
 }
+puts "SRAM lead buffers taken out: [llength $leads] gates"
 
 # Order the chains along the tree, so that a shift hop stays below one leaf and needs no hold buffer
 source flow/scan_reorder.tcl
@@ -63,14 +112,15 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_corners "clock tree"
 
-# Repair slew and load, then setup and hold at both corners
+# Repair slew and load, then setup at both corners
+# Hold waits for the routed repair, which times extracted wires: repaired here, hold took about 1,500 buffers
+# more than the routed layout needed.
 # The case analysis on scan_en is lifted for the slew repair and then read again, because slews are not
 # propagated from a constant port here while sign-off checks them at every SE pin.
 unset_case_analysis [get_ports scan_en]
 repair_design_all_ports -slew_margin 20
 read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

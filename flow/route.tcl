@@ -11,13 +11,13 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# Repair on the global routes, then route the changed nets again
+# Repair setup on the global routes, then route the changed nets again
+# Hold is left to the routed repair, as after the clock tree.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design_all_ports -slew_margin 20
 read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
