@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone by working concrete cases through it: a full group in ordinary operation, the limits, errors, resets and mode changes, and the budgets recomputed from the kit's views. Only faults shown by a failing case were kept. The plan was then corrected, and the specification carries the corrections. A second reading of the corrected plan found cases 14 to 18. Each row names the bench run (``+test=NAME`` of the top testbench), unit bench or layout run that covers it.
+The plan was reviewed against the requirements alone by working concrete cases through it: a full group in ordinary operation, the limits, errors, resets and mode changes, and the budgets recomputed from the kit's views. Only faults shown by a failing case were kept. The plan was then corrected, and the specification carries the corrections. A second reading of the corrected plan found cases 14 to 18. After release 1.0, a plan to move the solver's working set into the scratch was reviewed the same way (cases 19 to 23, the plan not taken), and so was the release 1.1 plan to recover hold buffers (cases 24 and 25). Each row names the bench run (``+test=NAME`` of the top testbench), unit bench or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +126,14 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - The saving claimed for the working set in the scratch cannot be reached: its 1,924 flops with busy bits lose about 1,184 back to the factor, one row an engine and the exact Gram sums, and holding four rows (row 19) adds 864 more, so the flops would rise
      - medium
      - The plan was not taken. Run 011 attributes the solver's cells by function, and a redesign of its storage can recover at most the entries' operand multiplexers and the loader (10,866 of 35,797 cells). That attribution decides any later redesign
-     - Run 011 (``runs/011_solver_cells.rst``)
+     - Run 011, the solver alone with its cells by function
    * - 24
      - Release 1.1 hold recovery with a lower routed hold margin: a pin repaired to margin m reads m in the flow and about m minus 2.9 ps at sign-off, so the release's floor of +7.2 ps at FF needs m of at least 10.1 ps. At m = 5 ps an earlier run read +7.4 ps in the flow, about +4.5 ps at sign-off
      - medium
      - The routed repair keeps its 10 ps margin. The functional hold buffers are recovered at the repairs before routing instead, since 4,075 of release 1.0's 9,162 hold buffers sit on paths with more than 10 ps of hold on the routed layout
-     - runs/012_release_1_1.rst (hold buffers by class before and after, sign-off hold at FF)
+     - Run 012, the release 1.1 record: hold buffers by class before and after, and sign-off hold at FF
    * - 25
      - Release 1.1 calibration of per-layer resistance and capacitance: the routed repair times extracted wires, whose rules file is read after the per-layer values, so the calibration leaves the 2.9 ps gap between the flow's and sign-off's hold unchanged
      - medium
      - The calibration is dropped from the plan
-     - runs/012_release_1_1.rst (the flow's and sign-off's hold on the ten worst hold paths, side by side)
+     - Run 012, the release 1.1 record: the flow's and sign-off's hold on the ten worst hold paths, side by side

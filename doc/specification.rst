@@ -158,7 +158,7 @@ Memories
      - Decisions of vector ``u = 64k + n`` in buffer ``(u/2) % 2``, word ``u/4``, bits ``[64(u%2)+47:64(u%2)]``, stream s in bits ``[12s+11:12s]`` of that field (I index low, Q index high)
    * - ``u_scratch``
      - fakeregfile_64x64
-     - Solver working values, one complex mantissa a word, 32 words for each of two subcarriers in flight
+     - The solver's rounded channel estimate, one complex entry a word (14-bit I in bits ``[13:0]``, Q in ``[27:14]``, the rest 0), 16 words for each of the solver's four subcarrier slots, read back for the result beats
 
 The 256x128 macros have no write mask, so a write that changes part of a word (the decision buffers when a round writes one vector of a pair) rewrites the other half with the value read before. Every macro is clocked from its own gated branch that runs only in cycles with an access, and an access is never held half done by the stall.
 
