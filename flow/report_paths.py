@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Record of the worst paths, SRAM paths, hold buffers and clock insertion
+# Record of the worst paths, SRAM paths, hold buffers and clock arrival
 
 import argparse
 import csv
@@ -16,7 +16,10 @@ NEAR_WNS_PS = 10.0
 # Hold margin that the layout's repairs aim for, above the sign-off limit of 0 ps
 HOLD_MARGIN_PS = 10.0
 CORNERS = ("SS", "TT", "FF")
+SRAM_CHECKS = [("setup", "SS"), ("hold", "SS"), ("hold", "TT"), ("hold", "FF")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_64x64")
+SRAM_CLOCK_PINS = {"fakeram_256x128": ["clk"], "fakeregfile_64x64": ["rclk", "wclk"]}
+ROOT_GATE = "u_root_gate.u_icg"
 
 # Instance prefixes and the units of the specification's unit table
 UNITS = [
@@ -51,6 +54,14 @@ SRAM_COLUMNS = ["instance", "master", "direction", "check", "file"]
 HOLD_COLUMNS = ["buffer", "master", "area_um2", "delay_ps", "class", "sink", "sinks", "sink_slack_ps", "launch", "capture",
                 "launch_leaf_net", "capture_leaf_net", "launch_leaf_driver", "capture_leaf_driver", "launch_ps",
                 "capture_ps"]
+SRAM_CLOCK_COLUMNS = ["macro", "master", "pin", "pin_cap_ff", "early_ps", "late_ps", "gate", "gate_master",
+                      "gate_clock_ps", "gate_delay_ps", "checked_inputs", "timed_outputs", "launch_flops", "capture_flops",
+                      "launch_tied", "launch_other", "capture_other"]
+SRAM_CLOCK_NUMBERS = SRAM_CLOCK_COLUMNS[3:6] + SRAM_CLOCK_COLUMNS[8:]
+NETLIST_COUNTS = SRAM_CLOCK_COLUMNS[10:]
+FLOP_COLUMNS = ["pin", "side", "register", "arrival_ps"]
+SRAM_PATH_COLUMNS = ["pin", "side", "register", "arc", "from", "to", "instance", "master", "delay_ps", "arrival_ps"]
+GATING_COLUMNS = ["gate", "master", "pin", "check", "file"]
 PARTS = [("trunk_ps", "pin to root gate"), ("root_gate_ps", "root gate"), ("unit_gates_ps", "unit gates"),
          ("buffers_ps", "clock buffers"), ("wires_ps", "other wires"), ("leaf_gate_ps", "leaf gate"),
          ("leaf_net_ps", "leaf net")]
@@ -312,21 +323,40 @@ def build(raw, layout, final):
     hold_checks = read_checks(raw / "FF_hold.json")
     clocks = {corner: read_table(raw / f"{corner}_clock.tsv", CLOCK_COLUMNS, CLOCK_NUMBERS) for corner in CORNERS}
     clock_paths = {corner: read_table(raw / f"{corner}_clock_paths.tsv", PATH_COLUMNS, ["delay_ps"]) for corner in CORNERS}
-    srams = {corner: read_table(raw / f"{corner}_sram.tsv", SRAM_COLUMNS) for corner in ("SS", "FF")}
+    srams = {corner: read_table(raw / f"{corner}_sram.tsv", SRAM_COLUMNS) for corner in CORNERS}
     hold_numbers = ["area_um2", "delay_ps", "sinks", "sink_slack_ps", "launch_ps", "capture_ps"]
     hold_dashes = ["delay_ps", "sink_slack_ps", "launch_ps", "capture_ps"]
     holds = {corner: read_table(raw / f"{corner}_hold_buffers.tsv", HOLD_COLUMNS, hold_numbers, hold_dashes)
              for corner in ("SS", "FF")}
+    instances = {}
+    for corner in CORNERS:
+        for row in srams[corner]:
+            if instances.setdefault(row["instance"], row["master"]) != row["master"]:
+                raise Unreadable(f"{corner}_sram.tsv gives {row['instance']} two masters")
+    for corner in CORNERS:
+        if {row["instance"] for row in srams[corner]} != set(instances):
+            raise Unreadable(f"{corner}_sram.tsv does not name every macro")
+    clock_data = {corner: read_sram_clocks(raw, corner, instances) for corner in CORNERS}
+    for corner in CORNERS:
+        if set(clock_data[corner]) != set(clock_data["SS"]):
+            raise Unreadable(f"{corner}_sram_clock.tsv names other macro clock pins than SS_sram_clock.tsv")
+        for pin, data in clock_data[corner].items():
+            for column in NETLIST_COUNTS:
+                if data["row"][column] != clock_data["SS"][pin]["row"][column]:
+                    raise Unreadable(f"{corner}_sram_clock.tsv gives {pin} another {column} than SS_sram_clock.tsv")
+    gates = {data["row"]["gate"] for data in clock_data["SS"].values()}
+    gating = {corner: read_gating(raw, corner, check, gates, periods) for corner, check in (("SS", "setup"), ("FF", "hold"))}
 
     out = []
     tag = f"layout {layout}"
     spefs = sorted({summary["spef"] for summary in summaries.values()})
-    out += [f"Timing paths, SRAM paths, hold buffers and clock insertion of {tag}", ""]
+    out += [f"Timing paths, SRAM paths, hold buffers, clock insertion and SRAM clock arrival of {tag}", ""]
     out += paragraph(
         f"Written by flow/report_paths.py (make paths). Layout folder {final}, DEF sha256 {layout} (first 8 hex "
         f"digits). Parasitics read: {', '.join(spefs)}. "
-        "Mode func (constraints/ceq_engine_func.sdc), one corner a timer session: setup at SS, hold at FF and "
-        "clock insertion at SS, TT and FF. Every figure below is from this layout and these parasitics. The SRAM "
+        "Mode func (constraints/ceq_engine_func.sdc), one corner a timer session: setup at SS, hold at FF, "
+        "hold into and out of the SRAM macros, clock insertion and SRAM clock arrival at SS, TT and FF, and the "
+        "gating checks at the SRAM port gates at SS and FF. Every figure below is from this layout and these parasitics. The SRAM "
         "macros have typical-only timing views, derated by the constraints, so every figure on a path that "
         "starts or ends at a macro is an estimate.")
 
@@ -386,34 +416,48 @@ def build(raw, layout, final):
 
     # Paths into and out of each macro
     out += [f"4. Worst path into and out of each SRAM macro, {tag} (estimates, typical-only views)", ""]
-    out.append(f"{'macro':24s} {'into, setup SS':>15s} {'out, setup SS':>14s} {'into, hold FF':>14s} {'out, hold FF':>13s}")
+    out += paragraph(
+        "Setup at SS and hold at SS, TT and FF, one timer session a corner. The skew is the capture latency "
+        "minus the launch latency, plus CRPR, as in sections 1 and 2.")
     table = defaultdict(dict)
     details = []
-    for corner in ("SS", "FF"):
-        kind = "setup" if corner == "SS" else "hold"
-        for row in srams[corner]:
-            if row["check"] != kind or row["direction"] not in ("into", "out_of"):
+    for check, corner in SRAM_CHECKS:
+        rows = [row for row in srams[corner] if row["check"] == check]
+        for row in rows:
+            if row["direction"] not in ("into", "out_of"):
                 raise Unreadable(f"{corner}_sram.tsv: unexpected row {row}")
-            path = analyze(min(read_checks(raw / row["file"]), key=lambda check: check["slack"]), kind, periods)
-            table[row["instance"]][(row["direction"], corner)] = path
-            details.append((row["instance"], row["direction"], corner, path))
+            path = analyze(min(read_checks(raw / row["file"]), key=lambda item: item["slack"]), check, periods)
+            key = (row["direction"], corner, check)
+            if key in table[row["instance"]]:
+                raise Unreadable(f"{corner}_sram.tsv names the {check} path {row['direction']} {row['instance']} twice")
+            table[row["instance"]][key] = path
+            details.append((row["instance"], row["direction"], corner, check, path))
+    for corner in CORNERS:
+        for row in srams[corner]:
+            if (row["check"], corner) not in SRAM_CHECKS:
+                raise Unreadable(f"{corner}_sram.tsv: unexpected {row['check']} check of {row['instance']}")
     if len(table) == 0:
         raise Unreadable("no SRAM macro in the reports")
+    heads = "".join(f"{f'{check} {corner}':>16s}" for check, corner in SRAM_CHECKS)
+    out.append(f"{'':24s}{heads}")
+    out.append(f"{'macro':24s}" + f"{'into':>8s}{'out':>8s}" * len(SRAM_CHECKS))
     for instance in sorted(table):
         cells = []
-        for key in (("into", "SS"), ("out_of", "SS"), ("into", "FF"), ("out_of", "FF")):
-            if key not in table[instance]:
-                raise Unreadable(f"no {key[0]} path of {instance} at {key[1]}")
-            cells.append(f"{table[instance][key]['slack']:+.1f}")
-        out.append(f"{instance:24s} {cells[0]:>15s} {cells[1]:>14s} {cells[2]:>14s} {cells[3]:>13s}")
+        for check, corner in SRAM_CHECKS:
+            for direction in ("into", "out_of"):
+                key = (direction, corner, check)
+                if key not in table[instance]:
+                    raise Unreadable(f"no {check} path {direction} {instance} at {corner}")
+                cells.append(f"{table[instance][key]['slack']:+8.1f}")
+        out.append(f"{instance:24s}" + "".join(cells))
     out.append("")
-    for instance, direction, corner, path in details:
+    for instance, direction, corner, check, path in details:
         word = "into" if direction == "into" else "out of"
         other = path["start"] if direction == "into" else path["end"]
         extra = (f"SRAM clock to output {path['launch_arc']:.1f} ps" if direction == "out_of"
-                 else f"{'setup' if corner == 'SS' else 'hold'} {path['margin']:.1f} ps, {path['holds']} hold buffers {path['hold_delay']:.1f} ps")
-        out.append(f"{instance} {word}, {corner}: {path['slack']:+.1f} ps, {'from' if direction == 'into' else 'to'} {other},"
-                   f" skew {signed(path['skew'])} ps, {extra}, {path['dominant']}")
+                 else f"{check} {path['margin']:.1f} ps, {path['holds']} hold buffers {path['hold_delay']:.1f} ps")
+        out.append(f"{instance} {word}, {check} {corner}: {path['slack']:+.1f} ps, {'from' if direction == 'into' else 'to'}"
+                   f" {other}, skew {signed(path['skew'])} ps, {extra}, {path['dominant']}")
     out.append("")
 
     # Hold buffers
@@ -424,6 +468,10 @@ def build(raw, layout, final):
 
     # Limiting unit and the first change
     out += advice(worst_setup, ranked, wns, summaries, holds, table, tag)
+
+    # SRAM clock arrival and the gating checks at the port gates
+    out += sram_clock_section(clock_data, clocks, tag)
+    out += gating_section(gating, clock_data, tag)
     return "\n".join(out) + "\n"
 
 
@@ -646,7 +694,7 @@ def advice(worst_setup, ranked, wns, summaries, holds, table, tag):
                      "since each pin's slack is the worst of every path through it).")
         else:
             macro = instance_of(worst["end"]) if worst["end_sram"] else None
-            hold_path = table.get(macro, {}).get(("into", "FF")) if macro else None
+            hold_path = table.get(macro, {}).get(("into", "FF", "hold")) if macro else None
             text += "Their hold is binding at FF"
             if hold_path:
                 text += (f": the macro clock arrives {signed(hold_path['skew'])} ps after the launch of its worst hold "
@@ -677,6 +725,264 @@ def advice(worst_setup, ranked, wns, summaries, holds, table, tag):
         lines = textwrap.wrap(text, 96, break_on_hyphens=False, break_long_words=False)
         out.append(f"{number}. {lines[0]}")
         out += [f"   {line}" for line in lines[1:]]
+    out.append("")
+    return out
+
+
+# Read a corner's macro clock pins, the flops around each and their clock paths, and check that each is whole
+def read_sram_clocks(raw, corner, instances):
+    rows = read_table(raw / f"{corner}_sram_clock.tsv", SRAM_CLOCK_COLUMNS, SRAM_CLOCK_NUMBERS)
+    flops = read_table(raw / f"{corner}_sram_flops.tsv", FLOP_COLUMNS, ["arrival_ps"])
+    steps = read_table(raw / f"{corner}_sram_clock_paths.tsv", SRAM_PATH_COLUMNS, ["delay_ps", "arrival_ps"])
+    pins = {}
+    for row in rows:
+        if row["master"] not in SRAM_CLOCK_PINS:
+            raise Unreadable(f"{corner}_sram_clock.tsv: {row['macro']} is a {row['master']}, not an SRAM master")
+        if row["pin"] in pins:
+            raise Unreadable(f"{corner}_sram_clock.tsv names {row['pin']} twice")
+        pins[row["pin"]] = {"row": row, "launch": [], "capture": [], "paths": defaultdict(list)}
+    for instance, master in instances.items():
+        found = sorted(pin.rsplit("/", 1)[1] for pin in pins if instance_of(pin) == instance)
+        if found != sorted(SRAM_CLOCK_PINS[master]):
+            raise Unreadable(f"{corner}_sram_clock.tsv gives {instance} the clock pins {found or 'none'}, "
+                             f"not {', '.join(SRAM_CLOCK_PINS[master])}")
+    for pin in pins:
+        if instance_of(pin) not in instances:
+            raise Unreadable(f"{corner}_sram_clock.tsv names {pin}, whose macro has no SRAM paths")
+    for flop in flops:
+        if flop["pin"] not in pins or flop["side"] not in ("launch", "capture"):
+            raise Unreadable(f"{corner}_sram_flops.tsv: unexpected row {flop}")
+        pins[flop["pin"]][flop["side"]].append(flop)
+    for step in steps:
+        if step["pin"] not in pins or step["side"] not in ("macro", "launch", "capture"):
+            raise Unreadable(f"{corner}_sram_clock_paths.tsv: unexpected row {step}")
+        pins[step["pin"]]["paths"][step["side"]].append(step)
+
+    # Refuse a pin without a flop on a side where the macro has pins, or counts that disagree
+    for pin, data in pins.items():
+        row = data["row"]
+        if not data["launch"]:
+            raise Unreadable(f"{corner}: {pin} has no launching flop")
+        if not data["capture"] and row["timed_outputs"] > 0:
+            raise Unreadable(f"{corner}: {pin} launches {row['timed_outputs']:.0f} outputs but has no capturing flop")
+        if data["capture"] and row["timed_outputs"] == 0:
+            raise Unreadable(f"{corner}: {pin} launches no output but has capturing flops")
+        for side in ("launch", "capture"):
+            if len(data[side]) != row[f"{side}_flops"]:
+                raise Unreadable(f"{corner}: {pin} has {len(data[side])} {side} flops listed, "
+                                 f"{row[f'{side}_flops']:.0f} counted")
+            if data[side] and not data["paths"][side]:
+                raise Unreadable(f"{corner}: {pin} has no clock path of its median {side} flop")
+        macro_path = data["paths"]["macro"]
+        if not macro_path or macro_path[-1]["to"] != pin:
+            raise Unreadable(f"{corner}: the clock path of {pin} does not end at the pin")
+        if row["gate"] not in {step["instance"] for step in macro_path}:
+            raise Unreadable(f"{corner}: the clock path of {pin} does not pass its port gate {row['gate']}")
+        for side in ("launch", "capture"):
+            data[side] = sorted(flop["arrival_ps"] for flop in data[side])
+        data["middle"] = (row["early_ps"] + row["late_ps"]) / 2.0
+    return pins
+
+
+def read_gating(raw, corner, check, gates, periods):
+    rows = read_table(raw / f"{corner}_gating.tsv", GATING_COLUMNS)
+    found = {}
+    for row in rows:
+        if row["check"] != check or row["gate"] in found:
+            raise Unreadable(f"{corner}_gating.tsv: unexpected row {row}")
+        found[row["gate"]] = dict(row, path=analyze(min(read_checks(raw / row["file"]), key=lambda item: item["slack"]),
+                                                   check, periods))
+    for gate in gates:
+        if gate not in found:
+            raise Unreadable(f"{corner}_gating.tsv has no {check} check at {gate}")
+    for gate in found:
+        if gate not in gates:
+            raise Unreadable(f"{corner}_gating.tsv checks {gate}, which drives no macro clock pin")
+    return found
+
+
+def span(values, style):
+    low, high = min(values), max(values)
+    return f"{low:{style}}" if f"{low:{style}}" == f"{high:{style}}" else f"{low:{style}} to {high:{style}}"
+
+
+def counted(values, noun):
+    return f"{span(values, 'd')} {noun}{'' if min(values) == max(values) == 1 else 's'}"
+
+
+def short_master(master):
+    return master.replace("_ASAP7_75t", "")
+
+
+# Give the cells of a clock path after its first pins, with the buffer and gate counts
+def levels_after(steps, start):
+    cells = [step for step in steps[start:] if step["arc"] == "cell"]
+    buffers = sum(1 for step in cells if step["master"].startswith("BUF"))
+    gates = sum(1 for step in cells if step["master"].startswith("ICG"))
+    others = [step["master"] for step in cells if not step["master"].startswith(("BUF", "ICG"))]
+    if others:
+        raise Unreadable(f"unexpected {', '.join(others)} in the clock path to {steps[-1]['to']}")
+    wires = sum(step["delay_ps"] for step in steps[start:] if step["arc"] == "wire")
+    return cells, buffers, gates, wires
+
+
+def count_words(buffers, gates):
+    return (f"{buffers} buffer{'s' if buffers != 1 else ''} and {gates} gate{'s' if gates != 1 else ''}")
+
+
+def sram_clock_section(clock_data, clocks, tag):
+    out = [f"8. SRAM clock arrival, {tag}", ""]
+    out += paragraph(
+        "The tables give every clock pin of every macro with its SRAM port gate, the clock gate that drives it. Arrivals are "
+        "midway between early and late, as in section 6, and the pin's early and late arrivals stand beside them. "
+        "The launching flops are the core_clk flops that start a path into an input checked against the pin, and "
+        "the capturing flops those that end a path from an output that the pin launches, both traced through the "
+        "netlist. The offset is the macro pin's arrival minus the flops' arrival, against the earliest, the median "
+        "and the latest flop. A positive offset against the launching flops costs hold into the macro and gives "
+        "it setup, and a positive offset against the capturing flops costs setup out of the macro and gives it "
+        "hold. These arrivals rest on the standard cells' views and on the macros' clock pin capacitance, "
+        "which comes from their typical-only views.")
+    for corner in CORNERS:
+        pins = clock_data[corner]
+        order = sorted(pins)
+        out.append(f"Macro clock pins at {corner}, ps")
+        out.append(f"{'macro pin':28s} {'early':>7s} {'late':>7s} {'middle':>7s}  {'port gate':36s}"
+                   f" {'gate clock':>10s} {'gate delay':>10s}")
+        for pin in order:
+            row = pins[pin]["row"]
+            out.append(f"{pin:28s} {row['early_ps']:7.1f} {row['late_ps']:7.1f} {pins[pin]['middle']:7.1f}  "
+                       f"{row['gate']:36s} {row['gate_clock_ps']:10.1f} {row['gate_delay_ps']:10.1f}")
+        out.append("")
+        out.append(f"Flops around each macro clock pin at {corner}, arrivals midway, and the pin's offset, ps")
+        out.append(f"{'':28s} {'launching flops':>31s} {'offset':>22s}   {'capturing flops':>31s} {'offset':>22s}")
+        head = f"{'count':>7s} {'min':>7s} {'median':>7s} {'max':>7s} {'earliest':>8s} {'median':>6s} {'latest':>6s}"
+        out.append(f"{'macro pin':28s} {head}   {head}")
+        for pin in order:
+            data = pins[pin]
+            fields = []
+            for side in ("launch", "capture"):
+                arrivals = data[side]
+                if not arrivals:
+                    fields.append(f"{'none, the pin launches no output':>54s}")
+                    continue
+                median = statistics.median(arrivals)
+                fields.append(f"{len(arrivals):7d} {arrivals[0]:7.1f} {median:7.1f} {arrivals[-1]:7.1f}"
+                              f" {data['middle'] - arrivals[0]:+8.1f} {data['middle'] - median:+6.1f}"
+                              f" {data['middle'] - arrivals[-1]:+6.1f}")
+            out.append(f"{pin:28s} {fields[0]}   {fields[1]}")
+        out.append("")
+
+    # Inputs that no flop launches
+    notes = []
+    for pin in sorted(clock_data["SS"]):
+        row = clock_data["SS"][pin]["row"]
+        if row["launch_tied"]:
+            notes.append(f"{pin} checks {row['launch_tied']:.0f} inputs that a tie cell drives")
+        if row["launch_other"] or row["capture_other"]:
+            notes.append(f"{pin} also has {row['launch_other']:.0f} other startpoints and {row['capture_other']:.0f} "
+                         "other endpoints, named in the SS log")
+    if notes:
+        out += paragraph("Left out of the flop counts at every corner: " + "; ".join(notes) + ".")
+
+    # Clock path of each macro pin at SS from the root gate
+    out += paragraph(
+        f"Clock path of each macro clock pin at SS, from the root gate ({ROOT_GATE}) on. Each level gives the "
+        "wire into the cell, the cell's own delay and the arrival at its output, midway between early and late. "
+        "Below each path, its parting from the path of the median launching flop and of the median capturing "
+        "flop gives what each side spends after the pins that they share.")
+    levels = {}
+    for pin in sorted(clock_data["SS"]):
+        data = clock_data["SS"][pin]
+        steps = data["paths"]["macro"]
+        roots = [index for index, step in enumerate(steps) if step["instance"] == ROOT_GATE and step["arc"] == "cell"]
+        if not roots:
+            raise Unreadable(f"SS: the clock path of {pin} does not pass the root gate {ROOT_GATE}")
+        root = roots[0]
+        _, buffers, gates, _ = levels_after(steps, root + 1)
+        levels[pin] = (buffers, gates)
+        out.append(f"{pin}, {count_words(buffers, gates)} below the root gate, arrival {data['middle']:.1f} ps")
+        out.append(f"  {'instance':36s} {'master':18s} {'wire':>6s} {'cell':>6s} {'arrival':>8s}")
+        wire = steps[root - 1]["delay_ps"] if root > 0 and steps[root - 1]["arc"] == "wire" else 0.0
+        for step in steps[root:]:
+            if step["arc"] == "wire":
+                wire = step["delay_ps"]
+                continue
+            out.append(f"  {step['instance']:36s} {short_master(step['master']):18s} {wire:6.1f} {step['delay_ps']:6.1f}"
+                       f" {step['arrival_ps']:8.1f}")
+            wire = 0.0
+        out.append(f"  {pin + ' (pin)':55s} {wire:6.1f} {'':6s} {steps[-1]['arrival_ps']:8.1f}")
+        for side, word in (("launch", "launching"), ("capture", "capturing")):
+            other = data["paths"][side]
+            if not other:
+                continue
+            shared = 0
+            while shared < min(len(steps), len(other)) and steps[shared]["to"] == other[shared]["to"]:
+                shared += 1
+            if shared == 0:
+                raise Unreadable(f"SS: {pin} and its median {side} flop share no clock pin")
+            parting = steps[shared - 1]
+            mine = levels_after(steps, shared)
+            theirs = levels_after(other, shared)
+            out.append(f"  median {word} flop {other[-1]['register']}, {other[-1]['arrival_ps']:.1f} ps;"
+                       f" the paths part after {parting['to']} ({parting['arrival_ps']:.1f} ps)")
+            for label, (cells, buffers, gates, wires), final in (("macro pin", mine, steps[-1]), ("flop", theirs, other[-1])):
+                listed = ", ".join(f"{short_master(step['master'])} {step['delay_ps']:.1f}" for step in cells)
+                out.append(f"    {label:9s} {final['arrival_ps'] - parting['arrival_ps']:6.1f} ps in "
+                           f"{count_words(buffers, gates)} ({listed}) and {wires:.1f} ps of wire")
+        out.append("")
+
+    # Summary of what makes the macro pins late
+    ss = clock_data["SS"]
+    leaf = [row["leaf_gate_ps"] for row in clocks["SS"] if row["clock"] == "core_clk" and row["leaf_gate"] != "-"]
+    if not leaf:
+        raise Unreadable("SS_clock.tsv has no core_clk register behind a leaf gate")
+    gate_delays = [ss[pin]["row"]["gate_delay_ps"] for pin in ss]
+    flop_levels = []
+    free = 0
+    for steps in (ss[pin]["paths"]["launch"] for pin in ss):
+        roots = [index for index, step in enumerate(steps) if step["instance"] == ROOT_GATE and step["arc"] == "cell"]
+        if roots:
+            flop_levels.append(levels_after(steps, roots[0] + 1)[1:3])
+        else:
+            free += 1
+    offsets = {corner: [clock_data[corner][pin]["middle"] - statistics.median(clock_data[corner][pin]["launch"])
+                        for pin in clock_data[corner]] for corner in CORNERS}
+    caps = sorted({ss[pin]["row"]["pin_cap_ff"] for pin in ss})
+    spans = [f"{span(values, '+.1f')} ps at {corner}" for corner, values in offsets.items()]
+    text = ("Against the median launching flop, the macro pins' offset is " + ", ".join(spans[:-1])
+            + f" and {spans[-1]}. At SS the port gates take {span(gate_delays, '.1f')} ps, where the leaf gate of a register behind "
+            f"one takes {statistics.fmean(leaf):.1f} ps on average. Each port gate drives one macro clock pin of "
+            f"{span(caps, '.1f')} fF in the macro's view. Below the root gate the macro pins pass "
+            f"{counted([level[0] for level in levels.values()], 'buffer')} and "
+            f"{counted([level[1] for level in levels.values()], 'gate')}, their port gate included")
+    if flop_levels:
+        text += (f", and the median launching flops {counted([level[0] for level in flop_levels], 'buffer')} and "
+                 f"{counted([level[1] for level in flop_levels], 'gate')}")
+    text += "."
+    if free:
+        text += f" Of the median launching flops, {free} are on the free-running root and are not counted here."
+    out += paragraph(text)
+    return out
+
+
+def gating_section(gating, clock_data, tag):
+    out = [f"9. Clock gating checks at the SRAM port gates, {tag}", ""]
+    out += paragraph(
+        "The enable (ENA) of each SRAM port gate is checked against the gate's own clock pin, setup at SS and "
+        "hold at FF. The skew is the capture latency minus the launch latency, plus CRPR, and the check is the "
+        "gate's setup or hold time in its library view. These checks rest on standard cells alone.")
+    gate_pins = {data["row"]["gate"]: pin for pin, data in clock_data["SS"].items()}
+    out.append(f"{'port gate':36s} {'macro pin':28s} {'setup SS':>9s} {'hold FF':>9s}")
+    for gate in sorted(gate_pins):
+        out.append(f"{gate:36s} {gate_pins[gate]:28s} {gating['SS'][gate]['path']['slack']:+9.1f}"
+                   f" {gating['FF'][gate]['path']['slack']:+9.1f}")
+    out.append("")
+    for corner, check in (("SS", "setup"), ("FF", "hold")):
+        for gate in sorted(gate_pins):
+            path = gating[corner][gate]["path"]
+            out.append(f"{gate} {check} {corner}: {path['slack']:+.1f} ps, from {path['start']}, launch {path['launch']:.1f} ps,"
+                       f" capture {path['capture'] or 0:.1f} ps, skew {signed(path['skew'])} ps, {check} {path['margin']:.1f} ps,"
+                       f" {path['cells']} cells {path['cell_delay']:.1f} ps")
     out.append("")
     return out
 

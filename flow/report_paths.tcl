@@ -88,28 +88,34 @@ set check [dict get {max setup min hold} $side]
 if {$corner ne "TT"} {
   puts "paths $corner: worst $check paths"
   write_checks $out/${corner}_${check}.json -path_delay $side -group_path_count 1000 -endpoint_path_count 1
+}
 
-  # Report the worst path into and out of each SRAM macro
-  set index [open $out/${corner}_sram.tsv w]
-  puts $index [join {instance master direction check file} \t]
-  set number 0
-  foreach macro [get_cells *] {
-    if {[get_property $macro ref_name] ni $sram_masters} {
-      continue
-    }
-    set name [get_full_name $macro]
+# Report the worst path into and out of each SRAM macro, setup at SS and hold at every corner
+set macros {}
+foreach macro [get_cells *] {
+  if {[get_property $macro ref_name] in $sram_masters} {
+    lappend macros $macro
+  }
+}
+if {[llength $macros] == 0} {
+  error "no SRAM macro found"
+}
+set index [open $out/${corner}_sram.tsv w]
+puts $index [join {instance master direction check file} \t]
+set number 0
+foreach macro $macros {
+  set name [get_full_name $macro]
+  foreach sram_side [dict get {SS {max min} TT min FF min} $corner] {
+    set sram_check [dict get {max setup min hold} $sram_side]
     foreach {direction option} {into -to out_of -from} {
       set file ${corner}_sram_[incr number].json
-      write_checks $out/$file -path_delay $side $option $macro
-      puts $index "$name\t[get_property $macro ref_name]\t$direction\t$check\t$file"
+      write_checks $out/$file -path_delay $sram_side $option $macro
+      puts $index "$name\t[get_property $macro ref_name]\t$direction\t$sram_check\t$file"
     }
   }
-  close $index
-  if {$number == 0} {
-    error "no SRAM macro found"
-  }
-  puts "paths $corner: [expr {$number / 2}] macros"
 }
+close $index
+puts "paths $corner: SRAM paths of [llength $macros] macros"
 
 # Take a pin's arrival midway between early and late, which removes the derates of 0.95 and 1.05
 proc middle {pin} {
@@ -249,6 +255,167 @@ foreach {clock root_gate} {core_clk u_root_gate.u_icg ring_clk {}} {
 }
 close $table
 close $detail
+
+# Name the core_clk flops, so that the flops around a macro are told from ports and tie cells
+array unset core_flop
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
+    set core_flop([get_full_name $pin]) 1
+  }
+}
+
+# Write the clock path of a pin, one arc a line, with the arrival after each arc
+proc write_clock_path {channel macro_pin side register pin} {
+  set from ""
+  foreach stage [clock_stages $pin core_clk] {
+    if {$from ne ""} {
+      set cell [get_cells -of_objects $stage]
+      set wire [expr {[$from is_top_level_port] || [get_full_name [get_cells -of_objects $from]] ne [get_full_name $cell]}]
+      puts $channel [join [list $macro_pin $side $register [expr {$wire ? "wire" : "cell"}] [get_full_name $from] \
+        [get_full_name $stage] [get_full_name $cell] [get_property $cell ref_name] \
+        [format %.3f [expr {[middle $stage] - [middle $from]}]] [format %.3f [middle $stage]]] \t]
+    }
+    set from $stage
+  }
+}
+
+# Tell whether a tie cell drives a pin
+proc tied {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Time every macro clock pin against its port gate and the flops around the macro
+# The gating checks at the port gates' enables are setup at SS and hold at FF.
+set clock_table [open $out/${corner}_sram_clock.tsv w]
+puts $clock_table [join {macro master pin pin_cap_ff early_ps late_ps gate gate_master gate_clock_ps gate_delay_ps \
+  checked_inputs timed_outputs launch_flops capture_flops launch_tied launch_other capture_other} \t]
+set flop_table [open $out/${corner}_sram_flops.tsv w]
+puts $flop_table [join {pin side register arrival_ps} \t]
+set path_table [open $out/${corner}_sram_clock_paths.tsv w]
+puts $path_table [join {pin side register arc from to instance master delay_ps arrival_ps} \t]
+set gating_side [dict get {SS max TT {} FF min} $corner]
+set gating_table [open $out/${corner}_gating.tsv w]
+puts $gating_table [join {gate master pin check file} \t]
+set number 0
+set clock_pin_count 0
+foreach macro $macros {
+  set clock_pins [get_pins -of_objects $macro -filter "is_clock==1"]
+  if {[llength $clock_pins] == 0} {
+    error "[get_full_name $macro] has no clock pin"
+  }
+  foreach clock_pin $clock_pins {
+    set pin_name [get_full_name $clock_pin]
+    incr clock_pin_count
+
+    # Take the last clock gate before the pin as its port gate
+    set gate ""
+    foreach stage [lreverse [clock_stages $clock_pin core_clk]] {
+      if {![$stage is_top_level_port] && [string match ICG* [get_property [get_cells -of_objects $stage] ref_name]]} {
+        set gate [get_cells -of_objects $stage]
+        break
+      }
+    }
+    if {$gate eq ""} {
+      error "no clock gate drives $pin_name"
+    }
+    set gate_name [get_full_name $gate]
+    set gate_clock [middle [get_pins $gate_name/CLK]]
+    set gate_delay [expr {[middle [get_pins $gate_name/GCLK]] - $gate_clock}]
+
+    # Split the macro's pins into inputs checked against this clock and outputs that it launches
+    set checked {}
+    set timed {}
+    foreach edge [get_timing_edges -from $clock_pin] {
+      if {[sta::timing_role_is_check [$edge role]]} {
+        lappend checked [$edge to_pin]
+      } else {
+        lappend timed [$edge to_pin]
+      }
+    }
+    set checked [lsort -unique $checked]
+    set timed [lsort -unique $timed]
+    if {[llength $checked] == 0} {
+      error "no input of [get_full_name $macro] is checked against $pin_name"
+    }
+
+    # Collect the flops at the start of every path into the checked inputs
+    # An input tied off starts at the macro pin itself, because a tie cell has no arc.
+    set launch {}
+    set launch_tied 0
+    set launch_other 0
+    foreach start [get_fanin -to $checked -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {[info exists core_flop($name)]} {
+        lappend launch [list [middle $start] [get_full_name [get_cells -of_objects $start]] $start]
+      } elseif {$start in $checked && [tied $start]} {
+        incr launch_tied
+      } else {
+        incr launch_other
+        puts "paths $corner: $pin_name is also launched from $name"
+      }
+    }
+
+    # Collect the flops at the end of every path from the outputs that the pin launches
+    # The fanout query is skipped for a pin that launches no output, because an empty query crashes the timer.
+    set capture {}
+    set capture_other 0
+    if {[llength $timed] > 0} {
+      set seen {}
+      foreach end [get_fanout -from $timed -endpoints_only -flat] {
+        set flop_clock {}
+        if {![$end is_top_level_port]} {
+          set flop_clock [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock==1"]
+        }
+        if {[llength $flop_clock] == 1 && [info exists core_flop([get_full_name $flop_clock])]} {
+          set register [get_full_name [get_cells -of_objects $end]]
+          if {![dict exists $seen $register]} {
+            dict set seen $register 1
+            lappend capture [list [middle $flop_clock] $register $flop_clock]
+          }
+        } else {
+          incr capture_other
+          puts "paths $corner: $pin_name also reaches [get_full_name $end]"
+        }
+      }
+    }
+    set pin_cap [get_property [get_lib_pins */[get_property $macro ref_name]/[get_property $clock_pin lib_pin_name]] capacitance]
+    puts $clock_table [join [list [get_full_name $macro] [get_property $macro ref_name] $pin_name \
+      [format %.3f [expr {$pin_cap * [sta::unit_scale capacitance] * 1e15}]] [format %.3f [get_property $clock_pin arrival_min_rise]] [format %.3f [get_property $clock_pin arrival_max_rise]] \
+      $gate_name [get_property $gate ref_name] [format %.3f $gate_clock] [format %.3f $gate_delay] \
+      [llength $checked] [llength $timed] [llength $launch] [llength $capture] $launch_tied $launch_other $capture_other] \t]
+
+    # Write each flop's arrival, and the clock paths of the macro pin and of the median flop on each side
+    write_clock_path $path_table $pin_name macro $pin_name $clock_pin
+    foreach flop_side {launch capture} {
+      set flops [lsort -real -index 0 [set $flop_side]]
+      foreach flop $flops {
+        puts $flop_table [join [list $pin_name $flop_side [lindex $flop 1] [format %.3f [lindex $flop 0]]] \t]
+      }
+      if {[llength $flops] > 0} {
+        set median [lindex $flops [expr {[llength $flops] / 2}]]
+        write_clock_path $path_table $pin_name $flop_side [lindex $median 1] [lindex $median 2]
+      }
+    }
+
+    # Report the gating check at the port gate's enable
+    if {$gating_side ne ""} {
+      set file ${corner}_gating_[incr number].json
+      write_checks $out/$file -path_delay $gating_side -to [get_pins $gate_name/ENA]
+      puts $gating_table [join [list $gate_name [get_property $gate ref_name] $pin_name \
+        [dict get {max setup min hold} $gating_side] $file] \t]
+    }
+  }
+}
+close $clock_table
+close $flop_table
+close $path_table
+close $gating_table
+puts "paths $corner: SRAM clock arrival of $clock_pin_count macro clock pins"
 
 # Give the places of the core_clk port and the root gate, for the trunk
 set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]

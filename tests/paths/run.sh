@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Worst paths and clock insertion of a final layout
+# Worst paths, clock insertion and SRAM clock arrival of a final layout
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -130,4 +130,7 @@ plant short_row "fields, expected" 'printf "core_clk\tregister\t1.0\n" >> SS_clo
 plant missing_section "FF_hold.json is missing" 'rm FF_hold.json'
 plant empty_paths "holds no path" "echo '{\"checks\": []}' > SS_setup.json"
 plant cut_summary "closing line" "sed -i '\$d' TT_summary.tsv"
-echo "selftest: PASS, the record stopped on a layout without SPEF, a timer without parasitics and five planted faults"
+plant no_launch_flops "has no launching flop" 'sed -i "/^u_bin_buf\[2\]\.u_macro\/clk\tlaunch\t/d" TT_sram_flops.tsv'
+plant no_gating_check "no hold check at" "sed -i '\$d' FF_gating.tsv"
+plant no_gate_delay "is not a number" 'awk -F "\t" -v OFS="\t" "NR == 2 { \$10 = \"-\" } 1" SS_sram_clock.tsv > cut.tsv && mv cut.tsv SS_sram_clock.tsv'
+echo "selftest: PASS, the record stopped on a layout without SPEF, a timer without parasitics and eight planted faults"
