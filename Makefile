@@ -32,7 +32,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/se
 EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v $(EQUIVALENCE_SCRIPT)
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells clean FORCE
+.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells drc-windows clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -115,6 +115,7 @@ checks: $(PLACE_DIR)/place.def
 	tools/reset_xsim.sh
 	tools/reset_xsim.sh --netlist $(SYNTH_DIR)/$(TOP).v
 	tools/reset_xsim.sh --selftest
+	tests/drc_windows/run.sh
 
 # Proofs of the surviving mutants on their cones, and checks of the proofs' assumptions in the engine,
 # each after the self-test that a planted fault is found
@@ -183,3 +184,10 @@ solver-cells:
 	@grep -E '^cells [0-9]+ registers' $(SOLVER_CELLS_DIR)/kept.log
 	python3 flow/attribute_cells.py $(SOLVER_CELLS_DIR)/kept/ceq_solver_flat.v --liberty $(SOLVER_LIBERTY) --complete \
 	  --cells $(SOLVER_CELLS_DIR)/cells.tsv | tee $(SOLVER_CELLS_DIR)/attribution.txt
+
+# Where the sign-off DRC draws judged the die, and where they did not, over the folders in DRC_FOLDERS
+DRC_FOLDERS ?= $(SIGNOFF_DIR)/drc
+drc-windows: $(FINAL_DIR)/$(TOP).def
+	python3 flow/drc_windows.py --def $(FINAL_DIR)/$(TOP).def \
+	  --lef $(KIT)/lef/fakeram_256x128.lef --lef $(KIT)/lef/fakeregfile_64x64.lef \
+	  --out $(BUILD)/drc_windows $(DRC_FOLDERS)
