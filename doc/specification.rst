@@ -268,7 +268,68 @@ The die is a rectangle 1.2 times as tall as it is wide, sized so that the scan n
 
 Each macro's pin edge keeps a 10 um channel clear of other macros for the SRAM input hold buffers, and every macro has a 2 um halo. Signals use M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps shared with signals, and M8 and M9 for power alone. M6 and M8 both run horizontally, so M7 straps join the M8 mesh to the M6 straps at every crossing. The block's VDD and VSS pins are its M9 straps. Each macro's M4 supply pins are joined by M5 straps over the macro. Each SRAM counts 2.5 mW while active for power and drop.
 
-The ``core_clk`` tree starts at the south edge, passes the root gate and runs up a trunk in the central band to the three zones. SRAM clock pins hang on the register tree behind their own gates. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing.
+The ``core_clk`` tree starts at the south edge, passes the root gate and runs up a trunk in the central band to the three zones. SRAM clock pins hang on the register tree behind their own gates, on the schedule below. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing.
+
+SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin is driven by its port gate and one buffer that the tree builder adds. The pins stay on their gates while the tree is built, so the builder counts the gate and its buffer and balances the pin with the registers. In release 1.0 the pins were set aside during the build, and each macro was then clocked one gate after the registers that feed it, 8 to 32 ps at FF and 28 to 79 ps at SS against the median launching flop. That cost about six hold buffers on every SRAM input against the macros' 50 ps hold time.
+
+The macros are then scheduled ahead of their registers. While the tree is built, each port gate's clock is led by buffers (BUFx2, LVT) that the builder counts as part of the pin's path, and these are taken out once the tree stands, so that the pin arrives about their delay early. The bin buffers, the matrix store and both scratch ports take three leads, and the decision buffers one. Both scratch ports take the same count, so a read and a write in one cycle keep their order.
+
+The lead is limited by four checks, each taken from the release 1.0 figures and then confirmed on the release 1.1 layout.
+
+- Setup into the macro at SS loses the lead, less the hold buffers that the lead makes unnecessary. In release 1.0 the bin buffers had +260 ps, the scratch +238 ps, the matrix store +98 ps and the decision buffers +42.5 and +42.8 ps, the last with seven and nine hold buffers on their address paths. The decision buffers therefore take only one lead.
+- Hold out of the macro loses the lead, at every corner. The macros' views give the same early clock to output (196 ps) at SS as at FF, while the lead is largest at SS.
+- The enable of each port gate carries the stall and is checked at the gate's clock pin, which now sits the lead plus the gate and its buffer (about 140 ps at SS) ahead of the registers.
+- Setup out of the macro gains the lead, and needs no limit.
+
+.. list-table:: Schedule on the release 1.1 layout (flow parasitics), in ps
+   :header-rows: 1
+   :widths: 18 10 16 10 10 12 12 12
+
+   * - Macro
+     - Leads
+     - Offset against the median launching flop, SS / TT / FF
+     - Setup into, SS
+     - Hold into, FF
+     - Hold out of, SS / TT / FF
+     - Port gate enable setup, SS
+     - Hold buffers on its inputs
+   * - ``u_bin_buf[0..3]``
+     - 3
+     - -49 to -53 / -37 to -39 / -30 to -31
+     - +239.6 to +252.3
+     - +10.7 to +16.7
+     - +153 / +161 / +162 or more
+     - +176.9 or more
+     - 111 to 165 each
+   * - ``u_mat_store``
+     - 3
+     - -51.9 / -38.9 / -31.5
+     - +129.9
+     - +17.1
+     - +92.4 / +119.1 / +133.2
+     - +150.2
+     - 0
+   * - ``u_scratch`` (both ports)
+     - 3
+     - -51.9 to -53.8 / -37.3 to -38.4 / -29.8 to -30.0
+     - +186.1
+     - +19.4
+     - +135.5 / +149.5 / +156.4
+     - +164.6 (read), +192.1 (write)
+     - 153
+   * - ``u_dec_buf[0..1]``
+     - 1
+     - -11.0 to -16.6 / -7.5 to -13.1 / -6.0 to -11.5
+     - +69.9, +72.5
+     - +16.0, +19.2
+     - +171.6 / +178.2 / +177.8 or more
+     - +209.8 or more
+     - 3 and 4
+
+A fourth lead on the bin buffers, the matrix store and the scratch was tried. It saved 306 more hold buffers, but took the worst port gate enable setup at SS from +150 to +112 ps and the setup into the matrix store from +130 to +95 ps, and the flow's setup at SS read 5 ps less. Three leads were kept. The figures come from ``make paths`` on the release 1.1 layout (sections SRAM paths, SRAM clock arrival and gating checks), and the SRAM side of each rests on the macros' typical-only views.
 
 Budgets
 -------
