@@ -12,7 +12,8 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # Repair setup on the global routes, then route the changed nets again
-# Hold is left to the routed repair, as after the clock tree.
+# No hold margin is asked for here. The setup repair still mends the hold misses to about 0 ps in its last
+# pass before detailed routing, and the routed repair adds the margin on extracted wires.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design_all_ports -slew_margin 20
