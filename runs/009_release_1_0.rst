@@ -202,6 +202,8 @@ Every draw passed. All of the 246,703 markers lie in the 17 rules that stock blo
 
 The later draws add fewer new windows, so the sample is not uniform over the die. The other 172 windows were not judged.
 
+Correction, release 1.1: the count above placed each window file by the median of its layers' centres, and over a macro the tap cell that the deck adds to each window decided the place, so 7 of the 616 files were put beside the macro they belong to. Placed by their vias, as ``flow/drc_windows.py`` now does, the seven draws judged 270 of the 437 windows, and 167 were not judged (93 of them over the SRAMs). The markers by rule are unchanged.
+
 What stayed open
 ----------------
 
