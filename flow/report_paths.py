@@ -3,7 +3,9 @@
 
 import argparse
 import csv
+import hashlib
 import json
+import os
 import re
 import statistics
 import sys
@@ -20,6 +22,10 @@ SRAM_CHECKS = [("setup", "SS"), ("hold", "SS"), ("hold", "TT"), ("hold", "FF")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_64x64")
 SRAM_CLOCK_PINS = {"fakeram_256x128": ["clk"], "fakeregfile_64x64": ["rclk", "wclk"]}
 ROOT_GATE = "u_root_gate.u_icg"
+# Sign-off's figures must be met within this by the session on its parasitics
+AGREEMENT_PS = 0.1
+# Endpoints near the hold margin, for the spread of the difference between parasitics
+NEAR_HOLD_PS = 20.0
 
 # Instance prefixes and the units of the specification's unit table
 UNITS = [
@@ -62,6 +68,7 @@ NETLIST_COUNTS = SRAM_CLOCK_COLUMNS[10:]
 FLOP_COLUMNS = ["pin", "side", "register", "arrival_ps"]
 SRAM_PATH_COLUMNS = ["pin", "side", "register", "arc", "from", "to", "instance", "master", "delay_ps", "arrival_ps"]
 GATING_COLUMNS = ["gate", "master", "pin", "check", "file"]
+HOLD_END_COLUMNS = ["endpoint", "startpoint", "clock", "role", "slack_ps"]
 PARTS = [("trunk_ps", "pin to root gate"), ("root_gate_ps", "root gate"), ("unit_gates_ps", "unit gates"),
          ("buffers_ps", "clock buffers"), ("wires_ps", "other wires"), ("leaf_gate_ps", "leaf gate"),
          ("leaf_net_ps", "leaf net")]
@@ -119,10 +126,13 @@ def read_table(path, columns, numbers=(), dashes=()):
 # Read a corner's summary, which must end on its closing line
 SUMMARY_FIELDS = {"corner": 1, "def": 1, "spef": 1, "setup_wns_ps": 1, "hold_wns_ps": 1, "cells": 3,
                   "period_ps": 2, "core_clk_registers": 1, "ring_clk_registers": 1, "core_clk_port_um": 2,
-                  "root_gate_um": 2, "hold_buffers": 1, "end": 1}
+                  "root_gate_um": 2, "hold_buffers": 1, "hold_endpoints": 1, "end": 1}
+FULL_SUMMARY = ("corner", "def", "spef", "setup_wns_ps", "cells", "period_ps", "core_clk_registers", "root_gate_um",
+                "core_clk_port_um")
+HOLD_SUMMARY = ("corner", "def", "spef", "hold_wns_ps", "hold_endpoints")
 
 
-def read_summary(path):
+def read_summary(path, required=FULL_SUMMARY):
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
     summary = {"period_ps": {}}
@@ -142,8 +152,7 @@ def read_summary(path):
             summary[key] = parsed[0] if len(parsed) == 1 else parsed
     if not lines or lines[-1] != "end\tcomplete":
         raise Unreadable(f"{path} does not end with its closing line")
-    for key in ("corner", "def", "spef", "setup_wns_ps", "cells", "period_ps", "core_clk_registers",
-                "root_gate_um", "core_clk_port_um"):
+    for key in required:
         if key not in summary or summary[key] == {}:
             raise Unreadable(f"{path} has no '{key}' line")
     return summary
@@ -292,16 +301,30 @@ def path_lines(index, path, kind):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, help="first 8 hex digits of the DEF's sha256")
-    parser.add_argument("--final", required=True, help="folder of the final layout")
-    parser.add_argument("raw", type=Path, help="folder of the timer's reports")
-    parser.add_argument("record", type=Path)
+    parser.add_argument("--layout", help="first 8 hex digits of the DEF's sha256")
+    parser.add_argument("--final", help="folder of the final layout")
+    parser.add_argument("--signoff", type=Path, help="sign-off run whose hold at FF is compared")
+    parser.add_argument("--hold-report", type=Path, help="only read this sign-off hold report and list its paths")
+    parser.add_argument("raw", type=Path, nargs="?", help="folder of the timer's reports")
+    parser.add_argument("record", type=Path, nargs="?")
     arguments = parser.parse_args()
+    if arguments.hold_report:
+        try:
+            paths = read_hold_report(arguments.hold_report)
+        except Unreadable as error:
+            print(f"hold report: FAIL, {error}")
+            return 1
+        for path in paths:
+            print(f"hold report: {path['slack']:+.4f} {path['group']} {path['end_pin']} from {path['start']}")
+        print(f"hold report: read {len(paths)} paths from {arguments.hold_report}")
+        return 0
+    if not (arguments.layout and arguments.final and arguments.raw and arguments.record):
+        parser.error("--layout, --final, raw and record are needed for a record")
     if not re.fullmatch(r"[0-9a-f]{8}", arguments.layout):
         print(f"paths record: FAIL, '{arguments.layout}' is no sha256 prefix")
         return 1
     try:
-        text = build(arguments.raw, arguments.layout, arguments.final)
+        text = build(arguments.raw, arguments.layout, arguments.final, arguments.signoff)
     except Unreadable as error:
         print(f"paths record: FAIL, {error}")
         return 1
@@ -310,7 +333,7 @@ def main():
     return 0
 
 
-def build(raw, layout, final):
+def build(raw, layout, final, signoff=None):
     print(f"paths record: reading {raw}")
     summaries = {corner: read_summary(raw / f"{corner}_summary.tsv") for corner in CORNERS}
     for corner, summary in summaries.items():
@@ -356,7 +379,8 @@ def build(raw, layout, final):
         f"digits). Parasitics read: {', '.join(spefs)}. "
         "Mode func (constraints/ceq_engine_func.sdc), one corner a timer session: setup at SS, hold at FF, "
         "hold into and out of the SRAM macros, clock insertion and SRAM clock arrival at SS, TT and FF, and the "
-        "gating checks at the SRAM port gates at SS and FF. Every figure below is from this layout and these parasitics. The SRAM "
+        "gating checks at the SRAM port gates at SS and FF. Every figure of sections 1 to 9 is from this layout and these "
+        "parasitics, and section 10 times hold at FF on a sign-off run's parasitics as well, where one is given. The SRAM "
         "macros have typical-only timing views, derated by the constraints, so every figure on a path that "
         "starts or ends at a macro is an estimate.")
 
@@ -472,6 +496,15 @@ def build(raw, layout, final):
     # SRAM clock arrival and the gating checks at the port gates
     out += sram_clock_section(clock_data, clocks, tag)
     out += gating_section(gating, clock_data, tag)
+
+    # Hold at FF on the flow's and sign-off's parasitics
+    if signoff is None:
+        out += [f"10. Hold at FF on the flow's and sign-off's parasitics, {tag}", ""]
+        out += paragraph(
+            "Not run. No sign-off run was given (the third argument of tests/paths/run.sh, or SIGNOFF_RUN), so the "
+            "layout was not timed on sign-off's parasitics and no sign-off report was read.")
+    else:
+        out += signoff_section(raw, layout, signoff, summaries["FF"], worst_hold, tag)
     return "\n".join(out) + "\n"
 
 
@@ -984,6 +1017,302 @@ def gating_section(gating, clock_data, tag):
                        f" capture {path['capture'] or 0:.1f} ps, skew {signed(path['skew'])} ps, {check} {path['margin']:.1f} ps,"
                        f" {path['cells']} cells {path['cell_delay']:.1f} ps")
     out.append("")
+    return out
+
+
+# Read a sign-off hold report (report_checks -format full_clock_expanded with fanout, cap and slew), every line
+# accounted for, in the report's own time unit
+HOLD_HEAD = ["Fanout", "Cap", "Slew", "Delay", "Time", "Description"]
+ADJUSTMENTS = {"clock source latency", "clock network delay (propagated)", "clock uncertainty",
+               "clock reconvergence pessimism", "library hold time", "library removal time", "output external delay",
+               "clock gating hold time"}
+MESSAGE = re.compile(r"\[(WARNING|INFO) [A-Z]+-\d+\] .+")
+DECIMAL = re.compile(r"-?\d+\.\d+")
+
+
+def read_hold_report(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    paths = []
+    index = 0
+
+    def fail(message, at=None):
+        at = index if at is None else at
+        shown = lines[at] if at < len(lines) else "end of file"
+        raise Unreadable(f"{path}:{at + 1}: {message} ('{shown.strip()}')")
+
+    def take(pattern, message):
+        nonlocal index
+        match = re.fullmatch(pattern, lines[index]) if index < len(lines) else None
+        if not match:
+            fail(message)
+        index += 1
+        return match
+
+    # Take a start or end point, whose description follows on the next line when the whole is too long
+    def point(key, message):
+        match = take(rf"{key}: (\S+)( \(.+\))?", message)
+        if not match[2]:
+            take(r"\s+\(.+\)", f"no description of the {key.lower()}")
+        return match[1]
+
+    while index < len(lines):
+        line = lines[index]
+        if not line.strip() or MESSAGE.fullmatch(line):
+            index += 1
+            continue
+        start = point("Startpoint", "unparsed line")
+        end = point("Endpoint", "no endpoint")
+        group = take(r"Path Group: (\S+)", "no path group")[1]
+        take(r"Path Type: min", "not a hold path")
+        take(r"", "no blank line before the path")
+        head = lines[index] if index < len(lines) else ""
+        if head.split() != HOLD_HEAD:
+            fail("no column heads")
+        edges = [head.index(word) + len(word) for word in HOLD_HEAD[:5]]
+        index += 1
+        take(r"-+", "no rule under the column heads")
+
+        # Split a row at the column heads' right ends, and allow rounding in the last decimal of the first time
+        def row():
+            nonlocal index, tolerance
+            text = lines[index] if index < len(lines) else ""
+            if len(text) <= edges[-1] or not text[edges[-1]:].startswith(" "):
+                fail("unparsed path line")
+            fields = [text[low:high].strip() for low, high in zip([0] + edges[:-1], edges)]
+            if fields[0] and not fields[0].isdigit():
+                fail("unparsed fanout")
+            for field in fields[1:]:
+                if field and not DECIMAL.fullmatch(field):
+                    fail("unparsed number")
+            if not fields[4]:
+                fail("no time")
+            index += 1
+            if tolerance is None:
+                tolerance = 1.6 * 10 ** -len(fields[4].split(".")[1])
+            delay = float(fields[3]) if fields[3] else None
+            return delay, float(fields[4]), text[edges[-1]:].strip()
+
+        # Follow one side of the path to its closing line, checking that each time adds its delay
+        def side(closing):
+            nonlocal index
+            pins = []
+            time = None
+            while True:
+                at = index
+                delay, now, description = row()
+                if description == closing:
+                    if delay is not None or time is None or abs(now - time) > 1e-9:
+                        fail(f"{closing} is not the last time", at)
+                    return now, pins
+                pin = re.fullmatch(r"[\^v] (\S+) \((.+)\)", description)
+                known = description in ADJUSTMENTS or re.fullmatch(r"[\^v] input external delay", description)
+                if not (pin or known or re.fullmatch(r"clock \S+ \((rise|fall) edge\)", description)):
+                    fail("unparsed path line", at)
+                if time is not None and delay is not None and abs(time + delay - now) > tolerance:
+                    fail("time and delay do not add up", at)
+                if pin:
+                    pins.append(pin[1])
+                time = now
+
+        tolerance = None
+        arrival, pins = side("data arrival time")
+        take(r"", "no blank line before the required time")
+        required, _ = side("data required time")
+        take(r"-+", "no rule before the slack")
+        if abs(row()[1] - required) > 1e-9:
+            fail("the required time differs from the path's", index - 1)
+        _, negative, description = row()
+        if description != "data arrival time" or abs(negative + arrival) > 1e-9:
+            fail("the arrival time differs from the path's", index - 1)
+        take(r"-+", "no rule before the slack")
+        _, slack, description = row()
+        verdict = re.fullmatch(r"slack \((MET|VIOLATED)\)", description)
+        if not verdict or abs(slack - (arrival - required)) > tolerance or (verdict[1] == "MET") != (slack >= 0):
+            fail("the slack is not the arrival minus the required time", index - 1)
+        if not pins or instance_of(pins[-1]) != end:
+            fail(f"the path does not end at {end}", index - 1)
+        if start not in pins and start not in {instance_of(pin) for pin in pins}:
+            fail(f"the path does not start at {start}", index - 1)
+        paths.append({"start": start, "end": end, "end_pin": pins[-1], "group": group, "slack": slack})
+    if not paths:
+        raise Unreadable(f"{path} holds no path")
+    return paths
+
+
+def read_hold_ends(path):
+    rows = read_table(path, HOLD_END_COLUMNS, ["slack_ps"])
+    ends = {}
+    for row in rows:
+        if row["endpoint"] in ends:
+            raise Unreadable(f"{path} names {row['endpoint']} twice")
+        ends[row["endpoint"]] = row
+    return ends
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()[:8]
+
+
+# Find what sign-off's FF timing read, from its own script
+def read_signoff_script(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    text = path.read_text()
+    spefs = re.findall(r'^set ::so::spef "([^"]*)"$', text, re.MULTILINE)
+    units = re.findall(r"set_cmd_units\s+-time\s+(\w+)", text)
+    if len(spefs) != 1 or not spefs[0]:
+        raise Unreadable(f"{path} does not name exactly one SPEF")
+    if len(units) != 1 or units[0] not in ("ns", "ps"):
+        raise Unreadable(f"{path} does not set the time unit to ns or ps")
+    return Path(spefs[0]), {"ns": 1000.0, "ps": 1.0}[units[0]]
+
+
+def same_file(first, second):
+    try:
+        return os.path.samefile(first, second)
+    except OSError:
+        return False
+
+
+def signoff_section(raw, layout, run, flow_summary, worst_hold, tag):
+    out = [f"10. Hold at FF on the flow's and sign-off's parasitics, {tag}", ""]
+    spef = run / "parasitics" / "FF.spef"
+    timing = run / "timing" / "func" / "FF"
+    report = timing / "hold.rpt"
+
+    # Check that sign-off timed this layout on the parasitics that the second session read
+    layout_def = run / "layout" / "final.def"
+    if not layout_def.is_file():
+        raise Unreadable(f"{layout_def} is missing")
+    if digest(layout_def) != layout:
+        raise Unreadable(f"sign-off run {run} timed layout {digest(layout_def)}, not {layout}")
+    script_spef, scale = read_signoff_script(timing / "sta.tcl")
+    if not same_file(script_spef, spef):
+        raise Unreadable(f"{timing / 'sta.tcl'} read {script_spef}, not {spef}")
+    summary = read_summary(raw / "FF_signoff_summary.tsv", HOLD_SUMMARY)
+    if not same_file(summary["spef"], spef):
+        raise Unreadable(f"FF_signoff_summary.tsv read {summary['spef']}, not {spef}")
+    if summary["corner"] != "FF" or summary["def"] != flow_summary["def"]:
+        raise Unreadable("FF_signoff_summary.tsv is not of the FF session's layout")
+    if "hold_endpoints" not in flow_summary:
+        raise Unreadable("FF_summary.tsv has no 'hold_endpoints' line")
+
+    # Read both sessions' endpoints and sign-off's report
+    flow = read_hold_ends(raw / "FF_hold_ends.tsv")
+    theirs = read_hold_ends(raw / "FF_signoff_hold_ends.tsv")
+    counts = (("FF", flow, flow_summary["hold_endpoints"]), ("FF_signoff", theirs, summary["hold_endpoints"]))
+    for name, ends, count in counts:
+        if len(ends) != count:
+            raise Unreadable(f"{name}_hold_ends.tsv lists {len(ends)} endpoints, the summary {count:.0f}")
+    if set(flow) != set(theirs):
+        only = sorted(set(flow) ^ set(theirs))
+        raise Unreadable(f"{len(only)} endpoints are timed on one parasitics only, {only[0]} first")
+    for key, ends, wns in (("FF", flow, flow_summary["hold_wns_ps"]), ("FF_signoff", theirs, summary["hold_wns_ps"])):
+        if abs(min(row["slack_ps"] for row in ends.values()) - wns) > 0.01:
+            raise Unreadable(f"{key}_hold_ends.tsv does not hold the session's worst hold")
+    for path in worst_hold:
+        if path["end"] not in flow or abs(flow[path["end"]]["slack_ps"] - path["slack"]) > 0.01:
+            raise Unreadable(f"FF_hold_ends.tsv disagrees with FF_hold.json at {path['end']}")
+    reported = read_hold_report(report)
+    for path in reported:
+        path["slack"] *= scale
+        if path["end_pin"] not in theirs:
+            raise Unreadable(f"{report} ends a path at {path['end_pin']}, which the session did not time")
+    elsewhere = [path for path in reported if instance_of(theirs[path["end_pin"]]["startpoint"]) != path["start"]]
+    groups = Counter(path["group"] for path in reported)
+
+    # Hold the session on sign-off's parasitics to sign-off's own figures
+    gaps = sorted(((abs(theirs[path["end_pin"]]["slack_ps"] - path["slack"]), path["end_pin"]) for path in reported),
+                  reverse=True)
+    reported_worst = min(reported, key=lambda path: path["slack"])
+    worst_gap = abs(summary["hold_wns_ps"] - reported_worst["slack"])
+    if gaps[0][0] > AGREEMENT_PS or worst_gap > AGREEMENT_PS:
+        where = gaps[0][1] if gaps[0][0] >= worst_gap else "the worst hold"
+        raise Unreadable(f"the session on sign-off's parasitics disagrees with {report} by "
+                         f"{max(gaps[0][0], worst_gap):.3f} ps at {where}, more than {AGREEMENT_PS} ps")
+
+    if len(set(groups.values())) == 1:
+        listed = (f"the {next(iter(groups.values()))} worst hold endpoints of each of its {len(groups)} path groups "
+                  f"({', '.join(sorted(groups))})")
+    else:
+        listed = "the worst hold endpoints of its path groups (" + ", ".join(
+            f"{count} of {group}" for group, count in sorted(groups.items())) + ")"
+    unit = "ns to 4 decimals, so to 0.1 ps" if scale == 1000.0 else "ps"
+    out += paragraph(
+        f"This section compares the flow with sign-off run {run}, whose layout/final.def has this layout's sha256. "
+        f"Sign-off's FF timing read parasitics/FF.spef, as its timing/func/FF/sta.tcl names it, and its report "
+        f"timing/func/FF/hold.rpt lists {listed}, in {unit}. A second timer session at FF, set up as the one of "
+        f"sections 2 to 9 with the same libraries, DEF and constraints, read sign-off's parasitics in place of "
+        f"{flow_summary['spef']}. Both sessions read a SPEF as sign-off does, with the hierarchy divider that the "
+        "file names. Each slack is the worst hold slack at that endpoint pin, in ps. The difference is the slack on "
+        "the flow's parasitics minus the slack on sign-off's, so a positive difference is hold that only the flow's "
+        "parasitics show.")
+    out += paragraph(
+        f"Agreement with sign-off's report: at its {len(reported)} endpoints the session on sign-off's parasitics "
+        f"comes within {gaps[0][0]:.3f} ps of hold.rpt (largest at {gaps[0][1]}), and its worst hold within "
+        f"{worst_gap:.3f} ps of the report's worst, against a tolerance of {AGREEMENT_PS} ps. "
+        + (f"{len(elsewhere)} of the report's paths start elsewhere than the session's worst path to the same "
+           "endpoint, as noted below." if elsewhere else
+           "Every path of the report starts where the session's worst path to that endpoint starts."))
+
+    # Worst hold over the whole design
+    flow_worst = min(flow.values(), key=lambda row: row["slack_ps"])
+    their_worst = min(theirs.values(), key=lambda row: row["slack_ps"])
+    out.append(f"Worst hold at FF over all {len(flow):,} endpoints, ps:")
+    out.append(f"  {'flow parasitics':24s} {flow_worst['slack_ps']:+7.1f}  at {flow_worst['endpoint']}")
+    out.append(f"  {'sign-off parasitics':24s} {their_worst['slack_ps']:+7.1f}  at {their_worst['endpoint']}")
+    out.append(f"  {'sign-off report':24s} {reported_worst['slack']:+7.1f}  at {reported_worst['end_pin']}")
+    out.append("")
+
+    # Both lists of endpoints side by side
+    by_pin = {path["end_pin"]: path for path in reported}
+
+    def rows(title, endpoints):
+        lines = [title, f"{'':3s} {'flow':>7s} {'sign-off':>9s} {'report':>7s} {'difference':>11s}   endpoint, startpoint"]
+        differences = []
+        for number, (pin, start) in enumerate(endpoints, start=1):
+            mine, other = flow[pin], theirs[pin]
+            difference = mine["slack_ps"] - other["slack_ps"]
+            differences.append(difference)
+            shown = f"{by_pin[pin]['slack']:+7.1f}" if pin in by_pin else f"{'-':>7s}"
+            lines.append(f"{number:2d}. {mine['slack_ps']:+7.1f} {other['slack_ps']:+9.1f} {shown} {difference:+11.1f}   {pin}")
+            lines.append(f"{'':44s}from {start}")
+            for label, row in (("flow", mine), ("sign-off", other)):
+                if instance_of(row["startpoint"]) != instance_of(start):
+                    lines.append(f"{'':44s}(worst on the {label} parasitics from {row['startpoint']})")
+            if pin in by_pin and by_pin[pin]["start"] != instance_of(start):
+                lines.append(f"{'':44s}(in the report from {by_pin[pin]['start']})")
+        return lines + [""], differences
+
+    table, flow_differences = rows("The flow's ten worst hold endpoints (section 2), slack in ps",
+                                   [(path["end"], path["start"]) for path in worst_hold])
+    out += table
+    ordered = sorted(reported, key=lambda path: path["slack"])
+    table, report_differences = rows(f"The {len(ordered)} hold endpoints of sign-off's report, slack in ps",
+                                     [(path["end_pin"], theirs[path["end_pin"]]["startpoint"]) for path in ordered])
+    out += table
+    out.append("A dash in the report column marks an endpoint that is not among the report's paths.")
+    out.append("")
+
+    # Spread of the difference over the design
+    every = [flow[pin]["slack_ps"] - theirs[pin]["slack_ps"] for pin in flow]
+    near = [flow[pin]["slack_ps"] - theirs[pin]["slack_ps"] for pin in flow
+            if min(flow[pin]["slack_ps"], theirs[pin]["slack_ps"]) < NEAR_HOLD_PS]
+    def median_of(values):
+        return f"{statistics.median(values):+.1f} ps ({min(values):+.1f} to {max(values):+.1f} ps)"
+
+    out += paragraph(
+        f"At the flow's ten endpoints the difference is {median_of(flow_differences)} at the median, and at the "
+        f"report's {len(reported)} it is {median_of(report_differences)}. Over the {len(near):,} endpoints below "
+        f"{NEAR_HOLD_PS:.0f} ps on either parasitics it is {median_of(near)}, and over all {len(every):,} endpoints "
+        f"{median_of(every)}. The worst hold of the design differs by "
+        f"{flow_worst['slack_ps'] - their_worst['slack_ps']:+.1f} ps between the two parasitics.")
     return out
 
 

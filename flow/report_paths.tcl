@@ -9,6 +9,13 @@ if {$corner ni {SS TT FF}} {
 set out $::env(PATHS_OUT)
 file mkdir $out
 
+# Name the session after its corner, or as PATHS_SESSION gives, which with PATHS_SCOPE=hold times hold at FF alone
+set session [expr {[info exists ::env(PATHS_SESSION)] ? $::env(PATHS_SESSION) : $corner}]
+set scope [expr {[info exists ::env(PATHS_SCOPE)] ? $::env(PATHS_SCOPE) : "all"}]
+if {$scope ni {all hold} || ($scope eq "hold" && $corner ne "FF")} {
+  error "PATHS_SCOPE must be all, or hold at FF, not $scope at $corner"
+}
+
 # Read the technology, cells and SRAMs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -33,11 +40,27 @@ foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
 
+# Read parasitics with the hierarchy divider that the SPEF itself names
+proc read_parasitics {file} {
+  set channel [open $file]
+  set divider ""
+  while {$divider eq "" && [gets $channel line] >= 0} {
+    regexp {^\*DIVIDER\s+(\S+)} $line -> divider
+  }
+  close $channel
+  if {$divider eq ""} {
+    error "$file names no DIVIDER"
+  }
+  sta::set_path_divider $divider
+  read_spef $file
+  sta::set_path_divider /
+}
+
 # Read the layout and its parasitics
-puts "paths $corner: reading $::env(FINAL_DEF)"
+puts "paths $session: reading $::env(FINAL_DEF)"
 read_def $::env(FINAL_DEF)
-puts "paths $corner: reading $::env(FINAL_SPEF)"
-read_spef $::env(FINAL_SPEF)
+puts "paths $session: reading $::env(FINAL_SPEF)"
+read_parasitics $::env(FINAL_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -60,7 +83,7 @@ proc write_checks {file args} {
 # Time the design
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-set summary [open $out/${corner}_summary.tsv w]
+set summary [open $out/${session}_summary.tsv w]
 puts $summary "corner\t$corner"
 puts $summary "def\t$::env(FINAL_DEF)"
 puts $summary "spef\t$::env(FINAL_SPEF)"
@@ -69,7 +92,35 @@ puts $summary [format "hold_wns_ps\t%.3f" $hold_wns]
 foreach clock {core_clk ring_clk} {
   puts $summary [format "period_ps\t%s\t%.3f" $clock [get_property [get_clocks $clock] period]]
 }
-puts [format "paths %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup_wns $hold_wns]
+puts [format "paths %s: setup WNS %.1f ps, hold WNS %.1f ps" $session $setup_wns $hold_wns]
+
+# Write the worst hold slack at every endpoint pin, for the comparison of parasitics
+if {$corner eq "FF"} {
+  set ends [open $out/${session}_hold_ends.tsv w]
+  puts $ends [join {endpoint startpoint clock role slack_ps} \t]
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000000] {
+    set clock [get_property $end endpoint_clock]
+    puts $ends [join [list [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] \
+      [expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_full_name $clock]}] [$end check_role] \
+      [format %.4f [expr {[$end slack] * 1e12}]]] \t]
+    incr count
+  }
+  close $ends
+  if {$count == 0} {
+    error "no hold endpoint found"
+  }
+  puts $summary "hold_endpoints\t$count"
+  puts "paths $session: hold slack at $count endpoints"
+}
+
+# Stop here when only hold is asked for
+if {$scope eq "hold"} {
+  puts $summary "end\tcomplete"
+  close $summary
+  puts "paths $session: PASS"
+  exit
+}
 
 # Count the standard cells by flavour, taps, fill and decaps left out
 array set flavour_count {L 0 SL 0 R 0}
@@ -86,7 +137,7 @@ puts $summary "cells\t$flavour_count(L)\t$flavour_count(SL)\t$flavour_count(R)"
 set side [dict get {SS max TT max FF min} $corner]
 set check [dict get {max setup min hold} $side]
 if {$corner ne "TT"} {
-  puts "paths $corner: worst $check paths"
+  puts "paths $session: worst $check paths"
   write_checks $out/${corner}_${check}.json -path_delay $side -group_path_count 1000 -endpoint_path_count 1
 }
 
@@ -115,7 +166,7 @@ foreach macro $macros {
   }
 }
 close $index
-puts "paths $corner: SRAM paths of [llength $macros] macros"
+puts "paths $session: SRAM paths of [llength $macros] macros"
 
 # Take a pin's arrival midway between early and late, which removes the derates of 0.95 and 1.05
 proc middle {pin} {
@@ -250,7 +301,7 @@ foreach {clock root_gate} {core_clk u_root_gate.u_icg ring_clk {}} {
       puts $detail [join [list $clock $kind $name $arc $from $to $cell_name $master [format %.3f $delay]] \t]
     }
   }
-  puts "paths $corner: $clock insertion of [llength $registers] registers"
+  puts "paths $session: $clock insertion of [llength $registers] registers"
   puts $summary "${clock}_registers\t[llength $registers]"
 }
 close $table
@@ -356,7 +407,7 @@ foreach macro $macros {
         incr launch_tied
       } else {
         incr launch_other
-        puts "paths $corner: $pin_name is also launched from $name"
+        puts "paths $session: $pin_name is also launched from $name"
       }
     }
 
@@ -379,7 +430,7 @@ foreach macro $macros {
           }
         } else {
           incr capture_other
-          puts "paths $corner: $pin_name also reaches [get_full_name $end]"
+          puts "paths $session: $pin_name also reaches [get_full_name $end]"
         }
       }
     }
@@ -415,7 +466,7 @@ close $clock_table
 close $flop_table
 close $path_table
 close $gating_table
-puts "paths $corner: SRAM clock arrival of $clock_pin_count macro clock pins"
+puts "paths $session: SRAM clock arrival of $clock_pin_count macro clock pins"
 
 # Give the places of the core_clk port and the root gate, for the trunk
 set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -605,10 +656,10 @@ if {$corner ne "TT"} {
   if {$count == 0} {
     error "no hold buffer found"
   }
-  puts "paths $corner: $count hold buffers"
+  puts "paths $session: $count hold buffers"
   puts $summary "hold_buffers\t$count"
 }
 
 puts $summary "end\tcomplete"
 close $summary
-puts "paths $corner: PASS"
+puts "paths $session: PASS"
