@@ -157,10 +157,12 @@ final-checks: $(FINAL_DIR)/$(TOP).gds
 	python3 flow/check_vt_share.py $(FINAL_DIR)/$(TOP).v
 	tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
 
-# Record of the worst paths, the SRAM paths, the hold buffers and the clock insertion of the final layout
+# Record of the worst paths, the SRAM paths, the hold buffers and the clock insertion of the final layout,
+# and with SIGNOFF_RUN (a sign-off run's folder on the same layout) the hold at FF on both parasitics
+SIGNOFF_RUN ?=
 paths: $(FINAL_DIR)/$(TOP).gds
-	tests/paths/run.sh $(FINAL_DIR) $(BUILD)/paths
-	tests/paths/run.sh --selftest $(FINAL_DIR) $(BUILD)/paths_selftest
+	tests/paths/run.sh $(FINAL_DIR) $(BUILD)/paths $(SIGNOFF_RUN)
+	tests/paths/run.sh --selftest $(FINAL_DIR) $(BUILD)/paths_selftest $(SIGNOFF_RUN)
 
 clean:
 	rm -rf $(BUILD)
