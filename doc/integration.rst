@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Unless a figure names another run, it comes from run 009, the clean-clone sign-off of the release (see the run records).
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Unless a figure names another run, it comes from run 012, the clean-clone sign-off of release 1.1 (see the run records).
 
 Views
 -----
@@ -86,9 +86,9 @@ Power
 
 The block's VDD and VSS pins are its M9 straps. They run the height of the core at a pitch of 21.6 um, starting 5.4 um from the core's west edge. The block uses M9 for nothing else, and the abstract leaves M9 unblocked, so join the chip's grid to the block by running your M9 straps along the block's straps, overlapping them over their length. Do not route signals over the block on M8, where the block has its own straps under the abstract's obstruction.
 
-The block's own static drop, fed over the full length of every M9 strap, is 2.33% on VDD and 2.07% on VSS of the 3% limit. Your grid's drop down to the M9 straps adds to it, so budget the two together.
+The block's own static drop, fed over the full length of every M9 strap, is 2.06% on VDD and 1.97% on VSS of the 3% limit. Your grid's drop down to the M9 straps adds to it, so budget the two together.
 
-Power on the sustained workload at TT is 54.60 mW an engine, of which the eight SRAMs take 24.79 mW and the clock tree 9.86 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.638 mW, 1.93% of their 33.09 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic.
+Power on the sustained workload at TT is 54.42 mW an engine, of which the eight SRAMs take 24.79 mW and the clock tree 9.91 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.576 mW, 1.75% of their 32.96 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic.
 
 Clocks and resets
 -----------------
@@ -107,18 +107,18 @@ Clocks and resets
      - Skew FF
    * - ``core_clk``
      - 889 ps
-     - 333.6 ps
-     - 203.1 ps
-     - 26.8 ps
-     - 18.0 ps
+     - 345.2 ps
+     - 200.4 ps
+     - 24.9 ps
+     - 16.5 ps
    * - ``ring_clk``
      - 4,000 ps
-     - 121.2 ps
-     - 71.4 ps
-     - 7.4 ps
+     - 120.9 ps
+     - 71.2 ps
+     - 7.3 ps
      - 5.9 ps
 
-Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of the final layout. The timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 302.1 to 409.2 ps at SS and 185.8 to 231.4 ps at FF, ``ring_clk`` 92.0 to 106.6 ps at SS and 57.2 to 67.0 ps at FF. The port budgets of the constraints count from the mean arrival:
+Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of the final layout. The timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 260.6 to 343.5 ps at SS and 153.3 to 203.3 ps at FF, ``ring_clk`` 91.7 to 106.3 ps at SS and 57.0 to 66.7 ps at FF. The earliest ``core_clk`` sinks are the SRAM clock pins, which the block clocks about 50 ps (SS) and 30 ps (FF) ahead of the registers that feed them, as the specification's SRAM clock schedule gives. The port budgets of the constraints count from the mean arrival:
 
 .. list-table::
    :header-rows: 1

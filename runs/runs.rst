@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures that run 009 (commit 5e9c32b, final DEF 880bb9ba) recorded, and run 010 compared its own figures with them.
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, and runs 012 and 013 compared their own figures with them. Run 011's area is the solver's cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,36 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 23,219
+   * - ``011_solver_cells``
+     - be8ca0c
+     - synthesis of the solver alone, cells by function
+     - 35,048 (35,797 with modules kept)
+     - 4,889
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,167 (4,223)
+   * - ``012_release_1_1``
+     - 06e7e72
+     - clean clone, GDS, checked views, own checks, full sign-off: running
+     - 85,260
+     - 15,914
+     - 34.8 (sign-off 39.7)
+     - 0
+     - 27.5 (FF 10.7, sign-off 8.2)
+     - 0
+     - 0 (deck 0)
+     - 22,753
+   * - ``012_release_1_1`` (run 013)
+     - 06e7e72
+     - release bars on run 012's layout, record compared: running
+     - 85,260
+     - 15,914
+     - sign-off 39.7
+     - 0
+     - sign-off 8.2 (FF)
+     - 0
+     - 0 (deck 0)
+     - 22,753
