@@ -246,6 +246,134 @@ SRAM clock schedule
 
 Sections 4, 8 and 9 of ``runs/012_paths.txt`` give, for each macro and corner, the clock arrival against the launching and capturing flops, setup and hold into and out of the macro and the port gates' gating checks. Against the median launching flop the bin buffers, the matrix store and both scratch ports arrive 49 to 54 ps early at SS, 37 to 39 ps at TT and about 30 to 32 ps at FF, and the decision buffers 11 to 17, 7.5 to 13 and 6 to 11.5 ps. Both scratch ports arrive within 0.3 ps of each other. Setup into the macros at SS is +69.9 ps or more (decision buffers, against +42.5 ps in run 009), hold out of the macros +92.4 ps or more at every corner, and the port gates' enables have +150.2 ps or more of setup at SS.
 
+The same record on release 1.0's layout (``runs/009_paths_sram_clocks.txt``, written by the same ``make paths`` on DEF 880bb9ba) gives the figures before. Offsets are the macro pin's arrival minus its median launching flop's, in ps, and the scratch gives its read port (the write port is within 2 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 22 9 10 21 14
+
+   * - Macro
+     - Release
+     - Offset SS / TT / FF
+     - Hold buffers on its inputs
+     - Setup into, SS
+     - Hold out of, SS / TT / FF
+     - Port gate setup SS / hold FF
+   * - ``u_bin_buf[0]``
+     - 1.0
+     - +60.4 / +34.5 / +18.7
+     - 838
+     - +259.6
+     - +264.0 / +237.6 / +219.5
+     - +404.0 / +97.8
+   * -
+     - 1.1
+     - -52.6 / -38.2 / -30.1
+     - 139
+     - +251.8
+     - +153.4 / +161.2 / +162.1
+     - +190.4 / +181.0
+   * - ``u_bin_buf[1]``
+     - 1.0
+     - +55.7 / +30.7 / +15.6
+     - 832
+     - +262.4
+     - +296.9 / +262.0 / +240.8
+     - +310.9 / +142.0
+   * -
+     - 1.1
+     - -50.3 / -38.2 / -31.4
+     - 111
+     - +239.6
+     - +204.3 / +199.9 / +195.2
+     - +176.9 / +195.1
+   * - ``u_bin_buf[2]``
+     - 1.0
+     - +58.9 / +33.6 / +18.5
+     - 872
+     - +260.0
+     - +268.5 / +239.9 / +221.7
+     - +404.3 / +97.5
+   * -
+     - 1.1
+     - -52.4 / -39.0 / -30.8
+     - 157
+     - +252.3
+     - +161.6 / +165.7 / +165.8
+     - +192.0 / +179.7
+   * - ``u_bin_buf[3]``
+     - 1.0
+     - +55.8 / +30.2 / +14.9
+     - 808
+     - +262.8
+     - +289.1 / +258.3 / +239.0
+     - +309.3 / +143.7
+   * -
+     - 1.1
+     - -49.0 / -37.2 / -31.2
+     - 165
+     - +239.8
+     - +185.5 / +188.3 / +187.7
+     - +177.8 / +194.1
+   * - ``u_dec_buf[0]``
+     - 1.0
+     - +27.7 / +19.1 / +14.1
+     - 184
+     - +42.5
+     - +196.9 / +196.3 / +192.1
+     - +264.2 / +97.3
+   * -
+     - 1.1
+     - -16.6 / -13.1 / -11.5
+     - 3
+     - +72.5
+     - +171.6 / +178.2 / +177.8
+     - +238.6 / +126.2
+   * - ``u_dec_buf[1]``
+     - 1.0
+     - +78.8 / +49.1 / +32.4
+     - 184
+     - +42.8
+     - +276.1 / +250.9 / +232.7
+     - +231.3 / +109.1
+   * -
+     - 1.1
+     - -11.0 / -7.5 / -6.0
+     - 4
+     - +69.9
+     - +179.1 / +188.5 / +190.1
+     - +209.8 / +144.8
+   * - ``u_mat_store``
+     - 1.0
+     - +29.5 / +16.1 / +8.2
+     - 470
+     - +98.2
+     - +160.9 / +163.8 / +165.3
+     - +199.6 / +120.4
+   * -
+     - 1.1
+     - -51.9 / -38.9 / -31.5
+     - 0
+     - +129.9
+     - +92.4 / +119.1 / +133.2
+     - +150.2 / +164.4
+   * - ``u_scratch``
+     - 1.0
+     - +64.7 / +36.4 / +20.2
+     - 525
+     - +237.7
+     - +249.1 / +223.4 / +208.2
+     - +179.8 / +125.9 (read), +226.8 / +126.0 (write)
+   * -
+     - 1.1
+     - -53.8 / -38.4 / -30.0
+     - 153
+     - +186.1
+     - +135.5 / +149.5 / +156.4
+     - +164.6 / +141.0 (read), +192.1 / +104.3 (write)
+
+Setup out of every macro grew by the lead (bin buffer 0 from +290.4 to +395.8 ps at SS), and the worst hold into a macro at FF stays the bin buffers' write data from the ingest registers (+10.7 ps).
+
 DRC windows
 -----------
 
