@@ -1,6 +1,4 @@
 # Unit synthesis
-#
-# Arguments: top, file list, block SDC, clock port, reset port, output folder, threads, kept modules (none for flat).
 
 lassign $argv top file_list block_sdc clock_port reset_port out threads kept
 set platform $::env(FLOW_HOME)/platforms/asap7
