@@ -130,10 +130,10 @@ The plan was reviewed against the requirements alone by working concrete cases t
    * - 24
      - Release 1.1 hold recovery with a lower routed hold margin: a pin repaired to margin m reads m in the flow and about m minus 2.9 ps at sign-off, so the release's floor of +7.2 ps at FF needs m of at least 10.1 ps. At m = 5 ps an earlier run read +7.4 ps in the flow, about +4.5 ps at sign-off
      - medium
-     - The routed repair keeps its 10 ps margin. The functional hold buffers are recovered at the repairs before routing instead, since 4,075 of release 1.0's 9,162 hold buffers sit on paths with more than 10 ps of hold on the routed layout
+     - The routed repair keeps its 10 ps margin. The functional hold buffers are recovered at the repairs before routing instead, since 4,075 of release 1.0's 9,162 hold buffers sit on paths with more than 10 ps of hold on the routed layout. Release 1.1 asks for no hold repair before routing: the functional buffers fell from 3,263 to 2,595 and all hold buffers from 9,162 to 3,823, and sign-off hold at FF is +8.2 ps
      - Run 012, the release 1.1 record: hold buffers by class before and after, and sign-off hold at FF
    * - 25
      - Release 1.1 calibration of per-layer resistance and capacitance: the routed repair times extracted wires, whose rules file is read after the per-layer values, so the calibration leaves the 2.9 ps gap between the flow's and sign-off's hold unchanged
      - medium
-     - The calibration is dropped from the plan
+     - The calibration is dropped from the plan. On release 1.1 the worst hold path reads +10.7 ps in the flow and +8.2 ps at sign-off, a gap of 2.4 ps, and the flop-to-flop paths among the ten worst differ by 0.7 ps at most
      - Run 012, the release 1.1 record: the flow's and sign-off's hold on the ten worst hold paths, side by side
