@@ -143,7 +143,7 @@ Each trial ran from run 009's placement to the routed layout in about four minut
      - +12.0
      - 22,774
 
-The tree builder's own mode for latencies set on pins built the schedule too, but it added 240 to 310 clock buffers and made the ring tree 55 ps deeper, so the lead buffers were kept instead. With three leads and none on the decision buffers, those two macros were 9 to 14 ps behind their launching flops at SS, so they take one. A fourth lead saved 306 more hold buffers but took the worst port gate enable setup at SS from +150 to +112 ps and setup into the matrix store from +130 to +95 ps, so three were kept. The trials' setup at SS moves by several picoseconds from one tree to the next, because the tree builder's result changes with any change of its sinks. A rebuild of release 1.1 at four threads gave the same DEF as at eight.
+The tree builder's own mode for latencies set on pins built the schedule too, but it added 240 to 310 clock buffers and made the ring tree 55 ps deeper, so the lead buffers were kept instead. With three leads and none on the decision buffers, those two macros were 9 to 14 ps behind their launching flops at SS, so they take one. A fourth lead saved 306 more hold buffers but took the worst port gate enable setup at SS from +150 to +112 ps and setup into the matrix store from +130 to +95 ps, so three were kept. The trials' setup at SS moves by several picoseconds from one tree to the next, because the tree builder's result changes with any change of its sinks. At global route, before that stage's repair, setup at SS read -6.8 to +20.2 ps over the trials and hold at FF -5.3 to -34.4 ps, the lower figures where no hold repair ran at the tree, and every trial then closed on the routed layout with no router violation. A rebuild of release 1.1 at four threads gave the same DEF as at eight.
 
 Before and after
 ----------------
