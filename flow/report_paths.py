@@ -22,6 +22,8 @@ SRAM_CHECKS = [("setup", "SS"), ("hold", "SS"), ("hold", "TT"), ("hold", "FF")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_64x64")
 SRAM_CLOCK_PINS = {"fakeram_256x128": ["clk"], "fakeregfile_64x64": ["rclk", "wclk"]}
 ROOT_GATE = "u_root_gate.u_icg"
+# Latest that a macro clock pin may arrive after the median of its launching flops, at every corner
+SCHEDULE_LIMIT_PS = 0.0
 # Sign-off's figures must be met within this by the session on its parasitics
 AGREEMENT_PS = 0.1
 # Endpoints near the hold margin, for the spread of the difference between parasitics
@@ -324,13 +326,25 @@ def main():
         print(f"paths record: FAIL, '{arguments.layout}' is no sha256 prefix")
         return 1
     try:
-        text = build(arguments.raw, arguments.layout, arguments.final, arguments.signoff)
+        text, schedule = build(arguments.raw, arguments.layout, arguments.final, arguments.signoff)
     except Unreadable as error:
         print(f"paths record: FAIL, {error}")
         return 1
     arguments.record.write_text(text)
     print(f"paths record: wrote {arguments.record}")
-    return 0
+
+    # Fail on every macro clock pin that arrives after its median launching flop
+    offset, pin, corner = schedule["latest"]
+    if not schedule["late"]:
+        print(f"paths record: SRAM clock schedule passed at {schedule['count']} pin arrivals, the latest {pin} at "
+              f"{corner}, {offset:+.1f} ps against its median launching flop")
+        return 0
+    for offset, pin, corner in schedule["late"]:
+        print(f"paths record: FAIL, {pin} at {corner} is {offset:+.1f} ps against its median launching flop, "
+              f"over the limit of {SCHEDULE_LIMIT_PS:.0f} ps")
+    print(f"paths record: FAIL, SRAM clock schedule, {len(schedule['late'])} of {schedule['count']} macro clock pin "
+          f"arrivals are late against their median launching flop")
+    return 1
 
 
 def build(raw, layout, final, signoff=None):
@@ -367,6 +381,7 @@ def build(raw, layout, final, signoff=None):
             for column in NETLIST_COUNTS:
                 if data["row"][column] != clock_data["SS"][pin]["row"][column]:
                     raise Unreadable(f"{corner}_sram_clock.tsv gives {pin} another {column} than SS_sram_clock.tsv")
+    schedule = schedule_check(clock_data)
     gates = {data["row"]["gate"] for data in clock_data["SS"].values()}
     gating = {corner: read_gating(raw, corner, check, gates, periods) for corner, check in (("SS", "setup"), ("FF", "hold"))}
 
@@ -494,7 +509,7 @@ def build(raw, layout, final, signoff=None):
     out += advice(worst_setup, ranked, wns, summaries, holds, table, tag)
 
     # SRAM clock arrival and the gating checks at the port gates
-    out += sram_clock_section(clock_data, clocks, tag)
+    out += sram_clock_section(clock_data, clocks, schedule, tag)
     out += gating_section(gating, clock_data, tag)
 
     # Hold at FF on the flow's and sign-off's parasitics
@@ -505,7 +520,7 @@ def build(raw, layout, final, signoff=None):
             "layout was not timed on sign-off's parasitics and no sign-off report was read.")
     else:
         out += signoff_section(raw, layout, signoff, summaries["FF"], worst_hold, tag)
-    return "\n".join(out) + "\n"
+    return "\n".join(out) + "\n", schedule
 
 
 def paragraph(text):
@@ -795,7 +810,7 @@ def read_sram_clocks(raw, corner, instances):
     for pin, data in pins.items():
         row = data["row"]
         if not data["launch"]:
-            raise Unreadable(f"{corner}: {pin} has no launching flop")
+            raise Unreadable(f"{corner}: {pin} has no launching flop, so its clock schedule fails")
         if not data["capture"] and row["timed_outputs"] > 0:
             raise Unreadable(f"{corner}: {pin} launches {row['timed_outputs']:.0f} outputs but has no capturing flop")
         if data["capture"] and row["timed_outputs"] == 0:
@@ -815,6 +830,18 @@ def read_sram_clocks(raw, corner, instances):
             data[side] = sorted(flop["arrival_ps"] for flop in data[side])
         data["middle"] = (row["early_ps"] + row["late_ps"]) / 2.0
     return pins
+
+
+# Take each macro clock pin's offset against its median launching flop at every corner, and those over the limit
+def schedule_check(clock_data):
+    offsets = []
+    for corner in CORNERS:
+        for pin, data in sorted(clock_data[corner].items()):
+            offsets.append((data["middle"] - statistics.median(data["launch"]), pin, corner))
+    if not offsets:
+        raise Unreadable("no macro clock pin for the SRAM clock schedule check")
+    late = sorted((item for item in offsets if item[0] > SCHEDULE_LIMIT_PS), reverse=True)
+    return {"latest": max(offsets), "late": late, "count": len(offsets)}
 
 
 def read_gating(raw, corner, check, gates, periods):
@@ -863,7 +890,7 @@ def count_words(buffers, gates):
     return (f"{buffers} buffer{'s' if buffers != 1 else ''} and {gates} gate{'s' if gates != 1 else ''}")
 
 
-def sram_clock_section(clock_data, clocks, tag):
+def sram_clock_section(clock_data, clocks, schedule, tag):
     out = [f"8. SRAM clock arrival, {tag}", ""]
     out += paragraph(
         "The tables give every clock pin of every macro with its SRAM port gate, the clock gate that drives it. Arrivals are "
@@ -875,6 +902,18 @@ def sram_clock_section(clock_data, clocks, tag):
         "it setup, and a positive offset against the capturing flops costs setup out of the macro and gives it "
         "hold. These arrivals rest on the standard cells' views and on the macros' clock pin capacitance, "
         "which comes from their typical-only views.")
+
+    # Result of the schedule check
+    offset, pin, corner = schedule["latest"]
+    text = (f"Every macro clock pin must arrive at or ahead of its median launching flop at SS, TT and FF, "
+            f"with a median offset of at most {SCHEDULE_LIMIT_PS:.0f} ps in the tables below. ")
+    if schedule["late"]:
+        text += (f"This check failed at {len(schedule['late'])} of the {schedule['count']} pin arrivals, and the "
+                 f"latest is {pin} at {corner}, {offset:+.1f} ps.")
+    else:
+        text += (f"This check passed at all {schedule['count']} pin arrivals, and the latest is {pin} at {corner}, "
+                 f"{offset:+.1f} ps.")
+    out += paragraph(text)
     for corner in CORNERS:
         pins = clock_data[corner]
         order = sorted(pins)

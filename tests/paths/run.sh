@@ -134,7 +134,7 @@ expect_stop() {
     echo "selftest: FAIL, $name was accepted"
     exit 1
   fi
-  if ! grep -q "$expected" "$log"; then
+  if ! grep -qF "$expected" "$log"; then
     echo "selftest: FAIL, $name stopped without '$expected'"
     cat "$log"
     exit 1
@@ -161,7 +161,19 @@ plant cut_summary "closing line" "sed -i '\$d' TT_summary.tsv"
 plant no_launch_flops "has no launching flop" 'sed -i "/^u_bin_buf\[2\]\.u_macro\/clk\tlaunch\t/d" TT_sram_flops.tsv'
 plant no_gating_check "no hold check at" "sed -i '\$d' FF_gating.tsv"
 plant no_gate_delay "is not a number" 'awk -F "\t" -v OFS="\t" "NR == 2 { \$10 = \"-\" } 1" SS_sram_clock.tsv > cut.tsv && mv cut.tsv SS_sram_clock.tsv'
-planted=8
+
+# Set the first macro clock pin at TT 1 ps after the median of its launching flops, and expect the schedule check to fail
+late_pin=$(awk -F "\t" 'NR == 2 { print $3 }' "$out/raw/TT_sram_clock.tsv")
+late_median=$(awk -F "\t" -v pin="$late_pin" '$1 == pin && $2 == "launch" { print $4 }' "$out/raw/TT_sram_flops.tsv" | sort -g |
+  awk '{ arrival[NR] = $1 } END { if (NR) printf "%.4f", NR % 2 ? arrival[(NR + 1) / 2] : (arrival[NR / 2] + arrival[NR / 2 + 1]) / 2 }')
+if [ -z "$late_pin" ] || [ -z "$late_median" ]; then
+  echo "selftest: FAIL, no macro clock pin with launching flops in $out/raw/TT_sram_clock.tsv"
+  exit 1
+fi
+echo "selftest: $late_pin at TT moved from its own arrival to $late_median + 1 ps"
+plant late_macro_pin "$late_pin at TT is +1.0 ps" \
+  'awk -F "\t" -v OFS="\t" -v pin="$late_pin" -v at="$late_median" "\$3 == pin { \$5 = \$6 = sprintf(\"%.4f\", at + 1) } 1" TT_sram_clock.tsv > cut.tsv && mv cut.tsv TT_sram_clock.tsv'
+planted=9
 
 # Read a small hold report in sign-off's format, then damaged copies of it
 echo "selftest: sign-off hold report of tests/cases/paths"
