@@ -372,6 +372,8 @@ The same record on release 1.0's layout (``runs/009_paths_sram_clocks.txt``, wri
      - +135.5 / +149.5 / +156.4
      - +164.6 / +141.0 (read), +192.1 / +104.3 (write)
 
+``make paths`` now checks the schedule: every macro clock pin must arrive at or ahead of its median launching flop at SS, TT and FF. On this layout the latest is decision buffer 1 at FF, -6.0 ps. On release 1.0's layout the same check fails at all 27 pin arrivals, the worst decision buffer 1 at SS, +78.8 ps.
+
 Setup out of every macro grew by the lead (bin buffer 0 from +290.4 to +395.8 ps at SS), and the worst hold into a macro at FF stays the bin buffers' write data from the ingest registers (+10.7 ps).
 
 DRC windows

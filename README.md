@@ -35,7 +35,7 @@ What changed in this release:
 
 - The SRAM clock pins stay on their port gates while the clock tree is built, so the tree counts each gate's delay. In release 1.0 they were set aside, and each macro was clocked one gate after the registers that feed it. Buffers that lead each port gate during the build and are taken out after it schedule the bin buffers, the matrix store and both scratch ports about 50 ps (SS) and 30 ps (FF) ahead of their registers, and the decision buffers, whose input setup is the least, 6 to 17 ps ahead. The specification derives the schedule (section SRAM clock schedule). The hold buffers on SRAM inputs fell from 4,713 to 732.
 - No hold repair is asked for at the clock tree or on global routes. The setup repair on global routes still mends the hold misses to about 0 ps, and the routed repair, which times extracted wires, keeps its 10 ps margin. The functional, scan and logic hold buffers fell from 3,263, 856 and 330 to 2,595, 434 and 62. Setup at SS gained 5.9 ps at sign-off, hold at FF 1.0 ps, the standard-cell area fell from 12,957 to 12,491 um2 and the wire from 635,790 to 622,992 um.
-- `make paths` also records each SRAM clock pin's arrival against its launching and capturing flops at SS, TT and FF, hold into and out of each macro at each corner, the gating checks of the SRAM port gates, and, given a sign-off run, hold at FF on the flow's and sign-off's parasitics side by side.
+- `make paths` also records each SRAM clock pin's arrival against its launching and capturing flops at SS, TT and FF, and fails where a pin arrives after its median launching flop, hold into and out of each macro at each corner, the gating checks of the SRAM port gates, and, given a sign-off run, hold at FF on the flow's and sign-off's parasitics side by side.
 - `make solver-cells` synthesizes the solver alone and attributes its cells by function (run 011). `make drc-windows` tells where the sign-off DRC draws judged the die. The equivalence target is now `make equivalence`.
 
 To rebuild release 1.0, check out commit 5e9c32b (final DEF 880bb9ba, runs 009 and 010).
