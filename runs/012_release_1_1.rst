@@ -1,12 +1,34 @@
 Release 1.1: SRAM clocks ahead of their registers, hold left to the routed repair
 ===============================================================================
 
-Release 1.1 keeps the RTL, the outline and every target of release 1.0 and carries 3,823 hold buffers in place of 9,162. The layout (final DEF sha256 ab80b9fb) was first built and signed off in the working tree at commit 3ad4454, which wrote the record ``runs/signoff.csv`` (commit 06e7e72). Run 012 is a clean clone of 06e7e72 running ``make signoff`` with ``--record``, and run 013 the release bars on run 012's layout. The sections below name the run that gave each figure.
+Release 1.1 keeps the RTL, the outline and every target of release 1.0 and carries 3,823 hold buffers in place of 9,162. The layout (final DEF sha256 ab80b9fb) was first built and signed off in the working tree at commit 3ad4454, which wrote the record ``runs/signoff.csv`` (commit 06e7e72). Run 012 is a clean clone of e40f69f running ``make signoff`` with ``--record``, and run 013 the release bars on run 012's layout. Both passed, and their figures equal the working tree's. The sections below name the run that gave each figure.
 
 Runs 012 and 013
 ----------------
 
-Both runs were started on commit 06e7e72 at 19:20. Run 012's make rebuilt every stage and gave the same final DEF (ab80b9fb) as the working tree. Their verdicts are added here when they end.
+Run 012 cloned commit e40f69f, whose layout scripts and record are those of 06e7e72, into an empty folder with the shared limits beside it and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Make rebuilt every stage from synthesis to the GDS and gave the same final DEF (ab80b9fb) as the working tree, wrote and checked the hand-off views and ran the own checks, all of which passed (floorplan 60 of 60 items, clock tree at SS, TT and FF, scan shift on 16 of 16 chains, four-state reset, SLVT 7.9%, idle 1.75%). The sign-off then passed, and the record it wrote equals the committed ``runs/signoff.csv`` line for line. Make took 89 minutes in all, beside run 013:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 4068 s
+   PASS  drc          3 of 3 items passed, 4113 s
+   PASS  mutants      2 of 2 items passed, 4312 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ceq_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 013 ran the release bars, ``signoff run signoff/ceq_engine.toml -j 3 --release --out build/signoff/release``, in a copy of run 012's checkout holding run 012's synthesized netlist and final layout, started once run 012's layout was built. It read the same DEF (ab80b9fb), GDS and netlist, compared its figures with the committed record, named no open item, and took 97 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5798 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ceq_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 012's and the working tree's.
+
+A first attempt of both runs stopped when the disk filled with the trials' build folders, and both were started again from empty folders once the space was freed.
 
 Verdict of the working-tree run
 -------------------------------

@@ -140,8 +140,8 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - n/a
      - 4,167 (4,223)
    * - ``012_release_1_1``
-     - 06e7e72
-     - clean clone, GDS, checked views, own checks, full sign-off: running
+     - e40f69f
+     - clean clone, GDS, checked views, own checks, full sign-off: PASS
      - 85,260
      - 15,914
      - 34.8 (sign-off 39.7)
@@ -151,8 +151,8 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0 (deck 0)
      - 22,753
    * - ``012_release_1_1`` (run 013)
-     - 06e7e72
-     - release bars on run 012's layout, record compared: running
+     - e40f69f
+     - release bars on run 012's layout, record compared: PASS
      - 85,260
      - 15,914
      - sign-off 39.7

@@ -6,9 +6,9 @@
 
 ## Release 1.1
 
-Release 1.1 is the layout built from commit 06e7e72 (final DEF sha256 ab80b9fb). It keeps the RTL, the outline and every target of release 1.0, and carries 3,823 hold buffers in place of 9,162. The layout was signed off in the working tree (SIGNOFF PASS, 28 groups). Run 012, a clean clone of 06e7e72 running `make signoff` with `--record`, and run 013, the release bars on run 012's layout, were started on that commit, and their verdicts are added here when they end.
+Release 1.1 is the layout built from commit e40f69f (final DEF sha256 ab80b9fb). It keeps the RTL, the outline and every target of release 1.0, and carries 3,823 hold buffers in place of 9,162. A clean clone of that commit ran `make signoff`, which rebuilt every stage to the GDS and the hand-off views, checked each view against the block, ran the project's own checks of the final layout and then the whole sign-off in both modes at SS, TT and FF: **SIGNOFF PASS**, 28 groups passed, and every own check passed (run 012). The sign-off command's release bars then ran on the same layout (run 013): **SIGNOFF PASS** under `--release`, 29 groups passed with the record compared, and no open item named.
 
-All figures below are from the working-tree sign-off of that layout unless the source says otherwise, and `runs/signoff.csv` holds its recorded sign-off figures. The record of the release is `runs/012_release_1_1.rst`, with the paths record `runs/012_paths.txt`.
+All figures below are from run 012 unless the source says otherwise. They equal those of the working-tree sign-off of the same layout at commit 3ad4454, which wrote `runs/signoff.csv` (commit 06e7e72), and run 012 wrote the same record. The record of the release is `runs/012_release_1_1.rst`, with the paths record `runs/012_paths.txt`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
