@@ -240,7 +240,7 @@ Sign-off figures are from the working-tree run, flow figures from the layout's o
      - 8.0%
      - 7.9%
 
-The SRAM input buffers fell from 5.9 to 1.5 a pin. The scan, functional and logic classes fell because no repair before routing pads them to 10 ps on estimated wires any more. The core tree is 11.6 ps longer at SS than in run 009, with 73 more clock buffers, and its skew is smaller at every corner. The tree builder balanced the registers later to give the scheduled macros their lead, and the clock power rose by 0.05 mW, while the standard cells' power fell by 0.23 mW.
+The SRAM input buffers fell from 5.9 to 1.5 a pin. The scan, functional and logic classes fell because no repair before routing pads them to 10 ps on estimated wires any more. The core tree is 11.6 ps longer at SS than in run 009, with 73 more clock buffers, and its skew is smaller at every corner. The length is in the trunk, which takes 96.5 ps from the pin to the root gate against 82.2 ps: its first buffer is a BUFx3 in place of a BUFx8, and the root gate ended at (100.8, 121.1) um, 127 um from the pin against 112, while the tree below the root gate is 5.5 ps shorter. The clock power rose by 0.05 mW, while the rest of the standard cells' power fell by 0.23 mW.
 
 Hold on both parasitics
 -----------------------
@@ -433,4 +433,4 @@ More than half of the unjudged windows lie over the SRAMs, which are black boxes
 What stayed open
 ----------------
 
-Nothing stands in the open list. The 173 unjudged DRC windows are listed above. The SRAM figures rest on typical-only views. The core tree's insertion at SS rose by 11.6 ps, within the clock check's 400 ps, and no attempt was made to win it back, since the builder's result moves with each change of its sinks.
+Nothing stands in the open list. The 173 unjudged DRC windows are listed above. The SRAM figures rest on typical-only views. The core tree's insertion at SS rose by 11.6 ps, within the clock check's 400 ps. Holding the root gate in place and sizing the trunk's first buffer would win most of it back, and are left to a later release, since either changes the layout that runs 012 and 013 signed off.

@@ -35,7 +35,7 @@ What changed in this release:
 
 - The SRAM clock pins stay on their port gates while the clock tree is built, so the tree counts each gate's delay. In release 1.0 they were set aside, and each macro was clocked one gate after the registers that feed it. Buffers that lead each port gate during the build and are taken out after it schedule the bin buffers, the matrix store and both scratch ports about 50 ps (SS) and 30 ps (FF) ahead of their registers, and the decision buffers, whose input setup is the least, 6 to 17 ps ahead. The specification derives the schedule (section SRAM clock schedule). The hold buffers on SRAM inputs fell from 4,713 to 732.
 - No hold repair is asked for at the clock tree or on global routes. The setup repair on global routes still mends the hold misses to about 0 ps, and the routed repair, which times extracted wires, keeps its 10 ps margin. The functional, scan and logic hold buffers fell from 3,263, 856 and 330 to 2,595, 434 and 62. Setup at SS gained 5.9 ps at sign-off, hold at FF 1.0 ps, the standard-cell area fell from 12,957 to 12,491 um2 and the wire from 635,790 to 622,992 um.
-- `make paths` also records each SRAM clock pin's arrival against its launching and capturing flops at SS, TT and FF, and fails where a pin arrives after its median launching flop, hold into and out of each macro at each corner, the gating checks of the SRAM port gates, and, given a sign-off run, hold at FF on the flow's and sign-off's parasitics side by side.
+- `make paths` also records each SRAM clock pin's arrival against its launching and capturing flops at SS, TT and FF, hold into and out of each macro at each corner, the gating checks of the SRAM port gates, and, given a sign-off run, hold at FF on the flow's and sign-off's parasitics side by side. It fails where a macro clock pin arrives after its median launching flop.
 - `make solver-cells` synthesizes the solver alone and attributes its cells by function (run 011). `make drc-windows` tells where the sign-off DRC draws judged the die. The equivalence target is now `make equivalence`.
 
 To rebuild release 1.0, check out commit 5e9c32b (final DEF 880bb9ba, runs 009 and 010).
@@ -46,7 +46,7 @@ Nothing stands in the open list. The known weaknesses, and what was not checked:
 - The scan chains are balanced over the sixteen fixed scan ports, so a core chain holds 1,043 or 1,044 flops and one pattern shifts in 10.44 us at 100 MHz.
 - The three mutants that survive the sign-off mutant run (91, 102 and 108) are proved equivalent on the cones of the lane and the bin fetch by `make proofs`, under assumptions that the specification states and that assertions bound into the engine confirm over the testbench's runs. Those assumptions are argued from the RTL, not proved at the engine level, and the equivalence checker gives no answer for the mutants on the whole block (`make proofs-ports`).
 - The DRC deck judges a sample of windows, drawn by signal wire. Seven draws on the release layout judged 264 of the die's 437 windows, with markers only in the rules that stock blocks break too. Of the 173 windows never judged, 96 lie over the SRAMs, 18 in the channels between macros and 59 in the standard-cell area, mostly along the north edge and in the south-east corner where little is placed. They are unchecked.
-- The core clock tree is 11.6 ps longer at SS than in release 1.0 (345.2 ps), because the tree builder balanced the registers later to give the scheduled macros their lead.
+- The core clock tree is 11.6 ps longer at SS than in release 1.0 (345.2 ps). The trunk from the pin to the root gate takes 96.5 ps against 82.2 ps, because its first buffer is a BUFx3 in place of a BUFx8 and the root gate ended 15 um farther from the pin, while the tree below the root gate is 5.5 ps shorter. Holding the root gate where the tree stage puts it and sizing the trunk's first buffer are left to a later release.
 - The SRAMs have typical-only Liberty views, so every SRAM path, the SRAM clock schedule, the power and the drop are estimates. The timing views, their hand-off constraints and what they leave out are described in the integration notes (`doc/integration.rst`).
 
 ## Layout of the repository
