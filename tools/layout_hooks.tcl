@@ -30,3 +30,25 @@ proc repair_routed {setup_margin hold_margin} {
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Open an incremental session on a routed layout, ahead of the edits
+proc open_edits {} {
+  follow_edits
+}
+
+# Take on a new netlist: registers, macros and ports get its signals, the cells that still serve stay,
+# and new cells get a place near their pins
+proc take_netlist {file} {
+  update_netlist $file
+}
+
+# Place the new cells among the held ones, where fillers give way, route the changed nets and extract
+proc finish_edits {} {
+  follow_edits -detailed
+}
+
+# Repair setup below its margin, and hold only where it misses, aiming the misses past the hold margin.
+# Ends that meet hold stay as they are, so that an ECO pads only the paths that it touched.
+proc repair_routed_misses {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin 0 -hold_args [list -hold_beyond $hold_margin]
+}
