@@ -1,7 +1,7 @@
 Ancona-CEQ engine specification
 ===============================
 
-``ceq_engine`` refines the channel of one tone group at a time for a 4x4 MIMO OFDM analyzer. A group is 16 subcarriers by up to 64 OFDM symbols from four antennas, preceded by each subcarrier's preamble-based 4x4 equalizer. The engine equalizes every subcarrier-symbol vector, slices each stream to its square QAM grid, re-estimates the channel from its own decisions, inverts the estimate into the next pass's equalizer, and repeats until no decision changes or the pass limit is reached. Every pass streams its equalized symbols, decisions, channel estimates and status to the analyzer's DMA.
+``ceq_engine`` refines the channel of one tone group at a time for a 4x4 MIMO OFDM analyzer. A group is 16 subcarriers by up to 64 OFDM symbols from four antennas, preceded by each subcarrier's preamble-based 4x4 equalizer. The engine equalizes every subcarrier-symbol vector, slices each stream to its square QAM grid, re-estimates the channel from its own decisions, inverts the estimate into the next pass's equalizer, and repeats until a pass changes no more decisions than the change threshold set on the ring, or the pass limit is reached. Every pass streams its equalized symbols, decisions, channel estimates and status to the analyzer's DMA.
 
 The engine is one flat hardened block on ASAP7 with about 75,000 standard cells at synthesis and eight SRAM macros, clocked at 1.125 GHz. There is no hierarchy of hardened partitions, so no timing across levels is needed and the IR-drop limit of 3% belongs to this block alone. The ports, beat formats, registers and resets are given in the interface description, which is part of this specification. The least-squares form X = (A^H A)^-1 A^H v and the non-restoring square root follow "Hardware Architecture for Single Iteration Reconstruction Algorithm" (sections II and IV.A).
 
@@ -14,7 +14,11 @@ In every pass the vectors are numbered in processing order, subcarrier first and
 
 For each vector the lane equalizes ``x = W y``, slices every stream to a decision ``d``, and forms the 16 cross products ``y[a] conj(d[s])`` and the 10 distinct Gram products ``d[s] conj(d[t])``. The accumulator adds these into exact per-subcarrier sums R and G. When a subcarrier's last vector has been added, its sums are written to the matrix store and the solver computes the channel estimate H and the next equalizer W of that subcarrier. The decision store compares each decision with the previous pass's and counts the changes.
 
-A pass ends when its last vector has been compared. When the last round of pass p has been issued, the sequencer starts pass p+1 in the next round if p is below the pass limit and pass p has already counted a changed decision (pass 1 always has). Otherwise it waits until the last vector of pass p has been compared, and then either starts pass p+1 or ends the group. The group ends after pass p when p equals the pass limit, or when p is at least 2 and the pass had no changed decision. Otherwise pass p+1 starts. Pass p+1 may start before pass p has ended, because a round of pass p+1 for subcarrier k needs only the equalizer that the solver produced in pass p for subcarrier k. The sequencer holds a round until every subcarrier in it has been solved in the previous pass.
+A pass ends when its last vector has been compared. The group ends after pass p when p equals the pass limit, or when p is at least 2 and the change count of pass p is at most the change threshold T. Otherwise pass p+1 starts. The pass limit and T are copied with the slicer settings at the start of each group. With T at 0 a group ends after the first pass with no changed decision, exactly as in release 1.1.
+
+When the last round of pass p has been issued, the sequencer starts pass p+1 in the next round if p is below the pass limit and the running change count of pass p already exceeds T. Pass 1 always goes on in this way, since it cannot end the group below the limit. Otherwise the sequencer waits until the last vector of pass p has been compared, and then applies the stop rule. The running count only grows, so a pass that goes on early would not have ended the group. Pass p+1 may start before pass p has ended, because a round of pass p+1 for subcarrier k needs only the equalizer that the solver produced in pass p for subcarrier k. The sequencer holds a round until every subcarrier in it has been solved in the previous pass.
+
+The comparison of the running count with T is registered in the sequencer (``changes_over_threshold``), because it is deeper than the test for zero that it replaced. It adds no wait. The decision store changes the running count only in cycle 8 of a round and the sequencer makes the issue test in cycle 15, so the registered result is current at the test. An assertion in the RTL checks that the count holds still from cycle 14 to cycle 15.
 
 Number formats
 --------------
@@ -215,12 +219,31 @@ A root clock gate at the ``core_clk`` entry stops the whole core tree while no g
 Modes and scan
 ~~~~~~~~~~~~~~
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The chains are balanced over the fixed scan ports, so each core chain holds 1,043 or 1,044 of the 15,655 core scan flops and chain 15 holds the 255 ring flops. One pattern therefore shifts in 1,044 cycles, 10.44 us at 100 MHz. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Capture uses the functional paths at the test clock, so the ``func`` hold checks cover it. There are sixteen chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The core flops are balanced over the fixed scan ports to within one flop a chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Chains
+     - Clock
+     - Release 1.1
+     - Release 1.2
+   * - 0 to 14
+     - ``core_clk``
+     - 1,043 or 1,044 flops, 15,655 in all
+     - 1,044 or 1,045 flops, 15,669 in all
+   * - 15
+     - ``ring_clk``
+     - 255 flops
+     - 281 flops
+
+The longest chain sets the shift of one pattern. In release 1.2 that is 1,045 cycles, 10.45 us at 100 MHz (release 1.1: 1,044 cycles, 10.44 us). No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
 
 Throughput
 ----------
 
-With ``m_res_tready`` at 1 and N of 40 or more, a pass of 16N vectors takes ``16 ceil(16N / LANES)`` cycles, and passes run back to back while decisions keep changing. The testbench measures ``lane_cycles_per_vector``: the unstalled cycles from the first vector of a group to the last vector of its final pass, times ``LANES``, divided by vectors times passes. Its limit is 16.16, one vector every ``16 / LANES`` cycles with 1% for one pipeline fill and drain a group. Shorter groups are bounded by the solver, at one subcarrier every 160 cycles.
+With ``m_res_tready`` at 1 and N of 40 or more, a pass of 16N vectors takes ``16 ceil(16N / LANES)`` cycles, and passes run back to back while each pass changes more decisions than the threshold. The testbench measures ``lane_cycles_per_vector``: the unstalled cycles from the first vector of a group to the last vector of its final pass, times ``LANES``, divided by vectors times passes. Its limit is 16.16, one vector every ``16 / LANES`` cycles with 1% for one pipeline fill and drain a group. Shorter groups are bounded by the solver, at one subcarrier every 160 cycles.
 
 RTL freeze
 ----------
@@ -228,6 +251,47 @@ RTL freeze
 The RTL was frozen at commit e6bd90d, with ``LANES`` at 3. Its outline is a die of 186.46 x 223.02 um (41,584 um2) with a core of 182.14 x 218.70 um (39,834 um2), sized at 54.0% starting utilization from 11,427 um2 of scan-netlist cells and 10,065 um2 of macros. Any later change to the RTL needs a reason from a report, a review or a failing test, and the run records give it.
 
 The solver's size is a known weakness of this release. Synthesized alone, it takes 35,048 cells, 47% of the block's count, against the 9,000 of the first estimate (run 011). Counted by function in a synthesis that keeps its datapaths, root units and loader apart (35,797 cells), the two engines' datapaths and root units take 36% of its cells, the register-held entries with their write selection and operand multiplexers 27%, the loader 17%, rounding and output 11%, the other working registers 5% and control 4%. The datapaths and root units are what the interval of 160 cycles needs. The reviewed plan to move the working set into the scratch has to keep the entries, the triangular factor, the reciprocals and the loaded diagonals in registers to hold that interval (design review, rows 19 to 23), so such a move could recover at most the entries' operand multiplexers and the loader. These hold 10,866 cells (30% of the solver, 14% of the block) and 537 flops, before the scratch addressing and arbitration that such a design would add.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the change threshold. On noisy captures a few decisions near a slicer boundary can flip from pass to pass, and under release 1.1's stop rule such groups run to the pass limit. The ring's ``THRESHOLD`` register, at address 0x02 in register map version 2, lets a group end once a pass changes no more than T decisions (section Operation). With T at 0 the engine behaves as release 1.1. The status beat, ``STATUS``, ``CHANGES``, the streams, their order and the throughput are unchanged.
+
+The change adds 40 flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 30 8 10
+
+   * - Register
+     - Unit
+     - Clock
+     - Flops
+     - Chain
+   * - ``THRESHOLD``
+     - ``ceq_ring_node``
+     - ``ring_clk``
+     - 13
+     - 15
+   * - Threshold field of the configuration snapshot
+     - ``ceq_cdc_config``
+     - ``ring_clk``
+     - 13
+     - 15
+   * - Threshold field of the group configuration
+     - ``ceq_cdc_config``
+     - ``core_clk``, behind the configuration copy's clock gates
+     - 13
+     - 0 to 14
+   * - ``changes_over_threshold``
+     - ``ceq_ctrl``
+     - ``core_clk``
+     - 1
+     - 0 to 14
+
+Beyond these registers, the three tests of the stop rule in ``ceq_ctrl`` (the issue of the next pass, the end of a group after a wait and the final flag of the status beat) compare with T where they tested for zero, and ``INFO`` gives map version 2. In the configuration record the threshold is the most significant field, ahead of the pass limit, so that every field of release 1.1 keeps its bit index. Register names carry that index, and the ECO matches registers by name. The 14 new core flops join the core chains at their heads, and the 26 new ring flops join chain 15.
+
+Release 1.2 is made as an ECO on release 1.1's routed layout. No cell that release 1.2 keeps from release 1.1 moves, the new cells take free sites near their loads, and the outline, the pins and the power grid stay as they are. The release 1.1 RTL stays frozen, so that its layout can still be rebuilt, and the release 1.2 changes to the RTL, the model and the testbench are kept as a patch to it.
 
 Surviving mutants
 -----------------
