@@ -248,6 +248,21 @@ proc clock_leaves {net kind} {
   }
   return $leaves
 }
+
+# Walk a clock net back through the tree's buffers to the net that a gate or port drives
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# A new register goes beside the nearest start register of its gate's tree, and a new gate beside the nearest
+# start gate of its clock's tree, taking that gate's cell, so that each arrives with its neighbours
 set clocks_moved 0
 foreach inst $added {
   if {![is_register $inst] && ![is_gate $inst]} {
@@ -255,21 +270,16 @@ foreach inst $added {
   }
   set kind [expr {[is_gate $inst] ? "gate" : "register"}]
   set clock_pin [$inst findITerm CLK]
-  set clock_net [$clock_pin getNet]
-  set drives_tree 0
-  foreach pin [$clock_net getITerms] {
-    if {[$pin isInputSignal] && [is_repeater [$pin getInst]]} {
-      set drives_tree 1
-    }
-  }
-  if {!$drives_tree && [llength [$clock_net getBTerms]] == 0} {
-    puts "clock of [$inst getName] on [$clock_net getName], driven by [[driver_of $clock_net] getName]"
+  set root [clock_root [$clock_pin getNet]]
+  set root_driver [driver_of $root]
+  if {$root_driver ne "NULL" && ![dict exists $start_cells [$root_driver getName]]} {
+    # A register behind a new gate has only new neighbours
     continue
   }
   set best "NULL"
   set best_distance 0
-  foreach leaf [clock_leaves $clock_net $kind] {
-    if {[$leaf getInst] eq $inst} {
+  foreach leaf [clock_leaves $root $kind] {
+    if {![dict exists $start_cells [[$leaf getInst] getName]]} {
       continue
     }
     set gap [distance [centre $inst] [centre [$leaf getInst]]]
@@ -279,12 +289,18 @@ foreach inst $added {
     }
   }
   if {$best eq "NULL"} {
-    error "no leaf of [$clock_net getName] for [$inst getName]"
+    error "no start $kind shares the clock tree of [$inst getName]"
   }
-  $clock_pin disconnect
-  $clock_pin connect [$best getNet]
-  puts "clock of [$inst getName] on [[$best getNet] getName], beside [[$best getInst] getName]"
-  incr clocks_moved
+  set neighbour [$best getInst]
+  if {[$best getNet] ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect [$best getNet]
+    incr clocks_moved
+  }
+  if {$kind eq "gate" && [$inst getMaster] ne [$neighbour getMaster]} {
+    $inst swapMaster [$neighbour getMaster]
+  }
+  puts "clock of [$inst getName] ([[$inst getMaster] getName]) on [[$best getNet] getName], beside [$neighbour getName]"
 }
 puts "new clock sinks moved onto leaves: $clocks_moved"
 
