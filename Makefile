@@ -33,7 +33,7 @@ EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
 
 .PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells drc-windows clean FORCE
-.PHONY: eco-source eco-synth functional-eco functional-eco-selftest eco-picture eco-views eco-checks eco-signoff eco-units eco-function
+.PHONY: eco-source eco-synth functional-eco functional-eco-selftest eco-paths eco-picture eco-views eco-checks eco-signoff eco-units eco-function
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -283,6 +283,15 @@ eco-views: $(ECO_FINAL_DIR)/$(TOP).gds views
 	@echo "abstract: the ECO's LEF equals release 1.1's"
 eco-checks: $(ECO_FINAL_DIR)/$(TOP).gds
 	$(ECO_MAKE) -o $(ECO_FINAL_DIR)/$(TOP).gds final-checks
+
+# Worst paths through the ECO's new cells, setup at SS and hold at FF, each corner in a session of its own
+eco-paths: $(ECO_FINAL_DIR)/$(TOP).def
+	@for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_SPEF=$(ECO_FINAL_DIR)/$(TOP).spef SDC=$(FUNC_SDC) \
+	    ECO_CHANGES=$(ECO_FINAL_DIR)/changes.txt THREADS=$(THREADS) $(DRAW) flow/report_eco_paths.tcl \
+	    > $(ECO_BUILD)/paths_$$corner.txt 2>&1 || { tail -20 $(ECO_BUILD)/paths_$$corner.txt; exit 1; }; \
+	  echo "eco paths at $$corner: $(ECO_BUILD)/paths_$$corner.txt"; \
+	done
 
 # Picture of the ECO layout
 eco-picture: doc/layout_eco.png
