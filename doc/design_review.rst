@@ -141,19 +141,19 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - An ECO that copies the fan-in cones of changed registers misses a changed clock-gate enable. The group outcome in ``ceq_ctrl`` (132 flops, no reset) loads only on ``status_taken && status_final``, which synthesis turns into a gate enable. With T = 10 and 4 changes in pass 3 the status beat says final but the outcome is not loaded, so ``STATUS`` and ``CHANGES`` report the previous group while the count of finished groups advances
      - high
      - The ECO compares the enable of every inferred clock gate between the release 1.1 and release 1.2 netlists, finding each gate by the registers that it clocks, and reconnects every gate whose enable changed
-     - Equivalence of the ECO netlist with the resynthesized release 1.2 RTL, in the sign-off of the ECO configuration; ``threshold_passes`` (T above 0, ``STATUS`` and ``CHANGES`` read after each group). Open
+     - Equivalence of the ECO netlist with the resynthesized release 1.2 RTL, in the sign-off of the ECO configuration; ``threshold_passes`` (T above 0, ``STATUS`` and ``CHANGES`` read after each group). Both passed: the equivalence group of run 016, and the bench run in ``make eco-units``, which CI runs. The ECO reconnected the enables of the outcome bank's 22 gates and of two more
    * - 27
      - Scan after the ECO: placed on a neighbour's chain, the new core flops make one chain about 1,057 flops long against 1,043 or 1,044 elsewhere, and the floorplan check's balance (spread at most one) fails. Left off the chains, the block no longer has full scan
      - medium
      - The new core flops join the core chains at their heads and the chain ends are stitched again, so that every core chain holds 1,044 or 1,045 flops. The new ring flops join chain 15, which grows from 255 to 281
-     - The floorplan check and the scan shift check on the ECO layout. Open
+     - The floorplan check and the scan shift check on the ECO layout. Both passed (run 016): core chains of 1,044 or 1,045 flops, chain 15 of 281
    * - 28
      - A new field declared last in ``config_t`` shifts the bit index of every existing field. Register names carry the index (``u_cdc_config.snapshot[24]``), so every lane and solver register that reads the slicer settings looks changed, and the ECO would rebuild cones in the units with the least setup slack
      - medium
      - The threshold is the most significant field, ahead of the pass limit, and every release 1.1 register name is checked to map to the same RTL bit before the ECO
-     - The ECO's list of changed registers, which must hold only the new registers and those of the stop rule. Open
+     - The ECO's list of changed registers, which must hold only the new registers and those of the stop rule, the configuration path, the ring node and the status beat's final flag; the ECO stops otherwise (``make functional-eco-selftest``). Passed (run 016): 40 new registers, 52 changed start registers and gates
    * - 29
      - With T in bits 16:4 of ``CONTROL``, software written for register map version 1 would set it. Release 1.1 ignores those bits on write and the ring unit bench writes 0xFFFF_FFFF there, so that write would set T = 8,191 and every later group would end after pass 2
      - low
      - T has its own register, ``THRESHOLD`` at address 0x02, which version 1 reads as 0 and ignores on write
-     - ``control_ones`` (all ones to ``CONTROL`` with T at 0, groups still run to a pass with no change). Open
+     - ``control_ones`` (all ones to ``CONTROL`` with T at 0, groups still run to a pass with no change). Passed in ``make eco-units``, which CI runs

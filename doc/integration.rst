@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Unless a figure names another run, it comes from run 012, the clean-clone sign-off of release 1.1 (see the run records).
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Unless a figure names another run, it comes from run 012, the clean-clone sign-off of release 1.1 (see the run records). Release 1.2 is an ECO of 431 added and 119 removed cells on that layout, and its sign-off (run 016) gave the same power, drop, outline and pins, with the differences that this page names.
 
 Views
 -----
@@ -26,6 +26,8 @@ Views
      - Extracted parasitics of the final layout
    * - ``ceq_engine_func_ss.sdc`` to ``ceq_engine_shift_ff.sdc``
      - Constraints of the modes ``func`` and ``shift`` at SS, TT and FF, with the port budgets as fixed numbers
+
+Release 1.2 is an ECO on release 1.1's layout, and ``make eco-views`` writes its views to ``build/ceq_engine_eco/views/`` by the same rules and checks. Its LEF abstract equals release 1.1's byte for byte, which ``make eco-views`` checks, so a chip floorplan and routing made with release 1.1's abstract stand. Take release 1.2's netlist, Liberty views, SPEF, GDS and hand-off constraints in place of release 1.1's. The port budgets in the hand-off constraints are written again for the ECO layout.
 
 The checks that ``make views`` runs are these:
 
@@ -88,7 +90,7 @@ The block's VDD and VSS pins are its M9 straps. They run the height of the core 
 
 The block's own static drop, fed over the full length of every M9 strap, is 2.06% on VDD and 1.97% on VSS of the 3% limit. Your grid's drop down to the M9 straps adds to it, so budget the two together.
 
-Power on the sustained workload at TT is 54.42 mW an engine, of which the eight SRAMs take 24.79 mW and the clock tree 9.91 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.576 mW, 1.75% of their 32.96 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic.
+Power on the sustained workload at TT is 54.42 mW an engine (54.43 mW in release 1.2), of which the eight SRAMs take 24.79 mW and the clock tree 9.91 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.576 mW, 1.75% of their 32.96 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic.
 
 Clocks and resets
 -----------------
@@ -118,7 +120,7 @@ Clocks and resets
      - 7.3 ps
      - 5.9 ps
 
-Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of the final layout. The timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 260.6 to 343.5 ps at SS and 153.3 to 203.3 ps at FF, ``ring_clk`` 91.7 to 106.3 ps at SS and 57.0 to 66.7 ps at FF. The earliest ``core_clk`` sinks are the SRAM clock pins, which the block clocks about 50 ps (SS) and 30 ps (FF) ahead of the registers that feed them, as the specification's SRAM clock schedule gives. The port budgets of the constraints count from the mean arrival:
+Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of release 1.1's final layout. On release 1.2's ECO layout (run 016) the same check gives ``core_clk`` 345.4 ps and 200.5 ps, with 24.9 ps and 16.5 ps of skew, and ``ring_clk`` 122.6 ps and 72.2 ps, with 18.0 ps and 13.1 ps of skew, at SS and FF. The ring's skew grew because the three new clock gates of ``THRESHOLD`` hang on one leaf of the ring tree. The figures that follow are release 1.1's, and release 1.2's hand-off constraints carry budgets written again from its own mean arrivals. Release 1.1's timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 260.6 to 343.5 ps at SS and 153.3 to 203.3 ps at FF, ``ring_clk`` 91.7 to 106.3 ps at SS and 57.0 to 66.7 ps at FF. The earliest ``core_clk`` sinks are the SRAM clock pins, which the block clocks about 50 ps (SS) and 30 ps (FF) ahead of the registers that feed them, as the specification's SRAM clock schedule gives. The port budgets of the constraints count from the mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +169,12 @@ Test
      - Length
    * - 0 to 14
      - ``core_clk``
-     - 1,043 or 1,044 flops, 15,655 in all
+     - 1,044 or 1,045 flops, 15,669 in all (release 1.1: 1,043 or 1,044, 15,655 in all)
    * - 15
      - ``ring_clk``
-     - 255 flops
+     - 281 flops (release 1.1: 255)
 
-One pattern therefore shifts in 1,044 cycles, 10.44 us at 100 MHz. Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log lists each chain's length and last flop.
+One pattern therefore shifts in 1,045 cycles, 10.45 us at 100 MHz (release 1.1: 1,044 cycles, 10.44 us). Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log lists each chain's length and last flop, and in release 1.2 the ECO's log (``build/ceq_engine_eco/final/functional_eco.log``). The ECO put its new flops at the heads of the chains, so the chain ends and the ``scan_out`` pins are those of release 1.1.
 
 Both modes hold ``scan_en`` constant, so its own edge is not timed by the block's constraints. Change it with both test clocks stopped, or leave at least one test clock cycle between its edge and the next clock edge. Capture uses the functional paths at the test clock.
 

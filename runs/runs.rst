@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, and runs 012 and 013 compared their own figures with them. Run 011's area is the solver's cell area in um2.
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (``ceq_engine``, final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, which runs 012, 013 and 015 gave again, and those of release 1.2 (``ceq_engine_eco``, final DEF 6a1b954d), recorded by run 016. Run 011's area is the solver's cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +161,36 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 22,753
+   * - ``014_release_1_2`` (run 014)
+     - 2b95b58
+     - clean clone, release 1.1 rebuilt, functional ECO, views; own clock check FAIL (skew 33.7 ps core, 41.4 ps ring at SS)
+     - 85,581
+     - 15,954
+     - 34.7
+     - 0
+     - 28.6 (FF 9.3)
+     - 0
+     - 0
+     - 22,788
+   * - ``014_release_1_2`` (run 015)
+     - 2b95b58
+     - release 1.1's layout (ab80b9fb) from the release 1.2 checkout, full sign-off with record: PASS
+     - 85,260
+     - 15,914
+     - sign-off 39.7
+     - 0
+     - sign-off 8.2 (FF)
+     - 0
+     - 0 (deck 0)
+     - 22,753
+   * - ``014_release_1_2`` (run 016)
+     - 7121dfd
+     - clean clone, functional ECO (DEF 6a1b954d), checked views, own checks, full sign-off of ``ceq_engine_eco`` with record: PASS
+     - 85,572
+     - 15,954
+     - 34.7 (sign-off 39.8)
+     - 0
+     - 28.6 (FF 8.6, sign-off 8.4)
+     - 0
+     - 0 (deck 0)
+     - 22,788
