@@ -192,12 +192,14 @@ solver-cells:
 	python3 flow/attribute_cells.py $(SOLVER_CELLS_DIR)/kept/ceq_solver_flat.v --liberty $(SOLVER_LIBERTY) --complete \
 	  --cells $(SOLVER_CELLS_DIR)/cells.tsv | tee $(SOLVER_CELLS_DIR)/attribution.txt
 
-# Where the sign-off DRC draws judged the die, and where they did not, over the folders in DRC_FOLDERS
+# Where the sign-off DRC draws judged the die, and where they did not, over the folders in DRC_FOLDERS,
+# and with DRC_START (the DEF that an ECO started from) which of them hold the cells that the ECO added
 DRC_FOLDERS ?= $(SIGNOFF_DIR)/drc
+DRC_START ?=
 drc-windows: $(FINAL_DIR)/$(TOP).def
 	python3 flow/drc_windows.py --def $(FINAL_DIR)/$(TOP).def \
 	  --lef $(KIT)/lef/fakeram_256x128.lef --lef $(KIT)/lef/fakeregfile_64x64.lef \
-	  --out $(BUILD)/drc_windows $(DRC_FOLDERS)
+	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) $(DRC_FOLDERS)
 
 # Release 1.2: the change threshold, made as a functional ECO on release 1.1's layout.
 # The ECO's views and checks run the block's rules again with BUILD set to the ECO's folder, which

@@ -355,6 +355,36 @@ def spread(values):
     return f"{min(values):.1f} / {statistics.median(values):.1f} / {max(values):.1f}"
 
 
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def component_places(path):
+    """Return each placed component's master and lower-left corner in microns."""
+    places = {}
+    units = None
+    inside_components = False
+    for line in read_text(path, "DEF").splitlines():
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            inside_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside_components:
+            match = COMPONENT.match(line)
+            if match:
+                if units is None:
+                    fail(f"{path} gives no units before its components")
+                places[match.group(1)] = (match.group(2), (int(match.group(3)) / units, int(match.group(4)) / units))
+    if not places:
+        fail(f"no placed components in {path}")
+    return places
+
+
+def window_of(design, x, y):
+    return grid_index(design.x_edges, x), grid_index(design.y_edges, y)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a seed")
@@ -362,6 +392,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF of the SRAM macros (repeat for each)")
     parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the floorplan's bands")
     parser.add_argument("--out", required=True, help="folder for summary.txt and windows.csv")
+    parser.add_argument("--start-def", help="DEF that an ECO started from, to tell the windows of the cells it added")
     args = parser.parse_args()
 
     lines = []
@@ -467,6 +498,19 @@ def main():
     for polygon in regions["channel"].merged().each():
         say(f"channel area {polygon.to_dtype(1 / units)}")
     say("logic cells placed in each class's area: " + ", ".join(f"{name} {cells_in[name]}" for name in CLASSES))
+
+    # Tell which windows hold the cells that an ECO added, and how many of them were judged
+    if args.start_def:
+        before = component_places(args.start_def)
+        after = component_places(args.def_file)
+        added = [place for name, (master, place) in after.items() if name not in before and not master.startswith(SUPPORT_MASTERS)]
+        if not added:
+            fail(f"{args.def_file} adds no cell to {args.start_def}")
+        holding = collections.Counter(window_of(design, x, y) for x, y in added)
+        seen = [key for key in holding if judged[key]]
+        say("")
+        say(f"cells added since {args.start_def}: {len(added)} in {len(holding)} windows, {len(seen)} of them judged "
+            f"({sum(holding[key] for key in seen)} of the cells)")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print(f"wrote {out / 'summary.txt'} and {out / 'windows.csv'}")
 
