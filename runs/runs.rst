@@ -194,3 +194,25 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 22,788
+   * - ``014_release_1_2`` (run 017)
+     - 2b95b58
+     - release bars on release 1.1's layout, record compared: PASS
+     - 85,260
+     - 15,914
+     - sign-off 39.7
+     - 0
+     - sign-off 8.2 (FF)
+     - 0
+     - 0 (deck 0)
+     - 22,753
+   * - ``014_release_1_2`` (run 018)
+     - 7121dfd
+     - release bars on the ECO layout, frozen group and record compared: PASS; DRC seeds 2 to 5 beside it: PASS, 234 of 437 windows judged
+     - 85,572
+     - 15,954
+     - sign-off 39.8
+     - 0
+     - sign-off 8.4 (FF)
+     - 0
+     - 0 (deck 0)
+     - 22,788
