@@ -153,12 +153,12 @@ At a release the extra bench does not count, so coverage and mutants rested on t
 DRC draws on the ECO layout
 ---------------------------
 
-Seeds 2 to 5 ran ``signoff run signoff/ceq_engine_eco.toml --only drc --seed N -j 2``, each with its own ``--out``, and every draw passed. With run 016's default draw they judged 234 of the die's 437 windows. ``make drc-windows`` with ``DRC_START`` set to release 1.1's DEF counts the windows that hold the ECO's new cells:
+Seeds 2 to 7 ran ``signoff run signoff/ceq_engine_eco.toml --only drc --seed N -j 2``, each with its own ``--out``, and every draw passed. With run 016's default draw they judged 264 of the die's 437 windows, as the seven draws did on release 1.1's layout. ``make drc-windows`` with ``DRC_START`` set to release 1.1's DEF counts the windows that hold the ECO's new cells:
 
 .. code-block:: text
 
-   windows judged in total: 234 of 437
-   cells added since build/ceq_engine/final/ceq_engine.def: 431 in 48 windows, 31 of them judged (386 of the cells)
+   windows judged in total: 264 of 437
+   cells added since build/ceq_engine/final/ceq_engine.def: 431 in 48 windows, 36 of them judged (396 of the cells)
 
 
 Before and after
@@ -220,5 +220,5 @@ Not done or not checked
 - The six runs of the threshold count for coverage and mutants through the extra bench, but not at a release, where the twelve runs of release 1.1 alone decide (98.9% of lines, 97.1% of branches, mutants 100% and 85%). CI runs all eighteen with ``make eco-units``.
 - The ECO's 19 tie cells hold inputs of kept gates at 1. The equivalence group proves the netlist, but a resynthesis would not have them.
 - The ECO's own report of the leaves that took new sinks counts only the registers on each leaf, not those behind the gates on it. The sign-off's slack group timed every path.
-- The DRC deck judged 234 of the die's 437 windows over five draws, and 31 of the 48 windows that hold new cells. The other 17, holding 45 new cells, are unchecked.
+- The DRC deck judged 264 of the die's 437 windows over seven draws, and 36 of the 48 windows that hold new cells. The other 12, holding 35 new cells, are unchecked, among the 173 windows that no draw judged.
 - Runs 015 and 016 ran from commits 2b95b58 and 7121dfd. The commits after them add the path report, the picture and the documents, and change no input of either layout or sign-off.

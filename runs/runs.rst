@@ -207,7 +207,7 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 22,753
    * - ``014_release_1_2`` (run 018)
      - 7121dfd
-     - release bars on the ECO layout, frozen group and record compared: PASS; DRC seeds 2 to 5 beside it: PASS, 234 of 437 windows judged
+     - release bars on the ECO layout, frozen group and record compared: PASS; DRC seeds 2 to 7 beside it: PASS, 264 of 437 windows judged
      - 85,572
      - 15,954
      - sign-off 39.8

@@ -25,7 +25,7 @@ Run 016, a clean clone of commit 7121dfd, ran `make eco-signoff` with `--record`
 | Core chains within one flop | spread at most 1 | 1,044 or 1,045 flops, chain 15 281 | 1,043 or 1,044, 255 | own floorplan and scan shift checks |
 | `lane_cycles_per_vector` at T = 0 | at most 16.16 | 16.024 | 16.024 | sign-off bench, `workload` |
 | Beats lost under random ready | 0 | 0 | 0 | sign-off bench |
-| Router and DRC violations | 0 | 0 and 0 (deck on 88 of 437 windows; 234 of 437 over five draws, the windows of 386 of the 431 new cells among them) | 0 and 0 | sign-off routing and drc groups |
+| Router and DRC violations | 0 | 0 and 0 (deck on 88 of 437 windows; 264 of 437 over seven draws, the windows of 396 of the 431 new cells among them) | 0 and 0 | sign-off routing and drc groups |
 | Static IR drop | 3% per rail | VDD 2.06%, VSS 1.97% | 2.06%, 1.97% | sign-off ir group (SRAMs' typical-only views: estimates) |
 | Power on the workload at TT | none | 54.43 mW, of which SRAMs 24.79 mW, clock 9.91 mW | 54.42 mW | sign-off power group |
 | Idle standard-cell power | at most 12% of full load at TT | 1.76% (0.580 of 32.97 mW) | 1.75% | own check, extracted parasitics |
@@ -43,7 +43,7 @@ What the ECO did, as its log and the sign-off's frozen group give it (`runs/014_
 Open items and weaknesses of release 1.2:
 
 - Nothing stands in an open list, and the release bars passed on both layouts.
-- The DRC deck judges a sample of windows. Over the default draw and seeds 2 to 5 it judged 234 of the ECO layout's 437 windows, and 31 of the 48 windows that hold new cells (386 of the 431 cells, `make drc-windows DRC_START=...`); 17 such windows went unjudged.
+- The DRC deck judges a sample of windows. Over the default draw and seeds 2 to 7 it judged 264 of the ECO layout's 437 windows, and 36 of the 48 windows that hold new cells (396 of the 431 cells, `make drc-windows DRC_START=...`); 12 such windows, with 35 new cells, went unjudged.
 - The sign-off bench takes twelve runs at most, so the six runs of the threshold stand in the ECO configuration's extra bench, which counts for coverage and mutants but not at a release. `make eco-units`, which CI runs, runs all eighteen on the patched copy. At a release, coverage and mutants rest on the twelve runs of release 1.1 alone (98.9% of lines, 97.1% of branches, mutants 100% and 85%), in which T stays 0.
 - The ECO's 19 tie cells hold an input of a kept gate at 1 where the netlist update chose that over rebuilding the gate. They are correct, as the equivalence group proves, but they are cells that a resynthesis would not have.
 - The three new `THRESHOLD` gates hang on one ring leaf beside a start gate. That leaf's other gated flops arrive later, and the worst hold path at FF is now one of them (`status_word[26]` to `status_word[19]`, +8.4 ps against release 1.1's +8.2 ps on another path). The ring tree's skew at SS rose from 7.3 to 18.0 ps, within the 30 ps limit.
