@@ -422,6 +422,7 @@ package ceq_model_pkg;
     // ring registers
     protected int lane_count;
     protected logic [31:0] control_value;
+    protected logic [31:0] threshold_value;
     protected logic [31:0] stream_value[4];
     protected logic [31:0] status_value;
     protected logic [31:0] changes_value[8];
@@ -445,12 +446,14 @@ package ceq_model_pkg;
 
     // configuration copy of the group
     protected int group_pass_limit;
+    protected int group_change_threshold;
     protected int group_axis_bits[4];
     protected int group_slicer_shift[4];
 
     function new(int lanes);
       lane_count = lanes;
       control_value = 32'h0000_0008;
+      threshold_value = '0;
       foreach (stream_value[s]) stream_value[s] = 32'h0000_0001;
       status_value = '0;
       foreach (changes_value[p]) changes_value[p] = '0;
@@ -466,8 +469,9 @@ package ceq_model_pkg;
 
     // Registers
 
-    function void configure(int pass_limit, int axis_bits[4], int slicer_shift[4]);
+    function void configure(int pass_limit, int axis_bits[4], int slicer_shift[4], int change_threshold = 0);
       write_register('h01, 32'(pass_limit));
+      write_register('h02, 32'(change_threshold));
       write_register('h04, (32'(slicer_shift[0]) << 8) | 32'(axis_bits[0]));
       write_register('h05, (32'(slicer_shift[1]) << 8) | 32'(axis_bits[1]));
       write_register('h06, (32'(slicer_shift[2]) << 8) | 32'(axis_bits[2]));
@@ -479,15 +483,19 @@ package ceq_model_pkg;
     function void write_register(int address, logic [31:0] value);
       if (address == 'h01)
         control_value = value & 32'h0000_000F;
+      else if (address == 'h02)
+        threshold_value = value & 32'h0000_1FFF;
       else if (address >= 'h04 && address <= 'h07)
         stream_value[address - 'h04] = value & 32'h0000_0F07;
     endfunction
 
     function logic [31:0] read_register(int address);
       if (address == 'h00)
-        return 32'h0001_0000 | 32'(lane_count & 'hFF);
+        return 32'h0002_0000 | 32'(lane_count & 'hFF);
       if (address == 'h01)
         return control_value;
+      if (address == 'h02)
+        return threshold_value;
       if (address >= 'h04 && address <= 'h07)
         return stream_value[address - 'h04];
       if (address == 'h08)
@@ -585,6 +593,7 @@ package ceq_model_pkg;
       // copy the configuration
       value = int'(control_value[3:0]);
       group_pass_limit = value == 0 ? 1 : (value > 8 ? 8 : value);
+      group_change_threshold = int'(threshold_value[12:0]);
       for (int s = 0; s < 4; s++) begin
         value = int'(stream_value[s][2:0]);
         group_axis_bits[s] = value == 0 ? 1 : (value == 7 ? 6 : value);
@@ -700,7 +709,7 @@ package ceq_model_pkg;
         // report the pass and apply the stop rule
         coef_i = next_coef_i;
         coef_q = next_coef_q;
-        final_pass = pass == group_pass_limit || (pass >= 2 && count == 0);
+        final_pass = pass == group_pass_limit || (pass >= 2 && count <= group_change_threshold);
         beat.kind = 2'd2;
         beat.data = status_data(pass, count, flags, final_pass, malformed, symbols);
         beat.last = final_pass;

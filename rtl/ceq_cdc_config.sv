@@ -22,6 +22,7 @@ module ceq_cdc_config
 
   // Normalize the register values
   always_comb begin
+    normalized.change_threshold = live_config.change_threshold;
     normalized.pass_limit = live_config.pass_limit;
     if (live_config.pass_limit == 4'd0) begin
       normalized.pass_limit = 4'd1;
@@ -86,6 +87,7 @@ module ceq_cdc_config
       request_pending <= 1'b0;
       transfer_request <= 1'b0;
       config_valid <= 1'b0;
+      group_config.change_threshold <= '0;
       group_config.pass_limit <= 4'd8;
       group_config.axis_bits <= {STREAMS{3'd1}};
       group_config.slicer_shift <= '0;

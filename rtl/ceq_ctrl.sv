@@ -86,10 +86,12 @@ module ceq_ctrl
   logic [6:0] symbols;
   logic       malformed;
   logic [3:0] pass_limit;
+  logic [12:0] change_threshold;
 
   assign running = (mode == RUN);
   assign start = (mode == CONFIG) && config_valid;
   assign pass_limit = group_config.pass_limit;
+  assign change_threshold = group_config.change_threshold;
 
   // Round cycle
   logic round_edge;
@@ -187,9 +189,19 @@ module ceq_ctrl
   logic [7:0][12:0] changes;
   logic [3:0]      compared_passes;
   logic            last_pass_final;
+  logic            changes_over_threshold;
 
-  assign changed_seen = (issue_pass == 4'd1) || ((compare_pass == issue_pass) && (compare_changes != 13'd0));
-  assign last_pass_final = (last_pass >= pass_limit) || ((last_pass >= 4'd2) && (changes[last_pass[2:0] - 3'd1] == 13'd0));
+  // The running count changes only in cycle 8 of a round, so the comparison is registered ahead of the test in cycle 15.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      changes_over_threshold <= 1'b0;
+    end else begin
+      changes_over_threshold <= (compare_changes > change_threshold);
+    end
+  end
+
+  assign changed_seen = (issue_pass == 4'd1) || ((compare_pass == issue_pass) && changes_over_threshold);
+  assign last_pass_final = (last_pass >= pass_limit) || ((last_pass >= 4'd2) && (changes[last_pass[2:0] - 3'd1] <= change_threshold));
 
   // Step the rounds and passes
   always_ff @(posedge clk) begin
@@ -349,7 +361,7 @@ module ceq_ctrl
                    && (done_count >= status_subcarriers)
                    && (estimate_count >= status_subcarriers);
   assign status_changes = changes[status_pass[2:0] - 3'd1];
-  assign status_final = (mode == DISCARD) || (status_pass >= pass_limit) || ((status_pass >= 4'd2) && (status_changes == 13'd0));
+  assign status_final = (mode == DISCARD) || (status_pass >= pass_limit) || ((status_pass >= 4'd2) && (status_changes <= change_threshold));
   assign status_valid = status_due || (mode == DISCARD);
   assign status_last = status_final;
   assign status_taken = status_valid && status_ready;
@@ -442,5 +454,8 @@ module ceq_ctrl
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writeback_done && writeback_subcarrier != writeback_count[3:0]));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done_valid && done_subcarrier != done_count[3:0]));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(status_due && done_count >= status_subcarriers + 8'd16));
+
+  // The issue test reads a comparison registered one cycle earlier, so the running count must hold into it.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) round_edge |-> ($stable(compare_changes) && $stable(compare_pass)));
 
 endmodule

@@ -42,6 +42,7 @@ package ceq_pkg;
 
   // Configuration snapshot, as carried into the core
   typedef struct packed {
+    logic [12:0] change_threshold;
     logic [3:0] pass_limit;
     logic [3:0][3:0] slicer_shift;
     logic [3:0][2:0] axis_bits;

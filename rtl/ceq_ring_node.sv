@@ -17,10 +17,11 @@ module ceq_ring_node
 
   localparam logic [7:0] ADDRESS_INFO = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_THRESHOLD = 8'h02;
   localparam logic [7:0] ADDRESS_STREAM = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_CHANGES = 8'h10;
-  localparam logic [7:0] MAP_VERSION = 8'h01;
+  localparam logic [7:0] MAP_VERSION = 8'h02;
   localparam logic [31:0] INFO_VALUE = {8'h00, MAP_VERSION, 8'h00, 8'(LANES)};
 
   // Frame fields
@@ -29,6 +30,7 @@ module ceq_ring_node
   logic [3:0] frame_hops;
   logic [7:0] frame_address;
   logic [3:0] write_pass_limit;
+  logic [12:0] write_change_threshold;
   logic [2:0] write_axis_bits;
   logic [3:0] write_slicer_shift;
 
@@ -37,6 +39,7 @@ module ceq_ring_node
   assign frame_hops = ring_in_data[45:42];
   assign frame_address = ring_in_data[39:32];
   assign write_pass_limit = ring_in_data[3:0];
+  assign write_change_threshold = ring_in_data[12:0];
   assign write_axis_bits = ring_in_data[2:0];
   assign write_slicer_shift = ring_in_data[11:8];
 
@@ -49,12 +52,14 @@ module ceq_ring_node
 
   // Registers
   logic [3:0]       pass_limit;
+  logic [12:0]      change_threshold;
   logic [3:0][2:0]  axis_bits;
   logic [3:0][3:0]  slicer_shift;
   logic [31:0]      status_word;
   logic [7:0][12:0] changes;
 
   logic [3:0]       pass_limit_next;
+  logic [12:0]      change_threshold_next;
   logic [3:0][2:0]  axis_bits_next;
   logic [3:0][3:0]  slicer_shift_next;
   logic [31:0]      status_word_next;
@@ -63,6 +68,7 @@ module ceq_ring_node
   // Apply ring writes and status updates
   always_comb begin
     pass_limit_next = pass_limit;
+    change_threshold_next = change_threshold;
     axis_bits_next = axis_bits;
     slicer_shift_next = slicer_shift;
     status_word_next = status_word;
@@ -70,6 +76,10 @@ module ceq_ring_node
 
     if (register_write && frame_address == ADDRESS_CONTROL) begin
       pass_limit_next = write_pass_limit;
+    end
+
+    if (register_write && frame_address == ADDRESS_THRESHOLD) begin
+      change_threshold_next = write_change_threshold;
     end
 
     for (int s = 0; s < STREAMS; s++) begin
@@ -88,6 +98,7 @@ module ceq_ring_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_limit <= 4'd8;
+      change_threshold <= '0;
       for (int s = 0; s < STREAMS; s++) begin
         axis_bits[s] <= 3'd1;
         slicer_shift[s] <= 4'd0;
@@ -96,6 +107,7 @@ module ceq_ring_node
       changes <= '0;
     end else begin
       pass_limit <= pass_limit_next;
+      change_threshold <= change_threshold_next;
       axis_bits <= axis_bits_next;
       slicer_shift <= slicer_shift_next;
       status_word <= status_word_next;
@@ -114,6 +126,9 @@ module ceq_ring_node
     end
     if (frame_address == ADDRESS_CONTROL) begin
       read_value[3:0] = pass_limit_next;
+    end
+    if (frame_address == ADDRESS_THRESHOLD) begin
+      read_value[12:0] = change_threshold_next;
     end
     for (int s = 0; s < STREAMS; s++) begin
       if (frame_address == ADDRESS_STREAM + 8'(s)) begin
@@ -162,6 +177,7 @@ module ceq_ring_node
   assign ring_out_valid = ring_out_valid_q && ring_reset_raw_n;
 
   // Live configuration, unnormalized
+  assign live_config.change_threshold = change_threshold;
   assign live_config.pass_limit = pass_limit;
   assign live_config.axis_bits = axis_bits;
   assign live_config.slicer_shift = slicer_shift;

@@ -643,7 +643,7 @@ module ceq_model_test;
   task automatic test_registers();
     logic [31:0] finished;
     $display("registers");
-    check(model.read_register('h00) == 32'h0001_0004, "INFO reads LANES 4 and version 1");
+    check(model.read_register('h00) == 32'h0002_0004, "INFO reads LANES 4 and version 2");
     model.write_register('h01, 32'hFFFF_FFF0);
     check(model.read_register('h01) == 32'h0000_0000, "CONTROL keeps only its pass limit field");
     model.write_register('h04, 32'h0000_0F07);
@@ -652,7 +652,10 @@ module ceq_model_test;
     model.write_register('h08, ~finished);
     check(model.read_register('h08) == finished, "STATUS ignores a write");
     model.write_register('h02, 32'hFFFF_FFFF);
-    check(model.read_register('h02) == 0, "an unused address reads 0");
+    check(model.read_register('h02) == 32'h0000_1FFF, "THRESHOLD keeps bits 12:0");
+    model.write_register('h02, 0);
+    model.write_register('h03, 32'hFFFF_FFFF);
+    check(model.read_register('h03) == 0, "an unused address reads 0");
 
     // pass limit 0 acts as 1
     finished = model.read_register('h08) >> 28;

@@ -101,6 +101,7 @@ module ring_tb;
 
   // Reference register values
   logic [3:0]       model_pass_limit;
+  logic [12:0]      model_change_threshold;
   logic [3:0][2:0]  model_axis_bits;
   logic [3:0][3:0]  model_slicer_shift;
   logic [31:0]      model_status_word;
@@ -109,6 +110,7 @@ module ring_tb;
 
   task automatic model_reset();
     model_pass_limit = 4'd8;
+    model_change_threshold = '0;
     model_axis_bits = {4{3'd1}};
     model_slicer_shift = '0;
     model_status_word = '0;
@@ -120,9 +122,11 @@ module ring_tb;
     logic [31:0] value;
     value = '0;
     if (address == 8'h00) begin
-      value = 32'h0001_0000 | 32'(LANES);
+      value = 32'h0002_0000 | 32'(LANES);
     end else if (address == 8'h01) begin
       value = {28'd0, model_pass_limit};
+    end else if (address == 8'h02) begin
+      value = {19'd0, model_change_threshold};
     end else if (address >= 8'h04 && address <= 8'h07) begin
       value = {20'd0, model_slicer_shift[address[1:0]], 5'd0, model_axis_bits[address[1:0]]};
     end else if (address == 8'h08) begin
@@ -136,6 +140,8 @@ module ring_tb;
   task automatic model_write(input logic [7:0] address, input logic [31:0] data);
     if (address == 8'h01) begin
       model_pass_limit = data[3:0];
+    end else if (address == 8'h02) begin
+      model_change_threshold = data[12:0];
     end else if (address >= 8'h04 && address <= 8'h07) begin
       model_axis_bits[address[1:0]] = data[2:0];
       model_slicer_shift[address[1:0]] = data[11:8];
@@ -145,6 +151,7 @@ module ring_tb;
   // Normalize as the register map defines
   function automatic config_t expected_config();
     config_t value;
+    value.change_threshold = model_change_threshold;
     value.pass_limit = (model_pass_limit == 0) ? 4'd1 : (model_pass_limit >= 9) ? 4'd8 : model_pass_limit;
     for (int s = 0; s < 4; s++) begin
       value.axis_bits[s] = (model_axis_bits[s] == 0) ? 3'd1 : (model_axis_bits[s] == 7) ? 3'd6 : model_axis_bits[s];
@@ -489,6 +496,7 @@ module ring_tb;
   task automatic write_distinct_config(input int seed_value);
     logic [31:0] after;
     ring_write(8'h01, 32'(1 + seed_value % 8), after);
+    ring_write(8'h02, 32'((seed_value * 1237 + 1) % 8192), after);
     for (int s = 0; s < 4; s++) begin
       ring_write(8'h04 + 8'(s), {20'd0, 4'((seed_value + s) % 15), 5'd0, 3'(1 + (seed_value + s) % 6)}, after);
     end
@@ -506,8 +514,9 @@ module ring_tb;
     logic [RING_WIDTH-1:0] frame;
     $display("phase registers: reset values, decode, response bit, hop count");
 
-    expect_read(8'h00, {8'h00, 8'h01, 8'h00, 8'(LANES)});
+    expect_read(8'h00, {8'h00, 8'h02, 8'h00, 8'(LANES)});
     expect_read(8'h01, 32'h0000_0008);
+    expect_read(8'h02, 32'h0000_0000);
     for (int s = 0; s < 4; s++) begin
       expect_read(8'h04 + 8'(s), 32'h0000_0001);
     end
@@ -519,10 +528,19 @@ module ring_tb;
     // Write every field and read it back the next cycle
     expect_write(8'h01, 32'hFFFF_FFFF, 32'h0000_000F);
     expect_read(8'h01, 32'h0000_000F);
+    expect_read(8'h02, 32'h0000_0000);
+    if (live_config.change_threshold !== 13'd0) begin
+      fail("a write of all ones to CONTROL changed the threshold");
+    end
+    expect_write(8'h02, 32'hFFFF_FFFF, 32'h0000_1FFF);
+    expect_read(8'h02, 32'h0000_1FFF);
+    expect_read(8'h01, 32'h0000_000F);
+    expect_write(8'h02, 32'hA5A5_E123, 32'h0000_0123);
+    expect_read(8'h02, 32'h0000_0123);
     expect_write(8'h05, 32'hFFFF_FFFF, 32'h0000_0F07);
     expect_read(8'h05, 32'h0000_0F07);
     expect_read(8'h04, 32'h0000_0001);
-    expect_write(8'h00, 32'h1234_5678, {8'h00, 8'h01, 8'h00, 8'(LANES)});
+    expect_write(8'h00, 32'h1234_5678, {8'h00, 8'h02, 8'h00, 8'(LANES)});
     expect_write(8'h08, 32'hFFFF_FFFF, 32'h0);
     expect_write(8'h10, 32'hFFFF_FFFF, 32'h0);
 
@@ -624,9 +642,10 @@ module ring_tb;
     expect_write(8'h05, 32'h0000_0E07, 32'h0000_0E07);
     expect_write(8'h06, 32'h0000_0000, 32'h0000_0000);
     expect_write(8'h07, 32'h0000_0106, 32'h0000_0106);
+    expect_write(8'h02, 32'hFFFF_F001, 32'h0000_1001);
     request_config();
     wait_config_valid("snapshot");
-    if (group_config !== {4'd1, 4'd1, 4'd0, 4'd14, 4'd14, 3'd6, 3'd1, 3'd6, 3'd1}) begin
+    if (group_config !== {13'h1001, 4'd1, 4'd1, 4'd0, 4'd14, 4'd14, 3'd6, 3'd1, 3'd6, 3'd1}) begin
       fail($sformatf("normalized snapshot %h", group_config));
     end
     expect_write(8'h01, 32'h0000_000C, 32'h0000_000C);
