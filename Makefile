@@ -25,15 +25,14 @@ EQUIVALENCE_DIR := $(BUILD)/equivalence
 include tools/backend.mk
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
                     flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/setup.tcl \
-                flow/scan_stitch.tcl flow/place.tcl
+PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
+                flow/clock_port.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place.tcl
 EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v $(EQUIVALENCE_SCRIPT)
-PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/picture.tcl
+PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/picture.tcl
 
 .PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells drc-windows clean FORCE
-.PHONY: eco-source eco-synth functional-eco functional-eco-selftest eco-paths eco-picture eco-views eco-checks eco-signoff eco-units eco-function
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -69,7 +68,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	NETLIST=$(SYNTH_DIR)/$(TOP).v TOP=$(TOP) SDC=$(FUNC_SDC) OUT_DIR=$(FLOORPLAN_DIR) \
 	  $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || \
 	  { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
-	@grep -E '^(cell area|scan flops|macros placed|every)' $(FLOORPLAN_DIR)/floorplan.log
+	@grep -E '^(cell area|core held|scan flops|macros placed|every)' $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement, chains stitched by location
 place: $(PLACE_DIR)/place.odb
@@ -77,7 +76,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	IN_DB=$(FLOORPLAN_DIR)/floorplan.odb TOP=$(TOP) SDC=$(FUNC_SDC) OUT_DIR=$(PLACE_DIR) \
 	  $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || \
 	  { tail -30 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(chain|every|placed cells|Design area|worst slack|tns)' $(PLACE_DIR)/place.log
+	@grep -E '^(spares:|chain|every|placed cells|Design area|worst slack|tns)' $(PLACE_DIR)/place.log
 $(PLACE_DIR)/place.def: $(PLACE_DIR)/place.odb
 
 # Picture of the placed layout
@@ -142,8 +141,6 @@ units:
 # Everything that CI runs
 ci:
 	$(MAKE) function
-	$(MAKE) eco-function ECO_FUNCTION_GROUPS=lock,design,bench
-	$(MAKE) eco-units
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -200,123 +197,3 @@ drc-windows: $(FINAL_DIR)/$(TOP).def
 	python3 flow/drc_windows.py --def $(FINAL_DIR)/$(TOP).def \
 	  --lef $(KIT)/lef/fakeram_256x128.lef --lef $(KIT)/lef/fakeregfile_64x64.lef \
 	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) $(DRC_FOLDERS)
-
-# Release 1.2: the change threshold, made as a functional ECO on release 1.1's layout.
-# The ECO's views and checks run the block's rules again with BUILD set to the ECO's folder, which
-# must then not see the rules below.
-# The patch applies to a copy of the RTL, model, testbench and ring unit bench, so that the frozen
-# sources still rebuild release 1.1.
-ECO_NAME := $(TOP)_eco
-ECO_BUILD := build/$(ECO_NAME)
-ECO_PATCH := eco/threshold.patch
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth
-ECO_FINAL_DIR := $(ECO_BUILD)/final
-ECO_SOURCE_INPUTS := $(ECO_PATCH) design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/macros/*.sv tests/ring/* tests/model/*))
-ECO_SYNTH_INPUTS = $(ECO_BUILD)/design.json $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
-FUNCTIONAL_ECO_INPUTS = $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).v $(FUNC_SDC) $(BACKEND_SCRIPTS) \
-             flow/eco_target.py flow/functional_eco.tcl
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
-# The ECO's layout files are made by the ECO, so the block's rules must not remake them
-ECO_MADE := $(foreach suffix,def odb v spef,-o $(ECO_FINAL_DIR)/$(TOP).$(suffix))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SCAN_RECORD=$(ECO_FINAL_DIR)/functional_eco.log \
-           FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.def $(ECO_MADE)
-
-ifneq ($(BUILD),$(ECO_BUILD))
-$(ECO_BUILD)/source.sha256: FORCE
-	$(call content_stamp,$(ECO_SOURCE_INPUTS))
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_BUILD)/design.json FORCE
-	$(call content_stamp,$(ECO_SYNTH_INPUTS))
-$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds FORCE
-	$(call content_stamp,$(FUNCTIONAL_ECO_INPUTS))
-
-# Copy of the sources, with the unit benches of the ring and the model, and the patch applied, and its design description with paths into the copy
-eco-source: $(ECO_BUILD)/design.json
-$(ECO_BUILD)/design.json: $(ECO_BUILD)/source.sha256
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl model tb design.json $(ECO_SOURCE)/
-	cp -r tests/ring tests/model $(ECO_SOURCE)/tests/
-	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
-	sed -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $@
-
-# Synthesis of the patched RTL with the block's settings
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "synthesis of the patched RTL, $(words $(ECO_RTL_FILES)) files"
-	@printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.f
-	$(SYNTHESIZE) $(TOP) $(ECO_SYNTH_DIR)/files.f $(FUNC_SDC) $(ECO_SYNTH_DIR) $(THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
-	  { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '^cells [0-9]+ slvt' $(ECO_SYNTH_DIR)/synth.log
-
-# The ECO on release 1.1's final database: the target netlist, the netlist update, placement among the held
-# cells, the new flops on the chains, routing, repair and fill, then the GDS
-functional-eco: $(ECO_FINAL_DIR)/$(TOP).gds
-$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_FINAL_DIR)/inputs.sha256
-	rm -f $(ECO_FINAL_DIR)/$(TOP).gds
-	rm -rf $(ECO_BUILD)/views
-	python3 flow/eco_target.py --new $(ECO_SYNTH_DIR)/$(TOP).v --start $(FINAL_DIR)/$(TOP).v \
-	  --out $(ECO_FINAL_DIR)/target.v --report $(ECO_FINAL_DIR)/target.txt > $(ECO_FINAL_DIR)/target.log 2>&1 || \
-	  { tail -30 $(ECO_FINAL_DIR)/target.log; exit 1; }
-	@tail -1 $(ECO_FINAL_DIR)/target.log
-	TARGET=$(ECO_FINAL_DIR)/target.v IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_FINAL_DIR) TOP=$(TOP) \
-	  $(LAYOUT) flow/functional_eco.tcl > $(ECO_FINAL_DIR)/functional_eco.log 2>&1 || \
-	  { tail -30 $(ECO_FINAL_DIR)/functional_eco.log; exit 1; }
-	@grep -E '^(netlist update|chain lengths|start cells moved|functional eco|antenna)' $(ECO_FINAL_DIR)/functional_eco.log
-$(ECO_FINAL_DIR)/$(TOP).odb $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FINAL_DIR)/$(TOP).spef: $(ECO_FINAL_DIR)/$(TOP).def
-$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def
-	$(ECO_MAKE) $@
-
-# The ECO's check of the changed registers, seen to fail when only the sequencer may change
-functional-eco-selftest: $(ECO_FINAL_DIR)/$(TOP).def
-	@mkdir -p $(ECO_BUILD)/selftest
-	@if ECO_ALLOWED_CHANGES='u_ctrl.*' TARGET=$(ECO_FINAL_DIR)/target.v IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) \
-	  OUT_DIR=$(ECO_BUILD)/selftest TOP=$(TOP) $(LAYOUT) flow/functional_eco.tcl > $(ECO_BUILD)/selftest/functional_eco.log 2>&1; then \
-	  echo "selftest: FAIL, the ECO passed with only the sequencer allowed to change"; exit 1; fi
-	@grep -m 3 '^changed outside the stop rule' $(ECO_BUILD)/selftest/functional_eco.log
-	@grep -q 'changed registers lie outside' $(ECO_BUILD)/selftest/functional_eco.log && \
-	  echo "selftest: PASS, the ECO stopped on registers outside the sequencer"
-
-# Hand-off views and the project's own checks of the ECO layout, by the block's rules.
-# The abstract must equal release 1.1's, so that chip integration needs no new LEF.
-eco-views: $(ECO_FINAL_DIR)/$(TOP).gds views
-	$(ECO_MAKE) -o $(ECO_FINAL_DIR)/$(TOP).gds views
-	cmp $(VIEWS_DIR)/$(TOP).lef $(ECO_BUILD)/views/$(TOP).lef
-	@echo "abstract: the ECO's LEF equals release 1.1's"
-eco-checks: $(ECO_FINAL_DIR)/$(TOP).gds
-	$(ECO_MAKE) -o $(ECO_FINAL_DIR)/$(TOP).gds final-checks
-
-# Worst paths through the ECO's new cells, setup at SS and hold at FF, each corner in a session of its own
-eco-paths: $(ECO_FINAL_DIR)/$(TOP).def
-	@for corner in ss ff; do \
-	  CLOCK_CORNER=$$corner FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_SPEF=$(ECO_FINAL_DIR)/$(TOP).spef SDC=$(FUNC_SDC) \
-	    ECO_CHANGES=$(ECO_FINAL_DIR)/changes.txt THREADS=$(THREADS) $(DRAW) flow/report_eco_paths.tcl \
-	    > $(ECO_BUILD)/paths_$$corner.txt 2>&1 || { tail -20 $(ECO_BUILD)/paths_$$corner.txt; exit 1; }; \
-	  echo "eco paths at $$corner: $(ECO_BUILD)/paths_$$corner.txt"; \
-	done
-
-# Picture of the ECO layout
-eco-picture: doc/layout_eco.png
-doc/layout_eco.png: $(ECO_FINAL_DIR)/$(TOP).def flow/picture.tcl
-	IN_DEF=$< OUT_PNG=$(abspath $@) $(DRAW) flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 || \
-	  { tail -30 $(ECO_FINAL_DIR)/picture.log; exit 1; }
-
-# Sign-off of the ECO's layout with its own configuration, ahead of the block's in make signoff
-ECO_SIGNOFF_DIR ?= build/signoff/eco
-signoff: eco-signoff
-eco-signoff: eco-views eco-checks
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
-
-# The top testbench's eighteen runs, the twelve of release 1.1 and the six of the threshold, and the unit benches
-# of the ring and the model, on the patched copy. The sign-off bench takes twelve runs at most, so it runs the
-# first twelve, and the six more are its extra bench, which counts for coverage and mutants.
-eco-units: $(ECO_BUILD)/design.json
-	cd $(ECO_SOURCE) && tb/run.sh
-	cd $(ECO_SOURCE) && tests/ring/run.sh
-	cd $(ECO_SOURCE) && tests/model/run.sh
-
-# Sign-off groups of the ECO's configuration that need only the patched sources; CI runs the first three
-ECO_FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
-eco-function: $(ECO_BUILD)/design.json
-	signoff run signoff/$(ECO_NAME).toml --only $(ECO_FUNCTION_GROUPS) --out build/signoff/eco_function
-endif

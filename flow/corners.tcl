@@ -5,36 +5,17 @@ source flow/settings.tcl
 # Read the layout tool's own steps, which the make include names
 source $::env(LAYOUT_HOOKS)
 
-# Read the technology, cells and SRAMs
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour $flavours {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
-
-# Read each corner's LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
-# The SRAMs have a typical view only, so both corners read it and the constraints derate it.
+# Read the kit's views, and each corner's libraries
 # A timing view and the leaf balance take one corner alone, because with both loaded the fast figures take slow delays.
+source flow/libraries.tcl
+read_kit_lef
 set corner_tags {ss SS ff FF}
 if {[info exists ::env(TIMING_CORNER)]} {
   set corner_tags [list $::env(TIMING_CORNER) [string toupper $::env(TIMING_CORNER)]]
 }
 define_corners {*}[dict keys $corner_tags]
 foreach {corner tag} $corner_tags {
-  foreach flavour {LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
-    }
-  }
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
-  foreach master $sram_masters {
-    read_liberty -corner $corner $lib_dir/$master.lib
-  }
+  read_corner_liberty $tag $corner
 }
 
 read_db $::env(IN_DB)

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Hold the root gate where it was legalized, since later legalization moved it 15 um off the trunk in release 1.1
+$root_gate setPlacementStatus FIRM
+lassign [$root_gate getLocation] root_x root_y
+puts [format "root gate held at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
 # Lead each SRAM clock with buffers that stand only while the tree is built
 # The tree balances the macro pin with the time through these buffers counted, so once they are taken out the
 # macro is clocked about that much ahead of the registers that feed it. Three leads take about 35 ps at FF and
@@ -109,6 +114,35 @@ source flow/scan_reorder.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# Size the trunk's first buffer for its load and place it midway between the pin and the root gate.
+# The tree builder gave it a BUFx3 in release 1.1, which took 14 ps more than release 1.0's BUFx8 at SS and slowed
+# the slew into the next buffer. Each candidate is timed at SS by the arrival at the root gate.
+set trunk_net [[$block findBTerm core_clk] getNet]
+set trunk_buffer [[lindex [lmap pin [$trunk_net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getInst]
+if {[llength [$trunk_net getITerms]] != 1 || ![string match BUF* [[$trunk_buffer getMaster] getName]]} {
+  error "core_clk does not enter the tree through one buffer"
+}
+$trunk_buffer setLocation $root_x [expr {($root_y + [$clock_pin yMax]) / 2}]
+proc root_arrival {} {
+  estimate_parasitics -placement
+  set vertex [lindex [[get_pins u_root_gate.u_icg/CLK] vertices] 0]
+  return [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+}
+set best_master ""
+set best_arrival ""
+foreach master_name {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+  $trunk_buffer swapMaster [[ord::get_db] findMaster $master_name]
+  set arrival [root_arrival]
+  puts [format "trunk buffer %s: root gate reached at %.1f ps" $master_name $arrival]
+  if {$best_arrival eq "" || $arrival < $best_arrival - 0.5} {
+    set best_master $master_name
+    set best_arrival $arrival
+  }
+}
+$trunk_buffer swapMaster [[ord::get_db] findMaster $best_master]
+$trunk_buffer setDoNotTouch 1
+puts [format "trunk buffer %s, root gate reached at %.1f ps at SS" $best_master [root_arrival]]
 report_clock_skew -digits 1
 report_corners "clock tree"
 
@@ -123,6 +157,7 @@ read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
+$trunk_buffer setPlacementStatus FIRM
 
 # Report the tree, slack and cells
 estimate_parasitics -placement

@@ -24,6 +24,13 @@ set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $si
 set core_height [expr {$row_height * round($aspect_ratio * $core_width / $row_height)}]
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
+# Keep the released outline, so that chip integration keeps its abstract
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  puts [format "core held at %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

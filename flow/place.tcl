@@ -8,7 +8,8 @@ global_placement -timing_driven -density $place_density
 write_db $::env(OUT_DIR)/global.odb
 write_def $::env(OUT_DIR)/global.def
 
-# Stitch the chains by location
+# Add the spare cells by unit, then stitch the chains by location
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 check_constrained
 

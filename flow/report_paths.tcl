@@ -1,6 +1,6 @@
 # Timing paths and clock insertion of a final layout
 
-source flow/settings.tcl
+source flow/libraries.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set corner $::env(CORNER)
 if {$corner ni {SS TT FF}} {
@@ -16,29 +16,9 @@ if {$scope ni {all hold} || ($scope eq "hold" && $corner ne "FF")} {
   error "PATHS_SCOPE must be all, or hold at FF, not $scope at $corner"
 }
 
-# Read the technology, cells and SRAMs
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour $flavours {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
-
-# Read one corner of the LVT and SLVT cells, the RVT port drivers and clock gate, and the SRAM views
-# The SRAMs have a typical view only, so every corner reads that view and the constraints derate it.
-foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
-  }
-}
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
-foreach master $sram_masters {
-  read_liberty $lib_dir/$master.lib
-}
+# Read the kit's views and one corner
+read_kit_lef
+read_corner_liberty $corner
 
 # Read parasitics with the hierarchy divider that the SPEF itself names
 proc read_parasitics {file} {

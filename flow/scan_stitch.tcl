@@ -4,36 +4,7 @@ source flow/settings.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Trace a clock net back through buffers and clock gates to its port
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach term [$net getBTerms] {
-      if {[$term getIoType] eq "INPUT"} {
-        return [$term getName]
-      }
-    }
-    set driver "NULL"
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set source "NULL"
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && ([[$pin getMTerm] getName] in {CLK A} )} {
-        set source $pin
-      }
-    }
-    if {$source eq "NULL"} {
-      return ""
-    }
-    set net [$source getNet]
-  }
-  return ""
-}
+source flow/clock_port.tcl
 
 # Sort the scan flops of each clock
 set domains [dict create core_clk {} ring_clk {}]

@@ -10,6 +10,8 @@ set sram_masters {fakeram_256x128 fakeregfile_64x64}
 
 # Floorplan
 set core_utilization 0.54
+# Release 1.1's core, which the later releases keep
+set core_size {182.142 218.700}
 set aspect_ratio 1.2
 set core_margin 2.16
 set macro_halo 2.0

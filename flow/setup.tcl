@@ -1,31 +1,9 @@
 # Kit, netlist and constraints
 
-source flow/settings.tcl
-
-# Read the technology, cells and SRAMs
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour $flavours {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
-
-# Read the slow corner, LVT and SLVT, with the SRAM views last
-foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
-  }
-}
-
-# Read the RVT buffers that drive the ports in the constraints, and the RVT clock gate of the RTL
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach master $sram_masters {
-  read_liberty $lib_dir/$master.lib
-}
+# Read the kit's views and the slow corner
+source flow/libraries.tcl
+read_kit_lef
+read_corner_liberty SS
 
 if {[info exists ::env(IN_DB)]} {
   read_db $::env(IN_DB)

@@ -83,6 +83,28 @@ abstract_check() {
   python3 flow/check_abstract.py --lef "$lef" --def "$final/$TOP.def" --top $TOP
 }
 
+# Compare the abstract with the released one, byte for byte by its digest
+released_check() {
+  local lef=${1:-$views/$TOP.lef}
+  local released
+  released=$(grep -v '^#' tests/cases/views/released_abstract.sha256 | awk 'NF {print $1}')
+  if [ -z "$released" ]; then
+    echo "released abstract: FAIL, no digest in tests/cases/views/released_abstract.sha256"
+    return 1
+  fi
+  if [ ! -f "$lef" ]; then
+    echo "released abstract: FAIL, no abstract $lef"
+    return 1
+  fi
+  local digest
+  digest=$(sha256sum < "$lef" | awk '{print $1}')
+  if [ "$digest" != "$released" ]; then
+    echo "released abstract: FAIL, $lef has digest $digest, the released abstract $released"
+    return 1
+  fi
+  echo "released abstract: PASS, $lef equals the abstract of releases 1.1 and 1.2"
+}
+
 # Expect a check to fail, and each pattern to show in its output
 expect_failure() {
   local what=$1 output=$2
@@ -114,6 +136,7 @@ case "${1:-}" in
   abstract)
     [ $# -eq 1 ] || usage
     abstract_check
+    released_check
     exit
     ;;
   --selftest)
@@ -169,6 +192,13 @@ status=0
 abstract_check "$cases/unparsed.lef" > "$cases/unparsed.out" 2>&1 || status=$?
 cat "$cases/unparsed.out"
 expect_failure "abstract's reader" "$cases/unparsed.out" 'FAIL, unparsed: .*TAPERRULE'
+
+# Compare a damaged abstract with the released one
+echo "selftest: abstract that differs from the released one"
+status=0
+released_check "$cases/damaged.lef" > "$cases/released.out" 2>&1 || status=$?
+cat "$cases/released.out"
+expect_failure "released abstract" "$cases/released.out" 'released abstract: FAIL, .* has digest'
 
 # Take the block's figures from a folder that has none, and expect the view check to stop
 echo "selftest: block figures and wrapper missing"
