@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT := $(FLOW_HOME)/platforms/asap7
 
-BACKEND_SCRIPTS := tools/flow.mk tools/backend.mk tools/layout_hooks.tcl flow/settings.tcl flow/corners.tcl
+BACKEND_SCRIPTS := tools/flow.mk tools/backend.mk tools/layout_hooks.tcl flow/settings.tcl flow/libraries.tcl flow/corners.tcl
 CTS_INPUTS := $(PLACE_DIR)/place.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/balance.tcl flow/eco.tcl
@@ -50,7 +50,7 @@ $(ECO_DIR)/balanced.odb: $(ECO_DIR)/inputs.sha256
 	TIMING_CORNER=ss IN_DB=$(ROUTE_DIR)/route.odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_DIR) \
 	  $(LAYOUT) flow/balance.tcl > $(ECO_DIR)/balance.log 2>&1 || \
 	  { tail -30 $(ECO_DIR)/balance.log; exit 1; }
-	@grep -E '^balance (round|.*swapped)|^balance: [0-9]+ leaf' $(ECO_DIR)/balance.log
+	@grep -E '^balance (round|.*swapped)|^balance: [0-9]+ tree' $(ECO_DIR)/balance.log
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/balanced.odb
 	IN_DB=$(ECO_DIR)/balanced.odb SDC=$(FUNC_SDC) OUT_DIR=$(ECO_DIR) \
 	  $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
@@ -85,8 +85,9 @@ signoff: $(FINAL_DIR)/$(TOP).gds views
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack
 
-# Picture of the routed layout
+# Picture of the routed layout, with a frame round each spare cluster
 picture-routed: doc/layout_routed.png
-doc/layout_routed.png: $(FINAL_DIR)/$(TOP).def
-	IN_DEF=$< OUT_PNG=$(abspath $@) $(DRAW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
+doc/layout_routed.png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl flow/libraries.tcl flow/mark_spares.py
+	IN_DEF=$< OUT_PNG=$(abspath $(FINAL_DIR)/routed.png) $(DRAW) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
 	  { tail -30 $(FINAL_DIR)/picture.log; exit 1; }
+	python3 flow/mark_spares.py --png $(FINAL_DIR)/routed.png --def $< --resolution 0.25 --out $@

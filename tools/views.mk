@@ -8,14 +8,14 @@ TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) THREADS=$(THREADS) tests/views/run.sh
 
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _spares.csv) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_SDCS)
 VIEW_CHECKS := $(VIEW_CHECK_DIR)/abstract.passed \
                $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEW_CHECK_DIR)/sdc_$(mode)_$(corner).passed)) \
                $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/view_$(corner).passed)
-HANDOFF_SCRIPTS := flow/handoff_sdc.tcl flow/view_corner.tcl flow/view_figures.tcl
+HANDOFF_SCRIPTS := flow/handoff_sdc.tcl flow/view_corner.tcl flow/libraries.tcl flow/view_figures.tcl
 VIEW_CHECK_SCRIPTS := tests/views/run.sh flow/check_handoff_sdc.tcl flow/check_views.tcl flow/check_abstract.py \
-                      flow/view_corner.tcl flow/view_figures.tcl
+                      flow/view_corner.tcl flow/libraries.tcl flow/view_figures.tcl tests/cases/views/released_abstract.sha256
 
 .PHONY: views view-checks
 views: $(VIEW_FILES) view-checks
@@ -28,6 +28,13 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/% $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Spare cells for a metal-only change: name, master, place, clock, unit and the enable that each cluster's gate taps
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL_DIR)/$(TOP).def flow/spare_list.tcl flow/clock_port.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DIR)/$(TOP).odb OUT_CSV=$@ $(LAYOUT) flow/spare_list.tcl > $(VIEWS_DIR)/spares.log 2>&1 || \
+	  { rm -f $@; tail -30 $(VIEWS_DIR)/spares.log; exit 1; }
+	@grep -E '^spare list' $(VIEWS_DIR)/spares.log
 
 # Timing views at SS and FF, each corner in a session of its own, and the abstract with SS
 # The views' constraints leave out the port drivers, which would count into every arc of the views.
