@@ -202,6 +202,7 @@ module ceq_tb;
   int ring_edges_after_release = 0;
   int ring_resets_seen = 0;
   logic [31:0] control_register = 32'h0000_0008;
+  logic [31:0] threshold_register = '0;
   logic [31:0] stream_registers[4] = '{default: 32'h0000_0001};
   logic [31:0] committed_status = '0;
   logic [31:0] committed_changes[8] = '{default: '0};
@@ -229,6 +230,7 @@ module ceq_tb;
   longint ring_frames_checked = 0;
   longint ring_frames_served = 0;
   longint ring_frames_dropped = 0;
+  longint status_reads_checked = 0;
 
   // Failure report
   function automatic void fail(string message);
@@ -351,7 +353,7 @@ module ceq_tb;
           if (pass != 0 || changes != 0 || !data[34] || !final_pass) text = {text, "a discarded group needs pass 0, no changes, malformed and final; "};
         end else begin
           if (pass != g.status_count + 1) text = {text, $sformatf("status beat %0d carries pass %0d; ", g.status_count, pass)};
-          if (final_pass != (pass == e.config_used.pass_limit || (pass >= 2 && changes == 0))) begin
+          if (final_pass != (pass == e.config_used.pass_limit || (pass >= 2 && changes <= e.config_used.change_threshold))) begin
             text = {text, "final flag breaks the stop rule; "};
           end
           if (g.stimulus.expect_symbols >= 0 && int'(data[41:35]) != g.stimulus.expect_symbols) begin
@@ -846,8 +848,9 @@ module ceq_tb;
 
   // Ring register model of the interface
   function automatic logic [31:0] register_value(int address);
-    if (address == 0) return 32'h0001_0000 | 32'(LANES);
+    if (address == 0) return 32'h0002_0000 | 32'(LANES);
     if (address == 1) return control_register;
+    if (address == 2) return threshold_register;
     if (address >= 4 && address <= 7) return stream_registers[address - 4];
     if (address == 8) return committed_status;
     if (address >= 16 && address <= 23) return committed_changes[address - 16];
@@ -856,6 +859,7 @@ module ceq_tb;
 
   function automatic void register_write(int address, logic [31:0] value);
     if (address == 1) control_register = {28'b0, value[3:0]};
+    if (address == 2) threshold_register = {19'b0, value[12:0]};
     if (address >= 4 && address <= 7) stream_registers[address - 4] = {20'b0, value[11:8], 5'b0, value[2:0]};
   endfunction
 
@@ -913,6 +917,7 @@ module ceq_tb;
   // Ring reset seen: registers back to their reset values
   function automatic void ring_reset_seen();
     control_register = 32'h0000_0008;
+    threshold_register = '0;
     for (int s = 0; s < 4; s++) stream_registers[s] = 32'h0000_0001;
     committed_status = '0;
     committed_groups_valid = 1;
@@ -958,7 +963,7 @@ module ceq_tb;
       request.frame = {1'b1, 47'(timing_random.next())};
     end else begin
       // Writes to addresses that hold no writable register
-      int targets[6] = '{0, 2, 3, 8, 16, 23};
+      int targets[6] = '{0, 3, 8, 9, 16, 23};
       address = timing_random.chance(50) ? targets[timing_random.range(0, 5)] : timing_random.range(24, 255);
       request.frame = make_frame(0, 1, 0, address, 32'(timing_random.next()));
     end
@@ -1005,6 +1010,7 @@ module ceq_tb;
             problem = "served frame has the wrong header";
           end else if (address == 8 || (address >= 16 && address <= 23)) begin
             problem = check_status_read(address, ring_out_data[31:0]);
+            if (problem == "") status_reads_checked++;
           end else if (ring_out_data[31:0] !== ring_expect_frame[31:0]) begin
             problem = "served frame carries the wrong register value";
           end
@@ -1113,7 +1119,7 @@ module ceq_tb;
   endtask
 
   function automatic group_config_t current_config();
-    return decode_config(control_register, stream_registers);
+    return decode_config(control_register, threshold_register, stream_registers);
   endfunction
 
   // Write the registers that differ and wait until the node has served them
@@ -1125,13 +1131,14 @@ module ceq_tb;
     // Repeat writes that the node dropped while it left reset
     for (int attempt = 0; attempt < 4 && !done; attempt++) begin
       if (control_register != control) ring_write(1, control);
+      if (threshold_register != threshold_image(c.change_threshold)) ring_write(2, threshold_image(c.change_threshold));
       for (int s = 0; s < 4; s++) begin
         logic [31:0] image;
         image = stream_image(c.axis_bits[s], c.slicer_shift[s]);
         if (stream_registers[s] != image) ring_write(4 + s, image);
       end
       ring_wait_idle();
-      done = (control_register == control);
+      done = (control_register == control) && (threshold_register == threshold_image(c.change_threshold));
       for (int s = 0; s < 4; s++) if (stream_registers[s] != stream_image(c.axis_bits[s], c.slicer_shift[s])) done = 0;
     end
     if (!done) fail("the ring node did not take the configuration writes");
@@ -1160,7 +1167,7 @@ module ceq_tb;
     e.alternatives.push_back(run_model(model, g, c));
     if (or_reset_config) begin
       group_config_t reset_config;
-      reset_config = decode_config(32'h8, '{default: 32'h1});
+      reset_config = decode_config(32'h8, '0, '{default: 32'h1});
       if (!same_config(reset_config, c)) e.alternatives.push_back(run_model(model, g, reset_config));
     end
     send_queue.push_back(e);
@@ -1217,9 +1224,10 @@ module ceq_tb;
     return shape;
   endfunction
 
-  function automatic group_config_t config_for(group_shape shape, int pass_limit);
+  function automatic group_config_t config_for(group_shape shape, int pass_limit, int change_threshold = 0);
     group_config_t c;
     c.pass_limit = pass_limit;
+    c.change_threshold = change_threshold;
     c.axis_bits = shape.axis_bits;
     c.slicer_shift = shape.slicer_shift;
     return c;
@@ -1538,7 +1546,7 @@ module ceq_tb;
     queue_group(shape, 2, "ring at full rate");
     wait_drained();
     ring_traffic_percent = 30;
-    for (int address = 0; address < 256; address += 7) ring_write(address == 1 || (address >= 4 && address <= 7) ? 2 : address, 32'hFFFF_FFFF);
+    for (int address = 0; address < 256; address += 7) ring_write(address == 1 || (address >= 4 && address <= 7) ? 3 : address, 32'hFFFF_FFFF);
     for (int address = 0; address < 256; address += 5) ring_read(address);
     ring_wait_idle();
   endtask
@@ -1604,7 +1612,9 @@ module ceq_tb;
     ring_traffic_percent = 40;
     ring_probe_writes = 1;
 
-    // Start from random inputs with no reset
+    // Start from random inputs with no reset. The engine's own assertions hold only once a reset has acted, and a
+    // four-state simulator sees them fail on the unknown start state, so they are off until the first reset.
+    $assertoff;
     random_inputs = 1;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1614,6 +1624,7 @@ module ceq_tb;
     drive_ring_valid = 0;
     ready_held_low = 1;
     reset_pulse(1, 1);
+    $asserton;
     core_wait(8);
     ready_held_low = 0;
 
@@ -1739,6 +1750,289 @@ module ceq_tb;
     end
   endtask
 
+  // Change threshold phases
+
+  // Drain the run so far and read its registers, then put the run settings back to their defaults. The stimulus
+  // source starts again from the seed, so that the phase builds the groups that it built as a run of its own.
+  task automatic next_phase(string name);
+    wait_drained();
+    wait_registers_checked();
+    ready_mode = READY_HIGH;
+    ready_percent = 70;
+    bin_gap_percent = 0;
+    hold_final_cycles = 0;
+    check_rate = 0;
+    ring_traffic_percent = 0;
+    ring_probe_writes = 0;
+    stimulus_random.reseed(longint'(seed));
+    $display("[%0d] phase %s", core_cycle, name);
+  endtask
+
+  // Queue a built group under a configuration written through the ring
+  task automatic send_with_config(group_stimulus g, group_config_t c, int expect_passes);
+    g.expect_passes = expect_passes;
+    wait_config_safe();
+    set_config(c);
+    send_group(g);
+  endtask
+
+  // Changes that a pass makes before its last four rounds, which the issue test of its last round has counted
+  function automatic int early_changes(expected_set e, int pass);
+    int count;
+    int first;
+    count = 0;
+    first = (pass - 1) * 16 * e.symbols;
+    for (int i = first; i < first + 16 * e.symbols - 4 * LANES && i < e.vector_beats.size(); i++) begin
+      count += $countones(e.vector_beats[i].data[179:176]);
+    end
+    return count;
+  endfunction
+
+  function automatic string counts_text(expected_set e);
+    string text;
+    text = "";
+    for (int p = 1; p <= e.passes; p++) text = {text, $sformatf(" %0d", e.changes[p - 1])};
+    return text;
+  endfunction
+
+  // Wait for the group's end and for the reads of STATUS and CHANGES that follow it
+  task automatic wait_group_read_back(string label);
+    longint reads_before;
+    reads_before = status_reads_checked;
+    wait_drained();
+    wait_registers_checked();
+    if (status_reads_checked - reads_before < 9) begin
+      fail($sformatf("%s: %0d reads of STATUS and CHANGES checked after the group, not 9", label, status_reads_checked - reads_before));
+    end
+    $display("[%0d] %s: STATUS and CHANGES read back and match the model", core_cycle, label);
+  endtask
+
+  // Thresholds that end groups after each pass from 2 to the pass limit, each found from the model's counts at T = 0
+  task automatic test_threshold_passes();
+    int bits[4] = '{4, 4, 4, 4};
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    ring_traffic_percent = 5;
+    for (int target = 2; target <= 8; target++) begin
+      group_shape shape;
+      group_stimulus g;
+      expected_set trial;
+      int threshold;
+      threshold = -1;
+      for (int attempt = 0; attempt < 300 && threshold < 0; attempt++) begin
+        int lowest;
+        shape = shape_for(16, bits, 0.1 + 0.3 * stimulus_random.uniform(), 0.6);
+        g = builder.build(shape, $sformatf("threshold ends pass %0d", target));
+        trial = run_model(model, g, config_for(shape, 8));
+        lowest = 8192;
+        for (int p = 2; p < target; p++) if (trial.changes[p - 1] < lowest) lowest = trial.changes[p - 1];
+        if (trial.passes < target || lowest <= 1) continue;
+        if (target == 8) begin
+          threshold = stimulus_random.range(0, lowest - 1);
+        end else if (trial.changes[target - 1] > 0 && trial.changes[target - 1] < lowest) begin
+          threshold = stimulus_random.range(trial.changes[target - 1], lowest - 1 < 2 * trial.changes[target - 1] ? lowest - 1 : 2 * trial.changes[target - 1]);
+        end
+      end
+      if (threshold < 0) fail($sformatf("no group found that a threshold ends after pass %0d", target));
+      $display("[%0d] pass %0d: changes at T = 0%s, threshold %0d", core_cycle, target, counts_text(trial), threshold);
+      g.label = $sformatf("threshold %0d ends pass %0d", threshold, target);
+      send_with_config(g, config_for(shape, 8, threshold), target);
+      wait_group_read_back(g.label);
+    end
+  endtask
+
+  // Thresholds of 4,096 and more end every group after pass 2, and never after pass 1
+  task automatic test_threshold_high();
+    int bits[4] = '{3, 4, 2, 4};
+    int thresholds[2] = '{4096, 8191};
+    int sizes[2] = '{64, 16};
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    ring_traffic_percent = 5;
+    foreach (thresholds[i]) begin
+      foreach (sizes[j]) begin
+        group_shape shape;
+        group_stimulus g;
+        expected_set trial;
+        int attempt;
+        attempt = 0;
+        do begin
+          shape = shape_for(sizes[j], bits, 0.25, 0.5);
+          g = builder.build(shape, $sformatf("threshold %0d, N=%0d", thresholds[i], sizes[j]));
+          trial = run_model(model, g, config_for(shape, 8));
+          attempt++;
+        end while (trial.passes < 3 && attempt < 50);
+        if (trial.passes < 3) fail("no group found that runs past pass 2 at T = 0");
+        $display("[%0d] %s: changes at T = 0%s", core_cycle, g.label, counts_text(trial));
+
+        // Write all ones for the largest threshold, so that bits 31:13 are seen to read 0
+        if (thresholds[i] == 8191) begin
+          wait_config_safe();
+          ring_write(2, 32'hFFFF_FFFF);
+          ring_read(2);
+          ring_wait_idle();
+        end
+        send_with_config(g, config_for(shape, 8, thresholds[i]), 2);
+        wait_group_read_back(g.label);
+      end
+    end
+
+    // The pass limit still ends a group after pass 1
+    begin
+      group_shape shape;
+      group_stimulus g;
+      shape = shape_for(16, bits, 0.25, 0.5);
+      g = builder.build(shape, "threshold 8191, limit 1");
+      send_with_config(g, config_for(shape, 1, 8191), 1);
+      wait_group_read_back(g.label);
+    end
+  endtask
+
+  // Build a group of the shape that runs at least the given passes at T = 0
+  task automatic long_group(group_shape shape, string label, int passes, output group_stimulus g, output expected_set trial);
+    int attempt;
+    attempt = 0;
+    do begin
+      g = builder.build(shape, label);
+      trial = run_model(model, g, config_for(shape, 8));
+      attempt++;
+    end while (trial.passes < passes && attempt < 50);
+    if (trial.passes < passes) fail($sformatf("no group found that runs %0d passes at T = 0", passes));
+    $display("[%0d] %s: changes at T = 0%s", core_cycle, label, counts_text(trial));
+  endtask
+
+  // A threshold written during a group takes effect at the next group only
+  task automatic test_threshold_written();
+    int bits[4] = '{4, 4, 4, 4};
+    group_shape shape;
+    group_stimulus first;
+    group_stimulus second;
+    group_stimulus third;
+    group_expectation running_group;
+    expected_set trial;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ring_traffic_percent = 10;
+    shape = shape_for(64, bits, 0.25, 0.5);
+
+    // First group at T = 0
+    long_group(shape, "T = 0, 8191 written during it", 3, first, trial);
+    send_with_config(first, config_for(shape, 8), trial.passes);
+    running_group = send_queue[send_queue.size() - 1];
+    wait_config_safe();
+    ring_write(2, 32'h5A5A_FFFF);
+    ring_read(2);
+    ring_wait_idle();
+    if (running_group.finished) fail("the first group ended before the threshold write");
+    $display("[%0d] THRESHOLD written to 8191 during group %0d", core_cycle, first.id);
+
+    // Second group at 8191, with 0 written back during it
+    long_group(shape, "T = 8191, 0 written during it", 3, second, trial);
+    second.expect_passes = 2;
+    send_group(second);
+    running_group = send_queue[send_queue.size() - 1];
+    wait_config_safe();
+    ring_write(2, 32'hFFFF_E000);
+    ring_read(2);
+    ring_wait_idle();
+    if (running_group.finished) fail("the second group ended before the threshold write");
+    $display("[%0d] THRESHOLD written to 0 during group %0d", core_cycle, second.id);
+
+    // Third group back at T = 0
+    long_group(shape, "T = 0 again", 3, third, trial);
+    send_with_config(third, config_for(shape, 8), trial.passes);
+    wait_group_read_back("threshold written during groups");
+  endtask
+
+  // The ring reset alone in mid-group: the group keeps its copy of T, and the next group sees T = 0
+  task automatic test_threshold_reset();
+    int bits[4] = '{4, 4, 4, 4};
+    group_shape shape;
+    group_stimulus g;
+    expected_set trial;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    ring_traffic_percent = 20;
+    shape = shape_for(64, bits, 0.25, 0.5);
+    long_group(shape, "T = 4096, ring reset in mid-group", 3, g, trial);
+    send_with_config(g, config_for(shape, 8, 4096), 2);
+    while (expected_groups.size() == 0 || expected_groups[0].vector_count < 300) @(posedge core_clk);
+    $display("[%0d] ring reset after %0d vector beats of group %0d", core_cycle, expected_groups[0].vector_count, g.id);
+    reset_pulse(0, 1);
+    ring_read(2);
+    ring_wait_idle();
+    wait_group_read_back(g.label);
+
+    // The next group runs at the reset value
+    long_group(shape, "after the ring reset", 3, g, trial);
+    send_with_config(g, config_for(shape, 8), trial.passes);
+    wait_group_read_back(g.label);
+  endtask
+
+  // All ones written to CONTROL leave T at 0, so groups still run to a pass without change
+  task automatic test_control_ones();
+    int bits[4] = '{4, 4, 4, 4};
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    ring_traffic_percent = 5;
+    for (int i = 0; i < 3; i++) begin
+      group_shape shape;
+      group_stimulus g;
+      expected_set trial;
+      int attempt;
+      // A group that ends before the limit at T = 0 has ended by a pass without change
+      attempt = 0;
+      do begin
+        shape = shape_for(16, bits, 0.1 + 0.3 * stimulus_random.uniform(), 0.6);
+        g = builder.build(shape, $sformatf("CONTROL all ones %0d", i));
+        trial = run_model(model, g, config_for(shape, 8));
+        attempt++;
+      end while ((trial.passes < 3 || trial.passes == 8) && attempt < 100);
+      if (trial.passes < 3 || trial.passes == 8) fail("no group found that ends by no change between passes 3 and 7");
+      $display("[%0d] %s: changes%s", core_cycle, g.label, counts_text(trial));
+      g.expect_passes = trial.passes;
+      wait_config_safe();
+      set_config(config_for(shape, 8));
+      ring_write(1, 32'hFFFF_FFFF);
+      ring_read(1);
+      ring_read(2);
+      ring_wait_idle();
+      send_group(g);
+      wait_group_read_back(g.label);
+    end
+  endtask
+
+  // A group whose next pass release 1.1 would issue, with changes counted before the last round but no more than T
+  task automatic test_threshold_issue();
+    int bits[4] = '{4, 4, 4, 4};
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ring_traffic_percent = 5;
+    for (int target = 2; target <= 4; target++) begin
+      group_shape shape;
+      group_stimulus g;
+      expected_set trial;
+      int threshold;
+      threshold = -1;
+      for (int attempt = 0; attempt < 300 && threshold < 0; attempt++) begin
+        int lowest;
+        shape = shape_for(16, bits, 0.1 + 0.3 * stimulus_random.uniform(), 0.6);
+        g = builder.build(shape, "");
+        trial = run_model(model, g, config_for(shape, 8));
+        lowest = 8192;
+        for (int p = 2; p < target; p++) if (trial.changes[p - 1] < lowest) lowest = trial.changes[p - 1];
+        if (trial.passes > target && early_changes(trial, target) > 0 && trial.changes[target - 1] < lowest) begin
+          threshold = trial.changes[target - 1];
+        end
+      end
+      if (threshold < 0) fail($sformatf("no group found with changes in pass %0d before its last rounds", target));
+      g.label = $sformatf("threshold %0d, pass %0d changes %0d before its last rounds", threshold, target, early_changes(trial, target));
+      $display("[%0d] %s: changes at T = 0%s", core_cycle, g.label, counts_text(trial));
+      send_with_config(g, config_for(shape, 8, threshold), target);
+      wait_group_read_back(g.label);
+    end
+  endtask
+
   // Main program
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1761,11 +2055,29 @@ module ceq_tb;
       "ready_high": test_ready_high();
       "backpressure": test_backpressure();
       "qam": test_qam();
-      "passes": test_passes();
+      "passes": begin
+        test_passes();
+        next_phase("threshold_passes");
+        test_threshold_passes();
+        next_phase("threshold_high");
+        test_threshold_high();
+        next_phase("threshold_issue");
+        test_threshold_issue();
+      end
       "short": test_short();
       "malformed": test_malformed();
-      "ring": test_ring();
-      "resets": test_resets();
+      "ring": begin
+        test_ring();
+        next_phase("threshold_written");
+        test_threshold_written();
+        next_phase("control_ones");
+        test_control_ones();
+      end
+      "resets": begin
+        test_resets();
+        next_phase("threshold_reset");
+        test_threshold_reset();
+      end
       "idle_wake": test_idle_wake();
       "singular": test_singular();
       "random": test_random();

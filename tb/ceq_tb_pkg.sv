@@ -10,6 +10,7 @@ package ceq_tb_pkg;
   // Configuration of one group, as the core applies it
   typedef struct {
     int pass_limit;
+    int change_threshold;
     int axis_bits[4];
     int slicer_shift[4];
   } group_config_t;
@@ -19,16 +20,21 @@ package ceq_tb_pkg;
     return 32'(pass_limit & 15);
   endfunction
 
+  function automatic logic [31:0] threshold_image(int change_threshold);
+    return 32'(change_threshold & 8191);
+  endfunction
+
   function automatic logic [31:0] stream_image(int axis_bits, int slicer_shift);
     return 32'((axis_bits & 7) | ((slicer_shift & 15) << 8));
   endfunction
 
   // Decode raw register values the way the interface defines them
-  function automatic group_config_t decode_config(logic [31:0] control, logic [31:0] stream[4]);
+  function automatic group_config_t decode_config(logic [31:0] control, logic [31:0] threshold, logic [31:0] stream[4]);
     group_config_t result;
     int value;
     value = int'(control[3:0]);
     result.pass_limit = (value == 0) ? 1 : (value > 8 ? 8 : value);
+    result.change_threshold = int'(threshold[12:0]);
     for (int s = 0; s < 4; s++) begin
       value = int'(stream[s][2:0]);
       result.axis_bits[s] = (value == 0) ? 1 : (value == 7 ? 6 : value);
@@ -39,7 +45,7 @@ package ceq_tb_pkg;
   endfunction
 
   function automatic bit same_config(group_config_t a, group_config_t b);
-    if (a.pass_limit != b.pass_limit) return 0;
+    if (a.pass_limit != b.pass_limit || a.change_threshold != b.change_threshold) return 0;
     for (int s = 0; s < 4; s++) begin
       if (a.axis_bits[s] != b.axis_bits[s] || a.slicer_shift[s] != b.slicer_shift[s]) return 0;
     end
@@ -47,7 +53,7 @@ package ceq_tb_pkg;
   endfunction
 
   function automatic string config_text(group_config_t c);
-    return $sformatf("limit %0d, bits %0d/%0d/%0d/%0d, shift %0d/%0d/%0d/%0d", c.pass_limit,
+    return $sformatf("limit %0d, threshold %0d, bits %0d/%0d/%0d/%0d, shift %0d/%0d/%0d/%0d", c.pass_limit, c.change_threshold,
                      c.axis_bits[0], c.axis_bits[1], c.axis_bits[2], c.axis_bits[3],
                      c.slicer_shift[0], c.slicer_shift[1], c.slicer_shift[2], c.slicer_shift[3]);
   endfunction
@@ -57,6 +63,10 @@ package ceq_tb_pkg;
     longint unsigned state;
 
     function new(longint unsigned seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(longint unsigned seed);
       state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
       if (state == 0) state = 1;
       void'(next());
@@ -653,7 +663,7 @@ package ceq_tb_pkg;
     expected_set result;
     result = new();
     result.config_used = config_used;
-    model.configure(config_used.pass_limit, config_used.axis_bits, config_used.slicer_shift);
+    model.configure(config_used.pass_limit, config_used.axis_bits, config_used.slicer_shift, config_used.change_threshold);
     foreach (group.data[i]) model.add_beat(group.data[i], group.last[i]);
     model.run_group();
     foreach (model.vector_beats[i]) result.vector_beats.push_back(model.vector_beats[i]);
