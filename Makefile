@@ -26,13 +26,13 @@ include tools/backend.mk
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
-                    flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
+                    flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
                 flow/clock_port.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place.tcl
 EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v $(EQUIVALENCE_SCRIPT)
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells drc-windows clean FORCE
+.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells drc-windows bench-mutations clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -68,7 +68,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	NETLIST=$(SYNTH_DIR)/$(TOP).v TOP=$(TOP) SDC=$(FUNC_SDC) OUT_DIR=$(FLOORPLAN_DIR) \
 	  $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || \
 	  { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
-	@grep -E '^(cell area|core held|scan flops|macros placed|every)' $(FLOORPLAN_DIR)/floorplan.log
+	@grep -E '^(cell area|core held|pins placed|scan flops|macros placed|every)' $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement, chains stitched by location
 place: $(PLACE_DIR)/place.odb
@@ -130,6 +130,12 @@ proofs:
 proofs-ports:
 	THREADS=4 tools/prove_mutants.sh --selftest
 	THREADS=4 tools/prove_mutants.sh
+
+# The testbench's runs against RTL mutations of the change threshold, each seen failing in the runs that must catch it,
+# after the self-test that a mutation which changes nothing is reported as uncaught
+bench-mutations:
+	tests/bench_mutations/run.sh --selftest
+	tests/bench_mutations/run.sh
 
 # Unit benches
 units:

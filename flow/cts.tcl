@@ -92,6 +92,18 @@ detailed_placement
 # Build the trees
 build_clock_trees -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# Swap every clock gate still on the RTL's RVT cell for its LVT twin, which has the same footprint and pins.
+# An RVT cell would bring the RVT implant layers into the abstract, which releases 1.1 and 1.2 do not have.
+set rvt_gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_R$} $name -> cell]} {
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+    incr rvt_gates
+  }
+}
+puts "clock gates moved from RVT to LVT: $rvt_gates"
+
 # Take the lead buffers out and clock each gate from the net that fed them
 foreach entry $leads {
   lassign $entry gate_clock chain

@@ -8,8 +8,10 @@ set_routing_layers -signal $bottom_signal_layer-$max_signal_layer
 extract_routed
 report_corners "detailed route"
 
-# Repair the last misses on the extracted wires, routing again after each round
-repair_routed 5 10
+# Repair the last misses on the extracted wires, routing again after each round.
+# Setup is repaired up to 40 ps, since the tree's local skew moves the worst lane path by about 10 ps from one
+# tree to the next, and sign-off must keep release 1.2's +39.8 ps.
+repair_routed 40 10
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 
 # Time the repaired wires

@@ -137,25 +137,31 @@ foreach entry $macro_plan {
   $inst setHalo $halo $halo $halo $halo
 }
 
-# Place pins by interface
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_full_name $port }
-}
-for {set antenna 0} {$antenna < 4} {incr antenna} {
-  set box [[lindex $bin_buffers $antenna] getBBox]
-  set bits {}
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend bits "s_bin_tdata\[[expr {32 * $antenna + $bit}]\]"
+# Put every signal pin where release 1.1 placed it, so that the abstract stays as chip integration has it.
+# Release 1.1 placed them by interface with the pin placer: the bin bits beside their buffers on the west edge,
+# results east, the ring north, and the clock, reset and scan ports south with core_clk at the middle.
+source flow/pins.tcl
+set tech [[ord::get_db] getTech]
+set pinned 0
+foreach {name layer x0 y0 x1 y1} $released_pins {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "released pin $name is no port of the block"
   }
-  set_io_pin_constraint -pin_names $bits -region [format "left:%.3f-%.3f" [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach old [$term getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+  incr pinned
 }
-set_io_pin_constraint -pin_names {s_bin_tvalid s_bin_tlast s_bin_tready} -region left:*
-set_io_pin_constraint -pin_names [port_names {m_res_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {ring_*}] -region top:*
-set core_middle [expr {($core_x0 + $core_x1) / 2}]
-set_io_pin_constraint -pin_names {core_clk} -region [format "bottom:%.3f-%.3f" [expr {$core_middle - 2}] [expr {$core_middle + 2}]]
-set_io_pin_constraint -pin_names [port_names {core_rst_n scan_*}] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && [llength [$term getBPins]] == 0} {
+    error "port [$term getName] has no released pin"
+  }
+}
+puts "pins placed as released: $pinned"
 
 # Cut rows around the macros and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

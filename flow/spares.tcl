@@ -37,7 +37,7 @@ set control_gates {
   XOR2x1_ASAP7_75t_L 2 xor2  XNOR2x1_ASAP7_75t_L 1 xnor2
 }
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
-set gate_master [$db findMaster ICGx1_ASAP7_75t_R]
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 foreach {master count function} [concat $standard_gates $control_gates] {
   if {[$db findMaster $master] eq "NULL"} {
@@ -161,7 +161,8 @@ proc region_middle {cells} {
   return $best
 }
 
-# Find the ring_clk clock gate nearest a place, since the ring node has no gate of its own
+# Find the ring_clk clock gate nearest a place that opens in reset, since the ring node has no gate of its own.
+# A gate that clocks a register with a synchronous reset must open in reset, so its spare flops clear there too.
 proc nearest_ring_gate {x y} {
   global block
   set best NULL
@@ -173,6 +174,16 @@ proc nearest_ring_gate {x y} {
     if {[clock_port [[$inst findITerm CLK] getNet]] ne "ring_clk"} {
       continue
     }
+    set resets 0
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$pin isInputSignal] && [string match {*$_SDFF*} [[$pin getInst] getName]]} {
+        set resets 1
+        break
+      }
+    }
+    if {!$resets} {
+      continue
+    }
     lassign [$inst getLocation] gate_x gate_y
     set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
@@ -181,7 +192,7 @@ proc nearest_ring_gate {x y} {
     }
   }
   if {$best eq "NULL"} {
-    error "no ring_clk clock gate"
+    error "no ring_clk clock gate that opens in reset"
   }
   return $best
 }
