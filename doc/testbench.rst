@@ -1,0 +1,299 @@
+Engine testbench
+================
+
+The top-level testbench ``ceq_tb`` drives one ``ceq_engine`` at its ports and checks it against the reference model. It builds tone groups from random channels, QAM orders and noise, sends them on the bin stream, plays a DMA on the result stream with one of several ready patterns, and acts as the master of the register ring. Every result beat that the DMA takes is compared with the model's beat, and every frame that leaves the ring node is compared with a model of the register map. The module is in ``tb/ceq_tb.sv`` and its classes (random sources, group builder, expected beats) are in ``tb/ceq_tb_pkg.sv``.
+
+Running the bench
+-----------------
+
+``tb/run.sh`` builds the bench with Verilator in ``build/bench/obj`` and runs the twelve runs of the table below one after another, each at the core period of 0.889 ns. For each run it prints the verdict, the processor time and any ``FIGURE`` line, and it ends with the number of runs that failed and the total processor time. It exits with 1 if any run failed. To run some runs alone, give their entries as arguments:
+
+.. code-block:: text
+
+   tb/run.sh "+test=ring" "+test=random +seed=7"
+
+Each run writes its log to ``build/bench/`` (``test_ring.log``, ``test_random_seed_7.log``). A run passes when the last line that the bench prints is ``BENCH PASS``. A failing run prints what was wrong (the beat taken beside the model's beat, the configuration the group ran with, and the beats taken before it), and then a line that begins with ``BENCH FAIL`` and gives the run, the seed, the time and the core and ring cycle.
+
+The sign-off bench runs the same twelve entries, which ``design.json`` lists under ``bench`` and ``plusargs``. The list in ``tb/run.sh`` must stay equal to that one.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run, one of the twelve names below. An unknown name fails
+   * - ``+seed=N``
+     - Seed of the stimulus and timing sources, and of the ring clock's start phase against the core clock (default 1)
+   * - ``+period_ns=P``
+     - Core clock period in ns (default 0.889). The ring clock runs at 4.0 ns
+
+Checks in every run
+-------------------
+
+Each result beat that the DMA takes is checked twice. It must equal the model's next beat of the same kind, and it must follow the interface rules on its own, so that a fault shared by the model and the RTL can still show. Where a reset may have cut a configuration write short, the model runs the group under each configuration that the engine may have taken, and the beat must match one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Where
+     - What is checked
+   * - Vector beats
+     - Pass, subcarrier and symbol follow processing order. Each decision is the slice of the equalized symbol in the same beat. The change flags are set in pass 1 and agree with the previous pass's decisions after it. Unused bits are zero
+   * - Estimate beats
+     - Pass, subcarrier and half follow in order, and unused bits are zero
+   * - Status beats
+     - The pass number, the final flag against the stop rule with the group's pass limit and T, the symbol count, and the malformed flag. The change count equals the number of change flags in the pass's vector beats
+   * - Order
+     - A vector beat of pass p+1 for subcarrier k comes after the estimate beats of pass p for k. A status beat comes after its pass's last estimate beat. The final status beat is the group's last beat
+   * - Result handshake
+     - A beat that is offered is not changed or withdrawn before it is taken. ``m_res_tlast`` is set only on a status beat
+   * - Bin handshake
+     - Once the final status beat is offered, a group waiting at the port is taken within four cycles, whatever the DMA does
+   * - Ring frames
+     - A frame taken at one edge leaves at the next. A passed frame is unchanged but for its hop count. A served frame carries the register's value after a write. The node serves from the third edge after its reset
+   * - Registers
+     - After each group, ``STATUS`` and ``CHANGES`` are read once the status transfer has had time, and must show that group or a later one. The groups count is left unchecked after any reset but the first of each domain, because the interface does not say which reset clears it
+   * - Resets
+     - While a reset is asserted, ``s_bin_tready``, ``m_res_tvalid`` and ``ring_out_valid`` are 0. ``s_bin_tready`` stays low for four cycles after the core reset ends. No handshake output or offered beat is unknown after reset
+   * - Watchdogs
+     - A run fails after 400,000 core cycles (1,500,000 for ``resets``), or when nothing moves on either stream for 40,000 cycles while a group is loaded
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Run
+     - What it checks
+     - Processor time
+   * - ``workload``
+     - Four 64-symbol groups back to back (256, 64, 16 and 256-QAM), pass limit 8, ready random at 70%, light ring traffic. Prints ``FIGURE lane_cycles_per_vector`` and ``FIGURE beats_lost`` as the specification defines them (section Throughput), and fails over the specification's limit
+     - WORKLOAD_S
+   * - ``ready_high``
+     - Ready held at 1. Six groups of 64, 40, 61, 8, 23 and 64 symbols at random orders, each within its pass count times the rate bound of the interface description (section Throughput)
+     - READY_HIGH_S
+   * - ``backpressure``
+     - Bursty ready with long low stretches and rare waits of 300 cycles, with gaps on the bin stream. Then the final status beat held for 300 cycles while the next group loads, and a DMA that raises ready only after it sees valid
+     - BACKPRESSURE_S
+   * - ``qam``
+     - A noise-free identity channel at 4-QAM with bins of 4,096 per level, and one with 4096-QAM beside 4-QAM at other slicer shifts, both ending after pass 2. Bins that saturate the equalizer. Raw ``STREAM`` writes with bits outside the fields and the values that act as others. Every order on random channels, at equal and unequal stream power
+     - QAM_S
+   * - ``passes``
+     - Pass limit 1, ``CONTROL`` written 0 and 15, and pass limit 8. Then three phases: ``threshold_passes`` (thresholds that end a 16-symbol group after each pass from 2 to 8), ``threshold_high`` (T of 4,096 and of 8,191 written as all ones end groups of 64 and 16 symbols after pass 2, and the pass limit 1 still ends one after pass 1) and ``threshold_issue`` (groups with changes before the last round of pass 2, 3 or 4 but no more than T, which the issue test of release 1.1 would have taken on). ``STATUS`` and ``CHANGES`` are read and checked after every group of the three phases
+     - PASSES_S
+   * - ``short``
+     - Ready held at 1. Groups of 61, 1, 2, 3, 5, 30 and 61 symbols, each within the rate bound, which the solver sets for short groups
+     - SHORT_S
+   * - ``malformed``
+     - ``s_bin_tlast`` in the middle of a symbol, among the equalizer beats, on the last equalizer beat, within and at the end of the first symbol, and missing past symbol 64, each followed by a good group
+     - MALFORMED_S
+   * - ``ring``
+     - Frames of every kind at 60% and then at full rate while groups run, a configuration written during a group that takes effect at the next group, and all ones written across the address space. Then two phases: ``threshold_written`` (``THRESHOLD`` written to 8,191 during a group at T = 0 and back to 0 during the next, each taking effect only at the group after) and ``control_ones`` (all ones written to ``CONTROL`` leave ``THRESHOLD`` at 0, and three groups still end by a pass without change, between passes 3 and 7)
+     - RING_S
+   * - ``resets``
+     - A start from random inputs with no reset, then each reset alone and both together in mid-traffic and in mid-stall with a beat waiting on a low ready, in every cycle around the configuration copy and in each of 30 cycles after a final status beat, each at the specification's minimum length. Then the phase ``threshold_reset``: the ring reset alone in the middle of a group at T = 4,096, which keeps its copy of T and ends after pass 2, ``THRESHOLD`` reads 0 after the reset, and the next group runs at T = 0
+     - RESETS_S
+   * - ``idle_wake``
+     - Groups started 0 to 13 cycles after the last one ended, with ``s_bin_tready`` rising exactly at the third edge after ``s_bin_tvalid`` wakes the engine and falling while nothing is loaded. Then the final beat held from 20 to 200 cycles past the point where the engine would sleep
+     - IDLE_WAKE_S
+   * - ``singular``
+     - Groups of 1, 2 and 3 symbols, and of 3 and 16 symbols with every stream deciding the same symbol. Every subcarrier must be flagged singular and keep the preamble equalizer, and the group ends after pass 2
+     - SINGULAR_S
+   * - ``random +seed=7``
+     - Five groups of 4 to 64 symbols with random ready patterns, gaps on the bin stream, orders, stream power, pass limits and ring traffic
+     - RANDOM_S
+
+The processor times are those of one ``tb/run.sh`` run (Verilator 5.046), TOTAL_S for all twelve, against the sign-off bench's 40 s for the twelve together. The sign-off bench builds with other options and took SIGNOFF_S for the twelve (``rtl_simulation_s`` of the sign-off run below). The twelve runs also passed, at seed 1, in the four-state simulator of the reset simulation (see ``tools/``).
+
+The random start of ``resets`` turns the engine's own assertions off until the first reset. Before any reset the engine's state is arbitrary, and in a four-state simulator an assertion reads unknown values there and fails. From the first reset on, the assertions act in ``resets`` as in every other run.
+
+Phases
+------
+
+The six runs that release 1.2 added for the change threshold are now phases at the end of ``passes``, ``ring`` and ``resets``, because the sign-off bench takes twelve runs at most. Before a phase starts, the bench waits until every group of the run so far has ended and its registers have been read. It then puts the DMA, bin source and ring traffic settings back to their defaults and starts the stimulus source again from the seed, so that the phase builds the same groups, finds the same thresholds and checks the same outcomes as it did as a run of its own. A run up to its first phase is unchanged, and its log up to the line ``phase NAME`` equals the log of the release 1.2 run of its name. ``workload`` still runs at T = 0, and gave ``lane_cycles_per_vector`` WORKLOAD_FIGURE with no beat lost.
+
+.. list-table:: Runs of release 1.2 and where they run now
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Release 1.2 run
+     - Run
+     - Part of the run
+   * - ``workload``
+     - ``workload``
+     - whole
+   * - ``ready_high``
+     - ``ready_high``
+     - whole
+   * - ``backpressure``
+     - ``backpressure``
+     - whole
+   * - ``qam``
+     - ``qam``
+     - whole
+   * - ``passes``
+     - ``passes``
+     - before the first phase
+   * - ``short``
+     - ``short``
+     - whole
+   * - ``malformed``
+     - ``malformed``
+     - whole
+   * - ``ring``
+     - ``ring``
+     - before the first phase
+   * - ``resets``
+     - ``resets``
+     - before the phase
+   * - ``idle_wake``
+     - ``idle_wake``
+     - whole
+   * - ``singular``
+     - ``singular``
+     - whole
+   * - ``random +seed=7``
+     - ``random +seed=7``
+     - whole
+   * - ``threshold_passes``
+     - ``passes``
+     - phase ``threshold_passes``
+   * - ``threshold_high``
+     - ``passes``
+     - phase ``threshold_high``
+   * - ``threshold_issue``
+     - ``passes``
+     - phase ``threshold_issue``
+   * - ``threshold_written``
+     - ``ring``
+     - phase ``threshold_written``
+   * - ``control_ones``
+     - ``ring``
+     - phase ``control_ones``
+   * - ``threshold_reset``
+     - ``resets``
+     - phase ``threshold_reset``
+
+Mutations
+---------
+
+``tests/bench_mutations/run.sh`` checks that the runs catch a set of hand-made faults in the RTL of the change threshold and its neighbours. Each case in ``tests/cases/bench_mutations/`` names a file, a text that must stand in it exactly once, the text that replaces it, the runs that must fail, and whether the ring unit bench must fail too. For each case the script copies ``rtl/``, ``model/``, ``tb/`` and ``tests/ring/`` to ``build/bench_mutations/NAME/``, applies the change, runs ``tb/run.sh`` there, and runs the ring unit bench where the case asks for it. It first runs both benches on an unchanged copy, which must pass. A case fails when its text does not stand exactly once, when no run catches it, or when a run that must fail passes. The script ends with ``N passed, N failed`` and writes ``build/bench_mutations/summary.txt``. Give case names (``M6 M9``) to run some alone. ``--selftest`` runs the cases of ``tests/cases/bench_mutations/selftest/`` (a text that stands twice, a reworded comment, and a run named that cannot see its fault), and passes only if all of them are reported.
+
+The runs that must fail are those that failed in release 1.2, under their new names. The table gives release 1.2's record beside the result of ``tests/bench_mutations/run.sh`` on the sources of this release. A run stops at its first failure, so the phase named is the one in which each run failed. Release 1.2 ran the top bench on M1 to M10 and the ring unit bench on M6, M8, M10, M11 and M12.
+
+.. list-table:: Mutations, release 1.2 against the regrouped runs
+   :header-rows: 1
+   :widths: 7 25 26 26 16
+
+   * - Case
+     - Change
+     - Release 1.2: runs that failed
+     - Now: runs that fail (phase)
+     - Ring unit bench items that fail, release 1.2 and now
+   * - M1
+     - The status beat's final flag ends a group only after a pass without change
+     - ``threshold_passes``, ``threshold_high``, ``threshold_written``, ``threshold_reset``, ``threshold_issue``
+     - ``passes`` (``threshold_passes``), ``ring`` (``threshold_written``), ``resets`` (``threshold_reset``)
+     - not run
+   * - M2
+     - The issue test goes on to the next pass once any change is counted, as in release 1.1
+     - as M1
+     - as M1
+     - not run
+   * - M3
+     - After a wait for the last comparisons, the group ends only when the last pass changed nothing
+     - as M1
+     - as M1
+     - not run
+   * - M4
+     - The group outcome behind ``STATUS`` and ``CHANGES`` loads on release 1.1's final condition (design review, row 26)
+     - as M1
+     - as M1
+     - not run
+   * - M5
+     - The issue test goes on when the running count equals T
+     - ``workload``, ``ready_high``, ``qam``, ``short``, ``malformed``, ``resets``, ``singular``, ``threshold_passes``, ``control_ones``, ``threshold_issue``
+     - ``workload``, ``ready_high``, ``qam``, ``passes`` (``threshold_passes``), ``short``, ``malformed``, ``ring`` (``control_ones``), ``resets``, ``singular``
+     - not run
+   * - M6
+     - A write to ``CONTROL`` also sets T from its bits 16:4 (design review, row 29)
+     - ``control_ones``
+     - ``ring`` (``control_ones``)
+     - 4 of 15, 4 of 15
+   * - M7
+     - The group's copy of T follows ``THRESHOLD`` during the group
+     - ``threshold_written``, ``threshold_reset``
+     - ``ring`` (``threshold_written``), ``resets`` (``threshold_reset``)
+     - not run
+   * - M8
+     - The configuration snapshot carries T as 0
+     - as M1
+     - as M1
+     - 5 of 15, 5 of 15
+   * - M9
+     - The decision store updates the running count in cycle 14, next to the issue test, and the sequencer's assertion fires
+     - all eighteen
+     - all twelve, each before its first phase
+     - not run
+   * - M10
+     - ``INFO`` gives register map version 1
+     - ``workload``, ``ready_high``, ``backpressure``, ``qam``, ``short``, ``malformed``, ``ring``, ``resets``, ``random +seed=7`` and the six threshold runs
+     - ``workload``, ``ready_high``, ``backpressure``, ``qam``, ``passes`` (``threshold_passes``), ``short``, ``malformed``, ``ring``, ``resets``, ``random +seed=7``
+     - 4 of 15, 4 of 15
+   * - M11
+     - The response to a write of ``THRESHOLD`` carries the value before the write
+     - top bench not run
+     - ``passes`` (``threshold_passes``), ``ring`` (``threshold_written``), ``resets`` (``threshold_reset``)
+     - 4 of 15, 4 of 15
+   * - M12
+     - ``THRESHOLD`` resets to 1
+     - top bench not run
+     - ``ready_high``, ``qam``, ``short``, ``malformed``, ``ring``, ``resets``, ``random +seed=7``
+     - 4 of 15, 4 of 15
+
+Every run that failed in release 1.2 fails again under its new name, in the phase that holds it, and no case passed its checks without a catch (``12 passed, 0 failed``, 19 minutes). M11 and M12 ask only for the ring unit bench, because release 1.2 did not run the top bench on them. The self-test reported all three of its planted cases.
+
+Sign-off figures
+----------------
+
+``signoff run signoff/ceq_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_tb -j 4`` on these twelve runs gave the following. The mutant draw and its verdicts are release 1.2's, and the three survivors are the mutants 91, 102 and 108 of the specification (section Surviving mutants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure
+     - Regrouped twelve runs
+     - Release 1.2, run 016 (eighteen runs)
+     - Release 1.2 at its release bars, run 018 (release 1.1's twelve runs)
+   * - Bench
+     - 16 of 16 items, ``rtl_simulation_s`` 13.0 s
+     - passed
+     - passed
+   * - Lines covered
+     - 99.03% (1,729 of 1,746)
+     - 99.0%
+     - 98.9%
+   * - Branches covered
+     - 97.24% (740 of 761)
+     - 97.2%
+     - 97.1%
+   * - Mutants, all
+     - 100% (30 of 30, 2 more proved equivalent)
+     - 100%
+     - 100%
+   * - Mutants, control
+     - 85% (17 of 20, 1 more proved equivalent)
+     - 85%
+     - 85%
+   * - Survivors
+     - 91, 102, 108
+     - 91, 102, 108
+     - 91, 102, 108
+
+The 21 branches not reached are listed in ``build/signoff/function_tb/coverage/uncovered.txt``: six ``default`` items, five arms of the solver engines' issue tests and ten others in the sequencer, the ingest and the solver. They are the same 21 that release 1.2's eighteen runs left, so the twelve runs reach what the eighteen reached, and the threshold scenarios now count at a release.
