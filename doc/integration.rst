@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Unless a figure names another run, it comes from run 012, the clean-clone sign-off of release 1.1 (see the run records). Release 1.2 is an ECO of 431 added and 119 removed cells on that layout, and its sign-off (run 016) gave the same power, drop, outline and pins, with the differences that this page names.
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.3 is the current base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 012, the clean-clone sign-off of release 1.1 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on that layout, and its sign-off (run 016) gave the same power, drop, outline and pins, with the differences that this page names.
 
 Views
 -----
@@ -21,13 +21,17 @@ Views
    * - ``ceq_engine_ss.lib``, ``ceq_engine_ff.lib``
      - Timing views at SS (0.63 V, 100 C) and FF, each written with its own corner alone
    * - ``ceq_engine.v``
-     - Final netlist, without fillers and taps
+     - Final netlist, without fillers and taps, with the spare cells
    * - ``ceq_engine.spef``
      - Extracted parasitics of the final layout
    * - ``ceq_engine_func_ss.sdc`` to ``ceq_engine_shift_ff.sdc``
      - Constraints of the modes ``func`` and ``shift`` at SS, TT and FF, with the port budgets as fixed numbers
+   * - ``ceq_engine_spares.csv``
+     - The spare cells, one row a cell (section Spare cells)
 
-Release 1.2 is an ECO on release 1.1's layout, and ``make eco-views`` writes its views to ``build/ceq_engine_eco/views/`` by the same rules and checks. Its LEF abstract equals release 1.1's byte for byte, which ``make eco-views`` checks, so a chip floorplan and routing made with release 1.1's abstract stand. Take release 1.2's netlist, Liberty views, SPEF, GDS and hand-off constraints in place of release 1.1's. The port budgets in the hand-off constraints are written again for the ECO layout.
+Release 1.3 is built from RTL, and these are its views. Its LEF abstract equals release 1.2's, so a chip floorplan and routing made with the earlier abstract stand. Take release 1.3's netlist, Liberty views, SPEF, GDS and hand-off constraints in place of release 1.2's.
+
+Release 1.2 was an ECO on release 1.1's layout. Its views were written by ``make eco-views`` to ``build/ceq_engine_eco/views/`` by the same rules and checks, with a LEF abstract equal to release 1.1's byte for byte and port budgets written again for the ECO layout. Release 1.2 is rebuilt at commit 16085a5 with ``make functional-eco``, and its views with ``make eco-views``.
 
 The checks that ``make views`` runs are these:
 
@@ -169,14 +173,61 @@ Test
      - Length
    * - 0 to 14
      - ``core_clk``
-     - 1,044 or 1,045 flops, 15,669 in all (release 1.1: 1,043 or 1,044, 15,655 in all)
+     - 1,051 or 1,052 flops, 15,767 in all (release 1.2: 1,044 or 1,045, 15,669 in all)
    * - 15
      - ``ring_clk``
-     - 281 flops (release 1.1: 255)
+     - 297 flops (release 1.2: 281)
 
-One pattern therefore shifts in 1,045 cycles, 10.45 us at 100 MHz (release 1.1: 1,044 cycles, 10.44 us). Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log lists each chain's length and last flop, and in release 1.2 the ECO's log (``build/ceq_engine_eco/final/functional_eco.log``). The ECO put its new flops at the heads of the chains, so the chain ends and the ``scan_out`` pins are those of release 1.1.
+One pattern therefore shifts in 1,052 cycles, 10.52 us at 100 MHz (release 1.2: 1,045 cycles, 10.45 us). The spare flops are in the chains like any other flop. Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log (``build/ceq_engine/cts/cts.log``) lists each chain's length and last flop. Release 1.3's chains are stitched again from its own placement, so their order and their last flops differ from release 1.2's, and test patterns must be generated from release 1.3's netlist.
 
 Both modes hold ``scan_en`` constant, so its own edge is not timed by the block's constraints. Change it with both test clocks stopped, or leave at least one test clock cycle between its edge and the next clock edge. Capture uses the functional paths at the test clock.
+
+Spare cells
+-----------
+
+Release 1.3 holds 45 clusters of spare cells, 1,212 cells in all, spread over the units so that a later change can be made on the metal and via layers alone. A standard cluster holds an input tie, one clock gate, two scan flops and 22 gates. The two ring clusters and the two control clusters (beside the sequencer and the configuration crossing) hold eight flops each, and the control clusters nine more gates. The specification lists the cells of a cluster and the clusters of each unit (section Release 1.3).
+
+``make views`` writes the list of spare cells to ``build/ceq_engine/views/ceq_engine_spares.csv`` from the final layout, one row a cell. It stops if the layout holds no spare cell, if a spare cell has no cluster gate, or if a cluster gate has no clock or no enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Contents
+   * - ``name``
+     - Instance name, ``spare_<unit>_<index>_<function>`` (``spare_solver_3_nand2_1``, ``spare_ring_0_flop5``, ``spare_ctrl_1_gate``). The input tie is ``spare_<unit>_<index>_inputs``
+   * - ``master``
+     - The cell in the final layout. The tree builder may size a spare clock gate or flop like any other, so some gates and flops are no longer the cluster's ICGx1 or SDFHx1
+   * - ``x_um``, ``y_um``
+     - Placement origin of the cell in um, from the block's lower left corner
+   * - ``orientation``
+     - Placement orientation (R0, MX, MY or R180)
+   * - ``clock``
+     - ``core_clk`` or ``ring_clk``, the clock behind the cluster's gate
+   * - ``unit``
+     - The unit whose cells surround the cluster (``lane0`` to ``lane2``, ``accum``, ``coef``, ``solver``, ``ingest``, ``fetch``, ``result``, ``store``, ``arbiter``, ``ctrl``, ``cdc``, ``ring``)
+   * - ``cluster``
+     - ``<unit>_<index>``, the cluster whose gate clocks the cell's flops
+   * - ``enable_net``
+     - The net on the cluster gate's enable pin, which is the enable of the unit's clock gate or a buffered copy of it
+
+Using a cluster
+~~~~~~~~~~~~~~~
+
+Take the cells for a change from a cluster of the unit where the change lands, on the same clock as the new logic. The cluster's gate hangs in the tree where the unit's register-bank gates hang, so its flops arrive with the unit's other flops, and a change made from them leaves the tree above the gate as it is.
+
+- A new register is made from the cluster's flops. Cut the gate's enable off ``enable_net`` and connect it to the register's new enable, then cut each flop's functional input off the input tie and connect it to the new data. A gate's flops share its enable, so a register wider than one cluster takes the flops of several clusters, with every gate on the same new enable.
+- The flops have only an inverted output (QN), like every scan flop in the block. Take the inversion into the new logic or through a spare inverter.
+- Use a spare gate by cutting its inputs off the cluster's input tie net (``spare_<unit>_<index>_inputs``), connecting them to the new nets and connecting its output, which nothing reads yet, to its loads. The tie-high and tie-low cells give constants.
+- A register that needs a reset takes an OR on its gate's enable and an AND on its input, both from the cluster's gates. The OR opens the gate while the domain's synchronized reset is asserted, as the block does for every clock gate, and the AND holds the input low in reset, so that the register clears.
+- Repair hold on the changed paths with spare buffers (BUFx2 and BUFx4) alone, because a new buffer would change the base layers.
+- Leave the flops in their chains and their gate's test enable on ``scan_en``, so that a register built from spares keeps full scan and the chain lengths stay as above.
+
+What the spares cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares serve a change of about one 13-bit register with its comparison and multiplexer terms in any one place, on either clock. A change as wide as release 1.2's (40 flops, 3 clock gates and about 300 gates) needs a base-layer ECO and a new layout. The clusters hold only the cells listed, so a change that needs a cell of another kind, or more cells of one kind than the clusters nearby hold, cannot be made on metal alone. A cluster's flops keep its clock (``ring_clk`` in the two ``ring`` clusters, ``core_clk`` in all others), so a new register on ``ring_clk`` can take only the 16 flops of the ring clusters. The flow has no metal-only ECO step yet.
 
 Estimates and what was not checked
 ----------------------------------

@@ -223,22 +223,25 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both cl
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 12 14 25 25 24
 
    * - Chains
      - Clock
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - 0 to 14
      - ``core_clk``
      - 1,043 or 1,044 flops, 15,655 in all
      - 1,044 or 1,045 flops, 15,669 in all
+     - 1,051 or 1,052 flops, 15,767 in all
    * - 15
      - ``ring_clk``
      - 255 flops
      - 281 flops
+     - 297 flops
 
-The longest chain sets the shift of one pattern. In release 1.2 that is 1,045 cycles, 10.45 us at 100 MHz (release 1.1: 1,044 cycles, 10.44 us). No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
+The longest chain sets the shift of one pattern. In release 1.3 that is 1,052 cycles, 10.52 us at 100 MHz (release 1.2: 1,045 cycles, 10.45 us, and release 1.1: 1,044 cycles, 10.44 us). The spare flops of release 1.3 are in the chains like any other flop. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement, once the spare cells are in, and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
 
 Throughput
 ----------
@@ -289,9 +292,170 @@ The change adds 40 flops:
      - 1
      - 0 to 14
 
-Beyond these registers, the three tests of the stop rule in ``ceq_ctrl`` (the issue of the next pass, the end of a group after a wait and the final flag of the status beat) compare with T where they tested for zero, and ``INFO`` gives map version 2. In the configuration record the threshold is the most significant field, ahead of the pass limit, so that every field of release 1.1 keeps its bit index. Register names carry that index, and the ECO matches registers by name. The 14 new core flops join the core chains at their heads, and the 26 new ring flops join chain 15.
+Beyond these registers, the three tests of the stop rule in ``ceq_ctrl`` (the issue of the next pass, the end of a group after a wait and the final flag of the status beat) compare with T where they tested for zero, and ``INFO`` gives map version 2. In the configuration record the threshold is the most significant field, ahead of the pass limit, so that every field of release 1.1 keeps its bit index. Register names carry that index, and the ECO matched registers by name. In release 1.2 the 14 new core flops joined the core chains at their heads, and the 26 new ring flops joined chain 15.
 
-Release 1.2 is made as an ECO on release 1.1's routed layout. No cell that release 1.2 keeps from release 1.1 moves, the new cells take free sites near their loads, and the outline, the pins and the power grid stay as they are. The release 1.1 RTL stays frozen, so that its layout can still be rebuilt, and the release 1.2 changes to the RTL, the model and the testbench are kept as a patch to it.
+Release 1.2 was made as an ECO on release 1.1's routed layout. No cell that release 1.2 kept from release 1.1 moved, the new cells took free sites near their loads, and the outline, the pins and the power grid stayed as they were. While release 1.2 was current, the release 1.1 RTL was kept frozen so that its layout could still be rebuilt, and the release 1.2 changes to the RTL, the model and the testbench were carried as a patch to it. Release 1.3 folds that patch into the sources.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base, built from RTL. It carries register map version 2 in its sources and spare cells spread by unit, so that the next change can be made on the metal and via layers alone, and it restores the core clock trunk. The function, the ports, the outline and every target are those of release 1.2. Release 1.2's new cells took free sites, so it changed the base layers and every mask. A block that has been taped out takes its late fixes as metal-only ECOs from spare cells that its base already holds, and releases 1.0 to 1.2 hold none.
+
+The change threshold is now part of the RTL, the model, the testbench and the ring and model unit benches, and release 1.3 is synthesized, placed and routed from them. The ECO configuration with its limits and the ECO's scripts (the target netlist and the netlist update) are retired, because they could only make base-layer changes. The earlier releases are rebuilt from their own commits: release 1.2 with ``make functional-eco`` and release 1.1 with ``make final``, both at commit 16085a5, and release 1.0 at commit 5e9c32b.
+
+The floorplan keeps release 1.1's core of 182.142 x 218.700 um by a setting of the flow, rather than sizing the core again from the larger scan netlist of map version 2, so that the abstract stays that of release 1.2. With about 11,500 um2 of scan-netlist cells and 10,065 um2 of macros, the starting utilization is 54.1%.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are added right after global placement, in clusters that sit as compact groups in the rows. A unit's cells are its registers and SRAMs, found by their instance names, and the logic that feeds them, each gate going to the unit whose registers it reaches in the fewest levels. These cells are split into regions of equal count, one for about every 2,000 cells and at least one a unit, and a cluster is placed at the cell nearest the middle of each region. The ring and the control region hold more, because late changes land mostly in control.
+
+.. list-table:: Clusters by unit
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - Unit
+     - Cells counted
+     - Clusters
+     - Gate whose clock and enable the spares take
+   * - ``lane0`` to ``lane2``
+     - ``ceq_lane`` (``g_lane[0]`` to ``g_lane[2]``)
+     - 4 each
+     - The lane's gate
+   * - ``accum``
+     - ``ceq_accum``
+     - 3
+     - ``u_accum_gate``
+   * - ``coef``
+     - ``ceq_coef_bcast``
+     - 1
+     - ``u_coef_gate``
+   * - ``solver``
+     - ``ceq_solver`` and the scratch
+     - 18
+     - ``u_solver_gate``
+   * - ``ingest``
+     - ``ceq_ingest`` and the bin buffers
+     - 1
+     - ``u_ingest_gate``
+   * - ``fetch``
+     - ``ceq_bin_fetch``
+     - 1
+     - ``u_fetch_gate``
+   * - ``result``
+     - ``ceq_result``
+     - 1
+     - The root gate
+   * - ``store``
+     - ``ceq_decision_store`` and the decision buffers
+     - 1
+     - ``u_store_gate``
+   * - ``arbiter``
+     - The cells that feed the matrix store, since ``ceq_mat_arbiter`` has no registers
+     - 1
+     - The root gate
+   * - ``ctrl``
+     - ``ceq_ctrl``
+     - 1 standard, 1 control
+     - ``u_ctrl_gate``
+   * - ``cdc``
+     - Core side of the crossings (``u_cdc_config``, ``u_cdc_status``), the core reset synchronizer, the wake and ``s_bin_tready`` flops
+     - 1 standard, 1 control beside the configuration crossing
+     - The root gate
+   * - ``ring``
+     - ``ceq_ring_node``, the ring reset synchronizer and the ring side of the crossings
+     - 2 ring clusters, in the north band
+     - The nearest ``ring_clk`` bank gate
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 22 22 14 14 14 14
+
+   * - Cell
+     - Master
+     - Name
+     - Standard
+     - Ring
+     - Control
+   * - Input tie
+     - TIELOx1
+     - ``inputs``
+     - 1
+     - 1
+     - 1
+   * - Clock gate
+     - ICGx1 (RVT)
+     - ``gate``
+     - 1
+     - 1
+     - 1
+   * - Scan flop
+     - SDFHx1
+     - ``flop0`` ...
+     - 2
+     - 8
+     - 8
+   * - Inverter
+     - INVx1, INVx3
+     - ``inv1``, ``inv3``
+     - 2 + 2
+     - 2 + 2
+     - 2 + 2
+   * - Buffer
+     - BUFx2, BUFx4
+     - ``buf2``, ``buf4``
+     - 2 + 2
+     - 2 + 2
+     - 2 + 2
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - ``nand2``, ``nor2``
+     - 2 + 2
+     - 2 + 2
+     - 4 + 4
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - ``aoi22``, ``oai22``
+     - 1 + 1
+     - 1 + 1
+     - 2 + 2
+   * - AND, OR
+     - AND2x2, OR2x2
+     - ``and2``, ``or2``
+     - 1 + 1
+     - 1 + 1
+     - 1 + 1
+   * - XOR, XNOR
+     - XOR2x1, XNOR2x1
+     - ``xor2``, ``xnor2``
+     - 2 + 2
+     - 2 + 2
+     - 4 + 3
+   * - Tie high, tie low
+     - TIEHIx1, TIELOx1
+     - ``tiehi``, ``tielo``
+     - 1 + 1
+     - 1 + 1
+     - 1 + 1
+   * - Total
+     -
+     -
+     - 26
+     - 32
+     - 41
+
+Every master but the clock gate is LVT (``_ASAP7_75t_L``), from the libraries that every reading of the flow, the timer and the equivalence check loads. The clock gate is ``ceq_clock_gate``'s own RVT cell. The 41 standard, 2 ring and 2 control clusters make 45 clusters and 1,212 cells, 1.49% of the placed cells, with 156.1 um2 or 1.30% of the standard-cell area at placement. A spare cell is named ``spare_<unit>_<index>_<function>``, with a copy number on the gates (``spare_solver_3_nand2_1``, ``spare_ring_0_flop5``, ``spare_ctrl_1_gate``). In ``ctrl`` and ``cdc`` the control cluster has index 1.
+
+The cluster's input tie holds every spare gate input and the functional input of every spare flop low, and no spare output is read. The spare flops have their scan enable on ``scan_en`` and are in the scan chains. The cluster's clock gate clocks its flops. Its clock is the gated clock of its unit's gate, so that it hangs where the unit's register-bank gates hang, and its enable is the enable net of that gate. ``result``, ``arbiter`` and ``cdc`` have no gate of their own and take the root gate's. The ring's spare gates hang on ``ring_clk`` with the enable of the nearest ``ring_clk`` bank gate. The spare flops therefore have a clock in every mode, so that the clock check, the leaf balance and the hold repair treat them like any other flop. They are clocked in reset, when every gate is forced open, and clear through their tied input, and they stop at idle with their unit, so that at idle they add little beyond their leakage. The input ties and the combinational spares are dont_touch. The spare flops and clock gates are left free for the tree builder, which may size them but must not remove them.
+
+The spares serve a metal-only change of about one 13-bit register with its comparison and multiplexer terms in any one place, on either clock. The two ring clusters hold 16 ``ring_clk`` flops under two gates, and the two control clusters, beside the sequencer and the configuration crossing, hold 16 core flops and about 60 gates, 14 of them XOR or XNOR. A change as wide as release 1.2's (40 flops, 3 clock gates and about 300 gates) still needs a base-layer ECO. A metal-only change cuts a spare gate's enable off its unit's enable and gives it the new one, and repairs hold with spare buffers alone. The integration notes give the rules for using a cluster, reset included. The flow has no metal-only ECO step yet.
+
+The spare flops add 98 flops to the core chains (two in each standard cluster and eight in each control cluster) and 16 to chain 15 (section Modes and scan).
+
+Clock trunk
+~~~~~~~~~~~
+
+In release 1.1 the tree builder gave the trunk's first buffer a BUFx3, and a later legalization moved the root gate 15 um farther from the pin, so the trunk was slower than release 1.0's. Release 1.3 holds the root gate where it is legalized and sizes and places the first buffer itself (section Physical design).
 
 Surviving mutants
 -----------------
@@ -332,7 +496,7 @@ The die is a rectangle 1.2 times as tall as it is wide, sized so that the scan n
 
 Each macro's pin edge keeps a 10 um channel clear of other macros for the SRAM input hold buffers, and every macro has a 2 um halo. Signals use M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps shared with signals, and M8 and M9 for power alone. M6 and M8 both run horizontally, so M7 straps join the M8 mesh to the M6 straps at every crossing. The block's VDD and VSS pins are its M9 straps. Each macro's M4 supply pins are joined by M5 straps over the macro. Each SRAM counts 2.5 mW while active for power and drop.
 
-The ``core_clk`` tree starts at the south edge, passes the root gate and runs up a trunk in the central band to the three zones. SRAM clock pins hang on the register tree behind their own gates, on the schedule below. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing.
+The ``core_clk`` tree starts at the pin in the middle of the south edge. Its trunk runs north to the root gate, which the clock script places in the central band straight above the pin, and from the root gate the tree branches to the three zones. The root gate is held where it is legalized, so that no later placement step moves it off the trunk. The trunk's first buffer is placed midway between the pin and the root gate and sized at SS on estimated wires. The clock script times BUFx4, BUFx6f, BUFx8, BUFx12 and BUFx16f in turn by the arrival at the root gate and keeps the fastest. That buffer is then dont_touch and held in place, so the later repair leaves it as chosen. SRAM clock pins hang on the register tree behind their own gates, on the schedule below. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing.
 
 SRAM clock schedule
 ~~~~~~~~~~~~~~~~~~~
