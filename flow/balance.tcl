@@ -140,4 +140,55 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "balance: [llength $swapped] tree cells swapped"
 
+# Delay the early branches that no swap can slow any more, since LVT is the slowest flavour in use. Each leaf
+# driver whose registers all lie early, below the median and more than the skew target ahead of the latest, gets one
+# LVT buffer ahead of its clock input, placed beside it and routed in an edit session.
+set arrivals [core_arrivals]
+set least [lindex $arrivals 0 0]
+set most [lindex $arrivals end 0]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
+if {$most - $least > $skew_target} {
+  set arrival_of [dict create]
+  foreach entry $arrivals {
+    dict set arrival_of [string map {\\ {}} [get_full_name [lindex $entry 1]]] [lindex $entry 0]
+  }
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set delayed {}
+  open_edits
+  foreach entry $arrivals {
+    lassign $entry arrival pin
+    if {$arrival >= $most - $skew_target} {
+      break
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {[$inst getName] in $delayed} {
+      continue
+    }
+    set all_early 1
+    foreach below [registers_below $inst] {
+      set below [string map {\\ {}} $below]
+      if {[dict exists $arrival_of $below] && [dict get $arrival_of $below] > $median} {
+        set all_early 0
+        break
+      }
+    }
+    if {!$all_early} {
+      continue
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [$delay_master getName] -load_pins [get_pins [get_full_name [get_cells -of_objects $driver]]/$input] \
+      -buffer_name balance_delay -net_name balance_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend delayed [$inst getName]
+    puts [format "balance: delay ahead of %s (register arrival %.1f ps)" [$inst getName] $arrival]
+  }
+  finish_edits
+  extract_routed
+  set arrivals [core_arrivals]
+  puts [format "balance: %d delays, core_clk arrivals %.1f to %.1f ps, spread %.1f ps" [llength $delayed] \
+    [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+}
+
 write_db $::env(OUT_DIR)/balanced.odb
