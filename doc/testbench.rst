@@ -32,7 +32,7 @@ The sign-off bench runs the same twelve entries, which ``design.json`` lists und
 Checks in every run
 -------------------
 
-Each result beat that the DMA takes is checked twice. It must equal the model's next beat of the same kind, and it must follow the interface rules on its own, so that a fault shared by the model and the RTL can still show. Where a reset may have cut a configuration write short, the model runs the group under each configuration that the engine may have taken, and the beat must match one of them.
+Each result beat that the DMA takes is checked twice. It must equal the model's next beat of the same kind, and it must follow the interface rules on its own, so that a fault shared by the model and the RTL can still show. Where a ring reset may have cleared the registers before the core copied them, the model runs the group under both the written and the reset configuration, and the beats must match one of the two.
 
 .. list-table::
    :header-rows: 1
@@ -73,49 +73,49 @@ Runs
      - Processor time
    * - ``workload``
      - Four 64-symbol groups back to back (256, 64, 16 and 256-QAM), pass limit 8, ready random at 70%, light ring traffic. Prints ``FIGURE lane_cycles_per_vector`` and ``FIGURE beats_lost`` as the specification defines them (section Throughput), and fails over the specification's limit
-     - WORKLOAD_S
+     - 1.10 s
    * - ``ready_high``
      - Ready held at 1. Six groups of 64, 40, 61, 8, 23 and 64 symbols at random orders, each within its pass count times the rate bound of the interface description (section Throughput)
-     - READY_HIGH_S
+     - 0.70 s
    * - ``backpressure``
      - Bursty ready with long low stretches and rare waits of 300 cycles, with gaps on the bin stream. Then the final status beat held for 300 cycles while the next group loads, and a DMA that raises ready only after it sees valid
-     - BACKPRESSURE_S
+     - 0.73 s
    * - ``qam``
      - A noise-free identity channel at 4-QAM with bins of 4,096 per level, and one with 4096-QAM beside 4-QAM at other slicer shifts, both ending after pass 2. Bins that saturate the equalizer. Raw ``STREAM`` writes with bits outside the fields and the values that act as others. Every order on random channels, at equal and unequal stream power
-     - QAM_S
+     - 0.40 s
    * - ``passes``
      - Pass limit 1, ``CONTROL`` written 0 and 15, and pass limit 8. Then three phases: ``threshold_passes`` (thresholds that end a 16-symbol group after each pass from 2 to 8), ``threshold_high`` (T of 4,096 and of 8,191 written as all ones end groups of 64 and 16 symbols after pass 2, and the pass limit 1 still ends one after pass 1) and ``threshold_issue`` (groups with changes before the last round of pass 2, 3 or 4 but no more than T, which the issue test of release 1.1 would have taken on). ``STATUS`` and ``CHANGES`` are read and checked after every group of the three phases
-     - PASSES_S
+     - 2.12 s
    * - ``short``
      - Ready held at 1. Groups of 61, 1, 2, 3, 5, 30 and 61 symbols, each within the rate bound, which the solver sets for short groups
-     - SHORT_S
+     - 0.70 s
    * - ``malformed``
      - ``s_bin_tlast`` in the middle of a symbol, among the equalizer beats, on the last equalizer beat, within and at the end of the first symbol, and missing past symbol 64, each followed by a good group
-     - MALFORMED_S
+     - 0.49 s
    * - ``ring``
      - Frames of every kind at 60% and then at full rate while groups run, a configuration written during a group that takes effect at the next group, and all ones written across the address space. Then two phases: ``threshold_written`` (``THRESHOLD`` written to 8,191 during a group at T = 0 and back to 0 during the next, each taking effect only at the group after) and ``control_ones`` (all ones written to ``CONTROL`` leave ``THRESHOLD`` at 0, and three groups still end by a pass without change, between passes 3 and 7)
-     - RING_S
+     - 1.29 s
    * - ``resets``
      - A start from random inputs with no reset, then each reset alone and both together in mid-traffic and in mid-stall with a beat waiting on a low ready, in every cycle around the configuration copy and in each of 30 cycles after a final status beat, each at the specification's minimum length. Then the phase ``threshold_reset``: the ring reset alone in the middle of a group at T = 4,096, which keeps its copy of T and ends after pass 2, ``THRESHOLD`` reads 0 after the reset, and the next group runs at T = 0
-     - RESETS_S
+     - 3.68 s
    * - ``idle_wake``
      - Groups started 0 to 13 cycles after the last one ended, with ``s_bin_tready`` rising exactly at the third edge after ``s_bin_tvalid`` wakes the engine and falling while nothing is loaded. Then the final beat held from 20 to 200 cycles past the point where the engine would sleep
-     - IDLE_WAKE_S
+     - 0.72 s
    * - ``singular``
      - Groups of 1, 2 and 3 symbols, and of 3 and 16 symbols with every stream deciding the same symbol. Every subcarrier must be flagged singular and keep the preamble equalizer, and the group ends after pass 2
-     - SINGULAR_S
+     - 0.08 s
    * - ``random +seed=7``
      - Five groups of 4 to 64 symbols with random ready patterns, gaps on the bin stream, orders, stream power, pass limits and ring traffic
-     - RANDOM_S
+     - 0.64 s
 
-The processor times are those of one ``tb/run.sh`` run (Verilator 5.046), TOTAL_S for all twelve, against the sign-off bench's 40 s for the twelve together. The sign-off bench builds with other options and took SIGNOFF_S for the twelve (``rtl_simulation_s`` of the sign-off run below). The twelve runs also passed, at seed 1, in the four-state simulator of the reset simulation (see ``tools/``).
+The processor times are those of one ``tb/run.sh`` run with Verilator 5.046 on a machine shared with other jobs, 12.65 s for all twelve, against the sign-off bench's limit of 40 s for the twelve together. The sign-off bench builds with options of its own and took 13.0 s for the twelve (``rtl_simulation_s`` of the sign-off run below). The twelve runs also passed, at seed 1, in the four-state simulator of the reset simulation (see ``tools/``).
 
 The random start of ``resets`` turns the engine's own assertions off until the first reset. Before any reset the engine's state is arbitrary, and in a four-state simulator an assertion reads unknown values there and fails. From the first reset on, the assertions act in ``resets`` as in every other run.
 
 Phases
 ------
 
-The six runs that release 1.2 added for the change threshold are now phases at the end of ``passes``, ``ring`` and ``resets``, because the sign-off bench takes twelve runs at most. Before a phase starts, the bench waits until every group of the run so far has ended and its registers have been read. It then puts the DMA, bin source and ring traffic settings back to their defaults and starts the stimulus source again from the seed, so that the phase builds the same groups, finds the same thresholds and checks the same outcomes as it did as a run of its own. A run up to its first phase is unchanged, and its log up to the line ``phase NAME`` equals the log of the release 1.2 run of its name. ``workload`` still runs at T = 0, and gave ``lane_cycles_per_vector`` WORKLOAD_FIGURE with no beat lost.
+The six runs that release 1.2 added for the change threshold are now phases at the end of ``passes``, ``ring`` and ``resets``, because the sign-off bench takes twelve runs at most. Before a phase starts, the bench waits until every group of the run so far has ended and its registers have been read. It then puts the DMA, bin source and ring traffic settings back to their defaults and starts the stimulus source again from the seed, so that the phase builds the same groups, finds the same thresholds and checks the same outcomes as it did as a run of its own. A run up to its first phase is unchanged, and its log up to the line ``phase NAME`` equals the log of the release 1.2 run of its name. ``workload`` still runs at T = 0, and gave ``lane_cycles_per_vector`` 16.024 with no beat lost.
 
 .. list-table:: Runs of release 1.2 and where they run now
    :header-rows: 1
@@ -184,7 +184,7 @@ Mutations
 
 ``tests/bench_mutations/run.sh`` checks that the runs catch a set of hand-made faults in the RTL of the change threshold and its neighbours. Each case in ``tests/cases/bench_mutations/`` names a file, a text that must stand in it exactly once, the text that replaces it, the runs that must fail, and whether the ring unit bench must fail too. For each case the script copies ``rtl/``, ``model/``, ``tb/`` and ``tests/ring/`` to ``build/bench_mutations/NAME/``, applies the change, runs ``tb/run.sh`` there, and runs the ring unit bench where the case asks for it. It first runs both benches on an unchanged copy, which must pass. A case fails when its text does not stand exactly once, when no run catches it, or when a run that must fail passes. The script ends with ``N passed, N failed`` and writes ``build/bench_mutations/summary.txt``. Give case names (``M6 M9``) to run some alone. ``--selftest`` runs the cases of ``tests/cases/bench_mutations/selftest/`` (a text that stands twice, a reworded comment, and a run named that cannot see its fault), and passes only if all of them are reported.
 
-The runs that must fail are those that failed in release 1.2, under their new names. The table gives release 1.2's record beside the result of ``tests/bench_mutations/run.sh`` on the sources of this release. A run stops at its first failure, so the phase named is the one in which each run failed. Release 1.2 ran the top bench on M1 to M10 and the ring unit bench on M6, M8, M10, M11 and M12.
+The runs that must fail are those that failed in release 1.2, under their new names. The table gives release 1.2's record beside the result of ``tests/bench_mutations/run.sh`` on the sources of this release. A run stops at its first failure, so the phase named is the one in which each run failed. Release 1.2's results cover the top bench on M1 to M10 and the ring unit bench on M6, M8, M10, M11 and M12.
 
 .. list-table:: Mutations, release 1.2 against the regrouped runs
    :header-rows: 1
@@ -236,7 +236,7 @@ The runs that must fail are those that failed in release 1.2, under their new na
      - as M1
      - 5 of 15, 5 of 15
    * - M9
-     - The decision store updates the running count in cycle 14, next to the issue test, and the sequencer's assertion fires
+     - The decision store updates the running count in cycle 14, one cycle before the issue test, and the sequencer's assertion fires
      - all eighteen
      - all twelve, each before its first phase
      - not run

@@ -91,14 +91,14 @@ with_phases() {
 # Run the ring unit bench in a copy and print how many of its items failed
 ring_failures() {
   "$1/tests/ring/run.sh" > "$1/ring.log" 2>&1
-  local counts
+  local counts items_passed items_failed
   counts=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1 \2/p' "$1/ring.log" | tail -n 1)
   if [ -z "$counts" ]; then
     echo "no-summary"
     return
   fi
-  read -r passed failed <<< "$counts"
-  echo "$failed of $((passed + failed))"
+  read -r items_passed items_failed <<< "$counts"
+  echo "$items_failed of $((items_passed + items_failed))"
 }
 
 # Check the unchanged sources first, since a run that fails there says nothing about a mutation
