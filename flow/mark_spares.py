@@ -106,7 +106,7 @@ def main():
     margin_y = (height - (die_y1 - die_y0) / args.resolution) / 2
     if margin_x < 0 or margin_y < 0:
         sys.exit('mark spares: the picture is smaller than the die at this resolution')
-    color = bytes((255, 40, 200, 255)[:channels])
+    color = bytes((255, 255, 255, 255)[:channels])
     pad = 2.0
     for x0, y0, x1, y1 in boxes.values():
         left = int(margin_x + (x0 - pad - die_x0) / args.resolution)
