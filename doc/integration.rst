@@ -196,7 +196,7 @@ Release 1.3 holds 45 clusters of spare cells, 1,212 cells in all, spread over th
    * - Column
      - Contents
    * - ``name``
-     - Instance name, ``spare_<unit>_<index>_<function>`` (``spare_solver_3_nand2_1``, ``spare_ring_0_flop5``, ``spare_ctrl_1_gate``). The input tie is ``spare_<unit>_<index>_inputs``
+     - Instance name, ``spare_<unit>_<index>_<function>`` (``spare_solver_3_nand2_1``, ``spare_ring_0_flop5``, ``spare_ctrl_1_gate``). The input tie is ``spare_<unit>_<index>_tie``, and the net that it drives ``spare_<unit>_<index>_inputs``
    * - ``master``
      - The cell in the final layout. The tree builder may size a spare clock gate or flop like any other, so some gates and flops are no longer the cluster's ICGx1 or SDFHx1
    * - ``x_um``, ``y_um``

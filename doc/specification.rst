@@ -365,7 +365,7 @@ The spare cells are added right after global placement, in clusters that sit as 
    * - ``ring``
      - ``ceq_ring_node``, the ring reset synchronizer and the ring side of the crossings
      - 2 ring clusters, in the north band
-     - The nearest ``ring_clk`` bank gate
+     - The nearest ``ring_clk`` bank gate that clocks a register with a synchronous reset
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -379,12 +379,12 @@ The spare cells are added right after global placement, in clusters that sit as 
      - Control
    * - Input tie
      - TIELOx1
-     - ``inputs``
+     - ``tie``
      - 1
      - 1
      - 1
    * - Clock gate
-     - ICGx1 (RVT)
+     - ICGx1
      - ``gate``
      - 1
      - 1
@@ -444,9 +444,9 @@ The spare cells are added right after global placement, in clusters that sit as 
      - 32
      - 41
 
-Every master but the clock gate is LVT (``_ASAP7_75t_L``), from the libraries that every reading of the flow, the timer and the equivalence check loads. The clock gate is ``ceq_clock_gate``'s own RVT cell. The 41 standard, 2 ring and 2 control clusters make 45 clusters and 1,212 cells, 1.49% of the placed cells, with 156.1 um2 or 1.30% of the standard-cell area at placement. A spare cell is named ``spare_<unit>_<index>_<function>``, with a copy number on the gates (``spare_solver_3_nand2_1``, ``spare_ring_0_flop5``, ``spare_ctrl_1_gate``). In ``ctrl`` and ``cdc`` the control cluster has index 1.
+Every master is LVT (``_ASAP7_75t_L``), from the libraries that every reading of the flow, the timer and the equivalence check loads. The clock gate is the LVT twin of ``ceq_clock_gate``'s cell. An RVT cell in the layout would also bring the RVT implant layers into the abstract, which would then differ from release 1.2's, so the clock script moves the RTL's own clock gates that still stand on the RVT cell after the tree is built to the LVT twin as well. The 41 standard, 2 ring and 2 control clusters make 45 clusters and 1,212 cells, 1.49% of the placed cells, with 156.1 um2 or 1.30% of the standard-cell area at placement. A spare cell is named ``spare_<unit>_<index>_<function>``, with a copy number on the gates (``spare_solver_3_nand2_1``, ``spare_ring_0_flop5``, ``spare_ctrl_1_gate``). In ``ctrl`` and ``cdc`` the control cluster has index 1.
 
-The cluster's input tie holds every spare gate input and the functional input of every spare flop low, and no spare output is read. The spare flops have their scan enable on ``scan_en`` and are in the scan chains. The cluster's clock gate clocks its flops. Its clock is the gated clock of its unit's gate, so that it hangs where the unit's register-bank gates hang, and its enable is the enable net of that gate. ``result``, ``arbiter`` and ``cdc`` have no gate of their own and take the root gate's. The ring's spare gates hang on ``ring_clk`` with the enable of the nearest ``ring_clk`` bank gate. The spare flops therefore have a clock in every mode, so that the clock check, the leaf balance and the hold repair treat them like any other flop. They are clocked in reset, when every gate is forced open, and clear through their tied input, and they stop at idle with their unit, so that at idle they add little beyond their leakage. The input ties and the combinational spares are dont_touch. The spare flops and clock gates are left free for the tree builder, which may size them but must not remove them.
+The cluster's input tie holds every spare gate input and the functional input of every spare flop low, and no spare output is read. The spare flops have their scan enable on ``scan_en`` and are in the scan chains. The cluster's clock gate clocks its flops. Its clock is the gated clock of its unit's gate, so that it hangs where the unit's register-bank gates hang, and its enable is the enable net of that gate. ``result``, ``arbiter`` and ``cdc`` have no gate of their own and take the root gate's. The ring has no gate of its own, so the ring's spare gates hang on ``ring_clk`` beside the nearest ``ring_clk`` bank gate that clocks a register with a synchronous reset, and take its enable. Such a gate must open in reset, so the ring's spare flops clear there too, and the equivalence check finds their next state decided. The spare flops therefore have a clock in every mode, so that the clock check, the leaf balance and the hold repair treat them like any other flop. They are clocked in reset, when every gate is forced open, and clear through their tied input, and they stop at idle with their unit, so that at idle they add little beyond their leakage. The input ties and the combinational spares are dont_touch. The spare flops and clock gates are left free for the tree builder, which may size them but must not remove them.
 
 The spares serve a metal-only change of about one 13-bit register with its comparison and multiplexer terms in any one place, on either clock. The two ring clusters hold 16 ``ring_clk`` flops under two gates, and the two control clusters, beside the sequencer and the configuration crossing, hold 16 core flops and about 60 gates, 14 of them XOR or XNOR. A change as wide as release 1.2's (40 flops, 3 clock gates and about 300 gates) still needs a base-layer ECO. A metal-only change cuts a spare gate's enable off its unit's enable and gives it the new one, and repairs hold with spare buffers alone. The integration notes give the rules for using a cluster, reset included. The flow has no metal-only ECO step yet.
 
@@ -456,6 +456,8 @@ Clock trunk
 ~~~~~~~~~~~
 
 In release 1.1 the tree builder gave the trunk's first buffer a BUFx3, and a later legalization moved the root gate 15 um farther from the pin, so the trunk was slower than release 1.0's. Release 1.3 holds the root gate where it is legalized and sizes and places the first buffer itself (section Physical design).
+
+The pins are those of release 1.1. The pin placer places them from the netlist, and the larger netlist of map version 2 moved them, so the floorplan now places each signal pin at the shape that a list generated from release 1.1's final DEF gives (``flow/pins.tcl``, written by ``flow/pin_list.py``).
 
 Surviving mutants
 -----------------
@@ -496,7 +498,7 @@ The die is a rectangle 1.2 times as tall as it is wide, sized so that the scan n
 
 Each macro's pin edge keeps a 10 um channel clear of other macros for the SRAM input hold buffers, and every macro has a 2 um halo. Signals use M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps shared with signals, and M8 and M9 for power alone. M6 and M8 both run horizontally, so M7 straps join the M8 mesh to the M6 straps at every crossing. The block's VDD and VSS pins are its M9 straps. Each macro's M4 supply pins are joined by M5 straps over the macro. Each SRAM counts 2.5 mW while active for power and drop.
 
-The ``core_clk`` tree starts at the pin in the middle of the south edge. Its trunk runs north to the root gate, which the clock script places in the central band straight above the pin, and from the root gate the tree branches to the three zones. The root gate is held where it is legalized, so that no later placement step moves it off the trunk. The trunk's first buffer is placed midway between the pin and the root gate and sized at SS on estimated wires. The clock script times BUFx4, BUFx6f, BUFx8, BUFx12 and BUFx16f in turn by the arrival at the root gate and keeps the fastest. That buffer is then dont_touch and held in place, so the later repair leaves it as chosen. SRAM clock pins hang on the register tree behind their own gates, on the schedule below. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing.
+The ``core_clk`` tree starts at the pin in the middle of the south edge. Its trunk runs north to the root gate, which the clock script places in the central band straight above the pin, and from the root gate the tree branches to the three zones. The root gate is held where it is legalized, so that no later placement step moves it off the trunk. The trunk's first buffer is placed midway between the pin and the root gate and sized at SS on estimated wires. The clock script times BUFx4, BUFx6f, BUFx8, BUFx12 and BUFx16f in turn by the arrival at the root gate and keeps the fastest. That buffer is then dont_touch and held in place, so the later repair leaves it as chosen. SRAM clock pins hang on the register tree behind their own gates, on the schedule below. The first targets are about 300 ps of insertion delay and 30 ps of skew, with port registers within 30 ps of the mean arrival. The tree builder places the unit and leaf gates with a skew bound, and after routing the leaf drivers of the registers at either end of the arrival spread at SS are swapped between LVT and SLVT. The two flavours share footprint and pins, so the swap moves a leaf by a few picoseconds without new routing. Where a leaf was swapped already, the swap climbs the tree to the first cell whose registers all lie on the same side of the median, one swap a branch a round. LVT is the slowest flavour in use, so a branch that is early on LVT cells cannot be slowed by a swap. Each leaf driver whose registers all lie below the median and more than the skew target ahead of the latest then gets one LVT buffer ahead of its clock input, placed and routed in an edit session on the routed layout.
 
 SRAM clock schedule
 ~~~~~~~~~~~~~~~~~~~
