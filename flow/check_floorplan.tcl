@@ -494,7 +494,7 @@ proc scan_loads {net} {
           set output $other
         }
       }
-      if {$inputs == 1 && $output ne "NULL" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {$inputs == 1 && $output ne "NULL" && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
         lappend nets [list [$output getNet] $gated]
       }
       if {[regexp {^AND2} [$master getName]] && $output ne "NULL"} {
