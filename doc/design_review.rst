@@ -141,7 +141,7 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - An ECO that copies the fan-in cones of changed registers misses a changed clock-gate enable. The group outcome in ``ceq_ctrl`` (132 flops, no reset) loads only on ``status_taken && status_final``, which synthesis turns into a gate enable. With T = 10 and 4 changes in pass 3 the status beat says final but the outcome is not loaded, so ``STATUS`` and ``CHANGES`` report the previous group while the count of finished groups advances
      - high
      - The ECO compares the enable of every inferred clock gate between the release 1.1 and release 1.2 netlists, finding each gate by the registers that it clocks, and reconnects every gate whose enable changed
-     - Equivalence of the ECO netlist with the resynthesized release 1.2 RTL, in the sign-off of the ECO configuration; ``threshold_passes`` (T above 0, ``STATUS`` and ``CHANGES`` read after each group). Both passed: the equivalence group of run 016, and the bench run in ``make eco-units``, which CI ran in release 1.2. The ECO reconnected the enables of the outcome bank's 22 gates and of two more
+     - Equivalence of the ECO netlist with the resynthesized release 1.2 RTL, in the sign-off of the ECO configuration; ``threshold_passes`` (T above 0, ``STATUS`` and ``CHANGES`` read after each group), since release 1.3 a phase of the bench run ``passes``. Both passed: the equivalence group of run 016, the bench run in ``make eco-units``, which CI ran in release 1.2, and the sign-off bench of runs 020 and 022 in release 1.3. The ECO reconnected the enables of the outcome bank's 22 gates and of two more
    * - 27
      - Scan after the ECO: placed on a neighbour's chain, the new core flops make one chain about 1,057 flops long against 1,043 or 1,044 elsewhere, and the floorplan check's balance (spread at most one) fails. Left off the chains, the block no longer has full scan
      - medium
@@ -156,22 +156,22 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - With T in bits 16:4 of ``CONTROL``, software written for register map version 1 would set it. Release 1.1 ignores those bits on write and the ring unit bench writes 0xFFFF_FFFF there, so that write would set T = 8,191 and every later group would end after pass 2
      - low
      - T has its own register, ``THRESHOLD`` at address 0x02, which version 1 reads as 0 and ignores on write
-     - ``control_ones`` (all ones to ``CONTROL`` with T at 0, groups still run to a pass with no change). Passed in ``make eco-units``, which CI ran in release 1.2
+     - ``control_ones`` (all ones to ``CONTROL`` with T at 0, groups still run to a pass with no change), since release 1.3 a phase of the bench run ``ring``. Passed in ``make eco-units``, which CI ran in release 1.2, and in the sign-off bench of runs 020 and 022
    * - 30
      - The spares could not carry a change of release 1.2's kind. Release 1.2 added 26 ring flops, 14 core flops, 3 clock gates and 296 gates, while the first plan put two clusters (4 flops) on ``ring_clk``, none on the core side of the crossings, and one XOR and one XNOR in a cluster against the 13 comparison terms of a 13-bit threshold
      - high
      - The spares are sized for one 13-bit register with its comparison and multiplexer terms in any one place, on either clock. Two ring clusters hold 16 ``ring_clk`` flops under two gates in the north band, and two control clusters beside the sequencer and the configuration crossing hold 16 core flops and about 60 gates, 14 of them XOR or XNOR. The core side of the crossings, the decision store and the matrix arbiter have clusters of their own, 45 clusters and 1,212 cells in all. A change as wide as release 1.2's still needs a base-layer ECO, as the specification says
-     - The spare list by unit and clock in the hand-off views (``make views``), and the spare counts in the release 1.3 record (run 019)
+     - The spare list by unit and clock in the hand-off views (``make views``), and the spare counts in the release 1.3 record (run 020)
    * - 31
      - RVT spare gates are read by neither the flow nor the equivalence check, which load only the RVT inverter, buffer and sequential libraries. Given a netlist with one RVT tie and NAND, the equivalence check stopped on a master that no library defines, and the timer took the tie as a black box, which left the spare inputs as unconstrained endpoints that the placement script stops on
      - high
-     - Every spare is an LVT master, except the clock gate, which is ``ceq_clock_gate``'s own RVT cell from the sequential library that every reading loads
-     - ``make equivalence`` on the placed netlist with the spares, and the placement script's check for unconstrained endpoints. Both passed (run 019)
+     - Every spare is an LVT master, the clock gate the LVT twin of ``ceq_clock_gate``'s cell. An RVT gate would also have brought the RVT implant layers into the abstract, so the clock script moves the RTL's own gates that still stand on the RVT cell after the tree to the LVT twin as well
+     - ``make equivalence`` on the placed netlist with the spares, and the placement script's check for unconstrained endpoints, both in CI, and the sign-off equivalence group on the final netlist. All passed (run 020)
    * - 32
      - A spare gate with its enable tied low gives its flops no clock in ``func``. The timer then holds the gate's output at 0 under ``scan_en`` = 0, so the clock check counts the spare flops as unclocked and stops, the leaf balance reads no arrival and stops, and the routed hold repair, which works in ``func``, never pads the shift hops into and out of spare flops, although scan-in pins held 8 of the 10 worst hold paths at FF in run 012
      - medium
-     - Each spare gate takes the gated clock and the enable net of its unit's gate (the root gate's for ``result``, ``arbiter`` and ``cdc``, and the nearest ``ring_clk`` bank gate's in the ring). The spare flops are clocked in every mode, clear through their tied input in reset, when every gate is forced open, and stop at idle with their unit. A metal-only change cuts the enable connection
-     - The own clock check at SS, TT and FF with the spare flops as sinks, and sign-off hold at FF in both modes (run 019, and the release bars of run 020)
+     - Each spare gate takes the gated clock and the enable net of its unit's gate (the root gate's for ``result``, ``arbiter`` and ``cdc``, and in the ring that of the nearest ``ring_clk`` bank gate that clocks a register with a synchronous reset, so that it opens in reset). The spare flops are clocked in every mode, clear through their tied input in reset, when every gate is forced open, and stop at idle with their unit. A metal-only change cuts the enable connection
+     - The own clock check at SS, TT and FF with the spare flops as sinks, and sign-off hold at FF in both modes (run 020, and the release bars of run 022). Run 019 saw the sign-off equivalence group leave one ring spare flop's next state undecided while its gate tapped a ring gate that does not open in reset
    * - 33
      - Release 1.2's ECO scripts can only make base-layer changes. They remove dead cells, take out filler, place new cells and add repair buffers, and release 1.2 added 431 cells and removed 119, while the sign-off command's frozen base layers (the same cells in the same places, fill too) fail on any of these
      - medium
