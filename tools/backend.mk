@@ -80,10 +80,10 @@ include tools/views.mk
 
 # Sign-off of the final layout, the whole run and the timing alone
 # Four cores keep the whole run within the machine's memory.
-# The view checks run first. A miss there is printed, and make's "(ignored)" marks it, but it does not stop the
+# The view checks run first, each of them. A miss there is printed, and make's "(ignored)" marks it, but it does not stop the
 # sign-off, which reads the layout rather than the views; the README lists release 1.3's one miss.
 signoff: $(FINAL_DIR)/$(TOP).gds $(VIEW_FILES)
-	-$(MAKE) --no-print-directory view-checks
+	-$(MAKE) --no-print-directory -k view-checks
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack
