@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.3 is the current base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 012, the clean-clone sign-off of release 1.1 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on that layout, and its sign-off (run 016) gave the same power, drop, outline and pins, with the differences that this page names.
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.3 is the current base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 020, the clean-clone sign-off of release 1.3 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on release 1.1's layout, signed off in run 016.
 
 Views
 -----
@@ -40,6 +40,8 @@ The checks that ``make views`` runs are these:
 - The abstract is compared with the final DEF: outline, every pin's name, direction, use, layer and shape, the supply straps on M9, and no obstruction over them.
 
 Each check is shown failing on a damaged copy of its view in the same run.
+
+Release 1.3's views pass these checks but one. With driven ports, the SS timing view gives ``m_res_tready`` 28.7 ps of hold slack where the flat block has 34.1 ps, 0.4 ps beyond the 5 ps that the check allows. The layout tool, which writes the views, and the timer that signs the block off take one ``OAI22xp33`` arc on that path 4.8 ps apart, so the view is pessimistic there. Every other figure of both views, at SS and FF with ideal and driven ports, lies within 5 ps.
 
 The timing views are written from the functional constraints without the port drivers, because a driving cell on the clock port would otherwise be counted into every arc. Their delay arcs (clock to output, and each reset to its handshake output) carry no derate, while their setup, hold and recovery values already hold the block's own derates. Time them with the same 5% cell and net derate as your own cells and with no check derate. Your clock uncertainty and port drivers apply on top.
 
@@ -92,9 +94,9 @@ Power
 
 The block's VDD and VSS pins are its M9 straps. They run the height of the core at a pitch of 21.6 um, starting 5.4 um from the core's west edge. The block uses M9 for nothing else, and the abstract leaves M9 unblocked, so join the chip's grid to the block by running your M9 straps along the block's straps, overlapping them over their length. Do not route signals over the block on M8, where the block has its own straps under the abstract's obstruction.
 
-The block's own static drop, fed over the full length of every M9 strap, is 2.06% on VDD and 1.97% on VSS of the 3% limit. Your grid's drop down to the M9 straps adds to it, so budget the two together.
+The block's own static drop, fed over the full length of every M9 strap, is 2.08% on VDD and 1.99% on VSS of the 3% limit (release 1.2: 2.06% and 1.97%). Your grid's drop down to the M9 straps adds to it, so budget the two together.
 
-Power on the sustained workload at TT is 54.42 mW an engine (54.43 mW in release 1.2), of which the eight SRAMs take 24.79 mW and the clock tree 9.91 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.576 mW, 1.75% of their 32.96 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic.
+Power on the sustained workload at TT is 54.04 mW an engine (54.43 mW in release 1.2), of which the eight SRAMs take 24.77 mW and the clock tree 9.87 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.635 mW, 1.96% of their 32.46 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic. The spare flops stop with their units, so at idle the spares add their leakage.
 
 Clocks and resets
 -----------------
@@ -113,18 +115,18 @@ Clocks and resets
      - Skew FF
    * - ``core_clk``
      - 889 ps
-     - 345.2 ps
-     - 200.4 ps
-     - 24.9 ps
-     - 16.5 ps
+     - 359.9 ps
+     - 212.7 ps
+     - 25.2 ps
+     - 27.3 ps
    * - ``ring_clk``
      - 4,000 ps
-     - 120.9 ps
-     - 71.2 ps
-     - 7.3 ps
-     - 5.9 ps
+     - 203.3 ps
+     - 122.4 ps
+     - 5.0 ps
+     - 7.2 ps
 
-Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of release 1.1's final layout. On release 1.2's ECO layout (run 016) the same check gives ``core_clk`` 345.4 ps and 200.5 ps, with 24.9 ps and 16.5 ps of skew, and ``ring_clk`` 122.6 ps and 72.2 ps, with 18.0 ps and 13.1 ps of skew, at SS and FF. The ring's skew grew because the three new clock gates of ``THRESHOLD`` hang on one leaf of the ring tree. The figures that follow are release 1.1's, and release 1.2's hand-off constraints carry budgets written again from its own mean arrivals. Release 1.1's timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 260.6 to 343.5 ps at SS and 153.3 to 203.3 ps at FF, ``ring_clk`` 91.7 to 106.3 ps at SS and 57.0 to 66.7 ps at FF. The earliest ``core_clk`` sinks are the SRAM clock pins, which the block clocks about 50 ps (SS) and 30 ps (FF) ahead of the registers that feed them, as the specification's SRAM clock schedule gives. The port budgets of the constraints count from the mean arrival:
+Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of release 1.3's final layout, the spare flops among the sinks. Release 1.2 gave ``core_clk`` 345.4 ps and 200.5 ps, with 24.9 ps and 16.5 ps of skew, and ``ring_clk`` 122.6 ps and 72.2 ps, with 18.0 ps and 13.1 ps, at SS and FF, so a top balanced to release 1.2 must take release 1.3's timing views and hand-off constraints, whose budgets are written again from release 1.3's mean arrivals. The timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 251.9 to 357.1 ps at SS and 149.3 to 219.5 ps at FF, ``ring_clk`` 186.4 to 199.5 ps at SS and 112.5 to 124.2 ps at FF. The earliest ``core_clk`` sinks are the SRAM clock pins, which the block clocks about 50 ps (SS) and 30 ps (FF) ahead of the registers that feed them, as the specification's SRAM clock schedule gives. The port budgets of the constraints count from the mean arrival:
 
 .. list-table::
    :header-rows: 1
