@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (``ceq_engine``, final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, which runs 012, 013 and 015 gave again, and those of release 1.2 (``ceq_engine_eco``, final DEF 6a1b954d), recorded by run 016. Run 011's area is the solver's cell area in um2.
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (``ceq_engine``, final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, which runs 012, 013 and 015 gave again, those of release 1.2 (``ceq_engine_eco``, final DEF 6a1b954d), recorded by run 016, and since release 1.3 the ``ceq_engine`` rows are those of release 1.3 (final DEF d9d7dc20), recorded by run 020. Run 011's area is the solver's cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +216,47 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 22,788
+   * - ``019_release_1_3`` (run 019)
+     - 78ebc92 to bcc90c4
+     - sign-off groups, own checks and two clean clones' ``make signoff`` on the first layouts with spares, which stopped: faults found and mended (spare tie name, a ring spare gate not opening in reset, pins and RVT layers in the abstract, clock skew 33.2 ps at SS, the SS view's miss, the chain tracers)
+     - 86,548 (last)
+     - 16,068
+     - 29.8 to 45.2
+     - 0
+     - 25.2 (FF 12.0)
+     - 0
+     - 0
+     - 12,659
+   * - ``019_release_1_3`` (run 020)
+     - 9db3662
+     - clean clone, ``make signoff`` with ``--record``: every own check passed, one view check missed, SIGNOFF PASS, 28 groups, record written
+     - 86,548
+     - 16,068
+     - 45.2 (sign-off 49.5)
+     - 0
+     - 25.2 (FF 12.0, sign-off 11.4)
+     - 0
+     - 0 (deck 0)
+     - 12,659
+   * - ``019_release_1_3`` (run 021)
+     - 2ec41d5
+     - figure groups recorded on the release layout (DEF d9d7dc20) in the working checkout: 12 groups passed
+     - 86,548
+     - 16,068
+     - sign-off 49.5
+     - 0
+     - sign-off 11.4 (FF)
+     - 0
+     - n/a
+     - 12,659
+   * - ``019_release_1_3`` (run 022)
+     - bcc90c4
+     - release bars on the release layout, record compared: PASS, 29 groups, record 17 of 17
+     - 86,548
+     - 16,068
+     - sign-off 49.5
+     - 0
+     - sign-off 11.4 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,659
