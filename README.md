@@ -64,7 +64,7 @@ Each release is rebuilt from its own commit. A stage is redone only when its inp
 | 1.1 | 16085a5 | `make final` | ab80b9fb | runs 012, 013, 015 and 017, `runs/012_release_1_1.rst` |
 | 1.2 | 16085a5 | `make functional-eco` (on release 1.1's layout) | 6a1b954d | runs 016 and 018, `runs/014_release_1_2.rst` |
 
-Release 1.2 made the change threshold as a functional ECO on release 1.1's routed database: 339 cells from the netlist update, 119 dead cells removed, 87 hold and 5 slew buffers, no start cell moved or resized, and an abstract equal to release 1.1's. It passed the sign-off and the release bars with setup +39.8 ps at SS and hold +8.4 ps at FF. Its new cells took free sites, so it changed the base layers, and its six threshold runs stood outside the release bars' coverage and mutants. Release 1.1 recovered release 1.0's hold buffers (3,823 against 9,162) and signed off with setup +39.7 ps and hold +8.2 ps.
+Release 1.2 made the change threshold as a functional ECO on release 1.1's routed database (picture `doc/layout_eco.png`): 339 cells from the netlist update, 119 dead cells removed, 87 hold and 5 slew buffers, no start cell moved or resized, and an abstract equal to release 1.1's. It passed the sign-off and the release bars with setup +39.8 ps at SS and hold +8.4 ps at FF. Its new cells took free sites, so it changed the base layers, and its six threshold runs stood outside the release bars' coverage and mutants. Release 1.1 recovered release 1.0's hold buffers (3,823 against 9,162) and signed off with setup +39.7 ps and hold +8.2 ps.
 
 The known weaknesses of releases 1.1 and 1.2 that still hold:
 
