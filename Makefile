@@ -203,3 +203,106 @@ drc-windows: $(FINAL_DIR)/$(TOP).def
 	python3 flow/drc_windows.py --def $(FINAL_DIR)/$(TOP).def \
 	  --lef $(KIT)/lef/fakeram_256x128.lef --lef $(KIT)/lef/fakeregfile_64x64.lef \
 	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) $(DRC_FOLDERS)
+
+# Release 1.4: the no-progress stop, made as a metal-only ECO on release 1.3's layout.
+# The patch applies to a copy of the RTL, model, testbench and the ring and model unit benches, so that the frozen
+# sources still rebuild release 1.3. The ECO's views and checks run the block's rules again with BUILD set to the
+# ECO's folder, which must then not see the rules below.
+MECO_NAME := $(TOP)_meco
+MECO_BUILD := build/$(MECO_NAME)
+MECO_PATCH := eco/stop.patch
+MECO_SOURCE := $(MECO_BUILD)/source
+MECO_SYNTH_DIR := $(MECO_BUILD)/synth
+MECO_FINAL_DIR := $(MECO_BUILD)/final
+MECO_SOURCE_INPUTS := $(MECO_PATCH) design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/macros/*.sv tests/ring/* tests/model/*))
+MECO_SYNTH_INPUTS = $(MECO_BUILD)/design.json $(MECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+METAL_ECO_INPUTS = $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/stop_edits.tcl flow/gds.py
+MECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
+# The ECO's layout files are made by the ECO, so the block's rules must not remake them
+MECO_MADE := $(foreach suffix,def odb v spef,-o $(MECO_FINAL_DIR)/$(TOP).$(suffix))
+MECO_MAKE = $(MAKE) --no-print-directory BUILD=$(MECO_BUILD) SCAN_RECORD=$(CTS_DIR)/cts.log \
+            FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.def USED_SPARES=$(MECO_FINAL_DIR)/used_spares.csv $(MECO_MADE)
+
+.PHONY: meco-source meco-synth metal-eco metal-eco-selftest meco-views meco-checks meco-signoff meco-units meco-function
+ifneq ($(BUILD),$(MECO_BUILD))
+$(MECO_BUILD)/source.sha256: FORCE
+	$(call content_stamp,$(MECO_SOURCE_INPUTS))
+$(MECO_SYNTH_DIR)/inputs.sha256: $(MECO_BUILD)/design.json FORCE
+	$(call content_stamp,$(MECO_SYNTH_INPUTS))
+$(MECO_FINAL_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).gds FORCE
+	$(call content_stamp,$(METAL_ECO_INPUTS))
+
+# Copy of the sources with the patch applied, and its design description with paths into the copy
+meco-source: $(MECO_BUILD)/design.json
+$(MECO_BUILD)/design.json: $(MECO_BUILD)/source.sha256
+	rm -rf $(MECO_SOURCE)
+	mkdir -p $(MECO_SOURCE)/tests
+	cp -r rtl model tb design.json $(MECO_SOURCE)/
+	cp -r tests/ring tests/model $(MECO_SOURCE)/tests/
+	patch -p1 -s -d $(MECO_SOURCE) < $(MECO_PATCH)
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(MECO_SOURCE)/\1/#' $(MECO_SOURCE)/design.json > $@
+
+# Synthesis of the patched RTL with the block's settings: the equivalence reference of the ECO, never its netlist
+meco-synth: $(MECO_SYNTH_DIR)/$(TOP).v
+$(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of the patched RTL, $(words $(MECO_RTL_FILES)) files"
+	@printf '%s\n' $(MECO_RTL_FILES) > $(MECO_SYNTH_DIR)/files.f
+	$(SYNTHESIZE) $(TOP) $(MECO_SYNTH_DIR)/files.f $(FUNC_SDC) $(MECO_SYNTH_DIR) $(THREADS) > $(MECO_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -30 $(MECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^cells [0-9]+ slvt' $(MECO_SYNTH_DIR)/synth.log
+
+# The ECO on release 1.3's final database: point edits on its netlist mapped onto free spares, the touched nets
+# routed again, then the GDS
+metal-eco: $(MECO_FINAL_DIR)/$(TOP).gds
+$(MECO_FINAL_DIR)/$(TOP).def: $(MECO_FINAL_DIR)/inputs.sha256
+	rm -f $(MECO_FINAL_DIR)/$(TOP).gds
+	rm -rf $(MECO_BUILD)/views
+	IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(MECO_FINAL_DIR) TOP=$(TOP) EDITS=flow/stop_edits.tcl \
+	  $(LAYOUT) flow/metal_eco.tcl > $(MECO_FINAL_DIR)/metal_eco.log 2>&1 || \
+	  { tail -30 $(MECO_FINAL_DIR)/metal_eco.log; exit 1; }
+	@grep -E '^(metal eco|placed spares|antenna)' $(MECO_FINAL_DIR)/metal_eco.log
+$(MECO_FINAL_DIR)/$(TOP).odb $(MECO_FINAL_DIR)/$(TOP).v $(MECO_FINAL_DIR)/$(TOP).spef $(MECO_FINAL_DIR)/used_spares.csv: $(MECO_FINAL_DIR)/$(TOP).def
+$(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def
+	$(MECO_MAKE) $@
+
+# The mapping stops and names the gate when a region runs out of spares: an edit list that asks for more
+# comparison stages than the sequencer's region holds must fail
+metal-eco-selftest: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(MECO_BUILD)/selftest
+	@if IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(MECO_BUILD)/selftest TOP=$(TOP) \
+	  EDITS=tests/cases/metal_eco/too_many_gates.tcl STOP_AFTER_MAPPING=1 SPARE_REACH_UM=40 \
+	  $(LAYOUT) flow/metal_eco.tcl > $(MECO_BUILD)/selftest/metal_eco.log 2>&1; then \
+	  echo "selftest: FAIL, the mapping passed an edit list beyond the region's spares"; exit 1; fi
+	@grep -m 1 'no free .* spare within' $(MECO_BUILD)/selftest/metal_eco.log && \
+	  echo "selftest: PASS, the mapping stopped and named the gate"
+
+# Hand-off views and the project's own checks of the ECO layout, by the block's rules.
+# The abstract must equal release 1.3's, so that chip integration needs no new LEF.
+meco-views: $(MECO_FINAL_DIR)/$(TOP).gds
+	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds views
+meco-checks: $(MECO_FINAL_DIR)/$(TOP).gds
+	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds final-checks
+
+# The top testbench's twelve runs and the unit benches of the ring and the model, on the patched copy
+meco-units: $(MECO_BUILD)/design.json
+	cd $(MECO_SOURCE) && tb/run.sh
+	cd $(MECO_SOURCE) && tests/ring/run.sh
+	cd $(MECO_SOURCE) && tests/model/run.sh
+
+# Sign-off groups of the ECO's configuration that need only the patched sources
+MECO_FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
+meco-function: $(MECO_BUILD)/design.json
+	signoff run signoff/$(MECO_NAME).toml --only $(MECO_FUNCTION_GROUPS) --out build/signoff/meco_function
+endif
+
+# Worst paths through the ECO's touched nets, setup at SS and hold at FF, each corner in a session of its own
+ifneq ($(BUILD),$(MECO_BUILD))
+.PHONY: meco-paths
+meco-paths: $(MECO_FINAL_DIR)/$(TOP).gds
+	@for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner FINAL_DEF=$(MECO_FINAL_DIR)/$(TOP).def FINAL_SPEF=$(MECO_FINAL_DIR)/$(TOP).spef SDC=$(FUNC_SDC) \
+	    CHANGED_NETS=$(MECO_FINAL_DIR)/changed_nets.txt THREADS=$(THREADS) $(DRAW) flow/report_changed_paths.tcl \
+	    > $(MECO_BUILD)/changed_paths_$$corner.txt 2>&1 || { tail -20 $(MECO_BUILD)/changed_paths_$$corner.txt; exit 1; }; \
+	  grep -E '^changed paths: (setup|hold|worst)' $(MECO_BUILD)/changed_paths_$$corner.txt; \
+	done
+endif
