@@ -261,7 +261,8 @@ $(MECO_FINAL_DIR)/$(TOP).def: $(MECO_FINAL_DIR)/inputs.sha256
 	  $(LAYOUT) flow/metal_eco.tcl > $(MECO_FINAL_DIR)/metal_eco.log 2>&1 || \
 	  { tail -30 $(MECO_FINAL_DIR)/metal_eco.log; exit 1; }
 	@grep -E '^(metal eco|placed spares|antenna)' $(MECO_FINAL_DIR)/metal_eco.log
-$(MECO_FINAL_DIR)/$(TOP).odb $(MECO_FINAL_DIR)/$(TOP).v $(MECO_FINAL_DIR)/$(TOP).spef $(MECO_FINAL_DIR)/used_spares.csv: $(MECO_FINAL_DIR)/$(TOP).def
+$(MECO_FINAL_DIR)/$(TOP).odb $(MECO_FINAL_DIR)/$(TOP).v $(MECO_FINAL_DIR)/$(TOP).spef $(MECO_FINAL_DIR)/used_spares.csv \
+  $(MECO_FINAL_DIR)/changed_nets.txt: $(MECO_FINAL_DIR)/$(TOP).def
 $(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def
 	$(MECO_MAKE) $@
 
@@ -297,7 +298,7 @@ endif
 
 # Worst paths through the ECO's touched nets, setup at SS and hold at FF, each corner in a session of its own
 ifneq ($(BUILD),$(MECO_BUILD))
-.PHONY: meco-paths
+.PHONY: meco-paths masks masks-selftest picture-meco
 meco-paths: $(MECO_FINAL_DIR)/$(TOP).gds
 	@for corner in ss ff; do \
 	  CLOCK_CORNER=$$corner FINAL_DEF=$(MECO_FINAL_DIR)/$(TOP).def FINAL_SPEF=$(MECO_FINAL_DIR)/$(TOP).spef SDC=$(FUNC_SDC) \
@@ -305,4 +306,26 @@ meco-paths: $(MECO_FINAL_DIR)/$(TOP).gds
 	    > $(MECO_BUILD)/changed_paths_$$corner.txt 2>&1 || { tail -20 $(MECO_BUILD)/changed_paths_$$corner.txt; exit 1; }; \
 	  grep -E '^changed paths: (setup|hold|worst)' $(MECO_BUILD)/changed_paths_$$corner.txt; \
 	done
+endif
+
+# Mask list of the ECO against release 1.3, failing on a layer below M1 or on V7, M8, V8 or M9.
+# The table is written aside first and kept for reading after a failure.
+ifneq ($(BUILD),$(MECO_BUILD))
+masks: $(MECO_BUILD)/masks.txt
+$(MECO_BUILD)/masks.txt: $(MECO_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).gds flow/mask_list.py tests/masks/run.sh
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) THREADS=4 tests/masks/run.sh $< $(FINAL_DIR)/$(TOP).gds $(MECO_BUILD)/masks.out
+	mv $(MECO_BUILD)/masks.out $@
+
+# Damaged copies of release 1.3's GDS: M8, gate and a new base layer must fail, M3 must pass
+masks-selftest: $(FINAL_DIR)/$(TOP).gds
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) THREADS=4 MASK_WORK=$(MECO_BUILD)/masks_selftest tests/masks/run.sh --selftest $<
+
+# Picture of the ECO layout: clusters framed, used spares filled, changed nets outlined
+picture-meco: doc/layout_meco.png
+doc/layout_meco.png: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_FINAL_DIR)/used_spares.csv $(MECO_FINAL_DIR)/changed_nets.txt \
+                     flow/picture.tcl flow/libraries.tcl flow/mark_spares.py
+	IN_DEF=$< OUT_PNG=$(abspath $(MECO_FINAL_DIR)/routed.png) $(DRAW) flow/picture.tcl > $(MECO_FINAL_DIR)/picture.log 2>&1 || \
+	  { tail -30 $(MECO_FINAL_DIR)/picture.log; exit 1; }
+	python3 flow/mark_spares.py --png $(MECO_FINAL_DIR)/routed.png --def $< --resolution 0.25 \
+	  --used-spares $(MECO_FINAL_DIR)/used_spares.csv --changed-nets $(MECO_FINAL_DIR)/changed_nets.txt --out $@
 endif

@@ -216,7 +216,9 @@ class Design:
         self.y_edges = [y0 + (y1 - y0) * j / self.rows for j in range(self.rows + 1)]
         self.wire = collections.defaultdict(float)
         self.segments = collections.Counter()
+        self.net_windows = collections.defaultdict(set)
         for text in nets:
+            self._net_name = text.split(maxsplit=2)[1].replace("\\", "")
             self._net(text)
 
     def _component(self, line, macro_masters, default_halo):
@@ -273,7 +275,9 @@ class Design:
                     self._count(*last)
 
     def _count(self, x, y):
-        self.segments[grid_index(self.x_edges, x), grid_index(self.y_edges, y)] += 1
+        key = grid_index(self.x_edges, x), grid_index(self.y_edges, y)
+        self.segments[key] += 1
+        self.net_windows[self._net_name].add(key)
 
     def _segment(self, start, end, path):
         (xa, ya), (xb, yb) = sorted([start, end])
@@ -282,11 +286,13 @@ class Design:
             row = grid_index(self.y_edges, ya)
             for column in range(grid_index(self.x_edges, xa), grid_index(self.x_edges, xb) + 1):
                 self.wire[column, row] += max(0.0, min(xb, self.x_edges[column + 1]) - max(xa, self.x_edges[column]))
+                self.net_windows[self._net_name].add((column, row))
         elif xa == xb:
             ya, yb = sorted([ya, yb])
             column = grid_index(self.x_edges, xa)
             for row in range(grid_index(self.y_edges, ya), grid_index(self.y_edges, yb) + 1):
                 self.wire[column, row] += max(0.0, min(yb, self.y_edges[row + 1]) - max(ya, self.y_edges[row]))
+                self.net_windows[self._net_name].add((column, row))
         else:
             fail(f"{self.path}: slanted wire in {path.strip()[:100]}")
 
@@ -393,6 +399,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the floorplan's bands")
     parser.add_argument("--out", required=True, help="folder for summary.txt and windows.csv")
     parser.add_argument("--start-def", help="DEF that an ECO started from, to tell the windows of the cells it added")
+    parser.add_argument("--changed-nets", help="list of the nets that a metal-only ECO touched, to tell the windows of their wires")
     args = parser.parse_args()
 
     lines = []
@@ -511,6 +518,22 @@ def main():
         say("")
         say(f"cells added since {args.start_def}: {len(added)} in {len(holding)} windows, {len(seen)} of them judged "
             f"({sum(holding[key] for key in seen)} of the cells)")
+
+    # Tell which windows hold the wires of the nets that a metal-only ECO touched, and which of them were not judged
+    if args.changed_nets:
+        names = [line.strip() for line in read_text(args.changed_nets, "changed nets").splitlines() if line.strip()]
+        if not names:
+            fail(f"{args.changed_nets} names no net")
+        routed = [name for name in names if design.net_windows.get(name)]
+        holding = set().union(*(design.net_windows[name] for name in routed)) if routed else set()
+        if not holding:
+            fail(f"no net of {args.changed_nets} has a wire in {args.def_file}")
+        unseen = sorted(key for key in holding if not judged[key])
+        say("")
+        say(f"changed nets: {len(names)}, {len(routed)} with wires, in {len(holding)} windows, {len(holding) - len(unseen)} of them judged")
+        for column, row in unseen:
+            say(f"unjudged window of changed nets: column {column} row {row} "
+                f"({design.x_edges[column]:.1f} {design.y_edges[row]:.1f} {design.x_edges[column + 1]:.1f} {design.y_edges[row + 1]:.1f} um)")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print(f"wrote {out / 'summary.txt'} and {out / 'windows.csv'}")
 

@@ -2,6 +2,7 @@
 """Spare cluster marks on a layout picture"""
 
 import argparse
+import csv
 import re
 import struct
 import sys
@@ -75,11 +76,68 @@ def write_png(path, width, height, channels, rows):
         out.write(chunk(b'IEND', b''))
 
 
+def section(text, name, path):
+    start = re.search(rf'^{name} \d+ ;', text, re.M)
+    end = text.find(f'\nEND {name}', start.end()) if start else -1
+    if end < 0:
+        sys.exit(f'mark spares: no {name} section in {path}')
+    return text[start.end():end]
+
+
+def read_used_spares(path, placed):
+    with open(path, newline='') as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ['name', 'master', 'cluster', 'function', 'net']:
+            sys.exit(f'mark spares: {path} starts with {header}, not name,master,cluster,function,net')
+        used = []
+        for row in reader:
+            if len(row) != 5 or '' in row:
+                sys.exit(f'mark spares: unparsed line in {path}: {",".join(row)}')
+            name, master, cluster = row[:3]
+            if name not in placed or placed[name][0] != master or not name.startswith(f'spare_{cluster}_'):
+                sys.exit(f'mark spares: used spare {name} ({master} in {cluster}) is not a spare of the layout')
+            used.append(name)
+    if not used:
+        sys.exit(f'mark spares: no used spare in {path}')
+    return used
+
+
+def read_changed_nets(path, text, def_path):
+    wanted = {line.strip().replace('\\', '') for line in open(path) if line.strip()}
+    if not wanted:
+        sys.exit(f'mark spares: no net in {path}')
+
+    # Collect each listed net's connections, which end at its first property or at its semicolon
+    pins = {}
+    current = None
+    for line in section(text, 'NETS', def_path).splitlines():
+        words = line.split()
+        if words[:1] == ['-']:
+            name = words[1].replace('\\', '')
+            current = pins.setdefault(name, []) if name in wanted else None
+            words = words[2:]
+        if current is None:
+            continue
+        for index, word in enumerate(words):
+            if word in ('+', ';'):
+                current = None
+                break
+            if word == '(' and index + 2 < len(words):
+                current.append((words[index + 1], words[index + 2]))
+    missing = sorted(wanted - set(pins))
+    if missing:
+        sys.exit(f'mark spares: {len(missing)} changed nets not in {def_path}: {" ".join(missing[:10])}')
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--png', required=True, help='picture drawn of the whole die')
     parser.add_argument('--def', dest='def_file', required=True, help='layout that the picture shows')
     parser.add_argument('--resolution', type=float, required=True, help='micrometres a pixel')
+    parser.add_argument('--used-spares', help='spares that a metal-only change uses (name,master,cluster,function,net)')
+    parser.add_argument('--changed-nets', help='nets that a metal-only change touched, one a line')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -100,30 +158,92 @@ def main():
     if not boxes:
         sys.exit(f'mark spares: no spare cells in {args.def_file}')
 
-    # Map the die onto the picture, which centres it, and draw a frame round each cluster
+    # Place every component and port, for the used spares and the changed nets
+    placed = {}
+    ports = {}
+    if args.used_spares or args.changed_nets:
+        components = section(text, 'COMPONENTS', args.def_file)
+        for name, master, x, y in re.findall(r'^\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)',
+                                             components, re.M):
+            placed[name.replace('\\', '')] = (master, int(x) / units, int(y) / units)
+        for name, x, y in re.findall(r'^\s*- (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)',
+                                     section(text, 'PINS', args.def_file), re.M):
+            ports[name.replace('\\', '')] = (int(x) / units, int(y) / units)
+    used = read_used_spares(args.used_spares, placed) if args.used_spares else []
+    nets = read_changed_nets(args.changed_nets, text, args.def_file) if args.changed_nets else {}
+
+    # Map the die onto the picture, which centres it
     width, height, channels, rows = read_png(args.png)
     margin_x = (width - (die_x1 - die_x0) / args.resolution) / 2
     margin_y = (height - (die_y1 - die_y0) / args.resolution) / 2
     if margin_x < 0 or margin_y < 0:
         sys.exit('mark spares: the picture is smaller than the die at this resolution')
-    color = bytes((255, 255, 255, 255)[:channels])
+
+    def pixels(x0, y0, x1, y1):
+        return (int(margin_x + (x0 - die_x0) / args.resolution), int(height - margin_y - (y1 - die_y0) / args.resolution),
+                int(margin_x + (x1 - die_x0) / args.resolution), int(height - margin_y - (y0 - die_y0) / args.resolution))
+
+    def paint(row, column, color):
+        if 0 <= row < height and 0 <= column < width:
+            rows[row][column * channels:(column + 1) * channels] = bytes(color[:channels])
+
+    def frame(box, color, thickness):
+        left, top, right, bottom = pixels(*box)
+        for step in range(thickness):
+            for column in range(left - step, right + step + 1):
+                paint(top - step, column, color)
+                paint(bottom + step, column, color)
+            for row in range(top - step, bottom + step + 1):
+                paint(row, left - step, color)
+                paint(row, right + step, color)
+
+    def fill(box, color):
+        left, top, right, bottom = pixels(*box)
+        for row in range(top, bottom + 1):
+            for column in range(left, right + 1):
+                paint(row, column, color)
+
+    # Frame each cluster in white
     pad = 2.0
     for x0, y0, x1, y1 in boxes.values():
-        left = int(margin_x + (x0 - pad - die_x0) / args.resolution)
-        right = int(margin_x + (x1 + pad - die_x0) / args.resolution)
-        top = int(height - margin_y - (y1 + pad - die_y0) / args.resolution)
-        bottom = int(height - margin_y - (y0 - pad - die_y0) / args.resolution)
-        for thickness in range(3):
-            for column in range(left - thickness, right + thickness + 1):
-                for row in (top - thickness, bottom + thickness):
-                    if 0 <= row < height and 0 <= column < width:
-                        rows[row][column * channels:(column + 1) * channels] = color
-            for row in range(top - thickness, bottom + thickness + 1):
-                for column in (left - thickness, right + thickness):
-                    if 0 <= row < height and 0 <= column < width:
-                        rows[row][column * channels:(column + 1) * channels] = color
+        frame((x0 - pad, y0 - pad, x1 + pad, y1 + pad), (255, 255, 255, 255), 3)
+
+    # Outline each changed net's pins in orange, with a dot at each pin, both rimmed in black
+    # A pin is drawn at its cell's origin, which is close enough at the picture's scale.
+    orange = (255, 140, 0, 255)
+    black = (0, 0, 0, 255)
+    unplaced = 0
+    for name, connections in nets.items():
+        points = []
+        for instance, pin in connections:
+            if instance == 'PIN' and pin.replace('\\', '') in ports:
+                points.append(ports[pin.replace('\\', '')])
+            elif instance.replace('\\', '') in placed:
+                points.append(placed[instance.replace('\\', '')][1:])
+            else:
+                unplaced += 1
+        if not points:
+            continue
+        extent = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points) + 0.5,
+                  max(y for _, y in points) + 0.27)
+        frame(extent, black, 2)
+        frame(extent, orange, 1)
+        for x, y in points:
+            fill((x - 0.75, y - 0.75, x + 1.0, y + 1.0), black)
+            fill((x - 0.5, y - 0.5, x + 0.75, y + 0.75), orange)
+
+    # Fill each used spare in yellow, with a black rim so that it shows on any layer colour
+    for name in used:
+        _, x, y = placed[name]
+        fill((x - 0.5, y - 0.5, x + 1.5, y + 0.8), (255, 240, 0, 255))
+        frame((x - 0.75, y - 0.75, x + 1.75, y + 1.05), black, 1)
     write_png(args.out, width, height, channels, rows)
     print(f'mark spares: {len(boxes)} clusters marked on {args.out}')
+    if args.changed_nets:
+        pins = sum(len(connections) for connections in nets.values())
+        print(f'mark spares: {len(nets)} changed nets outlined in orange, {pins} pins, {unplaced} of them unplaced')
+    if args.used_spares:
+        print(f'mark spares: {len(used)} used spares filled in yellow')
 
 
 if __name__ == '__main__':
