@@ -17,7 +17,7 @@ ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/balance.tcl flow/eco.tcl
 FINAL_INPUTS := $(ECO_DIR)/eco.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/finish.tcl flow/gds.py
 
-.PHONY: cts route eco final signoff signoff-slack picture-routed
+.PHONY: cts route eco final signoff-block signoff-run signoff-slack picture-routed
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
@@ -78,13 +78,17 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 # Hand-off views and their checks
 include tools/views.mk
 
+# Make each goal in turn, every one of them even after a failure, and fail at the end if any failed
+# One job at a time keeps the view checks ahead of the sign-off, which takes most of the memory.
+make_every = $(MAKE) --no-print-directory -j1 -k $(1)
+
 # Sign-off of the final layout, the whole run and the timing alone
 # Four cores keep the whole run within the machine's memory.
-# The view checks run first, each of them. A miss there is printed, and make's "(ignored)" marks it, but it does not stop the
-# sign-off, which reads the layout rather than the views; the README lists release 1.3's one miss.
-signoff: $(FINAL_DIR)/$(TOP).gds $(VIEW_FILES)
-	-$(MAKE) --no-print-directory -k view-checks
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+# A missed view check does not stop the sign-off, which reads the layout rather than the views, but make fails at the end.
+signoff-block: $(FINAL_DIR)/$(TOP).gds $(VIEW_FILES)
+	+$(call make_every,view-checks signoff-run)
+signoff-run:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 signoff-slack: $(FINAL_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/slack
 

@@ -16,6 +16,13 @@ proc repair_design_all_ports {args} {
   repair_design -case_ports {*}$args
 }
 
+# Time the inputs of a gate one at a time, as the sign-off timer does
+# By default the layout tool takes inputs that carry one signal, such as a net and its inverse, as switching together,
+# which shortens their early delays.
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
+
 # Extract the routed wires for the timer
 proc extract_routed {} {
   extract_parasitics -for_timing

@@ -17,9 +17,10 @@ HANDOFF_SCRIPTS := flow/handoff_sdc.tcl flow/view_corner.tcl flow/libraries.tcl 
 VIEW_CHECK_SCRIPTS := tests/views/run.sh flow/check_handoff_sdc.tcl flow/check_views.tcl flow/check_abstract.py \
                       flow/view_corner.tcl flow/libraries.tcl flow/view_figures.tcl tests/cases/views/released_abstract.sha256
 
-.PHONY: views view-checks
+.PHONY: views views-built view-checks
 views: $(VIEW_FILES) view-checks
-view-checks: $(VIEW_CHECKS) $(VIEW_CHECK_DIR)/selftest.passed
+views-built: $(VIEW_FILES)
+view-checks: $(VIEW_CHECKS) .WAIT $(VIEW_CHECK_DIR)/selftest.passed
 
 # Copy the layout, netlist and parasitics
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
@@ -29,10 +30,11 @@ $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/% $
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Spare cells for a metal-only change: name, master, place, clock, unit and the enable that each cluster's gate taps
-$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL_DIR)/$(TOP).def flow/spare_list.tcl flow/clock_port.tcl
+# Spare cells for a metal-only change: name, master, place, clock, unit and the enable that each cluster's gate taps,
+# and with USED_SPARES the spares that a metal-only change used
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(FINAL_DIR)/$(TOP).def flow/spare_list.tcl flow/clock_port.tcl $(USED_SPARES)
 	@mkdir -p $(@D)
-	IN_DB=$(FINAL_DIR)/$(TOP).odb OUT_CSV=$@ $(LAYOUT) flow/spare_list.tcl > $(VIEWS_DIR)/spares.log 2>&1 || \
+	IN_DB=$(FINAL_DIR)/$(TOP).odb OUT_CSV=$@ $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) $(LAYOUT) flow/spare_list.tcl > $(VIEWS_DIR)/spares.log 2>&1 || \
 	  { rm -f $@; tail -30 $(VIEWS_DIR)/spares.log; exit 1; }
 	@grep -E '^spare list' $(VIEWS_DIR)/spares.log
 
@@ -76,7 +78,9 @@ $(VIEW_CHECK_DIR)/abstract.passed: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).d
 	touch $@
 
 # Self-tests of the checks on damaged copies of the views
-$(VIEW_CHECK_DIR)/selftest.passed: $(VIEW_CHECKS) $(wildcard tests/cases/views/*)
+# They need the views and the SS view check's block figures rather than a passed check, so they still run after a
+# miss. The .WAIT above holds them back until the checks have run.
+$(VIEW_CHECK_DIR)/selftest.passed: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS) $(wildcard tests/cases/views/*)
 	rm -f $@
 	$(VIEW_CHECK) --selftest
 	touch $@
