@@ -156,7 +156,7 @@ ci:
 # The project's own checks of the final layout, run ahead of the sign-off command
 SCAN_RECORD ?= $(CTS_DIR)/cts.log
 FLOORPLAN_RECORD ?= $(FLOORPLAN_DIR)/floorplan.def
-signoff: final-checks
+signoff-block: final-checks
 final-checks: $(FINAL_DIR)/$(TOP).gds
 	tests/floorplan/run.sh $(FINAL_DIR)/$(TOP).def $(FLOORPLAN_RECORD)
 	tests/clocks/run.sh $(FINAL_DIR)
@@ -223,7 +223,7 @@ MECO_MADE := $(foreach suffix,def odb v spef,-o $(MECO_FINAL_DIR)/$(TOP).$(suffi
 MECO_MAKE = $(MAKE) --no-print-directory BUILD=$(MECO_BUILD) SCAN_RECORD=$(CTS_DIR)/cts.log \
             FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.def USED_SPARES=$(MECO_FINAL_DIR)/used_spares.csv $(MECO_MADE)
 
-.PHONY: meco-source meco-synth metal-eco metal-eco-selftest meco-views meco-checks meco-signoff meco-units meco-function
+.PHONY: meco-source meco-synth metal-eco metal-eco-selftest meco-views meco-checks meco-signoff meco-signoff-run meco-units meco-function signoff
 ifneq ($(BUILD),$(MECO_BUILD))
 $(MECO_BUILD)/source.sha256: FORCE
 	$(call content_stamp,$(MECO_SOURCE_INPUTS))
@@ -283,6 +283,21 @@ meco-views: $(MECO_FINAL_DIR)/$(TOP).gds
 	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds views
 meco-checks: $(MECO_FINAL_DIR)/$(TOP).gds
 	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds final-checks
+
+# Sign-off of the ECO layout with its own configuration, after its own checks and its view checks.
+# make signoff runs both sign-offs side by side, each to its end, and fails if either missed.
+SIGNOFF_MECO := signoff run signoff/$(MECO_NAME).toml
+MECO_SIGNOFF_DIR ?= build/signoff/meco
+meco-signoff: meco-checks meco-views-built
+	+$(call make_every,meco-view-checks meco-signoff-run)
+meco-signoff-run:
+	$(SIGNOFF_MECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_DIR)
+meco-views-built: $(MECO_FINAL_DIR)/$(TOP).gds
+	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds views-built
+meco-view-checks: $(MECO_FINAL_DIR)/$(TOP).gds
+	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds view-checks
+signoff:
+	+$(MAKE) --no-print-directory -k -j2 signoff-block meco-signoff
 
 # The top testbench's twelve runs and the unit benches of the ring and the model, on the patched copy
 meco-units: $(MECO_BUILD)/design.json

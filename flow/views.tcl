@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 set corner $::env(TIMING_CORNER)
 
+# Time each gate's inputs apart, as the view checks and the sign-off do
+# Taken as switching together, two inputs of an OAI22 behind m_res_tready that carry one net and its inverse
+# made the SS view's hold at that port 5.4 ps shorter than the block's.
+time_inputs_apart
+
 # Time the final layout on its extracted wires
 read_spef $::env(SPEF)
 report_worst_slack -max -digits 1
