@@ -178,6 +178,113 @@ The six runs that release 1.2 added for the change threshold are now phases at t
    * - ``threshold_reset``
      - ``resets``
      - phase ``threshold_reset``
+   * - none, new in release 1.4
+     - ``passes``
+     - phases ``stop_passes``, ``stop_limits`` and ``stop_wait``
+   * - none, new in release 1.4
+     - ``ring``
+     - phases ``stop_written`` and ``stop_ones``
+   * - none, new in release 1.4
+     - ``resets``
+     - phase ``stop_reset``
+   * - none, new in release 1.4
+     - ``backpressure``
+     - phase ``stop_stalls``
+
+No-progress stop phases
+-----------------------
+
+Release 1.4 adds the register ``STOP`` at address 0x03 and its no-progress stop. The change is a patch to the RTL, the model, the testbench and the unit benches of the ring and the model, and make applies it to a copy in ``build/ceq_engine_meco/source``, so that ``tb/`` keeps release 1.3's bench. Run the patched bench from the root of that copy (``tb/run.sh``), or with ``make meco-units``. It keeps the twelve runs, and the rule's scenarios are further phases of four of them, each started by ``next_phase`` like the threshold phases.
+
+In every run of the patched bench the register model holds ``STOP``, reads ``INFO`` as map version 3 and takes the group's copy of ``STOP`` with the rest of its configuration. A status beat's final flag is also checked against the rule: with ``STOP`` at 1, pass p (2 or later) must be final when its count is at least the count of the status beat before it. Background ring traffic still writes random data to 0x03, but with bit 0 kept at the register's value, so that the rule changes only where a phase sets it. Groups whose counts rise are found with the model at ``STOP`` 0 from the seed, as the threshold phases find theirs. Pass 1 counts every decision as changed, so pass 2 reaches the count of pass 1 only when it changes every decision. No random group does that, so the bench also sends one built for it: 4 symbols at 4-QAM with a slicer shift of 10, the same on every subcarrier, whose small preamble equalizer and bins make the solved equalizer saturate (counts 256, 256, 0 at ``STOP`` 0).
+
+.. list-table:: Phases of release 1.4
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Run
+     - Phase
+     - What it checks
+   * - ``passes``
+     - ``stop_passes``
+     - A 16-symbol group whose count first rises at pass 3 to 5 runs to release 1.3's end at ``STOP`` 0 and ends at the rise at ``STOP`` 1. A group whose count repeats the count before it also ends there. The built group runs three passes at ``STOP`` 0 and two at ``STOP`` 1. A group whose counts fall to the end runs the same passes at ``STOP`` 1
+   * - ``passes``
+     - ``stop_limits``
+     - ``STOP`` 1 beside T above 0: T equal to the count of the pass before the rise ends the group there, and a T below every count leaves the end to the rise. Pass limits 1, 2 and 8 with ``STOP`` at 1, the limit of 8 on a group whose counts fall for all eight passes, and the limit of 2 on the built group
+   * - ``passes``
+     - ``stop_wait``
+     - One 64-symbol group with ready held at 1 and a pass limit of 5, at ``STOP`` 0 and then at ``STOP`` 1. Prints what the wait costs, as below, and fails when a wait costs more than two rounds
+   * - ``ring``
+     - ``stop_written``
+     - ``STOP`` written to 1 during a group at 0, and back to 0 (as ``FFFFFFFE``) during the next, each taking effect at the group after
+   * - ``ring``
+     - ``stop_ones``
+     - All ones written to ``CONTROL`` and to ``THRESHOLD`` leave ``STOP`` at 0, and a group with a rise then runs past it. All ones written to ``STOP`` read back as 1 and end the next group at its rise
+   * - ``resets``
+     - ``stop_reset``
+     - The ring reset alone in mid-group at ``STOP`` 1: the group keeps its copy and ends at its rise, ``STOP`` reads 0, and the next group runs past the rise. The core reset alone in mid-group: the group is dropped, ``STOP`` stays 1 and the next group ends at its rise. The ring reset in each of 13 cycles around the configuration copy with ``STOP`` at 1, on the built group: each group must run with every written value and ``STOP`` 1 or with every reset value, and both must be seen
+   * - ``backpressure``
+     - ``stop_stalls``
+     - Groups at ``STOP`` 1 with ready random at 50% and gaps on the bin stream (a rise, falling counts and the built group), then a rise under bursty ready, so that passes end while the result stream stalls
+
+The phase ``stop_wait`` measured the following, at three lanes. With ``STOP`` at 1 the sequencer issues no pass from pass 3 on before the pass ahead of it has been compared, and each such wait took two rounds.
+
+.. code-block:: text
+
+   wait cost: 5 passes of 64 symbols take 27345 cycles from first to last vector at STOP 0 and 27441 at STOP 1
+   wait cost: 5469.0 and 5488.2 cycles a pass, so each of the 3 waits costs 32.0 cycles, 0.59% of a pass at STOP 0
+   FIGURE stop_wait_cycles_per_pass 32.0
+
+``workload`` keeps ``STOP`` at 0 and gave ``lane_cycles_per_vector`` 16.024 with no beat lost, as in release 1.3. Each run's log up to its first phase of release 1.4 equals the log of the release 1.3 bench on release 1.3's RTL. The only exception is ``ring``, whose final sweep of all ones now reaches ``STOP``. The next phase writes ``STOP`` back to 0, which moves its later lines by a few cycles, while every group keeps its passes, counts and beats.
+
+.. list-table:: Processor time of the patched bench, one ``tb/run.sh`` run
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Release 1.3 bench on its RTL
+     - Patched bench on the patched RTL
+   * - ``workload``
+     - 0.98 s
+     - 0.98 s
+   * - ``ready_high``
+     - 0.71 s
+     - 0.75 s
+   * - ``backpressure``
+     - 0.76 s
+     - 2.58 s
+   * - ``qam``
+     - 0.38 s
+     - 0.63 s
+   * - ``passes``
+     - 1.65 s
+     - 3.24 s
+   * - ``short``
+     - 0.48 s
+     - 0.76 s
+   * - ``malformed``
+     - 0.43 s
+     - 0.42 s
+   * - ``ring``
+     - 1.27 s
+     - 2.00 s
+   * - ``resets``
+     - 2.91 s
+     - 4.36 s
+   * - ``idle_wake``
+     - 0.32 s
+     - 0.47 s
+   * - ``singular``
+     - 0.07 s
+     - 0.15 s
+   * - ``random +seed=7``
+     - 0.51 s
+     - 0.60 s
+   * - all twelve
+     - 10.48 s
+     - 16.94 s
+
+Both columns were taken on a machine shared with other jobs, which explains the differences in the runs that the patch leaves unchanged. A second run of the patched bench under a heavier load took 20.75 s for the twelve (``resets`` 7.20 s). The watchdog of ``passes`` is raised to 800,000 core cycles for its longer phases.
 
 Mutations
 ---------
@@ -257,6 +364,79 @@ The runs that must fail are those that failed in release 1.2, under their new na
      - 4 of 15, 4 of 15
 
 Every run that failed in release 1.2 fails again under its new name, in the phase that holds it, and no case passed its checks without a catch (``12 passed, 0 failed``, 19 minutes). M11 and M12 ask only for the ring unit bench, because release 1.2 did not run the top bench on them. The self-test reported all three of its planted cases.
+
+Mutations of the no-progress stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases in ``tests/cases/bench_mutations_stop/`` mutate the stop rule of the patched RTL. ``--source`` gives the script the folder whose ``rtl/``, ``model/``, ``tb/`` and ``tests/ring/`` it copies (the checkout by default), ``--cases`` the folder of cases and ``--out`` the build folder. Once make has written the patched copy, run them from the checkout's root:
+
+.. code-block:: text
+
+   tests/bench_mutations/run.sh --selftest --source build/ceq_engine_meco/source \
+       --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+   tests/bench_mutations/run.sh --source build/ceq_engine_meco/source \
+       --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+
+The self-test holds a reworded comment and the no-progress comparison written the other way round, which changes nothing, and passes only if neither is reported as caught. The table gives the result on a copy of the patched sources, in which S1 to S6 and S7 to S12 ran as two calls side by side, each after its own check of the unchanged sources, and S12 ran once more alone. S12 first asked for ``resets`` to fail and was reported as uncaught. After the analysis below it asks for the ring unit bench instead. A run stops at its first failure, so the phase named is the one in which each run failed, and a run named without a phase failed before its first phase.
+
+.. list-table:: Mutations of the no-progress stop
+   :header-rows: 1
+   :widths: 7 37 40 16
+
+   * - Case
+     - Change
+     - Runs that fail (phase)
+     - Ring unit bench items that fail
+   * - S1
+     - The no-progress flag takes only a count above the previous one, not an equal count
+     - ``passes`` (``stop_passes``), ``ring`` (``stop_written``), ``resets`` (``stop_reset``), ``backpressure`` (``stop_stalls``)
+     - not run
+   * - S2
+     - The previous pass's count is never loaded and stays at its reset value of 0
+     - as S1
+     - not run
+   * - S3
+     - With ``STOP`` set, the next pass is still issued before the pass ahead of it has been compared
+     - as S1
+     - not run
+   * - S4
+     - After the wait for the comparisons, the end test ignores the no-progress flag and the next pass is issued
+     - as S1
+     - not run
+   * - S5
+     - The status beat's final flag ignores the no-progress flag
+     - as S1
+     - not run
+   * - S6
+     - The status beat's final flag applies the threshold and the no-progress flag in pass 1 too
+     - ``passes`` (``threshold_high``), ``ring`` (``threshold_written``), ``resets`` (``threshold_reset``), ``backpressure`` (``stop_stalls``)
+     - not run
+   * - S7
+     - The no-progress flag opens the threshold with ``STOP`` at 0 too
+     - ``passes`` (``threshold_passes``), ``ring`` (``stop_written``), ``resets``
+     - not run
+   * - S8
+     - With ``STOP`` set, pass 1 also waits for its comparisons before pass 2 is issued, which changes only the timing
+     - ``passes`` (``stop_wait``, 128 cycles added to 5 passes against at most 96)
+     - not run
+   * - S9
+     - The response to a write of ``STOP`` carries the value before the write
+     - ``passes`` (``stop_passes``), ``ring``, ``resets`` (``stop_reset``), ``backpressure`` (``stop_stalls``)
+     - 4 of 15
+   * - S10
+     - A write to ``CONTROL`` also sets ``STOP`` from its bit 0
+     - ``passes`` (``stop_limits``), ``ring``
+     - 4 of 15
+   * - S11
+     - The core's copy of ``STOP`` follows the ring register during the group
+     - ``ring`` (``stop_written``), ``resets`` (``stop_reset``)
+     - not run
+   * - S12
+     - The ``STOP`` bit of the snapshot clears in a ring reset while the rest of the snapshot holds
+     - none
+     - 3 of 15
+
+All twelve cases passed their checks, and the self-test reported both of its planted cases. S12 is missed by the top testbench, although ``stop_reset`` sweeps the ring reset over the copy. The core takes the snapshot within three core cycles of the ring edge that loads it, which at the functional clocks is before the next ring edge, so no reset edge can clear the bit before the capture. The ring unit bench runs the crossing at other clock pairs and catches S12 at three of its four (only ``+ring_ps=4000 +core_ps=889`` passes), so the case asks for the ring unit bench alone. The mutations of the release 1.3 cases above (M1 to M12) were not run on the patched sources.
 
 Sign-off figures
 ----------------

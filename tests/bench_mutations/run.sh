@@ -4,15 +4,32 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# Options: the sources to mutate (a folder with rtl/, model/, tb/ and tests/ring/), the cases and the build folder
 cases=tests/cases/bench_mutations
 out=build/bench_mutations
+source=.
 selftest=0
-if [ "${1:-}" = --selftest ]; then
-  selftest=1
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --selftest) selftest=1; shift ;;
+    --source) source=${2:?--source needs a folder}; shift 2 ;;
+    --cases) cases=${2:?--cases needs a folder}; shift 2 ;;
+    --out) out=${2:?--out needs a folder}; shift 2 ;;
+    --*) echo "unknown option $1"; echo "0 passed, 1 failed"; exit 1 ;;
+    *) break ;;
+  esac
+done
+if [ $selftest -eq 1 ]; then
   cases=$cases/selftest
   out=$out/selftest
-  shift
 fi
+for folder in "$source/rtl" "$source/model" "$source/tb" "$source/tests/ring" "$cases"; do
+  if [ ! -d "$folder" ]; then
+    echo "no folder $folder"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
 
 # Mutations named on the command line, or every one
 names=("$@")
@@ -32,8 +49,8 @@ field() {
 copy_sources() {
   rm -rf "$1"
   mkdir -p "$1/tests"
-  cp -r rtl model tb "$1/"
-  cp -r tests/ring "$1/tests/"
+  cp -r "$source/rtl" "$source/model" "$source/tb" "$1/"
+  cp -r "$source/tests/ring" "$1/tests/"
 }
 
 # Replace the original text with the mutated text, and print how often the original stood in the file
