@@ -131,11 +131,14 @@ proofs-ports:
 	THREADS=4 tools/prove_mutants.sh --selftest
 	THREADS=4 tools/prove_mutants.sh
 
-# The testbench's runs against RTL mutations of the change threshold, each seen failing in the runs that must catch it,
-# after the self-test that a mutation which changes nothing is reported as uncaught
-bench-mutations:
+# The testbench's runs against RTL mutations of the change threshold, and of the no-progress stop on the patched copy,
+# each seen failing in the runs that must catch it, after the self-test that a mutation which changes nothing is
+# reported as uncaught
+bench-mutations: build/$(TOP)_meco/design.json
 	tests/bench_mutations/run.sh --selftest
 	tests/bench_mutations/run.sh
+	tests/bench_mutations/run.sh --selftest --source $(MECO_SOURCE) --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+	tests/bench_mutations/run.sh --source $(MECO_SOURCE) --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
 
 # Unit benches
 units:
@@ -144,7 +147,7 @@ units:
 	tests/lane/run.sh
 	$(MAKE) -f tests/solver/solver.mk solver-bench
 
-# Everything that CI runs
+# Everything that CI runs, the patched copy of release 1.4 included
 ci:
 	$(MAKE) function
 	$(MAKE) place
@@ -152,6 +155,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) units
+	$(MAKE) meco-function MECO_FUNCTION_GROUPS=lock,design,bench
+	$(MAKE) meco-units
 
 # The project's own checks of the final layout, run ahead of the sign-off command
 SCAN_RECORD ?= $(CTS_DIR)/cts.log
@@ -216,7 +221,7 @@ MECO_SYNTH_DIR := $(MECO_BUILD)/synth
 MECO_FINAL_DIR := $(MECO_BUILD)/final
 MECO_SOURCE_INPUTS := $(MECO_PATCH) design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/macros/*.sv tests/ring/* tests/model/*))
 MECO_SYNTH_INPUTS = $(MECO_BUILD)/design.json $(MECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
-METAL_ECO_INPUTS = $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/stop_edits.tcl flow/gds.py
+METAL_ECO_INPUTS = $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/stop_edits.tcl flow/rerouted_nets.py flow/gds.py
 MECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
 # The ECO's layout files are made by the ECO, so the block's rules must not remake them
 MECO_MADE := $(foreach suffix,def odb v spef,-o $(MECO_FINAL_DIR)/$(TOP).$(suffix))
@@ -261,6 +266,8 @@ $(MECO_FINAL_DIR)/$(TOP).def: $(MECO_FINAL_DIR)/inputs.sha256
 	  $(LAYOUT) flow/metal_eco.tcl > $(MECO_FINAL_DIR)/metal_eco.log 2>&1 || \
 	  { tail -30 $(MECO_FINAL_DIR)/metal_eco.log; exit 1; }
 	@grep -E '^(metal eco|placed spares|antenna)' $(MECO_FINAL_DIR)/metal_eco.log
+	python3 flow/rerouted_nets.py --start $(FINAL_DIR)/$(TOP).def --final $@ --touched $(MECO_FINAL_DIR)/changed_nets.txt \
+	  --out $(MECO_FINAL_DIR)/rerouted_nets.txt
 $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_FINAL_DIR)/$(TOP).v $(MECO_FINAL_DIR)/$(TOP).spef $(MECO_FINAL_DIR)/used_spares.csv \
   $(MECO_FINAL_DIR)/changed_nets.txt: $(MECO_FINAL_DIR)/$(TOP).def
 $(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def

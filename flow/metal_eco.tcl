@@ -288,6 +288,38 @@ foreach entry $used {
 }
 close $report
 
+# Spares left by unit and clock: gates by function, and flops with whether their gate kept its unit's enable
+set used_names [lmap entry $used { lindex $entry 0 }]
+set left [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z0-9]+)_([0-9]+)_([a-z]+)} [$inst getName] -> unit index kind] || $kind eq "tie" ||
+      [$inst getName] in $used_names} {
+    continue
+  }
+  set clock [expr {$unit eq "ring" ? "ring_clk" : "core_clk"}]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set kind [expr {"spare_${unit}_${index}_gate" in $used_names ? "flop, gate re-used" : "flop"}]
+  } elseif {[regexp {^(INV|BUF|NAND2|NOR2|AOI22|OAI22|AND2|OR2|XOR2|XNOR2|TIEHI|TIELO)x} $master -> function]} {
+    set kind $function
+  } else {
+    continue
+  }
+  dict lappend left "$unit $clock" $kind
+}
+set left_out [open $out_dir/spares_left.txt w]
+puts $left_out "unit clock function count"
+foreach key [lsort -dictionary [dict keys $left]] {
+  set counts [dict create]
+  foreach kind [dict get $left $key] {
+    dict incr counts $kind
+  }
+  foreach kind [lsort [dict keys $counts]] {
+    puts $left_out "$key {$kind} [dict get $counts $kind]"
+  }
+}
+close $left_out
+
 # Time the edits on the placed spares, before any route, at SS
 estimate_parasitics -placement
 report_corners "placed spares"
