@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone by working concrete cases through it: a full group in ordinary operation, the limits, errors, resets and mode changes, and the budgets recomputed from the kit's views. Only faults shown by a failing case were kept. The plan was then corrected, and the specification carries the corrections. A second reading of the corrected plan found cases 14 to 18. After release 1.0, a plan to move the solver's working set into the scratch was reviewed the same way (cases 19 to 23, the plan not taken), and so was the release 1.1 plan to recover hold buffers (cases 24 and 25). The release 1.2 plan, which adds a change threshold to the stop rule as an ECO on release 1.1's layout, was reviewed against the released RTL, the flow and the sign-off rules for an ECO. Its stop rule held in every case worked through it, and the four faults found (cases 26 to 29) lie in how the ECO is carried out. The release 1.3 plan, a new base built from RTL with register map version 2 in its sources and spare cells by unit for a metal-only change, was reviewed against the release 1.2 records, the flow's scripts, the equivalence script and the sign-off rules for spares and frozen layouts, with two cases tried on small netlists. Its four faults (cases 30 to 33) lie in the size, the libraries and the clocking of the spares, and in the ECO scripts that the plan kept. Each row names the bench run (``+test=NAME`` of the top testbench), unit bench or layout run that covers it.
+The plan was reviewed against the requirements alone by working concrete cases through it: a full group in ordinary operation, the limits, errors, resets and mode changes, and the budgets recomputed from the kit's views. Only faults shown by a failing case were kept. The plan was then corrected, and the specification carries the corrections. A second reading of the corrected plan found cases 14 to 18. After release 1.0, a plan to move the solver's working set into the scratch was reviewed the same way (cases 19 to 23, the plan not taken), and so was the release 1.1 plan to recover hold buffers (cases 24 and 25). The release 1.2 plan, which adds a change threshold to the stop rule as an ECO on release 1.1's layout, was reviewed against the released RTL, the flow and the sign-off rules for an ECO. Its stop rule held in every case worked through it, and the four faults found (cases 26 to 29) lie in how the ECO is carried out. The release 1.3 plan, a new base built from RTL with register map version 2 in its sources and spare cells by unit for a metal-only change, was reviewed against the release 1.2 records, the flow's scripts, the equivalence script and the sign-off rules for spares and frozen layouts, with two cases tried on small netlists. Its four faults (cases 30 to 33) lie in the size, the libraries and the clocking of the spares, and in the ECO scripts that the plan kept. The release 1.4 plan, the no-progress stop as a metal-only ECO on release 1.3's spare cells, was reviewed against release 1.3's netlist, its spare list and the library tables at SS. Its four faults (cases 34 to 37) lie in the comparison's size and timing on the spares, in the reset and stall terms of re-used spare gates, and in how the ECO's cells are found. Each row names the bench run (``+test=NAME`` of the top testbench), unit bench or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,23 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - medium
      - The ECO scripts (target netlist and netlist update), the ECO configuration and its limits are retired with the patch. The metal-only ECO is a step of its own in a later release, which maps new cells onto free spares of the same function in their unit, leaves dead cones placed and disconnected, repairs hold only with spare buffers and is signed off with frozen base layers
      - None in release 1.3, which makes no ECO. The next release's frozen group, against release 1.3's layout
+   * - 34
+     - The 13-bit comparison does not fit the sequencer's spares by kind, and misses setup where the plan put it. The carry chain needs 12 majority stages, the sequencer's and crossing's clusters hold 6 AOI22 and 6 OAI22 between them, and a comparison in each of the tests (the RTL reads the count at two places) would need 24 stages. By the library tables at SS the chain takes about 650 ps with the hops, before the eight-way read of the count bank and after it the result stage's multiplexer, so ``m_res_tlast`` would miss setup
+     - high
+     - The count is compared once, when a pass has been compared, into the flag ``no_progress``, and the previous count has a register of its own. The tests read the flag through the threshold, which the flag opens to all ones, so the three tests of the stop rule change at one place, the threshold's 13 inverters. The chain is written by hand in alternating AOI22 and OAI22 stages (``flow/stop_edits.tcl``)
+     - The ECO step's mapping counts by kind and cluster and its timing of the chain on the placed spares (``make metal-eco``: +35.4 ps at SS on estimated wires, +156.0 ps routed), and sign-off setup at SS on the ECO layout
+   * - 35
+     - A re-used spare gate that stops opening in reset leaves its cluster's unused flops undecided. The ``STOP`` snapshot's gate opens only on the handshake and the snapshot has no reset, so the cluster's seven other flops never clear, which is run 019's undecided ring spare. The plan's one rule (OR the reset into the enable, AND it into the input) would load the snapshot with 0 in a ring reset, which is not the RTL's next state
+     - medium
+     - Every re-used spare gate keeps an OR with the reset in its enable. A used flop whose register holds through reset (the snapshot of ``STOP``) takes a hold term on its input, its own output where the register's enable is low, and a register that clears in reset takes an AND with the reset on its input
+     - The equivalence group of the ECO configuration, and the bench phase that resets the ring during a configuration transfer with ``STOP`` set
+   * - 36
+     - The previous count can straddle a stalled and an unstalled clock branch. The sequencer's clusters hang on a gate that closes on the stall and the crossing's on the root gate, which does not, and ``pass_done`` stays high through a stall. With a previous count of 1,050 and a pass count of 900, a three-cycle stall at ``pass_done`` loads the root-branch bits first, and the sequencer compares 900 with 26 and ends the group
+     - medium
+     - A register built from spares takes the stall term of the register it serves: the crossing cluster that holds the top three bits of the previous count and the flag opens on the sequencer gate's enable and the pass's end together
+     - The bench phase with random ready that ends passes under stalls with the rule enabled, and equivalence
+   * - 37
+     - An ECO taken from a resynthesis rebuilds more than the change. Release 1.2's cone method added 296 gates, 3 clock gates and 40 flops and removed 119 cells, AOI21, OAI221 and OAI322 among them, and rebuilt the ring's address decode around 0x02, which 0x03 re-enters. On metal each rebuilt cell costs one to four spares
+     - medium
+     - The change is written as point edits on release 1.3's netlist, each net found by a query from a register that it feeds, and the resynthesis of the patched RTL is the equivalence reference only. The mapping was tried on release 1.3's database with its counts recorded before the change was committed
+     - The ECO step's edit list and mapping report (``build/ceq_engine_meco/final/used_spares.csv``), and the frozen goals of zero cells added, removed, moved and resized

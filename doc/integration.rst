@@ -222,14 +222,15 @@ Take the cells for a change from a cluster of the unit where the change lands, o
 - A new register is made from the cluster's flops. Cut the gate's enable off ``enable_net`` and connect it to the register's new enable, then cut each flop's functional input off the input tie and connect it to the new data. A gate's flops share its enable, so a register wider than one cluster takes the flops of several clusters, with every gate on the same new enable.
 - The flops have only an inverted output (QN), like every scan flop in the block. Take the inversion into the new logic or through a spare inverter.
 - Use a spare gate by cutting its inputs off the cluster's input tie net (``spare_<unit>_<index>_inputs``), connecting them to the new nets and connecting its output, which nothing reads yet, to its loads. The tie-high and tie-low cells give constants.
-- A register that needs a reset takes an OR on its gate's enable and an AND on its input, both from the cluster's gates. The OR opens the gate while the domain's synchronized reset is asserted, as the block does for every clock gate, and the AND holds the input low in reset, so that the register clears.
+- Every gate that you re-use keeps an OR with the domain's synchronized reset on its enable, so that the cluster's unused flops still clear in reset and an equivalence check can decide them. A register that clears in reset also takes an AND with the reset on its input. A register that holds through reset (such as the configuration snapshot) takes a hold term on its input instead: its own output where its enable is low.
+- A register built from spares takes the stall term of the register it serves. The clusters of the sequencer and the units hang behind gates that close on the stall, and those of ``result``, ``arbiter`` and ``cdc`` on the root gate, which does not, so a register split over both kinds needs the unit gate's enable in the root-gate cluster's enable.
 - Repair hold on the changed paths with spare buffers (BUFx2 and BUFx4) alone, because a new buffer would change the base layers.
 - Leave the flops in their chains and their gate's test enable on ``scan_en``, so that a register built from spares keeps full scan and the chain lengths stay as above.
 
 What the spares cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares serve a change of about one 13-bit register with its comparison and multiplexer terms in any one place, on either clock. A change as wide as release 1.2's (40 flops, 3 clock gates and about 300 gates) needs a base-layer ECO and a new layout. The clusters hold only the cells listed, so a change that needs a cell of another kind, or more cells of one kind than the clusters nearby hold, cannot be made on metal alone. A cluster's flops keep its clock (``ring_clk`` in the two ``ring`` clusters, ``core_clk`` in all others), so a new register on ``ring_clk`` can take only the 16 flops of the ring clusters. The flow has no metal-only ECO step yet.
+The spares serve a change of about one 13-bit register with its comparison and multiplexer terms in any one place, on either clock. A change as wide as release 1.2's (40 flops, 3 clock gates and about 300 gates) needs a base-layer ECO and a new layout. The clusters hold only the cells listed, so a change that needs a cell of another kind, or more cells of one kind than the clusters nearby hold, cannot be made on metal alone. A cluster's flops keep its clock (``ring_clk`` in the two ``ring`` clusters, ``core_clk`` in all others), so a new register on ``ring_clk`` can take only the 16 flops of the ring clusters. Release 1.4 used 110 of the 1,212 spare cells, mostly in the control clusters (section Release 1.4), and the spare list of release 1.4's views marks them.
 
 Estimates and what was not checked
 ----------------------------------

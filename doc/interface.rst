@@ -219,12 +219,16 @@ Pass 1 equalizes with the preamble equalizers. Pass p+1 equalizes subcarrier k w
 
 The group ends after pass p when p equals the pass limit, or when p is at least 2 and the change count of pass p is at most the change threshold T (register ``THRESHOLD``). With T at 0, its reset value, a group ends after the first pass that changes no decision, which is the rule of releases 1.0 and 1.1. A pass changes at most 4,096 decisions (16 subcarriers, 64 symbols and 4 streams), so with T at 4,096 or more no group runs past pass 2.
 
+With bit 0 of ``STOP`` set (register map version 3, release 1.4), a group also ends after pass p, for p at least 2, when the change count of pass p is at least that of pass p-1. This no-progress rule ends groups whose decisions near a slicer boundary flip back and forth, so that the count stops falling well above any useful T. It adds to the pass limit and to T: the group ends after the first pass that meets any of the three. The status beat's final bit, ``STATUS`` and ``CHANGES`` follow the same end. With ``STOP`` at 0, its reset value, the engine behaves exactly as in release 1.3.
+
 Throughput
 ~~~~~~~~~~
 
 With ``m_res_tready`` held at 1, a pass of 16 x N vectors takes at most ``16 x ceil(16N / LANES)`` cycles plus one pipeline fill, or 16 x 160 cycles, whichever is longer, because the solver accepts a subcarrier at most every 160 cycles. At four lanes the stated rate of one vector every 16 / LANES cycles therefore holds from N = 40. A pass for subcarrier k never starts before the previous pass's equalizer for subcarrier k is complete.
 
 Below the pass limit, pass p+1 follows pass p without a gap when pass p has counted more than T changed decisions by the time its last round is issued (pass 1 always goes on). It then starts while the last vectors of pass p are still being compared, and pass p cannot end the group, because its count only grows. Otherwise the engine waits until the last vector of pass p has been compared, and then either starts pass p+1 or ends the group.
+
+With ``STOP`` set, a running count cannot show that pass p will go on, since a count that is still rising may already be at least that of pass p-1. Pass 2 still follows pass 1 without a gap, and from pass 2 on the engine always waits until the last vector of pass p has been compared before it starts pass p+1. The section Release 1.4 of the specification gives what that wait costs a pass.
 
 Stall
 ~~~~~
@@ -269,8 +273,8 @@ A served frame keeps its hop count of 0, write bit and address, has the response
    * - 0x00
      - ``INFO``
      - RO
-     - 0x0002_00LL
-     - bits 7:0 ``LANES``, bits 23:16 register map version: 2 in release 1.2, 1 in releases 1.0 and 1.1
+     - 0x0003_00LL
+     - bits 7:0 ``LANES``, bits 23:16 register map version: 3 in release 1.4, 2 in releases 1.2 and 1.3, 1 in releases 1.0 and 1.1
    * - 0x01
      - ``CONTROL``
      - RW
@@ -280,7 +284,12 @@ A served frame keeps its hop count of 0, write bit and address, has the response
      - ``THRESHOLD``
      - RW
      - 0
-     - bits 12:0 change threshold T, 0 to 8,191. Bits 31:13 are ignored on write and read 0. Register map version 2 (release 1.2) only
+     - bits 12:0 change threshold T, 0 to 8,191. Bits 31:13 are ignored on write and read 0. Register map version 2 and later
+   * - 0x03
+     - ``STOP``
+     - RW
+     - 0
+     - bit 0 enables the no-progress rule. Bits 31:1 are ignored on write and read 0. Register map version 3 only
    * - 0x04 + s
      - ``STREAM[s]``
      - RW
@@ -297,14 +306,14 @@ A served frame keeps its hop count of 0, write bit and address, has the response
      - 0
      - For p from 0 to 7: bits 12:0 change count of pass p+1 of the last group, 0 for a pass that did not run
 
-Bits that a register's row does not list read 0. Register map version 1 holds no register at 0x02, so there the address reads 0 and ignores writes. Software written for version 1 therefore leaves T at 0 whatever it writes to ``CONTROL``, and gets the stop rule of releases 1.0 and 1.1. Read ``INFO`` bits 23:16 to learn which map an engine has.
+Bits that a register's row does not list read 0. Register map version 1 holds no register at 0x02, and versions 1 and 2 none at 0x03, so there the address reads 0 and ignores writes. Software written for version 1 therefore leaves T at 0 whatever it writes to ``CONTROL``, and software written for versions 1 and 2 leaves the no-progress rule off whatever it writes to ``CONTROL`` and ``THRESHOLD``. Read ``INFO`` bits 23:16 to learn which map an engine has.
 
 The slicer of stream s works in steps of ``2^q``: an equalized value ``x`` is given the odd level nearest ``x / 2^q``, limited to the stream's QAM order (the specification gives the exact rule). A preamble equalizer is expected to bring the constellation to that grid.
 
 Configuration and status transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core takes a copy of ``CONTROL``, ``THRESHOLD`` and the four ``STREAM`` registers at the start of each group and uses it for every pass of that group. A write during a group takes effect at the next group. The copy holds the values from before the ``ring_clk`` edge at which the ring domain takes it, so a write served at that same edge also takes effect only at the next group. The copy is taken by a four-phase handshake with the ring domain. The first pass does not start until it completes, so a group that arrives while ``ring_rst_n`` is low waits for the ring reset to end.
+The core takes a copy of ``CONTROL``, ``THRESHOLD``, ``STOP`` and the four ``STREAM`` registers at the start of each group and uses it for every pass of that group. A write during a group takes effect at the next group. The copy holds the values from before the ``ring_clk`` edge at which the ring domain takes it, so a write served at that same edge also takes effect only at the next group. The copy is taken by a four-phase handshake with the ring domain. The first pass does not start until it completes, so a group that arrives while ``ring_rst_n`` is low waits for the ring reset to end.
 
 At the end of each group the core sends its status and change counts to the ring domain by a second four-phase handshake. ``STATUS`` and all ``CHANGES`` registers change together, on one ``ring_clk`` edge. If a group ends before the previous group's status has been delivered, the later status is delivered after it, and any older one still waiting is replaced.
 
@@ -323,7 +332,7 @@ Resets
      - The group in progress and every result beat not yet taken are dropped. ``s_bin_tready`` and ``m_res_tvalid`` fall at once. The ring registers keep their values. A status transfer in progress is abandoned, and a configuration transfer in progress completes in the ring domain without effect
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles and 32 ``core_clk`` cycles, both clocks running
-     - The ring registers return to their reset values (``THRESHOLD`` to 0) and ``ring_out_valid`` falls at once. A frame in the node is dropped. The core goes on with its group, using the configuration that it copied at the group's start. A configuration or status transfer waits for the ring reset to end and then completes
+     - The ring registers return to their reset values (``THRESHOLD`` and ``STOP`` to 0) and ``ring_out_valid`` falls at once. A frame in the node is dropped. The core goes on with its group, using the configuration that it copied at the group's start. A configuration or status transfer waits for the ring reset to end and then completes
 
 No handshake completes at or after the first clock edge that follows the assertion of a reset. After ``core_rst_n`` rises, ``s_bin_tready`` stays 0 for at least 4 cycles of ``core_clk``, and the first beat is then taken as described for an idle engine. After ``ring_rst_n`` rises, a frame on ``ring_in_*`` is served from the third rising edge of ``ring_clk``. A frame offered earlier is dropped.
 

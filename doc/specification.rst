@@ -459,6 +459,102 @@ In release 1.1 the tree builder gave the trunk's first buffer a BUFx3, and a lat
 
 The pins are those of release 1.1. The pin placer places them from the netlist, and the larger netlist of map version 2 moved them, so the floorplan now places each signal pin at the shape that a list generated from release 1.1's final DEF gives (``flow/pins.tcl``, written by ``flow/pin_list.py``).
 
+Release 1.4
+-----------
+
+Release 1.4 adds the no-progress stop of register map version 3 and is made as a metal-only ECO on release 1.3's routed layout, from the spare cells that release 1.3 holds. On noisy captures the decisions near a slicer boundary can flip back and forth, so the change count stops falling well above any useful threshold and the group runs to the pass limit. With bit 0 of ``STOP`` (address 0x03) set, a group also ends after pass p, for p at least 2, when the change count of pass p is at least that of pass p-1 (interface, section Passes and the stop rule). With ``STOP`` at 0 the engine behaves exactly as release 1.3. The status beat, ``STATUS``, ``CHANGES``, the streams and their order are unchanged, and ``INFO`` gives map version 3.
+
+The change adds 17 flops, all of them spare flops of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 28 6 20
+
+   * - Register
+     - Unit
+     - Clock
+     - Flops
+     - Spare flops
+   * - ``STOP``, cleared by the ring reset
+     - ``ceq_ring_node``
+     - ``ring_clk``
+     - 1
+     - ``spare_ring_0_flop0``
+   * - ``snapshot_stop``, beside the configuration snapshot and like it without a reset
+     - ``ceq_cdc_config``
+     - ``ring_clk``
+     - 1
+     - ``spare_ring_1_flop0``
+   * - ``group_stop``, the core's copy
+     - ``ceq_cdc_config``
+     - ``core_clk`` behind the root gate
+     - 1
+     - ``spare_cdc_0_flop0``
+   * - ``previous_changes``, the count of the last compared pass
+     - ``ceq_ctrl``
+     - ``core_clk`` behind the sequencer gate
+     - 13
+     - ``spare_ctrl_0_flop0`` and ``flop1``, ``spare_ctrl_1_flop0`` to ``flop7``, ``spare_cdc_1_flop0`` to ``flop2``
+   * - ``no_progress``, the count of that pass at least the previous one
+     - ``ceq_ctrl``
+     - ``core_clk`` behind the sequencer gate
+     - 1
+     - ``spare_cdc_1_flop3``
+
+``STOP`` travels on signals of its own, so no existing register's name or bit index moves. It is copied into the snapshot at the same ``ring_clk`` edge as the rest of the configuration, and into the core's copy when the transfer finishes. The core's copy is clocked behind the root gate, where the crossing's spare flops hang, rather than on the free-running clock of the other configuration registers. The copy that a group uses is the one taken when ``config_valid`` rises, and an assertion in ``ceq_engine`` holds that the root gate is open at that edge.
+
+``previous_changes`` and ``no_progress`` are loaded once, when a pass has been compared (``pass_done``): the flag takes whether the pass's count is at least ``previous_changes``, and ``previous_changes`` takes the pass's count. Both clear in reset. The three tests of the stop rule read the flag through the threshold: with ``STOP`` and the flag set, the threshold that the tests compare with is all ones, which every count meets, so the end after a wait and the status beat's final bit end the group as the threshold would. A pass changes at most 4,096 decisions, so the saturated threshold is never exceeded. The early issue of the next pass reads ``STOP`` directly. Pass 1 still goes on early, and from pass 2 on the sequencer waits until pass p has been compared before it issues pass p+1. The flag read at the end of pass 1 belongs to the previous group, but the tests read the threshold only from pass 2 on. An assertion in ``ceq_ctrl`` holds that, with the rule enabled, a status beat of pass 2 or later is offered while its pass is the last compared one, so that the flag belongs to it.
+
+The wait costs each pass after the second the time from its predecessor's last round to that round's comparison, two rounds or 32 cycles. That is 0.59% of a pass of 64 symbols, and the sustained rate, which ``workload`` measures with ``STOP`` at 0, is unchanged. The bench phase ``stop_wait`` of the run ``passes`` measures it on one group of five passes with the rule off and on (27,345 and 27,441 cycles) and fails if a wait costs more than two rounds.
+
+The sources are those of release 1.3. The change to the RTL, the model, the testbench and the ring and model unit benches is the patch ``eco/stop.patch``, which make applies to a copy of them in ``build/ceq_engine_meco/source``. The patched copy's synthesis is the reference of the ECO's equivalence check and never its netlist.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make metal-eco`` builds release 1.3's final database from ``rtl/`` and then, in ``build/ceq_engine_meco/``, makes the change as point edits on that netlist (``flow/stop_edits.tcl``). Each edit finds its nets by walking from a register that they feed, checking each cell's kind on the way, and gives each new gate the nearest free spare of its function. The step stops and names the gate when no such spare lies within 90 um. No cell is added, removed, moved or resized, and no filler is touched. Cells that the change leaves dead stay placed with their outputs disconnected. The touched nets lose their wires and are routed again, incrementally, on M2 to M7. The new nets keep twice the layer spacing, because a long new net beside a weakly driven clock net of the tree delayed 156 clock pins by 11 ps through coupling in a first route.
+
+The edits are these:
+
+- ``STOP``: the decode of address 0x03 from the nets of ``CONTROL``'s decode, the write enable with the ring reset into a ring cluster's gate, and the data of ``CONTROL`` bit 0 after its reset term, so that it takes that path's hold delay.
+- The read and write response of ``STOP`` on bit 0 and ``INFO`` bit 16, each joined into the input of its ``ring_out_data`` register.
+- The snapshot of ``STOP`` with its hold term (its own output where the snapshot's enable is low) and the load or the ring reset as its gate's enable, and the core's copy under the enable of the configuration's own gate.
+- ``previous_changes`` and ``no_progress`` with their reset terms. The gates of the sequencer's clusters open when a pass has been compared or in reset. The crossing cluster that holds the top three bits and the flag hangs on the root gate, which does not close on the stall, so its gate also takes the sequencer gate's enable.
+- The comparison: the carry out of the count plus the complement of the previous count plus 1, twelve majority stages in alternating AOI22 and OAI22 with an XOR or XNOR each, written by hand. The stages read the count from its register, not from the reset term of the previous count's input, which would put the reset tree ahead of the chain.
+- The early issue gated by ``STOP``, at the one gate that reads the threshold comparison.
+- The threshold: each of its 13 bits is ORed with ``STOP`` and the flag by a NAND2 on the register's inverted output, which takes the loads of the bit's inverter. The 13 inverters are left dead.
+
+Every re-used spare gate keeps an OR with its reset in the enable, so that its cluster's unused flops still clear in reset and the equivalence check can decide them. A used flop whose register holds through reset takes a hold term on its input, and a register that clears in reset an AND with the reset.
+
+The mapping uses 110 spare cells: 17 flops, 6 clock gates and 87 logic gates (19 NOR2, 18 NAND2, 17 inverters, 8 AOI22, 6 OAI22, 6 XOR2, 6 XNOR2, 5 OR2, 1 AND2 and 1 buffer), from 10 clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12
+
+   * - Cluster
+     - Cells used
+   * - ``ctrl_1`` (control cluster of the sequencer)
+     - 32
+   * - ``cdc_1`` (control cluster of the crossing)
+     - 21
+   * - ``ctrl_0``
+     - 17
+   * - ``result_0``
+     - 11
+   * - ``cdc_0``
+     - 10
+   * - ``ring_0``
+     - 7
+   * - ``coef_0``
+     - 5
+   * - ``ring_1``
+     - 5
+   * - ``solver_0``, ``solver_17``
+     - 1 each
+
+On the placed spares, before any route, the comparison's path from ``compare_changes[0]`` to the flag has 35.4 ps of setup slack at SS on estimated wires, against the 889 ps period less setup, uncertainty and the derates. Routed, it has 156.0 ps. The spare flops keep their scan connections, so the chains keep release 1.3's lengths.
+
 Surviving mutants
 -----------------
 
