@@ -14,18 +14,3 @@ ceq_engine,setup_slack_ns,0.049477
 ceq_engine,synth_cells,75764
 ceq_engine,timed_endpoints,70758
 ceq_engine,wire_length_um,574955
-ceq_engine_eco,bench_beats_lost,0
-ceq_engine_eco,bench_lane_cycles_per_vector,16.024
-ceq_engine_eco,cell_area_um2,12526.8
-ceq_engine_eco,core_area_um2,39834.5
-ceq_engine_eco,die_area_um2,41584.8
-ceq_engine_eco,excepted_endpoints,758
-ceq_engine_eco,exceptions,18
-ceq_engine_eco,hold_slack_ns,0.008446
-ceq_engine_eco,max_delays_ns,14.889
-ceq_engine_eco,period_ns,0.889
-ceq_engine_eco,power_mw,54.4343
-ceq_engine_eco,setup_slack_ns,0.039763
-ceq_engine_eco,synth_cells,75764
-ceq_engine_eco,timed_endpoints,70432
-ceq_engine_eco,wire_length_um,630180
