@@ -59,6 +59,9 @@ def follow(net, cells, loads, drivers, ports):
             found.append(("port", ports[current], inversions))
         for cell, pin in loads.get(current, []):
             master = cells[cell][0]
+            # A cell that a metal-only change left dead keeps its input but drives nothing
+            if not SCAN_FLOP.match(master) and "Y" not in cells[cell][1]:
+                continue
             if SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", cell, inversions))
             elif BUFFER.match(master) and pin == "A":
