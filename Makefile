@@ -297,7 +297,7 @@ SIGNOFF_MECO := signoff run signoff/$(MECO_NAME).toml
 MECO_SIGNOFF_DIR ?= build/signoff/meco
 meco-signoff: meco-checks meco-views-built
 	+$(call make_every,meco-view-checks meco-signoff-run)
-meco-signoff-run:
+meco-signoff-run: $(MECO_SYNTH_DIR)/$(TOP).v $(MECO_BUILD)/design.json
 	$(SIGNOFF_MECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_DIR)
 meco-views-built: $(MECO_FINAL_DIR)/$(TOP).gds
 	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds views-built
