@@ -3,7 +3,7 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
-build=build/checks/reset
+build=${CHECKS_DIR:-build/checks}/reset
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 bench=tests/reset/ceq_reset_xsim_tb.sv
 mkdir -p "$build"
