@@ -225,8 +225,10 @@ METAL_ECO_INPUTS = $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/m
 MECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
 # The ECO's layout files are made by the ECO, so the block's rules must not remake them
 MECO_MADE := $(foreach suffix,def odb v spef,-o $(MECO_FINAL_DIR)/$(TOP).$(suffix))
+# Its checks keep their scratch folders apart from the block's, since make signoff runs both at once.
 MECO_MAKE = $(MAKE) --no-print-directory BUILD=$(MECO_BUILD) SCAN_RECORD=$(CTS_DIR)/cts.log \
-            FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.def USED_SPARES=$(MECO_FINAL_DIR)/used_spares.csv $(MECO_MADE)
+            FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.def USED_SPARES=$(MECO_FINAL_DIR)/used_spares.csv $(MECO_MADE) \
+            CHECKS_DIR=$(MECO_BUILD)/checks SCAN_BUILD=$(MECO_BUILD)/scan POWER_BUILD=$(MECO_BUILD)/power
 
 .PHONY: meco-source meco-synth metal-eco metal-eco-selftest meco-views meco-checks meco-signoff meco-signoff-run meco-units meco-function signoff
 ifneq ($(BUILD),$(MECO_BUILD))

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export SDC=${SDC:-constraints/ceq_engine_func.sdc}
-build=build/checks/clocks
+build=${CHECKS_DIR:-build/checks}/clocks
 mkdir -p "$build"
 
 selftest=0

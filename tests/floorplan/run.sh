@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export SETTINGS=flow/settings.tcl
-build=build/checks/floorplan
+build=${CHECKS_DIR:-build/checks}/floorplan
 mkdir -p "$build"
 
 selftest=0
