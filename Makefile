@@ -201,13 +201,16 @@ solver-cells:
 	  --cells $(SOLVER_CELLS_DIR)/cells.tsv | tee $(SOLVER_CELLS_DIR)/attribution.txt
 
 # Where the sign-off DRC draws judged the die, and where they did not, over the folders in DRC_FOLDERS,
-# and with DRC_START (the DEF that an ECO started from) which of them hold the cells that the ECO added
+# with DRC_START (the DEF that an ECO started from) which of them hold the cells that the ECO added, and with
+# DRC_CHANGED_NETS (a metal-only ECO's list of touched nets) which of them hold those nets' wires
 DRC_FOLDERS ?= $(SIGNOFF_DIR)/drc
 DRC_START ?=
+DRC_CHANGED_NETS ?=
 drc-windows: $(FINAL_DIR)/$(TOP).def
 	python3 flow/drc_windows.py --def $(FINAL_DIR)/$(TOP).def \
 	  --lef $(KIT)/lef/fakeram_256x128.lef --lef $(KIT)/lef/fakeregfile_64x64.lef \
-	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) $(DRC_FOLDERS)
+	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) \
+	  $(if $(DRC_CHANGED_NETS),--changed-nets $(DRC_CHANGED_NETS)) $(DRC_FOLDERS)
 
 # Release 1.4: the no-progress stop, made as a metal-only ECO on release 1.3's layout.
 # The patch applies to a copy of the RTL, model, testbench and the ring and model unit benches, so that the frozen

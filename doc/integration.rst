@@ -1,7 +1,18 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.3 is the current base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 020, the clean-clone sign-off of release 1.3 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on release 1.1's layout, signed off in run 016.
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.4 is the current release, a metal-only change of release 1.3 that adds register map version 3 (section Taking release 1.4). Release 1.3 is the base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 020, the clean-clone sign-off of release 1.3 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on release 1.1's layout, signed off in run 016.
+
+Taking release 1.4
+------------------
+
+Release 1.4 is a metal-only change of release 1.3: the no-progress stop of register map version 3, built from release 1.3's spare cells. Every cell stands where release 1.3 placed it, so the abstract, the outline, the pins, the power grid and the clock tree are release 1.3's, and the LEF abstract equals release 1.3's by digest. For the chip, take these from release 1.4:
+
+- The masks of M2 to M7 and V1 to V6, which carry the changed signal routes. ``make masks`` compares release 1.4's GDS with release 1.3's layer by layer. M1, every layer below it, and V7, M8, V8 and M9, which carry the power grid alone, are equal, and the comparison fails if any of them differs.
+- The netlist, the SPEF, the SS and FF timing views and the hand-off constraints of both modes at each corner, all written by ``make meco-views`` into ``build/ceq_engine_meco/views/``. The netlist holds the same cells as release 1.3's and differs in connections. The views and constraints differ from release 1.3's only in the paths through the changed nets. Use release 1.3's LEF, or release 1.4's, which is the same file.
+- The spare list of release 1.4 (``ceq_engine_spares.csv`` in the same folder), whose ``used`` and ``function`` columns mark the 110 spare cells that release 1.4 took.
+
+Software sees register map version 3: ``INFO`` bits 23:16 read 3, and ``STOP`` at address 0x03 enables the no-progress rule with bit 0 (interface, section Register ring). With ``STOP`` at 0, its reset value, the engine behaves exactly as release 1.3, so software written for versions 1 and 2 runs unchanged. The scan chains, their lengths and their order are release 1.3's. The logic that the chains capture changed where release 1.4 joined its gates, so test patterns must be generated again from release 1.4's netlist.
 
 Views
 -----

@@ -221,7 +221,7 @@ Sign-off slack in ps (TNS is 0 throughout), release 1.2 (run 016) in brackets:
      - 17.0 (16.3)
      - 11.4 (8.4)
 
-Setup at SS and hold at FF are better than release 1.2's (+49.5 against +39.8 ps, +11.4 against +8.4 ps). The routed repair's setup margin of 40 ps lifted the worst paths at SS. Setup at TT and FF, where nothing binds, fell by 10 to 12 ps, and the worst paths there start at ``m_res_tready``, whose budget counts from the mean arrival of the longer tree. The sign-off's clock group gives a mean arrival at SS of 362.9 ps, a spread of 31.5 ps over every clock pin (the own check, at the registers midway between early and late, gives 25.2 ps), a clock slew of at most 27.7 ps (limit 60 ps) and port registers within 16.1 ps of the mean (limit 44.5 ps). Power on the workload at TT is 54.04 mW: SRAMs 24.77, clock 9.87, sequential 11.04, combinational 8.35 and leakage 1.17 mW.
+Setup at SS and hold at FF are better than release 1.2's (+49.5 against +39.8 ps, +11.4 against +8.4 ps). The routed repair's setup margin of 40 ps lifted the worst paths at SS. Setup at TT and FF, where nothing binds, fell by 10 to 12 ps, and the worst paths there start at ``m_res_tready``, whose budget counts from the mean arrival of the longer tree. The sign-off's clock group gives a mean arrival at SS of 362.9 ps, a spread of 26.8 ps at SS over every register clock pin, spare flops included (31.5 ps at FF, which the group's report gives as the clock spread; corrected in release 1.4). The own check gives 25.2 ps at SS over the same 15,769 pins, at the same edge midway between early and late, and differs only in reading the flow's parasitics rather than sign-off's: repeated on sign-off's own extraction it gives 26.83 ps at SS and 31.47 ps at FF. At SS the sign-off's earliest pin is ``spare_accum_0_flop1`` (348.1 ps) and its latest ``u_solver.scratch_write_data[25]`` (375.0 ps), whose leaf is 6.5 ps later on sign-off's extraction, against the own check's ``u_accum.cross_ring[1243]`` (345.9 ps) and ``u_result.tail_data[140]`` (371.1 ps), a clock slew of at most 27.7 ps (limit 60 ps) and port registers within 16.1 ps of the mean (limit 44.5 ps). Power on the workload at TT is 54.04 mW: SRAMs 24.77, clock 9.87, sequential 11.04, combinational 8.35 and leakage 1.17 mW.
 
 Run 022, at the release bars, gave the same groups and figures, and with the threshold scenarios now among the twelve runs, coverage of 99.03% of lines and 97.24% of branches and mutants of 100% and 85%, with the survivors 91, 102 and 108.
 

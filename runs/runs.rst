@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (``ceq_engine``, final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, which runs 012, 013 and 015 gave again, those of release 1.2 (``ceq_engine_eco``, final DEF 6a1b954d), recorded by run 016, and since release 1.3 the ``ceq_engine`` rows are those of release 1.3 (final DEF d9d7dc20), recorded by run 020. Run 011's area is the solver's cell area in um2.
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (``ceq_engine``, final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, which runs 012, 013 and 015 gave again, those of release 1.2 (``ceq_engine_eco``, final DEF 6a1b954d), recorded by run 016, since release 1.3 the ``ceq_engine`` rows are those of release 1.3 (final DEF d9d7dc20), recorded by run 020 and again by run 023, and the ``ceq_engine_meco`` rows those of release 1.4 (final DEF 5321efc5), recorded by run 025 over the figure groups. The rows of release 1.2's retired configuration were dropped in release 1.4. Run 011's area is the solver's cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,61 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - sign-off 49.5
      - 0
      - sign-off 11.4 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,659
+   * - ``023_release_1_4`` (run 023)
+     - 1dcbf78
+     - clean clone, ``make signoff --record``: block PASS, 28 groups, record equal to run 020's; the ECO's run killed by the out-of-memory killer
+     - 86,548
+     - 16,068
+     - sign-off 49.5
+     - 0
+     - sign-off 11.4 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,659
+   * - ``023_release_1_4`` (run 024)
+     - 1dcbf78
+     - release bars on the ECO layout in run 023's clone: PASS, 30 groups, record 18 of 18; 0 cells added, removed, moved, resized
+     - 86,548
+     - 16,068
+     - sign-off 48.9
+     - 0
+     - sign-off 11.4 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,659
+   * - ``023_release_1_4`` (run 025)
+     - 1dcbf78
+     - ECO figure groups with ``--record`` in run 023's clone: 12 groups passed, 16 figures
+     - 86,548
+     - 16,068
+     - sign-off 48.9
+     - 0
+     - sign-off 11.4 (FF)
+     - 0
+     - n/a
+     - 12,659
+   * - ``023_release_1_4`` (run 026)
+     - 1dcbf78
+     - ECO whole run with ``--record`` again: stopped unfinished, 26 groups passed
+     - 86,548
+     - 16,068
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,659
+   * - ``023_release_1_4`` (run 027)
+     - b85e54f to c063e4f
+     - working tree on DEF 5321efc5: group runs, DRC seeds 2 to 7 (all passed), own checks, views, masks, changed paths
+     - 86,548
+     - 16,068
+     - flow 45.2
+     - 0
+     - flow 12.0 (FF)
      - 0
      - 0 (deck 0)
      - 12,659
