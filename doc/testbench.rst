@@ -435,8 +435,16 @@ The self-test holds a reworded comment and the no-progress comparison written th
      - The ``STOP`` bit of the snapshot clears in a ring reset while the rest of the snapshot holds
      - none
      - 3 of 15
+   * - S13
+     - The core's copy of ``STOP`` follows the snapshot at every edge but the one that finishes a transfer
+     - none
+     - 4 of 15
 
 All twelve cases passed their checks, and the self-test reported both of its planted cases. S12 is missed by the top testbench, although ``stop_reset`` sweeps the ring reset over the copy. The core takes the snapshot within three core cycles of the ring edge that loads it, which at the functional clocks is before the next ring edge, so no reset edge can clear the bit before the capture. The ring unit bench runs the crossing at other clock pairs and catches S12 at three of its four (only ``+ring_ps=4000 +core_ps=889`` passes), so the case asks for the ring unit bench alone. The mutations of the release 1.3 cases above (M1 to M12) were not run on the patched sources.
+
+The sign-off mutant run on the patched sources of release 1.4 left mutant 18 alive, which inverts ``finish`` in the condition of the core's copy of ``STOP`` (``ceq_cdc_config.sv``, line 138). S13 is that mutant, and it ran alone after S1 to S12. Its copy follows the snapshot at every gated core edge except the edge that finishes a transfer. It therefore differs from the original copy only between a capture and the finish of the same transfer, and from a core reset to the next finish. The snapshot is taken only during a transfer, and ingest starts a transfer only at the first beat of a group. The engine takes a new group only once the final status beat of the current one has been placed in the result stage (interface description, section Bin stream), and that is where the sequencer ends its run. No transfer is therefore in progress while a group runs, and the sequencer reads the copy only while a group runs, so the mutant gives the same passes and beats as the original in every case that the ports can set up. A phase that writes ``STOP`` during a group and sends the next group behind it, as ``stop_written`` does, cannot kill it either, and no phase was added for it.
+
+A one-off run of the twelve runs with a shadow of the mutant's copy beside the original found the two copies different in 262 core cycles, none of them while a group ran, and no transfer in progress in any of the 2,031,467 cycles in which a group ran. The shadow is not part of the bench. The ring unit bench drives the crossing at its own ports and reads the copy 8 core cycles after each core reset of its snapshot sweep. S13 gives 1 there, taken from the snapshot of the transfer before, at all four clock pairs. The case therefore asks for the ring unit bench alone, as S12 does. The twelve runs of the top testbench all pass on S13.
 
 Sign-off figures
 ----------------

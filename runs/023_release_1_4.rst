@@ -238,7 +238,7 @@ What failed or went unchecked
 
 - Run 023's sign-off of the ECO was lost to the out-of-memory killer with four sign-offs running, so ``make signoff`` did not end with success there. The ECO's whole sign-off in the clean clone is run 024, the release bars, and its record is run 025's, over the figure groups alone. Run 026, a second try of the ECO's whole run with ``--record``, was stopped unfinished.
 - In run 023 the block's idle power check and the ECO's own checks shared scratch folders. The ECO's clock check was held by hand (SIGSTOP) for about four minutes, until the block's power check had ended, so that the two never wrote one folder. Commit f1af348, after the run, gives the ECO's checks folders of their own.
-- Mutant 18 of the sign-off's mutant run survives: the core's copy of ``STOP`` loading on every edge but the transfer's last. Its effect needs a configuration transfer during a running group, which no phase of run 024's bench makes.
+- Mutant 18 of the sign-off's mutant run survives: the core's copy of ``STOP`` loading on every edge but the transfer's last. It differs from the original only while a transfer is in progress or after a core reset until the next transfer, and the sequencer reads the copy only while a group runs, when ingest has not yet asked for the next group's configuration. A probe beside the twelve runs found the two copies equal in every one of the 2,031,467 cycles with a group running. No proof was written. The ring unit bench catches it (bench mutation S13, 4 of 15 items).
 - 16 windows that hold touched nets were not judged by the seven DRC draws.
 - The router moved 246 nets that the ECO did not touch, four clock leaf nets among them, and one of them costs the worst setup path 0.57 ps. The first route, before the new nets kept twice the spacing, missed the own clock check at SS.
 - The bench cannot force a stall at a pass's end from the ports, so finding 36 rests on random and bursty ready and on equivalence.

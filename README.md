@@ -33,7 +33,7 @@ Run 023, a clean clone of commit 1dcbf78, ran `make signoff` with `--record`, wh
 What changed from release 1.3:
 
 - The RTL, model, testbench and unit bench changes are `eco/stop.patch`, which make applies to a copy of the sources in `build/ceq_engine_meco/source`. `rtl/`, `model/` and `tb/` stay at release 1.3 and equal the locked copies, so make still rebuilds that base. The core's copy of `STOP`, the previous pass's count and the flag `no_progress` are registers of their own, the count is compared once when a pass has been compared, and the three tests of the stop rule read the flag through the threshold, which the flag opens to all ones (review findings 34 to 36). The specification's section Release 1.4 and the interface give the rule, its 32-cycle wait and the register.
-- The testbench keeps its twelve runs (15.2 s of processor time in `make meco-units`) with seven new phases in `passes`, `ring`, `resets` and `backpressure`. `make bench-mutations` adds twelve mutations of the change, each seen failing where its phases run (S12 only in the ring unit bench, as `doc/testbench.rst` says).
+- The testbench keeps its twelve runs (15.2 s of processor time in `make meco-units`) with seven new phases in `passes`, `ring`, `resets` and `backpressure`. `make bench-mutations` adds thirteen mutations of the change, each seen failing where its phases run (S12 and S13 only in the ring unit bench, as `doc/testbench.rst` says).
 - `make metal-eco` makes the change as point edits on release 1.3's netlist (`flow/stop_edits.tcl`): nets found by walking from the registers that they feed, each gate on the nearest free spare of its function, and a stop that names the gate when none is within reach (`make metal-eco-selftest`). It uses 110 spare cells (17 flops, 6 clock gates, 87 gates), mostly in the sequencer's and crossing's clusters, and routes the 176 touched nets again with twice the spacing. It reports the used spares, the spares left by unit and clock, and the nets rerouted (89 touched, 87 new and 246 neighbours that the router moved). The resynthesized patch is the equivalence reference only (finding 37).
 - `make masks` lists the layers that differ from release 1.3's GDS and fails on a layer below M1 or on V7 to M9. The spare list of the views marks the used spares, and the picture above shows them.
 - From release 1.3's review: `make signoff` runs every view check and the sign-off and fails at the end if any missed. The SS view's hold miss at `m_res_tready` is mended at its cause: the layout tool timed two inputs of one gate that carry a net and its inverse as switching together, and the views now time each input on its own (33.5 ps against the block's 34.1 ps). The sign-off's clock spread of 31.5 ps in release 1.3 is its FF figure; at SS it gave 26.8 ps, against the own check's 25.2 ps, on its own parasitics (the record of release 1.3 is corrected).
@@ -41,7 +41,7 @@ What changed from release 1.3:
 Open items and weaknesses of release 1.4:
 
 - Nothing stands in an open list.
-- The sign-off mutant run of the release bars left one new survivor, 18: in the core's copy of `STOP` the transfer's `finish` inverted, so that the copy follows the ring's snapshot at every edge but the transfer's last. It differs only when the next group's configuration is taken while a group still runs, and no bench phase of run 024 made that visible at the ports. The mutants figure of all modules is therefore 96.7% (29 of 30), against release 1.3's 100%, above the bar of 85%.
+- The sign-off mutant run of the release bars left one new survivor, 18: in the core's copy of `STOP` the transfer's `finish` inverted, so that the copy follows the ring's snapshot at every edge but the transfer's last. It differs only while a configuration transfer is in progress or after a core reset before the next transfer, and the sequencer reads the copy only while a group runs, when no transfer can be in progress (ingest requests the next group's configuration only after the running group's final status beat). So the mutant cannot be seen at the ports. That is argued from the RTL and was checked by a probe over the twelve runs (the two copies never differed in the 2,031,467 cycles with a group running), not proved. The ring unit bench catches it at the crossing's own ports (bench mutation S13, 4 of 15 items fail). The mutants figure of all modules is therefore 96.7% (29 of 30), against release 1.3's 100%, above the bar of 85%.
 - Setup at SS is 0.6 ps under release 1.3's. The worst path is release 1.3's (lane 0's descriptor into the accumulator's Gram sweep), and its launch clock is 0.49 ps later, because the core reset net that the ECO gave a new load to was routed again beside lane 0's clock net (`clknet_2_2__f__016919_`, 20.49 to 20.97 fF). Hold at FF is release 1.3's.
 - The ECO's sign-off in run 023 was killed by the kernel's out-of-memory killer while four sign-off runs (the block's and the ECO's records, the ECO's release bars and its figure record) ran at once. The ECO's sign-off in the clean clone is therefore run 024, the release bars, which passed every group, and its record is run 025's, taken with `--record` over the figure groups (bench, size, layout, routing, power, slack, constraints) on the same layout in the same clone before run 024 compared it. `make signoff` itself did not end with success in run 023, because of the killed run. Run 026 tried the ECO's whole sign-off with `--record` again in the clone: a first start beside runs 023 and 024 was stopped by hand when memory ran low, and a second, at two jobs, was stopped after 1 hour 45 minutes in the gate-level simulations, since it would not have ended within the session; every group that it finished (26 of 31) passed.
 - In run 023 the block's idle power check and the ECO's own checks shared their scratch folders, and the ECO's clock check was held by hand for four minutes until the block's power check had ended. Commit f1af348, after the run, gives the ECO's checks folders of their own.
