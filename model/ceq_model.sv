@@ -423,6 +423,7 @@ package ceq_model_pkg;
     protected int lane_count;
     protected logic [31:0] control_value;
     protected logic [31:0] threshold_value;
+    protected logic [31:0] stop_value;
     protected logic [31:0] stream_value[4];
     protected logic [31:0] status_value;
     protected logic [31:0] changes_value[8];
@@ -447,6 +448,7 @@ package ceq_model_pkg;
     // configuration copy of the group
     protected int group_pass_limit;
     protected int group_change_threshold;
+    protected bit group_stop;
     protected int group_axis_bits[4];
     protected int group_slicer_shift[4];
 
@@ -454,6 +456,7 @@ package ceq_model_pkg;
       lane_count = lanes;
       control_value = 32'h0000_0008;
       threshold_value = '0;
+      stop_value = '0;
       foreach (stream_value[s]) stream_value[s] = 32'h0000_0001;
       status_value = '0;
       foreach (changes_value[p]) changes_value[p] = '0;
@@ -469,9 +472,11 @@ package ceq_model_pkg;
 
     // Registers
 
-    function void configure(int pass_limit, int axis_bits[4], int slicer_shift[4], int change_threshold = 0);
+    function void configure(int pass_limit, int axis_bits[4], int slicer_shift[4], int change_threshold = 0,
+                            int stop = 0);
       write_register('h01, 32'(pass_limit));
       write_register('h02, 32'(change_threshold));
+      write_register('h03, 32'(stop));
       write_register('h04, (32'(slicer_shift[0]) << 8) | 32'(axis_bits[0]));
       write_register('h05, (32'(slicer_shift[1]) << 8) | 32'(axis_bits[1]));
       write_register('h06, (32'(slicer_shift[2]) << 8) | 32'(axis_bits[2]));
@@ -485,17 +490,21 @@ package ceq_model_pkg;
         control_value = value & 32'h0000_000F;
       else if (address == 'h02)
         threshold_value = value & 32'h0000_1FFF;
+      else if (address == 'h03)
+        stop_value = value & 32'h0000_0001;
       else if (address >= 'h04 && address <= 'h07)
         stream_value[address - 'h04] = value & 32'h0000_0F07;
     endfunction
 
     function logic [31:0] read_register(int address);
       if (address == 'h00)
-        return 32'h0002_0000 | 32'(lane_count & 'hFF);
+        return 32'h0003_0000 | 32'(lane_count & 'hFF);
       if (address == 'h01)
         return control_value;
       if (address == 'h02)
         return threshold_value;
+      if (address == 'h03)
+        return stop_value;
       if (address >= 'h04 && address <= 'h07)
         return stream_value[address - 'h04];
       if (address == 'h08)
@@ -594,6 +603,7 @@ package ceq_model_pkg;
       value = int'(control_value[3:0]);
       group_pass_limit = value == 0 ? 1 : (value > 8 ? 8 : value);
       group_change_threshold = int'(threshold_value[12:0]);
+      group_stop = stop_value[0];
       for (int s = 0; s < 4; s++) begin
         value = int'(stream_value[s][2:0]);
         group_axis_bits[s] = value == 0 ? 1 : (value == 7 ? 6 : value);
@@ -706,10 +716,11 @@ package ceq_model_pkg;
           end
         end
 
-        // report the pass and apply the stop rule
+        // report the pass and apply the stop rules
         coef_i = next_coef_i;
         coef_q = next_coef_q;
-        final_pass = pass == group_pass_limit || (pass >= 2 && count <= group_change_threshold);
+        final_pass = pass == group_pass_limit || (pass >= 2 && count <= group_change_threshold)
+                     || (group_stop && pass >= 2 && count >= changes[pass - 2]);
         beat.kind = 2'd2;
         beat.data = status_data(pass, count, flags, final_pass, malformed, symbols);
         beat.last = final_pass;

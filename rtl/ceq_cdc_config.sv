@@ -6,11 +6,14 @@ module ceq_cdc_config
   input  logic    ring_clk,
   input  logic    ring_rst_n,
   input  config_t live_config,
+  input  logic    live_stop,
   input  logic    core_clk,
+  input  logic    core_gated_clk,
   input  logic    core_rst_n,
   input  logic    request,
   output logic    config_valid,
-  output config_t group_config
+  output config_t group_config,
+  output logic    group_stop
 );
 
   logic    transfer_request;
@@ -66,6 +69,15 @@ module ceq_cdc_config
     end
   end
 
+  // The STOP bit travels beside the snapshot, taken at the same edge and likewise without a reset
+  logic snapshot_stop;
+
+  always_ff @(posedge ring_clk) begin
+    if (request_ring && !acknowledge) begin
+      snapshot_stop <= live_stop;
+    end
+  end
+
   // Core side: raise the request, capture on acknowledge.
   // A request is a one-cycle pulse and clears config_valid. One that arrives during a transfer starts another after it.
   ceq_sync u_acknowledge_sync (
@@ -113,6 +125,17 @@ module ceq_cdc_config
       if (finish) begin
         group_config <= snapshot;
       end
+    end
+  end
+
+  // The core's copy of the STOP bit is clocked behind the root clock gate, where the crossing's spare cells of
+  // release 1.3 hang. The copy that a group uses is the one taken when config_valid rises, and the root gate is
+  // open then (asserted in ceq_engine).
+  always_ff @(posedge core_gated_clk) begin
+    if (!core_rst_n) begin
+      group_stop <= 1'b0;
+    end else if (finish) begin
+      group_stop <= snapshot_stop;
     end
   end
 

@@ -16,6 +16,7 @@ module ceq_ctrl
   // Configuration copy
   input  logic                              config_valid,
   input  config_t                           group_config,
+  input  logic                              stop_enable,
 
   // Rounds
   output logic [3:0]                        cycle,
@@ -190,18 +191,37 @@ module ceq_ctrl
   logic [3:0]      compared_passes;
   logic            last_pass_final;
   logic            changes_over_threshold;
+  logic [12:0]     stop_threshold;
 
   // The running count changes only in cycle 8 of a round, so the comparison is registered ahead of the test in cycle 15.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       changes_over_threshold <= 1'b0;
     end else begin
-      changes_over_threshold <= (compare_changes > change_threshold);
+      changes_over_threshold <= (compare_changes > stop_threshold);
     end
   end
 
-  assign changed_seen = (issue_pass == 4'd1) || ((compare_pass == issue_pass) && changes_over_threshold);
-  assign last_pass_final = (last_pass >= pass_limit) || ((last_pass >= 4'd2) && (changes[last_pass[2:0] - 3'd1] <= change_threshold));
+  // No-progress stop (register map version 3): the change count of the last compared pass, and whether that pass
+  // changed at least as many decisions as the pass before it. Both are taken once, when a pass has been compared.
+  logic [12:0]     previous_changes;
+  logic            no_progress;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_changes <= '0;
+      no_progress <= 1'b0;
+    end else if (pass_done) begin
+      previous_changes <= pass_done_changes;
+      no_progress <= (pass_done_changes >= previous_changes);
+    end
+  end
+
+  // With the rule enabled, no pass after the first goes on before it has been compared, and a pass without
+  // progress ends the group through the threshold tests, since the threshold then admits every count.
+  assign stop_threshold = (stop_enable && no_progress) ? '1 : change_threshold;
+  assign changed_seen = (issue_pass == 4'd1) || (!stop_enable && (compare_pass == issue_pass) && changes_over_threshold);
+  assign last_pass_final = (last_pass >= pass_limit) || ((last_pass >= 4'd2) && (changes[last_pass[2:0] - 3'd1] <= stop_threshold));
 
   // Step the rounds and passes
   always_ff @(posedge clk) begin
@@ -361,7 +381,7 @@ module ceq_ctrl
                    && (done_count >= status_subcarriers)
                    && (estimate_count >= status_subcarriers);
   assign status_changes = changes[status_pass[2:0] - 3'd1];
-  assign status_final = (mode == DISCARD) || (status_pass >= pass_limit) || ((status_pass >= 4'd2) && (status_changes <= change_threshold));
+  assign status_final = (mode == DISCARD) || (status_pass >= pass_limit) || ((status_pass >= 4'd2) && (status_changes <= stop_threshold));
   assign status_valid = status_due || (mode == DISCARD);
   assign status_last = status_final;
   assign status_taken = status_valid && status_ready;
@@ -454,6 +474,10 @@ module ceq_ctrl
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(writeback_done && writeback_subcarrier != writeback_count[3:0]));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done_valid && done_subcarrier != done_count[3:0]));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(status_due && done_count >= status_subcarriers + 8'd16));
+
+  // With the rule enabled, a status beat of pass 2 or later is offered while that pass is the last compared one,
+  // so the flag that its final bit reads belongs to it.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (stop_enable && status_due && mode == RUN && status_pass >= 4'd2) |-> (compared_passes == status_pass));
 
   // The issue test reads a comparison registered one cycle earlier, so the running count must hold into it.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) round_edge |-> ($stable(compare_changes) && $stable(compare_pass)));

@@ -195,6 +195,8 @@ module ceq_engine
   // Register ring and crossings
   config_t live_config;
   config_t group_config;
+  logic    live_stop;
+  logic    group_stop;
   logic    config_request;
   logic    config_valid;
   status_t core_status;
@@ -211,6 +213,7 @@ module ceq_engine
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .live_config      (live_config),
+    .live_stop        (live_stop),
     .status_update    (status_update),
     .status           (ring_status)
   );
@@ -219,11 +222,14 @@ module ceq_engine
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_sync_rst_n),
     .live_config  (live_config),
+    .live_stop    (live_stop),
     .core_clk     (core_clk),
+    .core_gated_clk (core_gclk),
     .core_rst_n   (rst_n),
     .request      (config_request && ingest_enable),
     .config_valid (config_valid),
-    .group_config (group_config)
+    .group_config (group_config),
+    .group_stop   (group_stop)
   );
 
   ceq_cdc_status u_cdc_status (
@@ -322,6 +328,7 @@ module ceq_engine
     .group_end            (group_end),
     .config_valid         (config_valid),
     .group_config         (group_config),
+    .stop_enable          (group_stop),
     .cycle                (cycle),
     .running              (running),
     .descriptors          (descriptors),
@@ -647,5 +654,9 @@ module ceq_engine
   assign est_taken_beat = est_valid && est_ready && solver_enable;
   assign est_taken = est_taken_beat;
   assign m_res_tvalid = head_valid && core_rst_n;
+
+  // The core's copy of STOP is taken behind the root clock gate: the transfer that makes the configuration valid
+  // completes while the gate is open.
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) (config_valid && !$past(config_valid)) |-> $past(root_enable));
 
 endmodule

@@ -11,6 +11,7 @@ module ceq_ring_node
   output logic                  ring_out_valid,
   output logic [RING_WIDTH-1:0] ring_out_data,
   output config_t               live_config,
+  output logic                  live_stop,
   input  logic                  status_update,
   input  status_t               status
 );
@@ -18,10 +19,11 @@ module ceq_ring_node
   localparam logic [7:0] ADDRESS_INFO = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
   localparam logic [7:0] ADDRESS_THRESHOLD = 8'h02;
+  localparam logic [7:0] ADDRESS_STOP = 8'h03;
   localparam logic [7:0] ADDRESS_STREAM = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_CHANGES = 8'h10;
-  localparam logic [7:0] MAP_VERSION = 8'h02;
+  localparam logic [7:0] MAP_VERSION = 8'h03;
   localparam logic [31:0] INFO_VALUE = {8'h00, MAP_VERSION, 8'h00, 8'(LANES)};
 
   // Frame fields
@@ -64,6 +66,20 @@ module ceq_ring_node
   logic [3:0][3:0]  slicer_shift_next;
   logic [31:0]      status_word_next;
   logic [7:0][12:0] changes_next;
+
+  // STOP (register map version 3) is kept apart from the other registers, so that none of their names or bits moves
+  logic             stop;
+  logic             stop_next;
+
+  assign stop_next = (register_write && frame_address == ADDRESS_STOP) ? ring_in_data[0] : stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop <= 1'b0;
+    end else begin
+      stop <= stop_next;
+    end
+  end
 
   // Apply ring writes and status updates
   always_comb begin
@@ -130,6 +146,9 @@ module ceq_ring_node
     if (frame_address == ADDRESS_THRESHOLD) begin
       read_value[12:0] = change_threshold_next;
     end
+    if (frame_address == ADDRESS_STOP) begin
+      read_value[0] = stop_next;
+    end
     for (int s = 0; s < STREAMS; s++) begin
       if (frame_address == ADDRESS_STREAM + 8'(s)) begin
         read_value[2:0] = axis_bits_next[s];
@@ -181,5 +200,6 @@ module ceq_ring_node
   assign live_config.pass_limit = pass_limit;
   assign live_config.axis_bits = axis_bits;
   assign live_config.slicer_shift = slicer_shift;
+  assign live_stop = stop;
 
 endmodule

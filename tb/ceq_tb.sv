@@ -203,12 +203,14 @@ module ceq_tb;
   int ring_resets_seen = 0;
   logic [31:0] control_register = 32'h0000_0008;
   logic [31:0] threshold_register = '0;
+  logic [31:0] stop_register = '0;
   logic [31:0] stream_registers[4] = '{default: 32'h0000_0001};
   logic [31:0] committed_status = '0;
   logic [31:0] committed_changes[8] = '{default: '0};
   bit committed_groups_valid = 1;
   bit groups_known = 1;
   int groups_count = 0;
+  int copy_boundary = -1;
 
   status_entry pending_status[$];
   status_entry last_committed = null;
@@ -353,8 +355,9 @@ module ceq_tb;
           if (pass != 0 || changes != 0 || !data[34] || !final_pass) text = {text, "a discarded group needs pass 0, no changes, malformed and final; "};
         end else begin
           if (pass != g.status_count + 1) text = {text, $sformatf("status beat %0d carries pass %0d; ", g.status_count, pass)};
-          if (final_pass != (pass == e.config_used.pass_limit || (pass >= 2 && changes <= e.config_used.change_threshold))) begin
-            text = {text, "final flag breaks the stop rule; "};
+          if (final_pass != (pass == e.config_used.pass_limit || (pass >= 2 && changes <= e.config_used.change_threshold)
+                             || (e.config_used.stop != 0 && pass >= 2 && changes >= g.status_changes[pass - 1]))) begin
+            text = {text, "final flag breaks the stop rules; "};
           end
           if (g.stimulus.expect_symbols >= 0 && int'(data[41:35]) != g.stimulus.expect_symbols) begin
             text = {text, $sformatf("symbols should be %0d; ", g.stimulus.expect_symbols)};
@@ -848,9 +851,10 @@ module ceq_tb;
 
   // Ring register model of the interface
   function automatic logic [31:0] register_value(int address);
-    if (address == 0) return 32'h0002_0000 | 32'(LANES);
+    if (address == 0) return 32'h0003_0000 | 32'(LANES);
     if (address == 1) return control_register;
     if (address == 2) return threshold_register;
+    if (address == 3) return stop_register;
     if (address >= 4 && address <= 7) return stream_registers[address - 4];
     if (address == 8) return committed_status;
     if (address >= 16 && address <= 23) return committed_changes[address - 16];
@@ -860,6 +864,7 @@ module ceq_tb;
   function automatic void register_write(int address, logic [31:0] value);
     if (address == 1) control_register = {28'b0, value[3:0]};
     if (address == 2) threshold_register = {19'b0, value[12:0]};
+    if (address == 3) stop_register = {31'b0, value[0]};
     if (address >= 4 && address <= 7) stream_registers[address - 4] = {20'b0, value[11:8], 5'b0, value[2:0]};
   endfunction
 
@@ -918,6 +923,7 @@ module ceq_tb;
   function automatic void ring_reset_seen();
     control_register = 32'h0000_0008;
     threshold_register = '0;
+    stop_register = '0;
     for (int s = 0; s < 4; s++) stream_registers[s] = 32'h0000_0001;
     committed_status = '0;
     committed_groups_valid = 1;
@@ -966,6 +972,11 @@ module ceq_tb;
       int targets[6] = '{0, 3, 8, 9, 16, 23};
       address = timing_random.chance(50) ? targets[timing_random.range(0, 5)] : timing_random.range(24, 255);
       request.frame = make_frame(0, 1, 0, address, 32'(timing_random.next()));
+    end
+
+    // Background writes to STOP keep its bit 0, so that the rule changes only where a run sets it
+    if (request.frame[47:46] == 2'b01 && request.frame[45:42] == 4'd0 && request.frame[39:32] == 8'h03) begin
+      request.frame[0] = stop_register[0];
     end
     return request;
   endfunction
@@ -1119,7 +1130,7 @@ module ceq_tb;
   endtask
 
   function automatic group_config_t current_config();
-    return decode_config(control_register, threshold_register, stream_registers);
+    return decode_config(control_register, threshold_register, stream_registers, stop_register);
   endfunction
 
   // Write the registers that differ and wait until the node has served them
@@ -1132,13 +1143,15 @@ module ceq_tb;
     for (int attempt = 0; attempt < 4 && !done; attempt++) begin
       if (control_register != control) ring_write(1, control);
       if (threshold_register != threshold_image(c.change_threshold)) ring_write(2, threshold_image(c.change_threshold));
+      if (stop_register != stop_image(c.stop)) ring_write(3, stop_image(c.stop));
       for (int s = 0; s < 4; s++) begin
         logic [31:0] image;
         image = stream_image(c.axis_bits[s], c.slicer_shift[s]);
         if (stream_registers[s] != image) ring_write(4 + s, image);
       end
       ring_wait_idle();
-      done = (control_register == control) && (threshold_register == threshold_image(c.change_threshold));
+      done = (control_register == control) && (threshold_register == threshold_image(c.change_threshold))
+             && (stop_register == stop_image(c.stop));
       for (int s = 0; s < 4; s++) if (stream_registers[s] != stream_image(c.axis_bits[s], c.slicer_shift[s])) done = 0;
     end
     if (!done) fail("the ring node did not take the configuration writes");
@@ -1224,10 +1237,11 @@ module ceq_tb;
     return shape;
   endfunction
 
-  function automatic group_config_t config_for(group_shape shape, int pass_limit, int change_threshold = 0);
+  function automatic group_config_t config_for(group_shape shape, int pass_limit, int change_threshold = 0, int stop = 0);
     group_config_t c;
     c.pass_limit = pass_limit;
     c.change_threshold = change_threshold;
+    c.stop = stop;
     c.axis_bits = shape.axis_bits;
     c.slicer_shift = shape.slicer_shift;
     return c;
@@ -1659,6 +1673,7 @@ module ceq_tb;
       end
       $display("a ring reset up to %0d cycles after the first beat of a %0d-cycle load gives the reset configuration",
                boundary, load_cycles);
+      copy_boundary = boundary;
 
       // Sweep each reset over every cycle around the copy
       for (int offset = boundary - 14; offset <= boundary + 24; offset++) begin
@@ -2033,6 +2048,399 @@ module ceq_tb;
     end
   endtask
 
+  // No-progress stop phases
+
+  // First pass from 2 on whose count is at least that of the pass before, or 0
+  function automatic int first_rise(expected_set e);
+    for (int p = 2; p <= e.passes; p++) if (e.changes[p - 1] >= e.changes[p - 2]) return p;
+    return 0;
+  endfunction
+
+  // Lowest count of the passes from 2 to the given one
+  function automatic int lowest_count(expected_set e, int last);
+    int lowest;
+    lowest = 8192;
+    for (int p = 2; p <= last; p++) if (e.changes[p - 1] < lowest) lowest = e.changes[p - 1];
+    return lowest;
+  endfunction
+
+  // A 16-symbol group whose count first rises at a pass from 3 to 5 at STOP 0 and which goes on after it, with no
+  // count from pass 2 to the rise below minimum. With equal set, the rise repeats the count before it.
+  task automatic find_rise(bit equal, int minimum, string label, output group_shape shape, output group_stimulus g,
+                           output expected_set trial, output int rise);
+    int bits[4] = '{4, 4, 4, 4};
+    rise = 0;
+    for (int attempt = 0; attempt < 300 && rise == 0; attempt++) begin
+      shape = shape_for(16, bits, 0.1 + 0.3 * stimulus_random.uniform(), 0.6);
+      g = builder.build(shape, label);
+      trial = run_model(model, g, config_for(shape, 8));
+      rise = first_rise(trial);
+      if (rise < 3 || rise > 5 || trial.passes <= rise || lowest_count(trial, rise) < minimum) rise = 0;
+      if (equal && rise > 0 && trial.changes[rise - 1] != trial.changes[rise - 2]) rise = 0;
+    end
+    if (rise == 0) fail($sformatf("no group found whose count %s at a pass from 3 to 5", equal ? "repeats" : "rises"));
+    $display("[%0d] %s: changes at STOP 0%s, first rise at pass %0d", core_cycle, label, counts_text(trial), rise);
+  endtask
+
+  // A group whose count falls at every pass up to its end at STOP 0, over at least the given passes
+  task automatic find_falling(int symbols, int passes, string label, output group_shape shape, output group_stimulus g,
+                              output expected_set trial);
+    int bits[4] = '{6, 5, 6, 5};
+    bit found;
+    found = 0;
+    for (int attempt = 0; attempt < 300 && !found; attempt++) begin
+      shape = shape_for(symbols, bits, 0.45, 0.8);
+      g = builder.build(shape, label);
+      trial = run_model(model, g, config_for(shape, 8));
+      found = (first_rise(trial) == 0) && (trial.passes >= passes);
+    end
+    if (!found) fail($sformatf("no group of %0d symbols found whose count falls over %0d passes", symbols, passes));
+    $display("[%0d] %s: changes at STOP 0%s", core_cycle, label, counts_text(trial));
+  endtask
+
+  // Slicer settings of the group below: 4-QAM, shift 10
+  function automatic group_shape every_change_shape();
+    group_shape shape;
+    shape = new();
+    shape.symbols = 4;
+    shape.axis_bits = '{1, 1, 1, 1};
+    shape.slicer_shift = '{10, 10, 10, 10};
+    return shape;
+  endfunction
+
+  // A group of 4 symbols whose pass 2 changes every decision, the same on every subcarrier. Pass 1 counts every
+  // decision as changed, so only such a pass 2 can repeat its count. The preamble equalizer and bins are small
+  // integers found by a search of the model, for which the solved equalizer saturates.
+  function automatic group_stimulus every_change_group(string label);
+    int w_re[4][4] = '{'{992, 3631, -2641, 2873}, '{49, 4098, -2783, 3595}, '{-2414, -549, -1282, 3467}, '{-3936, -2824, 63, -4024}};
+    int w_im[4][4] = '{'{1590, -906, -379, 1899}, '{-3718, -2106, 3438, 1470}, '{3646, -805, -2978, 3653}, '{-3443, 3259, 410, 1046}};
+    int y_re[4][4] = '{'{15, 22, 22, -25}, '{-33, -29, 11, 3}, '{33, -25, 3, 27}, '{-13, -7, 23, -4}};
+    int y_im[4][4] = '{'{-34, -11, 29, 11}, '{-6, -24, -4, 17}, '{-8, 25, 12, 23}, '{13, 12, 2, 6}};
+    group_stimulus g;
+    logic [127:0] beat;
+    g = new();
+    g.label = label;
+    g.symbols = 4;
+    g.expect_symbols = 4;
+    for (int i = 0; i < 64; i++) begin
+      beat = '0;
+      for (int a = 0; a < 4; a++) begin
+        beat[32 * a +: 14] = 14'(w_re[i % 4][a]);
+        beat[32 * a + 16 +: 14] = 14'(w_im[i % 4][a]);
+      end
+      g.data.push_back(beat);
+      g.last.push_back(1'b0);
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 16; k++) begin
+        beat = '0;
+        for (int a = 0; a < 4; a++) begin
+          beat[32 * a +: 16] = 16'(y_re[a][n]);
+          beat[32 * a + 16 +: 16] = 16'(y_im[a][n]);
+        end
+        g.data.push_back(beat);
+        g.last.push_back(n == 3 && k == 15);
+      end
+    end
+    return g;
+  endfunction
+
+  // The group above, with its counts at STOP 0 checked
+  task automatic find_every_change(string label, output group_shape shape, output group_stimulus g, output expected_set trial);
+    shape = every_change_shape();
+    g = every_change_group(label);
+    trial = run_model(model, g, config_for(shape, 8));
+    if (trial.passes < 3 || trial.changes[1] != trial.changes[0]) fail("the group built to change every decision in pass 2 does not");
+    $display("[%0d] %s: changes at STOP 0%s", core_cycle, label, counts_text(trial));
+  endtask
+
+  // STOP 0 keeps release 1.3's passes, and STOP 1 ends a group at the first pass from 2 on that changes as many
+  // decisions as the pass before, or more
+  task automatic test_stop_passes();
+    group_shape shape;
+    group_stimulus g;
+    expected_set trial;
+    int rise;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ring_traffic_percent = 5;
+
+    // Count that rises at a later pass
+    find_rise(0, 0, "count rises", shape, g, trial, rise);
+    g.label = $sformatf("STOP 0, count rises at pass %0d", rise);
+    send_with_config(g, config_for(shape, 8), trial.passes);
+    wait_group_read_back(g.label);
+    g = g.copy($sformatf("STOP 1, count rises at pass %0d", rise));
+    send_with_config(g, config_for(shape, 8, 0, 1), rise);
+    wait_group_read_back(g.label);
+
+    // Count that repeats the one before
+    find_rise(1, 0, "count repeats", shape, g, trial, rise);
+    g.label = $sformatf("STOP 1, count repeats at pass %0d", rise);
+    send_with_config(g, config_for(shape, 8, 0, 1), rise);
+    wait_group_read_back(g.label);
+
+    // Pass 2 that changes every decision
+    find_every_change("STOP 0, pass 2 changes every decision", shape, g, trial);
+    send_with_config(g, config_for(shape, 8), trial.passes);
+    wait_group_read_back(g.label);
+    g = g.copy("STOP 1, pass 2 changes every decision");
+    send_with_config(g, config_for(shape, 8, 0, 1), 2);
+    wait_group_read_back(g.label);
+
+    // Counts that fall to the end
+    find_falling(16, 4, "STOP 1, counts fall", shape, g, trial);
+    send_with_config(g, config_for(shape, 8, 0, 1), trial.passes);
+    wait_group_read_back(g.label);
+  endtask
+
+  // STOP 1 beside a threshold above 0 and at pass limits 1, 2 and 8
+  task automatic test_stop_limits();
+    group_shape shape;
+    group_stimulus g;
+    expected_set trial;
+    int rise;
+    int threshold;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ring_traffic_percent = 5;
+
+    // The threshold ends the group before the rise, then the rise before the threshold
+    find_rise(0, 2, "threshold and STOP", shape, g, trial, rise);
+    threshold = trial.changes[rise - 2];
+    g.label = $sformatf("STOP 1, threshold %0d ends pass %0d before the rise", threshold, rise - 1);
+    send_with_config(g, config_for(shape, 8, threshold, 1), rise - 1);
+    wait_group_read_back(g.label);
+    threshold = stimulus_random.range(1, trial.changes[rise - 2] - 1);
+    g = g.copy($sformatf("STOP 1, threshold %0d, the rise ends pass %0d", threshold, rise));
+    send_with_config(g, config_for(shape, 8, threshold, 1), rise);
+    wait_group_read_back(g.label);
+
+    // Pass limits
+    g = g.copy("STOP 1, limit 1");
+    send_with_config(g, config_for(shape, 1, 0, 1), 1);
+    wait_group_read_back(g.label);
+    find_falling(16, 8, "STOP 1, limit 8", shape, g, trial);
+    send_with_config(g, config_for(shape, 8, 0, 1), 8);
+    wait_group_read_back(g.label);
+    g = g.copy("STOP 1, limit 2");
+    send_with_config(g, config_for(shape, 2, 0, 1), 2);
+    wait_group_read_back(g.label);
+    find_every_change("STOP 1, limit 2, pass 2 changes every decision", shape, g, trial);
+    send_with_config(g, config_for(shape, 2, 0, 1), 2);
+    wait_group_read_back(g.label);
+  endtask
+
+  // What the wait costs: one 64-symbol group with ready held at 1 and a pass limit of 5, at STOP 0 and at STOP 1. At
+  // STOP 1 each pass from 3 on waits until the pass before it has been compared, and the last pass waits in either
+  // case. The last round's comparisons end within two rounds of its issue, so a wait may cost two rounds at most.
+  task automatic test_stop_wait();
+    int passes = 5;
+    group_shape shape;
+    group_stimulus g;
+    expected_set trial;
+    group_expectation off;
+    group_expectation on;
+    longint off_cycles;
+    longint on_cycles;
+    real cost;
+    ready_mode = READY_HIGH;
+    find_falling(64, passes, "STOP 0, ready high", shape, g, trial);
+    send_with_config(g, config_for(shape, passes), passes);
+    off = send_queue[send_queue.size() - 1];
+    wait_drained();
+    g = g.copy("STOP 1, ready high");
+    send_with_config(g, config_for(shape, passes, 0, 1), passes);
+    on = send_queue[send_queue.size() - 1];
+    wait_drained();
+    off_cycles = off.last_vector_cycle - off.first_vector_cycle + 1;
+    on_cycles = on.last_vector_cycle - on.first_vector_cycle + 1;
+    cost = real'(on_cycles - off_cycles) / real'(passes - 2);
+    $display("[%0d] wait cost: %0d passes of %0d symbols take %0d cycles from first to last vector at STOP 0 and %0d at STOP 1",
+             core_cycle, passes, trial.symbols, off_cycles, on_cycles);
+    $display("[%0d] wait cost: %0.1f and %0.1f cycles a pass, so each of the %0d waits costs %0.1f cycles, %0.2f%% of a pass at STOP 0",
+             core_cycle, real'(off_cycles) / real'(passes), real'(on_cycles) / real'(passes), passes - 2,
+             cost, 100.0 * cost * real'(passes) / real'(off_cycles));
+    $display("FIGURE stop_wait_cycles_per_pass %0.1f", cost);
+    if (on_cycles - off_cycles > (passes - 2) * 32) begin
+      fail($sformatf("STOP 1 adds %0d cycles to %0d passes, over two rounds for each of the %0d waits", on_cycles - off_cycles,
+                     passes, passes - 2));
+    end
+  endtask
+
+  // A STOP write during a group takes effect at the next group
+  task automatic test_stop_written();
+    group_shape shape;
+    group_stimulus first;
+    group_stimulus second;
+    group_stimulus third;
+    group_expectation running_group;
+    expected_set trial;
+    int rise;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    ring_traffic_percent = 10;
+
+    // First group at STOP 0
+    find_rise(0, 0, "STOP 0, 1 written during it", shape, first, trial, rise);
+    send_with_config(first, config_for(shape, 8), trial.passes);
+    running_group = send_queue[send_queue.size() - 1];
+    wait_config_safe();
+    ring_write(3, 32'h0000_0001);
+    ring_read(3);
+    ring_wait_idle();
+    if (running_group.finished) fail("the first group ended before the STOP write");
+    $display("[%0d] STOP written to 1 during group %0d", core_cycle, first.id);
+
+    // Second group at STOP 1, with 0 written back during it
+    second = first.copy("STOP 1, 0 written during it");
+    second.expect_passes = rise;
+    send_group(second);
+    running_group = send_queue[send_queue.size() - 1];
+    wait_config_safe();
+    ring_write(3, 32'hFFFF_FFFE);
+    ring_read(3);
+    ring_wait_idle();
+    if (running_group.finished) fail("the second group ended before the STOP write");
+    $display("[%0d] STOP written to 0 during group %0d", core_cycle, second.id);
+
+    // Third group back at STOP 0
+    third = first.copy("STOP 0 again");
+    third.expect_passes = trial.passes;
+    send_group(third);
+    wait_group_read_back("STOP written during groups");
+  endtask
+
+  // All ones written to CONTROL and THRESHOLD leave STOP at 0, and all ones written to STOP set bit 0 alone
+  task automatic test_stop_ones();
+    group_shape shape;
+    group_stimulus g;
+    expected_set trial;
+    int rise;
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    ring_traffic_percent = 5;
+    find_rise(0, 0, "CONTROL and THRESHOLD all ones", shape, g, trial, rise);
+    g.expect_passes = trial.passes;
+    wait_config_safe();
+    set_config(config_for(shape, 8));
+    ring_write(1, 32'hFFFF_FFFF);
+    ring_read(1);
+    ring_read(3);
+    ring_write(2, 32'hFFFF_FFFF);
+    ring_read(2);
+    ring_read(3);
+    ring_write(2, 32'h0000_0000);
+    ring_read(3);
+    ring_wait_idle();
+    send_group(g);
+    wait_group_read_back(g.label);
+
+    // STOP written all ones, then bit 0 cleared with the others set
+    wait_config_safe();
+    ring_write(3, 32'hFFFF_FFFF);
+    ring_read(3);
+    ring_wait_idle();
+    g = g.copy("STOP all ones");
+    g.expect_passes = rise;
+    send_group(g);
+    wait_group_read_back(g.label);
+    ring_write(3, 32'hFFFF_FFFE);
+    ring_read(3);
+    ring_read(1);
+    ring_wait_idle();
+  endtask
+
+  // Each reset alone in mid-group with STOP at 1, and the ring reset in each cycle around the configuration copy
+  task automatic test_stop_reset();
+    group_shape shape;
+    group_stimulus g;
+    group_stimulus base;
+    expected_set trial;
+    int rise;
+    int written;
+    int reset;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    ring_traffic_percent = 20;
+
+    // The ring reset: the group keeps its copy of STOP, which reads 0 after the reset
+    find_rise(0, 0, "STOP 1, ring reset in mid-group", shape, g, trial, rise);
+    send_with_config(g, config_for(shape, 8, 0, 1), rise);
+    while (expected_groups.size() == 0 || expected_groups[0].vector_count < 300) @(posedge core_clk);
+    $display("[%0d] ring reset after %0d vector beats of group %0d", core_cycle, expected_groups[0].vector_count, g.id);
+    reset_pulse(0, 1);
+    ring_read(3);
+    ring_wait_idle();
+    wait_group_read_back(g.label);
+    g = g.copy("STOP 0 after the ring reset");
+    send_with_config(g, config_for(shape, 8), trial.passes);
+    wait_group_read_back(g.label);
+
+    // The core reset: the group is dropped, and the next group takes STOP at 1 again
+    g = g.copy("STOP 1, core reset in mid-group");
+    send_with_config(g, config_for(shape, 8, 0, 1), rise);
+    while (expected_groups.size() == 0 || expected_groups[0].vector_count < 300) @(posedge core_clk);
+    $display("[%0d] core reset after %0d vector beats of group %0d", core_cycle, expected_groups[0].vector_count, g.id);
+    reset_pulse(1, 0);
+    wait_drained();
+    g = g.copy("STOP 1 after the core reset");
+    g.expect_passes = rise;
+    send_group(g);
+    wait_group_read_back(g.label);
+
+    // The ring reset around the copy: every written value with STOP 1, or every reset value with STOP 0
+    if (copy_boundary < 0) fail("the configuration copy was not located before the phase");
+    ready_mode = READY_HIGH;
+    ring_traffic_percent = 40;
+    find_every_change("built group for the copy", shape, base, trial);
+    written = 0;
+    reset = 0;
+    for (int offset = copy_boundary - 6; offset <= copy_boundary + 6; offset++) begin
+      group_expectation e;
+      int started_before;
+      if (offset < 0) continue;
+      g = base.copy($sformatf("STOP 1, ring reset %0d cycles into the load", offset));
+      wait_config_safe();
+      set_config(config_for(shape, 8, 0, 1));
+      started_before = groups_started;
+      send_group(g, 1);
+      e = send_queue[send_queue.size() - 1];
+      while (groups_started == started_before) @(posedge core_clk);
+      core_wait(offset);
+      reset_pulse(0, 1);
+      wait_drained();
+      if (!e.finished) fail($sformatf("group %0d did not finish after a ring reset alone", g.id));
+      if (e.chosen_alternative == 0) written++;
+      else reset++;
+    end
+    $display("[%0d] ring resets around the copy: %0d groups ran with the written values and STOP 1, %0d with the reset values",
+             core_cycle, written, reset);
+    if (written == 0 || reset == 0) fail("the ring resets did not fall on both sides of the configuration copy");
+  endtask
+
+  // Passes that end under stalls, with STOP at 1
+  task automatic test_stop_stalls();
+    group_shape shape;
+    group_stimulus g;
+    expected_set trial;
+    int rise;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    ring_traffic_percent = 10;
+    bin_gap_percent = 10;
+    find_rise(0, 0, "STOP 1, ready at 50%", shape, g, trial, rise);
+    send_with_config(g, config_for(shape, 8, 0, 1), rise);
+    find_falling(16, 4, "STOP 1, counts fall, ready at 50%", shape, g, trial);
+    send_with_config(g, config_for(shape, 8, 0, 1), trial.passes);
+    find_every_change("STOP 1, pass 2 changes every decision, ready at 50%", shape, g, trial);
+    send_with_config(g, config_for(shape, 8, 0, 1), 2);
+    wait_drained();
+    ready_mode = READY_BURSTY;
+    find_rise(0, 0, "STOP 1, bursty ready", shape, g, trial, rise);
+    send_with_config(g, config_for(shape, 8, 0, 1), rise);
+  endtask
+
   // Main program
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2053,9 +2461,14 @@ module ceq_tb;
     case (test_name)
       "workload": test_workload();
       "ready_high": test_ready_high();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        next_phase("stop_stalls");
+        test_stop_stalls();
+      end
       "qam": test_qam();
       "passes": begin
+        watchdog_cycles = 800000;
         test_passes();
         next_phase("threshold_passes");
         test_threshold_passes();
@@ -2063,6 +2476,12 @@ module ceq_tb;
         test_threshold_high();
         next_phase("threshold_issue");
         test_threshold_issue();
+        next_phase("stop_passes");
+        test_stop_passes();
+        next_phase("stop_limits");
+        test_stop_limits();
+        next_phase("stop_wait");
+        test_stop_wait();
       end
       "short": test_short();
       "malformed": test_malformed();
@@ -2072,11 +2491,17 @@ module ceq_tb;
         test_threshold_written();
         next_phase("control_ones");
         test_control_ones();
+        next_phase("stop_written");
+        test_stop_written();
+        next_phase("stop_ones");
+        test_stop_ones();
       end
       "resets": begin
         test_resets();
         next_phase("threshold_reset");
         test_threshold_reset();
+        next_phase("stop_reset");
+        test_stop_reset();
       end
       "idle_wake": test_idle_wake();
       "singular": test_singular();

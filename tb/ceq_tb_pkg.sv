@@ -13,6 +13,7 @@ package ceq_tb_pkg;
     int change_threshold;
     int axis_bits[4];
     int slicer_shift[4];
+    int stop;
   } group_config_t;
 
   // Raw register images of a configuration
@@ -28,13 +29,19 @@ package ceq_tb_pkg;
     return 32'((axis_bits & 7) | ((slicer_shift & 15) << 8));
   endfunction
 
+  function automatic logic [31:0] stop_image(int stop);
+    return 32'(stop & 1);
+  endfunction
+
   // Decode raw register values the way the interface defines them
-  function automatic group_config_t decode_config(logic [31:0] control, logic [31:0] threshold, logic [31:0] stream[4]);
+  function automatic group_config_t decode_config(logic [31:0] control, logic [31:0] threshold, logic [31:0] stream[4],
+                                                  logic [31:0] stop = '0);
     group_config_t result;
     int value;
     value = int'(control[3:0]);
     result.pass_limit = (value == 0) ? 1 : (value > 8 ? 8 : value);
     result.change_threshold = int'(threshold[12:0]);
+    result.stop = int'(stop[0]);
     for (int s = 0; s < 4; s++) begin
       value = int'(stream[s][2:0]);
       result.axis_bits[s] = (value == 0) ? 1 : (value == 7 ? 6 : value);
@@ -45,7 +52,7 @@ package ceq_tb_pkg;
   endfunction
 
   function automatic bit same_config(group_config_t a, group_config_t b);
-    if (a.pass_limit != b.pass_limit || a.change_threshold != b.change_threshold) return 0;
+    if (a.pass_limit != b.pass_limit || a.change_threshold != b.change_threshold || a.stop != b.stop) return 0;
     for (int s = 0; s < 4; s++) begin
       if (a.axis_bits[s] != b.axis_bits[s] || a.slicer_shift[s] != b.slicer_shift[s]) return 0;
     end
@@ -53,8 +60,8 @@ package ceq_tb_pkg;
   endfunction
 
   function automatic string config_text(group_config_t c);
-    return $sformatf("limit %0d, threshold %0d, bits %0d/%0d/%0d/%0d, shift %0d/%0d/%0d/%0d", c.pass_limit, c.change_threshold,
-                     c.axis_bits[0], c.axis_bits[1], c.axis_bits[2], c.axis_bits[3],
+    return $sformatf("limit %0d, threshold %0d, STOP %0d, bits %0d/%0d/%0d/%0d, shift %0d/%0d/%0d/%0d", c.pass_limit,
+                     c.change_threshold, c.stop, c.axis_bits[0], c.axis_bits[1], c.axis_bits[2], c.axis_bits[3],
                      c.slicer_shift[0], c.slicer_shift[1], c.slicer_shift[2], c.slicer_shift[3]);
   endfunction
 
@@ -259,6 +266,18 @@ package ceq_tb_pkg;
       field = data[64 + 16 * symbol + subcarrier][32 * antenna +: 32];
       y_re = int'(signed'(field[15:0]));
       y_im = int'(signed'(field[31:16]));
+    endfunction
+
+    // The same beats under another label, to send a group again
+    function group_stimulus copy(string new_label);
+      group_stimulus result;
+      result = new();
+      result.label = new_label;
+      result.symbols = symbols;
+      foreach (data[i]) result.data.push_back(data[i]);
+      foreach (last[i]) result.last.push_back(last[i]);
+      result.expect_symbols = expect_symbols;
+      return result;
     endfunction
   endclass
 
@@ -663,7 +682,8 @@ package ceq_tb_pkg;
     expected_set result;
     result = new();
     result.config_used = config_used;
-    model.configure(config_used.pass_limit, config_used.axis_bits, config_used.slicer_shift, config_used.change_threshold);
+    model.configure(config_used.pass_limit, config_used.axis_bits, config_used.slicer_shift, config_used.change_threshold,
+                    config_used.stop);
     foreach (group.data[i]) model.add_beat(group.data[i], group.last[i]);
     model.run_group();
     foreach (model.vector_beats[i]) result.vector_beats.push_back(model.vector_beats[i]);

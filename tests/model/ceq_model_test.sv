@@ -252,14 +252,42 @@ module ceq_model_test;
     end
   endfunction
 
-  function automatic void set_slicers(int pass_limit, int bits, int shift);
+  // Random channels near the identity at 1024 bins per level, with a preamble equalizer off by the given error
+  function automatic void random_channels(real error);
+    for (int k = 0; k < 16; k++)
+      for (int a = 0; a < 4; a++)
+        for (int s = 0; s < 4; s++) begin
+          channel_i[k][a][s] = 1024.0 * ((a == s ? 1.0 : 0.0) + 0.2 * gaussian());
+          channel_q[k][a][s] = 1024.0 * 0.2 * gaussian();
+        end
+    make_preamble(9, error);
+  endfunction
+
+  // Send the last group's preamble and bins again
+  function automatic void send_again(int symbols);
+    logic [127:0] data;
+    for (int beat = 0; beat < 64 + 16 * symbols; beat++) begin
+      data = '0;
+      for (int a = 0; a < 4; a++)
+        if (beat < 64) begin
+          data[32 * a +: 14] = 14'(preamble_i[beat / 4][beat % 4][a]);
+          data[32 * a + 16 +: 14] = 14'(preamble_q[beat / 4][beat % 4][a]);
+        end else begin
+          data[32 * a +: 16] = 16'(sent_i[(beat - 64) % 16][(beat - 64) / 16][a]);
+          data[32 * a + 16 +: 16] = 16'(sent_q[(beat - 64) % 16][(beat - 64) / 16][a]);
+        end
+      model.add_beat(data, beat == 64 + 16 * symbols - 1);
+    end
+  endfunction
+
+  function automatic void set_slicers(int pass_limit, int bits, int shift, int stop = 0);
     int axis_bits[4];
     int slicer_shift[4];
     foreach (axis_bits[s]) begin
       axis_bits[s] = bits;
       slicer_shift[s] = shift;
     end
-    model.configure(pass_limit, axis_bits, slicer_shift);
+    model.configure(pass_limit, axis_bits, slicer_shift, 0, stop);
   endfunction
 
   // Count the decisions of one pass that differ from the symbols sent
@@ -643,7 +671,7 @@ module ceq_model_test;
   task automatic test_registers();
     logic [31:0] finished;
     $display("registers");
-    check(model.read_register('h00) == 32'h0002_0004, "INFO reads LANES 4 and version 2");
+    check(model.read_register('h00) == 32'h0003_0004, "INFO reads LANES 4 and version 3");
     model.write_register('h01, 32'hFFFF_FFF0);
     check(model.read_register('h01) == 32'h0000_0000, "CONTROL keeps only its pass limit field");
     model.write_register('h04, 32'h0000_0F07);
@@ -654,8 +682,18 @@ module ceq_model_test;
     model.write_register('h02, 32'hFFFF_FFFF);
     check(model.read_register('h02) == 32'h0000_1FFF, "THRESHOLD keeps bits 12:0");
     model.write_register('h02, 0);
+    check(model.read_register('h03) == 0, "STOP reads 0 from reset");
+    model.write_register('h01, 32'hFFFF_FFFF);
+    model.write_register('h02, 32'hFFFF_FFFF);
+    check(model.read_register('h03) == 0, "all ones written to CONTROL and THRESHOLD leave STOP at 0");
+    model.write_register('h01, 32'h0000_0000);
+    model.write_register('h02, 0);
     model.write_register('h03, 32'hFFFF_FFFF);
-    check(model.read_register('h03) == 0, "an unused address reads 0");
+    check(model.read_register('h03) == 1, "STOP keeps bit 0 of all ones");
+    model.write_register('h03, 32'hFFFF_FFFE);
+    check(model.read_register('h03) == 0, "STOP ignores bits 31:1");
+    model.write_register('h09, 32'hFFFF_FFFF);
+    check(model.read_register('h09) == 0, "an unused address reads 0");
 
     // pass limit 0 acts as 1
     finished = model.read_register('h08) >> 28;
@@ -665,6 +703,143 @@ module ceq_model_test;
     check(model.read_register('h08) == {4'(finished + 1), model.singular, 1'b0, 7'd8, 4'd1},
           "STATUS shows passes, N, flags and groups finished");
     check(model.read_register('h10) == 32'd512 && model.read_register('h11) == 0, "CHANGES shows pass 1 only");
+  endtask
+
+  // A group of 4 symbols at 4-QAM whose pass 2 changes every decision, the same on every subcarrier. The preamble
+  // equalizer and the bins are small integers found by a search, so that the solver's equalizer saturates.
+  function automatic void send_rise_group();
+    int w_i[4][4] = '{'{992, 3631, -2641, 2873}, '{49, 4098, -2783, 3595}, '{-2414, -549, -1282, 3467}, '{-3936, -2824, 63, -4024}};
+    int w_q[4][4] = '{'{1590, -906, -379, 1899}, '{-3718, -2106, 3438, 1470}, '{3646, -805, -2978, 3653}, '{-3443, 3259, 410, 1046}};
+    int y_i[4][4] = '{'{15, 22, 22, -25}, '{-33, -29, 11, 3}, '{33, -25, 3, 27}, '{-13, -7, 23, -4}};
+    int y_q[4][4] = '{'{-34, -11, 29, 11}, '{-6, -24, -4, 17}, '{-8, 25, 12, 23}, '{13, 12, 2, 6}};
+    logic [127:0] data;
+    for (int beat = 0; beat < 64; beat++) begin
+      data = '0;
+      for (int a = 0; a < 4; a++) begin
+        data[32 * a +: 14] = 14'(w_i[beat % 4][a]);
+        data[32 * a + 16 +: 14] = 14'(w_q[beat % 4][a]);
+      end
+      model.add_beat(data, 1'b0);
+    end
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 16; k++) begin
+        data = '0;
+        for (int a = 0; a < 4; a++) begin
+          data[32 * a +: 16] = 16'(y_i[a][n]);
+          data[32 * a + 16 +: 16] = 16'(y_q[a][n]);
+        end
+        model.add_beat(data, n == 3 && k == 15);
+      end
+  endfunction
+
+  // First pass from 2 on whose count is at least that of the pass before, or 0
+  function automatic int first_rise();
+    for (int p = 2; p <= model.passes; p++)
+      if (model.changes[p - 1] >= model.changes[p - 2])
+        return p;
+    return 0;
+  endfunction
+
+  // Beats of the first passes of a group, kept to compare two runs
+  logic [255:0] kept_vectors[$];
+  logic [255:0] kept_estimates[$];
+  logic [255:0] kept_status[$];
+
+  function automatic void keep_beats();
+    kept_vectors.delete();
+    kept_estimates.delete();
+    kept_status.delete();
+    foreach (model.vector_beats[v]) kept_vectors.push_back(model.vector_beats[v].data);
+    foreach (model.estimate_beats[e]) kept_estimates.push_back(model.estimate_beats[e].data);
+    foreach (model.status_beats[t]) kept_status.push_back(model.status_beats[t].data);
+  endfunction
+
+  // True when the beats of the last run are the kept ones up to the given pass, but for the final flag
+  function automatic bit same_prefix(int passes);
+    logic [255:0] expected;
+    if (model.vector_beats.size() != passes * kept_vectors.size() / kept_status.size()) return 0;
+    if (model.estimate_beats.size() != 32 * passes || model.status_beats.size() != passes) return 0;
+    foreach (model.vector_beats[v])
+      if (model.vector_beats[v].data != kept_vectors[v]) return 0;
+    foreach (model.estimate_beats[e])
+      if (model.estimate_beats[e].data != kept_estimates[e]) return 0;
+    foreach (model.status_beats[t]) begin
+      expected = kept_status[t];
+      expected[33] = t == passes - 1;
+      if (model.status_beats[t].data != expected || model.status_beats[t].last != (t == passes - 1)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // No-progress stop: a group ends after the first pass from 2 on that changes at least as many decisions as the one before
+  task automatic test_stop_rule();
+    logic [31:0] hash;
+    int rise;
+    int off_passes;
+    int tries;
+    $display("no-progress stop");
+
+    // pass 2 changes every decision
+    model.configure(8, '{1, 1, 1, 1}, '{10, 10, 10, 10}, 0, 0);
+    send_rise_group();
+    model.run_group();
+    report_passes();
+    keep_beats();
+    off_passes = model.passes;
+    check(model.changes[0] == 256 && model.changes[1] == 256 && off_passes >= 3,
+          "STOP at 0: pass 2 changes all 256 decisions and the group goes on");
+    model.configure(8, '{1, 1, 1, 1}, '{10, 10, 10, 10}, 0, 1);
+    send_rise_group();
+    model.run_group();
+    report_passes();
+    check(model.passes == 2 && same_prefix(2), "STOP at 1: the group ends after pass 2, with the same beats up to it");
+
+    // a later pass that changes as many or more than the one before
+    rise = 0;
+    tries = 0;
+    /* verilator unroll_disable */
+    while (rise == 0 && tries < 30) begin
+      tries++;
+      random_channels(0.08);
+      make_symbols(2);
+      set_slicers(8, 2, 9);
+      send_group(64 + 16 * 64, 64 + 16 * 64 - 1, 1024.0 / 20.0);
+      model.run_group();
+      rise = first_rise();
+      if (rise < 3 || rise >= model.passes) rise = 0;
+    end
+    report_passes();
+    keep_beats();
+    check(rise >= 3, $sformatf("a group found in %0d tries whose count rises at pass %0d with STOP at 0, %0d passes", tries, rise, model.passes));
+    set_slicers(8, 2, 9, 1);
+    send_again(64);
+    model.run_group();
+    report_passes();
+    check(rise >= 3 && model.passes == rise && same_prefix(rise), "STOP at 1: the group ends at that pass, with the same beats up to it");
+
+    // falling counts: STOP changes nothing
+    rise = 1;
+    tries = 0;
+    /* verilator unroll_disable */
+    while (rise != 0 && tries < 30) begin
+      tries++;
+      random_channels(0.15);
+      make_symbols(3);
+      set_slicers(8, 3, 8);
+      send_group(64 + 16 * 16, 64 + 16 * 16 - 1, 1024.0 / 5.0);
+      model.run_group();
+      rise = first_rise();
+      off_passes = model.passes;
+      if (off_passes < 4) rise = 1;
+    end
+    hash = beat_hash();
+    report_passes();
+    check(rise == 0, $sformatf("a group found in %0d tries whose counts fall over %0d passes with STOP at 0", tries, off_passes));
+    set_slicers(8, 3, 8, 1);
+    send_again(16);
+    model.run_group();
+    check(beat_hash() == hash && model.passes == off_passes, "STOP at 1 gives the same beats on counts that fall");
+    model.write_register('h03, 0);
   endtask
 
   initial begin
@@ -679,6 +854,7 @@ module ceq_model_test;
     test_known_values();
     test_malformed();
     test_registers();
+    test_stop_rule();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "model self-test failed");

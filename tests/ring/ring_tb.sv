@@ -32,11 +32,13 @@ module ring_tb;
   logic                  ring_out_valid;
   logic [RING_WIDTH-1:0] ring_out_data;
   config_t               live_config;
+  logic                  live_stop;
   logic                  status_update;
   status_t               ring_status;
   logic                  config_request = 1'b0;
   logic                  config_valid;
   config_t               group_config;
+  logic                  group_stop;
   logic                  status_valid = 1'b0;
   status_t               core_status = '0;
 
@@ -61,6 +63,7 @@ module ring_tb;
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .live_config      (live_config),
+    .live_stop        (live_stop),
     .status_update    (status_update),
     .status           (ring_status)
   );
@@ -68,12 +71,15 @@ module ring_tb;
   ceq_cdc_config u_config (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
-    .live_config  (live_config),
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .request      (config_request),
-    .config_valid (config_valid),
-    .group_config (group_config)
+    .live_config    (live_config),
+    .live_stop      (live_stop),
+    .core_clk       (core_clk),
+    .core_gated_clk (core_clk),
+    .core_rst_n     (core_rst_n),
+    .request        (config_request),
+    .config_valid   (config_valid),
+    .group_config   (group_config),
+    .group_stop     (group_stop)
   );
 
   ceq_cdc_status u_status (
@@ -102,6 +108,7 @@ module ring_tb;
   // Reference register values
   logic [3:0]       model_pass_limit;
   logic [12:0]      model_change_threshold;
+  logic             model_stop;
   logic [3:0][2:0]  model_axis_bits;
   logic [3:0][3:0]  model_slicer_shift;
   logic [31:0]      model_status_word;
@@ -111,6 +118,7 @@ module ring_tb;
   task automatic model_reset();
     model_pass_limit = 4'd8;
     model_change_threshold = '0;
+    model_stop = 1'b0;
     model_axis_bits = {4{3'd1}};
     model_slicer_shift = '0;
     model_status_word = '0;
@@ -122,11 +130,13 @@ module ring_tb;
     logic [31:0] value;
     value = '0;
     if (address == 8'h00) begin
-      value = 32'h0002_0000 | 32'(LANES);
+      value = 32'h0003_0000 | 32'(LANES);
     end else if (address == 8'h01) begin
       value = {28'd0, model_pass_limit};
     end else if (address == 8'h02) begin
       value = {19'd0, model_change_threshold};
+    end else if (address == 8'h03) begin
+      value = {31'd0, model_stop};
     end else if (address >= 8'h04 && address <= 8'h07) begin
       value = {20'd0, model_slicer_shift[address[1:0]], 5'd0, model_axis_bits[address[1:0]]};
     end else if (address == 8'h08) begin
@@ -142,6 +152,8 @@ module ring_tb;
       model_pass_limit = data[3:0];
     end else if (address == 8'h02) begin
       model_change_threshold = data[12:0];
+    end else if (address == 8'h03) begin
+      model_stop = data[0];
     end else if (address >= 8'h04 && address <= 8'h07) begin
       model_axis_bits[address[1:0]] = data[2:0];
       model_slicer_shift[address[1:0]] = data[11:8];
@@ -197,8 +209,17 @@ module ring_tb;
     ring_reset_since_delivery = 1'b0;
   endtask
 
-  // Configuration window: every normalized value the registers held since the request
-  config_t allowed [$];
+  // Configuration window: every normalized value the registers held since the request, with STOP beside it
+  typedef struct packed {
+    logic    stop;
+    config_t settings;
+  } snapshot_t;
+
+  function automatic snapshot_t expected_snapshot();
+    return '{stop: model_stop, settings: expected_config()};
+  endfunction
+
+  snapshot_t allowed [$];
   logic    window_open = 1'b0;
   int      configs_checked = 0;
 
@@ -257,7 +278,7 @@ module ring_tb;
     end
 
     if (window_open) begin
-      allowed.push_back(expected_config());
+      allowed.push_back(expected_snapshot());
     end
   end
 
@@ -289,7 +310,7 @@ module ring_tb;
     end else begin
       if (config_request) begin
         allowed.delete();
-        allowed.push_back(expected_config());
+        allowed.push_back(expected_snapshot());
         window_open = 1'b1;
         request_taken = 1'b1;
       end
@@ -307,14 +328,14 @@ module ring_tb;
     if (config_valid && !config_valid_seen) begin
       found = 1'b0;
       foreach (allowed[i]) begin
-        if (allowed[i] == group_config) begin
+        if (allowed[i] == {group_stop, group_config}) begin
           found = 1'b1;
         end
       end
       if (!window_open) begin
         fail("config_valid rose without a request");
       end else if (!found) begin
-        fail($sformatf("snapshot %h was never held by the registers since the request", group_config));
+        fail($sformatf("snapshot %h with STOP %b was never held by the registers since the request", group_config, group_stop));
       end
       window_open = 1'b0;
       configs_checked++;
@@ -497,6 +518,7 @@ module ring_tb;
     logic [31:0] after;
     ring_write(8'h01, 32'(1 + seed_value % 8), after);
     ring_write(8'h02, 32'((seed_value * 1237 + 1) % 8192), after);
+    ring_write(8'h03, 32'(seed_value % 2), after);
     for (int s = 0; s < 4; s++) begin
       ring_write(8'h04 + 8'(s), {20'd0, 4'((seed_value + s) % 15), 5'd0, 3'(1 + (seed_value + s) % 6)}, after);
     end
@@ -514,9 +536,10 @@ module ring_tb;
     logic [RING_WIDTH-1:0] frame;
     $display("phase registers: reset values, decode, response bit, hop count");
 
-    expect_read(8'h00, {8'h00, 8'h02, 8'h00, 8'(LANES)});
+    expect_read(8'h00, {8'h00, 8'h03, 8'h00, 8'(LANES)});
     expect_read(8'h01, 32'h0000_0008);
     expect_read(8'h02, 32'h0000_0000);
+    expect_read(8'h03, 32'h0000_0000);
     for (int s = 0; s < 4; s++) begin
       expect_read(8'h04 + 8'(s), 32'h0000_0001);
     end
@@ -529,18 +552,33 @@ module ring_tb;
     expect_write(8'h01, 32'hFFFF_FFFF, 32'h0000_000F);
     expect_read(8'h01, 32'h0000_000F);
     expect_read(8'h02, 32'h0000_0000);
-    if (live_config.change_threshold !== 13'd0) begin
-      fail("a write of all ones to CONTROL changed the threshold");
+    expect_read(8'h03, 32'h0000_0000);
+    if (live_config.change_threshold !== 13'd0 || live_stop !== 1'b0) begin
+      fail("a write of all ones to CONTROL changed the threshold or STOP");
     end
     expect_write(8'h02, 32'hFFFF_FFFF, 32'h0000_1FFF);
     expect_read(8'h02, 32'h0000_1FFF);
     expect_read(8'h01, 32'h0000_000F);
+    expect_read(8'h03, 32'h0000_0000);
+    if (live_stop !== 1'b0) begin
+      fail("a write of all ones to THRESHOLD changed STOP");
+    end
+    expect_write(8'h03, 32'hFFFF_FFFF, 32'h0000_0001);
+    expect_read(8'h03, 32'h0000_0001);
+    expect_read(8'h02, 32'h0000_1FFF);
+    expect_read(8'h01, 32'h0000_000F);
+    if (live_stop !== 1'b1) begin
+      fail("a write of all ones to STOP left it at 0");
+    end
+    expect_write(8'h03, 32'hFFFF_FFFE, 32'h0000_0000);
+    expect_read(8'h03, 32'h0000_0000);
+    expect_write(8'h03, 32'h0000_0001, 32'h0000_0001);
     expect_write(8'h02, 32'hA5A5_E123, 32'h0000_0123);
     expect_read(8'h02, 32'h0000_0123);
     expect_write(8'h05, 32'hFFFF_FFFF, 32'h0000_0F07);
     expect_read(8'h05, 32'h0000_0F07);
     expect_read(8'h04, 32'h0000_0001);
-    expect_write(8'h00, 32'h1234_5678, {8'h00, 8'h02, 8'h00, 8'(LANES)});
+    expect_write(8'h00, 32'h1234_5678, {8'h00, 8'h03, 8'h00, 8'(LANES)});
     expect_write(8'h08, 32'hFFFF_FFFF, 32'h0);
     expect_write(8'h10, 32'hFFFF_FFFF, 32'h0);
 
@@ -643,10 +681,17 @@ module ring_tb;
     expect_write(8'h06, 32'h0000_0000, 32'h0000_0000);
     expect_write(8'h07, 32'h0000_0106, 32'h0000_0106);
     expect_write(8'h02, 32'hFFFF_F001, 32'h0000_1001);
+    expect_write(8'h03, 32'hFFFF_FFFF, 32'h0000_0001);
     request_config();
     wait_config_valid("snapshot");
-    if (group_config !== {13'h1001, 4'd1, 4'd1, 4'd0, 4'd14, 4'd14, 3'd6, 3'd1, 3'd6, 3'd1}) begin
-      fail($sformatf("normalized snapshot %h", group_config));
+    if (group_config !== {13'h1001, 4'd1, 4'd1, 4'd0, 4'd14, 4'd14, 3'd6, 3'd1, 3'd6, 3'd1} || group_stop !== 1'b1) begin
+      fail($sformatf("normalized snapshot %h, STOP %b", group_config, group_stop));
+    end
+    expect_write(8'h03, 32'h0000_0000, 32'h0000_0000);
+    request_config();
+    wait_config_valid("snapshot");
+    if (group_stop !== 1'b0) begin
+      fail("STOP written 0 still 1 in the snapshot");
     end
     expect_write(8'h01, 32'h0000_000C, 32'h0000_000C);
     request_config();
@@ -746,14 +791,14 @@ module ring_tb;
       hold_reset_minimum();
       core_reset_raw_n = 1'b1;
       repeat (8) @(negedge core_clk);
-      if (config_valid) begin
-        fail("config_valid high after a core reset");
+      if (config_valid || group_stop !== 1'b0) begin
+        fail($sformatf("config_valid %b and STOP copy %b after a core reset", config_valid, group_stop));
       end
       write_distinct_config(offset + 5);
       request_config();
       wait_config_valid($sformatf("core reset at offset %0d", offset));
-      if (group_config !== expected_config()) begin
-        fail($sformatf("core reset at offset %0d: stale snapshot %h", offset, group_config));
+      if (group_config !== expected_config() || group_stop !== model_stop) begin
+        fail($sformatf("core reset at offset %0d: stale snapshot %h, STOP %b", offset, group_config, group_stop));
       end
     end
   endtask
