@@ -10,6 +10,12 @@ BUILD ?= build/$(TOP)
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
+# The layout is built and closed at the 1,250 MHz grade's core period; the 889 ps grade is signed off on the same
+# database. The functional constraints read the period from the environment, and each stage that reads them
+# takes this stamp among its inputs, so that a change of period rebuilds it.
+export CORE_PERIOD := 800
+GRADE_STAMP := $(BUILD)/core_period.txt
+
 include tools/flow.mk
 
 # Take the RTL list from design.json, else the package first and then the rest of rtl/
@@ -24,10 +30,10 @@ EQUIVALENCE_DIR := $(BUILD)/equivalence
 .DEFAULT_GOAL := all
 include tools/backend.mk
 
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(GRADE_STAMP) tools/synth.tcl tools/flow.mk
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(GRADE_STAMP) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
                     flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
+PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) $(GRADE_STAMP) tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/setup.tcl \
                 flow/clock_port.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place.tcl
 EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v $(EQUIVALENCE_SCRIPT)
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/picture.tcl
@@ -42,7 +48,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "core_period_ps $(CORE_PERIOD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "core period changed: $(CORE_PERIOD) ps"; fi
+$(SYNTH_DIR)/inputs.sha256: $(GRADE_STAMP) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -99,6 +109,22 @@ SIGNOFF := signoff run signoff/$(TOP).toml
 FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 function:
 	$(SIGNOFF) --only $(FUNCTION_GROUPS) --out build/signoff/function
+
+# The 1,250 MHz grade's design description: the block's, with the core clock at 800 ps, since sign-off runs every
+# bench at the period of the description's first clock
+GRADE_NAME := $(TOP)_1250
+GRADE_DESCRIPTION := build/$(GRADE_NAME)/design.json
+SIGNOFF_GRADE := signoff run signoff/$(GRADE_NAME).toml
+GRADE_FUNCTION_GROUPS ?= design,bench
+.PHONY: grade-description function-grade
+grade-description: $(GRADE_DESCRIPTION)
+$(GRADE_DESCRIPTION): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; description = json.load(open("design.json")); clock = description["clocks"][0]; \
+	  assert clock["port"] == "core_clk", clock; clock["period_ns"] = clock["target_ns"] = 0.8; \
+	  json.dump(description, sys.stdout, indent=2)' > $@
+function-grade: $(GRADE_DESCRIPTION)
+	$(SIGNOFF_GRADE) --only $(GRADE_FUNCTION_GROUPS) --out build/signoff/function_grade
 
 # Sign-off's early checks of the constraints and taps on the placed layout
 early: $(PLACE_DIR)/place.def

@@ -5,7 +5,13 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-set core_period 889
+# The core period is the speed grade's, set once for each grade: 889 ps for ceq_engine and 800 ps for
+# ceq_engine_1250. Each sign-off configuration gives it in its mode's variables, and make in the environment.
+# The port budgets below keep their absolute values in both grades; the crossing bounds follow the period.
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "CORE_PERIOD is not set: give the grade's core period in ps"
+}
+set core_period $::env(CORE_PERIOD)
 set ring_period 4000
 
 # Core clock
