@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT := $(FLOW_HOME)/platforms/asap7
 
-BACKEND_SCRIPTS := tools/flow.mk tools/backend.mk tools/layout_hooks.tcl flow/settings.tcl flow/libraries.tcl flow/corners.tcl
+BACKEND_SCRIPTS := $(GRADE_STAMP) tools/flow.mk tools/backend.mk tools/layout_hooks.tcl flow/settings.tcl flow/libraries.tcl flow/corners.tcl
 CTS_INPUTS := $(PLACE_DIR)/place.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/route.odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/balance.tcl flow/eco.tcl
