@@ -608,6 +608,37 @@ judge "taps" [expr {[llength $taps] > 0 && [microns $widest] <= 25.0 && $bare_ro
   [format "%d taps, widest gap %.3f um in %s, %d rows with no tap beside them (at most 25 um, none)" \
      [llength $taps] [microns $widest] $widest_row $bare_rows]
 
+# Find clock-tree masters on data nets
+# A clock inverter that the repair or synthesis puts on a data net keeps its clock-only sizing and drive, and is
+# hidden from the tree's own reports. Its net is a data net where it drives anything but a clock pin.
+set clock_cells 0
+set on_data {}
+foreach inst [$block getInsts] {
+  if {![string match CKINV* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr clock_cells
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$pin getNet] getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set sink_master [[$sink getInst] getMaster]
+      set clock_pin [expr {[[$sink getMTerm] getSigType] eq "CLOCK" || [[$sink getMTerm] getName] in {CLK clk rclk wclk}}]
+      if {!$clock_pin && ![string match CKINV* [$sink_master getName]]} {
+        lappend on_data [$inst getName]
+        break
+      }
+    }
+  }
+}
+judge "clock cells on data nets" [expr {[llength $on_data] == 0}] \
+  [format "%d of %d CKINV cells drive data pins%s" [llength $on_data] $clock_cells \
+     [expr {[llength $on_data] ? ": [lrange $on_data 0 5]" : ""}]]
+
 if {$misses} {
   puts "floorplan check: $misses of $items items missed"
   exit 1

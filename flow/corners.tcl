@@ -31,7 +31,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 read_extraction_rules $platform/rcx_patterns.rules
 set_wire_rc -clock -layer M5
-set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* CKINVDC*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Report setup and hold at each corner
 proc report_corners {title} {

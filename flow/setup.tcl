@@ -32,9 +32,9 @@ foreach query $strict_queries {
   rename ::loose_$query ::$query
 }
 
-# Estimate wires, and bar RVT, weak cells and the flop without a scan twin
+# Estimate wires, and bar RVT, weak cells, the flop without a scan twin and the clock-only inverters
 source $platform/setRC.tcl
-set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*_ASAP7_75t_R DFFHQx4_ASAP7_75t_* CKINVDC*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Check that every endpoint is constrained
 proc check_constrained {} {

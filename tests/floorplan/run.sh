@@ -32,12 +32,13 @@ if [ $selftest -eq 0 ]; then
   exit
 fi
 
-# Plant a rotated macro, a pin on the wrong edge, a cut chain and an ungated scan output, and expect each to be caught
+# Plant a rotated macro, a pin on the wrong edge, a cut chain, an ungated scan output and a clock inverter on a data
+# net, and expect each to be caught
 echo "selftest: making a bad copy of $placed"
 GOOD_DEF=$placed BAD_DEF=$build/place_bad.def \
   openroad -no_init -no_splash -exit tests/cases/floorplan/make_bad_copy.tcl > "$build/make_bad_copy.log" 2>&1 \
   || { tail -5 "$build/make_bad_copy.log"; echo "selftest: FAIL, no bad copy"; exit 1; }
-grep -E '^(turned|moved|cut)' "$build/make_bad_copy.log"
+grep -E '^(turned|moved|cut|planted)' "$build/make_bad_copy.log"
 
 echo "selftest: checking the bad copy"
 if check "$build/place_bad.def" "$floorplan" selftest > /dev/null; then
@@ -45,7 +46,7 @@ if check "$build/place_bad.def" "$floorplan" selftest > /dev/null; then
   exit 1
 fi
 grep '^MISS' "$build/selftest.log"
-for expected in '^MISS  bin buffer west column .* R0 ' '^MISS  pins west .*s_bin_tvalid on east' '^MISS  chain [0-9]+ .* cut after' '^MISS  chain 15 .* ends without a scan_en gate' '^MISS  scan flops on chains'; do
+for expected in '^MISS  bin buffer west column .* R0 ' '^MISS  pins west .*s_bin_tvalid on east' '^MISS  chain [0-9]+ .* cut after' '^MISS  chain 15 .* ends without a scan_en gate' '^MISS  scan flops on chains' '^MISS  clock cells on data nets'; do
   if ! grep -Eq "$expected" "$build/selftest.log"; then
     echo "selftest: FAIL, no miss matching '$expected'"
     exit 1

@@ -65,4 +65,22 @@ $scan_out disconnect
 $scan_out connect $chain_end
 puts "cut the gate [$gate getName] out of scan_out\[15\]"
 
+# Put a clock inverter in place of the first data inverter that drives a register's D pin
+set planted 0
+foreach inst [$block getInsts] {
+  if {![string match INVx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [lsearch -exact [lmap sink [$net getITerms] {[$sink getMTerm] getName}] D] >= 0} {
+    $inst swapMaster [[ord::get_db] findMaster CKINVDCx5p33_ASAP7_75t_L]
+    puts "planted CKINVDCx5p33 at [$inst getName]"
+    set planted 1
+    break
+  }
+}
+if {!$planted} {
+  error "no data inverter found to plant a clock inverter on"
+}
+
 write_def $::env(BAD_DEF)
