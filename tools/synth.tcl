@@ -26,9 +26,10 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
-# Bar RVT but for the clock gate, and DFFHQx4, which has no scan twin
+# Bar RVT but for the clock gate, DFFHQx4, which has no scan twin, and the clock-only inverters, which the
+# mapping otherwise takes as strong data inverters
 set clock_gate ICGx1_ASAP7_75t_R
-set barred {DFFHQx4_ASAP7_75t_*}
+set barred {DFFHQx4_ASAP7_75t_* CKINVDC*_ASAP7_75t_*}
 foreach cell [get_lib_cells *_ASAP7_75t_R] {
   set name [get_name $cell]
   if {$name ne $clock_gate} {
