@@ -10,8 +10,9 @@ report_corners "detailed route"
 
 # Repair the last misses on the extracted wires, routing again after each round.
 # Setup is repaired up to 40 ps, since the tree's local skew moves the worst lane path by about 10 ps from one
-# tree to the next, and sign-off must keep release 1.2's +39.8 ps.
-repair_routed 40 10
+# tree to the next. Hold is repaired up to 13 ps at FF, because sign-off's own parasitics read hold about 0.6 ps
+# below this estimate (release 1.3) and the grade must keep release 1.3's +11.4 ps.
+repair_routed 40 13
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
 
 # Time the repaired wires
