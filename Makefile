@@ -157,14 +157,13 @@ proofs-ports:
 	THREADS=4 tools/prove_mutants.sh --selftest
 	THREADS=4 tools/prove_mutants.sh
 
-# The testbench's runs against RTL mutations of the change threshold, and of the no-progress stop on the patched copy,
-# each seen failing in the runs that must catch it, after the self-test that a mutation which changes nothing is
-# reported as uncaught
-bench-mutations: build/$(TOP)_meco/design.json
+# The testbench's runs against RTL mutations of the change threshold and of the no-progress stop, each seen failing
+# in the runs that must catch it, after the self-test that a mutation which changes nothing is reported as uncaught
+bench-mutations:
 	tests/bench_mutations/run.sh --selftest
 	tests/bench_mutations/run.sh
-	tests/bench_mutations/run.sh --selftest --source $(MECO_SOURCE) --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
-	tests/bench_mutations/run.sh --source $(MECO_SOURCE) --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+	tests/bench_mutations/run.sh --selftest --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+	tests/bench_mutations/run.sh --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
 
 # Unit benches
 units:
@@ -173,7 +172,7 @@ units:
 	tests/lane/run.sh
 	$(MAKE) -f tests/solver/solver.mk solver-bench
 
-# Everything that CI runs, the patched copy of release 1.4 included
+# Everything that CI runs
 ci:
 	$(MAKE) function
 	$(MAKE) place
@@ -181,8 +180,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) units
-	$(MAKE) meco-function MECO_FUNCTION_GROUPS=lock,design,bench
-	$(MAKE) meco-units
 
 # The project's own checks of the final layout, run ahead of the sign-off command
 SCAN_RECORD ?= $(CTS_DIR)/cts.log
@@ -238,147 +235,76 @@ drc-windows: $(FINAL_DIR)/$(TOP).def
 	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) \
 	  $(if $(DRC_CHANGED_NETS),--changed-nets $(DRC_CHANGED_NETS)) $(DRC_FOLDERS)
 
-# Release 1.4: the no-progress stop, made as a metal-only ECO on release 1.3's layout.
-# The patch applies to a copy of the RTL, model, testbench and the ring and model unit benches, so that the frozen
-# sources still rebuild release 1.3. The ECO's views and checks run the block's rules again with BUILD set to the
-# ECO's folder, which must then not see the rules below.
-MECO_NAME := $(TOP)_meco
-MECO_BUILD := build/$(MECO_NAME)
-MECO_PATCH := eco/stop.patch
-MECO_SOURCE := $(MECO_BUILD)/source
-MECO_SYNTH_DIR := $(MECO_BUILD)/synth
-MECO_FINAL_DIR := $(MECO_BUILD)/final
-MECO_SOURCE_INPUTS := $(MECO_PATCH) design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh tb/macros/*.sv tests/ring/* tests/model/*))
-MECO_SYNTH_INPUTS = $(MECO_BUILD)/design.json $(MECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
-METAL_ECO_INPUTS = $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/stop_edits.tcl flow/rerouted_nets.py flow/gds.py
-MECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_BUILD)/design.json"))["files"]))' 2>/dev/null)
-# The ECO's layout files are made by the ECO, so the block's rules must not remake them
-MECO_MADE := $(foreach suffix,def odb v spef,-o $(MECO_FINAL_DIR)/$(TOP).$(suffix))
-# Its checks keep their scratch folders apart from the block's, since make signoff runs both at once.
-MECO_MAKE = $(MAKE) --no-print-directory BUILD=$(MECO_BUILD) SCAN_RECORD=$(CTS_DIR)/cts.log \
-            FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.def USED_SPARES=$(MECO_FINAL_DIR)/used_spares.csv $(MECO_MADE) \
-            CHECKS_DIR=$(MECO_BUILD)/checks SCAN_BUILD=$(MECO_BUILD)/scan POWER_BUILD=$(MECO_BUILD)/power
+# Sign-off of the final layout, after its own checks and its view checks
+# The 1,250 MHz grade's sign-off joins it here.
+signoff:
+	+$(MAKE) --no-print-directory -k -j2 signoff-block
 
-.PHONY: meco-source meco-synth metal-eco metal-eco-selftest meco-views meco-checks meco-signoff meco-signoff-run meco-units meco-function signoff
-ifneq ($(BUILD),$(MECO_BUILD))
-$(MECO_BUILD)/source.sha256: FORCE
-	$(call content_stamp,$(MECO_SOURCE_INPUTS))
-$(MECO_SYNTH_DIR)/inputs.sha256: $(MECO_BUILD)/design.json FORCE
-	$(call content_stamp,$(MECO_SYNTH_INPUTS))
-$(MECO_FINAL_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).gds FORCE
+# Metal-only ECO on the final layout, made from its spare cells alone.
+# EDITS names the change, written as point edits on the final netlist with the step's gate, flop and gate_enable
+# procedures. The GDS is made by the block's rule with BUILD set to the ECO's folder, which must then not see the
+# rules below.
+METAL_ECO_BUILD := build/metal_eco
+METAL_ECO_DIR := $(METAL_ECO_BUILD)/final
+METAL_ECO_INPUTS = $(FINAL_DIR)/$(TOP).odb $(EDITS) $(FUNC_SDC) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/rerouted_nets.py flow/gds.py
+METAL_ECO_MADE := $(foreach suffix,def odb v spef,-o $(METAL_ECO_DIR)/$(TOP).$(suffix))
+METAL_ECO_NEEDS_EDITS := the metal-only ECO needs its edit list, as in make metal-eco EDITS=<file of point edits>
+
+.PHONY: signoff metal-eco metal-eco-selftest metal-eco-paths masks masks-selftest
+ifneq ($(BUILD),$(METAL_ECO_BUILD))
+ifneq ($(filter metal-eco metal-eco-paths masks,$(MAKECMDGOALS)),)
+ifeq ($(EDITS),)
+$(error $(METAL_ECO_NEEDS_EDITS))
+endif
+endif
+$(METAL_ECO_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).gds FORCE
+	$(if $(EDITS),,$(error $(METAL_ECO_NEEDS_EDITS)))
 	$(call content_stamp,$(METAL_ECO_INPUTS))
 
-# Copy of the sources with the patch applied, and its design description with paths into the copy
-meco-source: $(MECO_BUILD)/design.json
-$(MECO_BUILD)/design.json: $(MECO_BUILD)/source.sha256
-	rm -rf $(MECO_SOURCE)
-	mkdir -p $(MECO_SOURCE)/tests
-	cp -r rtl model tb design.json $(MECO_SOURCE)/
-	cp -r tests/ring tests/model $(MECO_SOURCE)/tests/
-	patch -p1 -s -d $(MECO_SOURCE) < $(MECO_PATCH)
-	sed -e 's#"\(rtl\|model\|tb\)/#"$(MECO_SOURCE)/\1/#' $(MECO_SOURCE)/design.json > $@
+# Map the edits onto the nearest free spares, route the touched nets again, then write the GDS
+metal-eco: $(METAL_ECO_DIR)/$(TOP).gds
+$(METAL_ECO_DIR)/$(TOP).def: $(METAL_ECO_DIR)/inputs.sha256
+	rm -f $(METAL_ECO_DIR)/$(TOP).gds
+	IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(METAL_ECO_DIR) TOP=$(TOP) EDITS=$(EDITS) \
+	  $(LAYOUT) flow/metal_eco.tcl > $(METAL_ECO_DIR)/metal_eco.log 2>&1 || \
+	  { tail -30 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }
+	@grep -E '^(metal eco|placed spares|antenna)' $(METAL_ECO_DIR)/metal_eco.log
+	python3 flow/rerouted_nets.py --start $(FINAL_DIR)/$(TOP).def --final $@ --touched $(METAL_ECO_DIR)/changed_nets.txt \
+	  --out $(METAL_ECO_DIR)/rerouted_nets.txt
+$(METAL_ECO_DIR)/$(TOP).odb $(METAL_ECO_DIR)/$(TOP).v $(METAL_ECO_DIR)/$(TOP).spef $(METAL_ECO_DIR)/used_spares.csv \
+  $(METAL_ECO_DIR)/changed_nets.txt: $(METAL_ECO_DIR)/$(TOP).def
+$(METAL_ECO_DIR)/$(TOP).gds: $(METAL_ECO_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory BUILD=$(METAL_ECO_BUILD) FINAL_DIR=$(METAL_ECO_DIR) $(METAL_ECO_MADE) $@
 
-# Synthesis of the patched RTL with the block's settings: the equivalence reference of the ECO, never its netlist
-meco-synth: $(MECO_SYNTH_DIR)/$(TOP).v
-$(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_SYNTH_DIR)/inputs.sha256
-	@echo "synthesis of the patched RTL, $(words $(MECO_RTL_FILES)) files"
-	@printf '%s\n' $(MECO_RTL_FILES) > $(MECO_SYNTH_DIR)/files.f
-	$(SYNTHESIZE) $(TOP) $(MECO_SYNTH_DIR)/files.f $(FUNC_SDC) $(MECO_SYNTH_DIR) $(THREADS) > $(MECO_SYNTH_DIR)/synth.log 2>&1 || \
-	  { tail -30 $(MECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '^cells [0-9]+ slvt' $(MECO_SYNTH_DIR)/synth.log
-
-# The ECO on release 1.3's final database: point edits on its netlist mapped onto free spares, the touched nets
-# routed again, then the GDS
-metal-eco: $(MECO_FINAL_DIR)/$(TOP).gds
-$(MECO_FINAL_DIR)/$(TOP).def: $(MECO_FINAL_DIR)/inputs.sha256
-	rm -f $(MECO_FINAL_DIR)/$(TOP).gds
-	rm -rf $(MECO_BUILD)/views
-	IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(MECO_FINAL_DIR) TOP=$(TOP) EDITS=flow/stop_edits.tcl \
-	  $(LAYOUT) flow/metal_eco.tcl > $(MECO_FINAL_DIR)/metal_eco.log 2>&1 || \
-	  { tail -30 $(MECO_FINAL_DIR)/metal_eco.log; exit 1; }
-	@grep -E '^(metal eco|placed spares|antenna)' $(MECO_FINAL_DIR)/metal_eco.log
-	python3 flow/rerouted_nets.py --start $(FINAL_DIR)/$(TOP).def --final $@ --touched $(MECO_FINAL_DIR)/changed_nets.txt \
-	  --out $(MECO_FINAL_DIR)/rerouted_nets.txt
-$(MECO_FINAL_DIR)/$(TOP).odb $(MECO_FINAL_DIR)/$(TOP).v $(MECO_FINAL_DIR)/$(TOP).spef $(MECO_FINAL_DIR)/used_spares.csv \
-  $(MECO_FINAL_DIR)/changed_nets.txt: $(MECO_FINAL_DIR)/$(TOP).def
-$(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def
-	$(MECO_MAKE) $@
-
-# The mapping stops and names the gate when a region runs out of spares: an edit list that asks for more
-# comparison stages than the sequencer's region holds must fail
+# The mapping must stop and name the gate when a region runs out of spares: thirty majority stages asked for
+# within 40 um of the sequencer's gate, more than its region holds
 metal-eco-selftest: $(FINAL_DIR)/$(TOP).odb
-	@mkdir -p $(MECO_BUILD)/selftest
-	@if IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(MECO_BUILD)/selftest TOP=$(TOP) \
+	@mkdir -p $(METAL_ECO_BUILD)/selftest
+	@if IN_DB=$(FINAL_DIR)/$(TOP).odb SDC=$(FUNC_SDC) OUT_DIR=$(METAL_ECO_BUILD)/selftest TOP=$(TOP) \
 	  EDITS=tests/cases/metal_eco/too_many_gates.tcl STOP_AFTER_MAPPING=1 SPARE_REACH_UM=40 \
-	  $(LAYOUT) flow/metal_eco.tcl > $(MECO_BUILD)/selftest/metal_eco.log 2>&1; then \
+	  $(LAYOUT) flow/metal_eco.tcl > $(METAL_ECO_BUILD)/selftest/metal_eco.log 2>&1; then \
 	  echo "selftest: FAIL, the mapping passed an edit list beyond the region's spares"; exit 1; fi
-	@grep -m 1 'no free .* spare within' $(MECO_BUILD)/selftest/metal_eco.log && \
-	  echo "selftest: PASS, the mapping stopped and named the gate"
-
-# Hand-off views and the project's own checks of the ECO layout, by the block's rules.
-# The abstract must equal release 1.3's, so that chip integration needs no new LEF.
-meco-views: $(MECO_FINAL_DIR)/$(TOP).gds
-	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds views
-meco-checks: $(MECO_FINAL_DIR)/$(TOP).gds
-	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds final-checks
-
-# Sign-off of the ECO layout with its own configuration, after its own checks and its view checks.
-# make signoff runs both sign-offs side by side, each to its end, and fails if either missed.
-SIGNOFF_MECO := signoff run signoff/$(MECO_NAME).toml
-MECO_SIGNOFF_DIR ?= build/signoff/meco
-meco-signoff: meco-checks meco-views-built
-	+$(call make_every,meco-view-checks meco-signoff-run)
-meco-signoff-run: $(MECO_SYNTH_DIR)/$(TOP).v $(MECO_BUILD)/design.json
-	$(SIGNOFF_MECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_DIR)
-meco-views-built: $(MECO_FINAL_DIR)/$(TOP).gds
-	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds views-built
-meco-view-checks: $(MECO_FINAL_DIR)/$(TOP).gds
-	$(MECO_MAKE) -o $(MECO_FINAL_DIR)/$(TOP).gds view-checks
-signoff:
-	+$(MAKE) --no-print-directory -k -j2 signoff-block meco-signoff
-
-# The top testbench's twelve runs and the unit benches of the ring and the model, on the patched copy
-meco-units: $(MECO_BUILD)/design.json
-	cd $(MECO_SOURCE) && tb/run.sh
-	cd $(MECO_SOURCE) && tests/ring/run.sh
-	cd $(MECO_SOURCE) && tests/model/run.sh
-
-# Sign-off groups of the ECO's configuration that need only the patched sources
-MECO_FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
-meco-function: $(MECO_BUILD)/design.json
-	signoff run signoff/$(MECO_NAME).toml --only $(MECO_FUNCTION_GROUPS) --out build/signoff/meco_function
-endif
+	@grep -m 1 -E 'no free [A-Z0-9]+ spare within .* for gate too_many_[0-9]+' $(METAL_ECO_BUILD)/selftest/metal_eco.log || \
+	  { tail -5 $(METAL_ECO_BUILD)/selftest/metal_eco.log; echo "selftest: FAIL, the mapping stopped without naming a gate"; exit 1; }
+	@echo "selftest: PASS, the mapping stopped and named the gate"
 
 # Worst paths through the ECO's touched nets, setup at SS and hold at FF, each corner in a session of its own
-ifneq ($(BUILD),$(MECO_BUILD))
-.PHONY: meco-paths masks masks-selftest picture-meco
-meco-paths: $(MECO_FINAL_DIR)/$(TOP).gds
+metal-eco-paths: $(METAL_ECO_DIR)/$(TOP).gds
 	@for corner in ss ff; do \
-	  CLOCK_CORNER=$$corner FINAL_DEF=$(MECO_FINAL_DIR)/$(TOP).def FINAL_SPEF=$(MECO_FINAL_DIR)/$(TOP).spef SDC=$(FUNC_SDC) \
-	    CHANGED_NETS=$(MECO_FINAL_DIR)/changed_nets.txt THREADS=$(THREADS) $(DRAW) flow/report_changed_paths.tcl \
-	    > $(MECO_BUILD)/changed_paths_$$corner.txt 2>&1 || { tail -20 $(MECO_BUILD)/changed_paths_$$corner.txt; exit 1; }; \
-	  grep -E '^changed paths: (setup|hold|worst)' $(MECO_BUILD)/changed_paths_$$corner.txt; \
+	  CLOCK_CORNER=$$corner FINAL_DEF=$(METAL_ECO_DIR)/$(TOP).def FINAL_SPEF=$(METAL_ECO_DIR)/$(TOP).spef SDC=$(FUNC_SDC) \
+	    CHANGED_NETS=$(METAL_ECO_DIR)/changed_nets.txt THREADS=$(THREADS) $(DRAW) flow/report_changed_paths.tcl \
+	    > $(METAL_ECO_BUILD)/changed_paths_$$corner.txt 2>&1 || { tail -20 $(METAL_ECO_BUILD)/changed_paths_$$corner.txt; exit 1; }; \
+	  grep -E '^changed paths: (setup|hold|worst)' $(METAL_ECO_BUILD)/changed_paths_$$corner.txt; \
 	done
-endif
 
-# Mask list of the ECO against release 1.3, failing on a layer below M1 or on V7, M8, V8 or M9.
+# Mask list of the ECO against the layout that it started from, failing on a layer below M1 or on V7, M8, V8 or M9.
 # The table is written aside first and kept for reading after a failure.
-ifneq ($(BUILD),$(MECO_BUILD))
-masks: $(MECO_BUILD)/masks.txt
-$(MECO_BUILD)/masks.txt: $(MECO_FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).gds flow/mask_list.py tests/masks/run.sh
-	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) THREADS=4 tests/masks/run.sh $< $(FINAL_DIR)/$(TOP).gds $(MECO_BUILD)/masks.out
-	mv $(MECO_BUILD)/masks.out $@
+masks: $(METAL_ECO_BUILD)/masks.txt
+$(METAL_ECO_BUILD)/masks.txt: $(METAL_ECO_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).gds flow/mask_list.py tests/masks/run.sh
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) THREADS=4 tests/masks/run.sh $< $(FINAL_DIR)/$(TOP).gds $(METAL_ECO_BUILD)/masks.out
+	mv $(METAL_ECO_BUILD)/masks.out $@
 
-# Damaged copies of release 1.3's GDS: M8, gate and a new base layer must fail, M3 must pass
+# Damaged copies of the final GDS: M8, gate and a new base layer must fail, M3 must pass
 masks-selftest: $(FINAL_DIR)/$(TOP).gds
-	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) THREADS=4 MASK_WORK=$(MECO_BUILD)/masks_selftest tests/masks/run.sh --selftest $<
-
-# Picture of the ECO layout: clusters framed, used spares filled, changed nets outlined
-picture-meco: doc/layout_meco.png
-doc/layout_meco.png: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_FINAL_DIR)/used_spares.csv $(MECO_FINAL_DIR)/changed_nets.txt \
-                     flow/picture.tcl flow/libraries.tcl flow/mark_spares.py
-	IN_DEF=$< OUT_PNG=$(abspath $(MECO_FINAL_DIR)/routed.png) $(DRAW) flow/picture.tcl > $(MECO_FINAL_DIR)/picture.log 2>&1 || \
-	  { tail -30 $(MECO_FINAL_DIR)/picture.log; exit 1; }
-	python3 flow/mark_spares.py --png $(MECO_FINAL_DIR)/routed.png --def $< --resolution 0.25 \
-	  --used-spares $(MECO_FINAL_DIR)/used_spares.csv --changed-nets $(MECO_FINAL_DIR)/changed_nets.txt --out $@
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) THREADS=4 MASK_WORK=$(METAL_ECO_BUILD)/masks_selftest tests/masks/run.sh --selftest $<
 endif

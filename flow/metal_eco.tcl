@@ -320,14 +320,14 @@ foreach key [lsort -dictionary [dict keys $left]] {
 }
 close $left_out
 
-# Time the edits on the placed spares, before any route, at SS
+# Time the edits on the placed spares, before any route: setup at SS and hold at FF through the touched nets.
+# The spares' ties carry no path and are left out.
+set timed_nets [get_nets [lsearch -all -inline -not [dict keys $touched_nets] spare_*_inputs]]
 estimate_parasitics -placement
 report_corners "placed spares"
-report_checks -path_delay max -scene ss -through [get_nets eco_compare_carry_12] -format full_clock_expanded -digits 1
-report_checks -path_delay max -scene ss -through [get_nets eco_threshold_0] -digits 1
+report_checks -path_delay max -scene ss -through $timed_nets -format full_clock_expanded -digits 1
+report_checks -path_delay min -scene ff -through $timed_nets -format full_clock_expanded -digits 1
 report_checks -path_delay min -scene ff -format full_clock_expanded -digits 1
-report_checks -path_delay min -scene ff -through [get_nets eco_stop_read] -digits 1
-report_checks -path_delay min -scene ff -through [get_nets eco_stop_write] -digits 1
 if {[info exists ::env(STOP_AFTER_MAPPING)]} {
   exit
 }
@@ -371,5 +371,6 @@ report_corners "metal eco"
 report_clock_skew -digits 1
 report_checks -path_delay max -scene ss -format full_clock_expanded -digits 1
 report_checks -path_delay min -scene ff -format full_clock_expanded -digits 1
-report_checks -path_delay max -scene ss -through [get_nets eco_compare_carry_12] -format full_clock_expanded -digits 1
+report_checks -path_delay max -scene ss -through $timed_nets -format full_clock_expanded -digits 1
+report_checks -path_delay min -scene ff -through $timed_nets -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

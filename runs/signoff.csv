@@ -14,19 +14,3 @@ ceq_engine,setup_slack_ns,0.049477
 ceq_engine,synth_cells,75764
 ceq_engine,timed_endpoints,70758
 ceq_engine,wire_length_um,574955
-ceq_engine_meco,bench_beats_lost,0
-ceq_engine_meco,bench_lane_cycles_per_vector,16.024
-ceq_engine_meco,bench_stop_wait_cycles_per_pass,32
-ceq_engine_meco,cell_area_um2,12659.1
-ceq_engine_meco,core_area_um2,39834.5
-ceq_engine_meco,die_area_um2,41584.8
-ceq_engine_meco,excepted_endpoints,762
-ceq_engine_meco,exceptions,18
-ceq_engine_meco,hold_slack_ns,0.01143
-ceq_engine_meco,max_delays_ns,14.889
-ceq_engine_meco,period_ns,0.889
-ceq_engine_meco,power_mw,54.0123
-ceq_engine_meco,setup_slack_ns,0.048903
-ceq_engine_meco,synth_cells,75085
-ceq_engine_meco,timed_endpoints,70792
-ceq_engine_meco,wire_length_um,577956
