@@ -172,7 +172,7 @@ units:
 	tests/lane/run.sh
 	$(MAKE) -f tests/solver/solver.mk solver-bench
 
-# Everything that CI runs
+# Everything that CI runs, with the bench at the 1,250 MHz grade's period
 ci:
 	$(MAKE) function
 	$(MAKE) place
@@ -180,6 +180,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) checks
 	$(MAKE) units
+	$(MAKE) function-grade
 
 # The project's own checks of the final layout, run ahead of the sign-off command
 SCAN_RECORD ?= $(CTS_DIR)/cts.log
