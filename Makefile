@@ -38,7 +38,7 @@ PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) $(GRADE_STAMP) tools/
 EQUIVALENCE_INPUTS := $(SYNTH_INPUTS) $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/place.v $(EQUIVALENCE_SCRIPT)
 PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/libraries.tcl flow/picture.tcl
 
-.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths solver-cells drc-windows bench-mutations clean FORCE
+.PHONY: all synth floorplan place picture equivalence function early checks units ci final-checks proofs proofs-ports paths endpoints solver-cells drc-windows bench-mutations clean FORCE
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
@@ -200,6 +200,17 @@ SIGNOFF_RUN ?=
 paths: $(FINAL_DIR)/$(TOP).gds
 	tests/paths/run.sh $(FINAL_DIR) $(BUILD)/paths $(SIGNOFF_RUN)
 	tests/paths/run.sh --selftest $(FINAL_DIR) $(BUILD)/paths_selftest $(SIGNOFF_RUN)
+
+# Setup endpoints at SS on the placed layout below ENDPOINT_SLACK (ps), by unit and by cause, and each one's worst path
+ENDPOINT_SLACK ?= 0
+endpoints: $(PLACE_DIR)/place.odb
+	@mkdir -p $(BUILD)/endpoints
+	IN_DB=$< CLOCK_TREE_BUILT=0 SDC=$(FUNC_SDC) SLACK_MAX_PS=$(ENDPOINT_SLACK) OUT_JSON=$(BUILD)/endpoints/place.json \
+	  $(LAYOUT) flow/report_endpoints.tcl > $(BUILD)/endpoints/place.log 2>&1 || \
+	  { tail -20 $(BUILD)/endpoints/place.log; exit 1; }
+	@grep -E '^endpoints:' $(BUILD)/endpoints/place.log
+	python3 flow/endpoint_causes.py $(BUILD)/endpoints/place.json --below-ps $(ENDPOINT_SLACK) --tsv $(BUILD)/endpoints/place.tsv \
+	  | tee $(BUILD)/endpoints/place.txt
 
 clean:
 	rm -rf $(BUILD)

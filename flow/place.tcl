@@ -22,6 +22,10 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 read_sdc $::env(SDC)
 repair_design
 
+# Repair setup on the placed wires with ideal clocks, so that the placed slack judges the netlist as the tree's
+# repair will take it
+repair_timing -setup -setup_margin 0
+
 # Legalize
 detailed_placement
 optimize_mirroring
