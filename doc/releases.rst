@@ -6,7 +6,7 @@ The engine is released as one hard macro on ASAP7. Each release is rebuilt from 
 Release 1.5
 -----------
 
-Release 1.5 is in progress. It is a new base, built from RTL with register map version 3 in its sources (release 1.4's change folded into ``rtl/``, ``model/``, ``tb/`` and the unit benches at commit 72283f6) and closed with the core clock at 800 ps at SS. The same database is signed off in two grades, ``ceq_engine`` at 889 ps and ``ceq_engine_1250`` at 800 ps (1,250 MHz). The ports, the outline, the pins, the LEF abstract, the ring clock, scan shift, the spare clusters and every other target are release 1.3's. Until release 1.5 is signed off, release 1.4 is the released design, and no figure of release 1.5 is given here.
+Release 1.5 is in progress. It is a new base, built from RTL with register map version 3 in its sources (release 1.4's change folded into ``rtl/``, ``model/``, ``tb/`` and the unit benches at commit 72283f6) and closed with the core clock at 800 ps at SS. The same database is signed off in two grades, ``ceq_engine`` at 889 ps and ``ceq_engine_1250`` at 800 ps (1,250 MHz). The ports, the outline, the pins, the LEF abstract, the ring clock, scan shift, the spare clusters and every other target are release 1.3's. Release 1.4's ECO configuration and patch are retired (commit 1b66649), and the metal-only step stays for the next change on this base as ``make metal-eco EDITS=<edit list>``. Until release 1.5 is signed off, release 1.4 is the released design, and no figure of release 1.5 is given here.
 
 Release 1.4
 -----------

@@ -1,12 +1,67 @@
 # Ancona-CEQ engine
 
-`ceq_engine` is the decision-directed channel re-estimation and equalization engine of a 4x4 MIMO OFDM vector signal analyzer, built as one hard macro on ASAP7. It takes a tone group of 16 subcarriers by up to 64 symbols from four antennas on a 128-bit AXI4-Stream, equalizes and slices every subcarrier-symbol vector in three parallel lanes, re-estimates the channel from its own decisions by Cholesky factorization in 18-bit block floating point, and repeats until no decision changes or a pass limit of up to eight is reached. Equalized symbols, decisions, channel estimates and pass status leave on a 256-bit AXI4-Stream. A register ring on its own clock sets the slicers and reads back the outcome.
+`ceq_engine` is the decision-directed channel re-estimation and equalization engine of a 4x4 MIMO OFDM vector signal analyzer, built as one hard macro on ASAP7. It takes a tone group of 16 subcarriers by up to 64 symbols from four antennas on a 128-bit AXI4-Stream, equalizes and slices every subcarrier-symbol vector in three parallel lanes, re-estimates the channel from its own decisions by Cholesky factorization in 18-bit block floating point, and repeats until no more decisions change than a set threshold or a pass limit of up to eight is reached. An optional rule also ends a group once the change count stops falling. Equalized symbols, decisions, channel estimates and pass status leave on a 256-bit AXI4-Stream. A register ring on its own clock sets the slicers and the stop rules and reads back the outcome.
 
-<img src="doc/layout_meco.png" alt="Routed layout of release 1.4, with the 110 spare cells that it uses filled in yellow and the pins of its 176 touched nets outlined in orange" width="320">
+<img src="doc/layout_routed.png" alt="Routed layout of release 1.3, the base of release 1.4, with the 45 spare clusters framed in white" width="320">
+
+## Targets and results
+
+Release 1.4 is the released design. Release 1.5 is in progress: one layout, closed at 800 ps, is signed off in two grades, `ceq_engine` at 889 ps (1,125 MHz) and `ceq_engine_1250` at 800 ps (1,250 MHz). Until then the 889 ps column gives release 1.4, from one clean clone of commit 1dcbf78: its sign-off as `ceq_engine_meco` at the release bars (run 024, against run 025's record) and its own checks (run 023). SRAM figures rest on typical-only views and are estimates.
+
+| Target | Limit | 889 ps, release 1.4 | 800 ps, `ceq_engine_1250` | Source |
+|---|---|---|---|---|
+| Setup at SS (0.63 V, 100 C, 5% OCV, 25 ps uncertainty) | 0 ps or more | +48.9 ps | not yet signed off | sign-off, run 024 |
+| Hold at FF (8 ps uncertainty), both modes | 0 ps or more | +11.4 ps | not yet signed off | sign-off, run 024 |
+| Scan shift at 100 MHz, setup at SS | 0 ps or more | +6,221.8 ps | not yet signed off | sign-off, run 024 |
+| Core clock skew at SS, TT and FF | 30 ps | 25.5, 22.0, 26.8 ps | not yet signed off | own clock check, run 023 |
+| `lane_cycles_per_vector` (throughput) | at most 16.16 | 16.024 | not yet signed off | sign-off bench, run 024 |
+| Beats lost under random ready | 0 | 0 | not yet signed off | sign-off bench, run 024 |
+| SLVT share of cells, LVT free | at most 25% | 5.8% | not yet signed off | own check, run 023 |
+| Idle standard-cell power at TT | at most 12% of full load | passed (1.96% on the base, run 020) | not yet signed off | own check, run 023 |
+| Static IR drop | 3% per rail | VDD 2.08% | not yet signed off | sign-off, run 024 |
+| Outline and abstract | 41,590 um2, 1.2:1 | 41,585 um2, LEF equal to release 1.3's | not yet signed off | sign-off, run 024 |
+| Router and DRC violations | 0 | 0 and 0 | not yet signed off | sign-off, run 024 |
+| Coverage (lines, branches); mutants (all, control) | 90%; 85%, 70% | 99.0%, 97.4%; 96.7%, 85% | not yet signed off | sign-off, run 024 |
+| Power on the workload at TT | none | 54.01 mW | not yet signed off | sign-off, run 024 |
+
+The release notes, `doc/releases.rst`, compare each release with the one before.
+
+## Building, testing and sign-off
+
+You need the installed sign-off command `signoff`, which is not part of this repository, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions and steps. Besides these, the flow uses OpenROAD and OpenSTA, Verilator, Yosys with SBY, Yices and Z3, KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every product and is never committed.
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant groups of `ceq_engine`, its design and bench groups of `ceq_engine_1250` at 800 ps, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the sign-off's early checks on the placed layout, the project's own floorplan, scan shift, SLVT and four-state reset checks with their self-tests, the DRC window summary's self-test, and the unit benches of the ring, the model, the lane and the solver.
+
+The layout is built and closed at 800 ps (`CORE_PERIOD` in the Makefile). The stages are `make synth`, `floorplan`, `place` (with the spare cells), `cts`, `route`, `eco` (leaf balance and timing repair on the routed layout), `final` and `views`, and a stage is rebuilt when the content of its inputs changes. `make views` writes the GDS, the LEF abstract, the Liberty views at SS and FF, the netlist, the SPEF, the spare list and the hand-off constraints into `build/ceq_engine/views/` and checks each of them against the block.
+
+`make signoff` builds every stage from the RTL, runs the project's own checks of the final layout (floorplan, clock tree at SS, TT and FF, scan shift, four-state reset, SLVT share and idle power) and the checks of the views, and then the whole sign-off of `ceq_engine`. Make fails at the end if any of them missed. Run at most two sign-offs at a time, because four at once ran out of memory in run 023. To run the release bars on a built layout, give each run its own folder (for `ceq_engine_1250`, `make grade-description` first writes its design description):
+
+    signoff run signoff/ceq_engine.toml --release --out build/signoff/release
+
+Other targets: `make units`, `make function` and `function-grade` (the sign-off's source groups of each grade), `make picture` and `picture-routed`, `make equivalence`, `make paths` (worst paths, SRAM clocks, hold buffers and clock insertion), `make drc-windows`, `make solver-cells`, `make bench-mutations`, `make proofs` and `proofs-ports` (the surviving mutants), and for a later metal-only change on this base, `make metal-eco`, `metal-eco-paths` and `masks` with `EDITS=<edit list>`, and their self-tests.
+
+The specification, interface, solver arithmetic, testbench, design review and integration notes are in `doc/`.
+
+## Open items
+
+Carried from release 1.4, whose release notes give them in full:
+
+- Sign-off mutant 18 (the core's copy of `STOP` loading on every edge but a transfer's last) cannot be seen at the ports and survives, so the mutants figure is 96.7%. The ring unit bench catches it (bench mutation S13).
+- Mutants 91, 102 and 108 are proved equivalent on their cones only (`make proofs`), under assumptions argued from the RTL.
+- The DRC deck judges a sample of windows. Seven draws judged 263 of the 437 windows. 16 windows that hold release 1.4's changed nets were never judged.
+- Release 1.3's routed repair left seven clock inverters on data nets, which only a new base can remove.
+- The bench cannot force a stall at the end of a pass, so review finding 36 rests on random ready and on equivalence.
+- The core clock insertion at SS (360.0 ps) is over release 1.0's 333.6 ps, and the ring tree's is 203.3 ps against release 1.2's 122.6 ps.
+- The solver takes 35,048 cells against the plan's 9,000 (run 011).
+- Release 1.4's `make signoff` in a clean clone did not end in success, because four sign-offs at once ran out of memory.
 
 ## Releases
 
-Each release is rebuilt from its own commit. A stage is redone only when its inputs' content changes, so a checkout of the commit followed by the command gives the same final DEF.
+Each release is rebuilt from its own commit with the command below.
 
 | Release | Commit | Command | Final DEF (sha256) | Runs and record |
 |---|---|---|---|---|
@@ -14,33 +69,5 @@ Each release is rebuilt from its own commit. A stage is redone only when its inp
 | 1.1 | 16085a5 | `make final` | ab80b9fb | runs 012, 013, 015 and 017, `runs/012_release_1_1.rst` |
 | 1.2 | 16085a5 | `make functional-eco` (on release 1.1's layout) | 6a1b954d | runs 016 and 018, `runs/014_release_1_2.rst` |
 | 1.3 | 9db3662 | `make final` | d9d7dc20 | runs 019 to 022, `runs/019_release_1_3.rst` |
-
-Each release's account, with its targets against the release before, what changed and its open items, is in the release notes, `doc/releases.rst`.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | The engine's SystemVerilog, one module per file |
-| `model/` | The bit-exact reference model, an untimed SystemVerilog class |
-| `tb/` | The self-checking top-level testbench and the SRAM simulation models |
-| `tests/` | Unit benches and the project's own checks, with their inputs in `tests/cases/` |
-| `constraints/` | Timing constraints of the modes `func` and `shift` |
-| `flow/` | Layout scripts: setup, floorplan with the released pins, power grid, scan, spare cells, placement, clock tree, routing, the routed ECO (leaf balance and repair), finishing, the hand-off views and the spare list, the metal-only ECO with its edit list, and the mask list |
-| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `eco/` | Release 1.4's change to the RTL, model, testbench and unit benches, as a patch that make applies to a copy |
-| `signoff/` | The block's and the ECO's sign-off configurations and their locked limits (open items, when there are any, stand in `signoff/pending`) |
-| `doc/` | Specification, interface, solver arithmetic, testbench, design review and integration notes, and the layout pictures |
-| `runs/` | The table of layout runs, a record of each run that decided something, and the sign-off figures |
-
-## Building and testing
-
-The repository needs the tools named in `tools/README.rst`, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the installed sign-off command `signoff`, which is the project's sign-off and is not part of this repository. `build/` holds every product and is never committed.
-
-The test command, which CI runs, is
-
-    make ci
-
-It runs the sign-off command's lock, design, bench, coverage and mutant groups of the block, the lock, design and bench groups of the ECO configuration on the patched copy, the patched copy's testbench and ring and model unit benches, the flow through placement with the spare cells (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, the sign-off command's early checks on the placed layout, the project's own floorplan, scan shift, SLVT and four-state reset checks with their self-tests, the DRC window summary's self-test, and the unit benches of the ring, the model, the lane and the solver.
-
-`make signoff` builds every stage from the RTL to the GDS and the hand-off views, and release 1.4's ECO layout and views from them, runs the project's own checks of each final layout (floorplan, clock tree at SS, TT and FF, scan shift, four-state reset, SLVT share and idle power), runs the checks of the views, and then the whole sign-off of `ceq_engine` and of `ceq_engine_meco`, side by side, in about two hours on eight threads. A miss in a view check does not stop the sign-off, which reads the layout rather than the views, but make fails at the end when any check or either sign-off missed. Four sign-offs at once ran out of memory on this 48 GB machine (run 023), so run the release bars (`signoff run signoff/ceq_engine_meco.toml --release`) beside at most one other. The stages are `make synth`, `floorplan`, `place` (with the spare cells), `cts`, `route`, `eco` (leaf balance of the clock tree and timing repair on the routed layout), `final` and `views`. A stage is rebuilt when the content of its inputs changes. `make views` puts the GDS, the LEF abstract, the Liberty timing views at SS and FF, the netlist, the SPEF, the spare list and the hand-off constraints of both modes at each corner into `build/ceq_engine/views/`, checks each of them against the block and compares the abstract with the released one. Other targets: `make picture`, `make picture-routed` (with the spare clusters framed), `make equivalence`, `make paths` (with `SIGNOFF_RUN=build/signoff/full` for hold on sign-off's parasitics too), `make drc-windows` (with `DRC_FOLDERS` naming the sign-off runs' `drc` folders, and `DRC_CHANGED_NETS` a list of touched nets with `BUILD=build/ceq_engine_meco`), `make solver-cells`, `make bench-mutations` (the testbench against the threshold's mutations, and the patched copy's against the no-progress stop's, about 40 minutes), `make proofs` (the surviving mutants on their cones, about 4 minutes) and `make proofs-ports`. Release 1.4's targets: `make metal-eco` (the ECO on release 1.3's final database, into `build/ceq_engine_meco/`), `make metal-eco-selftest`, `make meco-synth`, `make meco-views`, `make meco-checks`, `make meco-paths` (worst paths through the touched nets), `make masks` and `make masks-selftest`, `make picture-meco` and `make meco-units`.
+| 1.4 | 1dcbf78 | `make metal-eco` (on release 1.3's layout) | 5321efc5 | runs 023 to 027, `runs/023_release_1_4.rst` |
+| 1.5 | in progress | | | |
