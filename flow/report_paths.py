@@ -15,8 +15,18 @@ from pathlib import Path
 
 SLVT_LIMIT_PCT = 25.0
 NEAR_WNS_PS = 10.0
-# Hold margin that the layout's repairs aim for, above the sign-off limit of 0 ps
-HOLD_MARGIN_PS = 10.0
+
+
+# Hold margin that the routed repair aims for, above the sign-off limit of 0 ps, as flow/eco.tcl gives it
+def repair_hold_margin(script="flow/eco.tcl"):
+    with open(script) as handle:
+        found = re.findall(r"^repair_routed\s+(\S+)\s+(\S+)\s*$", handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise SystemExit(f"paths record: {script} does not give one 'repair_routed SETUP HOLD' line")
+    return float(found[0][1])
+
+
+HOLD_MARGIN_PS = repair_hold_margin()
 CORNERS = ("SS", "TT", "FF")
 SRAM_CHECKS = [("setup", "SS"), ("hold", "SS"), ("hold", "TT"), ("hold", "FF")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_64x64")
