@@ -583,6 +583,98 @@ The fetch proof takes the fetch, its gate enable as written in each engine, and 
 
 The assumptions follow from the clock gates and the group sequence, but at the engine level they are argued, not proved. ``make proofs`` also checks them as assertions bound into the engine over the twelve runs of the top testbench. The proofs hold for functional operation, with ``scan_en`` low. The equivalence checker gives no answer for these mutants on the whole block within its budget (``make proofs-ports``).
 
+Release 1.5
+-----------
+
+Release 1.5 is a third base, built from RTL with register map version 3 in its sources, and closed with the core clock at 800 ps (1,250 MHz) at SS, 0.63 V, 100 C, with the same OCV, uncertainty and hold corner as before. The one database is sold in two speed grades: ``ceq_engine`` is signed off at 889 ps and ``ceq_engine_1250`` at 800 ps. The function of map version 3, the ports, the outline of 41,585 um2, the pins, the LEF abstract, the ring clock of 250 MHz, scan shift at 100 MHz and the spare clusters are those of release 1.4. Release 1.4's patch is part of the RTL, the model, the testbench and the unit benches, so ``rtl/`` equals release 1.4's patched copy, and the metal-only configuration is retired. Release 1.4 is rebuilt from its own commit with ``make metal-eco``.
+
+Speed grades
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``ceq_engine``
+     - ``ceq_engine_1250``
+   * - ``core_clk`` period at SS
+     - 889 ps
+     - 800 ps
+   * - Crossing and reset bounds (set_max_delay)
+     - 889 ps
+     - 800 ps
+   * - Scan ports in ``func`` (30% of the period)
+     - 266.7 ps
+     - 240 ps
+   * - Port budgets of the bin and result streams and the ring
+     - as released, in ps
+     - the same values
+   * - ``ring_clk``, scan shift
+     - 4 ns, 10 ns
+     - 4 ns, 10 ns
+
+The functional constraints are one file, and the core period is set once per grade (``CORE_PERIOD``, in ps), by each sign-off configuration for its grade and by the flow for the layout. The port budgets keep their absolute values, because they stand for the capture fabric's and the DMA's wiring, not for a share of the cycle. The design description of the 800 ps grade differs from the block's in its core clock alone, so that the workload, power, drop and idle figures of that grade are measured at 800 ps.
+
+Budget at 800 ps
+~~~~~~~~~~~~~~~~
+
+At SS the 800 ps cycle loses 25 ps to uncertainty, about 20 ps to OCV on the non-common clock path and about 25 ps to setup. With the 5% derate, a stage must fit ``1.05 (72 + logic)`` within 730 ps, which leaves about 623 ps of logic after a LVT scan flop's clock to output and about 640 ps after an SLVT one. The lanes' three-stage multiply-accumulate and the solver's two-stage products keep their stages: the worst paths carry 618 to 637 ps of cells, most of them SLVT, and meet with about 43 ps to spare in the flow's own timing of the routed layout. No register is added in the RTL, so the stage counts, the solver schedule of 160 cycles a subcarrier, ``lane_cycles_per_vector`` and the stop rule's comparison cycle are those of release 1.4.
+
+The outline and the abstract stay, so the scan netlist at the floorplan must stay within 54% of release 1.3's core of 39,834 um2, within half a point, which allows at most about 11,645 um2 of standard cells beside the macros' 10,065 um2. The first 800 ps synthesis gave 11,479.5 um2 (54.1%), and with the clock-only inverters barred from data nets it gives 11,515.1 um2 (54.2%). SLVT is given by slack within the share of 25% of cells, planned at most 20%.
+
+SRAM clock schedule at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule keeps its leads (three on the bin buffers, the matrix store and both scratch ports, one on the decision buffers), because at 800 ps the inputs of every macro keep their setup and no input needs the lead changed. The decision buffers' address, enable and write data start at the sequencer's cycle count, and at 889 ps on release 1.3's layout they had +59.6 and +63.9 ps, which the repair at 800 ps turns into +62.7 and +70.3 ps by sizing and SLVT on those paths. They are therefore not decoded a cycle early.
+
+.. list-table:: Schedule on the release 1.5 layout at 800 ps (flow parasitics), in ps
+   :header-rows: 1
+   :widths: 18 8 18 10 10 14 12 10
+
+   * - Macro
+     - Leads
+     - Offset against the median launching flop, SS / TT / FF
+     - Setup into, SS
+     - Hold into, FF
+     - Hold out of, SS / TT / FF
+     - Port gate enable setup, SS
+     - Hold buffers on its inputs
+   * - ``u_bin_buf[0..3]``
+     - 3
+     - -53.4 to -54.2 / -34.7 to -34.8 / -24.7 to -25.1
+     - +177.6 to +204.0
+     - +14.3 to +20.0
+     - +173.8 / +177.7 / +177.8 or more
+     - +135.1 or more
+     - 211 to 240 each
+   * - ``u_mat_store``
+     - 3
+     - -44.6 / -35.7 / -31.2
+     - +58.1
+     - +17.0
+     - +99.2 / +123.0 / +134.4
+     - +59.6
+     - 0
+   * - ``u_scratch`` (both ports)
+     - 3
+     - -47.8 to -50.1 / -36.3 to -38.6 / -29.4 to -31.8
+     - +152.1
+     - +17.5
+     - +138.0 / +149.8 / +153.3
+     - +115.0 (read), +126.7 (write)
+     - 85
+   * - ``u_dec_buf[0..1]``
+     - 1
+     - -34.7 to -37.5 / -23.3 to -25.7 / -16.4 to -18.5
+     - +62.7, +70.3
+     - +28.8, +18.5
+     - +142.4 / +157.3 / +163.6 or more
+     - +85.4 or more
+     - 0
+
+The figures come from ``make paths`` on the release 1.5 layout (sections SRAM paths, SRAM clock arrival and gating checks), and the SRAM side of each rests on the macros' typical-only views.
+
 Physical design
 ---------------
 
