@@ -4,7 +4,7 @@ source flow/view_corner.tcl
 source flow/view_figures.tcl
 set mode $::env(MODE)
 set handoff_sdc $::env(HANDOFF_SDC)
-set label "sdc check $mode $corner"
+set label "sdc check $::env(GRADE) $mode $corner"
 set misses 0
 
 # Print one item with its figure, and count it if missed
@@ -81,6 +81,13 @@ foreach warning $warnings {
   puts "$label: $warning"
 }
 judge [expr {![llength $warnings]}] "read with [llength $warnings] warnings"
+
+# Hold the core clock of the functional mode to the period of the grade's sign-off configuration
+if {$mode eq "func"} {
+  set period [get_property [get_clocks core_clk] period]
+  judge [expr {abs($period - $::env(GRADE_PERIOD)) < 0.001}] \
+    "core_clk period [format %g $period] ps, grade $::env(GRADE) at $::env(GRADE_PERIOD) ps"
+}
 
 # Compare the constraints as the timer holds them with those of the project file
 report_worst_slack -max -digits 3

@@ -3,7 +3,7 @@
 set role $::env(ROLE)
 set condition $::env(CONDITION)
 set corner $::env(TIMING_CORNER)
-set label "view check $corner $condition $role"
+set label "view check $::env(GRADE) $corner $condition $role"
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 

@@ -1,4 +1,4 @@
-# Hand-off constraints of one mode at one corner
+# Hand-off constraints of one grade and mode at one corner
 
 source flow/view_corner.tcl
 source flow/view_figures.tcl
@@ -6,7 +6,7 @@ set mode $::env(MODE)
 set project_sdc $::env(SDC)
 
 # Time the final netlist on its extracted wires with the project constraints
-puts "handoff sdc: $mode at $corner, reading $::env(NETLIST)"
+puts "handoff sdc: grade $::env(GRADE), $mode at $corner, reading $::env(NETLIST)"
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_spef $::env(SPEF)
@@ -272,10 +272,19 @@ if {$command ne ""} {
 }
 interp delete $recorder
 
-# Write the hand-off file, saying where the fixed budgets come from
+# Write the hand-off file, saying which grade it serves and where the fixed budgets come from
+set grade $::env(GRADE)
 set title [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set out [open $::env(OUT_SDC) w]
-puts $out "# Ancona-CEQ engine, $title, hand-off constraints at [string toupper $corner]"
+puts $out "# Ancona-CEQ engine, grade $grade, $title, hand-off constraints at [string toupper $corner]"
+puts $out ""
+if {$mode eq "func"} {
+  puts $out "# The grade $grade runs core_clk at $::env(CORE_PERIOD) ps. The port budgets are the same in every grade,"
+  puts $out "# while the reset and crossing bounds follow the core period."
+} else {
+  puts $out "# Scan shift runs both clocks at 100 MHz in every grade, so this file differs from the other grades'"
+  puts $out "# in its title alone."
+}
 puts $out ""
 puts $out "# The block's port budgets count from the mean clock arrival at the registers, which moves with"
 puts $out "# the clock tree and the corner. Here they are fixed numbers for the final layout at [string toupper $corner]. Each input"
