@@ -126,6 +126,16 @@ $(GRADE_DESCRIPTION): design.json
 function-grade: $(GRADE_DESCRIPTION)
 	$(SIGNOFF_GRADE) --only $(GRADE_FUNCTION_GROUPS) --out build/signoff/function_grade
 
+# Idle and full-load power of the final layout at each grade's core period, each in a folder of its own
+# The self-test runs at the 800 ps grade's period.
+POWER_CHECK = tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+.PHONY: power-889 power-800 power-selftest
+power-889 power-800: power-%: $(FINAL_DIR)/$(TOP).gds
+	CORE_PERIOD=$* POWER_BUILD=$(BUILD)/power_$* $(POWER_CHECK)
+power-selftest: $(FINAL_DIR)/$(TOP).gds
+	CORE_PERIOD=800 POWER_BUILD=$(BUILD)/power_selftest tests/power/run.sh --selftest \
+	  $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+
 # Sign-off's early checks of the constraints and taps on the placed layout
 early: $(PLACE_DIR)/place.def
 	$(SIGNOFF) --early $(PLACE_DIR)/place.def --out build/signoff/early

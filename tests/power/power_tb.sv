@@ -49,15 +49,24 @@ module power_tb;
     .scan_out(scan_out)
   );
 
-  real core_ns = 0.889;
+  real core_ns;
+  real core_half_ns;
   real ring_ns = 4.0;
   localparam real DRIVE_NS = 0.1;
 
+  // Take the core period of the grade under test
   initial begin
-    void'($value$plusargs("core_ns=%f", core_ns));
+    if (!$value$plusargs("core_ns=%f", core_ns)) $fatal(1, "no +core_ns=PERIOD");
     void'($value$plusargs("ring_ns=%f", ring_ns));
+    $display("power: core clock period %0.3f ns, ring clock period %0.3f ns", core_ns, ring_ns);
+
+    // Split the period into whole picoseconds, because halves of 0.4445 ns would round to a period of 890 ps
+    core_half_ns = $floor(core_ns * 500.0) / 1000.0;
     #0.2;
-    forever #(core_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_half_ns) core_clk = ~core_clk;
+      #(core_ns - core_half_ns) core_clk = ~core_clk;
+    end
   end
 
   initial begin
