@@ -129,12 +129,25 @@ function-grade: $(GRADE_DESCRIPTION)
 # Idle and full-load power of the final layout at each grade's core period, each in a folder of its own
 # The self-test runs at the 800 ps grade's period.
 POWER_CHECK = tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
-.PHONY: power-889 power-800 power-selftest
+.PHONY: power-889 power-800 power-selftest grade-checks signoff-grade signoff-grade-run
 power-889 power-800: power-%: $(FINAL_DIR)/$(TOP).gds
 	CORE_PERIOD=$* POWER_BUILD=$(BUILD)/power_$* $(POWER_CHECK)
 power-selftest: $(FINAL_DIR)/$(TOP).gds
 	CORE_PERIOD=800 POWER_BUILD=$(BUILD)/power_selftest tests/power/run.sh --selftest \
 	  $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+
+# The 1,250 MHz grade's own checks that depend on the core period
+# The clock check's arrivals, skew and insertion do not. They were equal at 889 and at 800 ps at SS, TT and FF, so the
+# block's final checks run it once for both grades. Sign-off measures clock-path slew in each configuration.
+grade-checks: power-800 power-selftest
+
+# Sign-off of the 1,250 MHz grade on the block's layout, after its own checks and its view checks, as signoff-block
+# signs off the 889 ps grade
+GRADE_SIGNOFF_DIR ?= build/signoff/full_1250
+signoff-grade: grade-checks $(FINAL_DIR)/$(TOP).gds $(VIEW_FILES) $(GRADE_DESCRIPTION)
+	+$(call make_every,view-checks-$(GRADE_NAME) signoff-grade-run)
+signoff-grade-run: $(GRADE_DESCRIPTION)
+	$(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR)
 
 # Sign-off's early checks of the constraints and taps on the placed layout
 early: $(PLACE_DIR)/place.def

@@ -4,6 +4,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+# The constraints need a grade's CORE_PERIOD, but the figures do not depend on it. The tree's arrivals, skew and
+# insertion were equal at 889 and at 800 ps at SS, TT and FF, so one run serves both grades.
 export SDC=${SDC:-constraints/ceq_engine_func.sdc}
 build=${CHECKS_DIR:-build/checks}/clocks
 mkdir -p "$build"
