@@ -3,21 +3,82 @@ Integration notes
 
 The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.4 is the current release, a metal-only change of release 1.3 that adds register map version 3 (section Taking release 1.4). Release 1.3 is the base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 020, the clean-clone sign-off of release 1.3 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on release 1.1's layout, signed off in run 016.
 
+Release 1.5 is a new base with register map version 3 in its sources, closed with ``core_clk`` at 800 ps and sold in two speed grades on the one layout (section Speed grades). Until it is signed off, release 1.4 stays the released design.
+
 Taking release 1.4
 ------------------
 
 Release 1.4 is a metal-only change of release 1.3: the no-progress stop of register map version 3, built from release 1.3's spare cells. Every cell stands where release 1.3 placed it, so the abstract, the outline, the pins, the power grid and the clock tree are release 1.3's, and the LEF abstract equals release 1.3's by digest. For the chip, take these from release 1.4:
 
-- The masks of M2 to M7 and V1 to V6, which carry the changed signal routes. ``make masks`` compares release 1.4's GDS with release 1.3's layer by layer. M1, every layer below it, and V7, M8, V8 and M9, which carry the power grid alone, are equal, and the comparison fails if any of them differs.
-- The netlist, the SPEF, the SS and FF timing views and the hand-off constraints of both modes at each corner, all written by ``make meco-views`` into ``build/ceq_engine_meco/views/``. The netlist holds the same cells as release 1.3's and differs in connections. The views and constraints differ from release 1.3's only in the paths through the changed nets. Use release 1.3's LEF, or release 1.4's, which is the same file.
+- The masks of M2 to M7 and V1 to V6, which carry the changed signal routes. ``make masks`` at commit 1dcbf78 compares release 1.4's GDS with release 1.3's layer by layer. M1, every layer below it, and V7, M8, V8 and M9, which carry the power grid alone, are equal, and the comparison fails if any of them differs.
+- The netlist, the SPEF, the SS and FF timing views and the hand-off constraints of both modes at each corner, all written by ``make meco-views`` at commit 1dcbf78 into ``build/ceq_engine_meco/views/``. The netlist holds the same cells as release 1.3's and differs in connections. The views and constraints differ from release 1.3's only in the paths through the changed nets. Use release 1.3's LEF, or release 1.4's, which is the same file.
 - The spare list of release 1.4 (``ceq_engine_spares.csv`` in the same folder), whose ``used`` and ``function`` columns mark the 110 spare cells that release 1.4 took.
 
 Software sees register map version 3: ``INFO`` bits 23:16 read 3, and ``STOP`` at address 0x03 enables the no-progress rule with bit 0 (interface, section Register ring). With ``STOP`` at 0, its reset value, the engine behaves exactly as release 1.3, so software written for versions 1 and 2 runs unchanged. The scan chains, their lengths and their order are release 1.3's. The logic that the chains capture changed where release 1.4 joined its gates, so test patterns must be generated again from release 1.4's netlist.
 
+Speed grades
+------------
+
+Release 1.5 is one layout signed off in two speed grades, which differ in the period of ``core_clk`` alone. The ring clock of 250 MHz, scan shift at 100 MHz, the pins, the outline and the power grid are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 28 30
+
+   * - Grade
+     - ``core_clk``
+     - Sign-off configuration
+     - Hand-off constraints
+   * - ``ceq_engine``
+     - 889 ps (1,125 MHz)
+     - ``signoff/ceq_engine.toml``
+     - ``ceq_engine_<mode>_<corner>.sdc``
+   * - ``ceq_engine_1250``
+     - 800 ps (1,250 MHz)
+     - ``signoff/ceq_engine_1250.toml``
+     - ``ceq_engine_1250_<mode>_<corner>.sdc``
+
+The layout is closed at 800 ps, and the 889 ps grade is signed off on the same database with its own constraints. The GDS, the LEF abstract, the SS and FF timing views, the netlist, the SPEF and the spare list are therefore the same files for both grades. To take a grade, use these files with that grade's hand-off constraints. Your floorplan, routing and power grid do not change between grades.
+
+These constraints change with the grade, because they follow the core period:
+
+- The period of ``core_clk``.
+- The reset bounds. Each reset is bounded to one core cycle from its pin, and ``core_rst_n`` to ``s_bin_tready`` and ``m_res_tvalid`` within the same cycle.
+- The bounds of the crossings between ``core_clk`` and ``ring_clk``, one core cycle each way.
+- In mode ``func``, the budgets of ``scan_en`` and of the ``core_clk`` chains' ``scan_in`` and ``scan_out`` pins, which are 30% of the core period.
+
+The budgets of the bin stream, the result stream and the ring keep their absolute values in both grades (section Clocks and resets), because they stand for the capture fabric's and the DMA's wiring rather than for a share of the cycle. At 800 ps your side of these interfaces must therefore meet the same delays as at 889 ps. The ``shift`` constraints of the two grades differ in their title alone.
+
+The timing views serve both grades, because the period enters them only through the bounds above, which the views leave out (section What the views leave out). Views written from one layout (final DEF 8e5d2c77) at 889 ps and at 800 ps were equal at SS, and at FF they differed only in the block's minimum period on ``core_clk``, by 0.0001 ps. The views are written once, at the layout's period of 800 ps, which the title of their constraints (``views.sdc``) gives. Time them with your grade's period, uncertainty and derates. Every view check runs under the functional constraints of each grade.
+
+Release 1.5's own figures are left out of these notes until its sign-off runs are recorded in the run record of release 1.5. On a build of the layout they are found in these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Figures
+     - Grade
+     - File
+   * - Clock insertion and skew at SS, TT and FF
+     - both, equal
+     - ``build/checks/clocks/check_<corner>.log``, from ``make final-checks``
+   * - Idle and full-load standard-cell power at TT
+     - each
+     - ``power.log`` in ``build/ceq_engine/power_889/`` and ``build/ceq_engine/power_800/``, from ``make power-889`` and ``make power-800``
+   * - Setup, hold, clock spread, clock-path slew, static drop and workload power
+     - each
+     - ``build/signoff/full/`` from ``make signoff-block`` and ``build/signoff/full_1250/`` from ``make signoff-grade``
+   * - Port slack of each constraints file
+     - each
+     - ``build/ceq_engine/views/checks/sdc_<grade>_<mode>_<corner>.log``, from ``make views``
+
+The clock tree's figures do not depend on the period. The clock check on final DEF 8e5d2c77 gave equal arrivals, skew and insertion at 889 ps and at 800 ps at SS, TT and FF, so it runs once for both grades.
+
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/ceq_engine/views/`` and checks each of them against the block before it finishes:
+``make views`` builds the hand-off views into ``build/ceq_engine/views/`` and checks each of them against the block before it finishes. Release 1.5 adds the constraints of the grade ``ceq_engine_1250`` beside the block's:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +97,9 @@ Views
    * - ``ceq_engine.spef``
      - Extracted parasitics of the final layout
    * - ``ceq_engine_func_ss.sdc`` to ``ceq_engine_shift_ff.sdc``
-     - Constraints of the modes ``func`` and ``shift`` at SS, TT and FF, with the port budgets as fixed numbers
+     - Constraints of the modes ``func`` and ``shift`` at SS, TT and FF, with the port budgets as fixed numbers, for the grade ``ceq_engine``
+   * - ``ceq_engine_1250_func_ss.sdc`` to ``ceq_engine_1250_shift_ff.sdc``
+     - The same for the grade ``ceq_engine_1250`` (release 1.5)
    * - ``ceq_engine_spares.csv``
      - The spare cells, one row a cell (section Spare cells)
 
@@ -46,11 +109,11 @@ Release 1.2 was an ECO on release 1.1's layout. Its views were written by ``make
 
 The checks that ``make views`` runs are these:
 
-- Each hand-off SDC is read in a fresh timer session on the view netlist and SPEF. It must give no warning, hold the same constraints as the project's own SDC after that is resolved, and give the same worst setup and hold slack and the same slack at every port within 1 ps.
-- Each timing view is read in place of the block in a wrapper and timed against the flat block at its corner, with ideal and with driven ports. A port's setup, hold or clock to output may differ by at most 5 ps, and a clock pin's load by at most 0.01 fF.
+- Each hand-off SDC is read in a fresh timer session on the view netlist and SPEF. It must give no warning, hold the same constraints as the project's own SDC after that is resolved at the grade's core period, and give the same worst setup and hold slack and the same slack at every port within 1 ps. In mode ``func`` its core period must equal the one that the grade's sign-off configuration gives.
+- Each timing view is read in place of the block in a wrapper and timed against the flat block at its corner under each grade's functional constraints, with ideal and with driven ports. A port's setup, hold or clock to output may differ by at most 5 ps, and a clock pin's load by at most 0.01 fF.
 - The abstract is compared with the final DEF: outline, every pin's name, direction, use, layer and shape, the supply straps on M9, and no obstruction over them.
 
-Each check is shown failing on a damaged copy of its view in the same run.
+Each check is shown failing on a damaged copy of its view in the same run, and the constraints check on the 889 ps grade's file taken for the 800 ps grade's.
 
 Release 1.3's views pass these checks but one. With driven ports, the SS timing view gives ``m_res_tready`` 28.7 ps of hold slack where the flat block has 34.1 ps, 0.4 ps beyond the 5 ps that the check allows. The layout tool, which writes the views, and the timer that signs the block off take one ``OAI22xp33`` arc on that path 4.8 ps apart, so the view is pessimistic there. Every other figure of both views, at SS and FF with ideal and driven ports, lies within 5 ps.
 
@@ -61,9 +124,9 @@ The port budgets of the constraints count from the mean clock arrival at the blo
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The crossings between ``core_clk`` and ``ring_clk``. Inside the block each is bounded to one core cycle (889 ps) by ``set_max_delay -ignore_clock_latency``, and its hold check is dropped. No crossing reaches a port, so the views hold none of them. Treat the two clocks as asynchronous at the chip. When you time the block flat from its netlist and parasitics, use the hand-off constraints, which keep these bounds, and do not replace them with clock groups.
-- The reset bounds. The block bounds each reset to one core cycle from its pin with ``-ignore_clock_latency`` and drops its hold check. The views give ``core_rst_n`` and ``ring_rst_n`` a recovery arc that holds the block's own path from the pin to its reset synchronizer, with the clock latency added back. Bound each reset from its source with ``set_max_delay 889 -ignore_clock_latency`` and ``set_false_path -hold``, so that your wire and the block's path count together. No removal arc is given, because the release is synchronized inside the block.
-- The bounds that name ``-to`` points, which the view writer leaves out. Besides the crossings, these are the bounds from each reset straight to the handshake outputs that it forces low. The views hold ``core_rst_n`` to ``s_bin_tready`` and ``m_res_tvalid``, and ``ring_rst_n`` to ``ring_out_valid``, as combinational arcs with no bound. Bound each path from the reset source through these arcs to the receiving register within one cycle of its clock (889 ps for ``core_rst_n``, 4,000 ps for ``ring_rst_n``), with ``-ignore_clock_latency``. The constraints name no ``-through`` point.
+- The crossings between ``core_clk`` and ``ring_clk``. Inside the block each is bounded to one core cycle (889 or 800 ps by grade) by ``set_max_delay -ignore_clock_latency``, and its hold check is dropped. No crossing reaches a port, so the views hold none of them. Treat the two clocks as asynchronous at the chip. When you time the block flat from its netlist and parasitics, use the hand-off constraints, which keep these bounds, and do not replace them with clock groups.
+- The reset bounds. The block bounds each reset to one core cycle from its pin with ``-ignore_clock_latency`` and drops its hold check. The views give ``core_rst_n`` and ``ring_rst_n`` a recovery arc that holds the block's own path from the pin to its reset synchronizer, with the clock latency added back. Bound each reset from its source with ``set_max_delay`` of your grade's core period (889 or 800 ps), ``-ignore_clock_latency`` and ``set_false_path -hold``, so that your wire and the block's path count together. No removal arc is given, because the release is synchronized inside the block.
+- The bounds that name ``-to`` points, which the view writer leaves out. Besides the crossings, these are the bounds from each reset straight to the handshake outputs that it forces low. The views hold ``core_rst_n`` to ``s_bin_tready`` and ``m_res_tvalid``, and ``ring_rst_n`` to ``ring_out_valid``, as combinational arcs with no bound. Bound each path from the reset source through these arcs to the receiving register within one cycle of its clock (the grade's core period for ``core_rst_n``, 4,000 ps for ``ring_rst_n``), with ``-ignore_clock_latency``. The constraints name no ``-through`` point.
 - Scan shift. The views are written in mode ``func`` with ``scan_en`` held at 0, so they have no arc from ``scan_en`` and none to the gated ``scan_out`` pins. Hold ``scan_en`` at 0 in functional timing, and time shift flat with the ``shift`` hand-off constraints.
 
 Outline and pins
