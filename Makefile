@@ -48,10 +48,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# The stamp is written through a file of the shell's own, since make signoff's two sign-offs each remake it.
 $(GRADE_STAMP): FORCE
 	@mkdir -p $(@D)
-	@echo "core_period_ps $(CORE_PERIOD)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "core period changed: $(CORE_PERIOD) ps"; fi
+	@echo "core_period_ps $(CORE_PERIOD)" > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "core period changed: $(CORE_PERIOD) ps"; fi
 $(SYNTH_DIR)/inputs.sha256: $(GRADE_STAMP) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
