@@ -14,9 +14,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps shared with signals
-# M5 and M6 at 10.8 um keep a rail within 5.4 um of a via stack while taking about 3% of M5 and 5% of M6 tracks.
+# M5 at 5.4 um keeps every rail within 2.7 um of a via stack, the rows beside a macro's halo too, for about 6% of
+# M5's tracks. At 10.8 um the rows between the bin buffers' halo and the first strap east of it were fed from one
+# end over 7.2 um, and a clock leaf buffer there dropped VDD by 2.94% at 800 ps.
+# M6 at 10.8 um takes about 5% of its tracks.
 # M7 at 21.6 um crosses every M6 and M8 strap, which is the only way from the M8 mesh down to M6.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
 
