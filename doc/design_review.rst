@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone by working concrete cases through it: a full group in ordinary operation, the limits, errors, resets and mode changes, and the budgets recomputed from the kit's views. Only faults shown by a failing case were kept. The plan was then corrected, and the specification carries the corrections. A second reading of the corrected plan found cases 14 to 18. After release 1.0, a plan to move the solver's working set into the scratch was reviewed the same way (cases 19 to 23, the plan not taken), and so was the release 1.1 plan to recover hold buffers (cases 24 and 25). The release 1.2 plan, which adds a change threshold to the stop rule as an ECO on release 1.1's layout, was reviewed against the released RTL, the flow and the sign-off rules for an ECO. Its stop rule held in every case worked through it, and the four faults found (cases 26 to 29) lie in how the ECO is carried out. The release 1.3 plan, a new base built from RTL with register map version 2 in its sources and spare cells by unit for a metal-only change, was reviewed against the release 1.2 records, the flow's scripts, the equivalence script and the sign-off rules for spares and frozen layouts, with two cases tried on small netlists. Its four faults (cases 30 to 33) lie in the size, the libraries and the clocking of the spares, and in the ECO scripts that the plan kept. The release 1.4 plan, the no-progress stop as a metal-only ECO on release 1.3's spare cells, was reviewed against release 1.3's netlist, its spare list and the library tables at SS. Its four faults (cases 34 to 37) lie in the comparison's size and timing on the spares, in the reset and stall terms of re-used spare gates, and in how the ECO's cells are found. Each row names the bench run (``+test=NAME`` of the top testbench), unit bench or layout run that covers it.
+The plan was reviewed against the requirements alone by working concrete cases through it: a full group in ordinary operation, the limits, errors, resets and mode changes, and the budgets recomputed from the kit's views. Only faults shown by a failing case were kept. The plan was then corrected, and the specification carries the corrections. A second reading of the corrected plan found cases 14 to 18. After release 1.0, a plan to move the solver's working set into the scratch was reviewed the same way (cases 19 to 23, the plan not taken), and so was the release 1.1 plan to recover hold buffers (cases 24 and 25). The release 1.2 plan, which adds a change threshold to the stop rule as an ECO on release 1.1's layout, was reviewed against the released RTL, the flow and the sign-off rules for an ECO. Its stop rule held in every case worked through it, and the four faults found (cases 26 to 29) lie in how the ECO is carried out. The release 1.3 plan, a new base built from RTL with register map version 2 in its sources and spare cells by unit for a metal-only change, was reviewed against the release 1.2 records, the flow's scripts, the equivalence script and the sign-off rules for spares and frozen layouts, with two cases tried on small netlists. Its four faults (cases 30 to 33) lie in the size, the libraries and the clocking of the spares, and in the ECO scripts that the plan kept. The release 1.4 plan, the no-progress stop as a metal-only ECO on release 1.3's spare cells, was reviewed against release 1.3's netlist, its spare list and the library tables at SS. Its four faults (cases 34 to 37) lie in the comparison's size and timing on the spares, in the reset and stall terms of re-used spare gates, and in how the ECO's cells are found. The release 1.5 plan, a 1,250 MHz speed grade on a third base, was reviewed against release 1.3's paths at 889 ps, the floorplan check, the synthesis and sign-off scripts, the locked limits and the sign-off command's bench rules. Its five faults (cases 38 to 42) lie in the area left by the fixed outline, the period of the grade's benches, the decision buffers' inputs, the hold repair and the insertion target. Each row names the bench run (``+test=NAME`` of the top testbench), unit bench or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,28 @@ The plan was reviewed against the requirements alone by working concrete cases t
      - medium
      - The change is written as point edits on release 1.3's netlist, each net found by a query from a register that it feeds, and the resynthesis of the patched RTL is the equivalence reference only. The mapping was tried on release 1.3's database with its counts recorded before the change was committed
      - The ECO step's edit list and mapping report (``build/ceq_engine_meco/final/used_spares.csv``), and the frozen goals of zero cells added, removed, moved and resized
+   * - 38
+     - The fixed outline leaves about 130 um2 for everything that the 800 ps netlist adds. The core is 39,834 um2 and the floorplan check holds the scan netlist with the macros' 10,065 um2 at 54% within half a point, so cells may total at most 11,645 um2. One solver stage over the 718 failing endpoints adds 718 SDFHx1, 262 um2, which gives 54.8% and fails the check, and a new outline would break the locked die goal and the abstract
+     - high
+     - The budget is stated in the specification, and the first 800 ps synthesis was checked against it before any layout run: 11,479.5 um2 (54.1%), and 11,515.1 um2 (54.2%) once the clock-only inverters were barred. No register was added in the RTL, because the repair closed 800 ps without one, and the outline is release 1.3's
+     - The floorplan check's utilization at the floorplan, on the first 800 ps synthesis (run 028) and on the release layout (runs 031 and later)
+   * - 39
+     - The 800 ps grade's power, drop and idle figures would be measured at 889 ps. Sign-off runs every bench at the period of the design description's first clock, so the workload would run at 889 ps, the power check would find the main clock more than 1% slower than the mode's 800 ps and fail, and the drop check could not run. The project's idle bench defaults to 0.889 ns too
+     - medium
+     - The functional constraints take the period from ``CORE_PERIOD``, which each configuration sets for its grade. The 800 ps grade's design description is the block's with the core clock at 0.8 ns (``make grade-description``), and the idle bench takes its period from ``CORE_PERIOD`` and is clocked at exactly that period (it had run at 890 ps for 889 ps, its half periods rounded to whole picoseconds)
+     - The power and ir groups of ``ceq_engine_1250`` and the idle check at 800 ps (``make power-800``), run 031
+   * - 40
+     - Nothing in the plan closes the decision buffers' inputs. They have +63.9 and +59.6 ps at 889 ps on release 1.3's layout, so about -25 and -29 ps at 800 ps, both start at ``u_ctrl.cycle[1]``, are dominated by logic depth and carry a 37.2 ps hold buffer, and moving the macros' clocks takes hold at FF from about +21 to about +5 ps
+     - medium
+     - The specification derives the SRAM clock schedule again at 800 ps. The repair at 800 ps sizes those paths and gives them SLVT, which leaves +71.2 and +82.1 ps into the decision buffers at SS with no hold buffer on their inputs, so the early decode was not made, since its registers would have to be paid for from the area budget
+     - The SRAM section of ``make paths`` at 800 ps (runs 030 and 031) and sign-off setup at SS
+   * - 41
+     - A hold repair before routing undoes release 1.1's recovery and costs setup at 800 ps. Release 1.0 put 4,075 of its 9,162 hold buffers on paths with more than 10 ps of routed hold slack, and one surplus buffer of about 37 ps at SS leaves a hold-buffered pin with +21.4 ps of setup at 800 ps at about -16 ps
+     - medium
+     - The placement and tree repairs take setup only, and hold is repaired on the routed, extracted layout, aiming at 13 ps at FF. Each round of the routed repair is timed for setup and hold on extracted wires before it is kept, so an SLVT swap is timed for hold in the round that makes it. ``make paths`` records the hold buffers by class with the least setup at SS of their sinks at 800 ps
+     - The hold-buffer section of ``make paths`` and sign-off hold at FF (runs 031 and later)
+   * - 42
+     - The insertion target buys about 3 ps, not 20. The derate costs about a tenth of the unshared tree, so 26.3 ps less insertion gains at most 2.6 ps against the 43.7 ps that the worst path needs, and release 1.0 had 333.6 ps of insertion with a worse setup slack
+     - low
+     - The insertion is not used as a lever. The tree keeps the skew limit of 30 ps and the port-register limit
+     - The own clock check at SS, TT and FF (runs 030 and 031)

@@ -619,14 +619,14 @@ The functional constraints are one file, and the core period is set once per gra
 Budget at 800 ps
 ~~~~~~~~~~~~~~~~
 
-At SS the 800 ps cycle loses 25 ps to uncertainty, about 20 ps to OCV on the non-common clock path and about 25 ps to setup. With the 5% derate, a stage must fit ``1.05 (72 + logic)`` within 730 ps, which leaves about 623 ps of logic after a LVT scan flop's clock to output and about 640 ps after an SLVT one. The lanes' three-stage multiply-accumulate and the solver's two-stage products keep their stages: the worst paths carry 618 to 637 ps of cells, most of them SLVT, and meet with about 43 ps to spare in the flow's own timing of the routed layout. No register is added in the RTL, so the stage counts, the solver schedule of 160 cycles a subcarrier, ``lane_cycles_per_vector`` and the stop rule's comparison cycle are those of release 1.4.
+At SS the 800 ps cycle loses 25 ps to uncertainty, about 20 ps to OCV on the non-common clock path and about 25 ps to setup. With the 5% derate, a stage must fit ``1.05 (72 + logic)`` within 730 ps, which leaves about 623 ps of logic after a LVT scan flop's clock to output and about 640 ps after an SLVT one. The lanes' three-stage multiply-accumulate and the solver's two-stage products keep their stages: the worst register-to-register paths carry 604 to 646 ps of cells, most of them SLVT, and meet with about 43 ps to spare in the flow's own timing of the routed layout. The worst paths of all start at the result stream's ``m_res_tready``, whose input budget of 445 ps keeps its absolute value, so that 89 ps less cycle leaves it about 355 ps: into a clock gate's enable with +39.4 ps and into the result stage with +41.4 ps. No register is added in the RTL, so the stage counts, the solver schedule of 160 cycles a subcarrier, ``lane_cycles_per_vector`` and the stop rule's comparison cycle are those of release 1.4.
 
 The outline and the abstract stay, so the scan netlist at the floorplan must stay within 54% of release 1.3's core of 39,834 um2, within half a point, which allows at most about 11,645 um2 of standard cells beside the macros' 10,065 um2. The first 800 ps synthesis gave 11,479.5 um2 (54.1%), and with the clock-only inverters barred from data nets it gives 11,515.1 um2 (54.2%). SLVT is given by slack within the share of 25% of cells, planned at most 20%.
 
 SRAM clock schedule at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The schedule keeps its leads (three on the bin buffers, the matrix store and both scratch ports, one on the decision buffers), because at 800 ps the inputs of every macro keep their setup and no input needs the lead changed. The decision buffers' address, enable and write data start at the sequencer's cycle count, and at 889 ps on release 1.3's layout they had +59.6 and +63.9 ps, which the repair at 800 ps turns into +62.7 and +70.3 ps by sizing and SLVT on those paths. They are therefore not decoded a cycle early.
+The schedule keeps its leads (three on the bin buffers, the matrix store and both scratch ports, one on the decision buffers), because at 800 ps the inputs of every macro keep their setup and no input needs the lead changed. The decision buffers' address, enable and write data start at the sequencer's cycle count, and at 889 ps on release 1.3's layout they had +59.6 and +63.9 ps, which the repair at 800 ps turns into +71.2 and +82.1 ps by sizing and SLVT on those paths. They are therefore not decoded a cycle early.
 
 .. list-table:: Schedule on the release 1.5 layout at 800 ps (flow parasitics), in ps
    :header-rows: 1
@@ -642,35 +642,35 @@ The schedule keeps its leads (three on the bin buffers, the matrix store and bot
      - Hold buffers on its inputs
    * - ``u_bin_buf[0..3]``
      - 3
-     - -53.4 to -54.2 / -34.7 to -34.8 / -24.7 to -25.1
-     - +177.6 to +204.0
-     - +14.3 to +20.0
-     - +173.8 / +177.7 / +177.8 or more
-     - +135.1 or more
-     - 211 to 240 each
+     - -54.6 to -57.1 / -35.7 to -36.9 / -25.9 to -26.6
+     - +162.6 to +187.5
+     - +16.5 to +19.4
+     - +175.2 / +178.6 / +177.9 or more
+     - +114.6 or more
+     - 205 to 239 each
    * - ``u_mat_store``
      - 3
-     - -44.6 / -35.7 / -31.2
-     - +58.1
-     - +17.0
-     - +99.2 / +123.0 / +134.4
-     - +59.6
+     - -43.9 / -34.9 / -30.5
+     - +88.5
+     - +17.3
+     - +99.8 / +124.1 / +135.0
+     - +76.2
      - 0
    * - ``u_scratch`` (both ports)
      - 3
-     - -47.8 to -50.1 / -36.3 to -38.6 / -29.4 to -31.8
-     - +152.1
-     - +17.5
-     - +138.0 / +149.8 / +153.3
-     - +115.0 (read), +126.7 (write)
-     - 85
+     - -47.7 to -49.0 / -35.7 to -37.3 / -29.4 to -30.8
+     - +163.6
+     - +16.4
+     - +140.0 / +151.3 / +154.3
+     - +126.8 (read), +148.2 (write)
+     - 83
    * - ``u_dec_buf[0..1]``
      - 1
-     - -34.7 to -37.5 / -23.3 to -25.7 / -16.4 to -18.5
-     - +62.7, +70.3
-     - +28.8, +18.5
-     - +142.4 / +157.3 / +163.6 or more
-     - +85.4 or more
+     - -34.9 to -37.9 / -23.3 to -26.0 / -16.6 to -19.0
+     - +71.2, +82.1
+     - +30.2, +16.0
+     - +140.5 / +156.1 / +163.2 or more
+     - +103.7 or more
      - 0
 
 The figures come from ``make paths`` on the release 1.5 layout (sections SRAM paths, SRAM clock arrival and gating checks), and the SRAM side of each rests on the macros' typical-only views.
