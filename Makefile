@@ -216,7 +216,7 @@ final-checks: $(FINAL_DIR)/$(TOP).gds
 	tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_RECORD)
 	tools/reset_xsim.sh --netlist $(FINAL_DIR)/$(TOP).v
 	python3 flow/check_vt_share.py $(FINAL_DIR)/$(TOP).v
-	tests/power/run.sh $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+	$(MAKE) --no-print-directory power-889
 
 # Record of the worst paths, the SRAM paths, the hold buffers and the clock insertion of the final layout,
 # and with SIGNOFF_RUN (a sign-off run's folder on the same layout) the hold at FF on both parasitics
@@ -271,10 +271,10 @@ drc-windows: $(FINAL_DIR)/$(TOP).def
 	  --out $(BUILD)/drc_windows $(if $(DRC_START),--start-def $(DRC_START)) \
 	  $(if $(DRC_CHANGED_NETS),--changed-nets $(DRC_CHANGED_NETS)) $(DRC_FOLDERS)
 
-# Sign-off of the final layout, after its own checks and its view checks
-# The 1,250 MHz grade's sign-off joins it here.
+# Sign-off of both speed grades on the final layout, each after its own checks and its view checks
+# Two sign-offs at a time at most, since four at once ran the machine out of memory in release 1.4.
 signoff:
-	+$(MAKE) --no-print-directory -k -j2 signoff-block
+	+$(MAKE) --no-print-directory -k -j2 signoff-block signoff-grade
 
 # Metal-only ECO on the final layout, made from its spare cells alone.
 # EDITS names the change, written as point edits on the final netlist with the step's gate, flop and gate_enable
