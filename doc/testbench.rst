@@ -194,7 +194,7 @@ The six runs that release 1.2 added for the change threshold are now phases at t
 No-progress stop phases
 -----------------------
 
-Release 1.4 adds the register ``STOP`` at address 0x03 and its no-progress stop. The change is a patch to the RTL, the model, the testbench and the unit benches of the ring and the model, and make applies it to a copy in ``build/ceq_engine_meco/source``, so that ``tb/`` keeps release 1.3's bench. Run the patched bench from the root of that copy (``tb/run.sh``), or with ``make meco-units``. It keeps the twelve runs, and the rule's scenarios are further phases of four of them, each started by ``next_phase`` like the threshold phases.
+Release 1.4 adds the register ``STOP`` at address 0x03 and its no-progress stop. Release 1.4 carried it as a patch to a copy of the sources, and since release 1.5 it is part of the RTL, the model, the testbench and the unit benches of the ring and the model, so ``tb/run.sh`` runs it. The bench keeps the twelve runs, and the rule's scenarios are further phases of four of them, each started by ``next_phase`` like the threshold phases.
 
 In every run of the patched bench the register model holds ``STOP``, reads ``INFO`` as map version 3 and takes the group's copy of ``STOP`` with the rest of its configuration. A status beat's final flag is also checked against the rule: with ``STOP`` at 1, pass p (2 or later) must be final when its count is at least the count of the status beat before it. Background ring traffic still writes random data to 0x03, but with bit 0 kept at the register's value, so that the rule changes only where a phase sets it. Groups whose counts rise are found with the model at ``STOP`` 0 from the seed, as the threshold phases find theirs. Pass 1 counts every decision as changed, so pass 2 reaches the count of pass 1 only when it changes every decision. No random group does that, so the bench also sends one built for it: 4 symbols at 4-QAM with a slicer shift of 10, the same on every subcarrier, whose small preamble equalizer and bins make the solved equalizer saturate (counts 256, 256, 0 at ``STOP`` 0).
 
@@ -368,14 +368,14 @@ Every run that failed in release 1.2 fails again under its new name, in the phas
 Mutations of the no-progress stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases in ``tests/cases/bench_mutations_stop/`` mutate the stop rule of the patched RTL. ``--source`` gives the script the folder whose ``rtl/``, ``model/``, ``tb/`` and ``tests/ring/`` it copies (the checkout by default), ``--cases`` the folder of cases and ``--out`` the build folder. Once make has written the patched copy, run them from the checkout's root:
+The cases in ``tests/cases/bench_mutations_stop/`` mutate the stop rule of the RTL. ``--source`` gives the script the folder whose ``rtl/``, ``model/``, ``tb/`` and ``tests/ring/`` it copies (the checkout by default), ``--cases`` the folder of cases and ``--out`` the build folder. ``make bench-mutations`` runs both sets with their self-tests, or run the stop's alone from the checkout's root:
 
 .. code-block:: text
 
-   tests/bench_mutations/run.sh --selftest --source build/ceq_engine_meco/source \
-       --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
-   tests/bench_mutations/run.sh --source build/ceq_engine_meco/source \
-       --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+   tests/bench_mutations/run.sh --selftest --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+   tests/bench_mutations/run.sh --cases tests/cases/bench_mutations_stop --out build/bench_mutations_stop
+
+In release 1.5 both sets apply to ``rtl/`` itself: the threshold cases M1, M2, M3, M5 and M10 and the self-test's reworded case take their context from the folded RTL with their meaning unchanged, and every case is caught (12 of 12 and 13 of 13, both self-tests passed, run on commit 5bd7fca).
 
 The self-test holds a reworded comment and the no-progress comparison written the other way round, which changes nothing, and passes only if neither is reported as caught. The table gives the result on a copy of the patched sources, in which S1 to S6 and S7 to S12 ran as two calls side by side, each after its own check of the unchanged sources, and S12 ran once more alone. S12 first asked for ``resets`` to fail and was reported as uncaught. After the analysis below it asks for the ring unit bench instead. A run stops at its first failure, so the phase named is the one in which each run failed, and a run named without a phase failed before its first phase.
 
