@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of release 1.1 (``ceq_engine``, final DEF ab80b9fb), recorded in the working tree at commit 3ad4454 and committed as 06e7e72, which runs 012, 013 and 015 gave again, those of release 1.2 (``ceq_engine_eco``, final DEF 6a1b954d), recorded by run 016, since release 1.3 the ``ceq_engine`` rows are those of release 1.3 (final DEF d9d7dc20), recorded by run 020 and again by run 023, and the ``ceq_engine_meco`` rows those of release 1.4 (final DEF 5321efc5), recorded by run 025 over the figure groups. The rows of release 1.2's retired configuration were dropped in release 1.4. Run 011's area is the solver's cell area in um2.
+One row for each synthesis or layout run that decided something. Slack figures are at the slow corner in ps, setup (WNS, TNS) and hold, as the run's own timing reported them. Area is the standard-cell area in um2, macros excluded. The record of each run is in the file named in the first column. ``runs/signoff.csv`` holds the sign-off figures of the current release: since release 1.5 the ``ceq_engine`` rows (889 ps) and the ``ceq_engine_1250`` rows (800 ps) of final DEF 7f628850, recorded by run 032 over the figure groups. The rows of earlier releases stand in the file's history: release 1.1 recorded at 3ad4454 and committed as 06e7e72, release 1.2 by run 016, release 1.3 by runs 020 and 023 and release 1.4 by run 025. Runs 028 to 030 give the flow's area (its design area less the macros), the sign-off runs the sign-off's. Run 011's area is the solver's cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +315,58 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 12,659
+   * - ``028_release_1_5`` (run 028)``
+     - d1096bf
+     - step 1 at 800 ps: the flow as it stood, to DEF 8e5d2c77, and sign-off's timing groups (8 passed); placed WNS -75.1, TNS -4,304.9, 212 endpoints
+     - 87,009
+     - 16,081
+     - sign-off 46.3
+     - 0
+     - sign-off 10.4 (FF)
+     - 0
+     - 0
+     - 12,948
+   * - ``028_release_1_5`` (run 029)
+     - 402bc67, ab1e8b1
+     - step 2: clock inverters barred (DEF f4db8884), then routed hold aimed at 13 ps (DEF ec256b04)
+     - 87,572 / 88,936
+     - 16,081
+     - flow 42.7 / 42.7
+     - 0
+     - flow 10.2 / 13.4 (FF)
+     - 0
+     - 0
+     - 12,963 / 13,074
+   * - ``028_release_1_5`` (run 030)
+     - d7e0bea
+     - step 2: setup repaired at placement (placed WNS +9.2, TNS 0), DEF 04f727e2; sign-off timing, power and drop of both grades, drop 2.94%
+     - 89,426
+     - 16,081
+     - sign-off 43.5
+     - 0
+     - sign-off 13.1 (FF)
+     - 0
+     - 0
+     - 13,162
+   * - ``028_release_1_5`` (run 031)
+     - fa56cca
+     - M5 straps at 5.4 um, DEF 7f628850, the release layout: own checks, views, paths, equivalence, DRC seed 2 passed; drop 1.72%
+     - 89,634
+     - 16,081
+     - sign-off 44.0
+     - 0
+     - sign-off 12.0 (FF)
+     - 0
+     - 0
+     - 12,964
+   * - ``028_release_1_5`` (run 032)
+     - 3cce13a, working tree
+     - record of both grades (``--only`` figure groups): 12 groups passed each, 16 figures each
+     - 89,634
+     - 16,081
+     - sign-off 44.0 (800), 133.0 (889)
+     - 0
+     - sign-off 12.0 (FF)
+     - 0
+     - n/a
+     - 12,964
