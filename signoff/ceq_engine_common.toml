@@ -37,9 +37,9 @@ reason = "request and acknowledge levels of the four-phase configuration and sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_config.snapshot"]
-to = ["u_cdc_config.group_config"]
-reason = "the configuration copy is held stable in the ring domain while the acknowledge is high, and the core takes it when the synchronized acknowledge rises"
+from = ["u_cdc_config.snapshot", "u_cdc_config.snapshot_stop"]
+to = ["u_cdc_config.group_config", "u_cdc_config.group_stop"]
+reason = "the configuration copy, STOP's copy with it, is held stable in the ring domain while the acknowledge is high, and the core takes it when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
