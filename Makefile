@@ -42,10 +42,11 @@ PICTURE_INPUTS := $(PLACE_DIR)/place.def tools/flow.mk flow/settings.tcl flow/li
 all: place
 
 # Each stage runs again when the sha256 of its inputs changes, whatever their dates
+# The digest is written through a file of the shell's own, since make signoff's two sign-offs each remake the stamps.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@sha256sum $(1) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "inputs changed: $@"; fi
 endef
 
 # The stamp is written through a file of the shell's own, since make signoff's two sign-offs each remake it.
