@@ -3,7 +3,7 @@ Integration notes
 
 The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.4 is the current release, a metal-only change of release 1.3 that adds register map version 3 (section Taking release 1.4). Release 1.3 is the base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 020, the clean-clone sign-off of release 1.3 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on release 1.1's layout, signed off in run 016.
 
-Release 1.5 is a new base with register map version 3 in its sources, closed with ``core_clk`` at 800 ps and sold in two speed grades on the one layout (section Speed grades). Until it is signed off, release 1.4 stays the released design.
+Release 1.5 is a new base with register map version 3 in its sources, closed with ``core_clk`` at 800 ps and sold in two speed grades on the one layout (section Speed grades).
 
 Taking release 1.4
 ------------------
@@ -51,7 +51,36 @@ The budgets of the bin stream, the result stream and the ring keep their absolut
 
 The timing views serve both grades, because the period enters them only through the bounds above, which the views leave out (section What the views leave out). Views written from one layout (final DEF 8e5d2c77) at 889 ps and at 800 ps were equal at SS, and at FF they differed only in the block's minimum period on ``core_clk``, by 0.0001 ps. The views are written once, at the layout's period of 800 ps, which the title of their constraints (``views.sdc``) gives. Time them with your grade's period, uncertainty and derates. Every view check runs under the functional constraints of each grade.
 
-Release 1.5's own figures are left out of these notes until its sign-off runs are recorded in the run record of release 1.5. On a build of the layout they are found in these files:
+Release 1.5's figures on final DEF 7f628850 are these (run 034, the release bars, and the own checks of run 031; ``runs/028_release_1_5.rst`` gives the rest):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``ceq_engine``, 889 ps
+     - ``ceq_engine_1250``, 800 ps
+   * - Setup at SS, hold at FF
+     - +132.95 ps, +12.03 ps
+     - +43.95 ps, +12.03 ps
+   * - Core clock insertion and skew at SS (own check)
+     - 378.2 ps, 26.3 ps
+     - the same
+   * - Workload power at TT
+     - 55.82 mW
+     - 59.70 mW
+   * - Idle standard-cell power against full load, TT
+     - 2.00%
+     - 1.88%
+   * - Static drop, VDD and VSS
+     - 1.69%, 1.64%
+     - 1.72%, 1.67%
+
+The worst setup paths at 800 ps start at ``m_res_tready``, whose 445 ps budget leaves 355 ps of the cycle (+39.4 ps in the flow's timing), so hold your side of that budget in either grade.
+
+A whole sign-off run of one grade took at most 20.4 GB of memory, summed over its processes and sampled every 10 s, in run 034, where the two grades ran side by side at five jobs each and the machine used at most 31.0 GB in all. Run at most two sign-offs at a time on a machine of 48 GB.
+
+On a build of the layout the figures are found in these files:
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +97,7 @@ Release 1.5's own figures are left out of these notes until its sign-off runs ar
      - ``power.log`` in ``build/ceq_engine/power_889/`` and ``build/ceq_engine/power_800/``, from ``make power-889`` and ``make power-800``
    * - Setup, hold, clock spread, clock-path slew, static drop and workload power
      - each
-     - ``build/signoff/full/`` from ``make signoff-block`` and ``build/signoff/full_1250/`` from ``make signoff-grade``
+     - ``build/signoff/full/`` and ``build/signoff/full_1250/``, from ``make signoff``
    * - Port slack of each constraints file
      - each
      - ``build/ceq_engine/views/checks/sdc_<grade>_<mode>_<corner>.log``, from ``make views``

@@ -6,7 +6,101 @@ The engine is released as one hard macro on ASAP7. Each release is rebuilt from 
 Release 1.5
 -----------
 
-Release 1.5 is in progress. It is a new base, built from RTL with register map version 3 in its sources (release 1.4's change folded into ``rtl/``, ``model/``, ``tb/`` and the unit benches at commit 72283f6) and closed with the core clock at 800 ps at SS. The same database is signed off in two grades, ``ceq_engine`` at 889 ps and ``ceq_engine_1250`` at 800 ps (1,250 MHz). The ports, the outline, the pins, the LEF abstract, the ring clock, scan shift, the spare clusters and every other target are release 1.3's. Release 1.4's ECO configuration and patch are retired (commit 1b66649), and the metal-only step stays for the next change on this base as ``make metal-eco EDITS=<edit list>``. Until release 1.5 is signed off, release 1.4 is the released design, and no figure of release 1.5 is given here.
+Release 1.5 is a new base, built from RTL with register map version 3 in its sources (release 1.4's change folded into ``rtl/``, ``model/``, ``tb/`` and the unit benches at commit 72283f6) and closed with the core clock at 800 ps at SS. The same database, final DEF 7f628850, is signed off in two grades, ``ceq_engine`` at 889 ps and ``ceq_engine_1250`` at 800 ps (1,250 MHz). The function of map version 3, the ports, the outline, the pins, the LEF abstract, the ring clock, scan shift, the spare clusters and every other target are release 1.3's. Release 1.4's ECO configuration and patch are retired (commit 1b66649), and the metal-only step stays for the next change on this base as ``make metal-eco EDITS=<edit list>``.
+
+Runs 028 to 034 built and signed it off, and their record is ``runs/028_release_1_5.rst``. Run 034, a clean clone of e33075c with nothing else running, ran ``make signoff`` with the release bars for both grades: **SIGNOFF PASS** for both grades, 29 groups each, the record compared (18 of 18 each) and nothing open, in 108 minutes. ``make`` itself ended with an error, because the two sign-offs' sub-makes remade the synthesis stamp at once, so the block's view checks were not run ahead of its sign-off (section Sign-off of the run record); they were run afterwards in the same clone. The record it compared is run 032's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 20 18
+
+   * - Target
+     - Limit
+     - ``ceq_engine``, 889 ps
+     - ``ceq_engine_1250``, 800 ps
+     - Source
+   * - Setup at SS with 5% OCV
+     - 0 ps or more; 889 ps above +49.5 ps
+     - +132.95 ps
+     - +43.95 ps
+     - sign-off slack group
+   * - Hold at FF, both modes
+     - at +11.4 ps or the loss traced, never below +8.4 ps
+     - +12.03 ps
+     - +12.03 ps
+     - sign-off slack group
+   * - Core clock skew at SS, TT and FF
+     - 30 ps
+     - 26.3, 20.2, 20.7 ps (sign-off 25.6 ps)
+     - the same
+     - own clock check (run 031), sign-off clocks group
+   * - ``lane_cycles_per_vector``, beats lost
+     - at most 16.16, 0
+     - 16.024, 0
+     - 16.024, 0
+     - sign-off bench
+   * - SLVT share of cells
+     - at most 25% (planned 20%)
+     - 14.0%
+     - 14.0%
+     - own check
+   * - Idle standard-cell power at TT
+     - at most 12% of full load
+     - 2.00%
+     - 1.88%
+     - ``make power-889``, ``make power-800`` (run 031)
+   * - Static drop, VDD and VSS
+     - 3% per rail
+     - 1.69%, 1.64%
+     - 1.72%, 1.67%
+     - sign-off ir group
+   * - Workload power at TT
+     - none
+     - 55.82 mW
+     - 59.70 mW
+     - sign-off power group
+   * - Scan netlist at the floorplan
+     - 54% within half a point, about 11,645 um2
+     - 11,515.1 um2, 54.2%
+     - the same
+     - floorplan check
+   * - Clock inverters on data nets
+     - none
+     - 0
+     - 0
+     - floorplan check
+   * - Outline and abstract
+     - 41,590 um2, 1.2:1, release 1.3's LEF
+     - 41,585 um2, LEF equal by digest
+     - the same
+     - sign-off placement group, ``make views``
+   * - Coverage (lines, branches); mutants (all, control)
+     - 90%; 85%, 70%
+     - 99.0%, 97.4%; 96.7%, 85%
+     - 99.0%, 97.4%; 96.7%, 85%
+     - sign-off coverage and mutants groups
+
+What changed from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stop of map version 3 is in the sources, so ``rtl/`` equals release 1.4's patched copy.
+- The functional constraints take the core period from ``CORE_PERIOD``, set once per grade; port budgets keep their values, and the crossing and reset bounds follow the period. The 800 ps grade has its own configuration and design description.
+- Synthesis and every repair bar the clock-only inverters, and the floorplan check fails where one drives a data pin.
+- Placement repairs setup with ideal clocks, so that the placed layout meets 800 ps (WNS +9.2 ps). The routed repair aims hold at 13 ps at FF.
+- The M5 straps stand every 5.4 um, which takes the drop at 800 ps from 2.94% to 1.72%.
+- No register was added: the decision buffers' inputs keep +71.2 and +82.1 ps at SS, so they are not decoded a cycle early. The specification gives the SRAM clock schedule at 800 ps.
+
+Open items and weaknesses of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make signoff`` in run 034's clean clone ended with an error although both sign-offs passed at the release bars: the two sign-offs' sub-makes remade the synthesis stamp at once, one removed the other's temporary file, and make skipped the block's view checks. The view checks were then run by hand in the same clone, and 544f83d writes every content stamp through a file of its own. No clean clone has yet run ``make signoff`` to success with that fix.
+- Sign-off mutant 18 (the core's copy of ``STOP`` loading on every edge but a transfer's last) still survives, so the mutants figure is 96.7%. The ring unit bench catches it (bench mutation S13). Mutants 91, 102 and 108 are proved equivalent on their cones only (``make proofs``), under assumptions argued from the RTL.
+- The core clock insertion at SS is 378.2 ps, against 359.9 ps in release 1.3 and the own check's bound of 400 ps. Finding 42 sets it aside as a lever, and its rise is traced to the buffers below the unit gates.
+- The worst setup paths at 800 ps start at ``m_res_tready``, whose 445 ps budget keeps its value in both grades (+39.4 ps in the flow's timing).
+- The DRC deck judges a sample of windows. Two draws (the default of run 034 and seed 2 of run 031) judged 150 of the 437, and 287 were never judged (118 over macros, 50 in channels, 119 among cells).
+- No RTL edit of step 3 was made, since 800 ps closed without one: no register moved or added, no lane or solver stage, and the decision buffers' inputs are not decoded a cycle early. No launch register was duplicated.
+- The bench cannot force a stall at the end of a pass, so review finding 36 rests on random ready and on equivalence.
+- The solver takes about 35,000 cells against the plan's 9,000 (run 011), and the SRAMs have typical-only views.
 
 Release 1.4
 -----------

@@ -370,3 +370,25 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - n/a
      - 12,964
+   * - ``028_release_1_5`` (run 033)
+     - 6943ca8, clean clone
+     - ``make signoff`` with the release bars: stopped, crossings group failed on an unlisted crossing
+     - 89,634
+     - 16,081
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 12,964
+   * - ``028_release_1_5`` (run 034)
+     - e33075c, clean clone
+     - ``make signoff`` with the release bars: SIGNOFF PASS for both grades, 29 groups each, record 18 of 18; make ended with an error (stamp race, the block's view checks skipped, then passed by hand)
+     - 89,634
+     - 16,081
+     - sign-off 44.0 (800), 133.0 (889)
+     - 0
+     - sign-off 12.0 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,964
