@@ -10,19 +10,19 @@ Release 1.5 is one layout (final DEF 7f628850), closed at 800 ps, with SIGNOFF P
 
 | Target | Limit | `ceq_engine`, 889 ps | `ceq_engine_1250`, 800 ps | Source |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV, 25 ps uncertainty) | 0 ps or more | +132.95 ps | +43.95 ps | sign-off |
-| Hold at FF (8 ps uncertainty), both modes | 0 ps or more | +12.03 ps | +12.03 ps | sign-off |
-| Scan shift at 100 MHz, setup at SS | 0 ps or more | +6,242.7 ps | +6,242.7 ps | sign-off |
-| Core clock skew at SS, TT and FF | 30 ps | 26.3, 20.2, 20.7 ps | the same | own clock check |
-| `lane_cycles_per_vector` (throughput), beats lost | at most 16.16, 0 | 16.024, 0 | 16.024, 0 | sign-off bench |
-| SLVT share of cells, LVT free | at most 25% | 14.0% | 14.0% | own check |
-| Idle standard-cell power at TT | at most 12% of full load | 2.00% | 1.88% | own check |
-| Static IR drop, VDD and VSS | 3% per rail | 1.69%, 1.64% | 1.72%, 1.67% | sign-off |
-| Workload power at TT | none | 55.82 mW | 59.70 mW | sign-off |
-| Outline and abstract | 41,590 um2, 1.2:1 | 41,585 um2, LEF equal to release 1.3's | the same | sign-off, views |
-| Scan netlist at the floorplan | 54% within half a point | 11,515.1 um2, 54.2% | the same | floorplan check |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off |
-| Coverage (lines, branches); mutants (all, control) | 90%; 85%, 70% | 99.0%, 97.4%; 96.7%, 85% | 99.0%, 97.4%; 96.7%, 85% | sign-off |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 25 ps uncertainty) | 0 ps or more | +132.95 ps | +43.95 ps | sign-off, run 034 (e33075c) |
+| Hold at FF (8 ps uncertainty), both modes | 0 ps or more | +12.03 ps | +12.03 ps | sign-off, run 034 (e33075c) |
+| Scan shift at 100 MHz, setup at SS | 0 ps or more | +6,242.7 ps | +6,242.7 ps | sign-off, run 034 (e33075c) |
+| Core clock skew at SS, TT and FF | 30 ps | 26.3, 20.2, 20.7 ps | the same | own clock check, run 031 (fa56cca layout, 3cce13a) |
+| `lane_cycles_per_vector` (throughput), beats lost | at most 16.16, 0 | 16.024, 0 | 16.024, 0 | sign-off bench, run 034 (e33075c) |
+| SLVT share of cells, LVT free | at most 25% | 14.0% | 14.0% | own check, run 031 (fa56cca layout, 3cce13a) |
+| Idle standard-cell power at TT | at most 12% of full load | 2.00% | 1.88% | own check, run 031 (fa56cca layout, 3cce13a) |
+| Static IR drop, VDD and VSS | 3% per rail | 1.69%, 1.64% | 1.72%, 1.67% | sign-off, run 034 (e33075c) |
+| Workload power at TT | none | 55.82 mW | 59.70 mW | sign-off, run 034 (e33075c) |
+| Outline and abstract | 41,590 um2, 1.2:1 | 41,585 um2, LEF equal to release 1.3's | the same | sign-off run 034 (e33075c), views run 031 |
+| Scan netlist at the floorplan | 54% within half a point | 11,515.1 um2, 54.2% | the same | floorplan check, runs 031 and 034 |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off, run 034 (e33075c) |
+| Coverage (lines, branches); mutants (all, control) | 90%; 85%, 70% | 99.0%, 97.4%; 96.7%, 85% | 99.0%, 97.4%; 96.7%, 85% | sign-off, run 034 (e33075c) |
 
 ## Building, testing and sign-off
 
