@@ -1484,6 +1484,15 @@ module ceq_tb;
     group_shape shape;
     group_stimulus g;
     shape = shape_for(symbols, bits, 0.2, 0.3);
+    g = malformed_stimulus(shape, label, last_beat, extra_beats, expect_symbols, discarded, malformed);
+    wait_config_safe();
+    set_config(config_for(shape, 3));
+    send_group(g);
+  endtask
+
+  function automatic group_stimulus malformed_stimulus(group_shape shape, string label, int last_beat, int extra_beats,
+                                                       int expect_symbols, bit discarded, bit malformed);
+    group_stimulus g;
     g = builder.build(shape, label);
     if (extra_beats > 0) begin
       g.last[g.last.size() - 1] = 0;
@@ -1501,10 +1510,8 @@ module ceq_tb;
     g.expect_malformed = malformed;
     g.expect_discarded = discarded;
     g.expect_symbols = discarded ? 0 : expect_symbols;
-    wait_config_safe();
-    set_config(config_for(shape, 3));
-    send_group(g);
-  endtask
+    return g;
+  endfunction
 
   task automatic test_malformed();
     int bits[4] = '{2, 2, 3, 1};
@@ -1521,6 +1528,62 @@ module ceq_tb;
     send_malformed("tlast ends the first symbol", 4, 64 + 15, 0, 1, 0, 0);
     send_malformed("no tlast by symbol 64", 64, 0, 37, 64, 0, 1);
     queue_group(shape_for(16, bits, 0.2, 0.4), 3, "good after long group");
+  endtask
+
+  // Groups that end before their configuration copy is complete, with the assertions on
+  task automatic test_early_discard();
+    int bits[4] = '{2, 2, 3, 1};
+    group_shape shape;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int beat = 0; beat <= 8; beat++) begin
+      send_malformed($sformatf("tlast on beat %0d", beat), 4, beat, 0, 0, 1, 1);
+    end
+    queue_group(shape_for(8, bits, 0.2, 0.4), 2, "good after early discards");
+    wait_drained();
+    wait_registers_checked();
+
+    // Take a discarded group while the ring is in reset, so that its copy completes after the release
+    shape = shape_for(4, bits, 0.2, 0.3);
+    fork
+      reset_pulse(0, 1, 400);
+      begin
+        wait (!ring_rst_n);
+        send_group(malformed_stimulus(shape, "tlast on beat 2, ring in reset", 2, 0, 0, 1, 1));
+        wait_drained();
+        if (ring_rst_n !== 1'b0) fail("the discarded group ended after the ring reset, not during it");
+      end
+    join
+    queue_group(shape_for(8, bits, 0.2, 0.4), 2, "good after the ring reset");
+  endtask
+
+  // The next group is taken whole while the final status beat of the one before waits at a stalled port
+  task automatic test_final_hold();
+    int bits[4] = '{3, 2, 2, 4};
+    group_shape shape;
+    longint taken_before;
+    ready_mode = READY_HIGH;
+    ring_traffic_percent = 5;
+    taken_before = bins_during_stall;
+    hold_final_cycles = 200;
+    shape = shape_for(1, bits, 0.2, 0.3);
+    queue_group(shape, 1, "N=1 ahead of a held final beat");
+    queue_group(shape, 1, "N=1 taken behind a held final beat");
+    wait_drained();
+    queue_group(shape, 1, "N=1 ahead of a held final beat");
+    send_group(malformed_stimulus(shape, "tlast on beat 3 behind a held final beat", 3, 0, 0, 1, 1));
+    wait_drained();
+    hold_final_cycles = 1500;
+    queue_group(shape, 1, "N=1 ahead of a held final beat");
+    send_group(malformed_stimulus(shape_for(64, bits, 0.2, 0.3), "no tlast by beat 1087, tail drained behind a held final beat",
+                                  0, 37, 64, 0, 1));
+    wait_drained();
+    hold_final_cycles = 0;
+    queue_group(shape, 2, "N=1 after the held final beats");
+    wait_drained();
+    if (bins_during_stall - taken_before < 80 + 4 + 1125) begin
+      fail($sformatf("only %0d bin beats of the groups behind a held final beat were taken while it waited", bins_during_stall - taken_before));
+    end
   endtask
 
   task automatic test_ring();
@@ -2465,6 +2528,8 @@ module ceq_tb;
         test_backpressure();
         next_phase("stop_stalls");
         test_stop_stalls();
+        next_phase("final_hold");
+        test_final_hold();
       end
       "qam": test_qam();
       "passes": begin
@@ -2484,7 +2549,11 @@ module ceq_tb;
         test_stop_wait();
       end
       "short": test_short();
-      "malformed": test_malformed();
+      "malformed": begin
+        test_malformed();
+        next_phase("early_discard");
+        test_early_discard();
+      end
       "ring": begin
         test_ring();
         next_phase("threshold_written");
