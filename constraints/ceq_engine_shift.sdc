@@ -75,14 +75,14 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max [expr {0.3 * $ring_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
-# Bound the reset inputs to one core cycle, because both resets assert asynchronously and only their release is synchronized
+# Bound the reset inputs to one core cycle, because each clears the first stage of its synchronizer asynchronously
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Drop their hold checks, because the synchronizers take care of the release
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Bound each reset straight to the handshake outputs that it forces low beside the pin, to one cycle of their clock
+# Bound each reset to the handshake outputs that it forces low beside the pin, with the output delay counted within
+# the bound, as in functional mode
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {s_bin_tready m_res_tvalid}]
-# The ring handshake output is bounded to one ring cycle for the same reason
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
 # Bound the crossings to one core cycle, because four-phase handshakes through two-flop synchronizers qualify the held data

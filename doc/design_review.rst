@@ -45,8 +45,8 @@ The plan was reviewed against the requirements alone by working concrete cases t
    * - 7
      - A reset that falls 300 ps after an edge leaves ``s_bin_tready`` high at the next edge, so a beat is taken into a unit in reset
      - medium
-     - ``s_bin_tready``, ``m_res_tvalid`` and ``ring_out_valid`` are ANDed with the raw reset beside the pin
-     - ``resets`` (resets asserted between edges in mid-traffic)
+     - ``s_bin_tready``, ``m_res_tvalid`` and ``ring_out_valid`` are ANDed with the raw reset beside the pin, within the period less the port's budget outside, and each synchronizer registers the assertion, so the logic takes the reset at the edge after the one at which a port can last complete a handshake
+     - The reset path check (``make reset-paths``: each reset reaches no register but its synchronizer's within the cycle of its assertion, and its gated outputs within their bound) on the synthesized and final netlists, the sign-off timing of those bounds, and ``resets`` (resets asserted between edges in mid-traffic)
    * - 8
      - Toggle handshakes lose their pairing when one domain resets alone, and a snapshot completes at once against a cleared acknowledge
      - medium

@@ -332,8 +332,8 @@ Resets
      - The group in progress and every result beat not yet taken are dropped. ``s_bin_tready`` and ``m_res_tvalid`` fall at once. The ring registers keep their values. A status transfer in progress is abandoned, and a configuration transfer in progress completes in the ring domain without effect
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles and 32 ``core_clk`` cycles, both clocks running
-     - The ring registers return to their reset values (``THRESHOLD`` and ``STOP`` to 0) and ``ring_out_valid`` falls at once. A frame in the node is dropped. The core goes on with its group, using the configuration that it copied at the group's start. A configuration or status transfer waits for the ring reset to end and then completes
+     - The ring registers return to their reset values (``THRESHOLD`` and ``STOP`` to 0) and ``ring_out_valid`` falls at once. A frame in the node is dropped. The core goes on with its group, using the configuration that it copied at the group's start. A status transfer waits for the ring reset to end and then completes. So does a configuration transfer, unless the ring domain takes its copy at the first ``ring_clk`` edge after the assertion, in which case the copy holds the values from before the reset
 
-No handshake completes at or after the first clock edge that follows the assertion of a reset. After ``core_rst_n`` rises, ``s_bin_tready`` stays 0 for at least 4 cycles of ``core_clk``, and the first beat is then taken as described for an idle engine. After ``ring_rst_n`` rises, a frame on ``ring_in_*`` is served from the third rising edge of ``ring_clk``. A frame offered earlier is dropped.
+A port can complete one last handshake at the first rising edge of its clock after its reset asserts, which comes less than one clock period after the assertion. The engine takes that transfer into the group or frame that the reset then drops. No handshake completes at any later edge, so a reset asserted one clock period or more before an edge completes none at that edge. After ``core_rst_n`` rises, ``s_bin_tready`` stays 0 for at least 4 cycles of ``core_clk``, and the first beat is then taken as described for an idle engine. After ``ring_rst_n`` rises, a frame on ``ring_in_*`` is served from the third rising edge of ``ring_clk``. A frame offered earlier is dropped.
 
 The minimum lengths cover the two-flop reset synchronizers, the clock gates' latch cycle, the longest reset pipeline inside the core (the result skid and the port registers) and the other domain's handshake round trip of two synchronizers each way.

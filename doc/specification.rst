@@ -212,7 +212,7 @@ Clocks, resets and power
      - 4.0 ns (``func``), 10 ns (``shift``)
      - Ring node, registers, ring side of the crossings
 
-The clocks are asynchronous. Only the configuration copy, the status update and the two resets cross between them, each through a four-phase handshake or a synchronizer. Each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain. Behind the synchronizers every flop resets synchronously or not at all, because ASAP7 has no scan flop with an asynchronous reset. ``s_bin_tready``, ``m_res_tvalid`` and ``ring_out_valid`` are ANDed with their raw reset beside the pin, so no handshake completes at the edge after a reset asserts.
+The clocks are asynchronous. Only the configuration copy, the status update and the two resets cross between them, each through a four-phase handshake or a synchronizer. Each reset clears the first flop of a two-flop synchronizer in its own domain at once, and the second flop registers it both ways, so the logic behind the synchronizer takes an asserting reset at the second edge after the pin falls and leaves reset at the second edge after it rises. Behind the synchronizers every flop resets synchronously or not at all, because ASAP7 has no scan flop with an asynchronous reset. ``s_bin_tready``, ``m_res_tvalid`` and ``ring_out_valid`` are ANDed with their raw reset beside the pin, and the functional constraints bound each reset's path to them to the period less the port's budget outside. A port can therefore complete one last handshake at the first edge after a reset asserts, which the logic, still out of reset, takes, and none at the second edge or later. The second flop samples the asynchronous assertion, so a reset that falls within its setup window may reach the logic one edge later, and the ports are closed by then. The status crossing acknowledges one ``ring_clk`` edge after it updates the registers, so that an update made at the first edge after a ring reset asserts, which the reset then clears, is made again after the release.
 
 A root clock gate at the ``core_clk`` entry stops the whole core tree while no group is loaded. The wake logic on ``s_bin_tvalid``, the port handshake flops, the reset synchronizer and the crossing synchronizers stay on the free-running root. ``s_bin_tready`` rises only after the first gated edge, and the root gate closes only after ``s_bin_tready`` has fallen and the result skid is empty, so no beat is taken while the tree is stopped. Below the root, each unit and each SRAM has its own gate, whose enable combines the unit's activity with the stall. Every gate, the root's included, is forced open while its domain's synchronized reset is asserted, so that synchronous resets take effect. All gates are ICG cells behind ``ceq_clock_gate``, with the test enable on ``scan_en``.
 
@@ -501,7 +501,7 @@ The change adds 17 flops, all of them spare flops of release 1.3:
      - 1
      - ``spare_cdc_1_flop3``
 
-``STOP`` travels on signals of its own, so no existing register's name or bit index moves. It is copied into the snapshot at the same ``ring_clk`` edge as the rest of the configuration, and into the core's copy when the transfer finishes. The core's copy is clocked behind the root gate, where the crossing's spare flops hang, rather than on the free-running clock of the other configuration registers. The copy that a group uses is the one taken when ``config_valid`` rises, and an assertion in ``ceq_engine`` holds that the root gate is open at that edge.
+``STOP`` travels on signals of its own, so no existing register's name or bit index moves. It is copied into the snapshot at the same ``ring_clk`` edge as the rest of the configuration, and into the core's copy when the transfer finishes. The core's copy is clocked behind the root gate, where the crossing's spare flops hang, rather than on the free-running clock of the other configuration registers. The root gate stays open while a transfer is requested or under way, so a copy is complete, ``STOP`` included, whenever ``config_valid`` rises, even for a group that is discarded before its transfer ends or a transfer that waits for a ring reset. An assertion in ``ceq_engine`` holds that the root gate is open at that edge.
 
 ``previous_changes`` and ``no_progress`` are loaded once, when a pass has been compared (``pass_done``): the flag takes whether the pass's count is at least ``previous_changes``, and ``previous_changes`` takes the pass's count. Both clear in reset. The three tests of the stop rule read the flag through the threshold: with ``STOP`` and the flag set, the threshold that the tests compare with is all ones, which every count meets, so the end after a wait and the status beat's final bit end the group as the threshold would. A pass changes at most 4,096 decisions, so the saturated threshold is never exceeded. The early issue of the next pass reads ``STOP`` directly. Pass 1 still goes on early, and from pass 2 on the sequencer waits until pass p has been compared before it issues pass p+1. The flag read at the end of pass 1 belongs to the previous group, but the tests read the threshold only from pass 2 on. An assertion in ``ceq_ctrl`` holds that, with the rule enabled, a status beat of pass 2 or later is offered while its pass is the last compared one, so that the flag belongs to it.
 

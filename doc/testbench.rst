@@ -78,7 +78,7 @@ Runs
      - Ready held at 1. Six groups of 64, 40, 61, 8, 23 and 64 symbols at random orders, each within its pass count times the rate bound of the interface description (section Throughput)
      - 0.70 s
    * - ``backpressure``
-     - Bursty ready with long low stretches and rare waits of 300 cycles, with gaps on the bin stream. Then the final status beat held for 300 cycles while the next group loads, and a DMA that raises ready only after it sees valid
+     - Bursty ready with long low stretches and rare waits of 300 cycles, with gaps on the bin stream. Then the final status beat held for 300 cycles while the next group loads, and a DMA that raises ready only after it sees valid. Then two phases: ``stop_stalls`` (passes that end under random and bursty ready with ``STOP`` set) and ``final_hold`` (the final status beat of a one-symbol group held for 200 cycles while the next group is taken whole behind it, a one-symbol group and one discarded at beat 3, and held for 1,500 cycles while a group with no ``s_bin_tlast`` by beat 1,087 is taken and its tail drained, each processed once ready returns)
      - 0.73 s
    * - ``qam``
      - A noise-free identity channel at 4-QAM with bins of 4,096 per level, and one with 4096-QAM beside 4-QAM at other slicer shifts, both ending after pass 2. Bins that saturate the equalizer. Raw ``STREAM`` writes with bits outside the fields and the values that act as others. Every order on random channels, at equal and unequal stream power
@@ -90,7 +90,7 @@ Runs
      - Ready held at 1. Groups of 61, 1, 2, 3, 5, 30 and 61 symbols, each within the rate bound, which the solver sets for short groups
      - 0.70 s
    * - ``malformed``
-     - ``s_bin_tlast`` in the middle of a symbol, among the equalizer beats, on the last equalizer beat, within and at the end of the first symbol, and missing past symbol 64, each followed by a good group
+     - ``s_bin_tlast`` in the middle of a symbol, among the equalizer beats, on the last equalizer beat, within and at the end of the first symbol, and missing past symbol 64, each followed by a good group. Then the phase ``early_discard``: groups discarded by ``s_bin_tlast`` on each of beats 0 to 8, which end before their configuration copy completes, and one discarded while the ring is in reset, whose copy completes after the release, all with the engine's assertions on
      - 0.49 s
    * - ``ring``
      - Frames of every kind at 60% and then at full rate while groups run, a configuration written during a group that takes effect at the next group, and all ones written across the address space. Then two phases: ``threshold_written`` (``THRESHOLD`` written to 8,191 during a group at T = 0 and back to 0 during the next, each taking effect only at the group after) and ``control_ones`` (all ones written to ``CONTROL`` leave ``THRESHOLD`` at 0, and three groups still end by a pass without change, between passes 3 and 7)

@@ -13,7 +13,8 @@ module ceq_cdc_config
   input  logic    request,
   output logic    config_valid,
   output config_t group_config,
-  output logic    group_stop
+  output logic    group_stop,
+  output logic    busy
 );
 
   logic    transfer_request;
@@ -128,9 +129,10 @@ module ceq_cdc_config
     end
   end
 
-  // The core's copy of the STOP bit is clocked behind the root clock gate, where the crossing's spare cells of
-  // release 1.3 hang. The copy that a group uses is the one taken when config_valid rises, and the root gate is
-  // open then (asserted in ceq_engine).
+  // The core's copy of the STOP bit is clocked behind the root clock gate, where the crossing's spare cells hang.
+  // The gate stays open while a transfer is requested or under way, so the copy is taken with the rest of it.
+  assign busy = request_pending || transfer_request;
+
   always_ff @(posedge core_gated_clk) begin
     if (!core_rst_n) begin
       group_stop <= 1'b0;

@@ -71,15 +71,21 @@ module ceq_cdc_status
     .data_out (request_ring)
   );
 
+  // Acknowledge at the edge after the update. The ring domain takes an asserting reset one edge late, so an update
+  // made at that edge is cleared with the registers, and the request then stays unanswered until the reset ends.
+  logic updated;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      updated <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_ring;
+      updated <= request_ring;
+      acknowledge <= updated && request_ring;
     end
   end
 
-  assign status_update = request_ring && !acknowledge;
+  assign status_update = request_ring && !updated;
   assign ring_status = sent_status;
 
 endmodule

@@ -11,7 +11,9 @@ module ceq_ctrl
   input  logic [6:0]                        group_symbols,
   input  logic                              group_malformed,
   input  logic                              group_discard,
+  input  logic                              group_tag,
   output logic                              group_end,
+  output logic                              end_tag,
 
   // Configuration copy
   input  logic                              config_valid,
@@ -407,12 +409,13 @@ module ceq_ctrl
     end
   end
 
-  // Group mode
+  // Group mode. The tag of the group taken lets ENDED leave once ingest holds another group.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= IDLE;
       symbols <= '0;
       malformed <= 1'b0;
+      end_tag <= 1'b0;
     end else begin
       case (mode)
         IDLE: begin
@@ -420,6 +423,7 @@ module ceq_ctrl
             mode <= group_discard ? DISCARD : CONFIG;
             symbols <= group_discard ? 7'd0 : group_symbols;
             malformed <= group_malformed;
+            end_tag <= group_tag;
           end
         end
         CONFIG: begin
@@ -438,7 +442,7 @@ module ceq_ctrl
           end
         end
         ENDED: begin
-          if (!group_loaded) begin
+          if (!(group_loaded && group_tag == end_tag)) begin
             mode <= IDLE;
           end
         end

@@ -78,7 +78,7 @@ module ceq_engine
   logic result_busy;
   logic units_active;
 
-  assign root_enable = !rst_n || wake || tready || ingest_busy || result_busy || units_active;
+  assign root_enable = !rst_n || wake || tready || ingest_busy || result_busy || units_active || config_busy;
 
   ceq_clock_gate u_root_gate (
     .clk         (core_clk),
@@ -199,6 +199,7 @@ module ceq_engine
   logic    group_stop;
   logic    config_request;
   logic    config_valid;
+  logic    config_busy;
   status_t core_status;
   logic    final_taken;
   logic    status_update;
@@ -229,7 +230,8 @@ module ceq_engine
     .request      (config_request && ingest_enable),
     .config_valid (config_valid),
     .group_config (group_config),
-    .group_stop   (group_stop)
+    .group_stop   (group_stop),
+    .busy         (config_busy)
   );
 
   ceq_cdc_status u_cdc_status (
@@ -256,7 +258,9 @@ module ceq_engine
   logic [6:0]           group_symbols;
   logic                 group_malformed;
   logic                 group_discard;
+  logic                 group_tag;
   logic                 group_end;
+  logic                 end_tag;
 
   ceq_ingest u_ingest (
     .clk             (ingest_clk),
@@ -280,7 +284,9 @@ module ceq_engine
     .group_symbols   (group_symbols),
     .group_malformed (group_malformed),
     .group_discard   (group_discard),
+    .group_tag       (group_tag),
     .group_end       (group_end),
+    .end_tag         (end_tag),
     .busy            (ingest_busy),
     .active          (ingest_active)
   );
@@ -325,7 +331,9 @@ module ceq_engine
     .group_symbols        (group_symbols),
     .group_malformed      (group_malformed),
     .group_discard        (group_discard),
+    .group_tag            (group_tag),
     .group_end            (group_end),
+    .end_tag              (end_tag),
     .config_valid         (config_valid),
     .group_config         (group_config),
     .stop_enable          (group_stop),
@@ -655,8 +663,7 @@ module ceq_engine
   assign est_taken = est_taken_beat;
   assign m_res_tvalid = head_valid && core_rst_n;
 
-  // The core's copy of STOP is taken behind the root clock gate: the transfer that makes the configuration valid
-  // completes while the gate is open.
+  // The core's copy of STOP is taken behind the root clock gate, which stays open while a transfer is under way.
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) (config_valid && !$past(config_valid)) |-> $past(root_enable));
 
 endmodule

@@ -32,7 +32,9 @@ module ceq_ingest
   output logic [6:0]            group_symbols,
   output logic                  group_malformed,
   output logic                  group_discard,
+  output logic                  group_tag,
   input  logic                  group_end,
+  input  logic                  end_tag,
 
   output logic                  busy,
   output logic                  active
@@ -56,6 +58,11 @@ module ceq_ingest
   logic [3:0] subcarrier;
   logic [5:0] symbol;
   logic       ended;
+  logic       this_end;
+
+  // The sequencer can be stalled while it holds the end of a group, and ingest runs on through the stall. Each
+  // group takes a tag, so that an end held for one group cannot end the next.
+  assign this_end = group_end && (end_tag == group_tag);
 
   assign take = s_bin_tvalid && tready && (state == RECEIVE || state == DRAIN);
 
@@ -96,11 +103,11 @@ module ceq_ingest
       end
       DRAIN: begin
         if (take && s_bin_tlast) begin
-          state_next = (ended || group_end) ? IDLE : LOADED;
+          state_next = (ended || this_end) ? IDLE : LOADED;
         end
       end
       LOADED: begin
-        if (group_end) begin
+        if (this_end) begin
           state_next = IDLE;
         end
       end
@@ -117,6 +124,15 @@ module ceq_ingest
       state <= IDLE;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // Tag each group as it is armed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_tag <= 1'b0;
+    end else if (state == ARM) begin
+      group_tag <= !group_tag;
     end
   end
 
@@ -181,7 +197,7 @@ module ceq_ingest
       ended <= 1'b0;
     end else if (state != DRAIN) begin
       ended <= 1'b0;
-    end else if (group_end) begin
+    end else if (this_end) begin
       ended <= 1'b1;
     end
   end

@@ -6,20 +6,24 @@ module ceq_reset_sync (
   output logic reset_out_n
 );
 
-  logic reset_stage1;
-  logic reset_stage2;
+  logic reset_stage;
+  logic reset_registered;
 
-  // Assert at once, release after two edges
+  // Clear the first stage at once and release it at the next edge
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      reset_stage1 <= 1'b0;
-      reset_stage2 <= 1'b0;
+      reset_stage <= 1'b0;
     end else begin
-      reset_stage1 <= 1'b1;
-      reset_stage2 <= reset_stage1;
+      reset_stage <= 1'b1;
     end
   end
 
-  assign reset_out_n = reset_stage2;
+  // The output is registered both ways. The logic behind it takes an asserting reset one edge after the port
+  // outputs are forced low beside the pins, so no port can complete a handshake that the logic has not taken.
+  always_ff @(posedge clk) begin
+    reset_registered <= reset_stage;
+  end
+
+  assign reset_out_n = reset_registered;
 
 endmodule

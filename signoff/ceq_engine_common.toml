@@ -28,7 +28,7 @@ workload = "test=workload"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain"
+reason = "each reset clears the first stage of a two-flop synchronizer in its own domain at once, and the second stage registers its assertion and its release"
 
 [[crossing]]
 scheme = "synchroniser"
