@@ -166,7 +166,15 @@ checks: $(PLACE_DIR)/place.def
 	tools/reset_xsim.sh
 	tools/reset_xsim.sh --netlist $(SYNTH_DIR)/$(TOP).v
 	tools/reset_xsim.sh --selftest
+	tests/reset_paths/run.sh --selftest
+	tests/reset_paths/run.sh $(SYNTH_DIR)/$(TOP).v
 	tests/drc_windows/run.sh
+
+# Reset paths of the synthesized netlist, after the self-test on a planted synchronizer that clears its output at once
+.PHONY: reset-paths
+reset-paths: $(SYNTH_DIR)/$(TOP).v
+	tests/reset_paths/run.sh --selftest
+	tests/reset_paths/run.sh $(SYNTH_DIR)/$(TOP).v
 
 # Proofs of the surviving mutants on their cones, and checks of the proofs' assumptions in the engine,
 # each after the self-test that a planted fault is found
@@ -216,6 +224,7 @@ final-checks: $(FINAL_DIR)/$(TOP).gds
 	tests/clocks/run.sh $(FINAL_DIR)
 	tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_RECORD)
 	tools/reset_xsim.sh --netlist $(FINAL_DIR)/$(TOP).v
+	CHECKS_DIR=$(BUILD)/final_checks tests/reset_paths/run.sh $(FINAL_DIR)/$(TOP).v
 	python3 flow/check_vt_share.py $(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory power-889
 
