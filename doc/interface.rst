@@ -118,7 +118,7 @@ A group is 64 equalizer beats followed by 16 x N bin beats, with N from 1 to 64.
 
 Row ``r`` of the equalizer gives stream ``r``, so that stream ``r`` of a vector is ``x[r] = sum over a of w[r][a] y[a]``. ``s_bin_tlast`` is set on the last bin beat, which is beat ``64 + 16N - 1``.
 
-The engine takes a new group only when no group is loaded. ``s_bin_tready`` falls after the last beat of a group, and the engine becomes idle again once the group's final status beat has been placed in the result stage, even if that beat is still waiting at the port. While the engine is idle, ``s_bin_tready`` is 0 until ``s_bin_tvalid`` has been seen: it rises at the third rising edge of ``core_clk`` after ``s_bin_tvalid`` first reads 1 on an idle engine, so the source must hold its first beat, as AXI4-Stream requires.
+The engine takes a new group only when no group is loaded. From a group's first beat to its last, including the discarded tail of a group that runs past 64 symbols, ``s_bin_tready`` stays 1. ``s_bin_tready`` falls after the last beat, and the engine becomes idle again once the group's final status beat has been placed in the result stage, even if that beat is still waiting at the port. While the engine is idle, ``s_bin_tready`` is 0 until ``s_bin_tvalid`` has been seen: it rises at the third rising edge of ``core_clk`` after ``s_bin_tvalid`` first reads 1 on an idle engine, so the source must hold its first beat, as AXI4-Stream requires.
 
 Malformed groups
 ~~~~~~~~~~~~~~~~
@@ -134,7 +134,7 @@ Malformed groups
    * - ``s_bin_tlast`` in the middle of a symbol, after at least one whole symbol
      - The group is cut to its whole symbols. The partial symbol is discarded and the status beats carry the ``malformed`` flag
    * - ``s_bin_tlast`` among the equalizer beats or within the first symbol
-     - The group is discarded. The engine sends one status beat with pass 0, a change count of 0, the ``malformed`` flag and ``m_res_tlast`` set, and is ready for the next group
+     - The group is discarded. The engine sends one status beat with pass 0, a change count of 0, N = 0, no singular flags, and the ``malformed`` flag and ``m_res_tlast`` set, and is then ready for the next group. ``STATUS`` shows 0 passes, N = 0, no singular flags and the malformed bit, and every ``CHANGES`` register reads 0
    * - No ``s_bin_tlast`` by beat ``64 + 16 x 64 - 1``
      - The group ends there with N = 64. Later beats are accepted and discarded up to and including the next beat with ``s_bin_tlast``, and the status beats carry the ``malformed`` flag
 
@@ -145,7 +145,7 @@ Result stream
 
 Every pass sends one vector beat for each subcarrier-symbol vector, in processing order (subcarrier, then symbol), two estimate beats for each subcarrier when its solution is complete, and one status beat after the pass's last estimate beat. ``m_res_tlast`` is set on the status beat of the final pass.
 
-Vector beats of one pass keep their order. The estimate beats of pass p come in subcarrier order, and the status beat of pass p after them. Estimate and status beats of pass p may come between vector beats of pass p+1. A vector beat of pass p+1 for subcarrier k never comes before the estimate beats of pass p for subcarrier k, and the vector beats of the next group never come before the final status beat of the current one. Nothing else about the interleaving is fixed.
+Vector beats of one pass keep their order. The estimate beats of pass p come in subcarrier order. The status beat of pass p comes after every vector beat and every estimate beat of pass p, so the beat with ``m_res_tlast`` set is the last beat of its group. Estimate and status beats of pass p may come between vector beats of pass p+1. A vector beat of pass p+1 for subcarrier k never comes before the estimate beats of pass p for subcarrier k, and the vector beats of the next group never come before the final status beat of the current one. Nothing else about the interleaving is fixed.
 
 .. list-table:: Vector beat, ``m_res_tuser = 0``
    :header-rows: 1
@@ -224,7 +224,7 @@ With bit 0 of ``STOP`` set (register map version 3, release 1.4), a group also e
 Throughput
 ~~~~~~~~~~
 
-With ``m_res_tready`` held at 1, a pass of 16 x N vectors takes at most ``16 x ceil(16N / LANES)`` cycles plus one pipeline fill, or 16 x 160 cycles, whichever is longer, because the solver accepts a subcarrier at most every 160 cycles. At four lanes the stated rate of one vector every 16 / LANES cycles therefore holds from N = 40. A pass for subcarrier k never starts before the previous pass's equalizer for subcarrier k is complete.
+With ``m_res_tready`` held at 1, a pass of 16 x N vectors takes at most the larger of ``16 x ceil(16N / LANES)`` and 16 x 160 cycles, plus one pipeline fill of two rounds (32 cycles). The second term applies because the solver accepts a subcarrier at most every 160 cycles. With ``LANES`` = 3, as built, the lane term reaches the solver's at N = 30, and from there the stated rate of one vector every 16 / LANES cycles holds. A pass for subcarrier k never starts before the previous pass's equalizer for subcarrier k is complete.
 
 Below the pass limit, pass p+1 follows pass p without a gap when pass p has counted more than T changed decisions by the time its last round is issued (pass 1 always goes on). It then starts while the last vectors of pass p are still being compared, and pass p cannot end the group, because its count only grows. Otherwise the engine waits until the last vector of pass p has been compared, and then either starts pass p+1 or ends the group.
 
@@ -299,7 +299,7 @@ A served frame keeps its hop count of 0, write bit and address, has the response
      - ``STATUS``
      - RO
      - 0
-     - bits 3:0 passes of the last group, bits 10:4 its N, bit 11 malformed, bits 27:12 singular flags of its final pass, bits 31:28 groups finished, modulo 16
+     - bits 3:0 passes of the last group, bits 10:4 its N, bit 11 malformed, bits 27:12 singular flags of its final pass, bits 31:28 statuses delivered, modulo 16 (a status that is replaced or abandoned is not counted)
    * - 0x10 + p
      - ``CHANGES[p]``
      - RO
@@ -313,9 +313,9 @@ The slicer of stream s works in steps of ``2^q``: an equalized value ``x`` is gi
 Configuration and status transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core takes a copy of ``CONTROL``, ``THRESHOLD``, ``STOP`` and the four ``STREAM`` registers at the start of each group and uses it for every pass of that group. A write during a group takes effect at the next group. The copy holds the values from before the ``ring_clk`` edge at which the ring domain takes it, so a write served at that same edge also takes effect only at the next group. The copy is taken by a four-phase handshake with the ring domain. The first pass does not start until it completes, so a group that arrives while ``ring_rst_n`` is low waits for the ring reset to end.
+The core uses one copy of ``CONTROL``, ``THRESHOLD``, ``STOP`` and the four ``STREAM`` registers for every pass of a group. It requests the copy from the ring domain by a four-phase handshake one cycle after it takes the group's first beat. The ring domain takes the copy at the third rising edge of ``ring_clk`` after the request, which is within four ``ring_clk`` cycles of that beat, or later while ``ring_rst_n`` is low or an earlier transfer is still running. The copy holds the register values from before that edge. A write served before that edge therefore acts on this group, and a write served at that edge or after it acts on the next group. The first pass does not start until the handshake completes, so a group that arrives while ``ring_rst_n`` is low waits for the ring reset to end.
 
-At the end of each group the core sends its status and change counts to the ring domain by a second four-phase handshake. ``STATUS`` and all ``CHANGES`` registers change together, on one ``ring_clk`` edge. If a group ends before the previous group's status has been delivered, the later status is delivered after it, and any older one still waiting is replaced.
+When the final status beat of a group is taken at the port, the core sends the group's status and change counts to the ring domain by a second four-phase handshake. ``STATUS`` and all ``CHANGES`` registers change together, on one ``ring_clk`` edge. They show the group's status within four ``ring_clk`` cycles after its final status beat is taken, or later while the ring is in reset or the previous status is still being delivered. If a group ends before the previous group's status has been delivered, the later status is delivered after it, and any older one still waiting is replaced.
 
 Resets
 ------
@@ -334,6 +334,6 @@ Resets
      - 8 ``ring_clk`` cycles and 32 ``core_clk`` cycles, both clocks running
      - The ring registers return to their reset values (``THRESHOLD`` and ``STOP`` to 0) and ``ring_out_valid`` falls at once. A frame in the node is dropped. The core goes on with its group, using the configuration that it copied at the group's start. A status transfer waits for the ring reset to end and then completes. So does a configuration transfer, unless the ring domain takes its copy at the first ``ring_clk`` edge after the assertion, in which case the copy holds the values from before the reset
 
-A port can complete one last handshake at the first rising edge of its clock after its reset asserts, which comes less than one clock period after the assertion. The engine takes that transfer into the group or frame that the reset then drops. No handshake completes at any later edge, so a reset asserted one clock period or more before an edge completes none at that edge. After ``core_rst_n`` rises, ``s_bin_tready`` stays 0 for at least 4 cycles of ``core_clk``, and the first beat is then taken as described for an idle engine. After ``ring_rst_n`` rises, a frame on ``ring_in_*`` is served from the third rising edge of ``ring_clk``. A frame offered earlier is dropped.
+A port can complete one last handshake at the first rising edge of its clock after its reset asserts, which comes less than one clock period after the assertion. The engine takes that transfer into the group or frame that the reset then drops. No handshake completes at any later edge, so a reset asserted one clock period or more before an edge completes none at that edge. After ``core_rst_n`` rises, the core is idle from the second rising edge of ``core_clk``, counted from the first edge that samples ``core_rst_n`` high. It first reads ``s_bin_tvalid`` at the third edge, so with ``s_bin_tvalid`` already 1, ``s_bin_tready`` rises at the sixth edge and the first beat is taken as described for an idle engine. After ``ring_rst_n`` rises, a frame on ``ring_in_*`` is served from the third rising edge of ``ring_clk``. A frame offered earlier is dropped.
 
 The minimum lengths cover the two-flop reset synchronizers, the clock gates' latch cycle, the longest reset pipeline inside the core (the result skid and the port registers) and the other domain's handshake round trip of two synchronizers each way.

@@ -8,13 +8,13 @@ The engine is one flat hardened block on ASAP7 with about 75,000 standard cells 
 Operation
 ---------
 
-A group arrives on the bin stream and is written into the matrix store (the 16 preamble equalizers) and the four bin buffers (one antenna each). The core then takes a copy of the ring's configuration, and the passes begin.
+A group arrives on the bin stream and is written into the matrix store (the 16 preamble equalizers) and the four bin buffers (one antenna each). One cycle after the group's first beat is taken, the core requests a copy of the ring's configuration. The passes begin once the whole group has been written and the copy has arrived (interface, section Configuration and status transfers).
 
 In every pass the vectors are numbered in processing order, subcarrier first and then symbol, so that vector ``v = N k + n`` is symbol n of subcarrier k. The lanes work in rounds of 16 cycles, and in round r lane l takes vector ``r LANES + l``. A round may therefore hold the last vectors of one subcarrier and the first of the next. When N is smaller than ``LANES``, a round instead ends at the last vector of its subcarrier and the remaining lanes are idle in that round, so that a round never spans more than two subcarriers. Only the last round of a pass is otherwise padded.
 
 For each vector the lane equalizes ``x = W y``, slices every stream to a decision ``d``, and forms the 16 cross products ``y[a] conj(d[s])`` and the 10 distinct Gram products ``d[s] conj(d[t])``. The accumulator adds these into exact per-subcarrier sums R and G. When a subcarrier's last vector has been added, its sums are written to the matrix store and the solver computes the channel estimate H and the next equalizer W of that subcarrier. The decision store compares each decision with the previous pass's and counts the changes.
 
-A pass ends when its last vector has been compared. The group ends after pass p when p equals the pass limit, or when p is at least 2 and the change count of pass p is at most the change threshold T. Otherwise pass p+1 starts. The pass limit and T are copied with the slicer settings at the start of each group. With T at 0 a group ends after the first pass with no changed decision, exactly as in release 1.1.
+A pass ends when its last vector has been compared. The group ends after pass p when p equals the pass limit, or when p is at least 2 and the change count of pass p is at most the change threshold T. Otherwise pass p+1 starts. The pass limit and T come in that copy with the slicer settings. With T at 0 a group ends after the first pass with no changed decision, exactly as in release 1.1.
 
 When the last round of pass p has been issued, the sequencer starts pass p+1 in the next round if p is below the pass limit and the running change count of pass p already exceeds T. Pass 1 always goes on in this way, since it cannot end the group below the limit. Otherwise the sequencer waits until the last vector of pass p has been compared, and then applies the stop rule. The running count only grows, so a pass that goes on early would not have ended the group. Pass p+1 may start before pass p has ended, because a round of pass p+1 for subcarrier k needs only the equalizer that the solver produced in pass p for subcarrier k. The sequencer holds a round until every subcarrier in it has been solved in the previous pass.
 
@@ -246,7 +246,7 @@ The longest chain sets the shift of one pattern. In release 1.3 that is 1,052 cy
 Throughput
 ----------
 
-With ``m_res_tready`` at 1 and N of 40 or more, a pass of 16N vectors takes ``16 ceil(16N / LANES)`` cycles, and passes run back to back while each pass changes more decisions than the threshold. The testbench measures ``lane_cycles_per_vector``: the unstalled cycles from the first vector of a group to the last vector of its final pass, times ``LANES``, divided by vectors times passes. Its limit is 16.16, one vector every ``16 / LANES`` cycles with 1% for one pipeline fill and drain a group. Shorter groups are bounded by the solver, at one subcarrier every 160 cycles.
+With ``m_res_tready`` at 1, ``LANES`` at 3 and N of 30 or more, a pass of 16N vectors takes ``16 ceil(16N / LANES)`` cycles, and passes run back to back while each pass changes more decisions than the threshold. The testbench measures ``lane_cycles_per_vector``: the unstalled cycles from the first vector of a group to the last vector of its final pass, times ``LANES``, divided by vectors times passes. Its limit is 16.16, one vector every ``16 / LANES`` cycles with 1% for one pipeline fill and drain a group. Shorter groups are bounded by the solver, at one subcarrier every 160 cycles.
 
 RTL freeze
 ----------
