@@ -1730,9 +1730,17 @@ module ceq_tb;
       int chosen;
       time_to_first_vector(load_cycles);
       boundary = load_cycles;
-      for (int offset = load_cycles; offset >= 0; offset -= 12) begin
+      for (int offset = load_cycles; boundary == load_cycles; offset = (offset > 12) ? offset - 12 : 0) begin
         reset_in_load(1, offset, chosen);
-        if (chosen == 1 && boundary == load_cycles) boundary = offset;
+        if (chosen == 1) boundary = offset;
+        if (offset == 0) break;
+      end
+
+      // Step up from the coarse hit to the last cycle that still gives the reset configuration
+      while (boundary < load_cycles) begin
+        reset_in_load(1, boundary + 1, chosen);
+        if (chosen != 1) break;
+        boundary++;
       end
       $display("a ring reset up to %0d cycles after the first beat of a %0d-cycle load gives the reset configuration",
                boundary, load_cycles);
