@@ -2,19 +2,19 @@ name,figure,value
 ceq_engine,bench_beats_lost,0
 ceq_engine,bench_lane_cycles_per_vector,16.024
 ceq_engine,bench_stop_wait_cycles_per_pass,32
-ceq_engine,cell_area_um2,12963.8
+ceq_engine,cell_area_um2,12900.2
 ceq_engine,core_area_um2,39834.5
 ceq_engine,die_area_um2,41584.8
-ceq_engine,excepted_endpoints,762
+ceq_engine,excepted_endpoints,754
 ceq_engine,exceptions,18
-ceq_engine,hold_slack_ns,0.012033
+ceq_engine,hold_slack_ns,0.010782
 ceq_engine,max_delays_ns,14.889
 ceq_engine,period_ns,0.889
-ceq_engine,power_mw,55.8234
-ceq_engine,setup_slack_ns,0.132953
-ceq_engine,synth_cells,75734
-ceq_engine,timed_endpoints,70832
-ceq_engine,wire_length_um,589112
+ceq_engine,power_mw,55.4679
+ceq_engine,setup_slack_ns,0.133921
+ceq_engine,synth_cells,75283
+ceq_engine,timed_endpoints,70868
+ceq_engine,wire_length_um,588106
 ceq_engine_1250,bench_beats_lost,0
 ceq_engine_1250,bench_lane_cycles_per_vector,16.024
 ceq_engine_1250,bench_stop_wait_cycles_per_pass,32
