@@ -90,7 +90,7 @@ for patch in "${patches[@]}"; do
   rm -rf "$dir"
   mkdir -p "$dir/synth"
   cp -r rtl "$dir/rtl"
-  if ! patch -d "$dir" -p1 --batch --forward --quiet < "$patch" > "$dir/patch.log" 2>&1; then
+  if ! patch -d "$dir" -p1 --batch --forward --no-backup-if-mismatch --quiet < "$patch" > "$dir/patch.log" 2>&1; then
     cat "$dir/patch.log"
     echo "  the patch does not apply"
     undecided+=("$name")
