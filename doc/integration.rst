@@ -1,25 +1,25 @@
 Integration notes
 =================
 
-The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.4 is the current release, a metal-only change of release 1.3 that adds register map version 3 (section Taking release 1.4). Release 1.3 is the base. It is built from RTL with register map version 2 in its sources, holds spare cells for a later metal-only change, and keeps release 1.2's function, ports, outline and abstract. Unless a figure names another run, it comes from run 020, the clean-clone sign-off of release 1.3 (see the run records). Release 1.2 was an ECO of 431 added and 119 removed cells on release 1.1's layout, signed off in run 016.
+The analyzer ASIC carries eight ``ceq_engine`` macros. Each is placed whole, with the bin stream toward the capture fabric, the result stream toward the DMA and the ring pins toward the ring's neighbours. The interface description gives the ports, beat formats, registers and reset outcomes, and the specification gives the behaviour behind them. Release 1.6 is the current release, a base built from RTL with register map version 3 in its sources, closed with ``core_clk`` at 800 ps and sold in two speed grades on the one layout (section Speed grades). It mends three faults of release 1.5 (section Taking release 1.6) and keeps release 1.5's function, ports, pins, outline and abstract. Unless a figure names another run, it comes from release 1.6's final DEF 9e51deeb, in run 035 (sign-off's record) or in the project's own checks of that layout (see the run records).
 
-Release 1.5 is a new base with register map version 3 in its sources, closed with ``core_clk`` at 800 ps and sold in two speed grades on the one layout (section Speed grades).
-
-Taking release 1.4
+Taking release 1.6
 ------------------
 
-Release 1.4 is a metal-only change of release 1.3: the no-progress stop of register map version 3, built from release 1.3's spare cells. Every cell stands where release 1.3 placed it, so the abstract, the outline, the pins, the power grid and the clock tree are release 1.3's, and the LEF abstract equals release 1.3's by digest. For the chip, take these from release 1.4:
+Release 1.6 is a new layout, so take every view from it: the GDS, the netlist, the SPEF, the SS and FF timing views, the spare list and the hand-off constraints of both grades. Its LEF abstract equals release 1.5's by digest, so a chip floorplan and routing made with the earlier abstract stand. Register map version 3 is unchanged, and software written for release 1.5 runs unchanged.
 
-- The masks of M2 to M7 and V1 to V6, which carry the changed signal routes. ``make masks`` at commit 1dcbf78 compares release 1.4's GDS with release 1.3's layer by layer. M1, every layer below it, and V7, M8, V8 and M9, which carry the power grid alone, are equal, and the comparison fails if any of them differs.
-- The netlist, the SPEF, the SS and FF timing views and the hand-off constraints of both modes at each corner, all written by ``make meco-views`` at commit 1dcbf78 into ``build/ceq_engine_meco/views/``. The netlist holds the same cells as release 1.3's and differs in connections. The views and constraints differ from release 1.3's only in the paths through the changed nets. Use release 1.3's LEF, or release 1.4's, which is the same file.
-- The spare list of release 1.4 (``ceq_engine_spares.csv`` in the same folder), whose ``used`` and ``function`` columns mark the 110 spare cells that release 1.4 took.
+Three behaviours at the ports differ from release 1.5:
 
-Software sees register map version 3: ``INFO`` bits 23:16 read 3, and ``STOP`` at address 0x03 enables the no-progress rule with bit 0 (interface, section Register ring). With ``STOP`` at 0, its reset value, the engine behaves exactly as release 1.3, so software written for versions 1 and 2 runs unchanged. The scan chains, their lengths and their order are release 1.3's. The logic that the chains capture changed where release 1.4 joined its gates, so test patterns must be generated again from release 1.4's netlist.
+- A group that is taken while the previous group's final status beat waits at a stalled result port is processed and reported once the DMA takes that beat. Release 1.5 dropped it without a status.
+- A reset asserted less than one clock period before an edge can still complete one last handshake on a port of its domain at that edge, and the engine takes the transfer into the group or frame that the reset drops. No handshake completes at a later edge (interface, section Resets).
+- A status that the ring domain is taking when ``ring_rst_n`` asserts is delivered again after the ring reset ends.
+
+The scan chains are stitched again from release 1.6's placement (section Test), so generate test patterns from release 1.6's netlist.
 
 Speed grades
 ------------
 
-Release 1.5 is one layout signed off in two speed grades, which differ in the period of ``core_clk`` alone. The ring clock of 250 MHz, scan shift at 100 MHz, the pins, the outline and the power grid are the same in both.
+Release 1.6 is one layout signed off in two speed grades, which differ in the period of ``core_clk`` alone. The ring clock of 250 MHz, scan shift at 100 MHz, the pins, the outline and the power grid are the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ The layout is closed at 800 ps, and the 889 ps grade is signed off on the same d
 These constraints change with the grade, because they follow the core period:
 
 - The period of ``core_clk``.
-- The reset bounds. Each reset is bounded to one core cycle from its pin, and ``core_rst_n`` to ``s_bin_tready`` and ``m_res_tvalid`` within the same cycle.
+- The reset bounds. Each reset is bounded to one core cycle from its pin, and ``core_rst_n`` to ``s_bin_tready`` and ``m_res_tvalid`` within the same cycle less their output delay.
 - The bounds of the crossings between ``core_clk`` and ``ring_clk``, one core cycle each way.
 - In mode ``func``, the budgets of ``scan_en`` and of the ``core_clk`` chains' ``scan_in`` and ``scan_out`` pins, which are 30% of the core period.
 
@@ -51,7 +51,7 @@ The budgets of the bin stream, the result stream and the ring keep their absolut
 
 The timing views serve both grades, because the period enters them only through the bounds above, which the views leave out (section What the views leave out). Views written from one layout (final DEF 8e5d2c77) at 889 ps and at 800 ps were equal at SS, and at FF they differed only in the block's minimum period on ``core_clk``, by 0.0001 ps. The views are written once, at the layout's period of 800 ps, which the title of their constraints (``views.sdc``) gives. Time them with your grade's period, uncertainty and derates. Every view check runs under the functional constraints of each grade.
 
-Release 1.5's figures on final DEF 7f628850 are these (run 034, the release bars, and the own checks of run 031; ``runs/028_release_1_5.rst`` gives the rest):
+Release 1.6's figures on final DEF 9e51deeb are these (run 036, the release bars, and the project's own checks of the same layout; ``runs/035_release_1_6.rst`` gives the rest):
 
 .. list-table::
    :header-rows: 1
@@ -61,24 +61,24 @@ Release 1.5's figures on final DEF 7f628850 are these (run 034, the release bars
      - ``ceq_engine``, 889 ps
      - ``ceq_engine_1250``, 800 ps
    * - Setup at SS, hold at FF
-     - +132.95 ps, +12.03 ps
-     - +43.95 ps, +12.03 ps
+     - +133.92 ps, +10.78 ps
+     - +44.92 ps, +10.78 ps
    * - Core clock insertion and skew at SS (own check)
-     - 378.2 ps, 26.3 ps
+     - 349.7 ps, 26.2 ps
      - the same
    * - Workload power at TT
-     - 55.82 mW
-     - 59.70 mW
+     - 55.47 mW
+     - 59.30 mW
    * - Idle standard-cell power against full load, TT
-     - 2.00%
-     - 1.88%
+     - 2.26%
+     - 2.13%
    * - Static drop, VDD and VSS
-     - 1.69%, 1.64%
-     - 1.72%, 1.67%
+     - 1.71%, 1.66%
+     - 1.74%, 1.69%
 
-The worst setup paths at 800 ps start at ``m_res_tready``, whose 445 ps budget leaves 355 ps of the cycle (+39.4 ps in the flow's timing), so hold your side of that budget in either grade.
+The paths from ``m_res_tready``, whose 445 ps budget leaves 355 ps of the cycle, are within 1.2 ps of the worst setup paths at 800 ps (+43.5 ps against the solver's +42.4 ps in the flow's timing, ``make paths``), so hold your side of that budget in either grade.
 
-A whole sign-off run of one grade took at most 20.4 GB of memory, summed over its processes and sampled every 10 s, in run 034, where the two grades ran side by side at five jobs each and the machine used at most 31.0 GB in all. Run at most two sign-offs at a time on a machine of 48 GB.
+A whole sign-off run of one grade took at most 20.7 GB of memory, summed over its processes and sampled every 10 s, in run 036, where the two grades ran side by side at five jobs each and the machine used at most 37.2 GB in all, 5.3 GB of it another sign-off run's gate-level simulation. Run at most two sign-offs at a time on a machine of 48 GB.
 
 On a build of the layout the figures are found in these files:
 
@@ -107,7 +107,7 @@ The clock tree's figures do not depend on the period. The clock check on final D
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/ceq_engine/views/`` and checks each of them against the block before it finishes. Release 1.5 adds the constraints of the grade ``ceq_engine_1250`` beside the block's:
+``make views`` builds the hand-off views into ``build/ceq_engine/views/`` and checks each of them against the block before it finishes. The constraints of the grade ``ceq_engine_1250`` stand beside the block's:
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +128,11 @@ Views
    * - ``ceq_engine_func_ss.sdc`` to ``ceq_engine_shift_ff.sdc``
      - Constraints of the modes ``func`` and ``shift`` at SS, TT and FF, with the port budgets as fixed numbers, for the grade ``ceq_engine``
    * - ``ceq_engine_1250_func_ss.sdc`` to ``ceq_engine_1250_shift_ff.sdc``
-     - The same for the grade ``ceq_engine_1250`` (release 1.5)
+     - The same for the grade ``ceq_engine_1250``
    * - ``ceq_engine_spares.csv``
      - The spare cells, one row a cell (section Spare cells)
 
-Release 1.3 is built from RTL, and these are its views. Its LEF abstract equals release 1.2's, so a chip floorplan and routing made with the earlier abstract stand. Take release 1.3's netlist, Liberty views, SPEF, GDS and hand-off constraints in place of release 1.2's.
-
-Release 1.2 was an ECO on release 1.1's layout. Its views were written by ``make eco-views`` to ``build/ceq_engine_eco/views/`` by the same rules and checks, with a LEF abstract equal to release 1.1's byte for byte and port budgets written again for the ECO layout. Release 1.2 is rebuilt at commit 16085a5 with ``make functional-eco``, and its views with ``make eco-views``.
+Release 1.6 is built from RTL, and these are its views. Its LEF abstract equals that of releases 1.1 to 1.5 by digest, so a chip floorplan and routing made with an earlier abstract stand. Take release 1.6's netlist, Liberty views, SPEF, GDS, spare list and hand-off constraints in place of release 1.5's. Earlier releases are rebuilt from their own commits (README, table Releases), their views with ``make views`` there.
 
 The checks that ``make views`` runs are these:
 
@@ -144,7 +142,7 @@ The checks that ``make views`` runs are these:
 
 Each check is shown failing on a damaged copy of its view in the same run, and the constraints check on the 889 ps grade's file taken for the 800 ps grade's.
 
-Release 1.3's views pass these checks but one. With driven ports, the SS timing view gives ``m_res_tready`` 28.7 ps of hold slack where the flat block has 34.1 ps, 0.4 ps beyond the 5 ps that the check allows. The layout tool, which writes the views, and the timer that signs the block off take one ``OAI22xp33`` arc on that path 4.8 ps apart, so the view is pessimistic there. Every other figure of both views, at SS and FF with ideal and driven ports, lies within 5 ps.
+Release 1.6's views pass every one of these checks, at SS and FF with ideal and driven ports, for both grades.
 
 The timing views are written from the functional constraints without the port drivers, because a driving cell on the clock port would otherwise be counted into every arc. Their delay arcs (clock to output, and each reset to its handshake output) carry no derate, while their setup, hold and recovery values already hold the block's own derates. Time them with the same 5% cell and net derate as your own cells and with no check derate. Your clock uncertainty and port drivers apply on top.
 
@@ -197,9 +195,9 @@ Power
 
 The block's VDD and VSS pins are its M9 straps. They run the height of the core at a pitch of 21.6 um, starting 5.4 um from the core's west edge. The block uses M9 for nothing else, and the abstract leaves M9 unblocked, so join the chip's grid to the block by running your M9 straps along the block's straps, overlapping them over their length. Do not route signals over the block on M8, where the block has its own straps under the abstract's obstruction.
 
-The block's own static drop, fed over the full length of every M9 strap, is 2.08% on VDD and 1.99% on VSS of the 3% limit (release 1.2: 2.06% and 1.97%). Your grid's drop down to the M9 straps adds to it, so budget the two together.
+The block's own static drop, fed over the full length of every M9 strap, is 1.71% on VDD and 1.66% on VSS of the 3% limit at 889 ps, and 1.74% and 1.69% at 800 ps. Your grid's drop down to the M9 straps adds to it, so budget the two together.
 
-Power on the sustained workload at TT is 54.04 mW an engine (54.43 mW in release 1.2), of which the eight SRAMs take 24.77 mW and the clock tree 9.87 mW. With no group loaded the core clock tree stops, and an engine's standard cells draw 0.635 mW, 1.96% of their 32.46 mW at load, mostly leakage, the ring domain and the free-running wake and handshake logic. The spare flops stop with their units, so at idle the spares add their leakage.
+Power on the sustained workload at TT is 55.47 mW an engine at 889 ps and 59.30 mW at 800 ps, of which the eight SRAMs take 24.77 mW and the clock tree 10.37 mW (11.51 mW at 800 ps). With no group loaded the core clock tree below the root gate stops, and an engine's standard cells draw 0.771 mW at 889 ps, 2.26% of their 34.06 mW at load, and 0.806 mW at 800 ps, 2.13% of their 37.80 mW. That is mostly leakage, the ring domain and the free-running part of the core clock tree, which feeds the wake, handshake and crossing logic. The spare flops stop with their units, so at idle the spares add their leakage.
 
 Clocks and resets
 -----------------
@@ -217,19 +215,19 @@ Clocks and resets
      - Skew SS
      - Skew FF
    * - ``core_clk``
-     - 889 ps
-     - 359.9 ps
-     - 212.7 ps
-     - 25.2 ps
-     - 27.3 ps
+     - 889 or 800 ps
+     - 349.7 ps
+     - 207.6 ps
+     - 26.2 ps
+     - 24.9 ps
    * - ``ring_clk``
      - 4,000 ps
-     - 203.3 ps
-     - 122.4 ps
-     - 5.0 ps
-     - 7.2 ps
+     - 192.2 ps
+     - 114.7 ps
+     - 4.3 ps
+     - 5.4 ps
 
-Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of release 1.3's final layout, the spare flops among the sinks. Release 1.2 gave ``core_clk`` 345.4 ps and 200.5 ps, with 24.9 ps and 16.5 ps of skew, and ``ring_clk`` 122.6 ps and 72.2 ps, with 18.0 ps and 13.1 ps, at SS and FF, so a top balanced to release 1.2 must take release 1.3's timing views and hand-off constraints, whose budgets are written again from release 1.3's mean arrivals. The timing views give each clock pin's tree from the earliest to the latest sink, the SRAM clock pins included, at an ideal clock edge: ``core_clk`` 251.9 to 357.1 ps at SS and 149.3 to 219.5 ps at FF, ``ring_clk`` 186.4 to 199.5 ps at SS and 112.5 to 124.2 ps at FF. The earliest ``core_clk`` sinks are the SRAM clock pins, which the block clocks about 50 ps (SS) and 30 ps (FF) ahead of the registers that feed them, as the specification's SRAM clock schedule gives. The port budgets of the constraints count from the mean arrival:
+Insertion is the mean arrival at the registers without derates, and skew the spread of those arrivals, from the project's clock check of release 1.6's final layout (``make final-checks``), the spare flops among the sinks. The tree does not depend on the grade. Release 1.5 gave ``core_clk`` 378.2 ps and 224.0 ps, with 26.3 ps and 20.7 ps of skew, and ``ring_clk`` 188.6 ps and 108.0 ps, with 10.5 ps and 8.8 ps, at SS and FF, so rebalance a top built for release 1.5 with release 1.6's timing views.
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +276,19 @@ Test
      - Length
    * - 0 to 14
      - ``core_clk``
-     - 1,051 or 1,052 flops, 15,767 in all (release 1.2: 1,044 or 1,045, 15,669 in all)
+     - 1,052 or 1,053 flops, 15,785 in all
    * - 15
      - ``ring_clk``
-     - 297 flops (release 1.2: 281)
+     - 301 flops
 
-One pattern therefore shifts in 1,052 cycles, 10.52 us at 100 MHz (release 1.2: 1,045 cycles, 10.45 us). The spare flops are in the chains like any other flop. Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log (``build/ceq_engine/cts/cts.log``) lists each chain's length and last flop. Release 1.3's chains are stitched again from its own placement, so their order and their last flops differ from release 1.2's, and test patterns must be generated from release 1.3's netlist.
+One pattern therefore shifts in 1,053 cycles, 10.53 us at 100 MHz. The spare flops are in the chains like any other flop. Every scan flop inverts, since ASAP7's scan flop has only an inverted output, so a chain of n flops inverts n times. Each ``scan_out`` leaves its chain through an AND gate with ``scan_en`` and stays low in functional operation. The clock tree stage's log (``build/ceq_engine/cts/cts.log``) lists each chain's length and last flop. Release 1.6's chains are stitched again from its own placement, so their order and their last flops differ from release 1.5's (16,081 flops, also 1,053 cycles a pattern), and test patterns must be generated from release 1.6's netlist. The scan check of the final layout (``make final-checks``) confirms each chain's length and order.
 
 Both modes hold ``scan_en`` constant, so its own edge is not timed by the block's constraints. Change it with both test clocks stopped, or leave at least one test clock cycle between its edge and the next clock edge. Capture uses the functional paths at the test clock.
 
 Spare cells
 -----------
 
-Release 1.3 holds 45 clusters of spare cells, 1,212 cells in all, spread over the units so that a later change can be made on the metal and via layers alone. A standard cluster holds an input tie, one clock gate, two scan flops and 22 gates. The two ring clusters and the two control clusters (beside the sequencer and the configuration crossing) hold eight flops each, and the control clusters nine more gates. The specification lists the cells of a cluster and the clusters of each unit (section Release 1.3).
+Release 1.6 holds 45 clusters of spare cells, 1,212 cells in all, spread over the units so that a later change can be made on the metal and via layers alone. A standard cluster holds an input tie, one clock gate, two scan flops and 22 gates. The two ring clusters and the two control clusters (beside the sequencer and the configuration crossing) hold eight flops each, and the control clusters nine more gates. The specification lists the cells of a cluster and the clusters of each unit (section Release 1.3).
 
 ``make views`` writes the list of spare cells to ``build/ceq_engine/views/ceq_engine_spares.csv`` from the final layout, one row a cell. It stops if the layout holds no spare cell, if a spare cell has no cluster gate, or if a cluster gate has no clock or no enable.
 

@@ -223,25 +223,31 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both cl
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 12 14 25 25 24
+   :widths: 10 10 16 16 16 16 16
 
    * - Chains
      - Clock
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 1.5
+     - Release 1.6
    * - 0 to 14
      - ``core_clk``
      - 1,043 or 1,044 flops, 15,655 in all
      - 1,044 or 1,045 flops, 15,669 in all
      - 1,051 or 1,052 flops, 15,767 in all
+     - 1,052 or 1,053 flops, 15,782 in all
+     - 1,052 or 1,053 flops, 15,785 in all
    * - 15
      - ``ring_clk``
      - 255 flops
      - 281 flops
      - 297 flops
+     - 299 flops
+     - 301 flops
 
-The longest chain sets the shift of one pattern. In release 1.3 that is 1,052 cycles, 10.52 us at 100 MHz (release 1.2: 1,045 cycles, 10.45 us, and release 1.1: 1,044 cycles, 10.44 us). The spare flops of release 1.3 are in the chains like any other flop. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement, once the spare cells are in, and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
+The longest chain sets the shift of one pattern. In releases 1.5 and 1.6 that is 1,053 cycles, 10.53 us at 100 MHz (release 1.3: 1,052 cycles, 10.52 us, release 1.2: 1,045 cycles and release 1.1: 1,044 cycles). Each base is stitched from its own placement, so its chains differ flop by flop from every other base's, and test patterns must be generated from the netlist of the release that is tested. The figures come from the clock tree stage's log of each release's layout. The spare flops are in the chains like any other flop, and so is the registered second stage of each reset synchronizer. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL with ``scan_out`` driven low. The chains are stitched after placement, once the spare cells are in, and ordered again along the clock tree once it is built, so that most shift hops stay below one leaf of the tree, where the clock path is common and no hold buffer is needed. Each chain's last flop reaches its ``scan_out`` through an AND gate with ``scan_en``, because that flop has no reset and would otherwise show an unknown at the port after reset.
 
 Throughput
 ----------
@@ -674,6 +680,17 @@ The schedule keeps its leads (three on the bin buffers, the matrix store and bot
      - 0
 
 The figures come from ``make paths`` on the release 1.5 layout (sections SRAM paths, SRAM clock arrival and gating checks), and the SRAM side of each rests on the macros' typical-only views.
+
+Release 1.6
+-----------
+
+Release 1.6 is a fourth base, built from RTL, which mends three faults of release 1.5 and adds nothing else. Register map version 3, the ports, the pins, the outline, the LEF abstract, both speed grades and every target are those of release 1.5.
+
+- Ingest runs through the result stall, while the sequencer is held and can hold ``group_end`` high for a whole stall. Ingest therefore gives each group a one-bit tag as it arms it, the sequencer keeps the tag of the group that it takes and returns it as ``end_tag``, and ingest ends only the group whose tag matches, in ``LOADED``, in ``DRAIN`` and in its ``ended`` flag. The sequencer leaves ``ENDED`` once ingest no longer holds the group that ended, and then takes the next one. A group taken whole behind a waiting final status beat is processed once the DMA takes that beat.
+- The configuration crossing reports a transfer that is requested or under way (``config_busy``), and the root gate stays open for it (section Release 1.4).
+- Each reset synchronizer registers its assertion, the constraints bound each reset to its gated handshake outputs within the period less the port's budget, and the status crossing acknowledges one ``ring_clk`` edge after its update (section Clocks, resets and power). The reset path check (``make reset-paths``) fails where a reset reaches a register outside its synchronizer within the cycle of its assertion, or a gated output outside its bound.
+
+The mends add two tag flops and the status crossing's ``updated`` flop, and each synchronizer's second stage is a scan flop, so the chains hold 16,086 flops against release 1.5's 16,081 (section Modes and scan). The synthesized netlist has 75,283 cells (release 1.5: 75,734), and the layout closes at 800 ps with the flow of release 1.5 unchanged.
 
 Physical design
 ---------------
