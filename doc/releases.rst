@@ -3,6 +3,98 @@ Release notes
 
 The engine is released as one hard macro on ASAP7. Each release is rebuilt from its own commit by one make command, and a stage is redone only when its inputs' content changes, so a checkout of the commit followed by the command gives the same final DEF. The make targets named in a release's section are those of its commit. The run records under ``runs/`` tell how each release was built and signed off, and the figures below name the run that gave them.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new base, built from RTL, which mends three faults of release 1.5: a group taken while the previous group's final status beat waited at a stalled result port was never processed, the assertion on the core's copy of ``STOP`` failed after a group discarded before its configuration transfer finished, and a port could complete a handshake at an edge at which the logic behind it was already in reset. Register map version 3, the ports, the pins, the outline, the LEF abstract, both speed grades and every target are release 1.5's, and the flow is unchanged. Its final DEF is 9e51deeb.
+
+Runs 035 to 037 built and signed it off, and their record is ``runs/035_release_1_6.rst``. Run 036, a clean clone of 1fb63e1, ran ``make signoff`` with the release bars for both grades: **SIGNOFF PASS** for ``ceq_engine_1250``, 29 groups, record 18 of 18, and every check of ``ceq_engine`` passed but one recorded figure (754 excepted endpoints against the 762 of release 1.5's record, which that commit still held). Run 037, a clean clone of b8a03e7, which holds release 1.6's record, ran ``make signoff-block`` with the release bars: not finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 20 18
+
+   * - Target
+     - Limit
+     - ``ceq_engine``, 889 ps
+     - ``ceq_engine_1250``, 800 ps
+     - Source
+   * - Setup at SS with 5% OCV
+     - 0 ps or more
+     - +133.92 ps
+     - +44.92 ps
+     - sign-off slack group
+   * - Hold at FF, both modes
+     - 0 ps or more
+     - +10.78 ps
+     - +10.78 ps
+     - sign-off slack group
+   * - Core clock skew at SS, TT and FF
+     - 30 ps
+     - 26.2, 24.6, 24.9 ps
+     - the same
+     - own clock check (run 035)
+   * - ``lane_cycles_per_vector``, beats lost
+     - at most 16.16, 0
+     - 16.024, 0
+     - 16.024, 0
+     - sign-off bench
+   * - SLVT share of cells
+     - at most 25%
+     - 15.5%
+     - 15.5%
+     - own check (run 035)
+   * - Idle standard-cell power at TT
+     - at most 12% of full load
+     - 2.26%
+     - 2.13%
+     - ``make power-889``, ``make power-800`` (run 035)
+   * - Static drop, VDD and VSS
+     - 3% per rail
+     - 1.71%, 1.66%
+     - 1.74%, 1.69%
+     - sign-off ir group
+   * - Workload power at TT
+     - none
+     - 55.47 mW
+     - 59.30 mW
+     - sign-off power group
+   * - Scan netlist at the floorplan
+     - 54% within half a point
+     - 11,477.2 um2, 54.1%
+     - the same
+     - floorplan check
+   * - Outline and abstract
+     - 41,590 um2, 1.2:1, release 1.5's LEF
+     - 41,585 um2, LEF equal by digest
+     - the same
+     - sign-off placement group, ``make views``
+   * - Coverage (lines, branches); mutants (all, control)
+     - 90%; 85%, 70%
+     - 99.0%, 97.4%; 96.7%, 85%
+     - 99.0%, 97.4%; 96.7%, 85%
+     - sign-off coverage and mutants groups
+
+What changed from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ingest tags each group, and the sequencer returns the tag with the group's end, so an end held through a result stall cannot end the next group.
+- The root gate stays open while a configuration transfer is requested or under way.
+- Each reset synchronizer registers its assertion, so the logic takes a reset one edge after the pin gates close the handshake outputs, and the status crossing acknowledges one ``ring_clk`` edge after its update.
+- The testbench has the phases ``final_hold`` and ``early_discard``, and ``make reset-paths`` checks the reset paths of the synthesized and final netlists.
+
+Open items and weaknesses of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off mutant 18 (the core's copy of ``STOP`` loading on every edge but a transfer's last) still survives, so the mutants figure is 96.7%. The ring unit bench catches it (bench mutation S13). The three surviving control mutants, numbered 91, 103 and 109 in this release's run (91, 102 and 108 in release 1.5's, the same mutations moved by new RTL lines), are proved equivalent on their cones only (``make proofs``, whose cone proofs passed again on release 1.6's RTL in run 035), under assumptions argued from the RTL.
+- A port's last handshake after a reset asserts is covered by the constraints' bounds and the reset path check, not by a gate-level simulation with delays. The registered stage of each synchronizer samples the asynchronous assertion, and that a reset falling within its setup window reaches the logic one edge later, with the ports already closed, is argued, not simulated.
+- Idle standard-cell power at 889 ps rose from 2.00% to 2.26% of full load (0.691 to 0.771 mW), in the free-running part of the core clock tree, which the tree builder made larger for this netlist while the tree's insertion fell by 28.5 ps.
+- Hold at FF is +10.78 ps against release 1.5's +12.03 ps, and the change was not traced path by path. The worst hold paths run from ``m_res_tready`` into the result stage.
+- The paths from ``m_res_tready``, whose 445 ps budget keeps its value in both grades, are within 1.2 ps of the worst setup paths at 800 ps (+43.5 ps against the solver's +42.4 ps in the flow's timing).
+- The DRC deck judges a sample of windows. Run 036's draw judged 88 of the 437, and 349 were not judged on this layout (121 over macros, 63 in channels, 165 among cells).
+- The bench cannot force a stall at the end of a pass, so review finding 36 rests on random ready and on equivalence.
+- The solver takes about 35,000 cells against the plan's 9,000 (run 011), and the SRAMs have typical-only views.
+
 Release 1.5
 -----------
 

@@ -73,42 +73,42 @@ Runs
      - Processor time
    * - ``workload``
      - Four 64-symbol groups back to back (256, 64, 16 and 256-QAM), pass limit 8, ready random at 70%, light ring traffic. Prints ``FIGURE lane_cycles_per_vector`` and ``FIGURE beats_lost`` as the specification defines them (section Throughput), and fails over the specification's limit
-     - 1.10 s
+     - 2.79 s
    * - ``ready_high``
      - Ready held at 1. Six groups of 64, 40, 61, 8, 23 and 64 symbols at random orders, each within its pass count times the rate bound of the interface description (section Throughput)
-     - 0.70 s
+     - 1.02 s
    * - ``backpressure``
      - Bursty ready with long low stretches and rare waits of 300 cycles, with gaps on the bin stream. Then the final status beat held for 300 cycles while the next group loads, and a DMA that raises ready only after it sees valid. Then two phases: ``stop_stalls`` (passes that end under random and bursty ready with ``STOP`` set) and ``final_hold`` (the final status beat of a one-symbol group held for 200 cycles while the next group is taken whole behind it, a one-symbol group and one discarded at beat 3, and held for 1,500 cycles while a group with no ``s_bin_tlast`` by beat 1,087 is taken and its tail drained, each processed once ready returns)
-     - 0.73 s
+     - 2.06 s
    * - ``qam``
      - A noise-free identity channel at 4-QAM with bins of 4,096 per level, and one with 4096-QAM beside 4-QAM at other slicer shifts, both ending after pass 2. Bins that saturate the equalizer. Raw ``STREAM`` writes with bits outside the fields and the values that act as others. Every order on random channels, at equal and unequal stream power
-     - 0.40 s
+     - 0.79 s
    * - ``passes``
      - Pass limit 1, ``CONTROL`` written 0 and 15, and pass limit 8. Then three phases: ``threshold_passes`` (thresholds that end a 16-symbol group after each pass from 2 to 8), ``threshold_high`` (T of 4,096 and of 8,191 written as all ones end groups of 64 and 16 symbols after pass 2, and the pass limit 1 still ends one after pass 1) and ``threshold_issue`` (groups with changes before the last round of pass 2, 3 or 4 but no more than T, which the issue test of release 1.1 would have taken on). ``STATUS`` and ``CHANGES`` are read and checked after every group of the three phases
-     - 2.12 s
+     - 7.08 s
    * - ``short``
      - Ready held at 1. Groups of 61, 1, 2, 3, 5, 30 and 61 symbols, each within the rate bound, which the solver sets for short groups
      - 0.70 s
    * - ``malformed``
      - ``s_bin_tlast`` in the middle of a symbol, among the equalizer beats, on the last equalizer beat, within and at the end of the first symbol, and missing past symbol 64, each followed by a good group. Then the phase ``early_discard``: groups discarded by ``s_bin_tlast`` on each of beats 0 to 8, which end before their configuration copy completes, and one discarded while the ring is in reset, whose copy completes after the release, all with the engine's assertions on
-     - 0.49 s
+     - 1.13 s
    * - ``ring``
      - Frames of every kind at 60% and then at full rate while groups run, a configuration written during a group that takes effect at the next group, and all ones written across the address space. Then two phases: ``threshold_written`` (``THRESHOLD`` written to 8,191 during a group at T = 0 and back to 0 during the next, each taking effect only at the group after) and ``control_ones`` (all ones written to ``CONTROL`` leave ``THRESHOLD`` at 0, and three groups still end by a pass without change, between passes 3 and 7)
-     - 1.29 s
+     - 3.44 s
    * - ``resets``
      - A start from random inputs with no reset, then each reset alone and both together in mid-traffic and in mid-stall with a beat waiting on a low ready, in every cycle around the configuration copy and in each of 30 cycles after a final status beat, each at the specification's minimum length. Then the phase ``threshold_reset``: the ring reset alone in the middle of a group at T = 4,096, which keeps its copy of T and ends after pass 2, ``THRESHOLD`` reads 0 after the reset, and the next group runs at T = 0
-     - 3.68 s
+     - 7.26 s
    * - ``idle_wake``
      - Groups started 0 to 13 cycles after the last one ended, with ``s_bin_tready`` rising exactly at the third edge after ``s_bin_tvalid`` wakes the engine and falling while nothing is loaded. Then the final beat held from 20 to 200 cycles past the point where the engine would sleep
-     - 0.72 s
+     - 0.54 s
    * - ``singular``
      - Groups of 1, 2 and 3 symbols, and of 3 and 16 symbols with every stream deciding the same symbol. Every subcarrier must be flagged singular and keep the preamble equalizer, and the group ends after pass 2
-     - 0.08 s
+     - 0.16 s
    * - ``random +seed=7``
      - Five groups of 4 to 64 symbols with random ready patterns, gaps on the bin stream, orders, stream power, pass limits and ring traffic
-     - 0.64 s
+     - 0.99 s
 
-The processor times are those of one ``tb/run.sh`` run with Verilator 5.046 on a machine shared with other jobs, 12.65 s for all twelve, against the sign-off bench's limit of 40 s for the twelve together. The sign-off bench builds with options of its own and took 13.0 s for the twelve (``rtl_simulation_s`` of the sign-off run below). The twelve runs also passed, at seed 1, in the four-state simulator of the reset simulation (see ``tools/``).
+The processor times are those of the sign-off bench of ``ceq_engine`` in run 036 (Verilator 5.046, on a machine shared with the rest of two sign-offs), 27.95 s for all twelve (``rtl_simulation_s``) against the limit of 40 s for the twelve together, and 27.42 s at 800 ps. The twelve runs passed in the four-state simulator of the reset simulation (see ``tools/``) on release 1.5's RTL, and that was not repeated on release 1.6's.
 
 The random start of ``resets`` turns the engine's own assertions off until the first reset. Before any reset the engine's state is arbitrary, and in a four-state simulator an assertion reads unknown values there and fails. From the first reset on, the assertions act in ``resets`` as in every other run.
 

@@ -392,3 +392,36 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 0
      - 0 (deck 0)
      - 12,964
+   * - ``035_release_1_6`` (run 035)
+     - 442a7ac to b8a03e7, working tree
+     - ``make final`` to DEF 9e51deeb, own checks and views, ``--record --only`` of both grades: every group passed but bench and gatesim (the run ``resets``, mended in e5eef9f), record written
+     - 89,261
+     - 16,086
+     - flow +42.3 (800)
+     - 0
+     - flow 13.2 (FF)
+     - 0
+     - n/a
+     - 12,900
+   * - ``035_release_1_6`` (run 036)
+     - 1fb63e1, clean clone
+     - ``make signoff`` with the release bars: SIGNOFF PASS for ``ceq_engine_1250``; ``ceq_engine`` failed its record alone (release 1.5's, still in that commit)
+     - 89,261
+     - 16,086
+     - sign-off 44.9 (800), 133.9 (889)
+     - 0
+     - sign-off 10.8 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,900
+   * - ``035_release_1_6`` (run 037)
+     - b8a03e7, clean clone
+     - ``make signoff-block`` with the release bars: not finished
+     - 89,261
+     - 16,086
+     - sign-off 133.9 (889)
+     - 0
+     - sign-off 10.8 (FF)
+     - 0
+     - 0 (deck 0)
+     - 12,900
