@@ -51,7 +51,7 @@ The budgets of the bin stream, the result stream and the ring keep their absolut
 
 The timing views serve both grades, because the period enters them only through the bounds above, which the views leave out (section What the views leave out). Views written from one layout (final DEF 8e5d2c77) at 889 ps and at 800 ps were equal at SS, and at FF they differed only in the block's minimum period on ``core_clk``, by 0.0001 ps. The views are written once, at the layout's period of 800 ps, which the title of their constraints (``views.sdc``) gives. Time them with your grade's period, uncertainty and derates. Every view check runs under the functional constraints of each grade.
 
-Release 1.6's figures on final DEF 9e51deeb are these (run 036, the release bars, and the project's own checks of the same layout; ``runs/035_release_1_6.rst`` gives the rest):
+Release 1.6's figures on final DEF 9e51deeb are these (runs 036 and 037, the release bars, and the project's own checks of the same layout; ``runs/035_release_1_6.rst`` gives the rest):
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ Release 1.6
 
 Release 1.6 is a new base, built from RTL, which mends three faults of release 1.5: a group taken while the previous group's final status beat waited at a stalled result port was never processed, the assertion on the core's copy of ``STOP`` failed after a group discarded before its configuration transfer finished, and a port could complete a handshake at an edge at which the logic behind it was already in reset. Register map version 3, the ports, the pins, the outline, the LEF abstract, both speed grades and every target are release 1.5's, and the flow is unchanged. Its final DEF is 9e51deeb.
 
-Runs 035 to 037 built and signed it off, and their record is ``runs/035_release_1_6.rst``. Run 036, a clean clone of 1fb63e1, ran ``make signoff`` with the release bars for both grades: **SIGNOFF PASS** for ``ceq_engine_1250``, 29 groups, record 18 of 18, and every check of ``ceq_engine`` passed but one recorded figure (754 excepted endpoints against the 762 of release 1.5's record, which that commit still held). Run 037, a clean clone of b8a03e7, which holds release 1.6's record, ran ``make signoff-block`` with the release bars: not finished.
+Runs 035 to 037 built and signed it off, and their record is ``runs/035_release_1_6.rst``. Run 036, a clean clone of 1fb63e1, ran ``make signoff`` with the release bars for both grades: **SIGNOFF PASS** for ``ceq_engine_1250``, 29 groups, record 18 of 18, and every check of ``ceq_engine`` passed but one recorded figure (754 excepted endpoints against the 762 of release 1.5's record, which that commit still held). Run 037, a clean clone of b8a03e7, which holds release 1.6's record, ran ``make signoff-block`` with the release bars: **SIGNOFF PASS**, 29 groups, record 18 of 18, nothing open, and ``make`` ended with success.
 
 .. list-table::
    :header-rows: 1

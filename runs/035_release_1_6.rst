@@ -21,7 +21,7 @@ Runs
      - ``make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--release``: DEF 9e51deeb rebuilt, every own check and view check of both grades passed, **SIGNOFF PASS** for ``ceq_engine_1250`` (29 groups, record 18 of 18), and for ``ceq_engine`` every group passed but the record (17 of 18), since that commit still held release 1.5's record of ``ceq_engine``. ``make`` ended with an error for that item alone. 157 minutes. Run 035's block run was still in its gate-level runs for the first 45 minutes, and a CI dry run of b8a03e7 (``HOME= CI=true bash .ci/run``, passed in 17.6 minutes) ran beside it for 18 minutes
    * - 037
      - b8a03e7, clean clone
-     - ``make signoff-block THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release``, alone: not finished.
+     - ``make signoff-block THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release``, alone: **SIGNOFF PASS** for ``ceq_engine``, 29 groups, record 18 of 18, nothing open, and ``make`` ended with success. DEF 9e51deeb rebuilt, every own check and view check passed. 84 minutes, at most 24.5 GB for the one sign-off
 
 Faults and mends
 ----------------
@@ -110,7 +110,7 @@ The clone was made of 1fb63e1, which held the 1,250 MHz grade's new record but s
    :widths: 40 30 30
 
    * - Figure
-     - ``ceq_engine``, 889 ps (run 036)
+     - ``ceq_engine``, 889 ps (run 037)
      - ``ceq_engine_1250``, 800 ps (run 036)
    * - Setup at SS, hold at FF, shift setup at SS
      - +133.92, +10.78, +6,237.2 ps
@@ -125,7 +125,7 @@ The clone was made of 1fb63e1, which held the 1,250 MHz grade's new record but s
      - 55.47 mW (24.77, 10.37)
      - 59.30 mW (24.77, 11.51)
    * - Bench, ``rtl_simulation_s`` of the twelve runs (limit 40 s)
-     - 16.024, no beat lost, 27.95 s
+     - 16.024, no beat lost, 23.87 s
      - 16.024, no beat lost, 27.4 s
    * - Coverage, mutants
      - 99.04%, 97.44%; 96.7%, 85%

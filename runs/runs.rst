@@ -416,7 +416,7 @@ One row for each synthesis or layout run that decided something. Slack figures a
      - 12,900
    * - ``035_release_1_6`` (run 037)
      - b8a03e7, clean clone
-     - ``make signoff-block`` with the release bars: not finished
+     - ``make signoff-block`` with the release bars: SIGNOFF PASS, 29 groups, record 18 of 18, make ended with success
      - 89,261
      - 16,086
      - sign-off 133.9 (889)

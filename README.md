@@ -6,23 +6,23 @@
 
 ## Targets and results
 
-Release 1.6 is one layout (final DEF 9e51deeb), closed at 800 ps. As `ceq_engine_1250` at 800 ps (1,250 MHz) it has SIGNOFF PASS at the release bars (run 036). As `ceq_engine` at 889 ps (1,125 MHz) every check of run 036 passed but one recorded figure, 754 excepted endpoints against release 1.5's record of 762, which that run's commit still held; run 037 signs it off again from a clean clone of b8a03e7, which holds release 1.6's record, and is not finished. It mends three faults of release 1.5: a group taken while the previous final status beat waited at a stalled result port was dropped, an assertion on the configuration copy failed on legal input, and a port could complete a handshake at an edge at which the logic behind it was already in reset (`runs/035_release_1_6.rst`). The sign-off figures are from run 036, a clean clone of commit 1fb63e1 that ran `make signoff` with the release bars for both grades and rebuilt DEF 9e51deeb. The other figures come from the project's own checks of the same DEF in run 035. SRAM figures rest on typical-only views and are estimates.
+Release 1.6 is one layout (final DEF 9e51deeb), closed at 800 ps, with SIGNOFF PASS at the release bars as `ceq_engine` at 889 ps (1,125 MHz) and as `ceq_engine_1250` at 800 ps (1,250 MHz). It mends three faults of release 1.5: a group taken while the previous final status beat waited at a stalled result port was dropped, an assertion on the configuration copy failed on legal input, and a port could complete a handshake at an edge at which the logic behind it was already in reset (`runs/035_release_1_6.rst`). The sign-off figures of `ceq_engine_1250` are from run 036, a clean clone of commit 1fb63e1 that ran `make signoff` with the release bars for both grades, and those of `ceq_engine` from run 037, a clean clone of b8a03e7 that ran `make signoff-block` with the release bars, after run 036 had failed it on one recorded figure alone. Both clones rebuilt DEF 9e51deeb and compared run 035's record. The other figures come from the project's own checks of the same DEF in run 035. SRAM figures rest on typical-only views and are estimates.
 
 | Target | Limit | `ceq_engine`, 889 ps | `ceq_engine_1250`, 800 ps | Source |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV, 25 ps uncertainty) | 0 ps or more | +133.92 ps | +44.92 ps | sign-off, run 036 (1fb63e1) |
-| Hold at FF (8 ps uncertainty), both modes | 0 ps or more | +10.78 ps | +10.78 ps | sign-off, run 036 (1fb63e1) |
-| Scan shift at 100 MHz, setup at SS | 0 ps or more | +6,237.2 ps | +6,237.2 ps | sign-off, run 036 (1fb63e1) |
+| Setup at SS (0.63 V, 100 C, 5% OCV, 25 ps uncertainty) | 0 ps or more | +133.92 ps | +44.92 ps | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
+| Hold at FF (8 ps uncertainty), both modes | 0 ps or more | +10.78 ps | +10.78 ps | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
+| Scan shift at 100 MHz, setup at SS | 0 ps or more | +6,237.2 ps | +6,237.2 ps | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
 | Core clock skew at SS, TT and FF | 30 ps | 26.2, 24.6, 24.9 ps | the same | own clock check, run 035 (442a7ac layout) |
-| `lane_cycles_per_vector` (throughput), beats lost | at most 16.16, 0 | 16.024, 0 | 16.024, 0 | sign-off bench, run 036 (1fb63e1) |
+| `lane_cycles_per_vector` (throughput), beats lost | at most 16.16, 0 | 16.024, 0 | 16.024, 0 | sign-off bench, runs 037 and 036 |
 | SLVT share of cells, LVT free | at most 25% | 15.5% | 15.5% | own check, run 035 (442a7ac layout) |
 | Idle standard-cell power at TT | at most 12% of full load | 2.26% | 2.13% | own check, run 035 (442a7ac layout) |
-| Static IR drop, VDD and VSS | 3% per rail | 1.71%, 1.66% | 1.74%, 1.69% | sign-off, run 036 (1fb63e1) |
-| Workload power at TT | none | 55.47 mW | 59.30 mW | sign-off, run 036 (1fb63e1) |
-| Outline and abstract | 41,590 um2, 1.2:1 | 41,585 um2, LEF equal to release 1.5's | the same | sign-off run 036 (1fb63e1), views run 035 |
+| Static IR drop, VDD and VSS | 3% per rail | 1.71%, 1.66% | 1.74%, 1.69% | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
+| Workload power at TT | none | 55.47 mW | 59.30 mW | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
+| Outline and abstract | 41,590 um2, 1.2:1 | 41,585 um2, LEF equal to release 1.5's | the same | sign-off runs 037 and 036, views run 035 |
 | Scan netlist at the floorplan | 54% within half a point | 11,477.2 um2, 54.1% | the same | floorplan check, runs 035 and 036 |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off, run 036 (1fb63e1) |
-| Coverage (lines, branches); mutants (all, control) | 90%; 85%, 70% | 99.0%, 97.4%; 96.7%, 85% | 99.0%, 97.4%; 96.7%, 85% | sign-off, run 036 (1fb63e1) |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
+| Coverage (lines, branches); mutants (all, control) | 90%; 85%, 70% | 99.0%, 97.4%; 96.7%, 85% | 99.0%, 97.4%; 96.7%, 85% | sign-off, runs 037 (b8a03e7) and 036 (1fb63e1) |
 
 ## Building, testing and sign-off
 
@@ -67,4 +67,4 @@ Each release is rebuilt from its own commit with the command below, and `doc/rel
 | 1.3 | 9db3662 | `make final` | d9d7dc20 | runs 019 to 022, `runs/019_release_1_3.rst` |
 | 1.4 | 1dcbf78 | `make metal-eco` (on release 1.3's layout) | 5321efc5 | runs 023 to 027, `runs/023_release_1_4.rst` |
 | 1.5 | e33075c | `make final` | 7f628850 | runs 028 to 034, `runs/028_release_1_5.rst` |
-| 1.6 | b8a03e7 | `make final` | 9e51deeb | runs 035 and 036 (run 037 not finished), `runs/035_release_1_6.rst` |
+| 1.6 | b8a03e7 | `make final` | 9e51deeb | runs 035 to 037, `runs/035_release_1_6.rst` |
